@@ -40,20 +40,20 @@ The data flow is shown below.
 
 The clocks below are the SDC clock names.
 
-============  ==========================  ============  ==========================================
-Clock         Source                      Period (ns)   Used by
-============  ==========================  ============  ==========================================
-clk_core      port ``clk_core``           0.941176      ingress, FIFO write, egress, final clip,
-                                                        converter status, divider, reset release
-clk_div2      clock gate at the core root 1.882353      IFFT, IFFT delay macros, symbol buffer
-                                                        macros and writers
-clk_div4      clock gate at the core root 3.764706      FIFO read, unpacker, mapper, table, buffer
-                                                        allocators and readers, band clips, filter
-                                                        bank, loop update, core side of the
-                                                        configuration port
-hclk          port ``hclk``               4.0           AHB-Lite slave, configuration registers
-scan_clk      port ``scan_clk``           10.0          every register, scan shift only
-============  ==========================  ============  ==========================================
+============  ============================  ============  ==========================================
+Clock         Source                        Period (ns)   Used by
+============  ============================  ============  ==========================================
+clk_core      port ``clk_core``             0.941176      ingress, FIFO write, egress, final clip,
+                                                          converter status, divider, reset release
+clk_div2      clock gate at the core root   1.882353      IFFT, IFFT delay macros, symbol buffer
+                                                          macros and writers
+clk_div4      clock gate at the core root   3.764706      FIFO read, unpacker, mapper, table, buffer
+                                                          allocators and readers, band clips, filter
+                                                          bank, loop update, core side of the
+                                                          configuration port
+hclk          port ``hclk``                 4.0           AHB-Lite slave, configuration registers
+scan_clk      port ``scan_clk``             10.0          every register, scan shift only
+============  ============================  ============  ==========================================
 
 A clock multiplexer at the core root and one at the ``hclk`` root select
 ``scan_clk`` while ``test_mode`` is high. The core root is the output of the
@@ -244,7 +244,7 @@ log2(N) - 1 bits. The writer of the symbol's band stores the word
 Each band owns four 256x64 macros, used as a ring of four slots of 512 samples.
 A slot holds whole symbols only: up to 1 of 512 points, 2 of 256, 4 of 128 or 8
 of 64. The buffer allocates a symbol's slot and base word when the mapper
-starts it, so that the writer needs no state of its own. Section 4.5 gives the
+starts it, so that the writer needs no state of its own. Section 4.4 gives the
 rules.
 
 3.6 Filter bank to egress

@@ -1,0 +1,216 @@
+.. ============================================================================
+.. control.rst : clocks, resets and configuration unit
+.. ============================================================================
+
+4.7 Clocks, Resets and Configuration
+------------------------------------
+
+This unit makes the divided clocks and the domain resets, and carries the
+configuration, the table accesses and the status reads between the AHB-Lite
+slave on ``hclk`` and the div4 logic. It consists of ``dmx_clock_gen``,
+``dmx_reset_sync``, ``dmx_reset_control``, ``dmx_ahb_regs`` (``hclk``) and
+``dmx_core_port`` (``clk_div4``). The registers and the bus behaviour seen at
+the ports are given in the interface datasheet (Marietta-DMX Interface). This
+section gives the logic behind them.
+
+4.7.1 Clock generator
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_phase`` is a two-bit counter on the core root that is cleared while the
+synchronizer output of section 2.3 is high and otherwise counts up by one in
+every core cycle. Two enable flops on the core root are loaded in the same
+cycle, so that each is high during the core cycle that ends on the edge its gate
+must pass.
+
+============  =========================  ================================
+Flop          Next value                 High while ``core_phase`` is
+============  =========================  ================================
+div2 enable   ``core_phase[0] == 0``     1 or 3
+div4 enable   ``core_phase == 2``        3
+============  =========================  ================================
+
+Both enables are cleared with the counter, so the divided clocks stop while the
+synchronizer output is high. Each enable drives a ``dmx_clock_gate`` on the core
+root whose test enable is ``test_mode``. ``div2_first`` is a flop on
+``clk_div2`` that takes ``core_phase == 3`` at every div2 edge. It has no reset,
+because the first div2 edge after the counter starts already loads it with 0.
+
+4.7.2 Domain resets
+~~~~~~~~~~~~~~~~~~~
+
+``dmx_reset_sync`` holds two flops with asynchronous reset from ``rst_core_n``,
+which shift in a one, and a plain third flop that takes the inverse of the
+second, so its output is active high. ``dmx_reset_control`` holds the three
+domain reset flops and one flag on the core root.
+
+* While the synchronizer output is high, the flag is cleared and the three
+  reset flops are set. They are therefore set one core cycle after the
+  synchronizer output rises.
+* Otherwise, in a core cycle with ``core_phase`` = 3, the flag is set, and the
+  three reset flops are cleared if the flag was already set.
+
+With the synchronizer output released at core edge E0, the counter leaves 0 at
+E1, the first div4 edge is E4 and the resets are released at E8, the second
+div4 edge. Every div4 flop therefore sees two edges with its reset asserted
+and every div2 flop four. Because the divided clocks stop while the synchronizer
+output is high, a div2 or div4 flop keeps its value from the assertion of
+``rst_core_n`` until E4. Its reset value is reached only then, and no
+verification may expect it earlier.
+
+4.7.3 AHB-Lite slave
+~~~~~~~~~~~~~~~~~~~~
+
+``dmx_ahb_regs`` samples ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` at
+each ``hclk`` edge. A transfer is accepted at an edge at which all three are
+high, and its address, direction and decoded region are registered there.
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` are flops. Every ``hclk``
+flop uses ``hresetn`` directly as its synchronous reset, and the slave accepts a
+transfer at the first edge at which ``hresetn`` is high.
+
+The data phase follows the states below. The states in which ``ahb_hreadyout``
+is high end the current data phase and can accept the next transfer.
+
+===========  =========  =======  ================================================
+State        HREADYOUT  HRESP    Leaves at the next edge to
+===========  =========  =======  ================================================
+IDLE         1          0        by the accepted transfer, else IDLE
+LOCAL_READ   0          0        RESPOND, with the register loaded into HRDATA
+WRITE_WAIT   0          0        WRITE_NOW once ``req`` is low
+WRITE_NOW    1          0        as IDLE, writing the register from HWDATA
+CORE_WAIT    0          0        CORE_BUSY when the request starts, ERROR_FIRST
+                                 when the core is seen in reset
+CORE_BUSY    0          0        RESPOND with the read data once ``ack`` is seen,
+                                 ERROR_FIRST when the core is seen in reset
+ERROR_FIRST  0          1        RESPOND with HRESP held high
+RESPOND      1          0 or 1   as IDLE
+===========  =========  =======  ================================================
+
+An accepted transfer enters ERROR_FIRST if its size is not a word, its address
+is not word aligned or not mapped, or it writes a read-only register. A legal
+register read enters LOCAL_READ. A legal register write enters WRITE_NOW, or
+WRITE_WAIT while ``req`` is high. A status or table access enters ERROR_FIRST if
+the handshake has settled (section 4.7.4) and the synchronized core reset is
+high, and CORE_WAIT otherwise.
+
+The configuration registers sit behind a clock gate (test enable ``scan_en``)
+that is open only in WRITE_NOW and while ``hresetn`` is low. A written register
+keeps only its defined fields.
+
+4.7.4 Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``hclk`` side holds one request in flops without reset: the operation, an
+11-bit address (``ahb_haddr[12:2]``), 16 bits of write data, and the
+configuration image. It then raises ``req``. The operations are listed below.
+
+====  ============  =========================================================
+Code  Operation     Held data used by the div4 side
+====  ============  =========================================================
+0     copy          configuration image
+1     table write   address (table index), write data
+2     table read    address (table index)
+3     status read   address bits 4:0 (register within the status block)
+====  ============  =========================================================
+
+A copy is pending after ``hresetn``, after every register write, and while the
+synchronized core reset is high. A request may start only when ``req`` and the
+synchronized ``ack`` are both low, the settle counter is zero and the core is
+not seen in reset. A pending copy starts first. It loads the image from the
+registers through its own clock gate, and it never starts in a cycle in which a
+register write is in its address or data phase, so the registers never change
+while a copy is in flight except through ``hresetn``. A status or table access
+starts from CORE_WAIT when no copy is pending. ``req`` falls when ``ack`` is
+seen, and also while the core is seen in reset.
+
+``hresetn`` clears ``req`` and loads a four-bit settle counter with 15, which
+then counts down to zero. A request that ``hresetn`` cut can still be executed
+by the div4 side, because its ``req`` was high for at least one ``hclk`` period,
+which is longer than a div4 period. Its acknowledge can rise as late as the
+sum below after ``req`` fell.
+
+============================================================  ===========
+Step                                                          Time (ns)
+============================================================  ===========
+``req`` seen by the div4 synchronizer (3 div4 edges)          11.3
+operation started (1 div4 edge)                               3.8
+table access done (6 div4 cycles)                             22.6
+``ack`` seen by the ``hclk`` synchronizer (3 ``hclk`` edges)  12.0
+Total                                                         49.7
+============================================================  ===========
+
+The first request after ``hresetn`` can start 15 ``hclk`` cycles (60 ns) after
+the first edge with ``hresetn`` high, and so at least 64 ns after ``req`` fell. From then on the old
+acknowledge is either seen or already gone, and the normal rule keeps the next
+request back until it is low. The held data of a request that the div4 side
+has seen is therefore never overwritten before that side is done with it.
+
+4.7.5 Core port
+~~~~~~~~~~~~~~~
+
+``dmx_core_port`` synchronizes ``req`` with ``dmx_sync`` on ``clk_div4`` and
+starts an operation in a div4 cycle in which the synchronized ``req`` is high,
+``ack`` is low and no table access is in progress.
+
+* A copy loads every ``cfg_*`` shadow from the image in that cycle and sets
+  ``ack``. The shadows sit behind a clock gate (test enable ``scan_en``) that
+  is open only for a copy and during ``reset_div4``.
+* A status read loads the held read register with the status word of Table
+  4.7-1 and sets ``ack``.
+* A table access loads ``tbl_write``, ``tbl_index`` and ``tbl_write_data``
+  (held, without reset) and raises ``tbl_request``. At ``tbl_done`` it lowers
+  ``tbl_request``, loads ``tbl_read_data`` into the 24-bit read register and
+  sets ``ack``.
+
+``ack`` falls in the first div4 cycle after the synchronized ``req`` is low.
+An operation that has started always finishes, even if ``req`` falls first.
+``reset_div4`` clears ``ack``, ``tbl_request``, the synchronizer and the shadows
+(to the reset values of the interface datasheet). The read register has no
+reset.
+
+The status word of each status address is formed as follows.
+
+.. list-table:: Table 4.7-1. Status words
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Address
+     - Read value
+   * - 0x100 + 0x10 b
+     - ``{17'd0, st_threshold[15b+14:15b]}``
+   * - 0x104 + 0x10 b
+     - ``{16'd0, st_drops[16b+15:16b]}``
+   * - 0x108 + 0x10 b
+     - ``{16'd0, st_underruns[16b+15:16b]}``
+   * - 0x10C + 0x10 b
+     - ``{16'd0, st_long_errors[8b+7:8b], st_short_errors[8b+7:8b]}``
+   * - 0x140
+     - ``{16'd0, st_frame_count}``
+   * - 0x144
+     - ``{8'd0, st_strobe_count, 3'd0, st_level_max, 3'd0, st_level_min}``
+
+4.7.6 Wait bounds
+~~~~~~~~~~~~~~~~~
+
+The bounds below take three receiving edges for every synchronizer, as with a
+metastable first stage, and the six div4 cycles that the mapper may take for a
+table access. They are measured from the accepted transfer.
+
+A register write waits only for a copy in flight. That copy began at least one
+cycle before the write was accepted, its ``ack`` is seen within 31.1 ns (four
+div4 and four ``hclk`` edges) and ``req`` falls then, so the write waits at
+most 8 cycles.
+
+A table access that finds a copy just started waits for that copy (31.1 ns),
+for its ``ack`` to fall (four div4 and four ``hclk`` edges, 31.1 ns), and for
+its own request (4 ns to start, 15.1 ns to the operation, 22.6 ns for the
+table, 16 ns to see ``ack``). Together with the cycle of the accept this is
+at most 124 ns, or 31 cycles, and a status read is shorter by the table time.
+The bound stated at the ports is 32 wait states, and 48 in the first 16
+cycles after ``hresetn`` is released, which adds the settle count.
+
+The minimum length of ``rst_core_n`` in section 2.3 keeps a cut request from
+being seen again after the core reset. The ``hclk`` side lowers ``req`` at most
+2 core cycles and 4 ``hclk`` cycles after ``rst_core_n`` falls (17.9 ns). The
+core port first samples ``req`` again at the div4 edge after the release, at
+least 3 ``hclk`` cycles, 2 core cycles for the synchronizer and 12 core cycles
+after the fall (25.2 ns), so ``req`` is low by then.
