@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : front end unit testbench runner
+# ============================================================================
+#
+# Usage: run.sh [verilator|four-state] [seed ...]
+#
+# The four-state run calls tools/simulate.sh, or the command in
+# $FOUR_STATE_SIM, with the file list, the top module, a seed and the
+# plusargs, in that order.
+
+set -euo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+repo="$(cd "$here/../../.." && pwd)"
+mode="${1:-verilator}"
+shift || true
+seeds=("$@")
+if [ ${#seeds[@]} -eq 0 ]; then
+    seeds=(1 2)
+fi
+build="${FRONTEND_BUILD:-$repo/build/unit_frontend}"
+four_state="${FOUR_STATE_SIM:-$repo/tools/simulate.sh}"
+cases=(mixed backpressure drops dense edges)
+
+if [ "$mode" = four-state ] && [ ! -x "${four_state%% *}" ]; then
+    echo "FAIL: $four_state cannot be run, the four-state run cannot start"
+    exit 1
+fi
+
+mkdir -p "$build"
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+cat > "$build/files.f" <<LIST
+$repo/tb/cells/asap7_cells.sv
+$repo/tb/macros/fakeram_256x64.v
+$repo/tb/macros/fakeregfile_128x64.v
+$repo/rtl/dmx_clock_gate.sv
+$repo/rtl/dmx_ram_256x64.sv
+$repo/rtl/dmx_regfile_128x64.sv
+$repo/rtl/dmx_ingress.sv
+$repo/rtl/dmx_payload_fifo.sv
+$repo/rtl/dmx_unpacker.sv
+$repo/rtl/dmx_mapper_point.sv
+$repo/rtl/dmx_mapper_table.sv
+$repo/rtl/dmx_mapper.sv
+$repo/rtl/dmx_front_end.sv
+$here/tb_front_end.sv
+LIST
+
+case "$mode" in
+    verilator)
+        verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+            --top-module tb_front_end -f "$build/files.f" \
+            -Mdir "$build/verilator" -o tb_front_end > "$build/verilator.log" 2>&1 \
+            || { tail -20 "$build/verilator.log"; exit 1; }
+        ;;
+    four-state)
+        ;;
+    *)
+        echo "usage: run.sh [verilator|four-state] [seed ...]"
+        exit 2
+        ;;
+esac
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+failed=0
+for seed in "${seeds[@]}"; do
+    for name in "${cases[@]}"; do
+        vectors="$build/vectors_${name}_$seed"
+        log="$build/${mode}_${name}_$seed.log"
+        python3 "$here/gen_vectors.py" "$name" --seed "$seed" --out "$vectors" > /dev/null
+
+        status=0
+        if [ "$mode" = verilator ]; then
+            "$build/verilator/tb_front_end" "+vectors=$vectors" "+verilator+seed+$seed" \
+                "+verilator+rand+reset+2" > "$log" 2>&1 || status=$?
+        else
+            (cd "$build" && $four_state "$build/files.f" tb_front_end "$seed" "+vectors=$vectors") \
+                > "$log" 2>&1 || status=$?
+        fi
+
+        if [ $status -eq 0 ] && grep -q '^PASS' "$log"; then
+            echo "PASS  $name seed $seed  $(grep '^groups' "$log")"
+        else
+            echo "FAIL  $name seed $seed  (see $log)"
+            failed=1
+        fi
+    done
+done
+
+exit $failed
