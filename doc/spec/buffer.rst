@@ -1,0 +1,236 @@
+.. ============================================================================
+.. buffer.rst : symbol buffers, unit specification
+.. ============================================================================
+
+4.4 Symbol Buffers
+------------------
+
+Each band has its own symbol buffer (``dmx_symbol_buffer``), which stores the
+time samples that the IFFT delivers and plays them with their cyclic prefix,
+one sample per div4 cycle. The four buffers and the playback control
+(``dmx_playback_control``) form ``dmx_buffer_bank``. A buffer owns four
+256x64 macros clocked by ``clk_div2``. Its allocator and reader run on
+``clk_div4`` and its writer on ``clk_div2``.
+
+4.4.1 Ports
+~~~~~~~~~~~
+
+The ports of ``dmx_buffer_bank`` are listed below. Vectors with a band index
+hold band b in the b-th slice.
+
+===================  =====  ======  ======  ===================================================
+Port                 Dir    Width   Clock   Function
+===================  =====  ======  ======  ===================================================
+clk_div2             in     1               macros, writers, prefetch registers
+clk_div4             in     1               allocators, readers, outputs
+reset_div2           in     1       div2    synchronous reset of the writers' control
+reset_div4           in     1       div4    synchronous reset of the allocators and readers
+div2_first           in     1       div2    1 in the div2 cycle that begins with a div4 edge
+scan_en              in     1               not used, the unit has no clock gates
+cfg_band_enable      in     4       div4    band enables from the configuration shadow
+ifft_valid           in     1       div2    IFFT output word valid
+ifft_first           in     1       div2    first word of a symbol
+ifft_last            in     1       div2    last word of a symbol
+ifft_band            in     2       div2    band of the word
+ifft_size            in     2       div2    not used, the slot tag decides the address
+ifft_slot            in     10      div2    {slot, base word} from the allocation
+ifft_u, ifft_l       in     32 x 2  div2    x[t] and x[t + N/2], {I, Q}
+alloc_request        in     4       div4    slot request per band, held until granted
+alloc_size           in     2       div4    size code of the requested symbol
+alloc_cp             in     7       div4    CP field of the requested symbol
+alloc_grant          out    4       div4    one-cycle grant per band
+alloc_slot           out    40      div4    {slot, base word} per band, valid with its grant
+band_sample          out    128     div4    played {I, Q} per band, zero when not playing
+band_playing         out    4       div4    band is playing, aligned with band_sample
+tx_active            out    1       div4    some band is playing, aligned with band_sample
+st_underruns         out    64      div4    zero samples sent in underrun, 16 bits per band
+===================  =====  ======  ======  ===================================================
+
+``alloc_cp`` is an addition to the allocation interface. The mapper must
+drive it with the value that it later sends on ``map_cp``, because the
+allocation is the only path by which a symbol's prefix reaches the buffer.
+
+4.4.2 Slots
+~~~~~~~~~~~
+
+Macro s of a band is slot s, and the four slots are used as a ring. A slot
+holds whole symbols of one size and one CP, stored back to back from word 0.
+A symbol of N points occupies N/2 words, so a slot holds 8 symbols of 64
+points, 4 of 128, 2 of 256 or 1 of 512. Symbol i of a slot (i from 0) starts
+at base word i x N/2. Word base + w holds the IFFT's output cycle w, the upper
+half (bits 63:32) x[t] and the lower half x[t + N/2], where t is w
+bit-reversed over log2(N) - 1 bits.
+
+Every slot is in one of four states, given in the table below.
+
+=======  ==========================================================================
+State    Meaning
+=======  ==========================================================================
+free     holds nothing that is still to be played, after a restart or once played
+open     takes further symbols, at most one slot of a band is open
+closed   takes no further symbol, is read once all its symbols are written
+=======  ==========================================================================
+
+A slot is ready when it is closed, holds at least one symbol and none of its
+symbols is pending. A symbol is pending from its grant until its last word is
+written. Each slot keeps the number of its symbols, their size code, their CP
+(limited to N/4 at the grant) and its count of pending symbols.
+
+4.4.3 Allocation
+~~~~~~~~~~~~~~~~
+
+A cursor points at the slot that takes the next symbol. A request of band b is
+granted in a div4 cycle in which all of the following hold:
+
+* the band is running (section 4.4.7) and ``cfg_band_enable[b]`` is 1,
+* no grant was given to the band in the previous cycle,
+* the cursor slot is free, or it is open and holds symbols of the requested
+  size and limited CP and is not closing in this cycle.
+
+The grant is registered, so it comes at least one cycle after the request.
+``alloc_slot`` carries the cursor slot and the base word i x N/2, where i is
+the number of symbols already in the slot. A grant that fills the slot closes
+it and moves the cursor to the next slot of the ring. A closed slot is never
+granted and an open slot is never read, so a symbol is never written over one
+that is still to be played.
+
+The open slot closes, and the cursor moves on, in any of the cases below:
+
+* the request is for a symbol of another size or CP,
+* the reader has not started yet or is in underrun,
+* the reader is playing and the ready words ahead of it are fewer than
+  CLOSE_GUARD (160).
+
+The ready words ahead are the words of the symbols not yet started in the
+slot of the read pointer and in the ready slots that follow it along the ring
+without a break. The reader starting its last ready symbol is the case of
+zero words. Closing only in that case leaves gaps at 64 points, because the
+symbols in the open slot are then still in the IFFT. CLOSE_GUARD is derived
+from the longest time from a grant to the last write of a symbol that an open
+slot can hold, which is a 256-point symbol: 64 div4 cycles of mapping, the
+IFFT latency of 150 div4 cycles and 64 cycles of writing, 278 in all. 160
+words are at least 320 samples, so the reader still plays for 320 cycles or
+more when the slot closes. The guard assumes an IFFT latency of at most 300
+div2 cycles.
+
+4.4.4 Writer
+~~~~~~~~~~~~
+
+The writer of band b takes every ``ifft_valid`` cycle with ``ifft_band`` = b.
+It counts the output cycles w of the symbol from 0 at ``ifft_first`` and
+writes {``ifft_u``, ``ifft_l``} at word ``ifft_slot[7:0]`` + w of macro
+``ifft_slot[9:8]``. At ``ifft_last`` it inverts its symbol-written toggle and
+holds the slot number in a register. The div4 side compares the toggle with a
+copy of it (transfer 5 of Table 2-1) and then lowers the pending count of that
+slot. The IFFT's symbols are at least 32 div2 cycles long, so a toggle holds
+for at least 16 div4 cycles.
+
+4.4.5 Reader
+~~~~~~~~~~~~
+
+The reader plays a symbol of N points and limited prefix CP as the times
+N - CP to N - 1 followed by 0 to N - 1, one sample per div4 cycle. Time t is
+read from word base + bitreverse(t mod N/2) over log2(N) - 1 bits, the upper
+half for t < N/2 and the lower half otherwise. The symbols of a slot are
+played in order, and the slots in ring order. The last sample of a slot's last
+symbol frees the slot.
+
+At the end of a symbol the reader starts the next one in the following cycle
+if the slot of the read pointer is ready. Otherwise it is in underrun. It sends
+zeros, counts each of them in ``st_underruns`` and starts the next symbol in
+the cycle after its slot becomes ready. The count saturates at 65,535 and is
+cleared only by ``reset_div4``. It is counted when the reader decides the
+sample, so it leads ``band_sample`` by two div4 cycles.
+
+4.4.6 Read timing
+~~~~~~~~~~~~~~~~~
+
+The read takes three div4 cycles from the reader's time counter to
+``band_sample``, and the single-port macro is shared with the writer as shown
+in the table below. Cycle k is the div4 cycle in which the reader holds time
+t of a symbol.
+
+==========  =========================  ========================================================
+div4 cycle  div2 cycle                 Action
+==========  =========================  ========================================================
+k           both                       address of t formed from the time counter
+k + 1       div2_first = 1             address, macro number and enable held in div4 registers,
+                                       macro enabled for the read at the edge that ends the cycle
+k + 1       div2_first = 0             read word on the macro output, half selected
+k + 2       both                       prefetch register (div2) holds the sample, loaded at the
+                                       div4 edge only (phase rule, transfer 7 of Table 2-1)
+k + 3       both                       ``band_sample`` holds the sample
+==========  =========================  ========================================================
+
+``band_playing`` and ``tx_active`` follow the same pipeline, so all three
+change in the same cycle. The reader reads only ready slots, and the writer
+writes only slots with pending symbols, so the two never enable one macro in
+the same div2 cycle. The write has priority in the macro's port multiplexer.
+
+4.4.7 Start, stop and restart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band is running while it may be granted symbols. It becomes running with an
+empty ring (all slots free, cursor and read pointer at slot 0) in the first
+div4 cycle in which ``cfg_band_enable[b]`` is 1, its reader is stopped and no
+symbol of the band is pending. Symbols granted before a disable are therefore
+all written before the ring is emptied, and none of them is played after the
+enable. Until then the band grants nothing.
+
+A running band that is not playing starts at the first div4 cycle in which it
+has a ready slot and every other enabled band that is not playing has one too.
+Bands that are enabled together therefore start in the same cycle. A band that
+is enabled while others are already playing starts as soon as it has a ready
+slot, unless another enabled band is still waiting for its first symbol. An
+enabled band that is never sent a symbol holds back the start of every band
+enabled after it.
+
+A disable (``cfg_band_enable[b]`` = 0) stops grants at once. A playing reader
+finishes the symbol that it plays, or stops at once in underrun, and then
+sends four zero samples with ``band_playing`` still 1 so that the band clip
+takes a zero before its clock stops. ``band_playing`` is 0 from the next cycle.
+An enable that comes back before the reader has stopped does not cancel the
+stop. The band restarts as above once the stop is complete.
+
+``band_playing[b]`` is 1 from the cycle in which the band's first sample is on
+``band_sample`` to the last of the four zeros after a stop, underruns
+included. ``tx_active`` is 1 exactly in the cycles in which some bit of
+``band_playing`` is 1.
+
+4.4.8 Reference model
+~~~~~~~~~~~~~~~~~~~~~
+
+The model (``dmx_model.buffer``) gives a band's sample stream from its first
+played sample when no underrun occurs. For symbols of size N, prefix field CP
+and samples x, the stream is x[N - CP'] .. x[N - 1], x[0] .. x[N - 1] for each
+symbol in order, where CP' is CP limited to N/4. It also gives the word and
+half that hold time t, the words in the IFFT's output order, and a replay of a
+symbol from slot words by the reader's address rule.
+
+4.4.9 Verification
+~~~~~~~~~~~~~~~~~~
+
+The unit testbench drives the bank from a mapper that maps a symbol in N/4
+div4 cycles and an IFFT with a latency of 300 div2 cycles. A checker compares
+every played sample with the model, walks each playing period symbol by
+symbol, matches every zero sample with ``st_underruns``, and checks
+``tx_active``, the common start, the restart rule and the single-port rule.
+The scenarios are listed below.
+
+==============  ========================================================================
+Scenario        Stimulus and pass condition
+==============  ========================================================================
+continuous512   four bands, 512 points, CP 40, source never idle, back-pressure.
+                No gap once started.
+mixed           one band, random sizes and CP fields 0 to 127. No gap once started.
+continuous64    four bands, 64 points, CP 16, source never idle. No gap once started.
+stop            two bands, source stops after 12 symbols each. Underrun count
+                matches the stream and saturates at 65,535.
+disable         four bands, band 1 disabled in mid-symbol and enabled later.
+                Stop at a symbol boundary, restart with the first symbol granted
+                after the enable.
+reenable        band 2 at 512 points, disabled 10 cycles after a symbol enters the
+                IFFT and enabled 190 cycles later, while the reader plays.
+reenable_idle   as reenable, with the reader in underrun at the disable, so the
+                restart waits for the pending symbols.
+==============  ========================================================================
