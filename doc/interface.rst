@@ -399,7 +399,7 @@ The fields of every register are listed below with their reset values.
    * - CONVERTER
      - 4:0
      - level_min
-     - 0
+     - 31
      - Lowest converter level seen (section 4.6).
    * - CONVERTER
      - 12:8

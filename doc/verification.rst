@@ -1,0 +1,317 @@
+.. ============================================================================
+.. verification.rst : top-level testbench and its test plan
+.. ============================================================================
+
+===================================
+Marietta-DMX Top-Level Verification
+===================================
+
+1. Testbench
+============
+
+The top-level testbench ``marietta_dmx_tb`` drives the block at its ports
+only and compares every converter sample with the reference model, bit for
+bit. It contains the block as ``dut``, an AHB-Lite master
+(``ahb_master``), a payload source (``payload_source``) and a converter
+monitor (``converter_monitor``). It never reads a signal inside the block,
+uses no DPI and writes no file.
+
+``clk_core`` runs at the period given by ``+period_ns`` (0.941176 ns in
+sign-off). ``hclk`` runs at 4.0 ns with its first edge at 1.337 ns, so its
+phase against ``clk_core`` drifts through every value. ``scan_clk``,
+``scan_en``, ``test_mode`` and ``scan_in`` are held low. The testbench changes
+every input 0.1 ns after a ``clk_core`` edge or 0.4 ns after an ``hclk``
+edge and samples every output at the falling edge, because the clock roots of
+the block pass through the test clock multiplexers and an input changed at
+the edge itself would race with them.
+
+Each run is selected by ``+test=NAME``. It starts with both resets low and the
+payload and converter inputs toggling at random (``reset_length`` starts with
+no reset at all), has its own watchdog, and prints ``BENCH PASS`` as its last
+line only when every check has passed. A failed check prints ``check failed``
+with the time and the values seen, and the run ends with ``BENCH FAIL`` and
+``$error``. No output is judged before a reset has acted, since the block may
+start from any state.
+
+1.1 Components
+--------------
+
+The components are listed below.
+
+=====================  ==================================================================
+Component              Function
+=====================  ==================================================================
+``ahb_master``         Single transfers with the address phase, wait states and the
+                       two-cycle ERROR response. Records wait states and abandons a
+                       transfer that a reset cuts.
+``payload_source``     Plays a case's payload bytes with ``pl_valid`` high whenever a
+                       byte is left, so the stream is paced by ``pl_ready`` alone. Stops
+                       at a given byte and holds a byte on offer until it is taken.
+``converter_monitor``  Compares ``{dac_sample0, dac_sample1}`` from the first pair with
+                       ``dac_valid`` on, counts valid cycles in a window, and can expect
+                       ``dac_valid`` to fall at a given pair and a second stream to follow.
+=====================  ==================================================================
+
+1.2 Port rules checked in every run
+-----------------------------------
+
+The checks below run in the background of every run.
+
+====================================================  =======================================
+Rule                                                  Source
+====================================================  =======================================
+``pl_ready`` and ``dac_valid`` low from the third     specification, section 2.3
+core edge of ``rst_core_n`` until ten core cycles
+after its release
+``ahb_hreadyout`` high and ``ahb_hresp`` low from     interface datasheet, section 4.3
+the first ``hclk`` edge with ``hresetn`` low
+ERROR always preceded by its first cycle              interface datasheet, section 4.2
+register write at most 8 wait states, register read   interface datasheet, section 4.1
+exactly 1, status and table access at most 32, or 48
+in the first 16 ``hclk`` cycles after ``hresetn``
+====================================================  =======================================
+
+2. Cases and Reference Model
+============================
+
+The expected values come from the reference model through case files in
+``tests/cases``, which ``model/generate_cases.py`` writes. The testbench reads
+them with ``$readmemh`` from the project root. The top-level model
+(``dmx_model.top``) chains the unit models: the front end maps each symbol with
+the band configuration in force when the mapper starts it, the IFFT model
+transforms it, the buffer model plays the symbols of each band back to back
+with their prefix, and the loop model applies the band clips, the filter bank,
+the final clip and the threshold law. Every enabled band starts in the same
+div4 cycle (specification, section 4.4.7).
+
+The files of a case are listed below. Each begins with a comment line naming
+the generator.
+
+============  =====================================================================
+File          Contents
+============  =====================================================================
+NAME.regs     register writes ``{address[15:0], data[31:0]}``, table entries first
+NAME.payload  payload bytes ``{sos, band[1:0], byte[7:0]}``
+NAME.expect   converter pairs ``{dac_sample0, dac_sample1}`` from the first valid pair
+NAME.info     counts and expected status counters, one word a line
+NAME.events   pauses of the source, with a band sample to wait for and register writes
+NAME.strobes  frame syncs and watermark clears, at a band sample and core phase
+NAME.history  band thresholds after every frame
+============  =====================================================================
+
+A comparison is exact only while no band runs dry before its last symbol,
+because the reader resumes after an underrun at a time that the model does
+not track. The generator therefore schedules each case roughly (a mapper
+group per div4 cycle, an IFFT latency of 150 div4 cycles) and rejects one
+whose bands come close to running dry, and the runs check that the underrun
+counters read zero while every band still plays. A stream that ends is
+compared with its zeros only when no later symbol follows.
+
+Configuration changes in mid-stream are deterministic only if the mapper has
+started the last symbol of the old settings. The source therefore waits at a
+symbol boundary, and the bytes ahead of that boundary include three dropped
+symbols of a disabled band, 1,200 bytes in all. Those cannot enter the
+896-byte payload FIFO before the symbol ahead of them has left it, so the
+symbol has been started when the change is written.
+
+The frame sync of a strobe is placed from the specification's figures only.
+The first pair of a stream leaves the ports 30 core cycles after the div4
+edge that presents band sample 0 (section 4.6.1), and a strobe in core phase
+0 or 1 of div4 cycle T acts at band sample T + 1, in phase 2 or 3 at T + 2
+(section 4.6.2).
+
+``tests/run_bench.sh`` regenerates every case into its build folder and fails
+when ``tests/cases`` differs, so a change of a unit model cannot leave the
+expected values behind.
+
+3. Runs
+=======
+
+The runs are listed below with their stimulus and checks. Every run also
+keeps the rules of section 1.2.
+
+.. list-table:: Table 3-1. Runs
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - Four bands at 512 points, CP 40, 48 symbols of 2 to 8 bits per
+       subcarrier, ``pl_valid`` high throughout, loop on with 512-sample
+       frames, all 2,048 table entries written.
+     - 24,096 pairs exact. ``FIGURE samples_per_cycle`` over 23,096 core
+       cycles, at least 2.0. ``pl_ready`` held the stream back. UNDERRUNS
+       zero while every band plays. ``FIGURE workload_start_ns`` and
+       ``workload_end_ns`` bound the activity window for power.
+   * - ``qpsk64``
+     - Four bands at 64 points, CP 16, QPSK, 96 symbols, continuous stream.
+     - 6,880 pairs exact, back-pressure seen, UNDERRUNS zero.
+   * - ``sizes``
+     - Bands at 128, 256, 256 and 512 points with four prefixes, fed in
+       proportion to playing time. Then a core reset and one band through
+       the size sequence 3 1 2 1 3 2 3 0 1 0 2 0 3 with a new prefix in
+       each block (0, 1, 5, 9, 16, 24, 32, 40, 63, 64, 100 and 127, limits
+       included), changed in mid-stream, and 36 dropped symbols of a
+       disabled band.
+     - 8,400 and 60,856 pairs exact. Every ordered pair of sizes passes the
+       IFFT back to back. UNDERRUNS zero in the first part, DROPS 36.
+   * - ``saturation``
+     - Band 0 at 512 points, every entry 8 bits at gain 255, payload bytes
+       0xFF for two symbols and 0x00 for two, so every subcarrier is
+       3,825 + 3,825j and then its negative.
+     - 8,256 pairs exact, largest converter sample +127 and smallest -128,
+       so neither peak has a wrapped sign.
+   * - ``underrun``
+     - Bands 0 and 1 (128 and 64 points), one symbol 5 bytes short and two
+       long by 9 and 1 bytes, then the source stops.
+     - 2,432 pairs exact including the zeros after the last symbol.
+       PAYLOAD_ERRORS 1 short and 2 long. UNDERRUNS nonzero and rising.
+   * - ``band_enable``
+     - Bands 0 and 2 start together. Band 2 is disabled a third into its
+       fourth symbol while its fifth is buffered, and three symbols sent
+       after the disable are dropped. Then band 0 is disabled in underrun and band
+       2 enabled alone. It is disabled and enabled again a third into its
+       third symbol while its fifth is in the IFFT, and four new symbols
+       follow.
+     - 10,400 pairs exact with band 2 ending after its fourth symbol. DROPS
+       3. The second stream ends after the third symbol and four zeros with
+       ``dac_valid`` falling there, and the restarted stream matches a
+       fresh model run.
+   * - ``strobe``
+     - Bands 0 and 2 at 256 points, loop on, 32-sample frames, step 255,
+       thresholds starting at 32,767, then after a core reset at 256. Eight
+       frame syncs in the four core phases, two with a watermark clear, and
+       eight converter levels.
+     - 23,136 pairs exact in each part, which fixes the loop latency (D = 12)
+       and the frame restart. THRESHOLD_NOW read 12 times must step
+       through the model's thresholds. CONVERTER strobe count and
+       watermarks. FRAME_COUNT above 100.
+   * - ``table``
+     - Table writes and read-back with no symbol in flight, then bands 0
+       and 1 at 256 points while entries in use are read back, 40 entries
+       of the free band 3 written and read, and registers read. Then a core
+       reset of 200 cycles.
+     - 11,088 pairs exact during the accesses. ERROR for an unmapped
+       address, a write to ID, STATUS and a core-side register, a halfword
+       and a misaligned access. In the core reset: STATUS reads 3, table and
+       status accesses end with ERROR after one wait state, a register
+       write is taken and reaches THRESHOLD_NOW after the reset. Table kept.
+   * - ``core_reset``
+     - ``rst_core_n`` for 16 core cycles in mid-traffic with a table read in
+       flight, a status read in the first ``hclk`` cycle after the release,
+       four resets of 4 core cycles starting in core phases 0 to 3, and a
+       reset started in each of the first 14 ``hclk`` cycles of a table
+       write and of a status read.
+     - Traffic exact up to the reset. The cut read ends with ERROR or with
+       its entry. The first read ends with ERROR. Counters read zero, both
+       watermarks hold the steady converter level, and the table is kept. After every phase a fresh stream is exact. A cut write
+       leaves the new or the old entry and no other entry changes.
+   * - ``hreset``
+     - ``hresetn`` for one cycle a third into the third symbol of band 2 at
+       512 points, a write and read-back in the first cycle after it, then
+       ``hresetn`` started in each of the first 16 cycles of a table write
+       and of a status read.
+     - The copy of the reset values stops the band after that symbol and
+       four zeros, ``dac_valid`` then falls. The first write has no wait
+       state and reads back. Every register holds its reset value. Cut
+       writes as in ``core_reset``, later reads return their own data.
+   * - ``reset_length``
+     - No reset at first, with every input and the AHB address phase
+       random. Both resets together at their minimum lengths (13 core
+       cycles, more than 3 ``hclk`` cycles, and 1 ``hclk`` cycle), then
+       each alone (4 core cycles, 1 ``hclk`` cycle), then both again.
+     - Registers and counters at their reset values, a read in the first
+       cycle after ``hresetn`` and a write in the first cycle after the core
+       reset, and a fresh stream exact after each reset.
+
+4. Coverage of the Design Review
+================================
+
+The table below gives the run that covers each finding of the design review
+(design review, table 2-1). B1 to B3 are covered by the layout checks.
+
+=======  ===================================================================
+Finding  Run
+=======  ===================================================================
+O1       ``workload`` and ``qpsk64``, every sample compared
+O2       ``sizes``, every ordered pair of sizes through the IFFT
+O3       ``strobe``, frame syncs in each core phase
+L1       ``hreset`` and ``reset_length``, access in the first cycle
+L2       ``table`` (access in the core reset), ``core_reset`` (access cut)
+L3       ``hreset`` and ``core_reset``, reset in each cycle of the handshake
+L4       ``band_enable`` (disable in mid-symbol), ``hreset`` (band running)
+L5       ``sizes``, size and prefix changes within one band
+R1       ``workload`` (CP 40, never-idle source)
+R2       ``strobe``, convergence from both ends of the range
+R3       ``saturation``
+R4       ``core_reset``, minimum-length reset in each core phase
+R5       ``band_enable``, enable while a symbol of the band is in the IFFT
+=======  ===================================================================
+
+5. Coverage of the Reset Requirements
+=====================================
+
+The requirements on resets are mapped to runs below.
+
+=======================================================  ======================================
+Requirement                                              Run
+=======================================================  ======================================
+each reset alone in mid-traffic                          ``core_reset``, ``hreset``
+access in the first cycle after each reset ends          ``core_reset``, ``hreset``,
+                                                         ``reset_length``
+each reset at its minimum length, alone and together     ``reset_length``, ``core_reset``
+from a random start state                                ``reset_length``
+in each cycle of a transfer between clocks               ``core_reset`` (four core phases,
+                                                         14 cycles of a table access),
+                                                         ``hreset`` (16 cycles)
+no port accepts a transfer while its logic is in reset   every run (section 1.2)
+=======================================================  ======================================
+
+6. Running
+==========
+
+``tests/run_bench.sh`` regenerates the cases and compares them, builds the
+testbench in Verilator and runs every run with ``+period_ns=0.941176``. It
+prints each verdict with its CPU time and the total, and fails above 40
+seconds. ``--simulator`` runs the same list in the four-state simulator
+through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
+(``build/bench`` by default) and ``BENCH_SEED`` the seed of the four-state
+runs. Names after the options select runs.
+
+7. Results
+==========
+
+The results below are from the RTL and reference model in the checkout at
+the time of writing, in Verilator 5.046 and in the four-state simulator with
+seed 1, with the period of 0.941176 ns.
+
+=============  ===========  =========  ============
+Run            Verilator    CPU (s)    Four-state
+=============  ===========  =========  ============
+workload       pass (2.0)   0.29       pass
+qpsk64         pass         0.05       pass
+sizes          pass         0.46       pass
+saturation     pass         0.16       pass
+underrun       pass         0.07       pass
+band_enable    pass         0.22       pass
+strobe         pass         0.35       pass
+table          pass         0.12       pass
+core_reset     pass         0.17       pass
+hreset         pass         0.13       pass
+reset_length   pass         0.04       pass
+=============  ===========  =========  ============
+
+The eleven runs took 2.1 s of CPU time together. Every run also passed in
+Verilator with random register start values (seeds 2, 3, 5 and 9) and all-ones
+start values (seeds 3 and 7), in the four-state simulator with a random
+two-state start (seeds 3 and 7), and in Verilator at core periods of 0.93 and
+0.95 ns.
+
+The following are not checked. A 64-point band mixed with a 512-point band
+ran dry in trials with a source ordered by playing time (UNDERRUNS of the
+64-point band between 40 and 227), so ``sizes`` leaves 64 points out of its
+mixed part, and the specification states no rate for such a mix. Scan shift
+and the test mode are not exercised here, and no run has been made on a
+synthesized netlist yet.
