@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dmx_back_end #(
-    parameter int FILTER_TAPS = 4
+    parameter int FILTER_TAPS = 3
 ) (
     input  logic         clk_core,
     input  logic         clk_div4,

@@ -5,7 +5,7 @@
 module dmx_bank_branch
     import dmx_bank_coefficients::*;
 #(
-    parameter int FILTER_TAPS = 4,
+    parameter int FILTER_TAPS = 3,
     parameter int BRANCH      = 0
 ) (
     input  logic                    clk,

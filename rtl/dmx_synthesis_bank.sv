@@ -5,7 +5,7 @@
 module dmx_synthesis_bank
     import dmx_bank_coefficients::*;
 #(
-    parameter int FILTER_TAPS = 4
+    parameter int FILTER_TAPS = 3
 ) (
     input  logic         clk,
     input  logic         reset,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module marietta_dmx #(
-    parameter int FILTER_TAPS = 4
+    parameter int FILTER_TAPS = 3
 ) (
     // Clocks, resets and test
     input  logic        clk_core,

@@ -21,6 +21,7 @@ BRANCH_WIDTH = 19
 
 TAPS_MIN = 3
 TAPS_MAX = 6
+FILTER_TAPS = 3
 BRANCHES = 8
 BANDS = 4
 
@@ -128,7 +129,7 @@ def branch_inputs(samples):
 class SynthesisBank:
     """Streaming bank. The first block pushed has index 0 (even)."""
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=FILTER_TAPS):
         if not TAPS_MIN <= taps <= TAPS_MAX:
             raise ValueError("FILTER_TAPS must be 3 to 6")
         self.taps = taps
@@ -153,7 +154,7 @@ class SynthesisBank:
         return block
 
 
-def synthesis_bank(streams, taps=4):
+def synthesis_bank(streams, taps=FILTER_TAPS):
     """streams: four lists of (I, Q), aligned per div4 cycle. Returns y[8m + r]."""
     bank = SynthesisBank(taps)
     out = []

@@ -69,7 +69,7 @@ def update_threshold(threshold, band_sum, final_sum, margin, step, minimum):
 # Whole back end
 # ----------------------------------------------------------------------------
 
-def transmit(streams, config, syncs=(), playing=None, taps=4):
+def transmit(streams, config, syncs=(), playing=None, taps=bank.FILTER_TAPS):
     """Converter stream for four band streams that start with the output stream.
 
     syncs holds the band sample indices at which a frame sync starts a new

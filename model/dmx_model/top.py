@@ -5,7 +5,7 @@
 from dataclasses import dataclass, field
 from typing import Dict, List, Optional
 
-from . import buffer, frontend, ifft, loop
+from . import bank, buffer, frontend, ifft, loop
 
 BANDS = 4
 SIZE_POINTS = (64, 128, 256, 512)
@@ -98,7 +98,7 @@ def transform(symbol):
 # Whole block
 # ----------------------------------------------------------------------------
 
-def run(payload, table, configs, tail=0, syncs=(), played=None, taps=4):
+def run(payload, table, configs, tail=0, syncs=(), played=None, taps=bank.FILTER_TAPS):
     """Converter pairs from the first dac_valid on.
 
     Every enabled band starts with its first symbol in the same div4 cycle,
