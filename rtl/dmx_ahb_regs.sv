@@ -355,15 +355,30 @@ module dmx_ahb_regs (
                 endcase
             end else begin
                 case (phase_address[1:0])
+                    // Bands are written through constant part-selects,
+                    // because Yosys writes a variable one on the left back as
+                    // a negative-offset select that Verilator reads as zero.
                     BAND_CONFIG: begin
-                        band_size[2*band_select +: 2] <= ahb_hwdata[1:0];
-                        band_cp[7*band_select +: 7]   <= ahb_hwdata[14:8];
+                        for (int band = 0; band < 4; band++) begin
+                            if (band_select == 2'(band)) begin
+                                band_size[2*band +: 2] <= ahb_hwdata[1:0];
+                                band_cp[7*band +: 7]   <= ahb_hwdata[14:8];
+                            end
+                        end
                     end
                     BAND_THRESHOLD: begin
-                        band_threshold[15*band_select +: 15] <= ahb_hwdata[14:0];
+                        for (int band = 0; band < 4; band++) begin
+                            if (band_select == 2'(band)) begin
+                                band_threshold[15*band +: 15] <= ahb_hwdata[14:0];
+                            end
+                        end
                     end
                     BAND_MARGIN: begin
-                        band_margin[24*band_select +: 24] <= ahb_hwdata[23:0];
+                        for (int band = 0; band < 4; band++) begin
+                            if (band_select == 2'(band)) begin
+                                band_margin[24*band +: 24] <= ahb_hwdata[23:0];
+                            end
+                        end
                     end
                     default: ;
                 endcase

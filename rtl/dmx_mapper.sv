@@ -425,12 +425,23 @@ module dmx_mapper (
     // Drop and short error counters
     // ------------------------------------------------------------------------
 
+    logic [15:0] band_drops;
+    logic [7:0]  band_short_errors;
+
+    assign band_drops        = st_drops[16*symbol_band +: 16];
+    assign band_short_errors = st_short_errors[8*symbol_band +: 8];
+
+    // Counters are written through constant part-selects, because Yosys
+    // writes a variable one on the left back as a select with a negative
+    // offset, which Verilator reads as zero.
     always_ff @(posedge clk) begin
         if (reset) begin
             st_drops <= '0;
-        end else if (withdraw) begin
-            if (st_drops[16*symbol_band +: 16] != 16'hffff) begin
-                st_drops[16*symbol_band +: 16] <= st_drops[16*symbol_band +: 16] + 16'd1;
+        end else if (withdraw && (band_drops != 16'hffff)) begin
+            for (int band = 0; band < 4; band++) begin
+                if (symbol_band == 2'(band)) begin
+                    st_drops[16*band +: 16] <= band_drops + 16'd1;
+                end
             end
         end
     end
@@ -438,9 +449,11 @@ module dmx_mapper (
     always_ff @(posedge clk) begin
         if (reset) begin
             st_short_errors <= '0;
-        end else if (short_now) begin
-            if (st_short_errors[8*symbol_band +: 8] != 8'hff) begin
-                st_short_errors[8*symbol_band +: 8] <= st_short_errors[8*symbol_band +: 8] + 8'd1;
+        end else if (short_now && (band_short_errors != 8'hff)) begin
+            for (int band = 0; band < 4; band++) begin
+                if (symbol_band == 2'(band)) begin
+                    st_short_errors[8*band +: 8] <= band_short_errors + 8'd1;
+                end
             end
         end
     end

@@ -88,9 +88,16 @@ module dmx_mapper_table (
     assign access_writes = (access_state == ACCESS_MODIFY) & access_write;
     assign read_issued   = read_request & ~(access_uses & (access_macro == read_macro));
 
+    // Every lane is written through a constant part-select. A variable
+    // part-select on the left is written back by Yosys as a select with a
+    // negative offset, which Verilator reads as zero.
     always_comb begin
         merged_word = access_word;
-        merged_word[16*access_lane +: 16] = {4'd0, access_entry};
+        for (int lane = 0; lane < 4; lane++) begin
+            if (access_lane == 2'(lane)) begin
+                merged_word[16*lane +: 16] = {4'd0, access_entry};
+            end
+        end
     end
 
     assign access_word = macro_read_data[access_macro];

@@ -134,12 +134,21 @@ module dmx_unpacker (
         end
     end
 
+    logic [7:0] band_long_errors;
+
+    assign band_long_errors = st_long_errors[8*symbol_band +: 8];
+
+    // Counters are written through constant part-selects, because Yosys
+    // writes a variable one on the left back as a select with a negative
+    // offset, which Verilator reads as zero.
     always_ff @(posedge clk) begin
         if (reset) begin
             st_long_errors <= '0;
-        end else if (long_now | long_late) begin
-            if (st_long_errors[8*symbol_band +: 8] != 8'hff) begin
-                st_long_errors[8*symbol_band +: 8] <= st_long_errors[8*symbol_band +: 8] + 8'd1;
+        end else if ((long_now | long_late) && (band_long_errors != 8'hff)) begin
+            for (int band = 0; band < 4; band++) begin
+                if (symbol_band == 2'(band)) begin
+                    st_long_errors[8*band +: 8] <= band_long_errors + 8'd1;
+                end
             end
         end
     end
