@@ -56,6 +56,7 @@ module dmx_back_end #(
     for (genvar band = 0; band < 4; band++) begin : g_clip
         dmx_band_clip u_clip (
             .clk        (clk_div4),
+            .reset      (reset_div4),
             .scan_en    (scan_en),
             .playing    (band_playing[band]),
             .threshold  (threshold[15*band +: 15]),

@@ -4,6 +4,7 @@
 
 module dmx_band_clip (
     input  logic        clk,
+    input  logic        reset,
     input  logic        scan_en,
     input  logic        playing,
     input  logic [14:0] threshold,
@@ -55,7 +56,9 @@ module dmx_band_clip (
 
     // The gate stays open until both the input and the output register are
     // zero, so the filter bank never keeps a stale sample of a stopped band.
-    assign clock_enable = playing | (|sample_in) | (|sample_out);
+    // It is open in reset too, so that the output register is cleared before
+    // its value decides the enable.
+    assign clock_enable = reset | playing | (|sample_in) | (|sample_out);
 
     dmx_clock_gate u_gate (
         .clk         (clk),
@@ -65,7 +68,11 @@ module dmx_band_clip (
     );
 
     always_ff @(posedge gated_clk) begin
-        sample_out <= {out_i, out_q};
+        if (reset) begin
+            sample_out <= '0;
+        end else begin
+            sample_out <= {out_i, out_q};
+        end
     end
 
 endmodule

@@ -67,7 +67,8 @@ module dmx_mapper (
     // Clock gate
     // ------------------------------------------------------------------------
 
-    assign gate_enable = (symbol_state != SYMBOL_IDLE) | group_valid | tbl_request | tbl_busy;
+    // Open in reset, so that gated registers with a reset are cleared.
+    assign gate_enable = reset | (symbol_state != SYMBOL_IDLE) | group_valid | tbl_request | tbl_busy;
 
     dmx_clock_gate u_gate (
         .clk         (clk),
