@@ -1,0 +1,35 @@
+# ============================================================================
+# tools.mk : command lines of the team's EDA tools
+# ============================================================================
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# gatesyn takes a script as its first word, with the rest in argv:
+# BUILD NETLIST SDC REPORT_DIR THREADS RTL_FILES..
+SYNTHESIZE     = gatesyn tools/synthesize.tcl
+
+# ============================================================================
+# Place and route
+# ============================================================================
+
+# laypnr reads OpenROAD Tcl; the flow scripts take their settings from the
+# DMX_* variables of the environment.
+LAYOUT         = laypnr -exit
+
+# ============================================================================
+# Simulation and equivalence
+# ============================================================================
+
+SIMULATE       = poppy sim
+
+# eqcheck against a reference from the RTL, with the synthesis stages as
+# hints: NETLIST STAGES WORK_DIR THREADS RTL_FILES..
+EQUIVALENCE    = bash tools/equivalence.sh
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+TOOL_VERSIONS  = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
