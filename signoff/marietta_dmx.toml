@@ -22,6 +22,18 @@ sdc  = ["constraints/marietta_dmx.func.sdc"]
 name = "shift"
 sdc  = ["constraints/marietta_dmx.shift.sdc"]
 
+# ---------------------------------------------------------------- ports
+
+# Drivers and loads of every port, and the test and reset ports that no
+# budget of the specification names. The converter, payload and AHB budgets
+# stand in the locked limits.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

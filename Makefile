@@ -1,0 +1,123 @@
+# ============================================================================
+# Makefile : Marietta-DMX build from RTL through global placement
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+PYTHON  ?= python3
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC   := constraints/marietta_dmx.func.sdc
+SIGNOFF    ?= signoff/marietta_dmx.toml
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
+                     flow/power_grid.tcl flow/pins.tcl flow/clock_cells.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+
+SYNTH_DIR     := $(BUILD)/synth
+UNITS_DIR     := $(BUILD)/synth_units
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR     := $(BUILD)/place
+
+.PHONY: all synth synth-units floorplan place ci-flow check-floorplan early equivalence versions clean FORCE
+
+all: place
+
+synth:       $(SYNTH_DIR)/marietta_dmx.v
+synth-units: $(UNITS_DIR)/units.rpt
+floorplan:   $(FLOORPLAN_DIR)/marietta_dmx.odb
+place:       $(PLACE_DIR)/marietta_dmx.odb
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# Each stage depends on a stamp that holds the hashes of its inputs. The
+# stamp is rewritten only when a hash changes, so a stage reruns when the
+# content of an input changes and never for a date alone. A stage that
+# follows another hashes that stage's stamp in place of its database.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synthesize.tcl)
+
+$(UNITS_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synthesize.tcl)
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/marietta_dmx.v FORCE
+	$(call stamp,$(SYNTH_DIR)/marietta_dmx.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS))
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha256 $(FUNC_SDC) $(PLACE_SCRIPTS))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(SYNTH_DIR)/marietta_dmx.v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTHESIZE) flat $@ $(FUNC_SDC) $(SYNTH_DIR) $(THREADS) $(RTL) > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
+	@cat $(SYNTH_DIR)/thresholds.rpt
+
+# The unit borders are kept in this build only, to count each unit's cells.
+$(UNITS_DIR)/units.rpt: $(UNITS_DIR)/inputs.sha256
+	$(SYNTHESIZE) units $(UNITS_DIR)/marietta_dmx.v $(FUNC_SDC) $(UNITS_DIR) $(THREADS) $(RTL) \
+	    > $(UNITS_DIR)/synthesis.log 2>&1 || { tail -20 $(UNITS_DIR)/synthesis.log; exit 1; }
+	@cat $@
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+$(FLOORPLAN_DIR)/marietta_dmx.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	DMX_NETLIST=$(SYNTH_DIR)/marietta_dmx.v DMX_SDC=$(FUNC_SDC) DMX_OUTPUT=$(FLOORPLAN_DIR) \
+	DMX_THREADS=$(THREADS) $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(core|scan):' $(FLOORPLAN_DIR)/floorplan.log
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
+	DMX_INPUT=$(FLOORPLAN_DIR) DMX_SDC=$(FUNC_SDC) DMX_OUTPUT=$(PLACE_DIR) DMX_REPORTS=$(PLACE_DIR) \
+	DMX_THREADS=$(THREADS) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@grep -E '^(scan|check):' $(PLACE_DIR)/place.log
+	@cat $(PLACE_DIR)/clock_slack.rpt
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/marietta_dmx.def --flow flow
+
+early: place
+	signoff run $(SIGNOFF) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
+	    --out $(BUILD)/signoff/marietta_dmx.early
+
+# The placed netlist, scan chains and all, against the RTL in functional mode
+equivalence: place
+	$(EQUIVALENCE) $(PLACE_DIR)/marietta_dmx.v $(SYNTH_DIR)/stages $(BUILD)/equivalence $(THREADS) $(RTL) \
+	    > $(BUILD)/equivalence.log 2>&1 || { tail -5 $(BUILD)/equivalence.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence.log
+
+# The flow through global placement fails on an unconstrained endpoint or a
+# name that matches nothing (early sign-off), on an unconnected supply pin
+# (the placement checks) and on an illegal macro (the floorplan check).
+ci-flow: place check-floorplan early
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence

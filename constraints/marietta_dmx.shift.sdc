@@ -1,0 +1,72 @@
+# ============================================================================
+# marietta_dmx.shift.sdc : scan shift mode constraints
+# ============================================================================
+
+# Times in ps, capacitances in fF (the ASAP7 library units).
+
+# ============================================================================
+# Scan clock
+# ============================================================================
+
+# Both clock multiplexers select this clock, and the divider gates are held
+# open, so every register shifts on it.
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have a typical view only, so their arcs carry twice the OCV.
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode selects the scan clock at both clock multiplexers and opens the
+# divider gates.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift mode puts every scan flop on its scan input and opens every
+# functional clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ============================================================================
+# Tester ports
+# ============================================================================
+
+# The tester drives and samples every port on the scan clock, with a fifth
+# of the period outside the block. The functional clock ports are stopped at
+# the clock multiplexers, and their input delay only keeps them constrained.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+set tester_inputs [get_ports {scan_in[*] scan_en test_mode rst_core_n hresetn clk_core hclk
+    pl_data[*] pl_band[*] pl_sos pl_valid dac_strobe[*] dac_level[*]
+    ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]
+set_input_delay  {*}$outside -max 2000.0 $tester_inputs
+set_input_delay  {*}$outside -min 0.0    $tester_inputs
+set_output_delay {*}$outside -max 2000.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0    [all_outputs]

@@ -1,0 +1,63 @@
+# ============================================================================
+# place.tcl : global placement, scan stitch, placement again
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(DMX_INPUT)/marietta_dmx.odb
+read_sdc $::env(DMX_SDC)
+set_routing_layers -signal M1-M7 -clock M4-M7
+
+set reports $::env(DMX_REPORTS)
+file mkdir $reports
+
+# ============================================================================
+# First placement
+# ============================================================================
+
+global_placement -timing_driven -density 0.60
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ============================================================================
+# Second placement
+# ============================================================================
+
+global_placement -incremental -timing_driven -density 0.60
+
+# Global placement stops at 10% overflow, which leaves cells over macros
+# and halos. They are put on rows here, so the checks below see legal places.
+detailed_placement
+check_placement
+
+# ============================================================================
+# Timing at SS, estimated wires, ideal clocks
+# ============================================================================
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -format slack_only > $reports/clock_slack.rpt
+foreach clock {clk_core clk_div2 clk_div4 hclk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 10 \
+        -fields {fanout capacitance slew} -digits 1 > $reports/paths_$clock.rpt
+}
+report_tns -digits 1 > $reports/tns.rpt
+report_wns -digits 1 >> $reports/tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+check_setup -verbose > $reports/check_setup.rpt
+
+# ============================================================================
+# Checks and results
+# ============================================================================
+
+source [file dirname [info script]]/checks.tcl
+
+set output $::env(DMX_OUTPUT)
+file mkdir $output
+write_db  $output/marietta_dmx.odb
+write_def $output/marietta_dmx.def
+write_verilog $output/marietta_dmx.v
