@@ -12,6 +12,7 @@ include tools/tools.mk
 
 RTL        := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC   := constraints/marietta_dmx.func.sdc
+SHIFT_SDC  := constraints/marietta_dmx.shift.sdc
 SIGNOFF    ?= signoff/marietta_dmx.toml
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
@@ -23,7 +24,7 @@ UNITS_DIR     := $(BUILD)/synth_units
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-.PHONY: all synth synth-units floorplan place ci-flow check-floorplan early equivalence versions clean FORCE
+.PHONY: all synth synth-units floorplan place ci ci-flow function check-floorplan early equivalence versions clean FORCE
 
 all: place
 
@@ -116,8 +117,19 @@ equivalence: place
 # (the placement checks) and on an illegal macro (the floorplan check).
 ci-flow: place check-floorplan early
 
+# Sign-off's function checks on the RTL and the testbench
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/signoff/marietta_dmx.function
+
+# The landing checks: function, the flow through global placement, and the
+# placed netlist proved equal to the RTL
+ci: function ci-flow equivalence
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence
+
+include flow/late.mk

@@ -88,7 +88,11 @@ set ifft  [find_macros {^u_ifft\.}]
 set first_line [lindex [lmap inst $ifft { expr {[string match *stage1* [$inst getName]] ? $inst : [continue]} }] 0]
 set second_lines [lmap inst $ifft { expr {[string match *stage2* [$inst getName]] ? $inst : [continue]} }]
 
+# The FIFO and the first IFFT line share a wider channel, because both
+# macros bring all their pins into it and 12 um left the router markers.
+set channel 20.0
 set x [place_pair {*}$fifo $first_line $core_x0 south]
+set channel 12.0
 set x [place_pair {*}$second_lines $x south]
 set south_gap_x0 $x
 

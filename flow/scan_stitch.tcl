@@ -266,7 +266,7 @@ proc build_level {net level fanout} {
             set cluster [lrange $column $first [expr {$first + $fanout - 1}]]
             set name "scan_enable_tree_${level}_$count"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $branch
             set x_sum 0

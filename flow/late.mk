@@ -1,0 +1,126 @@
+# ============================================================================
+# late.mk : clock trees to GDS, and the project's own checks
+# ============================================================================
+
+# Included by the Makefile, whose BUILD, THREADS, PYTHON, LAYOUT, FUNC_SDC,
+# SHIFT_SDC, SYNTH_DIR, PLACE_DIR and stamp this file uses. Each stage reads
+# the database of the one before and saves its own database and DEF.
+
+CTS_DIR    := $(BUILD)/cts
+ROUTE_DIR  := $(BUILD)/route
+ECO_DIR    := $(BUILD)/eco
+FINAL_DIR  := $(BUILD)/final
+CHECKS_DIR := $(BUILD)/checks
+
+TIMER       ?= sta -no_init -exit
+VIEWER      ?= openroad -no_init -exit
+LATE_COMMON := flow/setup.tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+.PHONY: cts route eco finish gds picture checks \
+        clock-report vt-share utilization scan-shift reset-synth reset-final clean-late
+
+cts:     $(CTS_DIR)/marietta_dmx.odb
+route:   $(ROUTE_DIR)/marietta_dmx.odb
+eco:     $(ECO_DIR)/marietta_dmx.odb
+finish:  $(FINAL_DIR)/marietta_dmx.odb
+gds:     $(FINAL_DIR)/marietta_dmx.gds
+picture: $(BUILD)/picture/marietta_dmx.png
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(PLACE_DIR)/inputs.sha256 $(LATE_COMMON) flow/cts.tcl)
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(CTS_DIR)/inputs.sha256 $(LATE_COMMON) flow/route.tcl)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 $(LATE_COMMON) flow/eco.tcl)
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(ECO_DIR)/inputs.sha256 $(LATE_COMMON) flow/finish.tcl)
+
+$(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(FINAL_DIR)/inputs.sha256 flow/gds.py)
+
+$(BUILD)/picture/inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(FINAL_DIR)/inputs.sha256 flow/picture.tcl)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# DMX_INPUT DMX_OUTPUT SCRIPT
+define layout_stage
+	DMX_INPUT=$(1) DMX_OUTPUT=$(2) DMX_REPORTS=$(2) DMX_SDC=$(FUNC_SDC) DMX_SHIFT_SDC=$(SHIFT_SDC) \
+	DMX_THREADS=$(THREADS) $(LAYOUT) $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
+	    || { tail -20 $(2)/$(basename $(notdir $(3))).log; exit 1; }
+endef
+
+$(CTS_DIR)/marietta_dmx.odb: $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,$(PLACE_DIR),$(CTS_DIR),flow/cts.tcl)
+	@grep -E '^(cts:|worst slack)' $(CTS_DIR)/cts.log
+
+$(ROUTE_DIR)/marietta_dmx.odb: $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,$(CTS_DIR),$(ROUTE_DIR),flow/route.tcl)
+	@grep -E '^route:|Violations left|DRT-9910' $(ROUTE_DIR)/route.log || true
+
+$(ECO_DIR)/marietta_dmx.odb: $(ECO_DIR)/inputs.sha256
+	$(call layout_stage,$(ROUTE_DIR),$(ECO_DIR),flow/eco.tcl)
+	@grep -E '^eco:' $(ECO_DIR)/eco.log
+
+$(FINAL_DIR)/marietta_dmx.odb: $(FINAL_DIR)/inputs.sha256
+	$(call layout_stage,$(ECO_DIR),$(FINAL_DIR),flow/finish.tcl)
+	@grep -E '^(finish:|worst slack)' $(FINAL_DIR)/finish.log
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+
+# The macros have no layout of their own and stay empty cells.
+$(FINAL_DIR)/marietta_dmx.gds: $(FINAL_DIR)/gds_inputs.sha256
+	$(PYTHON) flow/gds.py --def $(FINAL_DIR)/marietta_dmx.def --output $@ --allow-empty 'fake.*' \
+	    > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(FINAL_DIR)/gds.log
+
+$(BUILD)/picture/marietta_dmx.png: $(BUILD)/picture/inputs.sha256
+	QT_QPA_PLATFORM=offscreen DMX_DEF=$(FINAL_DIR)/marietta_dmx.def DMX_PICTURE=$@ \
+	    $(VIEWER) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture/picture.log; exit 1; }
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+checks: clock-report vt-share utilization scan-shift reset-synth reset-final
+
+clock-report: finish
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in slow fast; do \
+	    DMX_CORNER=$$corner DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef \
+	    DMX_SDC=$(FUNC_SDC) $(TIMER) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
+	    grep -q '^Clock trees' $(CHECKS_DIR)/clock_$$corner.log || tail -5 $(CHECKS_DIR)/clock_$$corner.log; \
+	    sed -n '/^Clock trees/,$$p' $(CHECKS_DIR)/clock_$$corner.log; \
+	done; exit $$status
+
+vt-share: finish
+	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/marietta_dmx.v
+
+utilization: $(PLACE_DIR)/marietta_dmx.odb
+	@mkdir -p $(CHECKS_DIR)
+	@DMX_INPUT=$(PLACE_DIR) $(LAYOUT) scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1; \
+	    status=$$?; grep -v '^\[\|^read \|^wrote \|generated-by' $(CHECKS_DIR)/utilization.log; exit $$status
+
+scan-shift: finish
+	tests/scan/run.sh $(FINAL_DIR)/marietta_dmx.v $(CHECKS_DIR)/scan
+
+reset-synth: $(SYNTH_DIR)/marietta_dmx.v
+	tests/reset/run.sh $(SYNTH_DIR)/marietta_dmx.v $(CHECKS_DIR)/reset_synth
+
+reset-final: finish
+	tests/reset/run.sh $(FINAL_DIR)/marietta_dmx.v $(CHECKS_DIR)/reset_final
+
+clean-late:
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(CHECKS_DIR) $(BUILD)/picture

@@ -1,0 +1,26 @@
+# ============================================================================
+# picture.tcl : small layout picture from the final DEF
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DMX_DEF)
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Fill and the supply grid are hidden, so that cells, macros and signal
+# wires show at this size.
+save_image -width 1200 \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(DMX_PICTURE)

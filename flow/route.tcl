@@ -1,0 +1,81 @@
+# ============================================================================
+# route.tcl : global route, repair, antennas, detailed route
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(DMX_INPUT)/marietta_dmx.odb
+source [file dirname [info script]]/scenes.tcl
+
+set reports $::env(DMX_REPORTS)
+file mkdir $reports
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+# M1 carries the cell pins, so the router is kept to a small share of it
+# and takes the rest of the signals on M2 to M7.
+set_routing_layers -signal M1-M7 -clock M4-M7
+set_global_routing_layer_adjustment M1    0.80
+set_global_routing_layer_adjustment M2-M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The router stops with an error on overflow, so a congested die never
+# reaches detailed routing.
+global_route -congestion_iterations 100 \
+    -congestion_report_file $reports/congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -format slack_only > $reports/slack_global.rpt
+report_checks -path_delay min -format slack_only >> $reports/slack_global.rpt
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+set hold_margin 10.0
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold  -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -format slack_only > $reports/slack_repaired.rpt
+report_checks -path_delay min -format slack_only >> $reports/slack_repaired.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The ASAP7 technology LEF has no antenna rules and the kit no diode, so
+# the check runs for its record and must find nothing.
+set antenna_violations [check_antennas -report_file $reports/antenna_global.rpt]
+puts "route: $antenna_violations antenna violations on global routes"
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set output $::env(DMX_OUTPUT)
+file mkdir $output
+write_db  $output/marietta_dmx.odb
+write_def $output/marietta_dmx.def

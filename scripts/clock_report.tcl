@@ -1,0 +1,205 @@
+# ============================================================================
+# clock_report.tcl : insertion delay, skew and crossing mismatch
+# ============================================================================
+
+# Run in OpenSTA, one corner per session:
+#   DMX_CORNER=slow|fast DMX_NETLIST=.. DMX_SPEF=.. DMX_SDC=.. sta -no_init -exit clock_report.tcl
+# Prints one table and exits with 1 on a miss or when it cannot run.
+
+# Targets of the specification, in ps
+set insertion_target [dict create clk_core 350.0 clk_div2 420.0 clk_div4 420.0]
+set skew_limit      80.0
+set mismatch_limit  50.0
+set related_clocks  {clk_core clk_div2 clk_div4}
+set clocks          {clk_core clk_div2 clk_div4 hclk}
+
+proc fail {message} {
+    puts "clock_report: $message"
+    exit 1
+}
+
+foreach name {DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+foreach name {DMX_NETLIST DMX_SPEF DMX_SDC} {
+    if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
+}
+set corner $::env(DMX_CORNER)
+switch -- $corner {
+    slow    { set process SS }
+    fast    { set process FF }
+    default { fail "corner $corner is neither slow nor fast" }
+}
+
+# ============================================================================
+# Design at one corner
+# ============================================================================
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+    foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
+                       AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
+        lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+    }
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    lappend libraries $lib_dir/$macro.lib
+}
+
+if {[catch {
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_verilog $::env(DMX_NETLIST)
+    link_design marietta_dmx
+    set ::clock_tree_built 1
+    read_sdc $::env(DMX_SDC)
+    read_spef $::env(DMX_SPEF)
+} message]} {
+    fail "cannot load the design ($message)"
+}
+
+# The trees are measured as built, so the OCV derates of the constraints
+# are taken off. Arrivals count from the clk_core port, the divided clocks'
+# source latency through the divider gates included.
+unset_timing_derate
+
+# ============================================================================
+# Arrivals per domain
+# ============================================================================
+
+# The core clock also reaches the divided registers through the divider
+# gates, so a register belongs to the divided clock when it has one.
+set divided_pins {}
+foreach clock $clocks {
+    set pins_of($clock) [all_registers -clock [get_clocks $clock] -clock_pins -rise_clock [get_clocks $clock]]
+    if {$clock in {clk_div2 clk_div4}} {
+        foreach pin $pins_of($clock) { dict set divided_pins [get_full_name $pin] 1 }
+    }
+}
+set core_pins {}
+foreach pin $pins_of(clk_core) {
+    if {![dict exists $divided_pins [get_full_name $pin]]} { lappend core_pins $pin }
+}
+set pins_of(clk_core) $core_pins
+
+set misses 0
+puts ""
+puts "Clock trees at the $corner corner ($process), extracted parasitics, in ps"
+puts ""
+puts [format "%-10s %9s %9s %9s %9s %9s %9s  %s" domain registers earliest latest mean skew target result]
+
+foreach clock $clocks {
+    set pins $pins_of($clock)
+    if {![llength $pins]} { fail "no register is clocked by $clock" }
+    set earliest inf
+    set latest  -inf
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        dict set arrival_of $clock [file dirname [get_full_name $pin]] $arrival
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest   [expr {max($latest, $arrival)}]
+        set sum [expr {$sum + $arrival}]
+    }
+    set skew [expr {$latest - $earliest}]
+    set result pass
+    set target -
+    if {$skew > $skew_limit} { set result "FAIL skew" }
+    if {[dict exists $insertion_target $clock]} {
+        set target [format %.0f [dict get $insertion_target $clock]]
+        if {$latest > [dict get $insertion_target $clock]} { set result "FAIL insertion" }
+    }
+    if {$result ne "pass"} { incr misses }
+    puts [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f %9s  %s" $clock [llength $pins] \
+        $earliest $latest [expr {$sum / [llength $pins]}] $skew $target $result]
+}
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Every register that captures from another related clock is compared with
+# each register of that clock in its fan-in cone.
+puts ""
+puts [format "%-22s %9s %9s %9s %9s  %s" crossing endpoints launches mismatch limit result]
+puts "(clock gate enables and scan inputs are left out and counted under each line)"
+
+foreach launch $related_clocks {
+    foreach capture $related_clocks {
+        if {$launch eq $capture} continue
+        # The path objects do not outlive the next timing query, so their
+        # pins are taken out first.
+        set endpoints {}
+        foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                              -group_path_count 1000000 -endpoint_path_count 1] {
+            lappend endpoints [list [get_property $path_end endpoint] [get_property $path_end endpoint_clock_pin]]
+        }
+        set worst 0.0
+        set worst_pair ""
+        set pairs 0
+        set measured 0
+        set gates 0
+        set ports 0
+        set unmeasured 0
+        foreach endpoint $endpoints {
+            lassign $endpoint data_pin clock_pin
+
+            # Clock gate enables are not register crossings.
+            set end [file dirname [get_full_name $clock_pin]]
+            if {![dict exists $arrival_of $capture $end]} {
+                incr gates
+                continue
+            }
+            set capture_arrival [dict get $arrival_of $capture $end]
+            set launches 0
+            foreach cell [get_fanin -to $data_pin -flat -startpoints_only -only_cells] {
+                set start [get_full_name $cell]
+                if {![dict exists $arrival_of $launch $start]} continue
+                incr launches
+                set mismatch [expr {abs([dict get $arrival_of $launch $start] - $capture_arrival)}]
+                if {$mismatch > $worst} {
+                    set worst $mismatch
+                    set worst_pair [format "%s (%.1f) -> %s (%.1f)" $start \
+                        [dict get $arrival_of $launch $start] $end $capture_arrival]
+                }
+            }
+            # A scan input is timed against the core clock at its port,
+            # which launches from no register.
+            if {!$launches} {
+                set from_port 0
+                foreach pin [get_fanin -to $data_pin -flat -startpoints_only] {
+                    if {[string first / [get_full_name $pin]] < 0} { set from_port 1 }
+                }
+                if {$from_port} {
+                    incr ports
+                } else {
+                    if {$unmeasured < 5} { puts "    no $launch register found ahead of $end" }
+                    incr unmeasured
+                }
+                continue
+            }
+            incr measured
+            incr pairs $launches
+        }
+        set result pass
+        if {!$measured} { set result none }
+        if {$worst > $mismatch_limit} { set result FAIL }
+        if {$unmeasured} { set result "FAIL unmeasured" }
+        if {[string match FAIL* $result]} { incr misses }
+        puts [format "%-22s %9d %9d %9.1f %9.0f  %s" "$launch -> $capture" $measured \
+            $pairs $worst $mismatch_limit $result]
+        if {$worst_pair ne ""} { puts "    worst: $worst_pair" }
+        if {$gates || $ports} { puts "    $gates clock gate enables and $ports scan inputs left out" }
+        if {$unmeasured} { puts "    $unmeasured endpoints without a measured launch register" }
+    }
+}
+
+puts ""
+if {$misses} {
+    puts "clock_report: $misses misses at the $corner corner"
+    exit 1
+}
+puts "clock_report: all targets met at the $corner corner"
+exit 0
