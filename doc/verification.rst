@@ -114,6 +114,14 @@ symbols of a disabled band, 1,200 bytes in all. Those cannot enter the
 896-byte payload FIFO before the symbol ahead of them has left it, so the
 symbol has been started when the change is written.
 
+The third loop case (``loop_margin``) sets the band margins from the first
+frame, whose totals come before any decision and so do not depend on the
+margins. The margin of band 0 is S_0 - 1 and that of band 2 is S_2, so the
+first decision lowers band 0 and leaves band 2. An error of one in
+floor(E_f / 4), in either direction, then moves exactly one of the two
+thresholds, and the converter stream differs from pair 181 on. The
+generator refuses the case if the first decision is not split.
+
 The frame sync of a strobe is placed from the specification's figures only.
 The first pair of a stream leaves the ports 30 core cycles after the div4
 edge that presents band sample 0 (section 4.6.1), and a strobe in core phase
@@ -181,13 +189,19 @@ keeps the rules of section 1.2.
        fresh model run.
    * - ``strobe``
      - Bands 0 and 2 at 256 points, loop on, 32-sample frames, step 255,
-       thresholds starting at 32,767, then after a core reset at 256. Eight
-       frame syncs in the four core phases, two with a watermark clear, and
-       eight converter levels.
+       thresholds starting at 32,767, then after a core reset at 256, then
+       after another at 6,000 with the margins of section 2. Eight frame
+       syncs in the four core phases, two with a watermark clear, and eight
+       converter levels. After each part, a watermark clear held in every
+       core cycle with a level that depends on the core phase, then band 2
+       disabled while band 0 plays on in underrun.
      - 23,136 pairs exact in each part, which fixes the loop latency (D = 12)
        and the frame restart. THRESHOLD_NOW read 12 times must step
        through the model's thresholds. CONVERTER strobe count and
-       watermarks. FRAME_COUNT above 100.
+       watermarks. FRAME_COUNT above 100. With the clear held, both
+       watermarks read the level of core phase 1, registered at core edge
+       E - 2 (specification, section 4.6.2). THRESHOLD_NOW of the stopped
+       band 2 reads its BAND_THRESHOLD.
    * - ``table``
      - Table writes and read-back with no symbol in flight, then bands 0
        and 1 at 256 points while entries in use are read back, 40 entries
@@ -290,24 +304,25 @@ seed 1, with the period of 0.941176 ns.
 =============  ===========  =========  ============
 Run            Verilator    CPU (s)    Four-state
 =============  ===========  =========  ============
-workload       pass (2.0)   0.29       pass
+workload       pass (2.0)   0.31       pass
 qpsk64         pass         0.05       pass
-sizes          pass         0.46       pass
-saturation     pass         0.16       pass
-underrun       pass         0.07       pass
-band_enable    pass         0.22       pass
-strobe         pass         0.35       pass
-table          pass         0.12       pass
-core_reset     pass         0.17       pass
-hreset         pass         0.13       pass
-reset_length   pass         0.04       pass
+sizes          pass         0.45       pass
+saturation     pass         0.07       pass
+underrun       pass         0.04       pass
+band_enable    pass         0.10       pass
+strobe         pass         0.22       pass
+table          pass         0.11       pass
+core_reset     pass         0.13       pass
+hreset         pass         0.11       pass
+reset_length   pass         0.03       pass
 =============  ===========  =========  ============
 
-The eleven runs took 2.1 s of CPU time together. Every run also passed in
+The eleven runs took 1.6 s of CPU time together. Every run also passed in
 Verilator with random register start values (seeds 2, 3, 5 and 9) and all-ones
 start values (seeds 3 and 7), in the four-state simulator with a random
 two-state start (seeds 3 and 7), and in Verilator at core periods of 0.93 and
-0.95 ns.
+0.95 ns. Those variants were last repeated for ``strobe`` alone, after its
+third part and its watermark and stopped-band checks were added.
 
 The following are not checked. A 64-point band mixed with a 512-point band
 ran dry in trials with a source ordered by playing time (UNDERRUNS of the
@@ -315,3 +330,42 @@ ran dry in trials with a source ordered by playing time (UNDERRUNS of the
 mixed part, and the specification states no rate for such a mix. Scan shift
 and the test mode are not exercised here, and no run has been made on a
 synthesized netlist yet.
+
+8. Mutation Check
+=================
+
+The mutation check of sign-off draws 30 mutants over all modules and 20 more
+in control logic, with the default seed, and needs 26 and 14 of them caught.
+The counts of caught mutants below are from the RTL in the checkout, before
+and after the third ``strobe`` part and its two checks were added. The draw
+is the same in both.
+
+=====================  ======  =====  =========  =================
+Draw                   Before  After  Survivors  Proved equivalent
+=====================  ======  =====  =========  =================
+All modules (30)       26      28     2          1, replaced
+Control logic (20)     19      20     0          5, replaced
+=====================  ======  =====  =========  =================
+
+The three mutants caught only after the change all fail ``strobe``, each
+at one of the new checks. A stuck ``band_playing`` of band 2 keeps the
+threshold that the loop made after the band stops, where BAND_THRESHOLD is
+expected. An inverted bit 2 of the frame carry of the final excess sum
+moves floor(E_f / 4) by one, which flips one of the first decisions of
+``loop_margin``. A watermark snapshot taken outside core phase 3 shows the
+level of core phase 0 instead of phase 1.
+
+Two mutants of the all-modules draw survive, and no test can reach either.
+
+* ``dmx_egress``, the constant loaded into ``early_magnitude`` while the
+  block is not valid, bit 0 inverted. The magnitude of 1 becomes an excess
+  only with a final clip limit of 0, and even then it is never summed into
+  a frame. A frame lies within ``tx_active``, and its first and last tags
+  travel with valid blocks only, so every cycle between them carries a
+  valid block.
+* ``dmx_ifft_commutator_64``, the reset value of the delay-line address,
+  bit 5 inverted. The read address leads the write address by one in every
+  cycle, so the delay stays 64 cycles from any start address. Only the
+  words read in the first 64 cycles after a reset change. No symbol uses
+  them, because the first symbol after a reset passes the 128-word delay
+  line of the first stage before it reaches the second.

@@ -531,15 +531,14 @@ def case_band_restart():
 # Converter strobe, frames and the budget loop
 # ----------------------------------------------------------------------------
 
-def loop_case(name, threshold, seed):
+def loop_stream(threshold, margins, seed):
     config = BlockConfig(frame_length=32, final_clip=800, step=255, minimum=256, loop_enable=True)
-    config.bands[0] = BandConfig(enable=True, size=2, cp=16, threshold=threshold, margin=3000)
-    config.bands[2] = BandConfig(enable=True, size=2, cp=16, threshold=threshold, margin=6000)
+    config.bands[0] = BandConfig(enable=True, size=2, cp=16, threshold=threshold, margin=margins[0])
+    config.bands[2] = BandConfig(enable=True, size=2, cp=16, threshold=threshold, margin=margins[1])
     table = make_table(51, [6, 8], gain_range=(150, 255), bands=(0, 2))
     order = [0, 2] * 22
     configs = [config] * len(order)
     payload = build_stream(order, table, configs, seed)
-    check_no_underrun(order, configs, payload, name, margin=32)
 
     # Frame syncs in every core phase, some with a watermark clear.
     strobes = []
@@ -554,6 +553,12 @@ def loop_case(name, threshold, seed):
         index += 389 + 37 * number
 
     result = top.run(payload, table, config, syncs=syncs)
+    return config, table, order, payload, strobes, levels, result
+
+
+def loop_case(name, threshold, seed, margins=(3000, 6000)):
+    config, table, order, payload, strobes, levels, result = loop_stream(threshold, margins, seed)
+    check_no_underrun(order, [config] * len(order), payload, name, margin=32)
     shortest = min(result.band_lengths[b] for b in bands_of(config))
     pairs = result.pairs[:4 * (shortest - 200)]
     info = counter_info(result, underruns=0)
@@ -569,6 +574,7 @@ def loop_case(name, threshold, seed):
     first = result.transmission.thresholds[0]
     last = result.transmission.thresholds[-1]
     print(f"  thresholds {first[0]}, {first[2]} after the first frame, {last[0]}, {last[2]} at the end")
+    return result
 
 
 def case_loop_top():
@@ -577,6 +583,23 @@ def case_loop_top():
 
 def case_loop_bottom():
     loop_case("loop_bottom", 256, 102)
+
+
+def case_loop_margin():
+    """The margins sit at the totals S_b of the first frame, one below for
+    band 0 and equal for band 2. The first decision then goes one way for
+    band 0 and the other for band 2, so an error of one in floor(E_f / 4)
+    moves exactly one of the two thresholds. The first frame comes before
+    any decision, so its totals do not depend on the margins."""
+    threshold = 6000
+    probe = loop_stream(threshold, (0, 0), 103)[-1].transmission
+    quarter = probe.final_sums[0] >> 2
+    totals = [probe.band_sums[0][b] + quarter for b in (0, 2)]
+    result = loop_case("loop_margin", threshold, 103, margins=(totals[0] - 1, totals[1]))
+    first = result.transmission.thresholds[0]
+    if first[0] == threshold or first[2] != threshold:
+        raise SystemExit("loop_margin: the first decision is not split between bands 0 and 2")
+    print(f"  margins {totals[0] - 1}, {totals[1]} from a first frame of E_f {probe.final_sums[0]}")
 
 
 # ----------------------------------------------------------------------------
@@ -631,6 +654,7 @@ CASES = {
     "band_restart": case_band_restart,
     "loop_top": case_loop_top,
     "loop_bottom": case_loop_bottom,
+    "loop_margin": case_loop_margin,
     "traffic": case_traffic,
     "long_symbol": case_long_symbol,
 }

@@ -338,13 +338,27 @@ module marietta_dmx_tb;
     // Converter inputs
     // ========================================================================
 
+    // A level per core phase, with the watermark clear held, makes the
+    // snapshot show which phase it was taken in.
+    bit         phase_levels = 1'b0;
+    logic [4:0] phase_level [4] = '{5'd21, 5'd6, 5'd27, 5'd13};
+
     always @(posedge clk_core) begin
         #(u_source.DRIVE_NS);
         if (converter_noise) begin
             dac_strobe = 3'($urandom);
             dac_level  = 5'($urandom);
+        end else if (phase_levels) begin
+            dac_strobe = 3'b010;
+            dac_level  = phase_level[core_phase()];
         end
     end
+
+    // Core phase of the cycle that follows the last core edge, counted from
+    // the start of the stream as the strobes are
+    function automatic int core_phase();
+        return int'((u_monitor.edges - u_monitor.start_edge + FIRST_PAIR_CYCLES) % 4);
+    endfunction
 
     // ========================================================================
     // Register access
@@ -860,6 +874,9 @@ module marietta_dmx_tb;
         u_monitor.disarm();
         core_reset(6, 0.2);
         loop_segment("loop_bottom", 1'b0);
+        u_monitor.disarm();
+        core_reset(6, 0.2);
+        loop_segment("loop_margin", 1'b0);
     endtask
 
     task automatic loop_segment(input string name, input bit with_table);
@@ -890,6 +907,35 @@ module marietta_dmx_tb;
         read_register(FRAME_COUNT, value);
         check(value[15:0] > 16'd100, $sformatf("FRAME_COUNT %0d after the stream", value[15:0]));
         follow_thresholds(2, 1, 0.0);
+        snapshot_phase();
+        stopped_threshold();
+    endtask
+
+    // The watermark snapshot taken at div4 edge E holds the level registered
+    // at core edge E - 2, which is the level driven in core phase 1.
+    task automatic snapshot_phase();
+        logic [4:0] level;
+        level        = phase_level[1];
+        phase_levels = 1'b1;
+        repeat (16) @(posedge clk_core);
+        expect_register(CONVERTER, {19'h0, level, 3'h0, level}, 32'h0000_1F1F);
+        phase_levels = 1'b0;
+        @(posedge clk_core);
+        #(u_source.DRIVE_NS);
+        dac_strobe = 3'd0;
+        dac_level  = 5'd9;
+    endtask
+
+    // Band 2 is stopped while band 0 plays on in underrun. A band that does
+    // not play takes its threshold from BAND_THRESHOLD again, whatever the
+    // loop made of it.
+    task automatic stopped_threshold();
+        logic [31:0] configured;
+        write_register(BAND_ENABLE, 32'h1);
+        wait_configured();
+        read_register(BAND_THRESHOLD + 16'd32, configured);
+        #(200.0);
+        expect_register(THRESHOLD_NOW + 16'd32, configured, 32'h7FFF);
     endtask
 
     // ------------------------------------------------------------------------
