@@ -12,6 +12,14 @@ set reports $::env(DMX_REPORTS)
 file mkdir $reports
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Each input port drives one buffer, so the block's edge shows one known load
+# whatever logic the port feeds.
+buffer_ports -inputs
+
+# ============================================================================
 # First placement
 # ============================================================================
 

@@ -62,3 +62,54 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite's SEQ and NONSEQ are served alike, so only HTRANS[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 23"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dac_strobe[2]"]
+reason = "strobe bit 2 is reserved by the converter interface and ignored"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "the core reset is asserted asynchronously and released through the two flops of the reset synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ahb_regs.cross_req"]
+gated_by = ["u_reset_control.reset_div4"]
+reason   = "host request level into the div4 side, two flops cleared by the div4 domain reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_port.cross_ack", "u_reset_control.reset_div4"]
+reason = "acknowledge level and core reset state into the host clock, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.cross_operation", "u_ahb_regs.cross_address", "u_ahb_regs.cross_write_data", "u_ahb_regs.image_*"]
+reason = "held request data and configuration image, stable from before the request until the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_port.cross_read_data"]
+reason = "held read data, stable from before the acknowledge until the next request"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "the scan outputs carry the last flop of each chain, read by the tester in shift mode only"
