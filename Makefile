@@ -24,7 +24,7 @@ UNITS_DIR     := $(BUILD)/synth_units
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-.PHONY: all synth synth-units floorplan place ci ci-flow function check-floorplan early equivalence versions clean FORCE
+.PHONY: all synth synth-units floorplan place ci ci-flow function signoff check-floorplan early equivalence versions clean FORCE
 
 all: place
 
@@ -133,3 +133,8 @@ clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence
 
 include flow/late.mk
+
+# Every stage from the RTL to GDS, the whole sign-off, then the own checks
+signoff: finish gds picture
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
+	$(MAKE) checks

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $::env(DMX_INPUT)/marietta_dmx.odb
 read_sdc $::env(DMX_SDC)
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]

@@ -75,7 +75,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ============================================================================
 # Macros, taps, power grid, pins, clock cells

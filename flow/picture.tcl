@@ -19,7 +19,7 @@ read_def $::env(DMX_DEF)
 
 # Fill and the supply grid are hidden, so that cells, macros and signal
 # wires show at this size.
-save_image -width 1200 \
+save_image -width 480 \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

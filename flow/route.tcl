@@ -14,10 +14,9 @@ file mkdir $reports
 # Layers
 # ============================================================================
 
-# M1 carries the cell pins, so the router is kept to a small share of it
-# and takes the rest of the signals on M2 to M7.
-set_routing_layers -signal M1-M7 -clock M4-M7
-set_global_routing_layer_adjustment M1    0.80
+# M1 carries the cell pins and stays out of routing, because a router wire
+# on M1 beside a cell's V0 broke rule V0.M1.AUX.3 of the kit's deck.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 
