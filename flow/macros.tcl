@@ -90,7 +90,8 @@ set second_lines [lmap inst $ifft { expr {[string match *stage2* [$inst getName]
 
 # The FIFO and the first IFFT line share a wider channel, because both
 # macros bring all their pins into it and 12 um left the router markers.
-set channel 20.0
+set fifo_channel 20.0
+set channel $fifo_channel
 set x [place_pair {*}$fifo $first_line $core_x0 south]
 set channel 12.0
 set x [place_pair {*}$second_lines $x south]

@@ -176,6 +176,7 @@ def check_macros(report, design, sizes, blocks, settings, core):
               for name, (master, *_) in design["components"].items() if master in blocks}
     halo = settings["halo"]
     channel = settings["channel"]
+    widths = {channel, settings.get("fifo_channel", channel)}
     for name, box in sorted(macros.items()):
         _, status, _, orient = design["components"][name]
         inside = box[0] >= core[0] - 1e-3 and box[2] <= core[2] + 1e-3 and box[1] >= core[1] - 1e-3 and box[3] <= core[3] + 1e-3
@@ -192,11 +193,12 @@ def check_macros(report, design, sizes, blocks, settings, core):
         if design["components"][name][3] != "FN":
             continue
         partner = [other for other, other_box in macros.items()
-                   if design["components"][other][3] == "N" and abs(other_box[0] - box[2] - channel) < 1e-3
+                   if design["components"][other][3] == "N"
+                   and any(abs(other_box[0] - box[2] - width) < 1e-3 for width in widths)
                    and (abs(other_box[3] - box[3]) < 1e-3 or abs(other_box[1] - box[1]) < 1e-3)]
         if partner:
             pairs += 1
-    report.check(pairs == len(macros) // 2, f"{pairs} facing pairs of {len(macros)} macros, channel {channel} um")
+    report.check(pairs == len(macros) // 2, f"{pairs} facing pairs of {len(macros)} macros, channels of {' or '.join(str(width) for width in sorted(widths))} um")
 
     soft = [numbers for is_soft, numbers in design["blockages"] if is_soft]
     report.check(len(soft) >= pairs, f"{len(soft)} soft blockages over the pair channels")

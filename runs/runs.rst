@@ -1,0 +1,89 @@
+.. ============================================================================
+.. runs.rst : table of the layout and sign-off runs
+.. ============================================================================
+
+======================
+Marietta-DMX Runs
+======================
+
+1. Run Table
+============
+
+Each row is one build of the layout from the RTL, named after the sign-off
+run made on it, with the commit that holds its RTL and scripts. Setup is the
+worst slack at SS and hold the worst at FF over both modes, as the whole
+sign-off run reported them on extracted parasitics. Overflow is that of the
+last global route, DRC the markers of the kit's deck that sign-off judges,
+and the area the placed standard cells without fill and taps.
+
+========  ========  ===============  =========  ========  =====  ========  =====  ===========
+Run       Commit    Stage reached    Setup ps   TNS ps    Hold   Overflow  DRC    Cell area
+                                                          ps                      um2
+========  ========  ===============  =========  ========  =====  ========  =====  ===========
+place1    31622e8   global place     +29.6      0         n/a    n/a       n/a    8,148 (synth)
+full1     8c21867   GDS, sign-off    +43.4      0         +11.7  0         1      9,640.5
+full2     acc668a   GDS, sign-off    +27.5      0         +1.0   0         1      9,686.9
+full3     186be0e   GDS, sign-off    see 2.3    see 2.3   2.3    0         2.3    2.3
+========  ========  ===============  =========  ========  =====  ========  =====  ===========
+
+The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
+
+2. Records
+==========
+
+2.1 full1: first whole sign-off
+-------------------------------
+
+The first layout was routed with no router marker and timed positive in
+both modes at every corner, so 22 of the 27 judged checks passed. Five
+failed:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: 10 unread inputs not listed under [[allow]] ...
+   FAIL  crossings    fail unlisted/func: 998 crossings with no [[crossing]] entry ...
+   FAIL  electrical   fail port_buffers: 32 ports meet logic with no buffer or pad between ...
+   FAIL  drc          fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...'
+   ERROR record       error run: runs/signoff.csv has no row for marietta_dmx
+
+The unread inputs are AHB bits that no register uses and a reserved strobe
+bit, and they were listed with reasons. The crossings are the host
+handshake, which had no entries yet. The request synchronizer is cleared by
+the div4 domain reset, which is not a reset of the design's ports, so its
+entry names that reset under ``gated_by``. Every input port now drives a
+buffer of its own (flow/place.tcl). The record row is written by the last
+run with ``--record``.
+
+2.2 full2: crossings and port buffers
+-------------------------------------
+
+With those fixes, 27 checks passed and only DRC failed, again with one
+marker of rule V0.M1.AUX.3, now at (190.51, 93.01) on an OR2x2 cell. The
+first marker had been on an AOI21x1 cell. Both lay where a router wire on
+M1 met the cell's own V0, so signal routing was moved to M2 to M7, which
+the specification's M1 to M7 allows. The deck runs on 98 of the die's 486
+windows, so a marker outside them is not seen.
+
+The project's clock report on this layout missed the arrival mismatch at
+SS, as the table below shows, while full1's layout had met it.
+
+==================  ======  ======  ======
+Crossing at SS      full1   full2   Limit
+==================  ======  ======  ======
+clk_core to div2    26.7    48.7    50
+clk_div2 to div4    28.7    50.3    50
+clk_div4 to div2    37.6    56.5    50
+==================  ======  ======  ======
+
+The misses are at the band 0 symbol-buffer macros on the north row, whose
+clock pins and prefetch registers arrive about 55 ps after the div4 reader
+registers beside them (387 against 331 ps). The macro clock buffers are fed
+two levels above the nearest register leaf, a choice that is not balanced
+against the div4 tree, and the extra hold buffers of full2 moved the
+leaves. A placement of the macro clock buffers from measured arrivals is the
+fix that follows. It has not been made.
+
+2.3 full3: signal routing on M2 to M7
+-------------------------------------
+
+See runs/signoff_full3.rst.
