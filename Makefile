@@ -133,8 +133,9 @@ clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence
 
 include flow/late.mk
+include flow/handoff.mk
 
 # Every stage from the RTL to GDS, the whole sign-off, then the own checks
-signoff: finish gds picture
+signoff: finish gds picture handoff
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
 	$(MAKE) checks
