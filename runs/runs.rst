@@ -23,7 +23,7 @@ Run       Commit    Stage reached    Setup ps   TNS ps    Hold   Overflow  DRC  
 place1    31622e8   global place     +29.6      0         n/a    n/a       n/a    8,148 (synth)
 full1     8c21867   GDS, sign-off    +43.4      0         +11.7  0         1      9,640.5
 full2     acc668a   GDS, sign-off    +27.5      0         +1.0   0         1      9,686.9
-full3     186be0e   GDS, sign-off    see 2.3    see 2.3   2.3    0         2.3    2.3
+full3     186be0e   SIGNOFF PASS     +40.0      0         +9.0   0         0      9,713.2
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -86,4 +86,14 @@ fix that follows. It has not been made.
 2.3 full3: signal routing on M2 to M7
 -------------------------------------
 
-See runs/signoff_full3.rst.
+With signal routing on M2 to M7 the whole run passed every judged check,
+DRC included, and ended SIGNOFF PASS. The own checks met every target at SS
+and FF, with the worst crossing mismatch at 44.8 ps (SS). The run record is
+runs/signoff_full3.rst, and runs/signoff.csv holds its figures.
+
+3. RTL Freeze
+=============
+
+The RTL is frozen at commit ``93469dc``, the last commit that changed rtl/.
+The runs full1 to full3 were all made on that RTL. A later RTL change needs
+a reason from a report, a review or a failing test.

@@ -14,32 +14,36 @@ as one level, `marietta_dmx`, with on-block div2 and div4 clocks, about
 
 ## Status
 
-The figures below come from the whole sign-off run `full2` and the project's
-own checks on the layout built from commit `acc668a`, recorded in
-[runs/runs.rst](runs/runs.rst). The design is **not signed off**: the run
-ended SIGNOFF OPEN, with the items of [signoff/pending](signoff/pending)
-open.
+The whole sign-off run `full3` on the layout built from commit `186be0e`
+ended **SIGNOFF PASS**, and the project's own checks on that layout met
+every target. The figures below come from that run and those checks,
+recorded in [runs/signoff_full3.rst](runs/signoff_full3.rst) and
+[runs/runs.rst](runs/runs.rst). Paths and power through the macros rest on
+their typical-only views and are estimates. The RTL is frozen at commit
+`93469dc`.
 
 | Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | Measured | Result |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | +29.9 ps (clk_div2 at SS) | met |
-| Hold slack, every mode and corner | >= 0 | +9.2 ps (FF) | met |
-| Insertion delay, clk_core, from the port | 350 ps | 346.2 ps (SS) | met |
-| Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 387.2 / 348.0 ps (SS) | met |
-| Skew within each domain | 80 ps | 65.2 ps (clk_div2, SS) | met |
-| Arrival mismatch at crossing flops, SS and FF | 50 ps | 56.5 ps (div4 to div2 at the band 0 buffer macros, SS) | **missed** |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +40.0 ps (func, SS) | met |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +9.0 ps (FF) | met |
+| Insertion delay, clk_core, from the port | 350 ps | 341.4 ps (SS) | met |
+| Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 380.8 and 359.2 ps (SS) | met |
+| Skew within each domain | 80 ps | 68.1 ps (clk_div2, SS) | met |
+| Arrival mismatch at crossing flops, SS and FF | 50 ps | 44.8 ps (SS), 33.4 ps (FF) | met |
 | SLVT share of cells | 35% | 2.4% | met |
 | Utilization at first placement | 52% | 52.4% | met |
-| Static IR drop per rail | 3% | see runs/signoff_full2.rst | see record |
+| Static IR drop per rail | 3% | 2.47% | met |
 | Converter samples per core cycle (sustained workload) | >= 2.0 | 2.0 | met |
-| Cell count (planned 50,000, FILTER_TAPS = 3) | 100,000 ceiling | 52,942 synthesized | met |
-| Router markers, DRC, LVS | 0 | see runs/signoff_full2.rst | see record |
+| Synthesized cells (planned 50,000, FILTER_TAPS = 3) | 100,000 | 52,942 | met |
+| Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | met |
+| Coverage, lines and branches | 90% | 99.8%, 97.9% | met |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | met |
 
-What is closed: the RTL of every unit and its testbench, the reference
-model, constraints for both modes, synthesis, floorplan, power grid, scan,
-clock trees, routing, GDS, and the sign-off groups listed as passing in the
-run record. What is open is listed in [signoff/pending](signoff/pending) and
-in the run record, with its figure and cause. RTL freeze is not declared.
+What stays open: the cell count is 6% over the planned 50,000 even at the
+smallest accepted FILTER_TAPS (the IFFT and the symbol buffers came out
+larger than planned, see runs/synthesis_counts.rst), and the power and
+drop figures rest on the macros' stated power. The weaknesses found along
+the way are listed in the run records and in doc/verification.rst.
 
 ## Layout of the repository
 
