@@ -79,4 +79,13 @@ reset simulations are recorded in section 3.
 3. Scan and Reset Simulations
 =============================
 
-See the run table (runs/runs.rst) for their results on this layout.
+The scan shift simulation and the four-state reset simulations ran on the
+same layout's netlists with the results below.
+
+=======================================  ===============================================
+Check                                    Result
+=======================================  ===============================================
+Scan shift, final netlist                pass: 8 chains, 12,509 flops, 6,195 bits compared
+Reset from X, synthesized netlist        pass: 494 samples of the control outputs known
+Reset from X, final netlist              pass: 494 samples of the control outputs known
+=======================================  ===============================================
