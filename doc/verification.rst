@@ -328,8 +328,12 @@ The following are not checked. A 64-point band mixed with a 512-point band
 ran dry in trials with a source ordered by playing time (UNDERRUNS of the
 64-point band between 40 and 227), so ``sizes`` leaves 64 points out of its
 mixed part, and the specification states no rate for such a mix. Scan shift
-and the test mode are not exercised here, and no run has been made on a
-synthesized netlist yet.
+and the test mode are not exercised here (tests/scan covers scan shift on the
+netlist). The four minimum-length core resets of the phase sweep start while
+the band is in underrun rather than in mid-symbol, and the sweep over a table
+access covers its first 14 ``hclk`` cycles for the core reset and 16 for
+``hresetn``. Every run passed on the synthesized and the final netlist in
+sign-off's gate simulation of run full3 (runs/signoff_full3.rst).
 
 8. Mutation Check
 =================
