@@ -91,6 +91,17 @@ DRC included, and ended SIGNOFF PASS. The own checks met every target at SS
 and FF, with the worst crossing mismatch at 44.8 ps (SS). The run record is
 runs/signoff_full3.rst, and runs/signoff.csv holds its figures.
 
+2.4 make signoff on a clean clone
+---------------------------------
+
+``make signoff THREADS=8`` on a fresh clone of commit ``8a84ded``, with an
+empty HOME and no copy of the locked limits beside it (so the lock check was
+not applicable), rebuilt the layout from the RTL, ran the whole sign-off and
+the own checks in 29 minutes 45 seconds. The run ended SIGNOFF PASS with 28
+checks passed, the record check held its figures to runs/signoff.csv, and
+the clock report, SLVT share, utilization, scan shift and both reset
+simulations passed, with the same figures as run full3.
+
 3. RTL Freeze
 =============
 

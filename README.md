@@ -20,7 +20,9 @@ every target. The figures below come from that run and those checks,
 recorded in [runs/signoff_full3.rst](runs/signoff_full3.rst) and
 [runs/runs.rst](runs/runs.rst). Paths and power through the macros rest on
 their typical-only views and are estimates. The RTL is frozen at commit
-`93469dc`.
+`93469dc`. `make signoff` on a clean clone of commit `8a84ded` repeated
+the result (SIGNOFF PASS and every own check passed, runs/runs.rst section
+2.4).
 
 | Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | Measured | Result |
 |---|---|---|---|
