@@ -68,7 +68,7 @@ Insertion delay, clk_div2 (latest)  380.8 ps             232.5 ps             42
 Insertion delay, clk_div4 (latest)  359.2 ps             222.1 ps             420 ps   met
 Skew, clk_core, div2, div4          8.5, 68.1, 43.5 ps   8.5, 46.5, 30.5 ps   80 ps    met
 Mismatch, worst crossing            44.8 ps              33.4 ps              50 ps    met
-SLVT share of cells                 2.4%                                      35%      met
+SLVT share of cells                 2.9%                                      35%      met
 Utilization at first placement      52.4%                                     52%      met
 ==================================  ===================  ===================  =======  ======
 

@@ -32,7 +32,7 @@ the result (SIGNOFF PASS and every own check passed, runs/runs.rst section
 | Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 380.8 and 359.2 ps (SS) | met |
 | Skew within each domain | 80 ps | 68.1 ps (clk_div2, SS) | met |
 | Arrival mismatch at crossing flops, SS and FF | 50 ps | 44.8 ps (SS), 33.4 ps (FF) | met |
-| SLVT share of cells | 35% | 2.4% | met |
+| SLVT share of cells | 35% | 2.9% | met |
 | Utilization at first placement | 52% | 52.4% | met |
 | Static IR drop per rail | 3% | 2.47% | met |
 | Converter samples per core cycle (sustained workload) | >= 2.0 | 2.0 | met |
