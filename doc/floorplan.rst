@@ -12,9 +12,9 @@ Marietta-DMX Floorplan, Clocks and Scan
 Marietta-DMX is placed flat in ASAP7 as one level, ``marietta_dmx``. The 22
 macros stand in two rows along the north and south edges of the core, and
 the middle band between them carries the datapath from the payload pins on
-the west edge to the converter pins on the east edge. The floorplan script
-computes every size in this section from the synthesized netlist, and the
-values below are those of the first synthesis of the complete RTL.
+the west edge to the converter pins on the east edge. The sizes in this
+section were derived from the first synthesis of the complete RTL, and the
+outline that they give is frozen.
 
 1.1 Core size
 -------------
@@ -45,7 +45,13 @@ macros flush with the north edge then keep their pins on the M4 tracks as
 well as those flush with the south edge. The width is the area over the
 height, rounded up to the site (0.054 um). This gives a core of 265.46 um
 by 166.32 um (616 rows), with an aspect ratio of 1.596. The die adds a
-margin of 2.16 um on every side for the pins.
+margin of 2.16 um on every side for the pins, so the die is 269.784 um by
+170.640 um (46,036 um2).
+
+The floorplan script holds these values as constants, so a change of the
+netlist (a synthesis setting or an ECO) cannot move the outline. It still
+measures the netlist as above against the frozen core, and stops the flow
+when the result lies more than two points from 52%.
 
 The tap estimate counts two row ends and one tap per 25 um of every row.
 That is an upper bound, since the taps of a row stand 50 um apart, and it

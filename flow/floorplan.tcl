@@ -15,14 +15,17 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ============================================================================
 
-# The core holds the cells at the first placement at 52% utilization, with
-# every plain flop counted as its scan twin and the taps counted too.
-set utilization 0.52
-set aspect      1.6
-set margin      2.16
-set tap_pitch   25.0
-set row_height  0.27
-set site_width  0.054
+# The core outline is frozen at the size that the first synthesis of the
+# complete RTL gave at 52% utilization and 1.6 to 1. The netlist is still
+# measured, to show that it fits that outline.
+set utilization           0.52
+set utilization_tolerance 0.02
+set core_width            265.464
+set core_height           166.320
+set aspect                1.6
+set margin                2.16
+set tap_pitch             25.0
+set row_height            0.27
 
 proc master_area {name} {
     set master [[ord::get_db] findMaster $name]
@@ -45,30 +48,23 @@ foreach inst [$block getInsts] {
 set scan_area [expr {$plain_flops * ([master_area SDFHx1_ASAP7_75t_R] - [master_area DFFHQNx1_ASAP7_75t_R])}]
 set tap_area  [master_area TAPCELL_ASAP7_75t_R]
 
-# The tap count follows from the rows and their length, so the size is
-# found by a few rounds of substitution. One tap per 25 um of row and two
-# row ends is an upper bound, which covers the extra ends of the rows that
-# the macros cut.
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-for {set round 0} {$round < 4} {incr round} {
-    set width [expr {sqrt($core_area * $aspect)}]
-    set rows  [expr {$core_area / $width / $row_height}]
-    set taps  [expr {$rows * ($width / $tap_pitch + 2)}]
-    set core_area [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-
-# The height is a whole number of 2.16 um steps, which is both eight rows
-# and 45 M4 pitches. Every macro pin lies on M4 at a whole pitch from the
-# macro's origin, so the macros flush with either edge keep their pins on
-# the M4 tracks.
-set height_step 2.16
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The tap count follows from the rows and their length. One tap per 25 um
+# of row and two row ends is an upper bound, which covers the extra ends of
+# the rows that the macros cut.
+set taps [expr {$core_height / $row_height * ($core_width / $tap_pitch + 2)}]
+set needed [expr {$cell_area + $scan_area + $macro_area + $taps * $tap_area}]
+set fill [expr {$needed / ($core_width * $core_height)}]
 
 puts [format "core: cells %.1f, scan %.1f, macros %.1f, taps %.0f x %.4f um2" \
     $cell_area $scan_area $macro_area $taps $tap_area]
-puts [format "core: %.3f x %.3f um at %.1f%%" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $scan_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts [format "core: %.3f x %.3f um at %.1f%%" $core_width $core_height [expr {100.0 * $fill}]]
+
+# The outline is frozen, so a netlist that no longer fits it at the
+# starting utilization stops the flow here rather than moving the die.
+if {abs($fill - $utilization) > $utilization_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the frozen core, outside %.0f%% +- %.0f points" \
+        [expr {100.0 * $fill}] [expr {100.0 * $utilization}] [expr {100.0 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -77,3 +77,7 @@ against   = "mean"
 [[goal]]
 figure = "bench_samples_per_cycle"  # sustained workload, converter samples per core cycle
 min    = 2.0
+
+[[goal]]
+figure = "die_area_um2"             # outline of 52% starting utilization, 1.6:1, pin margin included
+max    = 46036
