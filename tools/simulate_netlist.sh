@@ -11,4 +11,6 @@ filelist=$1
 top=$2
 seed=$3
 shift 3
-exec poppy sim -nospecify -f "$filelist" --top "$top" --seed "$seed" "$@"
+threads=${SIM_THREADS:-4}
+exec poppy sim -nospecify -f "$filelist" --top "$top" --seed "$seed" \
+    --threads "$threads" --build-threads "$threads" "$@"

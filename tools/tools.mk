@@ -8,7 +8,7 @@
 
 # gatesyn takes a script as its first word, with the rest in argv:
 # BUILD NETLIST SDC REPORT_DIR THREADS RTL_FILES..
-SYNTHESIZE     = gatesyn tools/synthesize.tcl
+SYNTHESIZE       = gatesyn tools/synthesize.tcl
 
 # ============================================================================
 # Place and route
@@ -16,20 +16,26 @@ SYNTHESIZE     = gatesyn tools/synthesize.tcl
 
 # laypnr reads OpenROAD Tcl; the flow scripts take their settings from the
 # DMX_* variables of the environment.
-LAYOUT         = laypnr -exit
+LAYOUT           = laypnr -exit
 
 # ============================================================================
 # Simulation and equivalence
 # ============================================================================
 
-SIMULATE       = poppy sim
+SIMULATE         = poppy sim
+
+# Scripts that the tests call through these names, with SIM_THREADS pinning
+# the threads: FILELIST TOP SEED [+plusarg ..] for a netlist from X, and
+# FILELIST TOP DUT START SEED [+plusarg ..] for a two-state start of DUT.
+SIMULATE_NETLIST = tools/simulate_netlist.sh
+SIMULATE_START   = tools/simulate_start.sh
 
 # eqcheck against a reference from the RTL, with the synthesis stages as
 # hints: NETLIST STAGES WORK_DIR THREADS RTL_FILES..
-EQUIVALENCE    = bash tools/equivalence.sh
+EQUIVALENCE      = bash tools/equivalence.sh
 
 # ============================================================================
 # Versions
 # ============================================================================
 
-TOOL_VERSIONS  = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+TOOL_VERSIONS    = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
