@@ -12,6 +12,8 @@ work=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 python=${PYTHON:-python3}
+simulate=${SIMULATE_NETLIST:-tools/simulate_netlist.sh}
+[[ $simulate = /* ]] || simulate=$root/$simulate
 
 mkdir -p "$work"
 cd "$work"
@@ -19,13 +21,19 @@ cd "$work"
 # Chains and cell models
 "$python" "$here/chains.py" "$netlist" --header chains.svh --report chains.rpt
 "$python" "$here/cell_models.py" --output cells
+{
+    echo "+incdir+$PWD"
+    cat cells/cells.f
+    ls "$root"/tb/macros/*.v
+    echo "$netlist"
+    echo "$here/scan_tb.sv"
+} > files.f
 
 # Simulation
-iverilog -g2012 -o scan.vvp -I . \
-    -c cells/cells.f \
-    "$root"/tb/macros/*.v \
-    "$netlist" \
-    "$here/scan_tb.sv" 2> compile.log || { tail -20 compile.log; exit 1; }
-vvp -n scan.vvp | tee scan.log
-
-grep -q '^scan: PASS' scan.log
+status=0
+"$simulate" files.f scan_tb 1 > scan.log 2>&1 || status=$?
+grep '^scan:' scan.log || tail -20 scan.log
+if [ "$status" -ne 0 ] || ! grep -q '^scan: PASS' scan.log; then
+    echo "scan: simulation failed (exit $status)"
+    exit 1
+fi
