@@ -56,8 +56,17 @@ $(UNITS_DIR)/inputs.sha256: FORCE
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_DIR)/marietta_dmx.v FORCE
 	$(call stamp,$(SYNTH_DIR)/marietta_dmx.v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS))
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/marietta_dmx.odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha256 $(FUNC_SDC) $(PLACE_SCRIPTS))
+# The placement density is a setting of the make command line, so its value
+# is written to a file of its own and hashed with the scripts.
+PLACE_DENSITY ?= 0.60
+
+$(PLACE_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo "PLACE_DENSITY=$(PLACE_DENSITY)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/marietta_dmx.odb $(PLACE_DIR)/settings FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha256 $(FUNC_SDC) $(PLACE_SCRIPTS) $(PLACE_DIR)/settings)
 
 # ============================================================================
 # Synthesis
@@ -90,7 +99,7 @@ $(FLOORPLAN_DIR)/marietta_dmx.odb: $(FLOORPLAN_DIR)/inputs.sha256
 
 $(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
 	DMX_INPUT=$(FLOORPLAN_DIR) DMX_SDC=$(FUNC_SDC) DMX_OUTPUT=$(PLACE_DIR) DMX_REPORTS=$(PLACE_DIR) \
-	DMX_THREADS=$(THREADS) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	PLACE_DENSITY=$(PLACE_DENSITY) DMX_THREADS=$(THREADS) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E '^(scan|check):' $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/clock_slack.rpt
@@ -134,6 +143,7 @@ clean:
 
 include flow/late.mk
 include flow/handoff.mk
+include tests/tests.mk
 
 # Every stage from the RTL to GDS, the whole sign-off, then the own checks
 signoff: finish gds picture handoff

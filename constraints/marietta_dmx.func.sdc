@@ -127,6 +127,11 @@ set_output_delay {*}$host_outside -min 0.0    $host_outputs
 
 set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
 
+# No multicycle path is set between clk_core, clk_div2 and clk_div4. Every
+# crossing among them is timed between the nearest launch and capture
+# edges, one period of the faster clock, and the routed path record of the
+# run records the worst slack of each crossing class.
+
 # The core reset is asserted asynchronously and released through the reset
 # synchronizer, so only its spread to the synchronizer flops is bounded, to
 # one core period, and its removal check is dropped.

@@ -190,9 +190,39 @@ Spread of the leaves in each domain  +/- 25       within the 80 ps skew
 
 A common target of 340 ps leaves 10 ps of the core budget and 80 ps of the
 divided budget unused. The mismatch between two crossing flops is at most
-the sum of their spreads, 50 ps, at the same corner. The macros of each
-clock are hung on the register tree of their clock after the tree is built,
-so they are balanced with the flops that read and write them.
+the sum of their spreads, 50 ps, at the same corner. The project aims at 40 ps
+on the final layout, and the flow stops ahead of routing at 45 ps on
+estimated wires, since routing moved arrivals by a few picoseconds.
+
+2.3 Macro clock branches
+------------------------
+
+The tree builder puts macros on a tree of their own, which clocked them
+well ahead of their flops, so the macro clock pins are taken off before
+the tree is built. Afterwards each group of pins of one clock within 15 um
+of each other (the macros of one channel) gets a branch of two buffers: a
+BUFx16f beside the driver of a tree net, which drives the channel wire,
+and a buffer at the pins. The registers that launch into a group's macros
+or capture from them are its partners, found through the fan-in of the
+macro inputs and the fan-out of its outputs, port by port for the register
+files. The branch aims at the middle of the partners' clock arrivals.
+
+The feed net and the size of the buffer at the pins (BUFx24 down to BUFx6f)
+are chosen from arrivals measured on the built tree at SS and at FF, so that
+the larger of the two errors is least. A candidate's arrival is predicted
+from its driver's arrival, the branch delay measured on the present feed,
+the change of channel wire at 0.10 ps/um at SS (0.06 ps/um at FF) and a
+step of a few picoseconds per buffer size. The choice is measured again and
+repeated for up to six rounds, and each group keeps the branch of its least
+error. The rounds are written to ``macro_balance.rpt`` in the clock tree
+stage's folder.
+
+The clock report then runs on the netlist and estimated wires of the clock
+tree stage at SS and FF, each in a session of its own, and the build stops
+before routing if any crossing exceeds 45 ps. Insertion delay is printed
+there but not held, because estimated clock wires read about 20 ps later
+than routed ones. The final layout is held to 40 ps by ``make
+clock-report``.
 
 3. Scan
 =======

@@ -73,16 +73,17 @@ clock_tree_synthesis \
 # Macros onto the register trees
 # ============================================================================
 
-# A macro clock pin lies at the far end of its channel, some 50 um from the
-# nearest register leaf, and loads 25 fF. Hung straight on that leaf, a
-# macro came 150 ps after its registers. Each group of pins in one channel
-# gets a BUFx24 of its own at the pins instead, fed from the net two levels
-# above the nearest leaf, because the channel wire costs about as much as a
-# tree level. Fed one level up, the macros still came 70 ps late at SS, and
-# three levels up slowed the whole divided tree.
-set channel_reach 15.0
-set feed_levels   2
-set macro_buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A macro clock pin lies at the far end of its channel, up to 120 um from
+# the nearest tree buffer, and loads 25 fF. Each group of pins in one
+# channel gets a branch of two buffers: one beside a tree net's driver,
+# which drives the channel wire, and one at the pins. The tree net is
+# chosen so that the pins arrive at the middle of the registers that they
+# exchange data with, at SS and at FF. A fixed feed two levels above the
+# nearest register leaf moved the worst crossing by 12 ps between layouts.
+set channel_reach  15.0
+set feed_reach     200.0
+set feed_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
 proc is_register_clock {iterm} {
     expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}
@@ -95,26 +96,51 @@ proc driver_of {net} {
     return NULL
 }
 
-# Walks from a net through the tree buffers to the nets that clock registers.
-proc register_leaves {net} {
-    set leaves {}
+# Walks from a net through the tree buffers and returns every net on the way.
+proc tree_nets {net} {
+    set nets {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
-        set has_register 0
+        lappend nets $current
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_register_clock $iterm]} {
-                set has_register 1
-            } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[string match macro_clock_* [$inst getName]]} continue
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending $output }
             }
         }
-        if {$has_register} { lappend leaves $current }
     }
-    return $leaves
+    return $nets
+}
+
+# Feed candidates of a group: tree nets of its own clock whose driver lies
+# within reach of the pins.
+proc feed_candidates {net_name x y} {
+    global block dbu feed_reach
+    set candidates {}
+    foreach net [tree_nets [$block findNet $net_name]] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $feed_reach} continue
+        lappend candidates [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $distance]
+    }
+    return $candidates
+}
+
+# Moves a group's feed buffer onto a tree net, beside the net's driver.
+proc attach_feed {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
 }
 
 # Pins of one root net that lie within reach of each other form a group.
@@ -135,49 +161,219 @@ foreach entry $macro_clock_pins {
     if {!$joined} { lappend groups [list $net_name $x $y [list $iterm]] }
 }
 
+# Branches, first fed from the group's root net. The balance below moves
+# each feed onto the tree net that suits it.
+set feed_buffers {}
 set index 0
 foreach group $groups {
     lassign $group net_name x y members
-    set root [$block findNet $net_name]
-    set feed $root
-    set best_distance inf
-    foreach leaf [register_leaves $root] {
-        set leaf_driver [driver_of $leaf]
-        lassign [[$leaf_driver getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set feed $leaf
-            for {set level 0} {$level < $feed_levels} {incr level} {
-                set driver [driver_of $feed]
-                if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-                set feed [[[$driver getInst] findITerm A] getNet]
-            }
-        }
-    }
-
-    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$index"]
+    set feed_buffer  [odb::dbInst_create $block $feed_master "macro_clock_feed_$index"]
+    set macro_buffer [odb::dbInst_create $block $macro_master "macro_clock_buffer_$index"]
+    set trunk  [odb::dbNet_create $block "macro_clock_trunk_$index"]
     set branch [odb::dbNet_create $block "macro_clock_$index"]
+    $trunk setSigType CLOCK
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $branch
+    [$feed_buffer findITerm Y] connect $trunk
+    [$macro_buffer findITerm A] connect $trunk
+    [$macro_buffer findITerm Y] connect $branch
     foreach iterm $members {
         $iterm connect $branch
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $macro_buffer setLocation $x $y
+    $macro_buffer setPlacementStatus PLACED
+    attach_feed $feed_buffer [$block findNet $net_name]
+    lappend feed_buffers $feed_buffer
     incr index
 }
 global_connect
-puts "cts: $index macro clock buffers"
+puts "cts: $index macro clock branches"
 
 # ============================================================================
 # Constraints with propagated clocks
 # ============================================================================
 
 source [file dirname [info script]]/scenes.tcl
+estimate_parasitics -placement
+
+# ============================================================================
+# Macro clock balance
+# ============================================================================
+
+set balance_scenes {func_slow func_fast}
+
+# Late arrival of the rising clock edge at a pin in one scene. A divided
+# register also sees clk_core through the divider gates, so the divided
+# clock is taken where the pin has one. Pins of no related clock give {}.
+proc clock_arrival {pin_name scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+)} $line -> clock early late] && $late ne "---"} {
+            dict set found $clock $late
+        }
+    }
+    foreach clock {clk_div4 clk_div2 clk_core} {
+        if {[dict exists $found $clock]} { return [dict get $found $clock] }
+    }
+    return {}
+}
+
+# Data pins that belong to a macro clock pin: every other signal pin of a
+# single-port macro, and the pins of the same port (w or r) of a register file.
+proc macro_data_pins {iterm} {
+    set clock_name [[$iterm getMTerm] getName]
+    set port [string range $clock_name 0 end-3]
+    set inputs {}
+    set outputs {}
+    foreach other [[$iterm getInst] getITerms] {
+        set name [[$other getMTerm] getName]
+        if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[regexp {^[rw]?clk$} $name]} continue
+        if {$port ne "" && ![string match ${port}* $name]} continue
+        set pin_name "[[$iterm getInst] getName]/$name"
+        if {[$other isOutputSignal]} { lappend outputs $pin_name } else { lappend inputs $pin_name }
+    }
+    list $inputs $outputs
+}
+
+# Register clock pins that launch into a group's macros or capture from them
+proc partner_clock_pins {members} {
+    set cells {}
+    foreach iterm $members {
+        lassign [macro_data_pins $iterm] inputs outputs
+        if {[llength $inputs]} {
+            foreach cell [get_fanin -to [get_pins $inputs] -flat -startpoints_only -only_cells] { dict set cells [get_full_name $cell] 1 }
+        }
+        if {[llength $outputs]} {
+            foreach cell [get_fanout -from [get_pins $outputs] -flat -endpoints_only -only_cells] { dict set cells [get_full_name $cell] 1 }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $cells] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || ![is_register_clock $clock]} continue
+        if {[clock_arrival "$name/CLK" func_slow] eq ""} continue
+        lappend pins "$name/CLK"
+    }
+    return $pins
+}
+
+set partners {}
+for {set index 0} {$index < [llength $groups]} {incr index} {
+    set pins [partner_clock_pins [lindex $groups $index 3]]
+    if {![llength $pins]} { error "cts: macro clock group $index has no partner register" }
+    lappend partners $pins
+}
+
+# A candidate's arrival at the pins is its driver's arrival plus the
+# branch delay. The branch delay is measured on the group's present feed
+# and moved by the change in channel wire, at 0.10 ps/um at SS and
+# 0.06 ps/um at FF, and by the change of the buffer at the pins, whose
+# sizes step the delay by a few picoseconds.
+set wire_slope [dict create func_slow 0.10 func_fast 0.06]
+set macro_sizes [dict create \
+    BUFx24_ASAP7_75t_L  {0.0  0.0} \
+    BUFx16f_ASAP7_75t_L {3.0  2.0} \
+    BUFx12f_ASAP7_75t_L {6.0  4.0} \
+    BUFx8_ASAP7_75t_L   {10.0 6.0} \
+    BUFx6f_ASAP7_75t_L  {14.0 8.0}]
+set balance_rounds 6
+set balance_report [open $reports/macro_balance.rpt w]
+puts $balance_report [format "%-5s %-5s %-9s %5s %8s %8s %8s %8s %8s %7s  %s" \
+    round group scene pins earliest latest target macro error wire_um feed]
+
+set best_of [dict create]
+for {set round 0} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set worst_error 0.0
+    set changes 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] net_name x y members
+        set feed_buffer [lindex $feed_buffers $index]
+        set macro_buffer [$block findInst macro_clock_buffer_$index]
+        set macro_size [[$macro_buffer getMaster] getName]
+        set feed_net [[$feed_buffer findITerm A] getNet]
+        set feed_driver [driver_of $feed_net]
+        set feed_pin "[[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]"
+        lassign [$feed_driver getAvgXY] found feed_x feed_y
+        set wire [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
+        set macro_pin "[[[lindex $members 0] getInst] getName]/[[[lindex $members 0] getMTerm] getName]"
+
+        # Targets and errors at each corner
+        set group_error 0.0
+        foreach scene $balance_scenes {
+            set arrivals [lmap pin [lindex $partners $index] { clock_arrival $pin $scene }]
+            set earliest [tcl::mathfunc::min {*}$arrivals]
+            set latest   [tcl::mathfunc::max {*}$arrivals]
+            set target   [expr {($earliest + $latest) / 2.0}]
+            set macro    [clock_arrival $macro_pin $scene]
+            set error    [expr {$macro - $target}]
+            dict set target_of $scene $target
+            dict set branch_of $scene [expr {$macro - [clock_arrival $feed_pin $scene] \
+                - [dict get $wire_slope $scene] * $wire}]
+            set group_error [expr {max($group_error, abs($error))}]
+            puts $balance_report [format "%-5d %-5d %-9s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f  %s" \
+                $round $index $scene [llength $arrivals] $earliest $latest $target $macro $error $wire [$feed_net getName]]
+        }
+        if {![dict exists $best_of $index] || $group_error < [lindex [dict get $best_of $index] 0]} {
+            dict set best_of $index [list $group_error $feed_net $macro_size]
+        }
+        set worst_error [expr {max($worst_error, $group_error)}]
+        if {$round == $balance_rounds || $group_error <= 4.0} continue
+
+        # Feed and buffer size whose predicted error is least at the worse corner
+        set best_net $feed_net
+        set best_size $macro_size
+        set best_score $group_error
+        foreach candidate [feed_candidates $net_name $x $y] {
+            lassign $candidate net driver_pin distance
+            set driver_arrival [dict create]
+            foreach scene $balance_scenes {
+                dict set driver_arrival $scene [clock_arrival $driver_pin $scene]
+            }
+            dict for {size steps} $macro_sizes {
+                set score 0.0
+                foreach scene $balance_scenes step $steps present [dict get $macro_sizes $macro_size] {
+                    set predicted [expr {[dict get $driver_arrival $scene] + [dict get $branch_of $scene] \
+                        + [dict get $wire_slope $scene] * $distance + $step - $present}]
+                    set score [expr {max($score, abs($predicted - [dict get $target_of $scene]))}]
+                }
+                if {$score < $best_score - 1.0} {
+                    set best_score $score
+                    set best_net $net
+                    set best_size $size
+                }
+            }
+        }
+        if {$best_net ne $feed_net} {
+            attach_feed $feed_buffer $best_net
+        }
+        if {$best_size ne $macro_size} {
+            $macro_buffer swapMaster [[ord::get_db] findMaster $best_size]
+        }
+        if {$best_net ne $feed_net || $best_size ne $macro_size} { incr changes }
+    }
+    puts [format "cts: macro balance round %d, worst error %.1f ps, %d branches changed" $round $worst_error $changes]
+    if {!$changes} break
+}
+
+# Each group keeps the branch of its least error seen.
+dict for {index best} $best_of {
+    lassign $best group_error net size
+    set feed_buffer [lindex $feed_buffers $index]
+    if {[[$feed_buffer findITerm A] getNet] ne $net} { attach_feed $feed_buffer $net }
+    set macro_buffer [$block findInst macro_clock_buffer_$index]
+    if {[[$macro_buffer getMaster] getName] ne $size} { $macro_buffer swapMaster [[ord::get_db] findMaster $size] }
+    puts $balance_report [format "group %d keeps %s and %s, error %.1f ps" $index [$net getName] $size $group_error]
+}
+close $balance_report
 detailed_placement
-set_dont_touch [get_cells macro_clock_buffer_*]
+
+set_dont_touch [get_cells macro_clock_*]
 estimate_parasitics -placement
 
 report_clock_latency -scenes func_slow -digits 1 > $reports/latency_tree.rpt
@@ -236,3 +432,13 @@ set output $::env(DMX_OUTPUT)
 file mkdir $output
 write_db  $output/marietta_dmx.odb
 write_def $output/marietta_dmx.def
+
+# Netlist and estimated wires for the clock report ahead of routing
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^TAPCELL} [$master getName]]} { lappend physical_cells [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical_cells $output/marietta_dmx.v
+estimate_parasitics -placement -spef_file $output/marietta_dmx.spef

@@ -16,10 +16,11 @@ TIMER       ?= sta -no_init -exit
 VIEWER      ?= openroad -no_init -exit
 LATE_COMMON := flow/setup.tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: cts route eco finish gds picture checks \
+.PHONY: cts cts-check route eco finish gds picture checks \
         clock-report vt-share utilization scan-shift reset-synth reset-final clean-late
 
 cts:     $(CTS_DIR)/marietta_dmx.odb
+cts-check: $(CTS_DIR)/clock_check.rpt
 route:   $(ROUTE_DIR)/marietta_dmx.odb
 eco:     $(ECO_DIR)/marietta_dmx.odb
 finish:  $(FINAL_DIR)/marietta_dmx.odb
@@ -33,7 +34,7 @@ picture: $(BUILD)/picture/marietta_dmx.png
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/marietta_dmx.odb FORCE
 	$(call stamp,$(PLACE_DIR)/inputs.sha256 $(LATE_COMMON) flow/cts.tcl)
 
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb FORCE
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb $(CTS_DIR)/clock_check.rpt FORCE
 	$(call stamp,$(CTS_DIR)/inputs.sha256 $(LATE_COMMON) flow/route.tcl)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/marietta_dmx.odb FORCE
@@ -62,6 +63,21 @@ endef
 $(CTS_DIR)/marietta_dmx.odb: $(CTS_DIR)/inputs.sha256
 	$(call layout_stage,$(PLACE_DIR),$(CTS_DIR),flow/cts.tcl)
 	@grep -E '^(cts:|worst slack)' $(CTS_DIR)/cts.log
+
+# The trees are measured on estimated wires before routing. A crossing
+# beyond 45 ps at SS or FF stops the build here, which leaves 5 ps of the
+# 40 ps aim for routing to move the arrivals. Insertion delay is printed but
+# not held here, because the estimated clock wires read about 20 ps later
+# than the routed ones.
+$(CTS_DIR)/clock_check.rpt: $(CTS_DIR)/marietta_dmx.odb
+	@for corner in slow fast; do \
+	    DMX_CORNER=$$corner DMX_NETLIST=$(CTS_DIR)/marietta_dmx.v DMX_SPEF=$(CTS_DIR)/marietta_dmx_func_$$corner.spef \
+	    DMX_SDC=$(FUNC_SDC) $(TIMER) scripts/clock_report.tcl > $(CTS_DIR)/clock_$$corner.log 2>&1; \
+	    sed -n '/^Clock trees/,/^hclk/p' $(CTS_DIR)/clock_$$corner.log; \
+	done
+	$(PYTHON) scripts/crossing_limit.py --limit 45 $(CTS_DIR)/clock_slow.log $(CTS_DIR)/clock_fast.log > $@.part \
+	    || { cat $@.part; exit 1; }
+	@cat $@.part; mv $@.part $@
 
 $(ROUTE_DIR)/marietta_dmx.odb: $(ROUTE_DIR)/inputs.sha256
 	$(call layout_stage,$(CTS_DIR),$(ROUTE_DIR),flow/route.tcl)
@@ -103,7 +119,9 @@ clock-report: finish
 	    DMX_SDC=$(FUNC_SDC) $(TIMER) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
 	    grep -q '^Clock trees' $(CHECKS_DIR)/clock_$$corner.log || tail -5 $(CHECKS_DIR)/clock_$$corner.log; \
 	    sed -n '/^Clock trees/,$$p' $(CHECKS_DIR)/clock_$$corner.log; \
-	done; exit $$status
+	done; \
+	$(PYTHON) scripts/crossing_limit.py --limit 40 $(CHECKS_DIR)/clock_slow.log $(CHECKS_DIR)/clock_fast.log || status=1; \
+	exit $$status
 
 vt-share: finish
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/marietta_dmx.v

@@ -23,7 +23,7 @@ buffer_ports -inputs
 # First placement
 # ============================================================================
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # ============================================================================
 # Scan chains
@@ -35,7 +35,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Second placement
 # ============================================================================
 
-global_placement -incremental -timing_driven -density 0.60
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # Global placement stops at 10% overflow, which leaves cells over macros
 # and halos. They are put on rows here, so the checks below see legal places.
