@@ -1,0 +1,441 @@
+# ============================================================================
+# path_record.tcl : worst routed paths by clock and crossing class
+# ============================================================================
+
+set path_count 5
+set clocks {clk_core clk_div2 clk_div4 hclk}
+
+proc fail {message} {
+    puts "path_record: $message"
+    exit 1
+}
+
+foreach name {DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES DMX_OUTPUT DMX_THREADS} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
+}
+foreach name {DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES} {
+    if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
+}
+if {![file isdirectory $::env(DMX_OUTPUT)]} { fail "no folder $::env(DMX_OUTPUT)" }
+
+# Setup is read at SS and hold at FF, each corner in a session of its own.
+set corner $::env(DMX_CORNER)
+switch -- $corner {
+    slow    { set process SS; set delay max; set check setup }
+    fast    { set process FF; set delay min; set check hold }
+    default { fail "corner $corner is neither slow nor fast" }
+}
+
+# ============================================================================
+# Crossing classes
+# ============================================================================
+
+# path_class KEY LABEL LAUNCH CAPTURE ?-start PATTERN? ?-end PATTERN?
+#            ?-either PATTERN? ?-none? ?-no_hold?
+set classes {}
+proc path_class {key label launch capture args} {
+    set class [dict create key $key label $label launch $launch capture $capture \
+                   start "" end "" either "" none 0 no_hold 0]
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -start - -end - -either {
+                set args [lassign $args pattern]
+                dict set class [string range $option 1 end] $pattern
+            }
+            -none    { dict set class none 1 }
+            -no_hold { dict set class no_hold 1 }
+            default  { fail "class $key: unknown option $option" }
+        }
+    }
+    lappend ::classes $class
+}
+
+if {[catch { source $::env(DMX_PATH_CLASSES) } message]} {
+    fail "cannot read the classes ($message)"
+}
+if {![llength $classes]} { fail "no class in $::env(DMX_PATH_CLASSES)" }
+
+# ============================================================================
+# Design at one corner
+# ============================================================================
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+    foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
+                       AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
+        lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+    }
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    lappend libraries $lib_dir/$macro.lib
+}
+
+sta::set_thread_count $::env(DMX_THREADS)
+if {[catch {
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_verilog $::env(DMX_NETLIST)
+    link_design marietta_dmx
+    set ::clock_tree_built 1
+    read_sdc $::env(DMX_SDC)
+    read_spef $::env(DMX_SPEF)
+} message]} {
+    fail "cannot load the design ($message)"
+}
+
+foreach clock $clocks {
+    if {![llength [get_clocks -quiet $clock]]} { fail "the constraints define no clock $clock" }
+}
+
+# Every path is reported with its clock trees and input pins, so that the
+# arrivals and the wire and cell delays can be read off the report.
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_fields 1 0 0 0 0 0 0 0
+sta::set_report_path_digits 2
+
+set output_lines {}
+proc emit {args} { lappend ::output_lines [join $args \t] }
+
+set output_base $::env(DMX_OUTPUT)/paths_$corner
+file delete -force $output_base.tsv
+set report_file [open $output_base.rpt w]
+
+# ============================================================================
+# Path figures
+# ============================================================================
+
+proc instance_of {pin_name} {
+    set slash [string last / $pin_name]
+    if {$slash < 0} { return "" }
+    string range $pin_name 0 [expr {$slash - 1}]
+}
+
+# Reads one path report. Times are in ps. The launch and capture arrivals are
+# those at the register clock pins, counted from each clock edge, and are
+# empty where the path starts or ends at a port or where a max-delay bound
+# ignores the clock latency.
+proc path_figures {path_end start_pin end_pin} {
+    with_output_to_variable text [list sta::report_path_end $path_end]
+    puts $::report_file $text
+
+    set number {(-?[0-9.]+)}
+    set launch_edges {}
+    set capture_edges {}
+    set pins {}
+    set arrival ""
+    set bound ""
+    set pessimism 0.0
+    set capture_pins {}
+    foreach line [split $text \n] {
+        if {[regexp "^\\s*$number\\s+$number\\s+clock \\S+ \\((rise|fall) edge\\)" $line -> delay time]} {
+            if {$arrival eq ""} { lappend launch_edges $time } else { lappend capture_edges $time }
+        } elseif {[regexp "^\\s*$number\\s+$number\\s+(\\^|v)\\s+(\\S+)\\s+\\((\[^)\]*)\\)" \
+                       $line -> delay time transition pin cell]} {
+            if {$arrival eq ""} {
+                lappend pins [list $pin $cell $delay $time]
+            } else {
+                lappend capture_pins [list $pin $time]
+            }
+        } elseif {$arrival eq "" && [regexp "^\\s*$number\\s+data arrival time" $line -> value]} {
+            set arrival $value
+        } elseif {[regexp "^\\s*$number\\s+$number\\s+(max|min)_delay" $line -> delay value]} {
+            set bound $value
+        } elseif {[regexp "^\\s*$number\\s+$number\\s+clock reconvergence pessimism" $line -> value]} {
+            set pessimism $value
+        }
+    }
+    if {$arrival eq ""} { error "no data arrival in the report of $end_pin" }
+
+    set start_index [lsearch -exact -index 0 $pins $start_pin]
+    if {$start_index < 0} { error "start pin $start_pin not in its report" }
+    if {[lindex $pins end 0] ne $end_pin} { error "end pin $end_pin not last in its report" }
+
+    # Launch clock pin and clock-to-output (or macro access) time
+    set launch_edge 0.0
+    set launch ""
+    set clock_to_output ""
+    set start_instance [instance_of $start_pin]
+    if {$start_instance ne "" && $start_index > 0} {
+        lassign [lindex $pins [expr {$start_index - 1}]] clock_pin - - clock_time
+        if {[instance_of $clock_pin] ne $start_instance} {
+            error "no clock pin ahead of $start_pin in its report"
+        }
+        set clock_to_output [expr {[lindex $pins $start_index 3] - $clock_time}]
+        if {[llength $launch_edges]} {
+            set launch_edge [lindex $launch_edges 0]
+            set launch [expr {$clock_time - $launch_edge}]
+        }
+    } elseif {[llength $launch_edges]} {
+        set launch_edge [lindex $launch_edges 0]
+    }
+
+    # Data path after the start pin. An input pin line carries the wire
+    # delay and the output pin line of the same instance the cell delay.
+    set cells 0
+    set buffers 0
+    set cell_delay 0.0
+    set wire_delay 0.0
+    set previous $start_instance
+    foreach entry [lrange $pins [expr {$start_index + 1}] end] {
+        lassign $entry pin cell delay
+        set instance [instance_of $pin]
+        if {$instance ne "" && $instance eq $previous} {
+            incr cells
+            if {[regexp {^(BUF|HB)} $cell]} { incr buffers }
+            set cell_delay [expr {$cell_delay + $delay}]
+        } else {
+            set wire_delay [expr {$wire_delay + $delay}]
+        }
+        set previous $instance
+    }
+
+    # Capture clock pin and the time between the edges
+    set capture ""
+    set window ""
+    set end_instance [instance_of $end_pin]
+    if {$bound ne ""} {
+        set window $bound
+    } elseif {[llength $capture_edges]} {
+        set capture_edge [lindex $capture_edges 0]
+        set window [expr {$capture_edge - $launch_edge}]
+        if {$end_instance ne ""} {
+            lassign [lindex $capture_pins end] capture_pin capture_time
+            if {[instance_of $capture_pin] ne $end_instance} {
+                error "no capture clock pin for $end_pin in its report"
+            }
+            set capture [expr {$capture_time - $capture_edge}]
+        }
+    } else {
+        error "no capture clock in the report of $end_pin"
+    }
+
+    set figures [list $launch $capture $window [expr {$arrival - $launch_edge}] \
+                     $clock_to_output $cells $buffers $cell_delay $wire_delay $pessimism]
+    lmap value $figures { expr {$value eq "" ? "-" : [format %.1f $value]} }
+}
+
+# ============================================================================
+# Path search
+# ============================================================================
+
+set sequential_cells {}
+foreach cell [all_registers -cells] {
+    lappend sequential_cells [list [get_full_name $cell] $cell]
+}
+
+proc cells_matching {pattern} {
+    set found {}
+    foreach entry $::sequential_cells {
+        if {[string match $pattern [lindex $entry 0]]} { lappend found [lindex $entry 1] }
+    }
+    return $found
+}
+
+proc clock_name {clock} {
+    if {$clock eq "NULL" || $clock eq ""} { return "" }
+    get_name $clock
+}
+
+# Worst path to each endpoint from FROM to TO, kept when its clocks and names
+# pass the class. Each query's paths are read before the next query, because
+# the path objects do not outlive it.
+proc worst_paths {min_max from to launch capture registers_only start_pattern end_pattern} {
+    set kept {}
+    foreach path_end [find_timing_paths -path_delay $min_max -from $from -to $to \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path_end check_role] in {recovery removal}} continue
+        if {[clock_name [get_property $path_end startpoint_clock]] ni $launch} continue
+        if {[clock_name [get_property $path_end endpoint_clock]] ni $capture} continue
+        set start_pin [get_full_name [get_property $path_end startpoint]]
+        set end_pin   [get_full_name [get_property $path_end endpoint]]
+        set start_instance [instance_of $start_pin]
+        set end_instance   [instance_of $end_pin]
+        if {$registers_only && ($start_instance eq "" || $end_instance eq "")} continue
+        if {$start_pattern ne "" && ![string match $start_pattern $start_instance]} continue
+        if {$end_pattern ne "" && ![string match $end_pattern $end_instance]} continue
+        set clocks [list [clock_name [get_property $path_end startpoint_clock]] \
+                        [clock_name [get_property $path_end endpoint_clock]]]
+        lappend kept [list [get_property $path_end slack] $start_pin $end_pin $clocks $path_end]
+    }
+    set kept [lrange [lsort -real -index 0 $kept] 0 [expr {$::path_count - 1}]]
+    lmap entry $kept {
+        lassign $entry slack start_pin end_pin clocks path_end
+        list $slack $start_pin $end_pin $clocks [path_figures $path_end $start_pin $end_pin]
+    }
+}
+
+proc class_paths {class min_max} {
+    set launch  [dict get $class launch]
+    set capture [dict get $class capture]
+    set launch_clocks  [get_clocks $launch]
+    set capture_clocks [get_clocks $capture]
+    set key [dict get $class key]
+
+    set queries {}
+    foreach side {start end either} {
+        set pattern [dict get $class $side]
+        if {$pattern eq ""} continue
+        set cells [cells_matching $pattern]
+        if {![llength $cells]} { fail "class $key: no register or macro matches $pattern" }
+        set cells_of($side) $cells
+    }
+    if {[info exists cells_of(either)]} {
+        set pattern [dict get $class either]
+        lappend queries [list $cells_of(either) $capture_clocks $pattern ""]
+        lappend queries [list $launch_clocks $cells_of(either) "" $pattern]
+    } else {
+        set from $launch_clocks
+        set to   $capture_clocks
+        if {[info exists cells_of(start)]} { set from $cells_of(start) }
+        if {[info exists cells_of(end)]}   { set to $cells_of(end) }
+        lappend queries [list $from $to [dict get $class start] [dict get $class end]]
+    }
+
+    set by_end {}
+    foreach query $queries {
+        lassign $query from to start_pattern end_pattern
+        foreach path [worst_paths $min_max $from $to $launch $capture 1 $start_pattern $end_pattern] {
+            set end_pin [lindex $path 2]
+            if {![dict exists $by_end $end_pin] || [lindex $path 0] < [lindex [dict get $by_end $end_pin] 0]} {
+                dict set by_end $end_pin $path
+            }
+        }
+    }
+    lrange [lsort -real -index 0 [dict values $by_end]] 0 [expr {$::path_count - 1}]
+}
+
+proc emit_paths {key paths} {
+    set rank 0
+    foreach path $paths {
+        lassign $path slack start_pin end_pin clocks figures
+        emit path $key $::check [incr rank] $start_pin $end_pin {*}$clocks [format %.1f $slack] {*}$figures
+    }
+}
+
+# ============================================================================
+# Corner, clocks and exceptions
+# ============================================================================
+
+emit corner $corner $process $check
+foreach clock $clocks {
+    emit period $clock [format %.3f [get_property [get_clocks $clock] period]]
+}
+
+# Exceptions are counted as the timer holds them, sourced files included.
+set written_sdc $output_base.sdc
+write_sdc $written_sdc
+set stream [open $written_sdc]
+set multicycles [regexp -all -line {^\s*set_multicycle_path\M} [read $stream]]
+close $stream
+emit multicycle $multicycles
+
+# ============================================================================
+# Clock groups
+# ============================================================================
+
+# Paths launched and captured by one clock, ports included, without the
+# recovery and removal checks of the reset synchronizers.
+foreach clock $clocks {
+    set paths [worst_paths $delay [get_clocks $clock] [get_clocks $clock] $clock $clock 0 "" ""]
+    if {![llength $paths]} { fail "no $check path within $clock" }
+    emit group $clock $clock $clock
+    emit_paths $clock $paths
+}
+
+# ============================================================================
+# Crossing classes
+# ============================================================================
+
+set misses 0
+foreach class $classes {
+    set key [dict get $class key]
+    set selection {}
+    foreach side {start end either} {
+        if {[dict get $class $side] ne ""} { lappend selection "$side [dict get $class $side]" }
+    }
+    set flags [expr {[dict get $class none] ? "none" : [dict get $class no_hold] ? "no_hold" : "-"}]
+    emit class $key [dict get $class label] [dict get $class launch] [dict get $class capture] \
+        [join $selection ", "] $flags
+
+    set paths [class_paths $class $delay]
+    if {[dict get $class none]} {
+        if {[llength $paths]} {
+            puts "path_record: class $key expects no path, found [llength $paths], worst to [lindex $paths 0 2]"
+            incr misses
+        }
+        emit empty $key $check "none expected"
+    } elseif {$check eq "hold" && [dict get $class no_hold]} {
+        if {[llength $paths]} {
+            puts "path_record: class $key expects no hold check, found [llength $paths]"
+            incr misses
+        }
+        set setup_paths [class_paths $class max]
+        if {![llength $setup_paths]} {
+            puts "path_record: class $key finds no setup path at $process either"
+            incr misses
+        }
+        emit empty $key $check "no hold check"
+    } elseif {![llength $paths]} {
+        puts "path_record: class $key finds no $check path"
+        incr misses
+    } else {
+        emit_paths $key $paths
+    }
+}
+
+# ============================================================================
+# Crossings outside the classes
+# ============================================================================
+
+# Each crossing endpoint is judged by its worst path alone.
+proc in_class {class launch capture start_instance end_instance} {
+    if {$launch ni [dict get $class launch] || $capture ni [dict get $class capture]} { return 0 }
+    set either [dict get $class either]
+    if {$either ne ""} {
+        return [expr {[string match $either $start_instance] || [string match $either $end_instance]}]
+    }
+    if {[dict get $class start] ne "" && ![string match [dict get $class start] $start_instance]} { return 0 }
+    if {[dict get $class end] ne "" && ![string match [dict get $class end] $end_instance]} { return 0 }
+    return 1
+}
+
+foreach launch $clocks {
+    foreach capture $clocks {
+        if {$launch eq $capture} continue
+        set outside {}
+        foreach path_end [find_timing_paths -path_delay $delay -from [get_clocks $launch] \
+                              -to [get_clocks $capture] -group_path_count 100000 -endpoint_path_count 1] {
+            if {[$path_end check_role] in {recovery removal}} continue
+            set start_instance [instance_of [get_full_name [get_property $path_end startpoint]]]
+            set end_instance   [instance_of [get_full_name [get_property $path_end endpoint]]]
+            if {$start_instance eq "" || $end_instance eq ""} continue
+            set known 0
+            foreach class $classes {
+                if {[in_class $class $launch $capture $start_instance $end_instance]} { set known 1; break }
+            }
+            if {!$known} {
+                lappend outside [list [get_property $path_end slack] $start_instance $end_instance]
+            }
+        }
+        if {[llength $outside]} {
+            lassign [lindex [lsort -real -index 0 $outside] 0] slack start_instance end_instance
+            emit outside $launch $capture [llength $outside] [format %.1f $slack] \
+                $start_instance $end_instance
+        }
+    }
+}
+
+close $report_file
+
+if {$misses} { fail "$misses classes failed at the $corner corner" }
+
+emit done
+set stream [open $output_base.tsv.part w]
+puts $stream [join $output_lines \n]
+close $stream
+file rename -force $output_base.tsv.part $output_base.tsv
+puts "path_record: [llength $classes] classes and [llength $clocks] clocks recorded at the $corner corner"
+exit 0
