@@ -18,6 +18,7 @@ python=${PYTHON:-python3}
 simulate=${SIMULATE_NETLIST:-tools/simulate_netlist.sh}
 [[ $simulate = /* ]] || simulate=$root/$simulate
 period_ns=0.941176
+limit_s=1800
 
 # Cell models and file list
 (cd "$work" && "$python" "$root/tests/scan/cell_models.py" --output cells) || exit 1
@@ -37,7 +38,7 @@ failed=0
 for run in $runs; do
     log=$work/$run.log
     begin=$(date +%s.%N)
-    "$simulate" "$work/files.f" marietta_dmx_tb 1 "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+    timeout $limit_s "$simulate" "$work/files.f" marietta_dmx_tb 1 "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
     code=$?
     seconds=$(awk "BEGIN { printf \"%.1f\", $(date +%s.%N) - $begin }")
     last=$(grep -v -e '^FIGURE ' -e '^\s*$' "$log" | tail -1)
@@ -47,8 +48,11 @@ for run in $runs; do
         verdict=FAIL
         failed=1
     fi
-    note=$(grep -m1 'BENCH FAIL' "$log" || grep -m1 '^FIGURE samples' "$log")
-    [ $verdict = PASS ] || [ -n "$note" ] || note=$(tail -1 "$log")
+    if [ $verdict = PASS ]; then
+        note=$(grep -m1 '^FIGURE samples' "$log")
+    else
+        note=$(grep -m1 'BENCH FAIL' "$log" || echo "exit $code: $(tail -1 "$log")")
+    fi
     printf '%-4s %-13s %7s s  %s\n' "$verdict" "$run" "$seconds" "$note"
 done
 exit $failed
