@@ -1,5 +1,5 @@
 # ============================================================================
-# tests.mk : bench runs of netlists from X
+# tests.mk : netlist runs from X and start-state runs of the RTL
 # ============================================================================
 
 # Included by the Makefile after flow/late.mk, whose SYNTH_DIR and FINAL_DIR
@@ -9,12 +9,14 @@
 SIM_DIR       ?= $(BUILD)/simulation
 GATE_NETLISTS ?= $(SYNTH_DIR)/marietta_dmx.v $(FINAL_DIR)/marietta_dmx.v
 GATE_RUNS     ?= workload
+START_SEEDS   ?= 2 3 5
 
 # The scan, reset and workload scripts reach the simulator through these.
 export SIM_THREADS = $(THREADS)
 export SIMULATE_NETLIST
+export SIMULATE_START
 
-.PHONY: gate-workload
+.PHONY: gate-workload start-states
 
 # ============================================================================
 # Netlists from X
@@ -28,3 +30,12 @@ gate-workload:
 	    echo "netlist $$netlist"; \
 	    tests/reset/workload.sh $$netlist $(SIM_DIR)/workload_$$label $(GATE_RUNS) || status=1; \
 	done; exit $$status
+
+# ============================================================================
+# Start states
+# ============================================================================
+
+# Every bench run of the RTL from all ones and from random values of each
+# seed, in Verilator and in the simulator.
+start-states:
+	START_SEEDS="$(START_SEEDS)" tests/start_state/run.sh $(SIM_DIR)/start_state
