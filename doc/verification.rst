@@ -276,7 +276,8 @@ each reset alone in mid-traffic                          ``core_reset``, ``hrese
 access in the first cycle after each reset ends          ``core_reset``, ``hreset``,
                                                          ``reset_length``
 each reset at its minimum length, alone and together     ``reset_length``, ``core_reset``
-from a random start state                                ``reset_length``
+from a random start state                                ``reset_length``, every run
+                                                         (section 10)
 in each cycle of a transfer between clocks               ``core_reset`` (four core phases,
                                                          14 cycles of a table access),
                                                          ``hreset`` (16 cycles)
@@ -293,6 +294,23 @@ seconds. ``--simulator`` runs the same list in the four-state simulator
 through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
 (``build/bench`` by default) and ``BENCH_SEED`` the seed of the four-state
 runs. Names after the options select runs.
+
+The netlist and start-state checks have make targets, listed below with
+their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
+10. ``gate-workload`` and ``start-states`` build nothing and fail when a
+netlist they are given is missing. The other three first bring their
+netlist up to date, which can rerun the layout. Their logs go below
+``SIM_DIR`` (``build/simulation`` by default) or ``build/checks``.
+
+================================  ===============================================================  ==========
+Target                            Runs                                                             Time
+================================  ===============================================================  ==========
+``scan-shift``                    scan shift of the final netlist                                  4 s
+``reset-synth``, ``reset-final``  reset from X of the synthesized or final netlist                 1 s each
+``gate-workload``                 ``workload`` from X on the synthesized and final netlists        32 s
+``gate-workload``                 all eleven runs from X on both netlists, named in ``GATE_RUNS``  3 min 49 s
+``start-states``                  every run of the RTL from all ones and seeds 2, 3 and 5          2 min 27 s
+================================  ===============================================================  ==========
 
 7. Results
 ==========
@@ -318,22 +336,22 @@ reset_length   pass         0.03       pass
 =============  ===========  =========  ============
 
 The eleven runs took 1.6 s of CPU time together. Every run also passed in
-Verilator with random register start values (seeds 2, 3, 5 and 9) and all-ones
-start values (seeds 3 and 7), in the four-state simulator with a random
-two-state start (seeds 3 and 7), and in Verilator at core periods of 0.93 and
-0.95 ns. Those variants were last repeated for ``strobe`` alone, after its
-third part and its watermark and stopped-band checks were added.
+Verilator at core periods of 0.93 and 0.95 ns. Those variants were last
+repeated for ``strobe`` alone, after its third part and its watermark and
+stopped-band checks were added. The runs from other start states are given
+in section 10.
 
 The following are not checked. A 64-point band mixed with a 512-point band
 ran dry in trials with a source ordered by playing time (UNDERRUNS of the
 64-point band between 40 and 227), so ``sizes`` leaves 64 points out of its
 mixed part, and the specification states no rate for such a mix. Scan shift
-and the test mode are not exercised here (tests/scan covers scan shift on the
-netlist). The four minimum-length core resets of the phase sweep start while
-the band is in underrun rather than in mid-symbol, and the sweep over a table
+and the test mode are not exercised here (section 9.1 covers scan shift on
+the netlist). The four minimum-length core resets of the phase sweep start
+while the band is in underrun rather than in mid-symbol, and the sweep over a table
 access covers its first 14 ``hclk`` cycles for the core reset and 16 for
 ``hresetn``. Every run passed on the synthesized and the final netlist in
-sign-off's gate simulation of run full3 (runs/signoff_full3.rst).
+sign-off's gate simulation of run full3 (runs/signoff_full3.rst), and in four
+states from X (section 9.2).
 
 8. Mutation Check
 =================
@@ -373,3 +391,154 @@ Two mutants of the all-modules draw survive, and no test can reach either.
   words read in the first 64 cycles after a reset change. No symbol uses
   them, because the first symbol after a reset passes the 128-word delay
   line of the first stage before it reaches the second.
+
+9. Netlist Simulations
+======================
+
+The netlist simulations run in the four-state simulator with run-time copies
+of the kit's cell models, their timing paths and checks off. Every register
+output has a delay of 10 ps, because the clock trees switch in zero time and
+a register would otherwise race the register that it feeds. The figures of
+this section come from the synthesized and final netlists of run full3
+(layout of commit ``186be0e``, RTL of commit ``93469dc``), run with the
+scripts of commit ``edae375`` on 4 threads. The machine was shared, so the
+times are wall times at a load average of about 12.
+
+9.1 Scan shift
+--------------
+
+``make scan-shift`` traces the eight chains of the final netlist from
+``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters and fails
+when a scan flop is on no chain. With ``test_mode`` and ``scan_en`` high it
+then shifts a 32-bit maximal-length sequence into each chain for the length
+of the longest chain and 256 more clocks. Every bit that has passed its
+whole chain is compared with the sequence, inverted once for each inverting
+stage, and one wrong bit fails the run. The result is given below.
+
+===========================  ======  ======  =============  ======  ======
+Netlist                      Chains  Flops   Bits compared  Result  Time
+===========================  ======  ======  =============  ======  ======
+final netlist of run full3   8       12,509  6,195          pass    4 s
+===========================  ======  ======  =============  ======  ======
+
+The simulation ran in Icarus Verilog before and gave the same count there.
+It was seen to fail on the two damaged inputs below.
+
+=========================================================  ==================================
+Damage                                                     Outcome
+=========================================================  ==================================
+SE pin of ``u_ahb_regs.ahb_hrdata[10]`` tied low           1,755 of 6,195 bits wrong, exit 1
+chain header with chain 0 one flop longer than traced      938 of 6,194 bits wrong, exit 1
+=========================================================  ==================================
+
+9.2 Reset and bench runs from X
+-------------------------------
+
+Two checks start a netlist from X. The reset simulation (``make
+reset-synth`` and ``make reset-final``) releases both resets after their
+minimum lengths and samples ``pl_ready``, ``dac_valid``, ``ahb_hreadyout``
+and ``ahb_hresp`` at every edge of their clocks for 400 core cycles. Every
+sample must be 0 or 1. ``make gate-workload`` runs the top-level testbench
+on a netlist, with the resets that the testbench applies, and each run must
+end with ``BENCH PASS`` and every pair exact against the model, as on the
+RTL. It runs ``workload`` on the synthesized and the final netlist unless
+``GATE_NETLISTS`` and ``GATE_RUNS`` name others, and writes the logs of a
+netlist to ``SIM_DIR/workload_NAME``, where NAME is the netlist's folder.
+
+The results on both netlists are given below.
+
+========================  ==================================  ==================================
+Check                     Synthesized netlist of run full3    Final netlist of run full3
+========================  ==================================  ==================================
+Reset from X              pass, 494 samples known, 0.7 s      pass, 494 samples known, 0.7 s
+``workload`` from X       pass, 24,096 pairs exact, 2.0       pass, 24,096 pairs exact, 2.0
+                          samples per cycle, 14.2 s           samples per cycle, 16.9 s
+========================  ==================================  ==================================
+
+All eleven runs were also made from X on both netlists with ``GATE_RUNS``
+naming them. Each passed, with the wall times below.
+
+=============  ===========  =======
+Run            Synthesized  Final
+=============  ===========  =======
+workload       13.8 s       15.8 s
+qpsk64         3.6 s        5.4 s
+sizes          18.3 s       27.9 s
+saturation     3.6 s        6.1 s
+underrun       1.8 s        4.5 s
+band_enable    4.6 s        8.0 s
+strobe         9.0 s        13.3 s
+table          5.9 s        7.6 s
+core_reset     6.9 s        40.5 s
+hreset         6.0 s        11.3 s
+reset_length   7.4 s        7.0 s
+=============  ===========  =======
+
+The workload window of both netlists opens 86.5 ns later than in the RTL
+run (116,609.8 against 116,523.3 ns), and the run lasts 92 core cycles
+longer. The 10 ps register delay causes it, because with the delay cut to
+1 ps in a scratch copy of the models the synthesized netlist gave the RTL's
+window exactly. ``hclk`` drifts through every phase of ``clk_core``, so
+some edges of the two clocks fall within 10 ps of each other, and there the
+delay moves a change across an edge. The comparison starts at the first
+valid pair and is not affected.
+
+``make gate-workload`` was seen to fail on the inputs below.
+
+=======================================================================  =========================================
+Damage                                                                   Outcome
+=======================================================================  =========================================
+synthesized netlist, inverter ahead of ``dac_sample0[3]`` made a buffer  24,096 mismatches in 24,096 pairs, exit 1
+synthesized netlist cut after 100,000 bytes                              compile error, exit 1
+netlist missing                                                          no run, exit 1
+=======================================================================  =========================================
+
+A first damaged copy of the synthesized netlist, with one XOR2 in the
+excess logic of band 3's clip (instance ``_089824_``) made an XNOR2, passed
+all eleven runs. Its fan-out ends at the ``excess`` registers of that clip.
+Why no run sees the change was not analysed.
+
+10. Start States
+================
+
+``make start-states`` runs every bench run of the RTL from start values
+other than the default. It first runs the bench script (section 6) in its
+own build folder, which checks the cases, builds the Verilator model and
+runs the eleven runs from the default start, all zeros. Each run is then
+made from all ones and from random values of seeds 2, 3 and 5
+(``START_SEEDS``), in Verilator (``+verilator+rand+reset+1``, or ``+2``
+with ``+verilator+seed+N``) and in the simulator with the design in two
+states and the testbench in four. Every run must end with ``BENCH PASS`` as
+from the default start. The target lists each miss and fails on any.
+
+On the frozen RTL (commit ``93469dc``, scripts of commit ``edae375``) all 88
+runs passed, so no miss is listed. The whole target took 2 min 27 s on 4
+threads, of which the Verilator build took 110 s. The results and the wall
+times of the four starts of each run together are given below.
+
+=============  =========  ===============  =========  ===============
+Run            Verilator  Verilator time   Simulator  Simulator time
+=============  =========  ===============  =========  ===============
+workload       4 of 4     1.2 s            4 of 4     2.4 s
+qpsk64         4 of 4     0.4 s            4 of 4     1.3 s
+sizes          4 of 4     2.5 s            4 of 4     3.5 s
+saturation     4 of 4     0.4 s            4 of 4     1.5 s
+underrun       4 of 4     0.4 s            4 of 4     1.3 s
+band_enable    4 of 4     0.7 s            4 of 4     1.8 s
+strobe         4 of 4     1.1 s            4 of 4     2.6 s
+table          4 of 4     0.7 s            4 of 4     1.4 s
+core_reset     4 of 4     0.8 s            4 of 4     2.4 s
+hreset         4 of 4     0.6 s            4 of 4     1.9 s
+reset_length   4 of 4     0.4 s            4 of 4     1.1 s
+=============  =========  ===============  =========  ===============
+
+Verilator 5.046 starts a register that drives a module output directly at
+zero, whatever start it is asked for. The constructor of its model of this
+RTL clears 73 such ports instead of drawing them, among them the underrun counter, ``band_playing`` and
+``band_sample`` of each symbol buffer, the clip outputs and the read data of
+the macro models. Only the simulator's runs start those registers from ones
+or random values. This was seen on a scratch copy of the RTL whose underrun
+counter had lost its reset. The copy passed from the default start, the
+eight simulator runs of ``workload`` and ``qpsk64`` failed with UNDERRUNS
+of band 0 at 65,535 (ones) and at 48,824, 44,480 and 21,282 (seeds 2, 3
+and 5), and the eight Verilator runs passed.
