@@ -173,19 +173,16 @@ out += wrap(
     "copied in by the same target. The timer read the final netlist (SHA-256 "
     f"``{digest(arguments.netlist)}``), its extracted parasitics (``{digest(arguments.spef)}``) "
     "and the functional constraints.")
-out += [
-    "Setup is read at SS and hold at FF, each corner in a timer session of its",
-    "own, with propagated clocks, the OCV derates of the constraints and clock",
-    "reconvergence pessimism removed. Each table row is the worst path to one",
-    "endpoint, and the five worst endpoints of each group are listed. Times are",
-    "in ps. Launch and capture are the clock arrivals at the start and end",
-    "register clock pins, counted from their clock edges, the window is the time",
-    "between the launch and capture edges, and the arrival is the data arrival",
-    "counted from the launch edge. A dash marks a port or a max-delay bound that",
-    "ignores the clock latency. Register names are given without the suffix that",
-    "synthesis appends (such as ``$_DFF_P_``).",
-    "",
-]
+out += wrap(
+    "Setup is read at SS and hold at FF, each corner in a timer session of its own. Both "
+    "sessions propagate the clocks, apply the OCV derates of the constraints and take out the "
+    "clock reconvergence pessimism. Each table row is the worst path to one endpoint, and the "
+    "five worst endpoints of each group are listed. Times are in ps. Launch and capture are the "
+    "clock arrivals at the start and end register clock pins, counted from their clock edges, "
+    "the window is the time between the launch and capture edges, and the arrival is the data "
+    "arrival counted from the launch edge. A dash marks a port or a max-delay bound that "
+    "ignores the clock latency. Register names are given without the suffix that synthesis "
+    "appends (such as ``$_DFF_P_``).")
 
 # Multicycle paths and crossing windows, as the timer holds them
 multicycles = max(slow["multicycle"], fast["multicycle"])
