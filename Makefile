@@ -144,6 +144,7 @@ clean:
 include flow/late.mk
 include flow/handoff.mk
 include tests/tests.mk
+include scripts/paths.mk
 
 # Every stage from the RTL to GDS, the whole sign-off, then the own checks
 signoff: finish gds picture handoff
