@@ -388,9 +388,11 @@ foreach scene {func_fast shift_fast} {
 # Timing repair
 # ============================================================================
 
-# Setup is repaired at SS and hold at FF. Hold gets 15 ps in hand, because
-# the routed and extracted wires still shift hold by a few picoseconds.
-set hold_margin 15.0
+# Setup is repaired at SS and hold at FF. Hold gets 18 ps in hand, because
+# routing and extraction take 9 to 11 ps of it, and the block keeps a few
+# picoseconds for flat timing at the chip top. A margin of 22 ps doubled the
+# hold buffers.
+set hold_margin 18.0
 
 repair_design
 repair_timing -setup -setup_margin 0.0
