@@ -24,7 +24,7 @@ UNITS_DIR     := $(BUILD)/synth_units
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-.PHONY: all synth synth-units floorplan place ci ci-flow function signoff check-floorplan early equivalence versions clean FORCE
+.PHONY: all synth synth-units floorplan place ci ci-flow function signoff release check-floorplan early equivalence versions clean FORCE
 
 all: place
 
@@ -149,4 +149,9 @@ include scripts/paths.mk
 # Every stage from the RTL to GDS, the whole sign-off, then the own checks
 signoff: finish gds picture handoff
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
+	$(MAKE) checks
+
+# The release bars: the whole sign-off with nothing open, then the own checks
+release: finish gds picture handoff
+	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
 	$(MAKE) checks

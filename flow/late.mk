@@ -110,7 +110,7 @@ $(BUILD)/picture/marietta_dmx.png: $(BUILD)/picture/inputs.sha256
 # Own checks
 # ============================================================================
 
-checks: clock-report vt-share utilization scan-shift reset-synth reset-final
+checks: clock-report vt-share utilization scan-shift reset-synth reset-final gate-workload
 
 clock-report: finish
 	@mkdir -p $(CHECKS_DIR)
