@@ -2,80 +2,179 @@
 # handoff.mk : views of the finished block for the chip top
 # ============================================================================
 
-# Included by the Makefile after late.mk, whose FINAL_DIR and stamp this
-# file uses along with BUILD, THREADS, LAYOUT, FUNC_SDC and SHIFT_SDC.
+# Included by the Makefile after late.mk, whose FINAL_DIR and TIMER this file
+# uses along with BUILD, PYTHON, THREADS, LAYOUT, FUNC_SDC and SHIFT_SDC.
+# Nothing here builds the layout: the views are made from the final files
+# as they stand, and `make finish gds` comes first.
 
+HANDOFF_SOURCE  ?= $(FINAL_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(BUILD)/handoff_logs
-HANDOFF_CORNERS := ss tt ff
+HANDOFF_SCRATCH ?= /var/cache/dmx_handoff
+HANDOFF_CASES   := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_FILES   := marietta_dmx.odb marietta_dmx.v marietta_dmx.spef marietta_dmx.gds
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/marietta_dmx.gds \
                  $(HANDOFF_DIR)/marietta_dmx.lef \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/marietta_dmx_$(corner).lib) \
                  $(HANDOFF_DIR)/marietta_dmx.v \
                  $(HANDOFF_DIR)/marietta_dmx.spef \
-                 $(HANDOFF_DIR)/marietta_dmx.func.sdc \
-                 $(HANDOFF_DIR)/marietta_dmx.shift.sdc
+                 $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/marietta_dmx_$(case).sdc \
+                     $(HANDOFF_DIR)/marietta_dmx_$(case).model.sdc $(HANDOFF_DIR)/marietta_dmx_$(case).lib)
 
-.PHONY: handoff clean-handoff
+HANDOFF_CHECKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_LOGS)/check/$(case).compare) \
+                  $(HANDOFF_LOGS)/check/lef.ok
 
-handoff: $(HANDOFF_VIEWS)
+# mode, corner in capitals, block constraints of a case such as func_ss
+handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
+handoff_sdc    = $(if $(filter func,$(call handoff_mode,$(1))),$(FUNC_SDC),$(SHIFT_SDC))
+
+.PHONY: handoff handoff-check clean-handoff
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+handoff-check: $(HANDOFF_LOGS)/models.rst
 
 # ============================================================================
 # Content stamp
 # ============================================================================
 
-$(HANDOFF_LOGS)/inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
-	$(call stamp,$(FINAL_DIR)/inputs.sha256 $(FUNC_SDC) flow/handoff.tcl)
-
-# ============================================================================
-# Liberty and LEF
-# ============================================================================
-
-# One session for each corner. The typical session writes the LEF as well.
-define handoff_views
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	DMX_CORNER=$(1) DMX_INPUT=$(FINAL_DIR) DMX_OUTPUT=$(HANDOFF_DIR) DMX_REPORTS=$(HANDOFF_LOGS) \
-	DMX_SDC=$(FUNC_SDC) DMX_THREADS=$(THREADS) $(LAYOUT) flow/handoff.tcl \
-	    > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
-	    || { tail -20 $(HANDOFF_LOGS)/handoff_$(1).log; rm -f $(HANDOFF_DIR)/marietta_dmx_$(1).lib; exit 1; }
-	@grep -E '^(handoff:|worst slack)' $(HANDOFF_LOGS)/handoff_$(1).log
-endef
-
-$(HANDOFF_DIR)/marietta_dmx_ss.lib: $(HANDOFF_LOGS)/inputs.sha256
-	$(call handoff_views,ss)
-
-$(HANDOFF_DIR)/marietta_dmx_tt.lib $(HANDOFF_DIR)/marietta_dmx.lef &: $(HANDOFF_LOGS)/inputs.sha256
-	$(call handoff_views,tt)
-
-$(HANDOFF_DIR)/marietta_dmx_ff.lib: $(HANDOFF_LOGS)/inputs.sha256
-	$(call handoff_views,ff)
+$(HANDOFF_LOGS)/inputs.sha256: FORCE
+	@test -d $(HANDOFF_SOURCE) || { echo "handoff: no final layout in $(HANDOFF_SOURCE)"; exit 1; }
+	$(call stamp,$(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FILES)) $(FUNC_SDC) $(SHIFT_SDC) \
+	    flow/handoff.tcl flow/handoff_constraints.tcl scripts/handoff_liberty.py scripts/handoff_derate.py)
 
 # ============================================================================
 # Copies of the final views
 # ============================================================================
 
-$(HANDOFF_DIR)/marietta_dmx.gds: $(FINAL_DIR)/marietta_dmx.gds
+# The macros have no layout of their own and stay empty cells in the GDS.
+$(HANDOFF_DIR)/marietta_dmx.gds $(HANDOFF_DIR)/marietta_dmx.spef: $(HANDOFF_DIR)/%: $(HANDOFF_LOGS)/inputs.sha256
 	@mkdir -p $(@D)
-	cp -f $< $@
+	cp -f $(HANDOFF_SOURCE)/$* $@
 
-$(HANDOFF_DIR)/marietta_dmx.v $(HANDOFF_DIR)/marietta_dmx.spef: $(HANDOFF_DIR)/%: $(FINAL_DIR)/marietta_dmx.odb
+# The final netlist leaves fill and taps out. A physical cell found in it
+# all the same fails the copy.
+$(HANDOFF_DIR)/marietta_dmx.v: $(HANDOFF_LOGS)/inputs.sha256
 	@mkdir -p $(@D)
-	cp -f $(FINAL_DIR)/$* $@
+	cp -f $(HANDOFF_SOURCE)/marietta_dmx.v $@
+	@if grep -qE '^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7' $@; then \
+	    echo "handoff: physical cells in $@"; rm -f $@; exit 1; fi
 
-# The top times the converter and payload ports on the divided clocks, so a
-# functional SDC without their definitions is refused.
-$(HANDOFF_DIR)/marietta_dmx.func.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	@for clock in clk_div2 clk_div4; do \
-	    grep -q "create_generated_clock -name $$clock " $< \
-	        || { echo "handoff: $< defines no $$clock"; exit 1; }; \
-	done
-	cp -f $< $@
+# ============================================================================
+# Kit libraries of each corner
+# ============================================================================
 
-$(HANDOFF_DIR)/marietta_dmx.shift.sdc: $(SHIFT_SDC)
+$(HANDOFF_SCRATCH)/liberty/%/libraries.txt: scripts/handoff_liberty.py
+	$(PYTHON) scripts/handoff_liberty.py --platform $(FLOW_HOME)/platforms/asap7 --corner $* \
+	    --output $(@D) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# One timer session for each mode and corner writes the block's constraints
+# as plain commands, for the netlist and for the model.
+define handoff_constraints_rule
+$(HANDOFF_DIR)/marietta_dmx_$(1).sdc $(HANDOFF_DIR)/marietta_dmx_$(1).model.sdc &: \
+        $(HANDOFF_DIR)/marietta_dmx.v $(HANDOFF_DIR)/marietta_dmx.spef \
+        $(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt
+	@mkdir -p $(HANDOFF_LOGS)
+	DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
+	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
+	DMX_NETLIST=$(HANDOFF_DIR)/marietta_dmx.v DMX_SPEF=$(HANDOFF_DIR)/marietta_dmx.spef \
+	DMX_BLOCK_SDC=$(call handoff_sdc,$(1)) DMX_OUTPUT=$(HANDOFF_DIR) \
+	    $(TIMER) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/constraints_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/constraints_$(1).log; rm -f $(HANDOFF_DIR)/marietta_dmx_$(1).*sdc; exit 1; }
+	@grep '^handoff: .* reference' $(HANDOFF_LOGS)/constraints_$(1).log
+endef
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_constraints_rule,$(case))))
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# The model writer leaves the design's derates out of the clock-to-output
+# arcs, though it keeps them in the input checks, so the second step scales
+# those arcs by the same factors.
+define handoff_model_rule
+$(HANDOFF_DIR)/marietta_dmx_$(1).lib: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc
+	@mkdir -p $(HANDOFF_LOGS)/raw
+	DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
+	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
+	DMX_NETLIST=$(HANDOFF_DIR)/marietta_dmx.v DMX_SPEF=$(HANDOFF_DIR)/marietta_dmx.spef \
+	DMX_SDC=$$< DMX_OUTPUT=$(HANDOFF_LOGS)/raw DMX_REPORTS=$(HANDOFF_LOGS)/raw DMX_THREADS=$(THREADS) \
+	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
+	$(PYTHON) scripts/handoff_derate.py --sdc $$< --liberty $(HANDOFF_LOGS)/raw/marietta_dmx_$(1).lib --output $$@
+endef
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_model_rule,$(case))))
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+$(HANDOFF_DIR)/marietta_dmx.lef: $(HANDOFF_LOGS)/inputs.sha256
 	@mkdir -p $(@D)
-	cp -f $< $@
+	DMX_LEF=1 DMX_INPUT=$(HANDOFF_SOURCE) DMX_OUTPUT=$(@D) DMX_THREADS=$(THREADS) \
+	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/lef.log; rm -f $@; exit 1; }
+
+# ============================================================================
+# Manifest
+# ============================================================================
+
+# The final files must not change while the views are made from them.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
+	@grep -F ' $(HANDOFF_SOURCE)/' $(HANDOFF_LOGS)/inputs.sha256 | sha256sum --check --quiet \
+	    || { echo "handoff: $(HANDOFF_SOURCE) changed while the views were made; run make handoff again"; exit 1; }
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --stamp $(HANDOFF_LOGS)/inputs.sha256 --output $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Each case is timed twice in fresh sessions: the netlist with its SPEF and
+# plain constraints, then the model in a one-cell wrapper with the model's
+# constraints. Both must read their constraints without a word from the
+# timer, and their worst slack at every port must agree.
+define handoff_check_rule
+$(HANDOFF_LOGS)/check/$(1).netlist.tsv: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc flow/handoff_check.tcl scripts/handoff_check.py
+	@mkdir -p $$(@D)
+	DMX_VIEW=netlist DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
+	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
+	DMX_NETLIST=$(HANDOFF_DIR)/marietta_dmx.v DMX_SPEF=$(HANDOFF_DIR)/marietta_dmx.spef \
+	DMX_SDC=$$< DMX_OUTPUT=$$@ $(TIMER) flow/handoff_check.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	$(PYTHON) scripts/handoff_check.py constraints --log $$(basename $$@).log --setup $$(basename $$@).setup \
+	    --clocks $$(basename $$@).clocks --mode $(call handoff_mode,$(1)) --view netlist || { rm -f $$@; exit 1; }
+
+$(HANDOFF_LOGS)/check/$(1).model.tsv: $(HANDOFF_DIR)/marietta_dmx_$(1).lib $(HANDOFF_DIR)/marietta_dmx_$(1).model.sdc \
+        flow/handoff_check.tcl scripts/handoff_check.py
+	@mkdir -p $$(@D)
+	DMX_VIEW=model DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
+	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
+	DMX_MODEL=$(HANDOFF_DIR)/marietta_dmx_$(1).lib DMX_SDC=$(HANDOFF_DIR)/marietta_dmx_$(1).model.sdc \
+	DMX_OUTPUT=$$@ $(TIMER) flow/handoff_check.tcl > $$(basename $$@).log 2>&1 \
+	    || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
+	$(PYTHON) scripts/handoff_check.py constraints --log $$(basename $$@).log --setup $$(basename $$@).setup \
+	    --clocks $$(basename $$@).clocks --mode $(call handoff_mode,$(1)) --view model || { rm -f $$@; exit 1; }
+
+$(HANDOFF_LOGS)/check/$(1).compare: $(HANDOFF_LOGS)/check/$(1).netlist.tsv $(HANDOFF_LOGS)/check/$(1).model.tsv
+	$(PYTHON) scripts/handoff_check.py compare --case $(1) --netlist $$(word 1,$$^) --model $$(word 2,$$^) \
+	    --output $$@
+endef
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_check_rule,$(case))))
+
+$(HANDOFF_LOGS)/check/lef.ok: $(HANDOFF_DIR)/marietta_dmx.lef scripts/handoff_check.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_check.py lef --lef $< --output $@
+
+# The table of every case, for the run record. It is written even when a
+# case misses, and the target then fails.
+$(HANDOFF_LOGS)/models.rst: $(HANDOFF_DIR)/manifest.txt $(HANDOFF_CHECKS)
+	$(PYTHON) scripts/handoff_check.py table --manifest $< --output $@ \
+	    $(foreach case,$(HANDOFF_CASES),$(HANDOFF_LOGS)/check/$(case).compare)
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
