@@ -1,97 +1,310 @@
 .. ============================================================================
-.. integration.rst : notes for the chip top that instantiates the block
+.. integration.rst : datasheet of the block for the chip top
 .. ============================================================================
 
 ==================================
-Marietta-DMX Integration Notes
+Marietta-DMX Integration Datasheet
 ==================================
 
-1. Block Summary
-================
+1. Design
+=========
 
-Marietta-DMX is one lane's transmit DSP and is instantiated four times at the
-chip top, once per optical lane. Each copy is a flat hard block with its own
-clock trees, power grid and scan chains. The block needs one 1.0625 GHz core
-clock from the lane PLL, the 250 MHz fabric clock for its AHB-Lite slave, and
-the 100 MHz tester clock in scan shift.
+Marietta-DMX is one lane's transmit DSP. It is a flat hard block of
+269.784 by 170.64 um with its own clock trees, power grid and scan chains,
+and the chip top instantiates it four times, once per optical lane. Each
+instance needs the 1.0625 GHz core clock of its lane, the 250 MHz fabric
+clock for its AHB-Lite slave, and the 100 MHz tester clock in scan shift.
+``make handoff`` writes the views of section 8 from the final layout, and
+``make handoff-check`` checks them (runs/handoff_models.rst). The figures
+of this datasheet name the run that gave them. The views of run full5 were
+written at commit ``e19c191``.
 
 2. Clocks
 =========
 
-The divided clocks are made inside the block and are not ports. The timing
-views define them as generated clocks on the outputs of the two divider gates,
-so that the top can time the converter and payload ports against the core
-clock alone. Table 2-1 lists the clocks that the top must provide.
+The top drives the three clocks below on their ports.
 
-==========  ===========  =========================================================
-Port        Frequency    Notes
-==========  ===========  =========================================================
-clk_core    1.0625 GHz   converter and payload ports are timed on this clock
-hclk        250 MHz      asynchronous to clk_core
-scan_clk    100 MHz      only while ``test_mode`` is high
-==========  ===========  =========================================================
+==========  ===========  ===========  ===================================================
+Port        Frequency    Period, ps   Use
+==========  ===========  ===========  ===================================================
+clk_core    1.0625 GHz   941.176      every converter and payload port register
+hclk        250 MHz      4000.0       AHB-Lite slave, asynchronous to clk_core
+scan_clk    100 MHz      10000.0      every register, only while ``test_mode`` is high
+==========  ===========  ===========  ===================================================
+
+The divided clocks are made inside the block and are not ports. No port
+register is on them, so the top times every converter and payload port on
+``clk_core``. Both leave an ICG cell at the core root, and the netlist
+constraints define them as generated clocks with the edges below, counted
+on the core root (``u_core_mux.u_mux/Y``). Their rising edges coincide with
+core edges, and each is high for half a core period.
+
+==========  ========================================  ===========  ===========  ===========
+Clock       Defined on                                Edges        Period, ps   High, ps
+==========  ========================================  ===========  ===========  ===========
+clk_div2    ``u_clock_gen.u_div2_gate.u_icg/GCLK``    1 2 5        1882.352     0 to 470.588
+clk_div4    ``u_clock_gen.u_div4_gate.u_icg/GCLK``    1 2 9        3764.704     0 to 470.588
+==========  ========================================  ===========  ===========  ===========
+
+The setup uncertainty is 3% of each clock's period and the hold uncertainty
+8 ps, on every clock.
 
 3. Resets
 =========
 
-``rst_core_n`` may be asserted and released at any time. It must stay low for at
-least four ``clk_core`` cycles, and for three ``hclk`` cycles when an AHB access
-may be in flight. ``hresetn`` must be released synchronously to ``hclk``, as
-AHB-Lite requires. The resets are independent, and the specification (section
-2.3) gives what each one alone does.
+The two resets are independent and can be asserted together or in any
+order. Their minimum lengths are given below.
 
-4. Port Timing
-==============
+============  ===========================  ===================================================
+Reset         Kind                         Minimum length
+============  ===========================  ===================================================
+rst_core_n    asserted asynchronously,     4 ``clk_core`` cycles, and 3 ``hclk`` cycles when an
+              released through a           AHB access may be in flight
+              three-flop synchronizer
+hresetn       synchronous to ``hclk``      1 ``hclk`` cycle, released synchronously to
+                                           ``hclk`` as AHB-Lite requires
+============  ===========================  ===================================================
 
-Input and output delays count from the mean clock arrival at the block's port
-registers. Table 4-1 gives the budgets that the top must meet outside the block.
+What each reset alone does is given in section 2.3 of the specification.
 
-==============  =======  ===============================  ===================
-Interface       Edge     Ports                            Budget in and out
-==============  =======  ===============================  ===================
-Converter       east     ``dac_*``                        612 ps
-Payload         west     ``pl_*``                         424 ps
-AHB-Lite        north    ``ahb_*``                        2.0 ns on hclk
-==============  =======  ===============================  ===================
+4. Ports
+========
 
-5. Hand-off Views
+4.1 Port table
+--------------
+
+Each interface has its own edge and layer, as the table below gives. Pins
+on the east and west edges stay within the middle band between the macro
+rows. The budgets are the input and output delays allowed outside the
+block, in and out alike, and every minimum is 0.
+
+==============  =======  =====  ============================================  ========  ===================
+Interface       Edge     Layer  Ports                                         Clock     Budget
+==============  =======  =====  ============================================  ========  ===================
+Converter       east     M4     ``dac_sample0``, ``dac_sample1``,             clk_core  612 ps
+                                ``dac_valid``, ``dac_strobe``, ``dac_level``
+Payload         west     M4     ``pl_data``, ``pl_band``, ``pl_sos``,         clk_core  424 ps
+                                ``pl_valid``, ``pl_ready``
+AHB-Lite        north    M5     ``ahb_*``, ``hresetn``                        hclk      2.0 ns
+Host clock      north    M5     ``hclk``
+Core clock      south    M5     ``clk_core``, on the centre line
+Reset           south    M5     ``rst_core_n``, within 20 um of the centre    clk_core  100 ps, bounded to
+                                                                                        one core period
+Test            south    M5     ``scan_in``, ``scan_out``, ``scan_en``,       clk_core  100 ps, functional
+                                ``test_mode``, ``scan_clk``, within 20 um                mode only
+                                of the centre
+==============  =======  =====  ============================================  ========  ===================
+
+In scan shift every port is driven and sampled by the tester on
+``scan_clk``, with 2.0 ns of each 10 ns period outside the block. Each input
+is modelled as driven by a BUFx4_ASAP7_75t_R, and each output as loaded
+with 10 fF.
+
+4.2 Reference of the budgets
+----------------------------
+
+The block was signed off with each budget counted from the clock arrival at
+the register nearest the mean arrival of that clock's registers. The top
+meets the budgets when its own port registers are clocked at that arrival.
+The hand-off constraints count each budget from the clock edge at the
+block's clock pin instead, so that the netlist and the model read the same
+numbers. An input delay is the budget plus the reference arrival, and an
+output delay the budget less it, with the late arrival for ``-max`` and the
+early one for ``-min``. This reproduces the block's own port timing exactly
+at each corner. The reference arrivals of run full5 are given below.
+
+==========  ======================  ======================  ======================
+Clock       SS, late / early, ps    TT, late / early, ps    FF, late / early, ps
+==========  ======================  ======================  ======================
+clk_core    354.3 / 302.0           266.6 / 227.8           217.1 / 186.7
+hclk        227.0 / 190.0           164.2 / 138.3           129.5 / 109.7
+scan_clk    392.3 / 329.6                                   216.2 / 183.0
+==========  ======================  ======================  ======================
+
+Because these arrivals differ between corners and layouts, the hand-off
+constraints are written for each mode and corner from the final layout.
+
+5. Timing Exceptions
+====================
+
+5.1 Exceptions
+--------------
+
+The functional constraints hold the exceptions below, each with its reason
+in the file. The shift constraints hold only the case analysis.
+
+==============  ==============================================  ============================================
+Exception       Constraint                                      Reason
+==============  ==============================================  ============================================
+Mode            ``test_mode`` and ``scan_en`` held at 0 in      port clocks selected, scan flops on their
+                func and at 1 in shift                          data or scan inputs, clock gates functional
+                                                                or open
+Reset           ``rst_core_n`` bounded to 941.176 ps ignoring   assertion is asynchronous and release goes
+                clock latency, no hold check                    through the reset synchronizer
+Host to core    ``hclk`` into the core clocks bounded to        two-flop synchronizers, with the data beside
+                941.176 ps ignoring clock latency, no hold      them held for two cycles of the receiving
+                check                                           clock
+Core to host    the core clocks into ``hclk`` bounded to        same reason
+                4000.0 ps ignoring clock latency, no hold
+                check
+Scan outputs    false path to ``scan_out`` in func              read by the tester in shift mode only
+==============  ==============================================  ============================================
+
+5.2 Multicycle paths
+--------------------
+
+No multicycle path exists between the related clocks ``clk_core``,
+``clk_div2`` and ``clk_div4``. Each crossing class below is timed in one
+period of its faster clock, and its worst slack is recorded in the Routed
+path record of each run (for run full5, Routed Paths of Run full5, section
+2). The host synchronizers are asynchronous and are bounded by the maximum
+delays of section 5.1 instead.
+
+==========================  ===========  ===========  ================
+Crossing class              Launch       Capture      Timed in, ps
+==========================  ===========  ===========  ================
+Filter bank output          clk_div4     clk_core     941.176
+Symbol-buffer reads         clk_div2     clk_div4     1882.352
+Payload FIFO                clk_core     clk_div4     941.176
+Budget loop                 clk_core     clk_div4     941.176
+Host synchronizers          hclk         core clocks  941.176, bound
+Host synchronizers          core clocks  hclk         4000.0, bound
+==========================  ===========  ===========  ================
+
+The budget loop has no path from ``clk_div4`` back to ``clk_core``.
+
+6. Scan
+=======
+
+Eight chains are stitched in the layout, each within one clock domain. The
+lengths of the chains as stitched are given below (Floorplan, Clocks and
+Scan, section 3.2). The hand-off netlist of run full5 holds all 12,509 of
+their scan flops.
+
+=====  ==========  =========
+Chain  Domain      Flops
+=====  ==========  =========
+0      clk_core    533
+1      clk_div2    1,808
+2      clk_div2    1,808
+3      clk_div2    1,808
+4      clk_div2    1,805
+5      clk_div4    2,082
+6      clk_div4    2,082
+7      hclk        583
+=====  ==========  =========
+
+``scan_in[i]`` feeds chain i and ``scan_out[i]`` carries its last flop. The
+scan flop has only an inverted output, so every chain inverts once per
+flop, and a pattern must allow for the parity of its chain's length.
+``test_mode`` is static. In shift it is high together with ``scan_en``, and
+only ``scan_clk`` runs. Both clock roots then carry ``scan_clk``, the
+divider gates pass every edge, and every functional clock gate is open. In
+functional operation both controls are low. The two asynchronous flops of
+the reset synchronizer are on no chain.
+
+The ICG cell's Liberty makes its CLK to GCLK arc conditional on the enables.
+With the test enable held at 1, OpenSTA then passes no rising edge through
+the gate, so every register behind a clock gate goes untimed in shift mode.
+The hand-off sessions read a run-time copy of the sequential libraries
+without that condition, and a top that times the netlist in shift mode
+must do the same.
+
+7. Power
+========
+
+The power figures below are those of run full3 on the sustained workload.
+The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
+of each register file, so the total and the drop are estimates.
+
+==================================  ==========================================
+Figure                              Value
+==================================  ==========================================
+Power, workload window              108.4 mW, of which 89.4 mW in the macros
+Supply pins                         ``VDD`` and ``VSS``, straps on M9 of
+                                    1.6 um at a pitch of 21.6 um
+Static IR drop inside the block     2.47% (17.3 mV)
+==================================  ==========================================
+
+The block's static drop adds to the drop of the top's own grid, and the top
+must keep the sum within its supply budget.
+
+8. Hand-off Views
 =================
 
-``make handoff`` writes the views for the top owner to build/handoff, from the
-final database and files of the routed block. Table 5-1 lists each file, the
-corner it holds and how it is made.
+8.1 Files
+---------
 
-======================  ======  ==========================================================
-File                    Corner  Made by
-======================  ======  ==========================================================
-marietta_dmx.gds        any     copy of the final GDS, with the macros as empty cells
-marietta_dmx.lef        any     abstract of the final database, written in the TT session
-marietta_dmx_ss.lib     SS      timing model of the final database and SPEF at SS
-marietta_dmx_tt.lib     TT      timing model of the final database and SPEF at TT
-marietta_dmx_ff.lib     FF      timing model of the final database and SPEF at FF
-marietta_dmx.v          any     copy of the final netlist, without fillers and taps
-marietta_dmx.spef       any     copy of the parasitics extracted from the final layout
-marietta_dmx.func.sdc   any     copy of the functional constraints
-marietta_dmx.shift.sdc  any     copy of the scan shift constraints
-======================  ======  ==========================================================
+``make handoff`` writes the files below to build/handoff. A case is a mode
+and a corner: func at SS, TT and FF, and shift at SS and FF.
 
-Each Liberty view is written in a session of its own, which reads the final
-database, the SPEF, the cell libraries of its corner and the typical views of
-the macros. No other corner is loaded, because a session with several corners
-gives every view the slow clock-to-output. The session reads the functional
-SDC without its ``set_driving_cell`` line, so that the driver of an input is
-counted once, by the top, and not also inside the model. That SDC defines
-``clk_div2`` and ``clk_div4`` on the divider gates, and the session stops
-when any of ``clk_core``, ``clk_div2``, ``clk_div4`` or ``hclk`` is missing.
-The make target refuses a functional SDC copy without the two generated
-clocks for the same reason.
+=====================================  ===========================================================
+File                                   Contents
+=====================================  ===========================================================
+marietta_dmx.gds                       final GDS, with the macros as empty cells
+marietta_dmx.lef                       abstract with pins, supply pins and obstructions
+marietta_dmx.v                         final netlist, without fill, taps and decap cells
+marietta_dmx.spef                      parasitics extracted from the final layout
+marietta_dmx_CASE.sdc                  constraints of the netlist, one file for each case
+marietta_dmx_CASE.model.sdc            constraints of the model, the port part of the above
+marietta_dmx_CASE.lib                  timing model of the block at the case's corner
+manifest.txt                           SHA-256, mode and corner of every file, with the commit
+                                       and the layout that they were made from
+=====================================  ===========================================================
 
-The views model functional mode only, with ``test_mode`` and ``scan_en`` held
-at 0. The models carry no on-chip variation, so the top must derate the
-block's arcs with its own ``set_timing_derate``, as it does for standard
-cells. Path exceptions given with ``-to`` or ``-through`` are not carried
-either. The scan outputs, which the functional SDC leaves untimed, therefore
-have ordinary clock-to-output arcs in the models and may read as too tight.
-Both SDC copies set their port budgets from the mean clock arrival of the
-sign-off package's SDC procedures, which must be loaded wherever they are
-read.
+The GDS holds the macros as empty cells, and the top must merge their
+layouts into it. The LEF keeps the shapes of the macros, the power grid and
+the wiring as obstructions on M1 to M9, grown until neighbours merge, and
+``make handoff-check`` holds every pin to the edge and layer of section 4.1.
+
+8.2 Constraints
+---------------
+
+The constraints stand alone. They source nothing and name no path outside
+the block. They are the block's own constraints written as plain commands,
+and they keep those constraints' comments and reasons. A constraints file of the netlist holds the
+clocks, the divided clocks, the derates, the case analysis, the drivers and
+loads, the budgets and the exceptions. The model's file holds the same
+lines less those that name cells, pins or the divided clocks, and less the
+derates, which the model holds already.
+
+8.3 Timing models
+-----------------
+
+Each model was written in a session with one corner only, from the netlist
+constraints without their ``set_driving_cell`` lines, because the model
+writer counts an input's driver into every arc from that port. The models
+carry the block's derates, 5% on cells and wires and 10% on the macros'
+arcs, so the top must not derate the model cell again. A top that sets a
+design-wide derate leaves the model at 1.0 with a derate on its library
+cell (``[get_lib_cells */marietta_dmx]``). The model writer leaves the
+derates out of the clock-to-output arcs, so those arcs are scaled by the
+same factors after writing. Exceptions given with ``-to`` or ``-through`` are
+not written into a model, so in functional mode the scan outputs have
+ordinary clock-to-output arcs, and the model's constraints keep their false
+path.
+
+The models contain no generated clock. The model writer cannot write
+Liberty generated-clock groups, and no port register of the block is on a
+divided clock, so the divided clocks are defined only in the constraints of
+the netlist. The model's constraints define the port clocks alone.
+
+9. Limits of the Views
+======================
+
+The views leave out or approximate the points below.
+
+* The macros have a typical view only, which serves every corner. Paths and
+  power through them are estimates.
+* No view models scan capture (``test_mode`` high with ``scan_en`` low), and
+  shift has no TT view.
+* A model cannot carry a maximum delay that ignores the clock latency. Its
+  setup check of ``rst_core_n`` is about one insertion delay looser than the
+  netlist's, and so are those of ``scan_in`` into chain 7 in functional
+  mode. Time these ports with the netlist.
+* In functional mode the arcs from ``scan_in`` into chains 1 to 6 take the
+  core clock's setup uncertainty in place of the divided clock's.
+* The models' hold checks of 19 AHB inputs are up to 14.5 ps tighter than
+  the netlist's at SS, on the safe side.
+* ``make handoff-check`` fails on these differences, which
+  runs/handoff_models.rst lists by case.
