@@ -4,8 +4,8 @@
 
 # Included by the Makefile after late.mk, whose FINAL_DIR and TIMER this file
 # uses along with BUILD, PYTHON, THREADS, LAYOUT, FUNC_SDC and SHIFT_SDC.
-# Nothing here builds the layout: the views are made from the final files
-# as they stand, and `make finish gds` comes first.
+# Nothing here builds the layout. The views are made from the final files
+# as they stand, so `make finish gds` comes first.
 
 HANDOFF_SOURCE  ?= $(FINAL_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
