@@ -24,9 +24,14 @@ place1    31622e8   global place     +29.6      0         n/a    n/a       n/a  
 full1     8c21867   GDS, sign-off    +43.4      0         +11.7  0         1      9,640.5
 full2     acc668a   GDS, sign-off    +27.5      0         +1.0   0         1      9,686.9
 full3     186be0e   SIGNOFF PASS     +40.0      0         +9.0   0         0      9,713.2
+full4     73910c1   SIGNOFF PASS     +42.9      0         +3.9   0         0      9,730.2
+full5     3d7edda   SIGNOFF PASS     +44.7      0         +7.9   0         0      9,776.2
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
+Two more builds, with the placement density at 0.70 and the old and new
+macro clock branches, were routed to judge the branches and had no sign-off
+run. They are recorded in runs/clock_balance.rst.
 
 2. Records
 ==========
@@ -102,9 +107,34 @@ checks passed, the record check held its figures to runs/signoff.csv, and
 the clock report, SLVT share, utilization, scan shift and both reset
 simulations passed, with the same figures as run full3.
 
+2.5 full4: macro clock branches from measured arrivals
+------------------------------------------------------
+
+The outline was frozen at the values of the first synthesis, and the macro
+clock groups were given branches whose feed and buffer are chosen from
+arrivals measured at SS and FF, with a check on estimated wires that stops
+the build before routing at 45 ps. The worst crossing fell from 44.8 to
+22.3 ps at SS and from 33.4 to 10.8 ps at FF, and the clk_div2 skew from
+68.1 to 23.2 ps. A second placement, denser, gave 16.7 ps where the old
+branches gave 45.8 ps (runs/clock_balance.rst). The whole run ended SIGNOFF
+PASS with the die-area goal met, but hold kept only +3.9 ps, at the
+symbol-buffer write data, whose macros now arrive 31 ps after the IFFT
+registers that write them.
+
+2.6 full5: hold margin
+----------------------
+
+The hold margin of the clock tree stage was raised from 15 to 18 ps, which
+added 669 hold buffers (3,205 in all) and left +7.9 ps at FF in shift mode
+and +13.5 ps in the functional mode. A margin of 22 ps kept +16.1 ps in the
+flow's own timing but doubled the hold buffers, and was not taken. The whole
+run ended SIGNOFF PASS, and every crossing stays within 21.2 ps at SS and
+10.5 ps at FF. The run record is runs/signoff_full5.rst, the routed path
+record runs/paths_full5.rst, and runs/signoff.csv holds its figures.
+
 3. RTL Freeze
 =============
 
 The RTL is frozen at commit ``93469dc``, the last commit that changed rtl/.
-The runs full1 to full3 were all made on that RTL. A later RTL change needs
+The runs full1 to full5 were all made on that RTL. A later RTL change needs
 a reason from a report, a review or a failing test.
