@@ -350,7 +350,7 @@ the netlist). The four minimum-length core resets of the phase sweep start
 while the band is in underrun rather than in mid-symbol, and the sweep over a table
 access covers its first 14 ``hclk`` cycles for the core reset and 16 for
 ``hresetn``. Every run passed on the synthesized and the final netlist in
-sign-off's gate simulation of run full3 (runs/signoff_full3.rst), and in four
+sign-off's gate simulation of run full5 (runs/signoff_full5.rst), and in four
 states from X (section 9.2).
 
 8. Mutation Check
@@ -399,10 +399,11 @@ The netlist simulations run in the four-state simulator with run-time copies
 of the kit's cell models, their timing paths and checks off. Every register
 output has a delay of 10 ps, because the clock trees switch in zero time and
 a register would otherwise race the register that it feeds. The figures of
-this section come from the synthesized and final netlists of run full3
-(layout of commit ``186be0e``, RTL of commit ``93469dc``), run with the
-scripts of commit ``edae375`` on 4 threads. The machine was shared, so the
-times are wall times at a load average of about 12.
+this section come from the synthesized and final netlists of run full5
+(layout of commit ``3d7edda``, RTL of commit ``93469dc``), run on 4 threads
+by ``make checks`` and ``make gate-workload`` with every run named. The
+machine was shared, so the times are wall times under load. The same checks
+had passed on the netlists of run full3 with the same results.
 
 9.1 Scan shift
 --------------
@@ -418,7 +419,7 @@ stage, and one wrong bit fails the run. The result is given below.
 ===========================  ======  ======  =============  ======  ======
 Netlist                      Chains  Flops   Bits compared  Result  Time
 ===========================  ======  ======  =============  ======  ======
-final netlist of run full3   8       12,509  6,195          pass    4 s
+final netlist of run full5   8       12,509  6,195          pass    4 s
 ===========================  ======  ======  =============  ======  ======
 
 The simulation ran in Icarus Verilog before and gave the same count there.
@@ -448,11 +449,11 @@ netlist to ``SIM_DIR/workload_NAME``, where NAME is the netlist's folder.
 The results on both netlists are given below.
 
 ========================  ==================================  ==================================
-Check                     Synthesized netlist of run full3    Final netlist of run full3
+Check                     Synthesized netlist of run full5    Final netlist of run full5
 ========================  ==================================  ==================================
 Reset from X              pass, 494 samples known, 0.7 s      pass, 494 samples known, 0.7 s
 ``workload`` from X       pass, 24,096 pairs exact, 2.0       pass, 24,096 pairs exact, 2.0
-                          samples per cycle, 14.2 s           samples per cycle, 16.9 s
+                          samples per cycle, 11.8 s           samples per cycle, 14.2 s
 ========================  ==================================  ==================================
 
 All eleven runs were also made from X on both netlists with ``GATE_RUNS``
@@ -461,17 +462,17 @@ naming them. Each passed, with the wall times below.
 =============  ===========  =======
 Run            Synthesized  Final
 =============  ===========  =======
-workload       13.8 s       15.8 s
-qpsk64         3.6 s        5.4 s
-sizes          18.3 s       27.9 s
-saturation     3.6 s        6.1 s
-underrun       1.8 s        4.5 s
-band_enable    4.6 s        8.0 s
-strobe         9.0 s        13.3 s
-table          5.9 s        7.6 s
-core_reset     6.9 s        40.5 s
-hreset         6.0 s        11.3 s
-reset_length   7.4 s        7.0 s
+workload       11.8 s       14.2 s
+qpsk64         2.2 s        4.5 s
+sizes          15.1 s       29.3 s
+saturation     2.5 s        8.0 s
+underrun       1.3 s        2.7 s
+band_enable    3.3 s        13.2 s
+strobe         9.0 s        12.4 s
+table          5.2 s        7.3 s
+core_reset     5.4 s        40.0 s
+hreset         4.8 s        12.1 s
+reset_length   5.6 s        9.6 s
 =============  ===========  =======
 
 The workload window of both netlists opens 86.5 ns later than in the RTL
