@@ -17,10 +17,11 @@ read_def $::env(DMX_DEF)
 # Picture
 # ============================================================================
 
-# Fill and the supply grid are hidden, so that cells, macros and signal
-# wires show at this size.
+# Fill, the supply grid and the signal wires are hidden, so that the macro
+# rows, the channels and the clock wires show at this size.
 save_image -width 480 \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
     $::env(DMX_PICTURE)

@@ -14,24 +14,26 @@ as one level, `marietta_dmx`, with on-block div2 and div4 clocks, about
 
 ## Status
 
-The whole sign-off run `full3` on the layout built from commit `186be0e`
-ended **SIGNOFF PASS**, and the project's own checks on that layout met
-every target. The figures below come from that run and those checks,
-recorded in [runs/signoff_full3.rst](runs/signoff_full3.rst) and
+Release 1.0 is the layout of run `full5`, built from commit `3d7edda` on the
+RTL frozen at commit `93469dc`. The whole sign-off run `full5` ended
+**SIGNOFF PASS** with the die-area goal of the locked limits, and the
+project's own checks on that layout met every target. The figures below
+come from that run and those checks, recorded in
+[runs/signoff_full5.rst](runs/signoff_full5.rst),
+[runs/clock_balance.rst](runs/clock_balance.rst) and
 [runs/runs.rst](runs/runs.rst). Paths and power through the macros rest on
-their typical-only views and are estimates. The RTL is frozen at commit
-`93469dc`. `make signoff` on a clean clone of commit `8a84ded` repeated
-the result (SIGNOFF PASS and every own check passed, runs/runs.rst section
-2.4).
+their typical-only views and stated power, so they are estimates.
 
 | Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | Measured | Result |
 |---|---|---|---|
-| Setup slack, both modes, SS, TT and FF | >= 0 | +40.0 ps (func, SS) | met |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +9.0 ps (FF) | met |
-| Insertion delay, clk_core, from the port | 350 ps | 341.4 ps (SS) | met |
-| Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 380.8 and 359.2 ps (SS) | met |
-| Skew within each domain | 80 ps | 68.1 ps (clk_div2, SS) | met |
-| Arrival mismatch at crossing flops, SS and FF | 50 ps | 44.8 ps (SS), 33.4 ps (FF) | met |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +44.7 ps (func, SS) | met |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.9 ps (shift, FF) | met |
+| Insertion delay, clk_core, from the port | 350 ps | 341.7 ps (SS) | met |
+| Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 360.7 and 346.9 ps (SS) | met |
+| Skew within each domain | 80 ps | 23.1 ps (clk_div2, SS) | met |
+| Arrival mismatch at crossing registers and macros, SS | 50 ps (own aim 40) | 21.2 ps | met |
+| Arrival mismatch at crossing registers and macros, FF | 50 ps (own aim 40) | 10.5 ps | met |
+| Die area (frozen outline, 269.784 x 170.640 um) | 46,036 um2 | 46,036 um2 | met |
 | SLVT share of cells | 35% | 2.9% | met |
 | Utilization at first placement | 52% | 52.4% | met |
 | Static IR drop per rail | 3% | 2.47% | met |
@@ -42,10 +44,10 @@ the result (SIGNOFF PASS and every own check passed, runs/runs.rst section
 | Mutants caught, all and control | 85%, 70% | 93.3%, 100% | met |
 
 What stays open: the cell count is 6% over the planned 50,000 even at the
-smallest accepted FILTER_TAPS (the IFFT and the symbol buffers came out
-larger than planned, see runs/synthesis_counts.rst), and the power and
-drop figures rest on the macros' stated power. The weaknesses found along
-the way are listed in the run records and in doc/verification.rst.
+smallest accepted FILTER_TAPS (runs/synthesis_counts.rst), and the power and
+drop figures rest on the macros' stated power. The release's content, its
+known limitations and every listed weakness are in
+[doc/release.rst](doc/release.rst).
 
 ## Layout of the repository
 
@@ -55,10 +57,10 @@ the way are listed in the run records and in doc/verification.rst.
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model (Python) and the generator of the test cases |
 | tb/ | top-level testbench and macro models |
-| tests/ | generated cases, unit testbenches, scan shift and reset simulations |
+| tests/ | generated cases, unit testbenches, scan shift, reset, netlist and start-state simulations |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts |
-| scripts/ | the project's own checks (clock report, SLVT share, utilization, floorplan) |
+| scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan, routed path record) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table, run records, layout picture |
 | tools/ | command lines and scripts of the EDA tools, with their versions |
@@ -76,9 +78,13 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the floorplan check and the early sign-off, and the equivalence proof of the placed netlist |
-| `make finish gds picture` | the layout from RTL to GDS in `build/` |
-| `make checks` | the project's own checks on the final layout |
+| `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires |
+| `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps), SLVT share, utilization, scan shift, reset and workload simulations from X |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their checks in fresh timer sessions |
+| `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst` |
+| `make start-states` | every bench run from all-ones and random register start values |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make release` | the same with sign-off's release bars |
 | `sh tests/run_bench.sh` | every testbench run in Verilator |
 
 The test command is `make ci`, which `.ci/run` calls.
