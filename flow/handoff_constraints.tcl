@@ -99,6 +99,62 @@ foreach clock [all_clocks] {
 }
 
 # ============================================================================
+# Functional exceptions of the top
+# ============================================================================
+
+# The block bounds the reset's spread with a maximum delay that ignores the
+# clock latency, which a timing model cannot carry. The top times no path
+# from the reset or the scan inputs in functional mode, and both views read
+# the same lines, so the netlist is compared with the model like for like.
+set reset_note {
+    "# The core reset is asserted asynchronously and released through the reset"
+    "# synchronizer. Its spread from the pin to the synchronizer flops is bounded"
+    "# to one core period in the block's own sign-off and is not timed again at"
+    "# the top, because a timing model cannot hold that bound."
+}
+set scan_note {
+    "# Test mode and scan enable are held at 0, so the scan inputs reach only"
+    "# scan-data pins that no flop selects. They are timed in shift mode."
+}
+
+proc top_exceptions {statements reset_note scan_note} {
+    set result {}
+    set found {reset 0 hold 0 outputs 0}
+    foreach statement $statements {
+        lassign $statement comments text
+        switch -regexp -- $text {
+            {^set_max_delay\s+[\d.]+\s+-ignore_clock_latency\s+-from\s+\$core_async_inputs$} {
+                dict incr found reset
+                set blank [lsearch -exact -all $comments ""]
+                set kept [lrange $comments 0 [expr {[llength $blank] ? [lindex $blank end] : -1}]]
+                lappend result [list [concat $kept $reset_note] {set_false_path -from $core_async_inputs}]
+            }
+            {^set_false_path\s+-hold\s+-from\s+\$core_async_inputs$} {
+                dict incr found hold
+            }
+            {^set_false_path\s+-to\s+\$test_outputs$} {
+                dict incr found outputs
+                lappend result $statement
+                lappend result [list [concat {""} $scan_note] {set_false_path -from [get_ports {scan_in[*]}]}]
+            }
+            default {
+                lappend result $statement
+            }
+        }
+    }
+    dict for {name count} $found {
+        if {$count != 1} {
+            fail "$::env(DMX_BLOCK_SDC) holds the $name exception $count times, expected once"
+        }
+    }
+    return $result
+}
+
+if {$mode eq "func"} {
+    set statements [top_exceptions $statements $reset_note $scan_note]
+}
+
+# ============================================================================
 # Rewriting
 # ============================================================================
 
@@ -177,7 +233,8 @@ proc write_constraints {path title statements trailer references port_clocks cor
     set lines [ruled "[file tail $path] : $title"]
     lappend lines "" \
         "# Written by flow/handoff_constraints.tcl from the block's constraints and" \
-        "# the routed layout. Edit the block's constraints instead of this file." ""
+        "# the routed layout. Edit the block's constraints, or the top's exceptions" \
+        "# in that script, instead of this file." ""
     set noted {}
     set carried {}
     foreach statement $statements {
