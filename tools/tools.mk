@@ -18,6 +18,9 @@ SYNTHESIZE       = gatesyn tools/synthesize.tcl
 # DMX_* variables of the environment.
 LAYOUT           = laypnr -exit
 
+# Sourced by the session that writes the hand-off timing models
+MODEL_TIMING     = tools/model_timing.tcl
+
 # ============================================================================
 # Simulation and equivalence
 # ============================================================================
