@@ -42,7 +42,8 @@ handoff-check: $(HANDOFF_LOGS)/models.rst
 $(HANDOFF_LOGS)/inputs.sha256: FORCE
 	@test -d $(HANDOFF_SOURCE) || { echo "handoff: no final layout in $(HANDOFF_SOURCE)"; exit 1; }
 	$(call stamp,$(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FILES)) $(FUNC_SDC) $(SHIFT_SDC) \
-	    flow/handoff.tcl flow/handoff_constraints.tcl scripts/handoff_liberty.py scripts/handoff_derate.py)
+	    flow/handoff.tcl flow/handoff_constraints.tcl scripts/handoff_liberty.py scripts/handoff_derate.py \
+	    $(MODEL_TIMING))
 
 # ============================================================================
 # Copies of the final views
@@ -96,15 +97,16 @@ $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_constraints_rule,$(case)))
 
 # The model writer leaves the design's derates out of the clock-to-output
 # arcs, though it keeps them in the input checks, so the second step scales
-# those arcs by the same factors.
+# those arcs by the same factors. The writer's session first takes the
+# timing settings that make it time gates as the sign-off timer does.
 define handoff_model_rule
-$(HANDOFF_DIR)/marietta_dmx_$(1).lib: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc
+$(HANDOFF_DIR)/marietta_dmx_$(1).lib: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc $(MODEL_TIMING)
 	@mkdir -p $(HANDOFF_LOGS)/raw
 	DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
 	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
 	DMX_NETLIST=$(HANDOFF_DIR)/marietta_dmx.v DMX_SPEF=$(HANDOFF_DIR)/marietta_dmx.spef \
 	DMX_SDC=$$< DMX_OUTPUT=$(HANDOFF_LOGS)/raw DMX_REPORTS=$(HANDOFF_LOGS)/raw DMX_THREADS=$(THREADS) \
-	    $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 \
+	DMX_MODEL_TIMING=$(MODEL_TIMING) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
 	$(PYTHON) scripts/handoff_derate.py --sdc $$< --liberty $(HANDOFF_LOGS)/raw/marietta_dmx_$(1).lib --output $$@
 endef

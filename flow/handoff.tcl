@@ -39,6 +39,10 @@ read_verilog $::env(DMX_NETLIST)
 link_design marietta_dmx
 read_spef $::env(DMX_SPEF)
 
+# Gates are timed as the sign-off timer times them, or the input checks of
+# the model drift from the netlist's.
+source $::env(DMX_MODEL_TIMING)
+
 # ============================================================================
 # Constraints
 # ============================================================================
