@@ -10,6 +10,7 @@ import sys
 SLACK_TOLERANCE_PS  = 2.0
 SLACK_TOLERANCE_PCT = 1.0
 PERIOD_TOLERANCE_PS = 0.01
+SCAN_CHAINS         = 8
 
 # Pin plan of the floorplan document (Floorplan, Clocks and Scan, section
 # 1.3): edge, layer, and the farthest distance from the centre line.
@@ -51,7 +52,7 @@ def check_constraints(arguments):
 
     with open(arguments.setup) as setup:
         text = setup.read().strip()
-    if text:
+    if text and not scan_data_only(text, arguments.mode):
         shown = text.splitlines()
         faults.append(f"check_setup: {len(shown)} lines, first: {shown[0].strip()}")
 
@@ -75,6 +76,19 @@ def check_constraints(arguments):
     if faults:
         sys.exit(1)
     print(f"handoff_check: {arguments.log}: constraints read cleanly, clocks {', '.join(sorted(clocks))}")
+
+
+def scan_data_only(text, mode):
+    """In functional mode the scan inputs are false paths, so the scan-data
+    pin of the first flop of each chain is left without a check. Nothing
+    else may be unconstrained."""
+    lines = text.splitlines()
+    match = re.match(r"Warning: There are (\d+) unconstrained endpoints\.$", lines[0].strip())
+    if mode != "func" or not match:
+        return False
+    pins = [line.strip() for line in lines[1:]]
+    return (int(match.group(1)) == len(pins) <= SCAN_CHAINS
+            and all(pin.endswith("/SI") for pin in pins))
 
 
 def judge_clocks(clocks, mode, view):
