@@ -15,9 +15,9 @@ and the chip top instantiates it four times, once per optical lane. Each
 instance needs the 1.0625 GHz core clock of its lane, the 250 MHz fabric
 clock for its AHB-Lite slave, and the 100 MHz tester clock in scan shift.
 ``make handoff`` writes the views of section 8 from the final layout, and
-``make handoff-check`` checks them (runs/handoff_models.rst). The figures
-of this datasheet name the run that gave them. The views of run full5 were
-written at commit ``e19c191``.
+``make handoff-check`` checks them (Hand-off Models Against the Netlist).
+The figures of this datasheet name the run that gave them. The views of run
+full5 were last written with the hand-off scripts of commit ``fa1dbf6``.
 
 2. Clocks
 =========
@@ -88,8 +88,8 @@ Payload         west     M4     ``pl_data``, ``pl_band``, ``pl_sos``,         cl
 AHB-Lite        north    M5     ``ahb_*``, ``hresetn``                        hclk      2.0 ns
 Host clock      north    M5     ``hclk``
 Core clock      south    M5     ``clk_core``, on the centre line
-Reset           south    M5     ``rst_core_n``, within 20 um of the centre    clk_core  100 ps, bounded to
-                                                                                        one core period
+Reset           south    M5     ``rst_core_n``, within 20 um of the centre    clk_core  100 ps, asynchronous
+                                                                                        (section 5.1)
 Test            south    M5     ``scan_in``, ``scan_out``, ``scan_en``,       clk_core  100 ps, functional
                                 ``test_mode``, ``scan_clk``, within 20 um                mode only
                                 of the centre
@@ -149,6 +149,27 @@ Core to host    the core clocks into ``hclk`` bounded to        same reason
                 check
 Scan outputs    false path to ``scan_out`` in func              read by the tester in shift mode only
 ==============  ==============================================  ============================================
+
+The hand-off constraints of functional mode differ from the block's own in
+two lines, which both the netlist and the model read.
+
+==============  ==============================================  ============================================
+Ports           Hand-off constraint                             Reason
+==============  ==============================================  ============================================
+``rst_core_n``  false path in place of the bound above          the spread to the synchronizer is closed in
+                                                                the block's own sign-off, and a model arc
+                                                                cannot carry a bound that ignores latency
+``scan_in``     false path                                      with ``scan_en`` and ``test_mode`` held at 0
+                                                                they reach only scan-data pins that no flop
+                                                                selects, and are timed in shift mode
+==============  ==============================================  ============================================
+
+The top therefore treats ``rst_core_n`` as an asynchronous input. It must
+deliver a glitch-free release that holds for the minimum length of
+section 3, and it must keep its own delay to the pin within the 100 ps of
+section 4.1, counted from the ``clk_core`` edge at the reference register,
+because the block's bound of one core period includes that budget. A
+release that misses it still passes the synchronizer, one core cycle later.
 
 5.2 Multicycle paths
 --------------------
@@ -264,7 +285,8 @@ The constraints stand alone. They source nothing and name no path outside
 the block. They are the block's own constraints written as plain commands,
 and they keep those constraints' comments and reasons. A constraints file of the netlist holds the
 clocks, the divided clocks, the derates, the case analysis, the drivers and
-loads, the budgets and the exceptions. The model's file holds the same
+loads, the budgets and the exceptions, with the two changes of functional
+mode given in section 5.1. The model's file holds the same
 lines less those that name cells, pins or the divided clocks, and less the
 derates, which the model holds already.
 
@@ -279,7 +301,10 @@ arcs, so the top must not derate the model cell again. A top that sets a
 design-wide derate leaves the model at 1.0 with a derate on its library
 cell (``[get_lib_cells */marietta_dmx]``). The model writer leaves the
 derates out of the clock-to-output arcs, so those arcs are scaled by the
-same factors after writing. Exceptions given with ``-to`` or ``-through`` are
+same factors after writing. The writer's session times the inputs of a
+gate one by one, as the sign-off does, because inputs timed as switching
+together left the AHB hold arcs up to 14.5 ps tighter than the netlist's.
+Exceptions given with ``-to`` or ``-through`` are
 not written into a model, so in functional mode the scan outputs have
 ordinary clock-to-output arcs, and the model's constraints keep their false
 path.
@@ -298,13 +323,10 @@ The views leave out or approximate the points below.
   power through them are estimates.
 * No view models scan capture (``test_mode`` high with ``scan_en`` low), and
   shift has no TT view.
-* A model cannot carry a maximum delay that ignores the clock latency. Its
-  setup check of ``rst_core_n`` is about one insertion delay looser than the
-  netlist's, and so are those of ``scan_in`` into chain 7 in functional
-  mode. Time these ports with the netlist.
-* In functional mode the arcs from ``scan_in`` into chains 1 to 6 take the
-  core clock's setup uncertainty in place of the divided clock's.
-* The models' hold checks of 19 AHB inputs are up to 14.5 ps tighter than
-  the netlist's at SS, on the safe side.
-* ``make handoff-check`` fails on these differences, which
-  runs/handoff_models.rst lists by case.
+* In shift mode the models' hold checks of ``scan_in`` are up to 5.5 ps
+  looser than the netlist's at SS and 3.8 ps at FF, on the unsafe side.
+  Time the scan inputs in shift mode with the netlist.
+* The model's setup check of ``pl_valid`` at SS is 2.2 ps tighter than the
+  netlist's.
+* ``make handoff-check`` fails on these differences, which the record
+  Hand-off Models Against the Netlist lists by case (run full5).
