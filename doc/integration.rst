@@ -199,8 +199,8 @@ The budget loop has no path from ``clk_div4`` back to ``clk_core``.
 
 Eight chains are stitched in the layout, each within one clock domain. The
 lengths of the chains as stitched are given below (Floorplan, Clocks and
-Scan, section 3.2). The hand-off netlist of run full5 holds all 12,509 of
-their scan flops.
+Scan, section 3.2). The scan shift simulation traced the same lengths in
+the final netlist of run full5, 12,509 scan flops in all.
 
 =====  ==========  =========
 Chain  Domain      Flops
@@ -234,14 +234,14 @@ must do the same.
 7. Power
 ========
 
-The power figures below are those of run full3 on the sustained workload.
+The power figures below are those of run full5 on the sustained workload.
 The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
 of each register file, so the total and the drop are estimates.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-Power, workload window              108.4 mW, of which 89.4 mW in the macros
+Power, workload window              108.5 mW, of which 89.4 mW in the macros
 Supply pins                         ``VDD`` and ``VSS``, straps on M9 of
                                     1.6 um at a pitch of 21.6 um
 Static IR drop inside the block     2.47% (17.3 mV)
