@@ -10,7 +10,7 @@
 HANDOFF_SOURCE  ?= $(FINAL_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(BUILD)/handoff_logs
-HANDOFF_SCRATCH ?= /var/cache/dmx_handoff
+HANDOFF_SCRATCH ?= $(BUILD)/handoff_scratch
 HANDOFF_CASES   := func_ss func_tt func_ff shift_ss shift_ff
 HANDOFF_FILES   := marietta_dmx.odb marietta_dmx.v marietta_dmx.spef marietta_dmx.gds
 
@@ -67,6 +67,7 @@ $(HANDOFF_DIR)/marietta_dmx.v: $(HANDOFF_LOGS)/inputs.sha256
 # ============================================================================
 
 $(HANDOFF_SCRATCH)/liberty/%/libraries.txt: scripts/handoff_liberty.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_liberty.py --platform $(FLOW_HOME)/platforms/asap7 --corner $* \
 	    --output $(@D) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
 
