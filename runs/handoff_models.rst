@@ -126,6 +126,17 @@ Two classes still miss.
 
 The tolerance was not changed.
 
+The worst hold path of ``scan_in[5]`` in shift mode at SS was then read in
+two scratch timer sessions of the same views (netlist 96.2 ps, model
+101.7 ps). The model's input pin capacitance (12.60 fF) equals the total of
+the netlist's port net, wire included, so the load is not the cause. The
+difference lies in two parts. The driving cell's delay at the port reads
+26.2 ps on the netlist's distributed wire and 21.3 ps on the model's lumped
+pin, and the model's hold arc (230.1 ps) is 8.5 ps below what the netlist's
+clock latency, hold time and data delay inside the block give (238.6 ps),
+with the clock port's own delay 1.9 ps lower on the model. Which part of
+the writer's arc leaves out that 8.5 ps was not found.
+
 5. Clock-to-Output Derates
 ==========================
 

@@ -26,6 +26,8 @@ full2     acc668a   GDS, sign-off    +27.5      0         +1.0   0         1    
 full3     186be0e   SIGNOFF PASS     +40.0      0         +9.0   0         0      9,713.2
 full4     73910c1   SIGNOFF PASS     +42.9      0         +3.9   0         0      9,730.2
 full5     3d7edda   SIGNOFF PASS     +44.7      0         +7.9   0         0      9,776.2
+rel1.0    1234884   SIGNOFF PASS,    +44.7      0         +7.9   0         0      9,776.2
+                    release
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -132,9 +134,18 @@ run ended SIGNOFF PASS, and every crossing stays within 21.2 ps at SS and
 10.5 ps at FF. The run record is runs/signoff_full5.rst, the routed path
 record runs/paths_full5.rst, and runs/signoff.csv holds its figures.
 
+2.7 rel1.0: release 1.0 on a clean clone
+----------------------------------------
+
+``make release`` on a fresh clone of commit ``1234884`` rebuilt the layout
+of run full5 exactly, ran the whole sign-off with its release bars and the
+own checks, and ended SIGNOFF PASS with nothing open. A first release run on
+commit ``ce327f5`` had passed too, but its hand-off step relied on a folder
+left on the machine by an earlier build. The record is runs/release_1.0.rst.
+
 3. RTL Freeze
 =============
 
 The RTL is frozen at commit ``93469dc``, the last commit that changed rtl/.
-The runs full1 to full5 were all made on that RTL. A later RTL change needs
+The runs full1 to full5 and the release run were all made on that RTL. A later RTL change needs
 a reason from a report, a review or a failing test.

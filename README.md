@@ -14,14 +14,16 @@ as one level, `marietta_dmx`, with on-block div2 and div4 clocks, about
 
 ## Status
 
-Release 1.0 is the layout of run `full5`, built from commit `3d7edda` on the
-RTL frozen at commit `93469dc`. The whole sign-off run `full5` ended
-**SIGNOFF PASS** with the die-area goal of the locked limits, and the
-project's own checks on that layout met every target. The figures below
-come from that run and those checks, recorded in
-[runs/signoff_full5.rst](runs/signoff_full5.rst),
-[runs/clock_balance.rst](runs/clock_balance.rst) and
-[runs/runs.rst](runs/runs.rst). Paths and power through the macros rest on
+**Release 1.0 is commit `1234884`.** `make release` on a clean clone of it
+rebuilt the layout from the RTL frozen at commit `93469dc`, wrote the
+hand-off views and ran the whole sign-off with its release bars, which ended
+**SIGNOFF PASS** with nothing open, and the project's own checks passed
+([runs/release_1.0.rst](runs/release_1.0.rst)). The layout is that of run
+`full5`, and the figures below come from run `full5` and its own checks,
+which the release run repeated exactly
+([runs/signoff_full5.rst](runs/signoff_full5.rst),
+[runs/clock_balance.rst](runs/clock_balance.rst),
+[runs/runs.rst](runs/runs.rst)). Paths and power through the macros rest on
 their typical-only views and stated power, so they are estimates.
 
 | Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | Measured | Result |
@@ -80,7 +82,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ci` | the landing checks: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the floorplan check and the early sign-off, and the equivalence proof of the placed netlist |
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires |
 | `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps), SLVT share, utilization, scan shift, reset and workload simulations from X |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their checks in fresh timer sessions |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their checks in fresh timer sessions; the model check fails on 12 listed port checks ([runs/handoff_models.rst](runs/handoff_models.rst)) |
 | `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst` |
 | `make start-states` | every bench run from all-ones and random register start values |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the own checks |
