@@ -94,24 +94,44 @@ it and moves the cursor to the next slot of the ring. A closed slot is never
 granted and an open slot is never read, so a symbol is never written over one
 that is still to be played.
 
-The open slot closes, and the cursor moves on, in any of the cases below:
+The open slot closes, and the cursor moves on, in either case below:
 
 * the request is for a symbol of another size or CP,
-* the reader has not started yet or is in underrun,
-* the reader is playing and the ready words ahead of it are fewer than
-  CLOSE_GUARD (160).
+* the samples ahead of the reader are fewer than the close guard of the
+  slot's size, given in the table below.
 
-The ready words ahead are the words of the symbols not yet started in the
-slot of the read pointer and in the ready slots that follow it along the ring
-without a break. The reader starting its last ready symbol is the case of
-zero words. Closing only in that case leaves gaps at 64 points, because the
-symbols in the open slot are then still in the IFFT. CLOSE_GUARD is derived
-from the longest time from a grant to the last write of a symbol that an open
-slot can hold, which is a 256-point symbol: 64 div4 cycles of mapping, the
-IFFT latency of 150 div4 cycles and 64 cycles of writing, 278 in all. 160
-words are at least 320 samples, so the reader still plays for 320 cycles or
-more when the slot closes. The guard assumes an IFFT latency of at most 300
-div2 cycles.
+The samples ahead are those that the reader plays before it needs the open
+slot: the rest of the symbol that it plays, prefix included, and every symbol
+not yet started in the closed slots from the read pointer up to the cursor,
+with their prefixes, whether they are written yet or not. A stopped or
+waiting reader has none of the first part. Each slot keeps the sum of N + CP
+over its symbols, and the reader keeps the samples of the symbols that it has
+already started in the slot of the read pointer, so the count needs no
+multiplier.
+
+A symbol of N points is counted written N/4 + 141 div4 cycles after its
+grant at the latest (N/4 + 2 cycles of mapping, the IFFT and the writing of
+N/2 words), whatever the other bands send, because the mapper starts a symbol
+only at its grant and the IFFT keeps the order. The close guard is that time
+and 16 cycles more, so a symbol granted into an open slot is always written
+before the reader reaches the slot, and the slot is ready the moment that the
+reader needs it.
+
+=====  =============  ===========================
+N      Written after  Close guard (samples ahead)
+=====  =============  ===========================
+64     157            173
+128    173            189
+256    205            221
+512    269            285
+=====  =============  ===========================
+
+A slot of 512 points holds one symbol and is closed by its grant, so its
+guard never acts. Release 1.0 closed the open slot whenever the reader was
+waiting, and otherwise at 160 ready words ahead, counting only written slots
+and no prefixes. At 64 points three slots of one symbol never reach 160
+words, so such a band kept one symbol a slot, four in its ring, and its next
+request waited for a free slot while the mapper idled (section 4.4.10).
 
 4.4.4 Writer
 ~~~~~~~~~~~~
@@ -206,6 +226,12 @@ and samples x, the stream is x[N - CP'] .. x[N - 1], x[0] .. x[N - 1] for each
 symbol in order, where CP' is CP limited to N/4. It also gives the word and
 half that hold time t, the words in the IFFT's output order, and a replay of a
 symbol from slot words by the reader's address rule.
+
+The schedule model (``dmx_model.schedule``) follows the allocation, the rings
+and the readers cycle by cycle, with a mapper that takes N/4 + 2 cycles a
+symbol, the grant-to-written times of section 4.4.3, the payload FIFO and a
+source at a given rate. It gives each band's underruns and the cycle of the
+first, under the rule of this release or of release 1.0.
 
 4.4.9 Verification
 ~~~~~~~~~~~~~~~~~~

@@ -147,9 +147,10 @@ goes on with the symbol whose start word waits at the head, so the next
 symbol's first descriptor is ready when it starts. The gap between two
 symbols is then set by the allocation. With the grant in the cycle after the
 request, two div4 cycles pass without a group, and a symbol of N points takes
-N/4 + 2 div4 cycles, while a band plays it in N + CP. Four bands of equal size
-are served without underrun when every band's CP is at least 8 samples. A
-symbol that starts from idle waits four cycles for its first descriptor.
+N/4 + 2 div4 cycles, while a band plays it in N + CP. The sizes and prefixes
+that four bands can be served with are given by the service rule of section
+4.4.10. A symbol that starts from idle waits four cycles for its first
+descriptor.
 
 4.2.6 Clock gate
 ~~~~~~~~~~~~~~~~
