@@ -15,7 +15,7 @@ PATH_READING := runs/paths_$(RUN)_reading.rst
 TIMER        ?= sta -no_init -exit
 
 PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx.spef $(FUNC_SDC) \
-               $(PATH_CLASSES) scripts/path_record.tcl
+               $(PATH_CLASSES) scripts/path_record.tcl scripts/path_crossings.tcl
 
 .PHONY: path-record
 
