@@ -12,11 +12,19 @@ import textwrap
 
 RELATED = ("clk_core", "clk_div2", "clk_div4")
 CLOCKS = RELATED + ("hclk",)
+SHIFT_CLOCKS = ("scan_clk",)
 CORNERS = (("slow", "SS", "setup"), ("fast", "FF", "hold"))
+
+PATH_FIELDS = ("check", "rank", "start", "end", "launch_clock", "capture_clock", "slack",
+               "launch", "capture", "window", "arrival", "start_arc", "cells", "buffers",
+               "cell_delay", "wire_delay", "pessimism")
+PATH_NUMBERS = ("rank", "slack", "launch", "capture", "window", "arrival", "start_arc", "cells",
+                "buffers", "cell_delay", "wire_delay", "pessimism")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True)
-parser.add_argument("--paths", required=True, help="folder of paths_slow.tsv and paths_fast.tsv")
+parser.add_argument("--paths", required=True,
+                    help="folder of paths_slow.tsv, paths_fast.tsv, shift_slow.tsv and shift_fast.tsv")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--commit", required=True)
@@ -35,62 +43,106 @@ def fail(message):
 # Timer results
 # ============================================================================
 
-def read_corner(corner):
-    path = os.path.join(arguments.paths, f"paths_{corner}.tsv")
+def read_corner(mode, corner, check):
+    name = f"{'paths' if mode == 'func' else 'shift'}_{corner}.tsv"
+    path = os.path.join(arguments.paths, name)
     try:
         with open(path) as handle:
             lines = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
     except OSError as error:
-        fail(f"cannot read the {corner} paths ({error})")
+        fail(f"cannot read the {mode} paths at the {corner} corner ({error})")
     if not lines or lines[-1] != ["done"]:
         fail(f"{path} is cut short")
 
-    result = {"periods": {}, "groups": [], "classes": {}, "paths": {}, "empty": {}, "outside": []}
+    result = {"periods": {}, "groups": [], "classes": {}, "paths": {}, "empty": {}, "outside": [],
+              "links": {}, "chains": []}
     for fields in lines[:-1]:
         kind, rest = fields[0], fields[1:]
-        if kind == "corner":
-            result["corner"] = rest
-        elif kind == "period":
-            result["periods"][rest[0]] = float(rest[1])
-        elif kind == "multicycle":
-            result["multicycle"] = int(rest[0])
-        elif kind == "group":
-            result["groups"].append(rest[0])
-        elif kind == "class":
-            key, label, launch, capture, selection, flags = rest
-            result["classes"][key] = dict(label=label, launch=launch.split(), capture=capture.split(),
-                                          selection=selection, flags=flags)
-            result["groups"].append(key)
-        elif kind == "path":
-            key = rest[0]
-            names = ("check", "rank", "start", "end", "launch_clock", "capture_clock", "slack",
-                     "launch", "capture", "window", "arrival", "start_arc", "cells", "buffers",
-                     "cell_delay", "wire_delay", "pessimism")
-            if len(rest) != len(names) + 1:
-                fail(f"unreadable path line in {path}: {fields}")
-            result["paths"].setdefault(key, []).append(dict(zip(names, rest[1:])))
-        elif kind == "empty":
-            result["empty"][rest[0]] = rest[2]
-        elif kind == "outside":
-            result["outside"].append(rest)
-        else:
-            fail(f"unknown line in {path}: {fields}")
+        try:
+            if kind == "corner":
+                result["corner"] = list(rest)
+                if len(rest) != 3:
+                    raise ValueError
+            elif kind == "mode":
+                (result["mode"],) = rest
+            elif kind == "period":
+                result["periods"][rest[0]] = float(rest[1])
+            elif kind == "multicycle":
+                result["multicycle"] = int(rest[0])
+            elif kind == "group":
+                result["groups"].append(rest[0])
+            elif kind == "class":
+                key, label, launch, capture, selection, flags = rest
+                result["classes"][key] = dict(label=label, launch=launch.split(), capture=capture.split(),
+                                              selection=selection, flags=flags)
+                result["groups"].append(key)
+            elif kind == "path":
+                if len(rest) != len(PATH_FIELDS) + 1:
+                    raise ValueError
+                entry = dict(zip(PATH_FIELDS, rest[1:]))
+                for field in PATH_NUMBERS:
+                    if entry[field] != "-":
+                        float(entry[field])
+                if entry["check"] != check:
+                    raise ValueError
+                result["paths"].setdefault(rest[0], []).append(entry)
+            elif kind == "empty":
+                result["empty"][rest[0]] = rest[2]
+            elif kind == "outside":
+                if len(rest) != (6 if mode == "func" else 5):
+                    raise ValueError
+                result["outside"].append(rest)
+            elif kind == "links":
+                key, count = rest
+                result["links"][key] = int(count)
+            elif kind == "chain":
+                source, sink, flops, clocks = rest
+                result["chains"].append((source, sink, int(flops), clocks.split()))
+            elif kind == "scan_flops":
+                (count,) = rest
+                result["scan_flops"] = int(count)
+            else:
+                fail(f"unknown line in {path}: {fields}")
+        except (ValueError, IndexError):
+            fail(f"unreadable {kind} line in {path}: {fields}")
 
-    for name in ("corner", "multicycle"):
+    # Sections every file of the mode must hold
+    for name in ("corner", "mode", "multicycle") + (("scan_flops",) if mode == "shift" else ()):
         if name not in result:
             fail(f"{path} has no {name} line")
+    if result["mode"] != mode or result["corner"][0] != corner or result["corner"][2] != check:
+        fail(f"{path} holds {' '.join(result['corner'])} in {result['mode']} mode")
+    for clock in (CLOCKS if mode == "func" else SHIFT_CLOCKS):
+        if clock not in result["periods"] or clock not in result["groups"]:
+            fail(f"{path} has no period or group of {clock}")
+    if not result["classes"]:
+        fail(f"{path} has no class")
+    if mode == "shift":
+        if not result["chains"]:
+            fail(f"{path} has no chain")
+        for key in result["classes"]:
+            if not result["links"].get(key):
+                fail(f"class {key} takes no chain link in {path}")
     for group in result["groups"]:
         if group not in result["paths"] and group not in result["empty"]:
-            fail(f"group {group} has no path and no reason at the {corner} corner")
+            fail(f"group {group} has no path and no reason in {path}")
     return result
 
 
-results = {corner: read_corner(corner) for corner, _, _ in CORNERS}
+results = {corner: read_corner("func", corner, check) for corner, _, check in CORNERS}
 slow, fast = results["slow"], results["fast"]
 if slow["groups"] != fast["groups"]:
     fail("the two corners were run with different classes")
 groups = slow["groups"]
 classes = slow["classes"]
+
+shift = {corner: read_corner("shift", corner, check) for corner, _, check in CORNERS}
+shift_slow, shift_fast = shift["slow"], shift["fast"]
+for part in ("groups", "links", "chains", "scan_flops"):
+    if shift_slow[part] != shift_fast[part]:
+        fail(f"the two shift corners differ in their {part}")
+shift_groups = shift_slow["groups"]
+shift_classes = shift_slow["classes"]
 
 
 # ============================================================================
@@ -105,8 +157,9 @@ def short_name(pin):
     return literal(re.sub(r"\$_\w+(?=/|$)", "", pin))
 
 
-def label(group):
-    return classes[group]["label"] if group in classes else group
+def label(group, known=None):
+    known = classes if known is None else known
+    return known[group]["label"] if group in known else group
 
 
 def number(text):
@@ -168,15 +221,16 @@ out = [
 out += heading("1. Layout and Method", "=")
 out += wrap(
     f"This record lists the worst routed paths of run ``{run}`` by clock and by crossing "
-    f"class. Sections 1 to 5 were generated by ``{arguments.target}`` at commit "
-    f"``{arguments.commit}``, and section 6 is kept by hand in {arguments.reading} and "
+    "class in functional mode, and by clock and chain class in scan shift mode (section 6). "
+    f"Sections 1 to 6 were generated by ``{arguments.target}`` at commit "
+    f"``{arguments.commit}``, and section 7 is kept by hand in {arguments.reading} and "
     "copied in by the same target. The timer read the final netlist (SHA-256 "
     f"``{digest(arguments.netlist)}``), its extracted parasitics (``{digest(arguments.spef)}``) "
-    "and the functional constraints.")
+    "and the functional or shift constraints.")
 out += wrap(
-    "Setup is read at SS and hold at FF, each corner in a timer session of its own. Both "
-    "sessions propagate the clocks, apply the OCV derates of the constraints and take out the "
-    "clock reconvergence pessimism. Each table row is the worst path to one endpoint, and the "
+    "Setup is read at SS and hold at FF, each corner and mode in a timer session of its own. "
+    "Every session propagates the clocks, applies the OCV derates of the constraints and takes out "
+    "the clock reconvergence pessimism. Each table row is the worst path to one endpoint, and the "
     "five worst endpoints of each group are listed. Times are in ps. Launch and capture are the "
     "clock arrivals at the start and end register clock pins, counted from their clock edges, "
     "the window is the time between the launch and capture edges, and the arrival is the data "
@@ -257,7 +311,7 @@ else:
 
 # 2. Summary
 out += heading("2. Worst Slack by Group", "=")
-out += ["The worst slack of each group at each corner is given below.", ""]
+out += ["The worst slack of each functional group at each corner is given below.", ""]
 
 
 def worst(result, group):
@@ -266,54 +320,119 @@ def worst(result, group):
     return result["empty"][group]
 
 
-rows = [[label(group), worst(slow, group), worst(fast, group)] for group in groups]
-out += table(["Group", "Setup at SS", "Hold at FF"], rows, right={1, 2}) + [""]
+def summary(slow_result, fast_result, group_list, known):
+    rows = [[label(group, known), worst(slow_result, group), worst(fast_result, group)]
+            for group in group_list]
+    return table(["Group", "Setup at SS", "Hold at FF"], rows, right={1, 2}) + [""]
 
-# 3 and 4. Path tables
-for section, (corner, process, check) in zip((3, 4), CORNERS):
-    result = results[corner]
-    out += heading(f"{section}. {check.capitalize()} Paths at {process}", "=")
-    out += [f"The five worst {check} paths of each group at {process} are listed below.", ""]
+
+def path_table(result, group_list, known):
     rows = []
-    for group in groups:
+    for group in group_list:
         first = True
         for path in result["paths"].get(group, []):
-            rows.append([path["rank"], label(group) if first else "", short_name(path["start"]),
+            rows.append([path["rank"], label(group, known) if first else "", short_name(path["start"]),
                          short_name(path["end"]), path["slack"], path["launch"], path["capture"],
                          path["window"], path["arrival"]])
             first = False
         if group in result["empty"]:
-            rows.append(["-", label(group), result["empty"][group], "", "", "", "", "", ""])
-    out += table(["Rank", "Group", "Start point", "End point", "Slack", "Launch", "Capture",
+            rows.append(["-", label(group, known), result["empty"][group], "", "", "", "", "", ""])
+    return table(["Rank", "Group", "Start point", "End point", "Slack", "Launch", "Capture",
                   "Window", "Arrival"], rows, right={4, 5, 6, 7, 8}) + [""]
+
+
+MAKEUP_TEXT = (
+    "The start arc is the clock-to-output time of the start register or the access time of a "
+    "macro. Cells counts the cells between start and end, with the buffers among them. Skew is "
+    "the capture clock arrival less the launch clock arrival, both with their derates, and CRPR "
+    "is the clock reconvergence pessimism given back.")
+
+
+def makeup_table(mode_results, group_list, known):
+    rows = []
+    for corner, process, check in CORNERS:
+        result = mode_results[corner]
+        for group in group_list:
+            if group not in result["paths"]:
+                continue
+            path = result["paths"][group][0]
+            launch, capture = number(path["launch"]), number(path["capture"])
+            skew = "-" if launch is None or capture is None else f"{capture - launch:.1f}"
+            rows.append([label(group, known), f"{check} {process}", path["slack"], path["start_arc"],
+                         f"{int(float(path['cells']))} ({int(float(path['buffers']))})",
+                         path["cell_delay"], path["wire_delay"], skew, path["pessimism"]])
+    return table(["Group", "Check", "Slack", "Start arc", "Cells (buffers)", "Cell delay",
+                  "Wire delay", "Skew", "CRPR"], rows, right={2, 3, 4, 5, 6, 7, 8}) + [""]
+
+
+out += summary(slow, fast, groups, classes)
+
+# 3 and 4. Path tables
+for section, (corner, process, check) in zip((3, 4), CORNERS):
+    out += heading(f"{section}. {check.capitalize()} Paths at {process}", "=")
+    out += [f"The five worst functional {check} paths of each group at {process} are listed below.", ""]
+    out += path_table(results[corner], groups, classes)
 
 # 5. Makeup of the worst paths
 out += heading("5. Makeup of the Worst Paths", "=")
-out += [
-    "The worst path of each group is broken down below. The start arc is the",
-    "clock-to-output time of the start register or the access time of a macro.",
-    "Cells counts the cells between start and end, with the buffers among them.",
-    "Skew is the capture clock arrival less the launch clock arrival, both with",
-    "their derates, and CRPR is the clock reconvergence pessimism given back.",
-    "",
-]
-rows = []
-for corner, process, check in CORNERS:
-    result = results[corner]
-    for group in groups:
-        if group not in result["paths"]:
-            continue
-        path = result["paths"][group][0]
-        launch, capture = number(path["launch"]), number(path["capture"])
-        skew = "-" if launch is None or capture is None else f"{capture - launch:.1f}"
-        rows.append([label(group), f"{check} {process}", path["slack"], path["start_arc"],
-                     f"{int(float(path['cells']))} ({int(float(path['buffers']))})",
-                     path["cell_delay"], path["wire_delay"], skew, path["pessimism"]])
-out += table(["Group", "Check", "Slack", "Start arc", "Cells (buffers)", "Cell delay",
-              "Wire delay", "Skew", "CRPR"], rows, right={2, 3, 4, 5, 6, 7, 8}) + [""]
+out += wrap("The worst functional path of each group is broken down below. " + MAKEUP_TEXT)
+out += makeup_table(results, groups, classes)
 
-# 6. Reading, kept by hand
-out += heading("6. Reading", "=")
+# 6. Scan shift mode
+out += heading("6. Scan Shift Mode", "=")
+out += heading("6.1 Method and Chain Classes", "-")
+periods = ", ".join(f"{clock} ({period:.1f} ps)" for clock, period in shift_slow["periods"].items())
+out += wrap(
+    "Shift mode is timed with the shift constraints in two more sessions, setup at SS and hold "
+    "at FF, with the same derates and clock handling as the functional sessions. Every register "
+    f"is then clocked by {periods}, and every scan flop takes its scan input. These sessions read "
+    "copies of the sequential libraries in which the clock gate's CLK to GCLK arc has no enable "
+    "condition. With the test enable held at 1 the timer would otherwise pass no rising edge "
+    "through a clock gate, and every register behind one would go untimed.")
+out += wrap(
+    "The clock group takes every path launched and captured by its clock, ports included, "
+    "without the recovery and removal checks of the reset synchronizer. A chain link is the "
+    "worst path into the scan input of one scan flop or into one scan output port. Links are "
+    "classed by their ends (a port or a scan flop), by the functional clocks of their two flops, "
+    "which the functional session of the same corner gives, and by their clock branches. The "
+    "branch of a flop is the first cell upstream of its clock pin that is neither a buffer nor an "
+    "inverter, so a clock gate or a clock multiplexer. The classes and the links each takes are "
+    "given below.")
+rows = [[entry["label"], entry["selection"], f"{shift_slow['links'][key]:,}"]
+        for key, entry in shift_classes.items()]
+out += table(["Class", "Selected by", "Links"], rows, right={2}) + [""]
+
+shift_outside = [(corner, fields) for corner, _, _ in CORNERS for fields in shift[corner]["outside"]]
+if shift_outside:
+    out += ["Some chain links fall in no class, as the table below gives.", ""]
+    rows = [[corner, description, count, slack, short_name(start), short_name(end)]
+            for corner, (description, count, slack, start, end) in shift_outside]
+    out += table(["Corner", "Link", "Links", "Worst slack", "Start", "End"], rows, right={2, 3}) + [""]
+else:
+    out += ["Every chain link falls in one of the classes at both corners.", ""]
+
+out += wrap(
+    "The chains traced through the links are given below. All "
+    f"{shift_slow['scan_flops']:,} scan flops of the netlist lie on them, each once.")
+rows = [[literal(source), literal(sink), clock_list(clocks), f"{flops:,}"]
+        for source, sink, flops, clocks in shift_slow["chains"]]
+out += table(["Input", "Output", "Functional clock", "Flops"], rows, right={3}) + [""]
+
+out += heading("6.2 Worst Slack by Group", "-")
+out += ["The worst slack of each shift group at each corner is given below.", ""]
+out += summary(shift_slow, shift_fast, shift_groups, shift_classes)
+
+for section, (corner, process, check) in zip((3, 4), CORNERS):
+    out += heading(f"6.{section} {check.capitalize()} Paths at {process}", "-")
+    out += [f"The five worst shift {check} paths of each group at {process} are listed below.", ""]
+    out += path_table(shift[corner], shift_groups, shift_classes)
+
+out += heading("6.5 Makeup of the Worst Paths", "-")
+out += ["The worst shift path of each group is broken down below, as in section 5.", ""]
+out += makeup_table(shift, shift_groups, shift_classes)
+
+# 7. Reading, kept by hand
+out += heading("7. Reading", "=")
 if os.path.exists(arguments.reading):
     with open(arguments.reading) as handle:
         lines = handle.read().splitlines()
@@ -325,7 +444,7 @@ if os.path.exists(arguments.reading):
     out += lines + [""]
 else:
     out += [f"No reading has been written for run ``{run}``.", ""]
-    print(f"path_record: no reading in {arguments.reading}, section 6 says so")
+    print(f"path_record: no reading in {arguments.reading}, section 7 says so")
 
 while out[-1] == "":
     out.pop()
@@ -333,4 +452,5 @@ temporary = arguments.output + ".part"
 with open(temporary, "w") as handle:
     handle.write("\n".join(out) + "\n")
 os.replace(temporary, arguments.output)
-print(f"path_record: {arguments.output}, {len(groups)} groups at SS and FF")
+print(f"path_record: {arguments.output}, {len(groups)} functional and {len(shift_groups)} shift "
+      "groups at SS and FF")

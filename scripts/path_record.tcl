@@ -3,17 +3,32 @@
 # ============================================================================
 
 set path_count 5
-set clocks {clk_core clk_div2 clk_div4 hclk}
 
 proc fail {message} {
     puts "path_record: $message"
     exit 1
 }
 
-foreach name {DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES DMX_OUTPUT DMX_THREADS} {
+if {![info exists ::env(DMX_MODE)]} { fail "DMX_MODE is not set" }
+set mode $::env(DMX_MODE)
+switch -- $mode {
+    func {
+        set clocks {clk_core clk_div2 clk_div4 hclk}
+        set mode_inputs {DMX_PATH_CLASSES}
+        set class_file_name DMX_PATH_CLASSES
+    }
+    shift {
+        set clocks {scan_clk}
+        set mode_inputs {DMX_CHAIN_CLASSES DMX_LIBRARIES DMX_REGISTER_CLOCKS}
+        set class_file_name DMX_CHAIN_CLASSES
+    }
+    default { fail "mode $mode is neither func nor shift" }
+}
+
+foreach name [list DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC DMX_OUTPUT DMX_THREADS {*}$mode_inputs] {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-foreach name {DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES} {
+foreach name [list DMX_NETLIST DMX_SPEF DMX_SDC {*}$mode_inputs] {
     if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 if {![file isdirectory $::env(DMX_OUTPUT)]} { fail "no folder $::env(DMX_OUTPUT)" }
@@ -27,7 +42,7 @@ switch -- $corner {
 }
 
 # ============================================================================
-# Crossing classes
+# Crossing and chain classes
 # ============================================================================
 
 # path_class KEY LABEL LAUNCH CAPTURE ?-start PATTERN? ?-end PATTERN?
@@ -51,25 +66,67 @@ proc path_class {key label launch capture args} {
     lappend ::classes $class
 }
 
-if {[catch { source $::env(DMX_PATH_CLASSES) } message]} {
+# chain_class KEY LABEL -from port|flop -to port|flop ?-clock same|different?
+#             ?-branch same|different?
+proc chain_class {key label args} {
+    set class [dict create key $key label $label from "" to "" clock "" branch ""]
+    if {[llength $args] % 2} { fail "class $key: an option has no value" }
+    foreach {option value} $args {
+        switch -- $option {
+            -from - -to {
+                if {$value ni {port flop}} { fail "class $key: $option takes port or flop" }
+            }
+            -clock - -branch {
+                if {$value ni {same different}} { fail "class $key: $option takes same or different" }
+            }
+            default { fail "class $key: unknown option $option" }
+        }
+        dict set class [string range $option 1 end] $value
+    }
+    if {[dict get $class from] eq "" || [dict get $class to] eq ""} {
+        fail "class $key: -from and -to are both needed"
+    }
+    set flops [expr {[dict get $class from] eq "flop" && [dict get $class to] eq "flop"}]
+    if {!$flops && ([dict get $class clock] ne "" || [dict get $class branch] ne "")} {
+        fail "class $key: -clock and -branch compare two flops"
+    }
+    lappend ::classes $class
+}
+
+# Each mode's class file may use only its own command.
+if {$mode eq "func"} { rename chain_class "" } else { rename path_class "" }
+if {[catch { source $::env($class_file_name) } message]} {
     fail "cannot read the classes ($message)"
 }
-if {![llength $classes]} { fail "no class in $::env(DMX_PATH_CLASSES)" }
+if {![llength $classes]} { fail "no class in $::env($class_file_name)" }
 
 # ============================================================================
 # Design at one corner
 # ============================================================================
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
-foreach vt {RVT LVT SLVT} {
-    foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
-                       AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
-        lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+# Shift mode reads the listed copies of the libraries, whose clock gates
+# keep their CLK to GCLK arc with the test enable held at 1. The kit's own
+# views make that arc conditional, and every register behind a clock gate
+# would go untimed.
+if {$mode eq "func"} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
+                           AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
+            lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+        }
     }
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    lappend libraries $lib_dir/$macro.lib
+    foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+        lappend libraries $lib_dir/$macro.lib
+    }
+} else {
+    set stream [open $::env(DMX_LIBRARIES)]
+    set libraries [split [string trim [read $stream]] \n]
+    close $stream
+    if {![string match *_${process}_* [lindex $libraries 0]]} {
+        fail "$::env(DMX_LIBRARIES) does not list the $process libraries"
+    }
 }
 
 sta::set_thread_count $::env(DMX_THREADS)
@@ -99,7 +156,7 @@ sta::set_report_path_digits 2
 set output_lines {}
 proc emit {args} { lappend ::output_lines [join $args \t] }
 
-set output_base $::env(DMX_OUTPUT)/paths_$corner
+set output_base $::env(DMX_OUTPUT)/[expr {$mode eq "func" ? "paths" : "shift"}]_$corner
 file delete -force $output_base.tsv
 set report_file [open $output_base.rpt w]
 
@@ -320,6 +377,7 @@ proc emit_paths {key paths} {
 # ============================================================================
 
 emit corner $corner $process $check
+emit mode $mode
 foreach clock $clocks {
     emit period $clock [format %.3f [get_property [get_clocks $clock] period]]
 }
@@ -346,11 +404,38 @@ foreach clock $clocks {
 }
 
 # ============================================================================
-# Crossing classes
+# Classes of the mode
 # ============================================================================
 
 set misses 0
-source [file join [file dirname [info script]] path_crossings.tcl]
+if {$mode eq "func"} {
+    # The shift sessions class their chain links by the functional clock of
+    # each register, which only these constraints define. The master clock
+    # also reaches every register behind a divider, which takes the generated
+    # clock alone.
+    set clocks_of {}
+    foreach clock $clocks {
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            dict lappend clocks_of [get_full_name $cell] $clock
+        }
+    }
+    set stream [open $::env(DMX_OUTPUT)/clocks_$corner.tsv.part w]
+    dict for {register found} $clocks_of {
+        set generated {}
+        foreach clock $found {
+            if {[get_property [get_clocks $clock] is_generated]} { lappend generated $clock }
+        }
+        foreach clock [expr {[llength $generated] ? $generated : $found}] {
+            puts $stream [join [list $register $clock] \t]
+        }
+    }
+    close $stream
+    file rename -force $::env(DMX_OUTPUT)/clocks_$corner.tsv.part $::env(DMX_OUTPUT)/clocks_$corner.tsv
+
+    source [file join [file dirname [info script]] path_crossings.tcl]
+} else {
+    source [file join [file dirname [info script]] path_chains.tcl]
+}
 
 close $report_file
 
