@@ -83,7 +83,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires |
 | `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps), SLVT share, utilization, scan shift, reset and workload simulations from X |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their checks in fresh timer sessions; the model check fails on 12 listed port checks ([runs/handoff_models.rst](runs/handoff_models.rst)) |
-| `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst` |
+| `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst`, functional and scan shift modes; `PATH_RECORD=FILE` writes a check elsewhere |
 | `make start-states` | every bench run from all-ones and random register start values |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make release` | the same with sign-off's release bars |
