@@ -3,17 +3,32 @@
 # ============================================================================
 
 set path_count 5
-set clocks {clk_core clk_div2 clk_div4 hclk}
 
 proc fail {message} {
     puts "path_record: $message"
     exit 1
 }
 
-foreach name {DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES DMX_OUTPUT DMX_THREADS} {
+if {![info exists ::env(DMX_MODE)]} { fail "DMX_MODE is not set" }
+set mode $::env(DMX_MODE)
+switch -- $mode {
+    func {
+        set clocks {clk_core clk_div2 clk_div4 hclk}
+        set mode_inputs {DMX_PATH_CLASSES}
+        set class_file_name DMX_PATH_CLASSES
+    }
+    shift {
+        set clocks {scan_clk}
+        set mode_inputs {DMX_CHAIN_CLASSES DMX_LIBRARIES DMX_REGISTER_CLOCKS}
+        set class_file_name DMX_CHAIN_CLASSES
+    }
+    default { fail "mode $mode is neither func nor shift" }
+}
+
+foreach name [list DMX_CORNER DMX_NETLIST DMX_SPEF DMX_SDC DMX_OUTPUT DMX_THREADS {*}$mode_inputs] {
     if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-foreach name {DMX_NETLIST DMX_SPEF DMX_SDC DMX_PATH_CLASSES} {
+foreach name [list DMX_NETLIST DMX_SPEF DMX_SDC {*}$mode_inputs] {
     if {![file readable $::env($name)]} { fail "cannot read $::env($name)" }
 }
 if {![file isdirectory $::env(DMX_OUTPUT)]} { fail "no folder $::env(DMX_OUTPUT)" }
@@ -27,7 +42,7 @@ switch -- $corner {
 }
 
 # ============================================================================
-# Crossing classes
+# Crossing and chain classes
 # ============================================================================
 
 # path_class KEY LABEL LAUNCH CAPTURE ?-start PATTERN? ?-end PATTERN?
@@ -51,25 +66,67 @@ proc path_class {key label launch capture args} {
     lappend ::classes $class
 }
 
-if {[catch { source $::env(DMX_PATH_CLASSES) } message]} {
+# chain_class KEY LABEL -from port|flop -to port|flop ?-clock same|different?
+#             ?-branch same|different?
+proc chain_class {key label args} {
+    set class [dict create key $key label $label from "" to "" clock "" branch ""]
+    if {[llength $args] % 2} { fail "class $key: an option has no value" }
+    foreach {option value} $args {
+        switch -- $option {
+            -from - -to {
+                if {$value ni {port flop}} { fail "class $key: $option takes port or flop" }
+            }
+            -clock - -branch {
+                if {$value ni {same different}} { fail "class $key: $option takes same or different" }
+            }
+            default { fail "class $key: unknown option $option" }
+        }
+        dict set class [string range $option 1 end] $value
+    }
+    if {[dict get $class from] eq "" || [dict get $class to] eq ""} {
+        fail "class $key: -from and -to are both needed"
+    }
+    set flops [expr {[dict get $class from] eq "flop" && [dict get $class to] eq "flop"}]
+    if {!$flops && ([dict get $class clock] ne "" || [dict get $class branch] ne "")} {
+        fail "class $key: -clock and -branch compare two flops"
+    }
+    lappend ::classes $class
+}
+
+# Each mode's class file may use only its own command.
+if {$mode eq "func"} { rename chain_class "" } else { rename path_class "" }
+if {[catch { source $::env($class_file_name) } message]} {
     fail "cannot read the classes ($message)"
 }
-if {![llength $classes]} { fail "no class in $::env(DMX_PATH_CLASSES)" }
+if {![llength $classes]} { fail "no class in $::env($class_file_name)" }
 
 # ============================================================================
 # Design at one corner
 # ============================================================================
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
-foreach vt {RVT LVT SLVT} {
-    foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
-                       AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
-        lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+# Shift mode reads the listed copies of the libraries, whose clock gates
+# keep their CLK to GCLK arc with the test enable held at 1. The kit's own
+# views make that arc conditional, and every register behind a clock gate
+# would go untimed.
+if {$mode eq "func"} {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+    set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list INVBUF_${vt}_${process}_nldm_220122 SIMPLE_${vt}_${process}_nldm_211120 \
+                           AO_${vt}_${process}_nldm_211120 OA_${vt}_${process}_nldm_211120] {
+            lappend libraries $lib_dir/asap7sc7p5t_$group.lib.gz
+        }
     }
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    lappend libraries $lib_dir/$macro.lib
+    foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+        lappend libraries $lib_dir/$macro.lib
+    }
+} else {
+    set stream [open $::env(DMX_LIBRARIES)]
+    set libraries [split [string trim [read $stream]] \n]
+    close $stream
+    if {![string match *_${process}_* [lindex $libraries 0]]} {
+        fail "$::env(DMX_LIBRARIES) does not list the $process libraries"
+    }
 }
 
 sta::set_thread_count $::env(DMX_THREADS)
@@ -99,7 +156,7 @@ sta::set_report_path_digits 2
 set output_lines {}
 proc emit {args} { lappend ::output_lines [join $args \t] }
 
-set output_base $::env(DMX_OUTPUT)/paths_$corner
+set output_base $::env(DMX_OUTPUT)/[expr {$mode eq "func" ? "paths" : "shift"}]_$corner
 file delete -force $output_base.tsv
 set report_file [open $output_base.rpt w]
 
@@ -320,6 +377,7 @@ proc emit_paths {key paths} {
 # ============================================================================
 
 emit corner $corner $process $check
+emit mode $mode
 foreach clock $clocks {
     emit period $clock [format %.3f [get_property [get_clocks $clock] period]]
 }
@@ -346,86 +404,37 @@ foreach clock $clocks {
 }
 
 # ============================================================================
-# Crossing classes
+# Classes of the mode
 # ============================================================================
 
 set misses 0
-foreach class $classes {
-    set key [dict get $class key]
-    set selection {}
-    foreach side {start end either} {
-        if {[dict get $class $side] ne ""} { lappend selection "$side [dict get $class $side]" }
-    }
-    set flags [expr {[dict get $class none] ? "none" : [dict get $class no_hold] ? "no_hold" : "-"}]
-    emit class $key [dict get $class label] [dict get $class launch] [dict get $class capture] \
-        [join $selection ", "] $flags
-
-    set paths [class_paths $class $delay]
-    if {[dict get $class none]} {
-        if {[llength $paths]} {
-            puts "path_record: class $key expects no path, found [llength $paths], worst to [lindex $paths 0 2]"
-            incr misses
-        }
-        emit empty $key $check "none expected"
-    } elseif {$check eq "hold" && [dict get $class no_hold]} {
-        if {[llength $paths]} {
-            puts "path_record: class $key expects no hold check, found [llength $paths]"
-            incr misses
-        }
-        set setup_paths [class_paths $class max]
-        if {![llength $setup_paths]} {
-            puts "path_record: class $key finds no setup path at $process either"
-            incr misses
-        }
-        emit empty $key $check "no hold check"
-    } elseif {![llength $paths]} {
-        puts "path_record: class $key finds no $check path"
-        incr misses
-    } else {
-        emit_paths $key $paths
-    }
-}
-
-# ============================================================================
-# Crossings outside the classes
-# ============================================================================
-
-# Each crossing endpoint is judged by its worst path alone.
-proc in_class {class launch capture start_instance end_instance} {
-    if {$launch ni [dict get $class launch] || $capture ni [dict get $class capture]} { return 0 }
-    set either [dict get $class either]
-    if {$either ne ""} {
-        return [expr {[string match $either $start_instance] || [string match $either $end_instance]}]
-    }
-    if {[dict get $class start] ne "" && ![string match [dict get $class start] $start_instance]} { return 0 }
-    if {[dict get $class end] ne "" && ![string match [dict get $class end] $end_instance]} { return 0 }
-    return 1
-}
-
-foreach launch $clocks {
-    foreach capture $clocks {
-        if {$launch eq $capture} continue
-        set outside {}
-        foreach path_end [find_timing_paths -path_delay $delay -from [get_clocks $launch] \
-                              -to [get_clocks $capture] -group_path_count 100000 -endpoint_path_count 1] {
-            if {[$path_end check_role] in {recovery removal}} continue
-            set start_instance [instance_of [get_full_name [get_property $path_end startpoint]]]
-            set end_instance   [instance_of [get_full_name [get_property $path_end endpoint]]]
-            if {$start_instance eq "" || $end_instance eq ""} continue
-            set known 0
-            foreach class $classes {
-                if {[in_class $class $launch $capture $start_instance $end_instance]} { set known 1; break }
-            }
-            if {!$known} {
-                lappend outside [list [get_property $path_end slack] $start_instance $end_instance]
-            }
-        }
-        if {[llength $outside]} {
-            lassign [lindex [lsort -real -index 0 $outside] 0] slack start_instance end_instance
-            emit outside $launch $capture [llength $outside] [format %.1f $slack] \
-                $start_instance $end_instance
+if {$mode eq "func"} {
+    # The shift sessions class their chain links by the functional clock of
+    # each register, which only these constraints define. The master clock
+    # also reaches every register behind a divider, which takes the generated
+    # clock alone.
+    set clocks_of {}
+    foreach clock $clocks {
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            dict lappend clocks_of [get_full_name $cell] $clock
         }
     }
+    set stream [open $::env(DMX_OUTPUT)/clocks_$corner.tsv.part w]
+    dict for {register found} $clocks_of {
+        set generated {}
+        foreach clock $found {
+            if {[get_property [get_clocks $clock] is_generated]} { lappend generated $clock }
+        }
+        foreach clock [expr {[llength $generated] ? $generated : $found}] {
+            puts $stream [join [list $register $clock] \t]
+        }
+    }
+    close $stream
+    file rename -force $::env(DMX_OUTPUT)/clocks_$corner.tsv.part $::env(DMX_OUTPUT)/clocks_$corner.tsv
+
+    source [file join [file dirname [info script]] path_crossings.tcl]
+} else {
+    source [file join [file dirname [info script]] path_chains.tcl]
 }
 
 close $report_file
