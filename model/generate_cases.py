@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dmx_model import frontend, top
+from dmx_model import frontend, schedule, top
 from dmx_model.top import BandConfig, BlockConfig
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -413,6 +413,75 @@ def case_sizes_band():
 
 
 # ----------------------------------------------------------------------------
+# Mixed sizes at the smallest prefix
+# ----------------------------------------------------------------------------
+
+def playing_order(config, horizon):
+    """Each symbol goes to the band whose symbols so far have the least
+    playing time, ties to the higher band, until every band has horizon
+    samples queued."""
+    bands = bands_of(config)
+    queued = {band: 0 for band in bands}
+    order = []
+    while min(queued.values()) < horizon:
+        band = min(bands, key=lambda b: (queued[b], -b))
+        order.append(band)
+        settings = config.bands[band]
+        queued[band] += POINTS[settings.size] + frontend.limited_cp(settings.size, settings.cp)
+    return order
+
+
+def schedule_of(order, config, payload, rule_1_0=False):
+    starts = symbol_starts(payload) + [len(payload)]
+    symbols = []
+    for index, band in enumerate(order):
+        settings = config.bands[band]
+        symbols.append(schedule.Symbol(band, settings.size, settings.cp, starts[index + 1] - starts[index]))
+    return schedule.simulate(symbols, bands_of(config), rule_1_0=rule_1_0)
+
+
+def mixed_case(name, sizes, seed, horizon=6000, stop_before=600):
+    """Four bands at CP 16 with every subcarrier at 8 bits, so that a symbol
+    of N points carries N bytes, sent in playing order."""
+    config = BlockConfig()
+    for b, size in enumerate(sizes):
+        config.bands[b] = BandConfig(enable=True, size=size, cp=16)
+    table = make_table(seed, [8])
+    order = playing_order(config, horizon)
+    payload = build_stream(order, table, [config] * len(order), seed + 1)
+
+    predicted = schedule_of(order, config, payload)
+    if predicted.start is None or any(predicted.underruns):
+        raise SystemExit(f"{name}: the schedule model predicts underruns {predicted.underruns}")
+    old = schedule_of(order, config, payload, rule_1_0=True)
+
+    result = top.run(payload, table, config)
+    shortest = min(result.band_lengths)
+    pairs = result.pairs[:4 * (shortest - stop_before)]
+    info = counter_info(result, underruns=0)
+    info[INFO_WINDOW_FROM] = 0
+    info[INFO_WINDOW] = len(pairs)
+    writes = []
+    for b, size in enumerate(sizes):
+        writes += table_writes(table, [b], POINTS[size])
+    writes += config_writes(config)
+    write_case(name, writes, payload, pairs, info)
+
+    # Prediction for the allocation rule of release 1.0, in band samples
+    # from the common start
+    first = [None if cycle is None else cycle - old.start for cycle in old.first_underrun]
+    print(f"  {result.band_symbols} symbols, release 1.0 rule: underruns {old.underruns}, first at {first}")
+
+
+def case_mixed_64_512():
+    mixed_case("mixed_64_512", (0, 3, 3, 3), 131)
+
+
+def case_mixed_sizes():
+    mixed_case("mixed_sizes", (0, 1, 2, 3), 141)
+
+
+# ----------------------------------------------------------------------------
 # Underrun and payload errors
 # ----------------------------------------------------------------------------
 
@@ -648,6 +717,8 @@ CASES = {
     "saturation": case_saturation,
     "sizes_bands": case_sizes_bands,
     "sizes_band": case_sizes_band,
+    "mixed_64_512": case_mixed_64_512,
+    "mixed_sizes": case_mixed_sizes,
     "underrun": case_underrun,
     "restart": case_restart,
     "band_enable": case_band_enable,
