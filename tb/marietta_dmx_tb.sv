@@ -733,6 +733,7 @@ module marietta_dmx_tb;
             "workload":     run_workload();
             "qpsk64":       run_stream("qpsk64");
             "sizes":        run_sizes();
+            "mixed":        run_mixed();
             "saturation":   run_saturation();
             "underrun":     run_underrun();
             "band_enable":  run_band_enable();
@@ -798,6 +799,93 @@ module marietta_dmx_tb;
         core_reset(8);
         play_case("sizes_band", 150000.0);
         check_counters(1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bands of mixed sizes, source in playing order
+    // ------------------------------------------------------------------------
+
+    task automatic run_mixed();
+        real first_rate;
+        real second_rate;
+        watchdog_ns = 400000.0;
+        power_up();
+        mixed_case("mixed_64_512", first_rate);
+        u_monitor.disarm();
+        core_reset(8);
+        mixed_case("mixed_sizes", second_rate);
+        $display("FIGURE mixed_samples_per_cycle %0.4f", (first_rate < second_rate) ? first_rate : second_rate);
+    endtask
+
+    task automatic mixed_case(input string name, output real rate);
+        int held;
+        logic [31:0] value;
+        held = u_source.held_cycles;
+        wait_configured();
+        load_case(name);
+        configure(0, info(INFO_CONFIG));
+        wait_configured();
+        u_monitor.arm(info(INFO_WINDOW_FROM), info(INFO_WINDOW));
+        u_source.stop_at = u_source.length;
+        start_stream();
+        watch_underruns(name, 100000.0);
+        wait_output(100000.0);
+        check_output(name);
+
+        // The pairs end before the first band runs out, so every band is
+        // still playing when its counter is read.
+        for (int band = 0; band < 4; band++) begin
+            read_register(UNDERRUNS + 16'(16 * band), value);
+            $display("UNDERRUNS %s band %0d: %0d", name, band, value[15:0]);
+            check(value[15:0] == 16'd0,
+                  $sformatf("%s: UNDERRUNS of band %0d is %0d while every band plays", name, band, value[15:0]));
+        end
+        check_counters(1'b0);
+
+        rate = 2.0 * real'(u_monitor.window_valid) / real'(info(INFO_WINDOW));
+        $display("%s: %0.4f samples per core cycle over %0d core cycles, payload held by pl_ready in %0d cycles",
+                 name, rate, info(INFO_WINDOW), u_source.held_cycles - held);
+        check(rate >= 2.0, $sformatf("%s: %0.4f samples per core cycle, below 2.0", name, rate));
+        check(u_source.held_cycles > held, $sformatf("%s: pl_ready never held the payload back", name));
+    endtask
+
+    // Reads UNDERRUNS of the bands still at zero until the last expected
+    // pair, and prints for each band the core cycles of the stream between
+    // which its counter first left zero. The counter leads band_sample by
+    // two div4 cycles.
+    task automatic watch_underruns(input string name, input real limit_ns);
+        realtime deadline;
+        longint  zero_at [4];
+        bit      seen    [4];
+        longint  asked_at;
+        int      reads;
+        logic [31:0] value;
+        deadline = $realtime + limit_ns;
+        reads    = 0;
+        while (!u_monitor.started && $realtime < deadline)
+            @(posedge clk_core);
+        for (int band = 0; band < 4; band++) begin
+            zero_at[band] = 0;
+            seen[band]    = 1'b0;
+        end
+        while (u_monitor.started && !u_monitor.done() && $realtime < deadline) begin
+            for (int band = 0; band < 4; band++) begin
+                if (seen[band])
+                    continue;
+                asked_at = u_monitor.edges - u_monitor.start_edge;
+                read_register(UNDERRUNS + 16'(16 * band), value);
+                reads++;
+                if (value[15:0] == 16'd0) begin
+                    zero_at[band] = asked_at;
+                end else begin
+                    seen[band] = 1'b1;
+                    $display("%s: UNDERRUNS of band %0d first read %0d at core cycle %0d of the stream, zero at cycle %0d",
+                             name, band, value[15:0], u_monitor.edges - u_monitor.start_edge, zero_at[band]);
+                end
+            end
+            @(posedge hclk);
+        end
+        $display("%s: UNDERRUNS read %0d times while the pairs were compared", name, reads);
     endtask
 
     // ------------------------------------------------------------------------

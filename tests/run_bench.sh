@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length"
+RUNS="workload qpsk64 sizes mixed saturation underrun band_enable strobe table core_reset hreset reset_length"
 PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
 SEED=${BENCH_SEED:-1}
@@ -80,7 +80,7 @@ for run in $RUNS; do
         failed=1
     fi
     printf '%-4s %-13s %6.2f s  %s\n' "$verdict" "$run" "$seconds" \
-        "$(grep -m1 -e 'BENCH FAIL' -e '^FIGURE samples' "$log")"
+        "$(grep -m1 -e 'BENCH FAIL' -e '^FIGURE [a-z_]*samples_per_cycle' "$log")"
 done
 echo "total $total s of simulation in Verilator (limit 40 s)"
 awk "BEGIN { exit !($total < 40) }" || { echo "FAIL time: over 40 s"; failed=1; }
