@@ -107,6 +107,10 @@ whose bands come close to running dry, and the runs check that the underrun
 counters read zero while every band still plays. A stream that ends is
 compared with its zeros only when no later symbol follows.
 
+The cases of ``mixed`` are checked with the schedule model
+(``dmx_model.schedule``) instead, which follows the allocation, the rings and
+the readers cycle by cycle and must predict no underrun in any band.
+
 Configuration changes in mid-stream are deterministic only if the mapper has
 started the last symbol of the old settings. The source therefore waits at a
 symbol boundary, and the bytes ahead of that boundary include three dropped
@@ -165,6 +169,18 @@ keeps the rules of section 1.2.
        disabled band.
      - 8,400 and 60,856 pairs exact. Every ordered pair of sizes passes the
        IFFT back to back. UNDERRUNS zero in the first part, DROPS 36.
+   * - ``mixed``
+     - Four bands at CP 16 with 8 bits on every subcarrier, so a symbol of
+       N points carries N bytes. The source sends each symbol to the band
+       whose symbols so far have the least playing time (N + CP samples
+       each), ties going to the higher band. One band at 64 points beside
+       three at 512, then after a core reset bands 0 to 3 at 64, 128, 256
+       and 512 points.
+     - 21,600 pairs exact in each part, ending 600 band samples before the
+       first band runs out. UNDERRUNS of every band zero while every band
+       plays, and read throughout the comparison so that a failure shows
+       where each band first ran dry. ``FIGURE mixed_samples_per_cycle`` at
+       least 2.0. ``pl_ready`` held the stream back.
    * - ``saturation``
      - Band 0 at 512 points, every entry 8 bits at gain 255, payload bytes
        0xFF for two symbols and 0x00 for two, so every subcarrier is
@@ -325,6 +341,7 @@ Run            Verilator    CPU (s)    Four-state
 workload       pass (2.0)   0.31       pass
 qpsk64         pass         0.05       pass
 sizes          pass         0.45       pass
+mixed          pass (2.0)   0.62       pass
 saturation     pass         0.07       pass
 underrun       pass         0.04       pass
 band_enable    pass         0.10       pass
@@ -341,10 +358,17 @@ repeated for ``strobe`` alone, after its third part and its watermark and
 stopped-band checks were added. The runs from other start states are given
 in section 10.
 
-The following are not checked. A 64-point band mixed with a 512-point band
-ran dry in trials with a source ordered by playing time (UNDERRUNS of the
-64-point band between 40 and 227), so ``sizes`` leaves 64 points out of its
-mixed part, and the specification states no rate for such a mix. Scan shift
+The row of ``mixed`` comes from ``tests/run_bench.sh`` on the RTL with the
+allocation rule of release 1.1, which also passed at core periods of 0.93 and
+0.95 ns. The same run fails on the RTL of release 1.0. There every band of
+its first part runs dry between core cycles 1,919 and 2,293 of the stream,
+the first mismatch is at pair 2,112, and UNDERRUNS reads 1,655, 1,729, 1,691
+and 1,559 at the end of the comparison.
+
+The following are not checked. ``mixed`` covers two mixes of sizes, at CP 16
+only, and no run uses the minimum CP of 8 for four bands of one size. Its
+rate figure counts ``dac_valid``, which stays high while a band sends
+underrun zeros, so only the UNDERRUNS reads show a band running dry. Scan shift
 and the test mode are not exercised here (section 9.1 covers scan shift on
 the netlist). The four minimum-length core resets of the phase sweep start
 while the band is in underrun rather than in mid-symbol, and the sweep over a table
