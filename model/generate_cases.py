@@ -431,13 +431,13 @@ def playing_order(config, horizon):
     return order
 
 
-def schedule_of(order, config, payload, rule_1_0=False):
+def schedule_of(order, config, payload, release="1.1"):
     starts = symbol_starts(payload) + [len(payload)]
     symbols = []
     for index, band in enumerate(order):
         settings = config.bands[band]
         symbols.append(schedule.Symbol(band, settings.size, settings.cp, starts[index + 1] - starts[index]))
-    return schedule.simulate(symbols, bands_of(config), rule_1_0=rule_1_0)
+    return schedule.simulate(symbols, bands_of(config), release=release)
 
 
 def mixed_case(name, sizes, seed, horizon=6000, stop_before=600):
@@ -453,7 +453,7 @@ def mixed_case(name, sizes, seed, horizon=6000, stop_before=600):
     predicted = schedule_of(order, config, payload)
     if predicted.start is None or any(predicted.underruns):
         raise SystemExit(f"{name}: the schedule model predicts underruns {predicted.underruns}")
-    old = schedule_of(order, config, payload, rule_1_0=True)
+    old = schedule_of(order, config, payload, release="1.0")
 
     result = top.run(payload, table, config)
     shortest = min(result.band_lengths)
