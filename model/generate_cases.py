@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from dmx_model import frontend, top
+from dmx_model import buffer, frontend, loop, top
 from dmx_model.top import BandConfig, BlockConfig
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -603,6 +603,96 @@ def case_loop_margin():
 
 
 # ----------------------------------------------------------------------------
+# Band clip excess of every band
+# ----------------------------------------------------------------------------
+
+EXCESS_FRAME = 1024
+EXCESS_OFFSET = 1024
+EXCESS_READ_AFTER = 16
+
+
+def band_streams(payload, table, config):
+    mapped, _ = top.map_symbols(payload, table, config)
+    per_band = [[] for _ in range(BANDS)]
+    for symbol in mapped:
+        per_band[symbol["band"]].append((symbol["size"], symbol["cp"], top.transform(symbol)))
+    return [buffer.play(symbols) for symbols in per_band]
+
+
+def excess_threshold(samples, band):
+    """Lowest threshold from 3,000 to 6,000 with bit 10 low at which an I and
+    a Q magnitude of the samples both lie exactly 1,024 above it. A fault in
+    bit 10 of the clip's equality compare shows only on such a sample."""
+    i_magnitudes = {abs(i) for i, _ in samples}
+    q_magnitudes = {abs(q) for _, q in samples}
+    for threshold in range(3000, 6000):
+        if threshold & EXCESS_OFFSET:
+            continue
+        if threshold + EXCESS_OFFSET in i_magnitudes and threshold + EXCESS_OFFSET in q_magnitudes:
+            return threshold
+    raise SystemExit(f"excess: no threshold for band {band} with both magnitudes in its first frame")
+
+
+def excess_stream():
+    config = BlockConfig(frame_length=EXCESS_FRAME, final_clip=3000, step=255, minimum=256,
+                         loop_enable=True)
+    for b in range(BANDS):
+        config.bands[b] = BandConfig(enable=True, size=2, cp=16)
+    table = make_table(131, [6, 8], gain_range=(150, 255))
+    order = [0, 0, 1, 1, 2, 2, 3, 3] + [0, 1, 2, 3] * 4
+    payload = build_stream(order, table, [config] * len(order), 132)
+    streams = band_streams(payload, table, config)
+    for b in range(BANDS):
+        config.bands[b].threshold = excess_threshold(streams[b][:EXCESS_FRAME], b)
+    return config, table, order, payload
+
+
+def excess_case(name, below):
+    """All four bands clip in the first frame, and each margin is set from the
+    frame's total S_b. One below it, every threshold moves at the first
+    decision, and any band excess that is too small keeps one in place. At
+    the total, none moves, and any excess that is too large moves one. The
+    first frame comes before any decision, so its totals do not depend on the
+    margins."""
+    config, table, order, payload = excess_stream()
+    probe = top.run(payload, table, config).transmission
+    quarter = probe.final_sums[0] >> 2
+    for b in range(BANDS):
+        config.bands[b].margin = probe.band_sums[0][b] + quarter - int(below)
+
+    check_no_underrun(order, [config] * len(order), payload, name, margin=32)
+    result = top.run(payload, table, config)
+    frames = result.transmission.frame_ends
+    decided = result.transmission.thresholds[0]
+    start = [band.threshold for band in config.bands]
+    moved = [decided[b] != start[b] for b in range(BANDS)]
+    if moved != [below] * BANDS:
+        raise SystemExit(f"{name}: first decision {decided} from {start} does not fit the margins")
+    shortest = min(result.band_lengths)
+    pairs = result.pairs[:4 * (shortest - 200)]
+    read_at = frames[0] + loop.THRESHOLD_DELAY + EXCESS_READ_AFTER
+    if len(frames) > 1 or 4 * read_at >= len(pairs):
+        raise SystemExit(f"{name}: the stream must hold one decision and pairs after it")
+
+    info = counter_info(result, underruns=0)
+    for b in range(BANDS):
+        info[INFO_THRESHOLD + b] = decided[b]
+    info[INFO_EXTRA] = read_at
+    writes = table_writes(table, range(BANDS), 256) + config_writes(config)
+    write_case(name, writes, payload, pairs, info)
+    print(f"  thresholds {start}, margins {[band.margin for band in config.bands]}, "
+          f"after the first frame {decided}")
+
+
+def case_excess_moves():
+    excess_case("excess_moves", below=True)
+
+
+def case_excess_holds():
+    excess_case("excess_holds", below=False)
+
+
+# ----------------------------------------------------------------------------
 # Traffic for the access runs
 # ----------------------------------------------------------------------------
 
@@ -655,6 +745,8 @@ CASES = {
     "loop_top": case_loop_top,
     "loop_bottom": case_loop_bottom,
     "loop_margin": case_loop_margin,
+    "excess_moves": case_excess_moves,
+    "excess_holds": case_excess_holds,
     "traffic": case_traffic,
     "long_symbol": case_long_symbol,
 }
