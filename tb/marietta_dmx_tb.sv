@@ -877,6 +877,12 @@ module marietta_dmx_tb;
         u_monitor.disarm();
         core_reset(6, 0.2);
         loop_segment("loop_margin", 1'b0);
+        u_monitor.disarm();
+        core_reset(6, 0.2);
+        excess_segment("excess_moves", 1'b1);
+        u_monitor.disarm();
+        core_reset(6, 0.2);
+        excess_segment("excess_holds", 1'b0);
     endtask
 
     task automatic loop_segment(input string name, input bit with_table);
@@ -936,6 +942,29 @@ module marietta_dmx_tb;
         read_register(BAND_THRESHOLD + 16'd32, configured);
         #(200.0);
         expect_register(THRESHOLD_NOW + 16'd32, configured, 32'h7FFF);
+    endtask
+
+    // Four bands clip with margins at the totals of their first frame, so
+    // that the first decision shows any wrong band excess.
+    task automatic excess_segment(input string name, input bit with_table);
+        wait_configured();
+        load_case(name);
+        configure(with_table ? 0 : info(INFO_CONFIG) - config_writes(), info(INFO_CONFIG));
+        wait_configured();
+        u_monitor.arm(0, 0);
+        u_source.stop_at = u_source.length;
+        start_stream();
+        first_decision(50000.0);
+        wait_output(80000.0);
+        check_output(name);
+        check_counters(1'b1);
+    endtask
+
+    // THRESHOLD_NOW of every band once the first decision has acted
+    task automatic first_decision(input real limit_ns);
+        wait_band_index(info(INFO_EXTRA), limit_ns);
+        for (int band = 0; band < 4; band++)
+            expect_register(THRESHOLD_NOW + 16'(16 * band), case_info[INFO_THRESHOLD + band], 32'h7FFF);
     endtask
 
     // ------------------------------------------------------------------------
