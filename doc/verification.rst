@@ -122,6 +122,20 @@ floor(E_f / 4), in either direction, then moves exactly one of the two
 thresholds, and the converter stream differs from pair 181 on. The
 generator refuses the case if the first decision is not split.
 
+The two excess cases (``excess_moves`` and ``excess_holds``) play all four
+bands at 256 points with 1,024-sample frames, and the stream ends before a
+second frame does, so it holds one decision. The threshold of each
+band is the lowest from 3,000 to 6,000 with bit 10 low at which an I and a Q
+magnitude of the band's first frame lie exactly 1,024 above it. Such a
+sample is the only one on which a fault in bit 10 of the clip's equality
+compare shows (section 9.2). The margins are set from the first frame's
+totals S_b. In ``excess_moves`` each margin is S_b - 1, so every threshold
+moves at the first decision, and a band excess that is short by one or more
+in that frame keeps its threshold in place. In ``excess_holds`` each margin
+is S_b, so no threshold moves, and an excess that is over by one or more
+moves it. The generator refuses either case if the first decision does not
+come out so.
+
 The frame sync of a strobe is placed from the specification's figures only.
 The first pair of a stream leaves the ports 30 core cycles after the div4
 edge that presents band sample 0 (section 4.6.1), and a strobe in core phase
@@ -194,14 +208,18 @@ keeps the rules of section 1.2.
        syncs in the four core phases, two with a watermark clear, and eight
        converter levels. After each part, a watermark clear held in every
        core cycle with a level that depends on the core phase, then band 2
-       disabled while band 0 plays on in underrun.
+       disabled while band 0 plays on in underrun. Then, each after a core
+       reset, the two excess cases of section 2, four bands at 256 points
+       with one 1,024-sample frame, step 255 and final clip 3,000.
      - 23,136 pairs exact in each part, which fixes the loop latency (D = 12)
        and the frame restart. THRESHOLD_NOW read 12 times must step
        through the model's thresholds. CONVERTER strobe count and
        watermarks. FRAME_COUNT above 100. With the clear held, both
        watermarks read the level of core phase 1, registered at core edge
        E - 2 (specification, section 4.6.2). THRESHOLD_NOW of the stopped
-       band 2 reads its BAND_THRESHOLD.
+       band 2 reads its BAND_THRESHOLD. In each excess part 5,728 pairs
+       exact, and THRESHOLD_NOW of every band reads the model's threshold
+       after the first decision, 28 band samples after the frame's last.
    * - ``table``
      - Table writes and read-back with no symbol in flight, then bands 0
        and 1 at 256 points while entries in use are read back, 40 entries
@@ -341,6 +359,15 @@ repeated for ``strobe`` alone, after its third part and its watermark and
 stopped-band checks were added. The runs from other start states are given
 in section 10.
 
+After the two excess parts were added to ``strobe``, the bench script with
+``--simulator`` passed every run again in both simulators, and sign-off's
+bench check (``--only bench``) passed all 16 of its items. The simulated
+time of ``strobe`` grew from 101 to 173 us. On the shared machine it took
+0.38 to 0.43 s of CPU time in three Verilator runs, against 0.26 to 0.34 s
+for the bench of release 1.0 in the same session, and the eleven runs took
+2.5 s together, well under the 40 s limit. The table above predates the
+change, and the runs at 0.93 and 0.95 ns were not repeated for it.
+
 The following are not checked. A 64-point band mixed with a 512-point band
 ran dry in trials with a source ordered by playing time (UNDERRUNS of the
 64-point band between 40 and 227), so ``sizes`` leaves 64 points out of its
@@ -352,6 +379,13 @@ access covers its first 14 ``hclk`` cycles for the core reset and 16 for
 ``hresetn``. Every run passed on the synthesized and the final netlist in
 sign-off's gate simulation of run full5 (runs/signoff_full5.rst), and in four
 states from X (section 9.2).
+
+The excess parts see a band excess that is wrong in the first frame of their
+stream only. An error that appears only in later samples, or that cancels
+within the frame, is not seen by them. The clip compare meets a magnitude of
+exactly the threshold plus 2^k on purpose only for k = 10. A fault in
+another bit of its equality term shows only on a magnitude at the threshold
+plus that bit, and no case places one there.
 
 8. Mutation Check
 =================
@@ -376,6 +410,9 @@ expected. An inverted bit 2 of the frame carry of the final excess sum
 moves floor(E_f / 4) by one, which flips one of the first decisions of
 ``loop_margin``. A watermark snapshot taken outside core phase 3 shows the
 level of core phase 0 instead of phase 1.
+
+The mutation check was not repeated after the two excess parts were added
+to ``strobe``.
 
 Two mutants of the all-modules draw survive, and no test can reach either.
 
@@ -484,20 +521,55 @@ some edges of the two clocks fall within 10 ps of each other, and there the
 delay moves a change across an edge. The comparison starts at the first
 valid pair and is not affected.
 
-``make gate-workload`` was seen to fail on the inputs below.
+``make gate-workload`` was seen to fail on the inputs below. The last six
+are copies of the synthesized netlist with one fault in a band clip, run
+with ``GATE_RUNS=strobe`` after the excess parts were added to that run.
 
-=======================================================================  =========================================
-Damage                                                                   Outcome
-=======================================================================  =========================================
-synthesized netlist, inverter ahead of ``dac_sample0[3]`` made a buffer  24,096 mismatches in 24,096 pairs, exit 1
-synthesized netlist cut after 100,000 bytes                              compile error, exit 1
-netlist missing                                                          no run, exit 1
-=======================================================================  =========================================
+===================================================================================  ====================================================
+Damage                                                                               Outcome
+===================================================================================  ====================================================
+synthesized netlist, inverter ahead of ``dac_sample0[3]`` made a buffer              24,096 mismatches in 24,096 pairs, exit 1
+synthesized netlist cut after 100,000 bytes                                          compile error, exit 1
+netlist missing                                                                      no run, exit 1
+synthesized netlist, XOR2 ``_089824_`` of band 3's clip made an XNOR2                ``strobe`` fails, band 3 threshold 3,053 for 3,308,
+                                                                                     739 pairs wrong in ``excess_moves`` and 6 in
+                                                                                     ``excess_holds``, exit 1
+synthesized netlist, XOR2 ``_090550_`` of band 0's clip made an XNOR2                ``strobe`` fails, band 0 threshold 3,032 for 3,287,
+                                                                                     646 pairs wrong in ``excess_moves`` and 7 in
+                                                                                     ``excess_holds``, exit 1
+synthesized netlist, XOR2 ``_074531_`` of band 0's clip made an XNOR2                ``strobe`` fails, band 0 threshold 3,032 for 3,287,
+                                                                                     645 pairs wrong in ``excess_moves`` and 6 in
+                                                                                     ``excess_holds``, exit 1
+synthesized netlist, AND2 ``_093161_`` of band 1's excess bit 3 made an OR2          ``strobe`` fails, band 1 threshold 4,568 for 4,313,
+                                                                                     403 pairs wrong in ``excess_holds``, exit 1
+synthesized netlist, input B of AND2 ``_093109_`` of band 3's excess bit 5 tied low  ``strobe`` fails, band 3 threshold 3,053 for 3,308,
+                                                                                     733 pairs wrong in ``excess_moves``, exit 1
+synthesized netlist, input B of AND2 ``_089957_`` of band 2's excess bit 5 tied low  ``strobe`` fails, 12 pairs wrong in ``loop_bottom``,
+                                                                                     band 2 threshold 3,026 for 3,281, 739 pairs wrong
+                                                                                     in ``excess_moves``, exit 1
+===================================================================================  ====================================================
 
-A first damaged copy of the synthesized netlist, with one XOR2 in the
-excess logic of band 3's clip (instance ``_089824_``) made an XNOR2, passed
-all eleven runs. Its fan-out ends at the ``excess`` registers of that clip.
-Why no run sees the change was not analysed.
+The three XOR2 form bit 10 of the test that a magnitude equals the
+threshold, of the Q component for ``_089824_`` and ``_090550_`` and of the
+I component for ``_074531_``. The AND2 pass a bit of the Q excess while the
+sample clips. Each of the six copies was also run through all eleven runs
+of the bench of release 1.0, and all but band 2's passed them. Band 2's
+failed ``loop_bottom`` there as well. With the excess parts, all eleven runs passed again
+on the clean synthesized netlist (``strobe`` 10.5 s), and ``strobe`` passed
+on the final netlist (20.2 s), with the machine under load.
+
+The first of these faults was found before the excess parts existed, and
+the reason it passed is as follows. ``_089824_`` feeds the clip's output
+register as well as its ``excess`` registers. Made an XNOR2, it changes the
+clip only where the Q magnitude is exactly the threshold plus 1,024 and bit
+10 of the threshold is low. That sample then passes unclipped, with an
+excess of 0 instead of 1,024. No case gave band 3 such a sample, because
+band 3 plays below the top threshold only in ``workload`` (4,200 to 4,392),
+and a scratch copy of the reference model with the fault wrote every case
+file unchanged. A wrong band 3 excess of any other kind would have passed
+too. In ``workload`` E_f is zero and S_3 exceeds its margin by at least
+38,508 in every frame, so every decision raises the threshold whatever E_3
+is, and ``strobe`` played bands 0 and 2 only.
 
 10. Start States
 ================
@@ -515,7 +587,9 @@ from the default start. The target lists each miss and fails on any.
 On the frozen RTL (commit ``93469dc``, scripts of commit ``edae375``) all 88
 runs passed, so no miss is listed. The whole target took 2 min 27 s on 4
 threads, of which the Verilator build took 110 s. The results and the wall
-times of the four starts of each run together are given below.
+times of the four starts of each run together are given below. After the
+excess parts were added, ``strobe`` alone (``tests/start_state/run.sh`` with
+the run named) passed again from all eight starts.
 
 =============  =========  ===============  =========  ===============
 Run            Verilator  Verilator time   Simulator  Simulator time
