@@ -74,7 +74,8 @@ closed   takes no further symbol, is read once all its symbols are written
 A slot is ready when it is closed, holds at least one symbol and none of its
 symbols is pending. A symbol is pending from its grant until its last word is
 written. Each slot keeps the number of its symbols, their size code, their CP
-(limited to N/4 at the grant) and its count of pending symbols.
+(limited to N/4 at the grant), the sum of N + CP over its symbols and its
+count of pending symbols.
 
 4.4.3 Allocation
 ~~~~~~~~~~~~~~~~
@@ -110,12 +111,19 @@ already started in the slot of the read pointer, so the count needs no
 multiplier.
 
 A symbol of N points is counted written N/4 + 141 div4 cycles after its
-grant at the latest (N/4 + 2 cycles of mapping, the IFFT and the writing of
-N/2 words), whatever the other bands send, because the mapper starts a symbol
-only at its grant and the IFFT keeps the order. The close guard is that time
-and 16 cycles more, so a symbol granted into an open slot is always written
-before the reader reaches the slot, and the slot is ready the moment that the
-reader needs it.
+grant (N/4 + 2 cycles of mapping, the IFFT and the writing of N/2 words). The
+time does not depend on the sizes of the other bands' symbols, because the
+mapper starts a symbol only at its grant and the IFFT keeps the order. It
+grows by every cycle in which the IFFT holds (section 4.3.7) while the symbol
+is in it, which happens when ``map_valid`` is low inside a later symbol (a
+payload pause with the FIFO empty, or a table access), and by up to two
+cycles for a symbol that starts from idle. The close guard is the time
+without holds and 16 cycles more. A symbol granted into an open slot is
+therefore written before the reader reaches the slot, and the slot is ready
+the moment that the reader needs it, as long as the holds in its time in the
+IFFT add up to 16 cycles or less. Beyond that the reader waits for the slot,
+and the wait is counted as an underrun. The samples ahead reach 1,919 at most
+(three slots of 640 and no symbol in play), and are counted in 12 bits.
 
 =====  =============  ===========================
 N      Written after  Close guard (samples ahead)
@@ -236,8 +244,13 @@ first, under the rule of this release or of release 1.0.
 4.4.9 Verification
 ~~~~~~~~~~~~~~~~~~
 
-The unit testbench drives the bank from a mapper that maps a symbol in N/4
-div4 cycles and an IFFT with a latency of 300 div2 cycles. A checker compares
+The unit testbench drives the bank from a mapper that requests a slot only
+once the previous symbol is mapped, as section 4.2.1 gives, maps a symbol in
+N/4 div4 cycles, and an IFFT with the latency of section 4.3.6 (273 div2
+cycles). Up to release 1.0 it requested while the previous symbol was still
+being mapped and took 300 div2 cycles. On the 1.1 rule its stop and disable
+scenarios then played gaps of 16 to 42 zeros, because its grants came up to
+N/4 + 14 cycles earlier than the written time that the close guard assumes. A checker compares
 every played sample with the model, walks each playing period symbol by
 symbol, matches every zero sample with ``st_underruns``, and checks
 ``tx_active``, the common start, the restart rule and the single-port rule.
@@ -260,3 +273,68 @@ reenable        band 2 at 512 points, disabled 10 cycles after a symbol enters t
 reenable_idle   as reenable, with the reader in underrun at the disable, so the
                 restart waits for the pending symbols.
 ==============  ========================================================================
+
+4.4.10 Service rule
+~~~~~~~~~~~~~~~~~~~
+
+Four bands of any sizes from 64 to 512 points are played without underrun,
+at two converter samples per core cycle, under the conditions below.
+
+* Every band's CP is at least 16 samples, or at least 8 when the four bands
+  have one size. A band keeps its size and CP while it plays.
+* The bands are enabled together, and the table port is idle while they play.
+* The source offers the symbols in playing order and is never idle while
+  ``pl_ready`` is high. The next symbol belongs to the band whose symbols sent
+  so far have the least playing time (N + CP each), the higher band first on a
+  tie, starting with the first symbol of every band.
+
+The rule follows from the mapper's rate, the lead that each band needs and
+the lead that its ring can hold. The mapper takes N/4 + 2 div4 cycles for a
+symbol that the band plays in N + CP, so a band needs exactly a quarter of the
+mapper at CP 8 for every N, because N/4 + 2 = (N + 8)/4. At CP 8 the mapper
+therefore has no spare cycle, a band keeps the lead that it had when the
+bands started, and a hold of two cycles already costs samples. Bands of one
+size are mapped in strict rotation and need little lead, which is why equal
+sizes are served from CP 8 while nothing holds the mapper.
+
+Mixed sizes reach the mapper in uneven pieces. A 512-point symbol holds the
+mapper for 130 cycles, in which a 64-point band plays almost two symbols, and
+a source in playing order sends the symbols of bands whose periods are in
+phase one after another. A band must hold the time from grant to written
+(N/4 + 141) plus the longest time that the mapper spends on the other bands
+between two of its symbols. For a 64-point band beside three 512-point bands
+that is 157 and 390 cycles, about seven of its symbols at CP 16. Its ring can hold that only if
+its slots take several symbols each, which the close guard of section 4.4.3
+allows as soon as the samples ahead cover the guard. The lead itself is built
+in the first symbols, from the mapper time that the bands leave spare, which
+is (CP - 8)/4 cycles a symbol.
+
+No closed form was found for the smallest CP, so the rule rests on the
+schedule model of section 4.4.8, which follows the allocation, the rings and
+the readers cycle by cycle with the grant-to-written times of the RTL and no
+holds. With the source above and the payload port at 256-QAM (N bytes a
+symbol), it plays every one of the 256 assignments of the four sizes to the
+bands at CP 16 with no underrun, and 300 random mixes of sizes, CP fields
+from 16 to 127 and loads of 2 to 8 bits as well. At CP 12 it finds underruns
+in 20 of the 256 assignments, and at CP 8 in 168, though in none with four
+equal sizes. The ``mixed`` bench run plays two of the assignments on the RTL
+(Marietta-DMX Verification, section 3).
+
+The payload port carries the source at 256-QAM. A band needs N/(N + CP) bytes
+a div4 cycle, less than one, and the port takes four, one a core cycle. While
+a symbol waits for its grant, the FIFO of section 4.1.4 holds the bytes behind
+it and ``pl_ready`` paces the source.
+
+The conditions guard against the following hazards, which the rule excludes
+rather than the design. A table access costs the mapper up to two cycles and
+holds the IFFT, so accesses during play take mapper time that the rule has
+no spare for and, eight or more within one symbol's time in the IFFT, exceed
+the close guard's spare. A size or CP change within a band closes its open
+slot early, and a band that starts on a small symbol ahead of a large one can
+wait for the large one. A source that sends one band's symbols until its ring
+is full before another enabled band's first symbol stops the block: the full
+ring's request holds the mapper, the other band's first symbol never reaches
+its ring, and the common start of section 4.4.7 never comes. At 64 points a
+ring takes eleven symbols before the start, one each in three slots and
+eight in the fourth.
+

@@ -6,7 +6,7 @@
 
 module tb_buffer;
 
-    localparam int IFFT_LATENCY = 300;
+    localparam int IFFT_LATENCY = 273;
     localparam int MAX_SYMBOLS  = 1024;
 
     // ------------------------------------------------------------------------
@@ -294,7 +294,7 @@ module tb_buffer;
             held_slot  = int'(alloc_slot[10 * band +: 10]);
             $fdisplay(log_file, "G %0d %0d %0d %0d %0d %0d", cycle - 1, band, request_index,
                       source_size[request_index], source_cp[request_index], held_slot);
-        end else if (!requesting && !grant_held && next_source < source_total
+        end else if (!requesting && !grant_held && map_remaining <= 1 && next_source < source_total
                      && drop_wait == 0 && cycle >= 16 + offer_time(next_source)) begin
             band = source_band[next_source];
             if (!cfg_band_enable[band]) begin
