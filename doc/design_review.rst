@@ -12,8 +12,9 @@ Marietta-DMX Design Review
 The implementation plan was reviewed before design work by reading concrete
 cases through it: ordinary operation, then limits, errors and mode changes,
 then budgets. A second review of the plan added five cases (R1 to R5). Every
-finding below held for the plan and was fixed before or while the RTL was
-written. The severity is serious where data is lost or corrupted, or a target
+finding of Table 2-1 held for the plan and was fixed before or while the RTL
+was written. The allocation change of release 1.1 was reviewed the same way
+before it was built, with its own cases in Table 3-1. The severity is serious where data is lost or corrupted, or a target
 cannot be met, and moderate otherwise.
 
 2. Findings
@@ -141,3 +142,99 @@ Run names are those of the top-level testbench (doc/verification.rst).
      - An enable restarts the band only once no symbol of the band is pending
        in the IFFT.
      - ``band_enable`` (enable during the drain); buffer unit test
+
+3. Allocation Change of Release 1.1
+===================================
+
+Release 1.0 served four bands of equal size, and a 64-point band beside
+larger ones ran dry (M1). Release 1.1 changes when a band's open slot closes
+(Marietta-DMX Specification, sections 4.4.3 and 4.4.10). The change was
+reviewed from the requirements and the changed sections alone, with a cycle
+model written from the text. Table 3-1 lists M1 and the review's findings.
+Runs and scripts are those of doc/verification.rst and model/.
+
+.. list-table:: Table 3-1. Findings on the allocation change
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - One 64-point band beside three 512-point bands, CP 16, source in
+       playing order: the 64-point band keeps one symbol a slot, its fifth
+       request waits 161 cycles for a slot and holds the mapper, and the
+       512-point bands run dry at their second symbol.
+     - serious
+     - The open slot closes when the samples ahead of the reader, prefixes
+       and unwritten closed slots included, fall below the grant-to-written
+       time of its size plus 16 cycles.
+     - ``mixed`` (fails on 1.0, passes on 1.1); ``model/service_rule.py``;
+       runs/mixed_sizes.rst
+   * - M2
+     - The plan referred to a service rule in section 4.4.10 that it did not
+       state, and no longer gave any CP condition.
+     - serious
+     - Section 4.4.10 states the rule, its derivation and the hazards that
+       it excludes.
+     - this review
+   * - M3
+     - Four sizes at once, CP 16: a payload pause of 16 cycles inside a
+       512-point symbol holds the IFFT, and a 128-point symbol granted with
+       exactly its guard ahead is written two cycles late.
+     - moderate
+     - None in the design. The grant-to-written time grows by every IFFT
+       hold, which section 4.4.3 now states, and the service rule asks for a
+       source that is never idle while ``pl_ready`` is high.
+     - ``mixed`` (never-idle source); pauses not run
+   * - M4
+     - Table writes every 16 to 19 cycles during play take the mapper's spare
+       and the guard's 16 cycles, and bands run dry.
+     - moderate
+     - None in the design. The service rule asks for an idle table port
+       while the bands play, and section 4.4.10 gives the limit of eight
+       accesses in one symbol's time in the IFFT.
+     - not run
+   * - M5
+     - Two 64-point bands enabled together, and the source sends twelve
+       symbols of band 0 before band 1's first: band 0's ring is full, its
+       request holds the mapper, and the common start never comes (1.0 stopped
+       at the fifth symbol).
+     - moderate
+     - None in the design. The service rule's source starts with the first
+       symbol of every band, and section 4.4.10 describes the stop.
+     - not run
+   * - M6
+     - One band changing size or CP in mid-stream, or starting on a 64-point
+       symbol ahead of a 512-point one: slots close early, and the band
+       plays up to 75 zeros.
+     - moderate
+     - None in the design. The service rule covers bands that keep their size
+       and CP while they play.
+     - ``sizes`` (changes with pauses, no underrun expected in its checked
+       part); buffer unit test ``mixed``
+   * - M7
+     - Four bands of one size at CP 8: the mapper has no spare cycle, and one
+       two-cycle hold costs two samples.
+     - minor
+     - None. Section 4.4.10 states that CP 8 serves equal sizes only while
+       nothing holds the mapper.
+     - not run
+   * - M8
+     - The buffer unit bench modelled an IFFT of 300 div2 cycles and a mapper
+       that requests during the previous symbol, later than the guard
+       assumes.
+     - minor
+     - The stand-in follows sections 4.2.1 and 4.3.6. On the old stand-in
+       the 1.1 RTL failed the stop and disable scenarios.
+     - buffer unit test, seven scenarios on 1.0 and 1.1
+   * - M9
+     - A symbol that starts from idle is granted up to two cycles later
+       relative to its first group than the bound assumes.
+     - minor
+     - The two cycles are taken from the guard's spare, which section 4.4.3
+       states.
+     - ``mixed``
+
