@@ -98,8 +98,10 @@ $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_constraints_rule,$(case)))
 
 # The model writer leaves the design's derates out of the clock-to-output
 # arcs, though it keeps them in the input checks, so the second step scales
-# those arcs by the same factors. The writer's session first takes the
-# timing settings that make it time gates as the sign-off timer does.
+# those arcs by the same factors. It also reindexes the input transitions by
+# the port wire slews that the writer's session lists. The writer's session
+# first takes the timing settings that make it time gates as the sign-off
+# timer does.
 define handoff_model_rule
 $(HANDOFF_DIR)/marietta_dmx_$(1).lib: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc $(MODEL_TIMING)
 	@mkdir -p $(HANDOFF_LOGS)/raw
@@ -109,7 +111,8 @@ $(HANDOFF_DIR)/marietta_dmx_$(1).lib: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc $(MOD
 	DMX_SDC=$$< DMX_OUTPUT=$(HANDOFF_LOGS)/raw DMX_REPORTS=$(HANDOFF_LOGS)/raw DMX_THREADS=$(THREADS) \
 	DMX_MODEL_TIMING=$(MODEL_TIMING) $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/model_$(1).log; exit 1; }
-	$(PYTHON) scripts/handoff_derate.py --sdc $$< --liberty $(HANDOFF_LOGS)/raw/marietta_dmx_$(1).lib --output $$@
+	$(PYTHON) scripts/handoff_derate.py --sdc $$< --liberty $(HANDOFF_LOGS)/raw/marietta_dmx_$(1).lib \
+	    --wires $(HANDOFF_LOGS)/raw/marietta_dmx_$(1).wires.tsv --output $$@
 endef
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_model_rule,$(case))))
 

@@ -74,6 +74,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ============================================================================
+# Port wire slews
+# ============================================================================
+
+# Without a driving cell each input is a ramp at its port, and the timer adds
+# the port wire's own slew to that ramp in full at the first load. The model's
+# input tables are built that way, so a long port wire makes them far steeper
+# in slew than a driven wire is. The derate step takes that slew out again.
+set wires $::env(DMX_REPORTS)/marietta_dmx_${mode}_$corner.wires.tsv
+set channel [open $wires w]
+puts $channel "# port\tlate_ps\tearly_ps\tloads"
+foreach port [lsort -dictionary [lmap port [all_inputs] { get_full_name $port }]] {
+    set late 0.0
+    set early 0.0
+    set loads 0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        incr loads
+        foreach edge {rise fall} {
+            set late  [expr {max($late, [get_property $pin slew_max_$edge])}]
+            set early [expr {max($early, [get_property $pin slew_min_$edge])}]
+        }
+    }
+    puts $channel [format "%s\t%.3f\t%.3f\t%d" $port $late $early $loads]
+}
+close $channel
+
+# ============================================================================
 # Model
 # ============================================================================
 
