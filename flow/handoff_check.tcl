@@ -30,7 +30,8 @@ if {$view eq "netlist"} {
     read_spef $::env(DMX_SPEF)
 } elseif {$view eq "model"} {
     # The model's library brings its own cell; the wrapper only gives the
-    # block its ports under their own names.
+    # block its ports under their own names. The internal pins of the
+    # divided clocks stay unconnected.
     read_liberty $::env(DMX_MODEL)
     set cell [lindex [get_lib_cells */marietta_dmx] 0]
     if {$cell eq ""} {
@@ -39,6 +40,8 @@ if {$view eq "netlist"} {
     set widths {}
     set directions {}
     foreach pin [get_lib_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
         set name [get_name $pin]
         if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
             set top [expr {[dict exists $widths $base] ? max([dict get $widths $base], $index) : $index}]
@@ -49,7 +52,7 @@ if {$view eq "netlist"} {
         } else {
             continue
         }
-        dict set directions $base [get_property $pin direction]
+        dict set directions $base $direction
     }
     set wrapper [file rootname $output]_wrapper.v
     set channel [open $wrapper w]

@@ -34,6 +34,33 @@ def design_derates(sdc_path):
     return result
 
 
+def divided_clocks(sdc_path):
+    with open(sdc_path) as sdc:
+        text = sdc.read().replace("\\\n", " ")
+    ports = dict(re.findall(r"^\s*create_clock\s+-name\s+(\w+)\s.*\[get_ports\s+\{?(\w+)\}?\]", text, re.M))
+    clocks = []
+    for name, rest in re.findall(r"^\s*create_generated_clock\s+-name\s+(\w+)\s+(.*)$", text, re.M):
+        master = re.search(r"-master_clock\s+(\w+)", rest)
+        edges = re.search(r"-edges\s+\{([\d\s]+)\}", rest)
+        if not master or master.group(1) not in ports or not edges:
+            sys.exit(f"handoff_derate: {sdc_path}: {name} has no master clock on a port and no edges")
+        clocks.append((name, ports[master.group(1)], ", ".join(edges.group(1).split())))
+    return clocks
+
+
+# The divided clocks leave the divider gates inside the block, so each is
+# defined on an internal pin of its own name, with the edges of the netlist
+# constraints counted on the master clock's port.
+def clock_groups(clocks):
+    lines = []
+    for name, master, edges in clocks:
+        lines += [f'    pin("{name}") {{\n', "      direction : internal;\n", "      clock : true;\n", "    }\n"]
+    for name, master, edges in clocks:
+        lines += [f"    generated_clock({name}) {{\n", f'      clock_pin : "{name}";\n',
+                  f'      master_pin : "{master}";\n', f'      edges("{edges}");\n', "    }\n"]
+    return lines
+
+
 def port_wires(path):
     wires = {}
     with open(path) as table:
@@ -110,10 +137,13 @@ def main():
 
     factors = design_derates(arguments.sdc)
     wires = port_wires(arguments.wires)
+    clocks = divided_clocks(arguments.sdc)
 
     templates = {}
     template = None
     depth = 0
+    cell_depth = None
+    clocks_written = not clocks
     pin = None
     pin_depth = None
     pin_direction = None
@@ -139,6 +169,13 @@ def main():
             if match:
                 kind, axis, value = match.groups()
                 template[f"{kind}_{axis}"] = numbers(value) if kind == "index" else value.strip()
+
+        # Divided clocks ahead of the cell's first pin
+        if re.match(r"cell\s*\(", stripped):
+            cell_depth = depth
+        elif cell_depth == depth - 1 and not clocks_written and re.match(r"(pin|bus)\s*\(", stripped):
+            lines += clock_groups(clocks)
+            clocks_written = True
 
         # Pins and timing groups
         match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', stripped)
@@ -176,6 +213,8 @@ def main():
         if pin_depth is not None and depth <= pin_depth:
             pin, pin_depth = None, None
 
+    if not clocks_written:
+        sys.exit(f"handoff_derate: {arguments.liberty} has no cell pin to put the divided clocks ahead of")
     if not scaled_tables["early"] or not scaled_tables["late"]:
         sys.exit(f"handoff_derate: {arguments.liberty} has no early and late clock-to-output tables: {scaled_tables}")
 
@@ -183,6 +222,9 @@ def main():
         output.writelines(lines)
     print(f"handoff_derate: {arguments.output}: {scaled_tables['late']} late tables x {factors['late']}, "
           f"{scaled_tables['early']} early tables x {factors['early']}")
+    if clocks:
+        print("handoff_derate: divided clocks " + ", ".join(f"{name} on edges {edges} of {master}"
+                                                       for name, master, edges in clocks))
     widest = sorted(reindexed.items(), key=lambda item: -item[1][1])
     print(f"handoff_derate: {sum(count for count, _ in reindexed.values())} tables of {len(reindexed)} pins "
           f"reindexed for port wire slews, the widest " +
