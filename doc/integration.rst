@@ -17,7 +17,7 @@ clock for its AHB-Lite slave, and the 100 MHz tester clock in scan shift.
 ``make handoff`` writes the views of section 8 from the final layout, and
 ``make handoff-check`` checks them (Hand-off Models Against the Netlist).
 The figures of this datasheet name the run that gave them. The views of run
-full5 were last written with the hand-off scripts of commit ``fa1dbf6``.
+full5 were last written with the hand-off scripts of commit ``9e0d4d2``.
 
 2. Clocks
 =========
@@ -309,10 +309,29 @@ not written into a model, so in functional mode the scan outputs have
 ordinary clock-to-output arcs, and the model's constraints keep their false
 path.
 
-The models contain no generated clock. The model writer cannot write
-Liberty generated-clock groups, and no port register of the block is on a
-divided clock, so the divided clocks are defined only in the constraints of
-the netlist. The model's constraints define the port clocks alone.
+The model writer builds each input table from an ideal ramp at the port, to
+which the timer adds the port wire's own slew in full. A driven wire adds it
+in quadrature, so the tables are reindexed after writing by the wire slew of
+each input, which the writer's session lists. The wire from ``scan_in[5]``
+to its first buffer is the longest, with 23.6 ps of its own slew at SS in
+run full5, and before this step it left the models' shift hold checks of
+the scan inputs up to 5.5 ps looser than the netlist's.
+
+The writer loads every output at its maximum capacitance while it builds
+the input arcs. The net of ``pl_ready`` also feeds a gate on the path from
+``pl_valid``, so the setup arc of ``pl_valid`` holds for ``pl_ready`` loaded
+with 46.08 fF. With the 10 fF of the hand-off constraints it is 2.5 ps
+pessimistic at SS (hand-off views of the 1.0 layout, build/final of run
+full5).
+
+The functional models define ``clk_div2`` and ``clk_div4`` with Liberty
+``generated_clock`` groups on internal pins of the same names, with master
+pin ``clk_core`` and the edges of section 2 (1, 2, 5 and 1, 2, 9). The
+shift models have none. OpenSTA reads the groups without a message but
+defines no clock from them, so a top timed in OpenSTA must define the
+divided clocks itself when it needs them. No port register of the block is
+on a divided clock, and the model's constraints define the port clocks
+alone.
 
 9. Limits of the Views
 ======================
@@ -323,10 +342,11 @@ The views leave out or approximate the points below.
   power through them are estimates.
 * No view models scan capture (``test_mode`` high with ``scan_en`` low), and
   shift has no TT view.
-* In shift mode the models' hold checks of ``scan_in`` are up to 5.5 ps
-  looser than the netlist's at SS and 3.8 ps at FF, on the unsafe side.
-  Time the scan inputs in shift mode with the netlist.
-* The model's setup check of ``pl_valid`` at SS is 2.2 ps tighter than the
-  netlist's.
-* ``make handoff-check`` fails on these differences, which the record
-  Hand-off Models Against the Netlist lists by case (run full5).
+* In shift mode the models' checks of the scan inputs are looser than the
+  netlist's by up to 1.4 ps in hold and 3.1 ps in setup, within the
+  tolerance of ``make handoff-check`` (run full5).
+* The model's setup check of ``pl_valid`` at SS is 2.5 ps tighter than the
+  netlist's with ``pl_ready`` loaded with 10 fF (section 8.3).
+  ``make handoff-check`` fails on this difference, which the record Hand-off
+  Models Against the Netlist gives with its cause (hand-off views of the 1.0
+  layout, build/final of run full5).
