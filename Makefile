@@ -41,9 +41,11 @@ place:       $(PLACE_DIR)/marietta_dmx.odb
 # stamp is rewritten only when a hash changes, so a stage reruns when the
 # content of an input changes and never for a date alone. A stage that
 # follows another hashes that stage's stamp in place of its database.
+# Paths under the build folder are written as build/, so that a build copied
+# to another folder and named by BUILD stays current.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  $(BUILD)/|  build/|' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
