@@ -147,6 +147,7 @@ include flow/late.mk
 include flow/handoff.mk
 include tests/tests.mk
 include scripts/paths.mk
+include eco/eco1.mk
 
 # Every stage from the RTL to GDS, the whole sign-off, then the own checks
 signoff: finish gds picture handoff

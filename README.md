@@ -61,6 +61,7 @@ known limitations and every listed weakness are in
 | tb/ | top-level testbench and macro models |
 | tests/ | generated cases, unit testbenches, scan shift, reset, netlist and start-state simulations |
 | constraints/ | SDC of the `func` and `shift` modes |
+| eco/ | RTL patch of the release 1.1 ECO, its make targets and the design file of its sign-off |
 | flow/ | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts |
 | scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan, routed path record) |
 | signoff/ | sign-off configuration, locked limits and the pending list |
@@ -87,6 +88,9 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make start-states` | every bench run from all-ones and random register start values |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make release` | the same with sign-off's release bars |
+| `make eco1 eco1-gds eco1-picture` | the release 1.1 ECO: the RTL patch applied to a copy in `build/eco1/src`, that copy synthesized, and its changed registers' cones copied into the 1.0 final layout, placed and routed in `build/eco1/final` |
+| `make eco1-checks` | the own checks above on the ECO's netlists |
+| `make eco1-signoff` | the ECO's whole sign-off (`signoff/marietta_dmx_eco1.toml`) and its own checks |
 | `sh tests/run_bench.sh` | every testbench run in Verilator |
 
 The test command is `make ci`, which `.ci/run` calls.
