@@ -17,6 +17,10 @@ ECO1_TREES     := $(sort rtl $(filter tb tests model,$(foreach path,$(ECO1_PATCH
 ECO1_RTL       := $(sort $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL)) $(addprefix $(ECO1_SRC)/,$(filter rtl/%.sv,$(ECO1_PATCHED))))
 ECO1_TREE_FILES = $(shell find $(ECO1_TREES) -type f -not -name '*.pyc' | sort)
 
+# The sub-make of eco1-checks points the 1.0 rules at the ECO folders, so
+# the ECO's own rules stay out of it.
+ifeq ($(ECO1_CHECKING),)
+
 .PHONY: eco1-rtl eco1-synth eco1 eco1-gds eco1-picture eco1-signoff eco1-checks eco1-fault-patch clean-eco1
 
 eco1-rtl:     $(ECO1_SRC)/patch.log
@@ -114,7 +118,7 @@ ECO1_CHECK_TARGETS := clock-report vt-share scan-shift reset-synth reset-final g
 
 eco1-checks: eco1
 	$(MAKE) -o $(ECO1_FINAL_DIR)/marietta_dmx.odb -o $(ECO1_SYNTH_DIR)/marietta_dmx.v \
-	    FINAL_DIR=$(ECO1_FINAL_DIR) SYNTH_DIR=$(ECO1_SYNTH_DIR) CHECKS_DIR=$(ECO1_CHECKS) \
+	    ECO1_CHECKING=1 FINAL_DIR=$(ECO1_FINAL_DIR) SYNTH_DIR=$(ECO1_SYNTH_DIR) CHECKS_DIR=$(ECO1_CHECKS) \
 	    SIM_DIR=$(ECO1_DIR)/simulation $(ECO1_CHECK_TARGETS)
 
 # The sign-off fault puts the 1.0 rule back into the patched copy in the
@@ -135,3 +139,5 @@ eco1-fault-patch: $(ECO1_SRC)/patch.log
 
 clean-eco1:
 	rm -rf $(ECO1_DIR)
+
+endif

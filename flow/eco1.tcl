@@ -733,7 +733,7 @@ puts $report [format "%-28s %8d" "cells added" [dict get $counts added]]
 puts $report [format "%-28s %8d" "cells removed" [dict get $counts removed]]
 puts $report [format "%-28s %8d" "cells resized" [dict get $counts resized]]
 puts $report [format "%-28s %8d" "cells moved" [dict get $counts moved]]
-puts $report [format "%-28s %8d" "nets rerouted" $rerouted]
+puts $report [format "%-28s %8d" "nets wired afresh" $rerouted]
 puts $report ""
 puts $report "changed registers:"
 foreach name $changed { puts $report "  $name" }
