@@ -438,14 +438,17 @@ proc connect {inst pin net} {
 }
 
 # New registers take the scan flop of their drive strength, as the 1.0
-# flops do. Their outputs get new nets before any cone is copied.
+# flops do. Their outputs get new nets before any cone is copied. Their
+# names escape the brackets as the database's registers do, since a DEF
+# reader takes a bare bracket for a bus bit and loses the pins' wires.
 set new_flops {}
 foreach name $added_registers {
     set master_name $new_master($name)
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_R$} $master_name -> drive]} {
         set master_name SDFHx${drive}_ASAP7_75t_R
     }
-    set inst [new_cell $master_name $name]
+    set db_inst($name) [string map {[ \\[ ] \\]} $name]
+    set inst [new_cell $master_name $db_inst($name)]
     foreach {pin net} $new_outputs($name) {
         set created [new_net]
         [$inst findITerm $pin] connect $created
@@ -626,7 +629,7 @@ if {[llength $waiting]} { error "eco1: [llength $waiting] new cells with no plac
 # nearest flop of its own instance with the same netlist clock, and enters
 # that flop's chain just ahead of it.
 foreach inst $new_flops {
-    set name [$inst getName]
+    set name [plain [$inst getName]]
     set instance [string range $name 0 [string last . [regsub {\$.*$} $name ""]]]
     set clock [dict get $new_inputs($name) CLK]
     set best ""
