@@ -625,31 +625,77 @@ for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
 }
 if {[llength $waiting]} { error "eco1: [llength $waiting] new cells with no placed neighbour" }
 
-# Each new flop takes the leaf clock net and the scan enable net of the
-# nearest flop of its own instance with the same netlist clock, and enters
-# that flop's chain just ahead of it.
+# Each new flop takes the leaf clock net of the nearest flop of its own
+# instance with the same netlist clock, and enters that flop's chain just
+# ahead of it. A leaf takes new flops only up to the sink count of the
+# largest leaf of the 1.0 trees, and a flop whose instance has no such leaf
+# left takes the nearest one of its clock elsewhere. The sign-off's clock
+# slew limit of 60 ps at TT was broken where the nearest leaves took all.
+set enable_groups [dict create]
+set neighbours {}
+set leaf_limit 0
+foreach name [array names new_master] {
+    if {[info exists old_master($name)] && [string match SDFH* $old_master($name)]} {
+        lappend neighbours $name
+        set leaf [[[find_inst $name] findITerm CLK] getNet]
+        set leaf_limit [expr {max($leaf_limit, [$leaf getITermCount] - 1)}]
+    }
+}
+puts "eco1: leaves take up to $leaf_limit sinks"
+set outside_leaf 0
 foreach inst $new_flops {
     set name [plain [$inst getName]]
     set instance [string range $name 0 [string last . [regsub {\$.*$} $name ""]]]
     set clock [dict get $new_inputs($name) CLK]
     set best ""
-    set best_distance 0
-    foreach candidate $changed {
-        if {[string first $instance $candidate] != 0} continue
-        if {![dict exists $new_inputs($candidate) CLK] || [dict get $new_inputs($candidate) CLK] ne $clock} continue
-        set other [find_inst $candidate]
-        if {![string match SDFH* [[$other getMaster] getName]]} continue
-        set distance [expr {abs([x_of $other] - [x_of $inst]) + abs([y_of $other] - [y_of $inst])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+    foreach scope [list $instance ""] {
+        set best_distance 0
+        foreach candidate $neighbours {
+            if {$scope ne "" && [string first $scope $candidate] != 0} continue
+            if {[dict get $new_inputs($candidate) CLK] ne $clock} continue
+            set other [find_inst $candidate]
+            if {[[[$other findITerm CLK] getNet] getITermCount] - 1 >= $leaf_limit} continue
+            set distance [expr {abs([x_of $other] - [x_of $inst]) + abs([y_of $other] - [y_of $inst])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
         }
+        if {$best ne ""} break
+        incr outside_leaf
     }
     if {$best eq ""} { error "eco1: no clocked neighbour for $name" }
     connect $inst CLK [[$best findITerm CLK] getNet]
-    connect $inst SE  [[$best findITerm SE] getNet]
     connect $inst SI  [[$best findITerm SI] getNet]
     connect $best SI  [[$inst findITerm QN] getNet]
+    dict lappend enable_groups [[[$best findITerm SE] getNet] getName] $inst
+}
+
+puts "eco1: $outside_leaf new flops on leaves of other instances"
+
+# Scan enable is held constant in both modes, so repair never buffers it.
+# The new flops of each scan enable net get a buffer of their own, of the
+# master that drives that net, placed at their centroid.
+set buffer_count 0
+dict for {net_name flops} $enable_groups {
+    set net [$block findNet $net_name]
+    set driver_master BUFx4_ASAP7_75t_R
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver_master [[[$iterm getInst] getMaster] getName] }
+    }
+    set buffer [new_cell $driver_master ${prefix}scan_enable_[incr buffer_count]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        incr sum_x [x_of $flop]
+        incr sum_y [y_of $flop]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+    connect $buffer A $net
+    set enable [new_net]
+    connect $buffer Y $enable
+    foreach flop $flops { connect $flop SE $enable }
 }
 
 # Repair buffers the nets that the new loads overload. Every cell that it
