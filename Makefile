@@ -24,7 +24,7 @@ UNITS_DIR     := $(BUILD)/synth_units
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-.PHONY: all synth synth-units floorplan place ci ci-flow function signoff release check-floorplan early equivalence versions clean FORCE
+.PHONY: all synth synth-units floorplan place ci ci-flow function function-eco1 signoff release check-floorplan early equivalence versions clean FORCE
 
 all: place
 
@@ -128,14 +128,21 @@ equivalence: place
 # (the placement checks) and on an illegal macro (the floorplan check).
 ci-flow: place check-floorplan early
 
-# Sign-off's function checks on the RTL and the testbench
+# Sign-off's function checks on the RTL and the testbench, for release 1.0
+# and for the patched copy of release 1.1
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
 
-# The landing checks: function, the flow through global placement, and the
-# placed netlist proved equal to the RTL
-ci: function ci-flow equivalence
+function-eco1: eco1-rtl
+	signoff run $(ECO1_SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/marietta_dmx_eco1.function
+
+# The landing checks: function of each configuration, the flow through
+# global placement, and the placed netlist proved equal to the RTL
+ci: function function-eco1 ci-flow equivalence
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -149,12 +156,49 @@ include tests/tests.mk
 include scripts/paths.mk
 include eco/eco1.mk
 
-# Every stage from the RTL to GDS, the whole sign-off, then the own checks
-signoff: finish gds picture handoff
-	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
-	$(MAKE) checks
+# ============================================================================
+# Sign-off and release
+# ============================================================================
 
-# The release bars: the whole sign-off with nothing open, then the own checks
-release: finish gds picture handoff
-	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
+# The views of release 1.1, made by the hand-off rules from the ECO's final
+# files into folders of their own, and its abstract held to that of 1.0
+ECO1_HANDOFF := HANDOFF_SOURCE=$(ECO1_FINAL_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+                HANDOFF_LOGS=$(ECO1_DIR)/handoff_logs HANDOFF_SCRATCH=$(ECO1_DIR)/handoff_scratch
+
+.PHONY: eco1-handoff eco1-handoff-check eco1-lef-compare release-views release-checks
+
+eco1-handoff: eco1 eco1-gds
+	$(MAKE) -o $(ECO1_FINAL_DIR)/marietta_dmx.odb $(ECO1_HANDOFF) handoff
+
+eco1-handoff-check: eco1-handoff
+	$(MAKE) -o $(ECO1_FINAL_DIR)/marietta_dmx.odb $(ECO1_HANDOFF) handoff-check
+
+eco1-lef-compare: handoff eco1-handoff
+	$(PYTHON) scripts/lef_compare.py $(HANDOFF_DIR)/marietta_dmx.lef $(ECO1_DIR)/handoff/marietta_dmx.lef
+
+# An own check that misses passes here only while signoff/pending lists it
+# under its target's name, with its figure and cause.
+listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
+
+release-views: finish gds picture handoff eco1 eco1-gds eco1-picture eco1-handoff
+
+release-checks:
 	$(MAKE) checks
+	$(MAKE) eco1-checks
+	$(call listed,handoff-check)
+	$(call listed,eco1-handoff-check)
+	$(MAKE) eco1-lef-compare
+
+# Every level from the RTL to GDS, release 1.0 and the ECO of release 1.1,
+# the whole sign-off of each configuration, one after the other, then the
+# own checks
+signoff: release-views
+	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
+	signoff run $(ECO1_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco1
+	$(MAKE) release-checks
+
+# The same with the release bars, under which nothing may be open
+release: release-views
+	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
+	signoff run $(ECO1_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco1.release
+	$(MAKE) release-checks

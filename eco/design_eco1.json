@@ -95,6 +95,7 @@
    "+test=workload",
    "+test=qpsk64",
    "+test=sizes",
+   "+test=mixed",
    "+test=saturation",
    "+test=underrun",
    "+test=band_enable",
