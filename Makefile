@@ -180,7 +180,12 @@ eco1-lef-compare: handoff eco1-handoff
 # under its target's name, with its figure and cause.
 listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
 
-release-views: finish gds picture handoff eco1 eco1-gds eco1-picture eco1-handoff
+# The hand-off rules take the final files as they stand, so each level's
+# layout is finished before its views are made.
+release-views:
+	$(MAKE) finish gds picture
+	$(MAKE) eco1 eco1-gds eco1-picture
+	$(MAKE) handoff eco1-handoff
 
 release-checks:
 	$(MAKE) checks
