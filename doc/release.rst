@@ -1,13 +1,99 @@
 .. ============================================================================
-.. release.rst : content and known limits of release 1.0
+.. release.rst : content and known limits of releases 1.1 and 1.0
 .. ============================================================================
 
 ==============================
-Marietta-DMX Release 1.0
+Marietta-DMX Releases
 ==============================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Change
+----------
+
+Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
+which release 1.0 did not. A 64-point band beside larger ones kept one
+symbol in each slot of its ring, its requests held the one mapper, and the
+bands ran dry (runs/mixed_sizes.rst). Release 1.1 closes a band's open slot
+when the samples ahead of its reader fall below the grant-to-written time
+of the slot's size plus 16 cycles, and the specification states the service
+rule that follows (Marietta-DMX Specification, sections 4.4.3 and 4.4.10).
+The change was reviewed before it was built (Marietta-DMX Design Review,
+section 3).
+
+The change is a functional ECO on the routed database of release 1.0. The
+RTL patch is eco/ring_close_rule.patch, applied by make to a copy, and the
+ECO script flow/eco1.tcl copies the changed registers' cones into the 1.0
+final database, places the new cells beside them and reroutes the touched
+nets. ``make release`` builds the 1.0 database, applies the ECO, writes the
+views of both, and runs the whole sign-off of each configuration with the
+release bars, then the project's own checks of both. The run table
+(Marietta-DMX Runs, section 1) names the commit and the run of the release,
+and runs/release_1.1.rst holds its record.
+
+1.2 What Stays
+--------------
+
+The die and core outline, the 153 pins with their order and shapes, the
+power grid, the macros and the clock tree of release 1.0 are kept.
+Sign-off's frozen check holds pins, pin order, outline and clock tree to the
+1.0 database, with the 200 new flops on existing leaf nets as its only
+exception, and the 1.1 LEF equals the 1.0 LEF in outline and every pin
+shape, so a top that placed release 1.0 keeps its floorplan. The constraints,
+the ports, the registers seen at the ports and the scan ports are unchanged.
+The scan chains are longer by the new flops, which were stitched into them
+in the ECO.
+
+1.3 Signed-off Figures
+----------------------
+
+The figures of release 1.1 are given below, from the whole sign-off run
+eco1a of the ECO layout and the project's checks of it. The release run
+on a clean clone repeats them within sign-off's record bound of 2%.
+
+=====================================  ===========================  ==========
+Figure                                 Value                        Limit
+=====================================  ===========================  ==========
+Setup slack, both modes, SS to FF      +43.2 ps (func, SS)          >= 0
+Hold slack, both modes, SS to FF       +7.8 ps (shift, FF)          >= 0
+Static IR drop                         2.47%                        3%
+Power on the sustained workload        108.6 mW                     -
+Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
+UNDERRUNS in the mixed-size run        0 in every band              0
+Cells added and nets rerouted by ECO   4,431 and 11,506             goals
+=====================================  ===========================  ==========
+
+1.4 Known Limitations of Release 1.1
+------------------------------------
+
+The limitations of release 1.0 in section 2.5 still hold, except those
+corrected below.
+
+* The mixed-size limitation of 1.0 is removed for sources that keep the
+  service rule. The rule rests on a schedule model and two bench cases, not
+  on a closed derivation, and it excludes table accesses during play, size
+  or CP changes within a playing band and sources that fill one band's ring
+  before another band's first symbol, which the design does not prevent.
+* The ECO changed 4,431 cells for a change of a few hundred cells' worth of
+  RTL, because the new synthesis of the module restructured its logic. The
+  cones of 736 registers were replaced, and the rest of the design is
+  untouched and proved equal.
+* The clock slew at TT reaches 59.1 ps of the 60 ps limit at a new flop.
+* The hand-off models of both releases now agree with their netlist within
+  tolerance on every port but one, the setup of ``pl_valid`` at func SS, on
+  which they are 2.5 ps tighter (signoff/pending). The models carry the
+  divided clocks as generated-clock groups, which OpenSTA reads with
+  unchanged arcs but does not turn into clocks.
+* The bench's clip check now covers every band's clip excess in the first
+  loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
+  path record covers scan shift mode.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
 full5: the frozen RTL of commit ``93469dc``, laid out by the flow of commit
@@ -19,8 +105,8 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-2. Content
-==========
+2.2 Content
+-----------
 
 The release holds the items below. The views are built from the checkout
 by ``make handoff`` and are not committed.
@@ -42,8 +128,8 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-3. Signed-off Figures
-=====================
+2.3 Signed-off Figures
+----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
 repeats them, and its record is given in the run table.
@@ -62,8 +148,8 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-4. Estimates
-============
+2.4 Estimates
+-------------
 
 The macros have typical-only timing views, so every path into or out of a
 macro is timed on that view with a 10% derate at every corner, and the
@@ -72,8 +158,8 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-5. Known Limitations
-====================
+2.5 Known Limitations
+---------------------
 
 The limitations below are known at release. Each is described further in
 the document or record given with it.

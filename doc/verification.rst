@@ -296,7 +296,12 @@ R2       ``strobe``, convergence from both ends of the range
 R3       ``saturation``
 R4       ``core_reset``, minimum-length reset in each core phase
 R5       ``band_enable``, enable while a symbol of the band is in the IFFT
+M1       ``mixed``, in the 1.1 configuration only (fails on the 1.0 RTL)
+M8       buffer unit test, seven scenarios on the 1.0 and the 1.1 RTL
 =======  ===================================================================
+
+M2 to M7 and M9 of table 3-1 of the design review are conditions of the
+service rule that no run exercises beyond ``mixed`` and ``sizes``.
 
 5. Coverage of the Reset Requirements
 =====================================
@@ -327,7 +332,12 @@ prints each verdict with its CPU time and the total, and fails above 40
 seconds. ``--simulator`` runs the same list in the four-state simulator
 through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
 (``build/bench`` by default) and ``BENCH_SEED`` the seed of the four-state
-runs. Names after the options select runs.
+runs. Names after the options select runs. Its default list is the eleven
+runs of release 1.0. ``mixed`` is named in the run list of the 1.1
+configuration (eco/design_eco1.json) and runs there in sign-off's bench
+check, against the patched RTL in build/eco1/src. ``make ci`` runs the
+function checks of both configurations, and ``make eco1-checks`` runs the
+targets below on the netlists of the ECO.
 
 The netlist and start-state checks have make targets, listed below with
 their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
