@@ -200,20 +200,24 @@ The budget loop has no path from ``clk_div4`` back to ``clk_core``.
 Eight chains are stitched in the layout, each within one clock domain. The
 lengths of the chains as stitched are given below (Floorplan, Clocks and
 Scan, section 3.2). The scan shift simulation traced the same lengths in
-the final netlist of run full5, 12,509 scan flops in all.
+the final netlist of run full5, 12,509 scan flops in all. The ECO of release
+1.1 stitched its 200 new flops into the two div4 chains, next to their
+nearest flop, and the scan shift simulation of the ECO's final netlist
+traced the lengths of the last column, 12,709 flops in all. Both chains
+change parity with it.
 
-=====  ==========  =========
-Chain  Domain      Flops
-=====  ==========  =========
-0      clk_core    533
-1      clk_div2    1,808
-2      clk_div2    1,808
-3      clk_div2    1,808
-4      clk_div2    1,805
-5      clk_div4    2,082
-6      clk_div4    2,082
-7      hclk        583
-=====  ==========  =========
+=====  ==========  =============  =============
+Chain  Domain      Flops in 1.0   Flops in 1.1
+=====  ==========  =============  =============
+0      clk_core    533            533
+1      clk_div2    1,808          1,808
+2      clk_div2    1,808          1,808
+3      clk_div2    1,808          1,808
+4      clk_div2    1,805          1,805
+5      clk_div4    2,082          2,245
+6      clk_div4    2,082          2,119
+7      hclk        583            583
+=====  ==========  =============  =============
 
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` carries its last flop. The
 scan flop has only an inverted output, so every chain inverts once per
