@@ -28,9 +28,16 @@ full4     73910c1   SIGNOFF PASS     +42.9      0         +3.9   0         0    
 full5     3d7edda   SIGNOFF PASS     +44.7      0         +7.9   0         0      9,776.2
 rel1.0    1234884   SIGNOFF PASS,    +44.7      0         +7.9   0         0      9,776.2
                     release
+eco1a     334389d   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
+                    1.1 ECO
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
+Run eco1a is not a build from the RTL. It is the functional ECO of release
+1.1 on the final database of full5, rebuilt by make. Its overflow is that
+of the incremental global route of the touched nets, 245 tracks over the
+adjusted capacity on 232 edges, all of which still had free tracks, and the
+detailed route left no violation (runs/release_1.1.rst).
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.
