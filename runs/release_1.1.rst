@@ -95,3 +95,63 @@ netlist on one port check, ``pl_valid`` setup at func SS by 2.5 ps on the
 safe side, the same miss and cause as the 1.0 views (signoff/pending). The
 1.1 LEF equals the 1.0 LEF in outline and in all 153 pins and 176 pin
 shapes (``make eco1-lef-compare``).
+
+2.2 rel1.1: make release on a clean clone
+-----------------------------------------
+
+Commit ``fdaff71`` was cloned beside the locked limits, with an empty HOME
+and an empty build folder, and ``make -j4 release THREADS=8`` ran in 59.5
+minutes with exit 0. It rebuilt the 1.0 layout byte for byte (final DEF
+``b926355d4190``, as release 1.0), applied the ECO with the same result as
+eco1a (DEF ``22045c9e17e5``), wrote the views of both levels, ran the whole
+sign-off of each configuration with the release bars one after the other,
+and then the own checks of both. The continuous integration run of the same
+commit (``.ci/run`` on another clean clone, empty HOME) passed in 11.9
+minutes alongside, with the function checks of both configurations.
+
+.. code-block:: text
+
+   SIGNOFF PASS marietta_dmx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS marietta_dmx_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   clock_report: all targets met at the slow corner
+   clock_report: all targets met at the fast corner
+   crossing_limit: every crossing within 40 ps
+   vt_share: pass, SLVT 3.0% of cells, limit 35%
+   scan: PASS, 7299 bits compared
+   reset: PASS, 494 samples known
+   PASS workload         11.9 s  FIGURE samples_per_cycle 2.0000
+   handoff_check: 1 port checks miss the netlist by more than 2.0 ps and 1.0%
+   handoff-check: the miss stands in signoff/pending
+   eco1-handoff-check: the miss stands in signoff/pending
+   lef-compare: PASS, size 269.784 BY 170.64, 153 pins and 176 shapes equal
+
+The check lines above are those of the ECO layout (``make eco1-checks``). The
+1.0 layout passed the same checks, with SLVT at 2.9% and utilization 52.4%.
+Both record checks found every main figure within 2% of runs/signoff.csv,
+so the figures of eco1a and full5 stand for the release. The one miss of the
+model checks of each level, ``pl_valid`` setup at func SS, 2.5 ps tighter in
+the model than in the netlist, stands in signoff/pending with its cause.
+
+Own checks of the 1.1 layout, in ps at SS unless marked, are given below.
+
+==========================================  ===========  ===========
+Figure                                      1.1          1.0 (full5)
+==========================================  ===========  ===========
+Insertion, clk_core (latest register)       346.2        341.7
+Insertion, clk_div2 and clk_div4            360.7, 355.4 360.7, 346.9
+Largest skew within a domain                25.1         23.1
+Worst crossing mismatch, SS and FF          19.3, 14.0   21.2, 10.5
+SLVT share                                  3.0%         2.9%
+Scan flops on the eight chains              12,709       12,509
+==========================================  ===========  ===========
+
+3. Paths of the 1.1 Layout
+==========================
+
+``make path-record RUN=rel1.1 PATHS_LAYOUT=build/eco1/final`` wrote
+runs/paths_rel1.1.rst in both modes. The functional paths are those of 1.0
+within a few picoseconds. In scan shift the worst hold at FF is 11.6 ps, on
+a chain link from a band clip's output flop to a symbol buffer flop of
+another clock branch, and every one of the 12,709 scan flops lies once on
+the eight traced chains. The sign-off timer's worst shift hold at FF is
+7.8 ps, on another path, and the two timers are not reconciled here.

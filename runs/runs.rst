@@ -30,6 +30,8 @@ rel1.0    1234884   SIGNOFF PASS,    +44.7      0         +7.9   0         0    
                     release
 eco1a     334389d   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
                     1.1 ECO
+rel1.1    fdaff71   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
+                    release 1.1
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
