@@ -24,7 +24,7 @@ UNITS_DIR     := $(BUILD)/synth_units
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 
-.PHONY: all synth synth-units floorplan place ci ci-flow function function-eco1 signoff release check-floorplan early equivalence versions clean FORCE
+.PHONY: all synth synth-units floorplan place ci ci-flow function signoff release check-floorplan early equivalence versions clean FORCE
 
 all: place
 
@@ -128,21 +128,16 @@ equivalence: place
 # (the placement checks) and on an illegal macro (the floorplan check).
 ci-flow: place check-floorplan early
 
-# Sign-off's function checks on the RTL and the testbench, for release 1.0
-# and for the patched copy of release 1.1
+# Sign-off's function checks on the RTL and the testbench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
 
-function-eco1: eco1-rtl
-	signoff run $(ECO1_SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD)/signoff/marietta_dmx_eco1.function
-
-# The landing checks: function of each configuration, the flow through
-# global placement, and the placed netlist proved equal to the RTL
-ci: function function-eco1 ci-flow equivalence
+# The landing checks: function, the flow through global placement, and the
+# placed netlist proved equal to the RTL
+ci: function ci-flow equivalence
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -154,56 +149,51 @@ include flow/late.mk
 include flow/handoff.mk
 include tests/tests.mk
 include scripts/paths.mk
-include eco/eco1.mk
 
 # ============================================================================
 # Sign-off and release
 # ============================================================================
 
-# The views of release 1.1, made by the hand-off rules from the ECO's final
-# files into folders of their own, and its abstract held to that of 1.0
-ECO1_HANDOFF := HANDOFF_SOURCE=$(ECO1_FINAL_DIR) HANDOFF_DIR=$(ECO1_DIR)/handoff \
-                HANDOFF_LOGS=$(ECO1_DIR)/handoff_logs HANDOFF_SCRATCH=$(ECO1_DIR)/handoff_scratch
+.PHONY: lef-compare lef-reference release-views release-checks
 
-.PHONY: eco1-handoff eco1-handoff-check eco1-lef-compare release-views release-checks
+# The abstract keeps the outline and pins of release 1.1, whose own abstract
+# stands in tests/fixtures without its obstructions.
+LEF_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.lef
 
-eco1-handoff: eco1 eco1-gds
-	$(MAKE) -o $(ECO1_FINAL_DIR)/marietta_dmx.odb $(ECO1_HANDOFF) handoff
+lef-compare: handoff
+	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/marietta_dmx.lef
 
-eco1-handoff-check: eco1-handoff
-	$(MAKE) -o $(ECO1_FINAL_DIR)/marietta_dmx.odb $(ECO1_HANDOFF) handoff-check
-
-eco1-lef-compare: handoff eco1-handoff
-	$(PYTHON) scripts/lef_compare.py $(HANDOFF_DIR)/marietta_dmx.lef $(ECO1_DIR)/handoff/marietta_dmx.lef
+# Writes the reference from the hand-off LEF of a build of release 1.1,
+# given as REFERENCE_SOURCE
+lef-reference:
+	@test -f "$(REFERENCE_SOURCE)" || { echo "lef-reference: REFERENCE_SOURCE names no file"; exit 1; }
+	{ echo "# Abstract of release 1.1 (commit fdaff71), outline and pins only. Written by"; \
+	  echo "# make lef-reference from the hand-off LEF of that release, without its"; \
+	  echo "# obstructions and tool line."; \
+	  grep -v '^# generated-by' $(REFERENCE_SOURCE) | awk '/^  OBS/{skip=1} skip&&/^  END/{skip=0; next} !skip'; \
+	} > $(LEF_REFERENCE)
 
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
 listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
 
-# The hand-off rules take the final files as they stand, so each level's
-# layout is finished before its views are made.
+# The hand-off rules take the final files as they stand, so the layout is
+# finished before its views are made.
 release-views:
 	$(MAKE) finish gds picture
-	$(MAKE) eco1 eco1-gds eco1-picture
-	$(MAKE) handoff eco1-handoff
+	$(MAKE) handoff
 
 release-checks:
 	$(MAKE) checks
-	$(MAKE) eco1-checks
 	$(call listed,handoff-check)
-	$(call listed,eco1-handoff-check)
-	$(MAKE) eco1-lef-compare
+	$(MAKE) lef-compare
 
-# Every level from the RTL to GDS, release 1.0 and the ECO of release 1.1,
-# the whole sign-off of each configuration, one after the other, then the
-# own checks
+# Every level from the RTL to GDS, the whole sign-off, then the own checks
 signoff: release-views
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
-	signoff run $(ECO1_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco1
 	$(MAKE) release-checks
 
 # The same with the release bars, under which nothing may be open
 release: release-views
 	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
-	signoff run $(ECO1_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco1.release
 	$(MAKE) release-checks

@@ -102,7 +102,8 @@
    "+test=table",
    "+test=core_reset",
    "+test=hreset",
-   "+test=reset_length"
+   "+test=reset_length",
+   "+test=mixed"
   ]
  },
  "spec": "doc/specification.rst",

@@ -113,3 +113,10 @@ scheme = "other"
 from   = ["*"]
 to     = ["scan_out"]
 reason = "the scan outputs carry the last flop of each chain, read by the tester in shift mode only"
+
+# ---------------------------------------------------------------- faults
+
+# The allocation rule of release 1.0 put back fails the mixed-size run.
+[[fault]]
+patch = "tests/faults/close_rule_reverted.patch"
+fails = "bench"

@@ -1,148 +1,0 @@
-# ============================================================================
-# marietta_dmx_eco1.toml : sign-off configuration of the release 1.1 ECO
-# ============================================================================
-
-include = "signoff/marietta_dmx.limits.toml"
-design  = "eco/design_eco1.json"
-patience = 3
-related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
-
-[files]
-synth = "build/eco1/synth/marietta_dmx.v"
-def   = "build/eco1/final/marietta_dmx.def"
-gds   = "build/eco1/final/marietta_dmx.gds"
-
-# ---------------------------------------------------------------- frozen
-
-# The ECO starts from the signed-off 1.0 layout. The new sample counters
-# join the leaf nets of their band's ring registers, so those trees gain
-# sinks and nothing else.
-[frozen]
-start  = "build/final/marietta_dmx.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_buffer_bank.g_band*.u_buffer.slot_samples*", "u_buffer_bank.g_band*.u_buffer.next_started*"]
-reason = "the flops of slot_samples and next_started are new in release 1.1 and hang on existing leaf clock nets"
-
-# ---------------------------------------------------------------- modes
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/marietta_dmx.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/marietta_dmx.shift.sdc"]
-
-# ---------------------------------------------------------------- ports
-
-# Drivers and loads of every port, and the test and reset ports that no
-# budget of the specification names. The converter, payload and AHB budgets
-# stand in the locked limits.
-[[timing.port]]
-name      = ["*"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# ---------------------------------------------------------------- macros
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-# ---------------------------------------------------------------- scan
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after the first global placement"
-
-# ---------------------------------------------------------------- power
-
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ---------------------------------------------------------------- structure
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "AHB-Lite's SEQ and NONSEQ are served alike, so only HTRANS[1] tells a transfer from IDLE or BUSY"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable register field lies above bit 23"
-
-[[allow]]
-what   = "unread_input"
-names  = ["dac_strobe[2]"]
-reason = "strobe bit 2 is reserved by the converter interface and ignored"
-
-# ---------------------------------------------------------------- crossings
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-reason = "the core reset is asserted asynchronously and released through the two flops of the reset synchronizer"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_ahb_regs.cross_req"]
-gated_by = ["u_reset_control.reset_div4"]
-reason   = "host request level into the div4 side, two flops cleared by the div4 domain reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_port.cross_ack", "u_reset_control.reset_div4"]
-reason = "acknowledge level and core reset state into the host clock, two flops each"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_regs.cross_operation", "u_ahb_regs.cross_address", "u_ahb_regs.cross_write_data", "u_ahb_regs.image_*"]
-reason = "held request data and configuration image, stable from before the request until the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core_port.cross_read_data"]
-reason = "held read data, stable from before the acknowledge until the next request"
-
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-reason = "the scan outputs carry the last flop of each chain, read by the tester in shift mode only"
-
-# ---------------------------------------------------------------- ECO size
-
-# The copy adds at most the fan-in cones of the four symbol buffers' registers
-# in the patched netlist (5,362 cells) and the 200 new flops, with 5% more for
-# repair buffers. The first ECO build rerouted 2.6 nets for each cell that it
-# added, which sets the bound on rerouted nets at that many for each cell of
-# the first bound.
-[[goal]]
-figure = "cells_added"
-max    = 5840
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 15200
-
-# ---------------------------------------------------------------- faults
-
-# The patched copy with the 1.0 allocation rule put back fails the bench.
-[[fault]]
-patch = "tests/faults/eco1_rule_reverted.patch"
-fails = "bench"
