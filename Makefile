@@ -154,7 +154,7 @@ include scripts/paths.mk
 # Sign-off and release
 # ============================================================================
 
-.PHONY: lef-compare lef-reference release-views release-checks
+.PHONY: lef-compare lef-reference frame-compare release-views release-checks
 
 # The abstract keeps the outline and pins of release 1.1, whose own abstract
 # stands in tests/fixtures without its obstructions.
@@ -173,6 +173,12 @@ lef-reference:
 	  grep -v '^# generated-by' $(REFERENCE_SOURCE) | awk '/^  OBS/{skip=1} skip&&/^  END/{skip=0; next} !skip'; \
 	} > $(LEF_REFERENCE)
 
+# The die, rows, macro places and power grid stay those of release 1.1.
+FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
+
+frame-compare: finish
+	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(FINAL_DIR)/marietta_dmx.def
+
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
 listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
@@ -186,7 +192,7 @@ release-views:
 release-checks:
 	$(MAKE) checks
 	$(call listed,handoff-check)
-	$(MAKE) lef-compare
+	$(MAKE) lef-compare frame-compare
 
 # Every level from the RTL to GDS, the whole sign-off, then the own checks
 signoff: release-views
