@@ -63,3 +63,9 @@ foreach group $clock_groups {
         place_on_row $inst $x $y
     }
 }
+
+# The core multiplexer drives the root net of the core tree and both divider
+# gates. As the RVT cell of the RTL it took 60 ps of the 60 ps budget from the
+# port to the core root at SS, so the same gate is used in SLVT.
+set core_mux [$block findInst u_core_mux.u_mux]
+$core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
