@@ -21,6 +21,8 @@ GUARD_WORDS_1_0 = 160
 # Bytes that the payload FIFO takes before pl_ready falls, 121 words of 7
 FIFO_BYTES = 121 * 7
 
+RELEASES = ("1.0", "1.1", "1.2")
+
 
 @dataclass
 class Symbol:
@@ -55,6 +57,7 @@ class Band:
     current_last: bool = False
     taken: int = 0
     total: int = 0
+    full_start: bool = False
     underruns: int = 0
     first_underrun: Optional[int] = None
 
@@ -67,6 +70,15 @@ class Result:
     grants: List[tuple]
     mapper_idle: int
     cycles: int
+    starts: List[Optional[int]]
+    full_starts: List[bool]
+    played: List[int]
+    totals: List[int]
+    stopped: bool
+
+    @property
+    def complete(self):
+        return not self.stopped and self.played == self.totals
 
 
 def limited(size, cp):
@@ -75,6 +87,12 @@ def limited(size, cp):
 
 def ready(slot):
     return slot.used and slot.closed and slot.pending == 0
+
+
+def ring_full(band):
+    """The cursor slot is closed only when every slot of the ring is."""
+    slot = band.slots[band.cursor]
+    return slot.used and slot.closed
 
 
 def close_guard(size):
@@ -116,13 +134,17 @@ def closing(band, release):
     return samples_ahead(band) < close_guard(slot.size)
 
 
-def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
+def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.2",
              port_bytes=4.0, stall_limit=4000, tail=2000):
     """Plays symbols, in the order that the source sends them, with every
     band of bands_on enabled from cycle 0. The source offers port_bytes a
     div4 cycle while the FIFO has room. The mapper starts a symbol once its
     bytes are in, requests in the next cycle and maps N/4 groups after the
-    grant. Underruns are counted while a band still has symbols to play."""
+    grant. Underruns are counted while a band still has symbols to play.
+    A run with no grant and no symbol started by a reader for stall_limit
+    cycles, while symbols are left, ends as stopped."""
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
     bands = [Band() for _ in range(BANDS)]
     for symbol in symbols:
         bands[symbol.band].total += 1
@@ -142,6 +164,8 @@ def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
     grants = []
     idle = 0
     start = None
+    progress = 0
+    stopped = False
     cycle = 0
 
     while True:
@@ -178,7 +202,8 @@ def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
         for b in bands_on:
             band = bands[b]
             following = band.slots[band.next_slot]
-            take = ready(following) and ((start_ready[b] and common)
+            alone = release == "1.2" and start_ready[b] and ring_full(band)
+            take = ready(following) and ((start_ready[b] and (common or alone))
                                          or (band.active and (not band.in_symbol or band.current_left == 1)))
             if band.active and not band.in_symbol and band.taken < band.total:
                 band.underruns += 1
@@ -193,7 +218,9 @@ def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
             if take:
                 if band.started is None:
                     band.started = cycle
+                    band.full_start = alone and not common
                     start = cycle if start is None else start
+                progress = cycle
                 band.active = True
                 band.in_symbol = True
                 band.taken += 1
@@ -224,6 +251,7 @@ def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
                     slot.closed = True
                     band.cursor = (band.cursor + 1) % SLOTS
                 consumed += symbol.length
+                progress = cycle
                 mapper_free = cycle + 1 + POINTS[symbol.size] // 4
                 waiting = None
             elif close[b]:
@@ -234,14 +262,27 @@ def simulate(symbols: Sequence[Symbol], bands_on: Sequence[int], release="1.1",
         if requesting and not any(grant):
             idle += 1
         cycle += 1
-        if start is None and idle > stall_limit:
+        left = any(band.taken < band.total for band in bands)
+        if (index < len(symbols) or waiting is not None or left) and cycle - progress > stall_limit:
+            stopped = True
             break
-        if index == len(symbols) and waiting is None and cycle > mapper_free + tail:
+        if index == len(symbols) and waiting is None and cycle > mapper_free + tail and not left:
             break
 
     return Result([bands[b].underruns for b in range(BANDS)],
                   [bands[b].first_underrun for b in range(BANDS)],
-                  start, grants, idle, cycle)
+                  start, grants, idle, cycle,
+                  [bands[b].started for b in range(BANDS)],
+                  [bands[b].full_start for b in range(BANDS)],
+                  [bands[b].taken for b in range(BANDS)],
+                  [bands[b].total for b in range(BANDS)],
+                  stopped)
+
+
+def in_order(order, sizes, cps, bits=8):
+    """Symbols of a source that sends the bands in the given order, each
+    symbol of N points carrying N x bits / 8 bytes."""
+    return [Symbol(b, sizes[b], cps[b], POINTS[sizes[b]] * bits // 8) for b in order]
 
 
 def playing_order(sizes, cps, horizon):
