@@ -14,8 +14,9 @@ cases through it: ordinary operation, then limits, errors and mode changes,
 then budgets. A second review of the plan added five cases (R1 to R5). Every
 finding of Table 2-1 held for the plan and was fixed before or while the RTL
 was written. The allocation change of release 1.1 was reviewed the same way
-before it was built, with its own cases in Table 3-1. The severity is serious where data is lost or corrupted, or a target
-cannot be met, and moderate otherwise.
+before it was built, with its own cases in Table 3-1, and so was the start
+rule of release 1.2 (Table 4-1). The severity is serious where data is lost
+or corrupted, or a target cannot be met, and moderate otherwise.
 
 2. Findings
 ===========
@@ -203,9 +204,10 @@ Runs and scripts are those of doc/verification.rst and model/.
        request holds the mapper, and the common start never comes (1.0 stopped
        at the fifth symbol).
      - moderate
-     - None in the design. The service rule's source starts with the first
-       symbol of every band, and section 4.4.10 describes the stop.
-     - not run
+     - S1 (release 1.2). A waiting band whose ring is full starts alone.
+       Release 1.1 relies on the service rule's source, which starts with
+       the first symbol of every band.
+     - ``ring_full``; ``model/start_rule.py``
    * - M6
      - One band changing size or CP in mid-stream, or starting on a 64-point
        symbol ahead of a 512-point one: slots close early, and the band
@@ -238,3 +240,173 @@ Runs and scripts are those of doc/verification.rst and model/.
        states.
      - ``mixed``
 
+
+4. Start Rule Change of Release 1.2
+===================================
+
+In release 1.1 a band that was not playing started only together with every
+other enabled band that was waiting, so one band's full ring could hold the
+mapper while another band's first symbol waited behind it in the payload
+FIFO. Release 1.2 also starts a waiting band whose ring is full
+(Marietta-DMX Specification, sections 4.4.7 and 4.4.10). The change was
+reviewed from the interface document, the specification and the RTL of the
+bank, the mapper and the IFFT before the RTL was changed, and every state in
+which payload could wait for ever while the block is out of reset was read
+through it. Table 4-1 lists the findings and the cases that stand as
+conditions or as plain behaviour.
+
+The schedule model was run with the full-ring start added. In case M5
+(``start_rule.py``) release 1.1 grants eleven symbols of band 0, the last at
+cycle 196, and then nothing, so the run is reported as stopped with none of
+the 64 symbols played. Release 1.2 starts band 0 alone at cycle 197 and band 1
+at cycle 453, and plays all 64 symbols with no underrun. Over 200 random
+orders of four bands (seed 12, half of them shuffled symbol by symbol and half
+sent in bursts of 1 to 16 symbols, sizes mixed in 100 and equal in 100, CP
+fields 16 to 127, 3,000 samples a band) release 1.1 stops in 99 orders, 53
+mixed and 46 equal. Release 1.2 plays every symbol of all 200, with a
+full-ring start in 117. Its underruns per order are listed below, because a
+band whose symbols come late is in underrun by the order alone.
+
+=============  ======  ====================  =======================================
+Sizes          Orders  Orders with no zero   Zeros per order (least, median, most)
+=============  ======  ====================  =======================================
+mixed          100     32                    0, 228, 3,165
+equal          100     34                    0, 162, 2,604
+=============  ======  ====================  =======================================
+
+The playing-order runs of section 4.4.10 (``service_rule.py``) give the same
+figures under both rules. No underrun occurs in the 256 assignments at CP 16
+or in the 300 random mixes, and underruns occur in 20 assignments at CP 12 and
+in 168 at CP 8. No band of these runs starts on a full ring, so the 1.2 rule never acts in
+them and the service rule's conditions are unchanged. The script fails when
+the full-ring start is taken out of the model (M5 then stops under 1.2, and
+10 of 20 random orders stop). The 18 cases of the top-level testbench send at
+most three symbols of a band ahead of the last band's first symbol, fewer
+than fill any ring, so their first start is the same under both rules. Their
+restarts and the buffer unit scenarios were not checked against the new rule.
+The bench runs ``ring_full`` and ``random_order`` are written with the RTL
+change and have not been run.
+
+.. list-table:: Table 4-1. Findings on the start rule change
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A source sends one enabled band's symbols until its ring is full
+       before another enabled band's first symbol (M5: two 64-point bands,
+       twelve symbols of band 0 first). The full ring's request holds the
+       mapper, the other band's first symbol stays in the FIFO, and the
+       common start never comes, so the lane stops until a reset.
+     - serious
+     - A waiting band with a ready slot also starts when its ring is full.
+       ``dmx_symbol_buffer`` gives ``ring_full`` = ``slot_used[cursor]`` and
+       ``slot_closed[cursor]``, and ``dmx_playback_control`` starts
+       ``start_ready & ({4{all_ready}} | ring_full)``. A request waits for
+       more than a few cycles only on a closed cursor slot or a band that is
+       not running, and a waiting band's cursor slot is closed only when all
+       four slots are, so the held request is granted once the band has
+       played its first slot.
+     - ``ring_full``, ``random_order``; ``model/start_rule.py``
+   * - S2
+     - The proposal lets a band that starts after a full-ring start begin
+       as soon as it has a ready slot. The proposed RTL keeps the common
+       start among the bands still waiting, so two such bands start
+       together, and a checker written from the proposal would fail them.
+     - minor
+     - Section 4.4.7 states that the later bands start by the same rule.
+       The bench's start check accepts a band that starts alone on a full
+       ring and applies the common start to the bands still waiting.
+     - ``random_order``
+   * - S3
+     - The top-level reference model (``dmx_model.top``) starts every
+       enabled band in one cycle, so it cannot give the expected output of
+       a run with a full-ring start.
+     - moderate
+     - The generator takes each band's start cycle from the schedule
+       model, or the bench checks those runs band by band from each band's
+       first sample.
+     - ``ring_full``, ``random_order``
+   * - S4
+     - A band is enabled and never sent a symbol. Another band that has
+       been sent fewer symbols than fill its ring (10 at 64 points) keeps
+       them. ``band_playing`` and ``tx_active`` stay 0, no underrun is
+       counted and ``pl_ready`` stays high.
+     - moderate
+     - None in the design. This is not a stop, because the port takes every
+       further symbol and the band starts with the symbol that fills its
+       ring, the missing band's first symbol or the missing band's disable.
+       Section 4.4.7 states the rule and the number of symbols that fill a
+       ring at each size.
+     - ``model/start_rule.py`` (10 symbols kept, 11 played); not run on the
+       RTL
+   * - S5
+     - A band is disabled while its symbol waits for a grant, or while it
+       holds back the common start.
+     - none
+     - None needed. The mapper drops the symbol, withdraws the request and
+       goes on (section 4.2.1). A disabled band no longer holds back the
+       start of the others.
+     - ``band_enable``; mapper unit test ``drops``
+   * - S6
+     - A band is enabled again during its stop and drain, or its symbol
+       waits for a grant while the band restarts.
+     - none
+     - None needed. The stop ends after one symbol and four zeros, and the
+       restart waits only for the pending symbols, which the IFFT writes
+       (S8). The request is then granted into the empty ring.
+     - ``band_enable``; buffer unit tests ``disable``, ``reenable``,
+       ``reenable_idle``
+   * - S7
+     - A band changes size or CP while it waits or plays.
+     - none
+     - None needed. The change closes the open slot and moves the cursor,
+       so the request meets a free slot or a full ring, which S1 or the
+       reader clears. A waiting band that changes at every symbol fills its
+       ring in four symbols and starts alone. The underruns of M6 stand.
+     - ``sizes``
+   * - S8
+     - The IFFT holds while the mapper waits for a grant, and a reader waits
+       for a symbol that is still in the IFFT.
+     - none
+     - None needed. ``dmx_ifft`` holds only while a symbol is open and
+       ``map_valid`` is low, and the group with ``map_last`` closes it. The
+       mapper requests only after the last group of the previous symbol,
+       and every granted symbol sends all N/4 groups, as zeros once the
+       next symbol's first word is at the head. The drain counter (275 div2 cycles, loaded at
+       every group) keeps the pipeline running, so every symbol in the IFFT
+       is written while the mapper waits. The only hold with symbols inside
+       is a source pause in a granted symbol, which ends with the next byte
+       (M3).
+     - RTL read; ``mixed``
+   * - S9
+     - A table access while a request is held.
+     - none
+     - None needed. No symbol is open in the IFFT while the mapper waits,
+       so the access delays only the read-ahead of the waiting symbol, and
+       it ends three cycles after it is seen. M4 stands for accesses during
+       play.
+     - ``table``
+   * - S10
+     - ``hresetn`` alone while bands play.
+     - none
+     - None needed. The copy of the reset values disables every band. Each
+       reader stops after its symbol and four zeros, the held request is
+       withdrawn, and later symbols are dropped and counted in DROPS until
+       the bands are enabled again.
+     - ``hreset``
+   * - S11
+     - ``rst_core_n`` alone. The three domain resets are set and released
+       together (section 4.7.2), and the FIFO, mapper, IFFT and rings start
+       empty. Symbols sent after ``pl_ready`` rises and before the copy
+       that follows the reset find every band disabled in the shadows.
+     - minor
+     - Nothing waits, because the copy restores the enables and the bands
+       start together from empty rings. The dropped symbols are counted in
+       DROPS. The interface document should ask the source to wait for
+       STATUS.copy_pending to read 0 after a core reset.
+     - ``core_reset``; the drop window is not run

@@ -206,12 +206,41 @@ all written before the ring is emptied, and none of them is played after the
 enable. Until then the band grants nothing.
 
 A running band that is not playing starts at the first div4 cycle in which it
-has a ready slot and every other enabled band that is not playing has one too.
-Bands that are enabled together therefore start in the same cycle. A band that
-is enabled while others are already playing starts as soon as it has a ready
-slot, unless another enabled band is still waiting for its first symbol. An
-enabled band that is never sent a symbol holds back the start of every band
-enabled after it.
+has a ready slot and either every other enabled band that is not playing has
+one too, or its own ring is full. The ring is full when the cursor slot is
+closed. Slots close in ring order and a band frees none before it plays, so
+the cursor slot of a waiting band is closed only when all four slots are, and
+the band can take no further symbol. Bands that are enabled together therefore
+start in the same cycle as long as every one of them is sent its first symbol
+before another's ring is full. A band that is enabled while others are
+already playing starts as soon as it has a ready slot, unless another enabled
+band that is not playing has none.
+
+A band that starts on a full ring starts alone. Its reader frees the first
+slot once it has played that slot's symbols, the request that waited for the
+ring is granted, and the mapper goes on to the symbols behind it, among them
+the first symbols of the bands still waiting. These bands start later by the
+same rule, and they are not in step with the band that started alone. The
+table below gives the number of symbols that fill the ring of a waiting band.
+It does not depend on the CP. With the CP limited to N/4, the samples ahead
+of a 64-point band reach its close guard only with three symbols, and those of
+a 128-point band only with two.
+
+======  ===========================  ===========================
+N       Symbols per slot (0 to 3)    Symbols that fill the ring
+======  ===========================  ===========================
+64      1, 1, 1, 8                   11
+128     1, 1, 4, 4                   10
+256     1, 2, 2, 2                   7
+512     1, 1, 1, 1                   4
+======  ===========================  ===========================
+
+An enabled band that is never sent a symbol holds back the other waiting bands
+until their rings are full. A band that has been sent fewer symbols than fill
+its ring keeps them until the missing band has a ready slot, is disabled, or
+further symbols fill the ring. In that time ``band_playing`` of the waiting
+bands is 0, no underrun is counted and ``pl_ready`` stays high, because the
+symbols are held in the ring and not in the payload FIFO.
 
 A disable (``cfg_band_enable[b]`` = 0) stops grants at once. A playing reader
 finishes the symbol that it plays, or stops at once in underrun, and then
@@ -238,8 +267,13 @@ symbol from slot words by the reader's address rule.
 The schedule model (``dmx_model.schedule``) follows the allocation, the rings
 and the readers cycle by cycle, with a mapper that takes N/4 + 2 cycles a
 symbol, the grant-to-written times of section 4.4.3, the payload FIFO and a
-source at a given rate. It gives each band's underruns and the cycle of the
-first, under the rule of this release or of release 1.0.
+source at a given rate. The source sends the symbols in a given order of
+bands, which can be the playing order of section 4.4.10 or any other. The
+model gives each band's underruns, the cycle of the first, the cycle of its
+start and whether it started on a full ring, under the rule of this release
+(the default) or of release 1.0 or 1.1. A run in which no symbol is granted
+and no reader starts a symbol for 4,000 div4 cycles, while symbols are left,
+ends and is reported as stopped.
 
 4.4.9 Verification
 ~~~~~~~~~~~~~~~~~~
@@ -317,7 +351,9 @@ symbol), it plays every one of the 256 assignments of the four sizes to the
 bands at CP 16 with no underrun, and 300 random mixes of sizes, CP fields
 from 16 to 127 and loads of 2 to 8 bits as well. At CP 12 it finds underruns
 in 20 of the 256 assignments, and at CP 8 in 168, though in none with four
-equal sizes. The ``mixed`` bench run plays two of the assignments on the RTL
+equal sizes. The figures are the same under the rules of releases 1.1 and
+1.2 (``service_rule.py``), because no ring of these runs is full before the
+common start. The ``mixed`` bench run plays two of the assignments on the RTL
 (Marietta-DMX Verification, section 3).
 
 The payload port carries the source at 256-QAM. A band needs N/(N + CP) bytes
@@ -332,9 +368,10 @@ no spare for and, eight or more within one symbol's time in the IFFT, exceed
 the close guard's spare. A size or CP change within a band closes its open
 slot early, and a band that starts on a small symbol ahead of a large one can
 wait for the large one. A source that sends one band's symbols until its ring
-is full before another enabled band's first symbol stops the block: the full
-ring's request holds the mapper, the other band's first symbol never reaches
-its ring, and the common start of section 4.4.7 never comes. At 64 points a
-ring takes eleven symbols before the start, one each in three slots and
-eight in the fourth.
+is full before another enabled band's first symbol starts that band alone
+(section 4.4.7). The other bands then start later and out of step, and their
+lead is built from the mapper time that is left once the first band plays, so
+the rule no longer covers them. In 200 random orders of four bands the
+schedule model plays every symbol, and 134 of the orders have underruns
+(``start_rule.py``, seed 12).
 
