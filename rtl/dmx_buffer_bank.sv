@@ -34,6 +34,7 @@ module dmx_buffer_bank (
 
     logic [3:0] start_idle;
     logic [3:0] start_ready;
+    logic [3:0] ring_full;
     logic [3:0] start;
     logic [3:0] playing_early;
 
@@ -62,6 +63,7 @@ module dmx_buffer_bank (
             .alloc_slot    (alloc_slot[10*b +: 10]),
             .start_idle    (start_idle[b]),
             .start_ready   (start_ready[b]),
+            .ring_full     (ring_full[b]),
             .start         (start[b]),
             .playing_early (playing_early[b]),
             .band_sample   (band_sample[32*b +: 32]),
@@ -76,6 +78,7 @@ module dmx_buffer_bank (
         .reset_div4    (reset_div4),
         .start_idle    (start_idle),
         .start_ready   (start_ready),
+        .ring_full     (ring_full),
         .playing_early (playing_early),
         .start         (start),
         .tx_active     (tx_active)

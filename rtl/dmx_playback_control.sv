@@ -7,6 +7,7 @@ module dmx_playback_control (
     input  logic       reset_div4,
     input  logic [3:0] start_idle,
     input  logic [3:0] start_ready,
+    input  logic [3:0] ring_full,
     input  logic [3:0] playing_early,
     output logic [3:0] start,
     output logic       tx_active
@@ -17,10 +18,12 @@ module dmx_playback_control (
 
     // Start check
     // An enabled band that is not playing holds back every start until it has
-    // a ready symbol itself, so bands enabled together start in one cycle.
+    // a ready symbol itself, so bands enabled together start in one cycle. A
+    // band whose ring is full starts alone, since it can take no symbol that
+    // would let the others start.
     assign holding   = start_idle & ~start_ready;
     assign all_ready = (holding == 4'd0);
-    assign start     = start_ready & {4{all_ready}};
+    assign start     = start_ready & ({4{all_ready}} | ring_full);
 
     // Output activity
     always_ff @(posedge clk_div4) begin

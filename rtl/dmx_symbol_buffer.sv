@@ -28,6 +28,7 @@ module dmx_symbol_buffer #(
 
     output logic        start_idle,
     output logic        start_ready,
+    output logic        ring_full,
     input  logic        start,
     output logic        playing_early,
 
@@ -312,6 +313,11 @@ module dmx_symbol_buffer #(
     assign start_idle    = band_enable & ~active & ~draining;
     assign start_waiting = running & start_idle;
     assign start_ready   = start_waiting & next_ready;
+
+    // The cursor slot is closed only when all four slots are, so the band can
+    // take no further symbol. It then starts without the other bands, or its
+    // held request would stop the mapper before their first symbols.
+    assign ring_full = slot_used[cursor] & slot_closed[cursor];
 
     assign take = next_ready & ((start_ready & start)
                               | (active & band_enable & ~stop_request & (symbol_end | ~in_symbol)));
