@@ -495,7 +495,10 @@ cycles after the release of ``rst_core_n`` has passed its three-flop
 synchronizer, and is seen on ``hclk`` two or three cycles later. STATUS.core_reset
 then reads 0, a copy of the registers starts by itself, and core-side accesses
 are served, after that copy. Every core-side counter reads 0 after the core
-reset.
+reset. The band enables on the core side are 0 until that copy arrives, so
+payload sent earlier is dropped whole and counted in DROPS. A source that
+must lose no symbol waits for STATUS.copy_pending to read 0 before its first
+word.
 
 ``rst_core_n`` must be low for at least 4 ``clk_core`` cycles, and also for 3
 ``hclk`` cycles if an AHB access may be in flight. ``hresetn`` must be low for
