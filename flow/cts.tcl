@@ -80,8 +80,11 @@ clock_tree_synthesis \
 # chosen so that the pins arrive at the middle of the registers that they
 # exchange data with, at SS and at FF. A fixed feed two levels above the
 # nearest register leaf moved the worst crossing by 12 ps between layouts.
+# Feeds are sought up to 250 um away, because the macros in the die's
+# corners lie 240 um from the tree nets whose arrival suits them, and with
+# 200 um one corner group had only the root and a late net to choose from.
 set channel_reach  15.0
-set feed_reach     200.0
+set feed_reach     250.0
 set feed_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 

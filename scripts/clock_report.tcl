@@ -10,6 +10,7 @@
 set insertion_target [dict create clk_core 350.0 clk_div2 420.0 clk_div4 420.0]
 set skew_limit      80.0
 set mismatch_limit  50.0
+set slew_limit      60.0
 set related_clocks  {clk_core clk_div2 clk_div4}
 set clocks          {clk_core clk_div2 clk_div4 hclk}
 
@@ -115,6 +116,36 @@ foreach clock $clocks {
     puts [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f %9s  %s" $clock [llength $pins] \
         $earliest $latest [expr {$sum / [llength $pins]}] $skew $target $result]
 }
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# Sign-off holds the clock slew at the register clock pins at TT. The same
+# limit is held here at SS and FF. Macro clock pins are left out, as there.
+set worst_slew 0.0
+set worst_slew_pin ""
+set slew_pins 0
+foreach clock $clocks {
+    foreach pin $pins_of($clock) {
+        set cell [get_cells [file dirname [get_full_name $pin]]]
+        if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]]} continue
+        set slew [get_property $pin slew_max]
+        incr slew_pins
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_slew_pin [get_full_name $pin]
+        }
+    }
+}
+set result pass
+if {$worst_slew > $slew_limit} {
+    set result FAIL
+    incr misses
+}
+puts ""
+puts [format "clock slew: worst %.1f ps of %d register clock pins, limit %.0f ps, %s" $worst_slew $slew_pins $slew_limit $result]
+puts "    worst: $worst_slew_pin"
 
 # ============================================================================
 # Crossings
