@@ -15,6 +15,9 @@ FUNC_SDC   := constraints/marietta_dmx.func.sdc
 SHIFT_SDC  := constraints/marietta_dmx.shift.sdc
 SIGNOFF    ?= signoff/marietta_dmx.toml
 
+# The die, rows, macro places and power grid stay those of release 1.1.
+FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
+
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
                      flow/power_grid.tcl flow/pins.tcl flow/clock_cells.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
@@ -112,6 +115,7 @@ $(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/marietta_dmx.def --flow flow
+	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(PLACE_DIR)/marietta_dmx.def
 
 early: place
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
@@ -172,9 +176,6 @@ lef-reference:
 	  echo "# obstructions and tool line."; \
 	  grep -v '^# generated-by' $(REFERENCE_SOURCE) | awk '/^  OBS/{skip=1} skip&&/^  END/{skip=0; next} !skip'; \
 	} > $(LEF_REFERENCE)
-
-# The die, rows, macro places and power grid stay those of release 1.1.
-FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
 
 frame-compare: finish
 	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(FINAL_DIR)/marietta_dmx.def
