@@ -188,8 +188,11 @@ Divided root to divided leaves       240          common target 340 ps
 Spread of the leaves in each domain  +/- 25       within the 80 ps skew
 ===================================  ===========  ===========================
 
-A common target of 340 ps leaves 10 ps of the core budget and 80 ps of the
-divided budget unused. The mismatch between two crossing flops is at most
+The core multiplexer is the SLVT version of the RTL's AO22x2, placed by the
+flow, because the RVT gate alone took the whole 60 ps of its segment at SS
+and left the core clock 6 ps over its target in the first layout of release
+1.2. A common target of 340 ps leaves 10 ps of the core budget and 80 ps of
+the divided budget unused. The mismatch between two crossing flops is at most
 the sum of their spreads, 50 ps, at the same corner. The project aims at 40 ps
 on the final layout, and the flow stops ahead of routing at 45 ps on
 estimated wires, since routing moved arrivals by a few picoseconds.
@@ -202,7 +205,9 @@ well ahead of their flops, so the macro clock pins are taken off before
 the tree is built. Afterwards each group of pins of one clock within 15 um
 of each other (the macros of one channel) gets a branch of two buffers: a
 BUFx16f beside the driver of a tree net, which drives the channel wire,
-and a buffer at the pins. The registers that launch into a group's macros
+and a buffer at the pins. Tree nets whose driver lies within 250 um of the
+pins are candidates, since the corner groups lie that far from the nets of
+the right arrival. The registers that launch into a group's macros
 or capture from them are its partners, found through the fan-in of the
 macro inputs and the fan-out of its outputs, port by port for the register
 files. The branch aims at the middle of the partners' clock arrivals.
