@@ -47,6 +47,16 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
+# Lock-up latches
+# ============================================================================
+
+# Where a chain passes from one clock tree to another, a latch on the
+# launching tree opens on the falling edge and the next flop takes the bit
+# on the rising edge. No time is borrowed through a latch, so the link into
+# it is held to the falling edge and the link out of it starts there.
+set_max_time_borrow 0.0 [get_cells -quiet scan_lockup_*]
+
+# ============================================================================
 # Drivers and loads
 # ============================================================================
 

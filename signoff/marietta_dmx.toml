@@ -66,6 +66,11 @@ to_ns    = "workload_end_ns"
 # ---------------------------------------------------------------- structure
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one where a chain passes from one clock tree to another, transparent while the launching clock is low"
+
+[[allow]]
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "AHB-Lite's SEQ and NONSEQ are served alike, so only HTRANS[1] tells a transfer from IDLE or BUSY"
