@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE      = 0.05
 CLOCK_PIN_TOLERANCE   = 1.0
 CHAIN_COUNT           = 8
+CHAIN_BALANCE         = 0.01
 TOP_SIGNAL_LAYER      = 7
 
 CLOCK_ROOTS = {
@@ -24,6 +25,8 @@ CLOCK_ROOTS = {
 }
 OUTPUT_PINS     = {"Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L"}
 FIRST_STAGE     = re.compile(r"_sync\.first_stage")
+LATCH_MASTER    = re.compile(r"^D[HL]Lx\d")
+SPARE_PREFIX    = "spare_"
 PIN_SIDES = [
     (re.compile(r"^dac_"), "east"),
     (re.compile(r"^pl_"), "west"),
@@ -263,83 +266,159 @@ def check_layers(report, design, settings):
     report.check(within and pins_within, f"signal routing on {low} to {high}, signal pins at or below M{TOP_SIGNAL_LAYER}")
 
 
-def check_chains(report, design):
-    components = design["components"]
-    driver_of, loads_of = {}, defaultdict(list)
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            if instance == "PIN":
-                continue
-            if pin in OUTPUT_PINS:
-                driver_of[net] = (instance, pin)
-            loads_of[net].append((instance, pin))
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
-    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+class Netlist:
+    """Drivers, loads and pin nets of a DEF, and the clock domain of a net."""
 
-    def domain(net):
+    def __init__(self, design):
+        self.components = design["components"]
+        self.driver_of, self.loads_of, self.net_of = {}, defaultdict(list), {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    continue
+                if pin in OUTPUT_PINS:
+                    self.driver_of[net] = (instance, pin)
+                self.loads_of[net].append((instance, pin))
+                self.net_of[(instance, pin)] = net
+        self.port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    def master(self, instance):
+        return self.components[instance][0]
+
+    def domain(self, net):
         for _ in range(64):
-            if net not in driver_of:
+            if net not in self.driver_of:
                 return None
-            instance, _ = driver_of[net]
+            instance, _ = self.driver_of[net]
             for prefix, clock in CLOCK_ROOTS.items():
                 if instance.startswith(prefix):
                     return clock
-            master = components[instance][0]
-            net = net_of.get((instance, "CLK" if master.startswith("ICG") else "A"))
+            net = self.net_of.get((instance, "CLK" if self.master(instance).startswith("ICG") else "A"))
         return None
+
+    def clock_domain(self, instance):
+        return self.domain(self.net_of.get((instance, "CLK")))
 
     # Repair may have put buffers between two flops of a chain, so each
     # step follows buffers and inverters to the pins that they reach.
-    def reached(net, wanted):
+    def reached(self, net, wanted):
         found, pending, visited = [], [net], set()
         while pending:
             net = pending.pop()
             if net is None or net in visited:
                 continue
             visited.add(net)
-            for instance, pin in loads_of.get(net, []):
-                master = components[instance][0]
+            for instance, pin in self.loads_of.get(net, []):
                 if wanted(instance, pin):
                     found.append(instance)
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                    pending.append(net_of.get((instance, "Y")))
+                elif pin == "A" and self.master(instance).startswith(("BUF", "INV", "HB")):
+                    pending.append(self.net_of.get((instance, "Y")))
         return found
 
-    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
-    port_driver = {driver_of[net][0]: name for name, net in port_net.items() if net in driver_of}
-    seen = set()
+
+def scan_cells(netlist):
+    """Scan flops and lock-up latches, spare cells aside."""
+    flops, latches = set(), set()
+    for name, (master, *_) in netlist.components.items():
+        if name.startswith(SPARE_PREFIX):
+            continue
+        if master.startswith("SDFH"):
+            flops.add(name)
+        elif LATCH_MASTER.match(master):
+            latches.add(name)
+    return flops, latches
+
+
+def trace_chain(netlist, index, flops, latches, taken):
+    """Steps of one chain from scan_in[index], each a scan flop or a latch,
+    and whether the last step reaches scan_out[index]."""
+    def following_step(instance, pin):
+        return (pin == "SI" and instance in flops) or (pin == "D" and instance in latches)
+
+    port_driver = {netlist.driver_of[net][0]: name for name, net in netlist.port_net.items()
+                   if net in netlist.driver_of}
+    net = netlist.port_net.get(f"scan_in[{index}]")
+    steps = []
+    while net is not None:
+        following = netlist.reached(net, following_step)
+        if len(following) != 1 or following[0] in taken:
+            break
+        step = following[0]
+        steps.append(step)
+        taken.add(step)
+        net = netlist.net_of.get((step, "QN" if step in flops else "Q"))
+    ends = netlist.reached(net, lambda instance, pin: port_driver.get(instance) == f"scan_out[{index}]")
+    return steps, bool(ends)
+
+
+def check_chains(report, design):
+    netlist = Netlist(design)
+    flops, latches = scan_cells(netlist)
+    scan_inputs = [name for name in netlist.port_net if re.fullmatch(r"scan_in\[\d+\]", name)]
+    report.check(len(scan_inputs) == CHAIN_COUNT, f"{len(scan_inputs)} scan inputs for {CHAIN_COUNT} chains")
+
+    taken, lengths, changes, misplaced = set(), [], 0, []
     for index in range(CHAIN_COUNT):
-        net = port_net.get(f"scan_in[{index}]")
-        chain = []
-        while True:
-            following = reached(net, lambda instance, pin: pin == "SI")
-            if len(following) != 1 or following[0] in seen:
-                break
-            chain.append(following[0])
-            seen.add(following[0])
-            net = net_of.get((following[0], "QN"))
-        ends = reached(net, lambda instance, pin: port_driver.get(instance) == f"scan_out[{index}]")
-        reaches = bool(ends)
-        domains = {domain(net_of.get((flop, "CLK"))) for flop in chain}
+        steps, reaches = trace_chain(netlist, index, flops, latches, taken)
+        chain = [step for step in steps if step in flops]
+        lengths.append(len(chain))
+
+        # Runs of one clock tree, and the latches met between two flops
+        runs, between, previous = [], [], None
+        for step in steps:
+            if step in latches:
+                between.append(step)
+                continue
+            domain = netlist.clock_domain(step)
+            if previous is None:
+                misplaced += [f"{latch} ahead of chain {index}" for latch in between]
+            elif domain == netlist.clock_domain(previous):
+                misplaced += [f"{latch} inside {domain}" for latch in between]
+            else:
+                changes += 1
+                launching = netlist.clock_domain(previous)
+                if len(between) != 1:
+                    misplaced.append(f"{len(between)} latches from {previous} to {step}")
+                elif netlist.clock_domain(between[0]) != launching:
+                    misplaced.append(f"{between[0]} on {netlist.clock_domain(between[0])}, launched by {launching}")
+                if between and FIRST_STAGE.search(previous):
+                    misplaced.append(f"{between[0]} fed by the first stage {previous}")
+            if runs and runs[-1][0] == domain:
+                runs[-1][1] += 1
+            else:
+                runs.append([domain, 1])
+            between, previous = [], step
+        misplaced += [f"{latch} after the last flop of chain {index}" for latch in between]
+
         last_first_stage = bool(chain) and bool(FIRST_STAGE.search(chain[-1]))
-        report.check(chain and reaches and len(domains) == 1 and None not in domains and not last_first_stage,
-                     f"chain {index}: {len(chain)} flops on {', '.join(sorted(map(str, domains)))}, "
+        known = all(domain is not None for domain, _ in runs)
+        described = " > ".join(f"{domain} {count}" for domain, count in runs) or "no flop"
+        report.check(chain and reaches and known and not last_first_stage,
+                     f"chain {index}: {len(chain)} flops, {described}, "
                      f"scan_out reached {reaches}, ends on a first stage {last_first_stage}")
-    report.check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+
+    chained = taken & flops
+    mean = len(flops) / CHAIN_COUNT
+    longest = max(lengths)
+    report.check(longest <= mean * (1 + CHAIN_BALANCE),
+                 f"longest chain {longest} flops, mean {mean:.1f}, limit {mean * (1 + CHAIN_BALANCE):.1f}")
+    stray = sorted(latches - taken)
+    misplaced += [f"{latch} on no chain" for latch in stray]
+    report.check(not misplaced,
+                 f"{len(latches)} lock-up latches for {changes} changes of clock tree"
+                 f" ({', '.join(misplaced[:4]) or 'one at each, launching tree'})")
+    report.check(chained == flops, f"{len(chained)} of {len(flops)} scan flops on a chain")
 
     enable_loads = 0
-    pending = [port_net["scan_en"]]
+    pending = [netlist.port_net["scan_en"]]
     while pending:
         net = pending.pop()
-        for instance, pin in loads_of.get(net, []):
+        for instance, pin in netlist.loads_of.get(net, []):
             if pin == "SE":
                 enable_loads += 1
-            elif components[instance][0].startswith(("BUF", "INV")) and pin == "A":
-                pending.append(net_of.get((instance, "Y")))
-    report.check(enable_loads >= len(scan_flops), f"scan_en reaches {enable_loads} SE pins")
+            elif netlist.master(instance).startswith(("BUF", "INV")) and pin == "A":
+                pending.append(netlist.net_of.get((instance, "Y")))
+    report.check(enable_loads >= len(flops), f"scan_en reaches {enable_loads} SE pins")
 
 
 # ============================================================================

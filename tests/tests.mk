@@ -16,7 +16,7 @@ export SIM_THREADS = $(THREADS)
 export SIMULATE_NETLIST
 export SIMULATE_START
 
-.PHONY: gate-workload start-states
+.PHONY: gate-workload start-states chain-faults
 
 # ============================================================================
 # Netlists from X
@@ -39,3 +39,12 @@ gate-workload:
 # seed, in Verilator and in the simulator.
 start-states:
 	START_SEEDS="$(START_SEEDS)" tests/start_state/run.sh $(SIM_DIR)/start_state
+
+# ============================================================================
+# Chain check on damaged layouts
+# ============================================================================
+
+# The floorplan check runs on the placed DEF and on damaged copies of it in
+# the build folder. The first must pass and every copy must fail.
+chain-faults:
+	$(PYTHON) tests/chain_check/faults.py --def $(PLACE_DIR)/marietta_dmx.def --work $(BUILD)/chain_faults

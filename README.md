@@ -108,6 +108,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps), SLVT share, utilization, scan shift, reset and workload simulations from X |
 | `make handoff`, `make handoff-check` | the hand-off views of 1.0 in `build/handoff` and their checks in fresh timer sessions; the model check misses on one port check, listed in `signoff/pending` ([runs/handoff_models.rst](runs/handoff_models.rst)) |
 | `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst`, functional and scan shift modes; `PATH_RECORD=FILE` writes a check elsewhere |
+| `make chain-faults` | the floorplan check on the placed DEF and on damaged copies of its scan chains (a latch taken out or on the wrong clock, two chains crossed, a chain ending on a synchronizer first stage), each of which must fail |
 | `make start-states` | every bench run from all-ones and random register start values |
 | `make signoff` | from a clean checkout, the 1.0 layout to GDS and the 1.1 ECO on it, the views of both, the whole sign-off of each configuration one after the other, then the own checks of both, the model checks (a miss passes only while `signoff/pending` lists it) and the LEF comparison |
 | `make release` | the same with sign-off's release bars |
