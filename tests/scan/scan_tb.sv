@@ -86,7 +86,8 @@ module scan_tb;
     // ========================================================================
 
     // Bit k enters before rising edge k and leaves a chain of length L
-    // before edge k + L, inverted once for each inverting stage.
+    // before edge k + L, inverted once for each inverting stage. A lock-up
+    // latch opens on the falling edge, so it adds no shift.
     initial begin
         errors  = 0;
         checked = 0;
@@ -113,8 +114,9 @@ module scan_tb;
         end
 
         for (chain = 0; chain < CHAINS; chain = chain + 1)
-            $display("scan: chain %0d, %0d flops, %0d bits compared",
-                     chain, CHAIN_LENGTHS[32 * chain +: 32], SHIFTS - CHAIN_LENGTHS[32 * chain +: 32]);
+            $display("scan: chain %0d, %0d flops, %0d lock-up latches, %0d bits compared",
+                     chain, CHAIN_LENGTHS[32 * chain +: 32], CHAIN_LATCHES[32 * chain +: 32],
+                     SHIFTS - CHAIN_LENGTHS[32 * chain +: 32]);
         if (errors == 0 && checked > 0) begin
             $display("scan: PASS, %0d bits compared", checked);
             $finish;
