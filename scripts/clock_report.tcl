@@ -165,10 +165,10 @@ foreach launch $related_clocks {
                         [dict get $arrival_of $launch $start] $end $capture_arrival]
                 }
             }
-            # A scan input is timed against the core clock at its port,
-            # which launches from no register.
+            # A scan input is timed against the core clock at its port, or
+            # from a lock-up latch, and launches from no register.
             if {!$launches} {
-                set from_port 0
+                set from_port [expr {[get_property $data_pin lib_pin_name] eq "SI"}]
                 foreach pin [get_fanin -to $data_pin -flat -startpoints_only] {
                     if {[string first / [get_full_name $pin]] < 0} { set from_port 1 }
                 }

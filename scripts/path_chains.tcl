@@ -28,6 +28,13 @@ foreach pin $scan_pins {
     dict set scan_flops $instance [lsort [dict get $clock_of $instance]]
 }
 
+# Lock-up latches, the only level-sensitive registers
+set lockup_latches {}
+foreach cell [all_registers -cells -level_sensitive] {
+    dict set lockup_latches [get_full_name $cell] 1
+}
+set latch_pins [get_pins -quiet -of_objects [all_registers -cells -level_sensitive] -filter "lib_pin_name == D"]
+
 # The branch of a clock pin is the first cell upstream of it that is neither
 # a buffer nor an inverter, so a clock gate or a clock multiplexer.
 proc branch_of {pin} {
@@ -64,6 +71,7 @@ if {[dict size $branch] != [dict size $scan_flops]} { fail "a scan flop has no e
 proc end_kind {instance} {
     if {$instance eq ""} { return port }
     if {[dict exists $::scan_flops $instance]} { return flop }
+    if {[dict exists $::lockup_latches $instance]} { return latch }
     return other
 }
 
@@ -98,8 +106,8 @@ proc link_classes {start_instance end_instance} {
 # Chain links
 # ============================================================================
 
-# A link is the worst path into one scan data pin or one scan output. Each
-# query's worst paths are read before the next query.
+# A link is the worst path into one scan data pin, one latch data pin or one
+# scan output. Each query's worst paths are read before the next query.
 set links {}
 set link_count {}
 foreach class $classes {
@@ -148,6 +156,7 @@ set scan_outputs [get_ports -quiet {scan_out[*]}]
 if {![llength $scan_outputs]} { fail "the design has no scan_out port" }
 set output_names [lmap port $scan_outputs { get_full_name $port }]
 read_links $scan_pins
+if {[llength $latch_pins]} { read_links $latch_pins }
 read_links $scan_outputs
 
 foreach class $classes {
@@ -177,8 +186,8 @@ dict for {description found} $outside {
 # ============================================================================
 
 # The links are followed from each scan input, through any element that is
-# no scan flop. Every scan flop must be reached exactly once, and every chain
-# must end on a scan output.
+# no scan flop. Every scan flop and lock-up latch must be reached exactly
+# once, and every chain must end on a scan output.
 set next {}
 set inputs {}
 foreach link $links {
@@ -210,6 +219,9 @@ foreach input [lsort -dictionary $inputs] {
     }
     emit chain $input $node $flops [join $chain_clocks " "]
     incr chained $flops
+}
+foreach latch [dict keys $lockup_latches] {
+    if {![dict exists $seen $latch]} { fail "lock-up latch $latch is on no chain" }
 }
 if {$chained != [dict size $scan_flops]} {
     fail "[expr {[dict size $scan_flops] - $chained}] of [dict size $scan_flops] scan flops are on no chain"

@@ -392,8 +392,9 @@ out += wrap(
 out += wrap(
     "The clock group takes every path launched and captured by its clock, ports included, "
     "without the recovery and removal checks of the reset synchronizer. A chain link is the "
-    "worst path into the scan input of one scan flop or into one scan output port. Links are "
-    "classed by their ends (a port or a scan flop), by the functional clocks of their two flops, "
+    "worst path into the scan input of one scan flop, into the data input of one lock-up latch "
+    "or into one scan output port. Links are classed by their ends (a port, a scan flop or a "
+    "lock-up latch), by the functional clocks of their two flops, "
     "which the functional session of the same corner gives, and by their clock branches. The "
     "branch of a flop is the first cell upstream of its clock pin that is neither a buffer nor an "
     "inverter, so a clock gate or a clock multiplexer. The classes and the links each takes are "

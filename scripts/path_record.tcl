@@ -66,7 +66,7 @@ proc path_class {key label launch capture args} {
     lappend ::classes $class
 }
 
-# chain_class KEY LABEL -from port|flop -to port|flop ?-clock same|different?
+# chain_class KEY LABEL -from port|flop|latch -to port|flop|latch ?-clock same|different?
 #             ?-branch same|different?
 proc chain_class {key label args} {
     set class [dict create key $key label $label from "" to "" clock "" branch ""]
@@ -74,7 +74,7 @@ proc chain_class {key label args} {
     foreach {option value} $args {
         switch -- $option {
             -from - -to {
-                if {$value ni {port flop}} { fail "class $key: $option takes port or flop" }
+                if {$value ni {port flop latch}} { fail "class $key: $option takes port, flop or latch" }
             }
             -clock - -branch {
                 if {$value ni {same different}} { fail "class $key: $option takes same or different" }
