@@ -43,3 +43,9 @@ path_class config_image   "Configuration image into clk_core" clk_div4 clk_core 
 path_class reset_release  "Reset release from the core clock" \
     clk_core {clk_div2 clk_div4 hclk} -start u_reset_control.*
 path_class divider_phase  "Divider phase into clk_div2" clk_core clk_div2 -start u_clock_gen.*
+
+# A lock-up latch of the scan chains passes a bit from one core tree to a
+# scan input on another. The scan input is deselected while scan_en is low,
+# so the link carries no functional data.
+path_class scan_lockup    "Lock-up latch into a scan input" \
+    {clk_core clk_div2 clk_div4} {clk_core clk_div2 clk_div4} -start scan_lockup_*
