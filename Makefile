@@ -17,7 +17,7 @@ SIGNOFF    ?= signoff/marietta_dmx.toml
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
                      flow/power_grid.tcl flow/pins.tcl flow/clock_cells.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl
 
 SYNTH_DIR     := $(BUILD)/synth
 UNITS_DIR     := $(BUILD)/synth_units
@@ -103,7 +103,7 @@ $(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
 	DMX_INPUT=$(FLOORPLAN_DIR) DMX_SDC=$(FUNC_SDC) DMX_OUTPUT=$(PLACE_DIR) DMX_REPORTS=$(PLACE_DIR) \
 	PLACE_DENSITY=$(PLACE_DENSITY) DMX_THREADS=$(THREADS) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(scan|check):' $(PLACE_DIR)/place.log
+	@grep -E '^(scan|spares|check):' $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/clock_slack.rpt
 
 # ============================================================================

@@ -36,6 +36,7 @@ source [file dirname [info script]]/scan_stitch.tcl
 # ============================================================================
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+source [file dirname [info script]]/spares.tcl
 
 # Global placement stops at 10% overflow, which leaves cells over macros
 # and halos. They are put on rows here, so the checks below see legal places.
