@@ -189,6 +189,31 @@ global_connect
 puts "cts: $index macro clock branches"
 
 # ============================================================================
+# Spare flops
+# ============================================================================
+
+# Each spare flop must hang below the root net that it was given at
+# placement, through clock buffers only. It is held only now, because a held
+# flop stops the tree builder.
+set spare_flops 0
+set spare_lost {}
+foreach inst [$block getInsts] {
+    set root [odb::dbStringProperty_find $inst spare_root]
+    if {$root eq "NULL"} continue
+    incr spare_flops
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && [$net getName] ne [$root getValue] && $depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [$net getName] ne [$root getValue]} { lappend spare_lost [$inst getName] }
+    $inst setDoNotTouch 1
+}
+puts "cts: [expr {$spare_flops - [llength $spare_lost]}] of $spare_flops spare flops on their trees, held"
+if {[llength $spare_lost]} { error "cts: spare flops off their trees: [lrange $spare_lost 0 9]" }
+
+# ============================================================================
 # Constraints with propagated clocks
 # ============================================================================
 
