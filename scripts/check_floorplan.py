@@ -24,6 +24,9 @@ CLOCK_ROOTS = {
 }
 OUTPUT_PINS     = {"Y", "GCLK", "QN", "Q", "CON", "SN", "H", "L"}
 FIRST_STAGE     = re.compile(r"_sync\.first_stage")
+SPARE_SHARE     = (0.01, 0.02)
+SPARE_CLOCKS    = ("clk_core", "clk_div2", "clk_div4")
+CONTROL_REACH   = 15.0
 PIN_SIDES = [
     (re.compile(r"^dac_"), "east"),
     (re.compile(r"^pl_"), "west"),
@@ -54,6 +57,60 @@ def read_lef_sizes(paths):
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return sizes, blocks
+
+
+def read_lef_pins(paths):
+    directions, name, pin = defaultdict(dict), None, None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name, pin = words[1], None
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    directions[name][pin] = words[1]
+                elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    directions[name].pop(pin, None)
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return directions
+
+
+def read_spare_plan(flow):
+    plan = {"kinds": {}, "areas": {}}
+    with open(os.path.join(flow, "spares.tcl")) as script:
+        block = None
+        for line in script:
+            if re.match(r"set spare_kinds \{", line):
+                block = "kinds"
+            elif re.match(r"set spare_control_areas \{", line):
+                block = "areas"
+            elif block and line.strip() == "}":
+                block = None
+            elif block == "kinds":
+                kind, master, count = line.split()
+                plan["kinds"][kind] = (master, int(count))
+            elif block == "areas":
+                match = re.match(r"\s*(\w+)\s+\{(.+)\}\s*$", line)
+                plan["areas"][match.group(1)] = re.compile(match.group(2))
+            match = re.match(r"set spare_tie\s+(\S+)", line)
+            if match:
+                plan["tie"] = match.group(1)
+    return plan
+
+
+def read_spare_listing(path):
+    listing = {}
+    with open(path) as table:
+        header = table.readline().split()
+        for line in table:
+            entry = dict(zip(header, line.split()))
+            listing[entry["name"]] = entry
+    return listing
 
 
 def read_def(path):
@@ -342,6 +399,181 @@ def check_chains(report, design):
     report.check(enable_loads >= len(scan_flops), f"scan_en reaches {enable_loads} SE pins")
 
 
+def covered_area(region, boxes):
+    clipped = [(max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3]))
+               for box in boxes]
+    clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+    xs = sorted({region[0], region[2], *(box[0] for box in clipped), *(box[2] for box in clipped)})
+    ys = sorted({region[1], region[3], *(box[1] for box in clipped), *(box[3] for box in clipped)})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+            if any(box[0] < middle[0] < box[2] and box[1] < middle[1] < box[3] for box in clipped):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def check_spares(report, design, sizes, pins, settings, plan, listing, core, macros):
+    components, dbu = design["components"], design["dbu"]
+    placed = {name for name in components if name.startswith("spare_")}
+    wrong_master = [name for name, entry in listing.items()
+                    if name in components and components[name][0] != entry["master"]]
+    report.check(placed == set(listing) and not wrong_master,
+                 f"{len(listing)} spare cells listed, {len(placed)} placed, "
+                 f"{len(set(listing) - placed)} missing, {len(placed - set(listing))} unlisted, {len(wrong_master)} resized")
+
+    # Count against the function's cells
+    spares = [name for name, entry in listing.items() if entry["kind"] != "tie"]
+    function = [name for name, (master, *_) in components.items()
+                if not name.startswith("spare_") and master in sizes
+                and not master.startswith(("TAPCELL", "FILLER")) and name not in macros]
+    share = len(spares) / len(function)
+    report.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{len(spares)} spare cells beside {len(function)} function cells, {share:.2%}, "
+                 f"plan {SPARE_SHARE[0]:.0%} to {SPARE_SHARE[1]:.0%}")
+
+    clusters = defaultdict(list)
+    for name, entry in listing.items():
+        if name in components:
+            clusters[entry["cluster"]].append(name)
+
+    # Mix of each cluster
+    wanted = {kind: count for kind, (master, count) in plan["kinds"].items()}
+    wanted["tie"] = 1
+    short = []
+    for cluster, names in clusters.items():
+        have = defaultdict(int)
+        for name in names:
+            entry = listing[name]
+            expected = plan["tie"] if entry["kind"] == "tie" else plan["kinds"].get(entry["kind"], ("",))[0]
+            if entry["master"] == expected:
+                have[entry["kind"]] += 1
+        if dict(have) != wanted:
+            short.append(cluster)
+    report.check(clusters and not short, f"{len(clusters)} clusters, each with the planned mix "
+                 f"({', '.join(sorted(short)[:5]) or 'none'} short)")
+
+    # Inputs on the cluster's tie, outputs unloaded, gates and ties held
+    # A routed DEF's wire points parse like pins, so only cells and ports count.
+    connections = {net: [end for end in ends if end[0] in components or end[0] == "PIN"]
+                   for net, ends in design["nets"].items()}
+    net_of = {}
+    for net, ends in connections.items():
+        for end in ends:
+            net_of[end] = net
+    untied, loaded, loose, unheld = [], [], [], []
+    for cluster, names in clusters.items():
+        ties = [name for name in names if listing[name]["kind"] == "tie"]
+        tie_net = net_of.get((ties[0], "L")) if ties else None
+        for name in names:
+            master = components[name][0]
+            if listing[name]["kind"] != "flop" and listing[name]["held"] != "1":
+                unheld.append(name)
+            for pin, direction in pins.get(master, {}).items():
+                net = net_of.get((name, pin))
+                if direction == "INPUT" and pin != "CLK" and (tie_net is None or net != tie_net):
+                    untied.append(f"{name}/{pin}")
+                if direction == "OUTPUT" and net is not None and net != tie_net and len(connections[net]) > 1:
+                    loaded.append(f"{name}/{pin}")
+        if tie_net is not None:
+            loose += [f"{instance}/{pin}" for instance, pin in connections[tie_net]
+                      if instance not in names]
+    report.check(not untied and not loose, f"spare inputs on their cluster's tie cell "
+                 f"({len(untied)} untied, {len(loose)} other pins on tie nets: {', '.join((untied + loose)[:3])})")
+    report.check(not loaded, f"spare outputs drive nothing ({len(loaded)} loaded: {', '.join(loaded[:3])})")
+    report.check(not unheld, f"spare gates and ties held from resizing and removal ({len(unheld)} free)")
+
+    # Flops below the roots of the related clocks
+    driver_of = {}
+    for net, ends in connections.items():
+        for instance, pin in ends:
+            if instance != "PIN" and pin in OUTPUT_PINS:
+                driver_of[net] = instance
+
+    def clock_of(net):
+        for _ in range(32):
+            instance = driver_of.get(net)
+            if instance is None:
+                return None
+            for prefix, clock in CLOCK_ROOTS.items():
+                if instance.startswith(prefix):
+                    return clock
+            if not components[instance][0].startswith("BUF"):
+                return None
+            net = net_of.get((instance, "A"))
+        return None
+
+    flops = [name for name in placed & set(listing) if listing[name]["kind"] == "flop"]
+    clocked = defaultdict(int)
+    misclocked = []
+    for name in flops:
+        clock = clock_of(net_of.get((name, "CLK")))
+        if clock in SPARE_CLOCKS and clock == listing[name]["clock"]:
+            clocked[clock] += 1
+        else:
+            misclocked.append(name)
+    report.check(flops and not misclocked and set(clocked) == set(SPARE_CLOCKS),
+                 f"spare flops on the related trees ({', '.join(f'{clock} {clocked[clock]}' for clock in SPARE_CLOCKS)}, "
+                 f"{len(misclocked)} elsewhere)")
+
+    # One cluster in every open region of the grid
+    def centre(names):
+        points = []
+        for name in names:
+            master, _, location, _ = components[name]
+            if location is None:
+                continue
+            width, height = sizes[master]
+            points.append((location[0] / dbu + width / 2, location[1] / dbu + height / 2))
+        if not points:
+            return None
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    centres = {cluster: centre(names) for cluster, names in clusters.items()}
+    halo = settings["halo"]
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros.values()]
+    columns, rows = int(settings["spare_grid_columns"]), int(settings["spare_grid_rows"])
+    width, height = (core[2] - core[0]) / columns, (core[3] - core[1]) / rows
+    empty, opened = [], 0
+    for column in range(columns):
+        for row in range(rows):
+            region = (core[0] + column * width, core[1] + row * height,
+                      core[0] + (column + 1) * width, core[1] + (row + 1) * height)
+            open_share = 1.0 - covered_area(region, keepouts) / (width * height)
+            if open_share < settings["spare_open_share"]:
+                continue
+            opened += 1
+            if not any(point and region[0] <= point[0] < region[2] and region[1] <= point[1] < region[3]
+                       for point in centres.values()):
+                empty.append(f"{column},{row}")
+    report.check(opened and not empty, f"a cluster in each of {opened} regions of a {columns} x {rows} grid that are "
+                 f"at least {settings['spare_open_share']:.0%} free of macros ({', '.join(empty[:5]) or 'none'} empty)")
+
+    # A cluster of its own beside each control area
+    registers = defaultdict(list)
+    for name, (master, _, location, _) in components.items():
+        if location is None or not master.startswith(("DFF", "SDF")) or name.startswith("spare_"):
+            continue
+        plain = name.replace("\\", "")
+        for area, pattern in plan["areas"].items():
+            if pattern.search(plain):
+                registers[area].append((location[0] / dbu, location[1] / dbu))
+    far = []
+    for area in plan["areas"]:
+        points = registers.get(area)
+        point = centres.get(area)
+        if not points or point is None:
+            far.append(f"{area} missing")
+            continue
+        middle = (sorted(x for x, _ in points)[len(points) // 2], sorted(y for _, y in points)[len(points) // 2])
+        distance = abs(point[0] - middle[0]) + abs(point[1] - middle[1])
+        if distance > CONTROL_REACH:
+            far.append(f"{area} {distance:.1f} um")
+    report.check(not far, f"a cluster within {CONTROL_REACH} um of the registers' median in each of "
+                 f"{len(plan['areas'])} control areas ({', '.join(far[:5]) or 'all'})")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -351,6 +583,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--spares", help="spare listing of the placement, by default spares.rpt beside the DEF")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -371,6 +604,14 @@ def main():
     check_pins(report, design, core, macros)
     check_layers(report, design, settings)
     check_chains(report, design)
+
+    spare_listing = arguments.spares or os.path.join(os.path.dirname(arguments.def_path), "spares.rpt")
+    missing = [name for name in ("spare_grid_columns", "spare_grid_rows", "spare_open_share") if name not in settings]
+    if missing or not os.path.isfile(spare_listing):
+        report.check(False, f"spare plan or listing missing ({', '.join(missing) or spare_listing})")
+    else:
+        check_spares(report, design, sizes, read_lef_pins(lefs), settings, read_spare_plan(arguments.flow),
+                     read_spare_listing(spare_listing), core, macros)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 
