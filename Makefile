@@ -19,7 +19,7 @@ SIGNOFF    ?= signoff/marietta_dmx.toml
 FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
-                     flow/power_grid.tcl flow/pins.tcl flow/clock_cells.tcl flow/scan_swap.tcl
+                     flow/power_grid.tcl flow/pins.tcl flow/pin_plan.tsv flow/clock_cells.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -158,7 +158,7 @@ include scripts/paths.mk
 # Sign-off and release
 # ============================================================================
 
-.PHONY: lef-compare lef-reference frame-compare release-views release-checks
+.PHONY: lef-compare lef-reference pin-plan frame-compare release-views release-checks
 
 # The abstract keeps the outline and pins of release 1.1, whose own abstract
 # stands in tests/fixtures without its obstructions.
@@ -166,6 +166,10 @@ LEF_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.lef
 
 lef-compare: handoff
 	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/marietta_dmx.lef
+
+# The pin plan of the floorplan, from the abstract of release 1.1
+pin-plan:
+	$(PYTHON) scripts/pin_plan.py $(LEF_REFERENCE) flow/pin_plan.tsv --source "the release 1.1 abstract (commit fdaff71)"
 
 # Writes the reference from the hand-off LEF of a build of release 1.1,
 # given as REFERENCE_SOURCE

@@ -6,6 +6,7 @@
 # middle of the die, so that the three related trees grow from one point.
 # The host multiplexer stands below the north gap, where its pin and its
 # registers are.
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set host_x   [expr {($north_gap_x0 + $north_gap_x1) / 2}]
 set host_y   [expr {$core_y1 - 42.0 - 4 * $halo}]

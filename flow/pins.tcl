@@ -1,41 +1,36 @@
 # ============================================================================
-# pins.tcl : pin sides by interface
+# pins.tcl : pins at the places of the pin plan
 # ============================================================================
 
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-        }
-    }
-    if {![llength $names]} { error "no port matches $patterns" }
-    return $names
+# The top keeps the floorplan of release 1.1, so every signal pin goes to
+# its shape in that release's abstract (flow/pin_plan.tsv). The sides follow
+# the interfaces: converter east, payload west, AHB-Lite with its clock and
+# reset in the gap of the north macro row, core clock, core reset and test
+# ports on the south centre line.
+set plan [open [file join [file dirname [info script]] pin_plan.tsv]]
+set planned {}
+while {[gets $plan line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    dict set planned $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $plan
+
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName]
+}
+foreach name $ports {
+    if {![dict exists $planned $name]} { error "port $name has no place in the pin plan" }
+}
+foreach name [dict keys $planned] {
+    if {$name ni $ports} { error "pin plan names $name, which is no port" }
 }
 
-# Pins on the east and west edges stay in the middle band between the two
-# macro rows, clear of the halos.
-set band_y0 [expr {$core_y0 + 42.0 + 4 * $halo}]
-set band_y1 [expr {$core_y1 - 42.0 - 4 * $halo}]
-set centre_x [expr {($core_x0 + $core_x1) / 2}]
-
-# Converter, east edge
-set_io_pin_constraint -region right:$band_y0-$band_y1 \
-    -pin_names [port_names {dac_*}]
-
-# Payload, west edge
-set_io_pin_constraint -region left:$band_y0-$band_y1 \
-    -pin_names [port_names {pl_*}]
-
-# AHB-Lite with its clock and reset, in the gap of the north row
-set_io_pin_constraint -region top:[expr {$north_gap_x0 + $halo}]-[expr {$north_gap_x1 - $halo}] \
-    -pin_names [port_names {ahb_* hclk hresetn}]
-
-# Core clock on the centre line of the south edge, with the core reset and
-# the test ports beside it
-place_pin -pin_name clk_core -layer M5 -location [list $centre_x 0] -force_to_die_boundary
-set_io_pin_constraint -region bottom:[expr {$centre_x - 20}]-[expr {$centre_x + 20}] \
-    -pin_names [port_names {rst_core_n scan_clk scan_en test_mode scan_in* scan_out*}]
-
-place_pins -hor_layers M4 -ver_layers M5
+dict for {name shape} $planned {
+    lassign $shape layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+}
