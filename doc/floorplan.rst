@@ -117,6 +117,14 @@ Reset and test     south   ``rst_core_n``, ``scan_*`` and ``test_mode``, within 
                            of the centre line
 =================  ======  ==========================================================
 
+The pin placer of releases 1.0 and 1.1 ordered the pins within these
+regions by the netlist's connectivity. The top keeps the floorplan of
+release 1.1, so from release 1.2 each signal pin is placed at its shape in
+the 1.1 abstract. flow/pin_plan.tsv holds the layer and box of each pin and
+is written by ``make pin-plan`` from that abstract (tests/fixtures). The
+floorplan stage stops on a port that the plan does not name and on a plan
+entry that is no port.
+
 Signals route on M1 to M7, and clock nets on M4 to M7. Nothing but the
 supply grid uses M8 and M9.
 
@@ -245,39 +253,94 @@ for that.
 3.2 Chains
 ----------
 
-Eight chains are stitched after the first global placement, each within one
-clock domain. Every domain with scan flops gets one chain, and each further
-chain goes to the domain whose chains are longest. The flops of a domain are
-cut into strips of equal count from west to east, one strip per chain, and
-each strip is walked in bands of 5.4 um from south to north, alternating
-direction. ``scan_in[i]`` drives the first SI of chain i, each QN drives the
-next SI, and the last QN drives ``scan_out[i]`` through a buffer of its
-own, which replaces the tie and the port buffer that the RTL has there. No
-chain ends on the first flop of a synchronizer. The last QN of a chain
-drives a port, and the crossing check takes a second reader of a
-synchronizer's first flop for a fault. Inside a chain the SI paths are cut
-off while ``scan_en`` is low.
+Eight chains are stitched after the first global placement, one on each
+pair of ports ``scan_in[i]`` and ``scan_out[i]``. The chains are balanced, so
+that loading a pattern takes as few shift cycles as possible, and a chain
+may pass from one clock tree to another through a lock-up latch.
 
-The chains of the first placement are listed below.
+The scan flops of the netlist fall into the four clock domains below, each
+of which is one tree in shift mode.
 
-=====  ==========  =========
-Chain  Clock       Flops
-=====  ==========  =========
-0      clk_core    533
-1      clk_div2    1,808
-2      clk_div2    1,808
-3      clk_div2    1,808
-4      clk_div2    1,805
-5      clk_div4    2,082
-6      clk_div4    2,082
-7      hclk        583
-=====  ==========  =========
+==========  =========
+Domain      Flops
+==========  =========
+clk_div2    7,229
+clk_div4    4,364
+hclk        583
+clk_core    533
+Total       12,709
+==========  =========
+
+The mean chain is 12,709 / 8 = 1,588.6 flops, and the longest chain may
+exceed it by 1% (1,604 flops). The domains are laid end to end, largest
+first (clk_div2, clk_div4, hclk, clk_core), and the sequence is cut into
+five chains of 1,589 flops and three of 1,588. A chain changes tree only
+where a domain ends inside it, so the four domains give three changes.
+
+Three changes is the least that these sizes allow. A chain that holds k
+domains has k - 1 changes, and clk_div2 needs at least five pieces of 1,604
+flops or fewer and clk_div4 at least three, so ten pieces lie on eight
+chains. Two changes would mean exactly ten pieces, with hclk and clk_core,
+which are too small to fill a chain, each sharing a chain or sharing one
+together. In every such split, what is left of clk_div2 and clk_div4 needs
+seven chains where six remain, or eight where seven remain.
+
+Each domain is cut into strips of flops from west to east, one strip for
+each of its pieces, and each strip is walked as a snake over bands of
+5.4 um. A domain may run from east to west instead, and of these choices
+the one with the least distance between the strips that meet at a change
+is taken. Each piece is walked from the end nearer the flop before it, or
+nearer the scan input pin for the first piece of a chain. The placement log
+prints the plan, and the layout of run int1 has the chains below.
+
+=====  ======  ===================================  ===========================
+Chain  Flops   Domains in order                     Lock-up latches
+=====  ======  ===================================  ===========================
+0      1,589   clk_div2                             none
+1      1,589   clk_div2                             none
+2      1,589   clk_div2                             none
+3      1,589   clk_div2                             none
+4      1,589   clk_div2 873, clk_div4 716           1, on clk_div2
+5      1,588   clk_div4                             none
+6      1,588   clk_div4                             none
+7      1,588   clk_div4 472, hclk 583, clk_core 533 2, on clk_div4 and hclk
+=====  ======  ===================================  ===========================
+
+In shift mode the hclk tree reaches its flops well before the other three,
+because it starts at its own multiplexer near the north gap. In the first
+layout with balanced chains (run scan12) at FF, the latch of chain 7 on hclk is clocked at 118.3 ps and the
+clk_core flop after it at 227.5 ps, so a link straight from the hclk flop
+would see 109 ps of skew against its hold check, more than the
+clock-to-output delay of the launching flop. The three core trees end at
+one common target, but are still separate trees, so every change of tree
+gets a latch.
+
+The latch is a DLLx1_ASAP7_75t_R, which is transparent while CLK is low
+and has a non-inverting Q. It is placed at the last flop of the launching
+piece, and its CLK is put on that flop's clock net, so the tree builder
+clocks it with its launching flop. It closes on the same rising edge at
+which the launching flop changes, so its hold check is that of a link
+within one tree. It opens on the falling edge, and the next flop takes the
+bit on the following rising edge, half a period later, whatever the skew
+between the two trees. A latch adds no shift cycle and no inversion. The
+shift constraints allow no time borrowing through the latches, so the link
+into a latch is held to the falling edge and the link out of it starts
+there.
+
+No piece ends on the first flop of a synchronizer. The last QN of a chain
+drives a port and the last QN of a piece drives a latch, and the crossing
+check takes either for a second reader of that flop. Within a piece the SI
+paths are cut off while ``scan_en`` is low. ``scan_in[i]`` drives the first
+SI of chain i, each QN drives the next SI or latch, and the last QN drives
+``scan_out[i]`` through a buffer of its own, which replaces the tie and the
+port buffer that the RTL has there. Cells named ``spare_*`` are on no
+chain.
 
 ``scan_en`` reaches every SE pin and every functional clock gate through a
-buffer tree that is built by location: loads are grouped into clusters of
+buffer tree that is built by location. Loads are grouped into clusters of
 at most 24, each driven by a BUFx4 at the cluster centre, level by level
 until the port drives 24 or fewer. The global placement that follows the
-stitch places the new buffers.
+stitch places the new buffers and latches.
 
 4. Checks
 =========
@@ -302,9 +365,197 @@ Pin sides                                       as in section 1.3
 ``clk_core``                                    within 1 um of the centre line
 Signal routing layers                           within M1 to M7
 Chains                                          8, each from ``scan_in[i]`` to
-                                                ``scan_out[i]``, one clock
-                                                domain, not ending on a
+                                                ``scan_out[i]``, the longest
+                                                within 1% of the mean, one
+                                                lock-up latch on the launching
+                                                tree at each change of clock
+                                                tree and none elsewhere, no
+                                                chain or latch fed by a
                                                 synchronizer first stage
 Scan flops                                      every one on a chain
 ``scan_en``                                     reaches every SE pin
+Spare cells                                     the rules of section 5.6
+Die, rows, macro places, power grid             those of release 1.1
 ==============================================  ================================
+
+The last row is held by scripts/frame_compare.py against a reference written
+from the final DEF of release 1.1 (tests/fixtures). It failed on a copy of
+that DEF with one macro moved by 54 nm and on one with a single M7 stripe
+removed. The abstract's pins and outline are held to those of release 1.1
+by ``make lef-compare`` on the hand-off LEF.
+
+5. Spare Cells
+==============
+
+The layout carries clusters of unused cells, so that a logic fix after
+tape-out can be made in the metal and via layers alone. Each cluster holds
+the same mix of gates and flops and one tie cell. The clusters are inserted
+after the second global placement and legalized with the rest of the
+design, so every spare sits on a row in its own place before the clock
+trees are built. Every spare input is tied low through its cluster's tie
+cell, every spare output is left open, and the gates and tie cells are held
+from resizing and removal (dont_touch) from placement onwards.
+
+5.1 Number and Mix
+------------------
+
+The plan is 1 to 2% of the function's cells. Each cluster holds the cells
+below, all of RVT, the Vt of about 90% of the synthesized logic. The gates
+are the smallest sizes that the flow itself may use, since the fractional
+sizes are barred. The inverters are x2, so that one can also drive a
+rerouted net of some length.
+
+=====  ======================  =====  ==========  ============================================
+Kind   Cell                    Count  Area (um2)  Reason
+=====  ======================  =====  ==========  ============================================
+inv    INVx2_ASAP7_75t_R       3      0.0583      Inverting a condition is the most common
+                                                  control fix, and the multiplexer needs one
+                                                  for its select
+buf    BUFx2_ASAP7_75t_R       2      0.0729      Repairs a slow or heavily loaded rerouted net,
+                                                  or adds hold delay
+nand   NAND2x1_ASAP7_75t_R     2      0.0875      Qualify an enable or a next-state term,
+nor    NOR2x1_ASAP7_75t_R      2      0.0875      and with inverters any small function
+aoi    AOI22x1_ASAP7_75t_R     1      0.1458      Adds an AND-OR term to a next-state
+oai    OAI22x1_ASAP7_75t_R     1      0.1458      equation in one level
+mux    AO22x1_ASAP7_75t_R      1      0.1312      2:1 multiplexer with a spare inverter on the
+                                                  select, because the library has no MUX2
+xor    XOR2x1_ASAP7_75t_R      1      0.1750      Comparator, count or polarity fixes
+xnor   XNOR2x1_ASAP7_75t_R     1      0.1750
+flop   DFFHQNx1_ASAP7_75t_R    2      0.2916      A new state bit or a retimed signal
+tie    TIELOx1_ASAP7_75t_R     1      0.0437      Holds every input of the cluster low
+=====  ======================  =====  ==========  ============================================
+
+A cluster therefore holds 16 spare cells and a tie cell in 2.07 um2. The
+spare flops are plain flops, not scan flops, so the scan chains do not
+include them.
+
+5.2 Placement
+-------------
+
+The clusters are placed by query, never at fixed coordinates, so the same
+rules serve any netlist in the frozen outline.
+
+* The core is cut into a grid of 10 columns and 6 rows (26.5 um by
+  27.7 um). A region gets a cluster when at least a third of its area lies
+  outside the macros and their 2 um halos. The cluster is centred on the
+  point of the region nearest its centre that is free of macros and halos,
+  and free of the pair channels' soft blockages where the region allows.
+  Of the 60 regions, 44 qualify.
+* Each control area gets one cluster more, centred on the area's register
+  nearest the median position of all its registers. The areas are found by
+  register name in the flat netlist, as listed below.
+
+The control areas are the following.
+
+==========  ===========================================  =================================
+Area        Registers                                    Logic
+==========  ===========================================  =================================
+band0..3    ``u_buffer_bank.g_band[i].u_buffer.*``       Slot allocation and playback of
+                                                         each symbol buffer
+playback    ``u_buffer_bank.u_control.*``                Common start and ``tx_active``
+ahb         ``u_ahb_regs.*``                             AHB-Lite slave and registers
+coreport    ``u_core_port.*``                            Core side of the register port
+loop        ``u_back_end.u_loop.*``                      Budget loop
+reset       ``u_reset_control.*``                        Reset sequencing
+==========  ===========================================  =================================
+
+The cells are named ``spare_<cluster>_<kind><n>``, where the cluster is
+``g<column>_<row>`` (column 0 at the west edge, row 0 at the south edge) or
+the control area's name, and the tie cell and its net are
+``spare_<cluster>_tie`` and ``spare_<cluster>_low``. The placement stage
+lists every spare with its cluster, kind, cell, hold state and clock in
+``spares.rpt`` in its folder.
+
+5.3 Clocks of the Spare Flops
+-----------------------------
+
+The spare flops are connected to the root nets of ``clk_core``,
+``clk_div2`` and ``clk_div4`` before the trees are built, so the tree
+builder treats them as ordinary leaves. The divided roots are the outputs
+of the two divider gates, where the constraints define the clocks, and the
+core root is the core multiplexer's output. Spares never hang behind a
+functional clock gate (the IFFT's gate clocks most of ``clk_div2``),
+because they would then be clocked only while that gate is open.
+
+The first flop of a cluster takes the root that clocks the most registers
+within 15 um of the cluster, and the second takes the runner-up where there
+is one. A cluster with no root register within reach takes the nearest
+one's root. Spare leaves far from a root's own registers stretch that tree,
+which moved the macro clock balance in a trial that took the clock of
+every register, gated or not, and stopped the build at the 45 ps crossing
+bound of the clock tree stage.
+
+The flops are held only once the trees are built, because a held flop
+stops the tree builder. The clock tree stage then traces each spare flop
+through the clock buffers to the root it was given and stops the build if
+one is off its tree.
+
+5.4 Use in an ECO
+-----------------
+
+A spare is free while its inputs sit on its cluster's tie net and its
+output has no net. An ECO script finds the free spares of the kind it
+needs by name and takes the one nearest the logic it changes. It moves the
+inputs from the tie net to the nets of the fix and connects the output,
+then reroutes only the touched nets on the routed database: incremental
+global routing, the old wires of the touched nets removed, and detailed
+routing. Because every spare is already placed with its implant and
+diffusion, no base layer changes. A spare flop already has its clock from
+the built tree, so only D and QN are rewired and the tree keeps its skew.
+The hold on the spares keeps repair in later stages from resizing or
+removing them, and a used spare stays held unless the ECO releases it.
+
+5.5 Figures
+-----------
+
+The figures below come from the final layout of run int1, printed by
+``python3 scripts/spare_report.py --def build/final/marietta_dmx.def
+--spares build/place/spares.rpt``. The run that decided the placement of
+the spare flops, with the clock trees before and after, is recorded in
+runs/scan_spares.rst.
+
+================================  ====================================
+Figure                            Value
+================================  ====================================
+Clusters                          53 (44 grid regions, 9 control areas)
+Spare cells, ties excluded        848
+Tie cells                         53
+Spare flops                       106 (clk_core 23, clk_div2 22,
+                                  clk_div4 61)
+Share of the function's cells     1.48% of 57,305 at placement,
+                                  1.36% of 62,447 in the final layout
+Area, ties included               109.7 um2
+Share of the core                 0.25 points of 54.3% utilization
+Share of the used area            0.46%
+================================  ====================================
+
+5.6 Checks
+----------
+
+``make check-floorplan`` holds the placed layout to the rules below, in
+addition to those of section 4.
+
+===========================================  ==================================
+Rule                                         Limit
+===========================================  ==================================
+Spare cells against the listing              every one placed with its cell,
+                                             none unlisted
+Spare cells, ties excluded                   1 to 2% of the function's cells
+Mix                                          every cluster as in section 5.1
+Inputs                                       every one on its cluster's tie
+                                             net, and nothing else on it
+Outputs                                      none drives a load
+Hold                                         every gate and tie cell held
+Spare flops                                  below the root of clk_core,
+                                             clk_div2 or clk_div4, as listed
+Grid                                         a cluster in every region at
+                                             least a third free of macros
+Control areas                                a cluster within 15 um of each
+                                             area's median register position
+===========================================  ==================================
+
+The spare report repeats these rules on the final layout. A DEF does not
+carry dont_touch, so the hold of the gates and tie cells is taken from the
+placement's listing, and an unchanged cell in the final layout shows that
+it held. The flops are held and traced to their roots by the clock tree
+stage, as section 5.3 describes.
