@@ -197,36 +197,65 @@ The budget loop has no path from ``clk_div4`` back to ``clk_core``.
 6. Scan
 =======
 
-Eight chains are stitched in the layout, each within one clock domain. The
-lengths of the chains as stitched are given below (Floorplan, Clocks and
-Scan, section 3.2). The scan shift simulation traced the same lengths in
-the final netlist of run full5, 12,509 scan flops in all. The ECO of release
-1.1 stitched its 200 new flops into the two div4 chains, next to their
-nearest flop, and the scan shift simulation of the ECO's final netlist
-traced the lengths of the last column, 12,709 flops in all. Both chains
-change parity with it.
+Eight chains are stitched in the layout, balanced to within one flop, and
+two of them cross from one clock tree to another through lock-up latches
+(Floorplan, Clocks and Scan, section 3.2). The chains of release 1.2 are
+given below, from the layout of run int1. The scan shift simulation traced
+the same lengths and latches in its final netlist, 12,709 scan flops and 3
+latches in all.
 
-=====  ==========  =============  =============
-Chain  Domain      Flops in 1.0   Flops in 1.1
-=====  ==========  =============  =============
-0      clk_core    533            533
-1      clk_div2    1,808          1,808
-2      clk_div2    1,808          1,808
-3      clk_div2    1,808          1,808
-4      clk_div2    1,805          1,805
-5      clk_div4    2,082          2,245
-6      clk_div4    2,082          2,119
-7      hclk        583            583
-=====  ==========  =============  =============
+=====  ======  ===================================  ===================================
+Chain  Flops   Domains in order                     Lock-up latches
+=====  ======  ===================================  ===================================
+0      1,589   clk_div2                             none
+1      1,589   clk_div2                             none
+2      1,589   clk_div2                             none
+3      1,589   clk_div2                             none
+4      1,589   clk_div2, clk_div4                   ``scan_lockup_4_0`` on clk_div2
+5      1,588   clk_div4                             none
+6      1,588   clk_div4                             none
+7      1,588   clk_div4, hclk, clk_core             ``scan_lockup_7_0`` on clk_div4,
+                                                    ``scan_lockup_7_1`` on hclk
+=====  ======  ===================================  ===================================
+
+Loading a pattern takes as many shift cycles as the longest chain has
+flops. The table below gives the tester time per pattern at the scan clock
+period of 10 ns. In releases 1.0 and 1.1 each chain held one clock domain,
+and the longest held 2,082 and 2,245 flops.
+
+=============  ============  =================
+Release        Shift cycles  Time per pattern
+=============  ============  =================
+1.0            2,082         20.82 us
+1.1            2,245         22.45 us
+1.2            1,589         15.89 us
+=============  ============  =================
 
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` carries its last flop. The
 scan flop has only an inverted output, so every chain inverts once per
 flop, and a pattern must allow for the parity of its chain's length.
-``test_mode`` is static. In shift it is high together with ``scan_en``, and
-only ``scan_clk`` runs. Both clock roots then carry ``scan_clk``, the
-divider gates pass every edge, and every functional clock gate is open. In
-functional operation both controls are low. The two asynchronous flops of
-the reset synchronizer are on no chain.
+Chains 0 to 4 invert and chains 5 to 7 do not. The lock-up latches neither
+invert nor add a shift cycle. ``test_mode`` is static. In shift it is high
+together with ``scan_en``, and only ``scan_clk`` runs. Both clock roots then
+carry ``scan_clk``, the divider gates pass every edge, and every functional
+clock gate is open. In functional operation both controls are low, and the
+latches follow their launching flops without effect, since every SI is
+then deselected. The two asynchronous flops of the reset synchronizer and
+the spare flops (section 6.1) are on no chain.
+
+The shift timing of the layout of run int1 is given below, from sign-off's
+slack check. The worst shift hold is a scan input, ``scan_in[7]`` to the
+first flop of its chain, and the worst shift setup is the link from
+``scan_lockup_7_0`` to the first hclk flop of chain 7, which has half a
+period less its wire. In the first layout with balanced chains (run
+scan12) the path record gave 33.5 ps of hold at FF and 4,594.1 ps of setup
+at SS for the worst link from a flop into a latch.
+
+==========================================  ===========  ==========
+Check                                       Setup at SS  Hold at FF
+==========================================  ===========  ==========
+All shift paths, run int1                   4,360.5 ps   7.8 ps
+==========================================  ===========  ==========
 
 The ICG cell's Liberty makes its CLK to GCLK arc conditional on the enables.
 With the test enable held at 1, OpenSTA then passes no rising edge through
@@ -234,6 +263,18 @@ the gate, so every register behind a clock gate goes untimed in shift mode.
 The hand-off sessions read a run-time copy of the sequential libraries
 without that condition, and a top that times the netlist in shift mode
 must do the same.
+
+6.1 Spare Cells
+---------------
+
+The layout carries 53 clusters of spare cells for fixes in the metal and via
+layers alone: 848 gates and flops and 53 tie cells, named
+``spare_<cluster>_<kind><n>`` and ``spare_<cluster>_tie`` (Floorplan, Clocks
+and Scan, section 5). Their inputs are tied low, their outputs are open,
+and the 106 spare flops hang on the trees of ``clk_core``, ``clk_div2`` and
+``clk_div4``. The hand-off netlist contains them, so the top's LVS and
+power analysis see them. Their leakage is part of the block's power, and
+they carry no timing path.
 
 7. Power
 ========
