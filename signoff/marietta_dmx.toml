@@ -113,12 +113,6 @@ scheme = "qualified"
 from   = ["u_core_port.cross_read_data"]
 reason = "held read data, stable from before the acknowledge until the next request"
 
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-reason = "the scan outputs carry the last flop of each chain, read by the tester in shift mode only"
-
 # ---------------------------------------------------------------- faults
 
 # The allocation rule of release 1.0 put back fails the mixed-size run.
