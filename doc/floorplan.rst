@@ -512,7 +512,7 @@ The figures below come from the final layout of run int1, printed by
 ``python3 scripts/spare_report.py --def build/final/marietta_dmx.def
 --spares build/place/spares.rpt``. The run that decided the placement of
 the spare flops, with the clock trees before and after, is recorded in
-runs/scan_spares.rst.
+runs/layout_1.2.rst.
 
 ================================  ====================================
 Figure                            Value
