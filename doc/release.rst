@@ -1,15 +1,82 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.1 and 1.0
+.. release.rst : content and known limits of releases 1.2, 1.1 and 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Change
+----------
+
+Release 1.2 is a full implementation from the RTL of the function of
+release 1.1, with four changes that a top taking the block into a chip
+revision needs.
+
+* The ring close rule of release 1.1 is part of the RTL, no longer an ECO.
+* The block can no longer stop on a payload order that its port accepts.
+  In release 1.1 a band whose ring filled before another enabled band's
+  first symbol held the one mapper for good (runs/start_rule.rst). A band
+  whose four slots are closed now starts alone (Marietta-DMX Specification,
+  section 4.4.7). The change was reviewed before it was built, together
+  with every other state in which payload could wait (Marietta-DMX Design
+  Review, section 4).
+* The eight scan chains are balanced to 1,588 or 1,589 flops, with a
+  lock-up latch at each of the three changes of clock tree, so a pattern
+  loads in 1,589 shift cycles instead of 2,245 (Marietta-DMX Integration
+  Notes, section 6).
+* The layout holds 53 clusters of spare cells, 848 gates and flops with
+  their tie cells, for fixes in the metal layers alone (Marietta-DMX
+  Floorplan, Clocks and Scan, section 5).
+
+The flow also changed in three places that the layout needs: the core clock
+multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
+away, and the pins are placed from a plan taken from the 1.1 abstract
+(runs/layout_1.2.rst).
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
+afresh, with new instance names for every cell that synthesis and the flow
+name, and with the spare cells and lock-up latches. Every hand-off view is
+written from the 1.2 database (Marietta-DMX Integration Notes, section 8).
+The chain lengths and their parity changed, and chain 4 and chain 7 each
+cross clock trees through lock-up latches. The scan ports, their order and
+their use are unchanged.
+
+1.3 What Stays
+--------------
+
+The die and core outline, the 153 pins with their layers, order and shapes,
+the rows, the macro places and the power grid are those of releases 1.0
+and 1.1. ``make lef-compare`` holds the outline and pins of the hand-off LEF to
+the 1.1 abstract, and ``make frame-compare`` holds the die, rows, macro
+places and power grid of the final DEF to the 1.1 final DEF (both in
+tests/fixtures). The ports, registers seen at the ports, clocks, resets,
+constraints, exceptions and the service rule of section 4.4.10 of the
+specification are unchanged, so the top's constraints and floorplan carry
+over.
+
+1.4 Building the Releases
+-------------------------
+
+Main builds release 1.2. Releases 1.0 (commit 1234884) and 1.1 (commit
+fdaff71) are built from their commits in a worktree of their own, where
+``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
+
+.. code-block:: text
+
+   git worktree add ../marietta-dmx-1.1 fdaff71
+   cd ../marietta-dmx-1.1 && make release THREADS=8
+
+2. Release 1.1
+==============
+
+2.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -22,8 +89,9 @@ rule that follows (Marietta-DMX Specification, sections 4.4.3 and 4.4.10).
 The change was reviewed before it was built (Marietta-DMX Design Review,
 section 3).
 
-The change is a functional ECO on the routed database of release 1.0. The
-RTL patch is eco/ring_close_rule.patch, applied by make to a copy, and the
+The change is a functional ECO on the routed database of release 1.0. Its
+files stand at the release commit fdaff71. The RTL patch is
+eco/ring_close_rule.patch, applied by make to a copy, and the
 ECO script flow/eco1.tcl copies the changed registers' cones into the 1.0
 final database, places the new cells beside them and reroutes the touched
 nets. ``make release`` builds the 1.0 database, applies the ECO, writes the
@@ -32,7 +100,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-1.2 What Stays
+2.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -45,7 +113,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-1.3 Signed-off Figures
+2.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -64,10 +132,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-1.4 Known Limitations of Release 1.1
+2.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 2.5 still hold, except those
+The limitations of release 1.0 in section 3.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -89,10 +157,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -105,7 +173,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-2.2 Content
+3.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -128,7 +196,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-2.3 Signed-off Figures
+3.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -148,7 +216,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-2.4 Estimates
+3.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -158,7 +226,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-2.5 Known Limitations
+3.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in
