@@ -54,6 +54,8 @@ INFO_EVENTS = 28
 INFO_CONFIG = 29
 INFO_HISTORY = 30
 INFO_SMALLEST = 31
+INFO_BAND_SAMPLES = 32
+INFO_BAND_SYMBOLS = 36
 INFO_WORDS = 64
 
 DONT_CARE = 0xFFFFFFFF
@@ -208,8 +210,9 @@ OUTPUT = ROOT / "tests" / "cases"
 
 
 def write_case(name, writes, payload, pairs, info, config_count=None, events=(), history=(),
-               strobes=()):
-    """Events are (payload position, band sample to wait for, first write, last write)."""
+               strobes=(), bands=None):
+    """Events are (payload position, band sample to wait for, first write, last write).
+    bands, where given, holds each band's played symbols as lists of (I, Q)."""
     folder = OUTPUT
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -233,6 +236,15 @@ def write_case(name, writes, payload, pairs, info, config_count=None, events=(),
         lines(f"{(sos << 10) | (band << 8) | byte:03x}\n" for byte, band, sos in payload))
     (folder / f"{name}.expect").write_text(
         lines(f"{s0 & 0xFF:02x}{s1 & 0xFF:02x}\n" for s0, s1 in pairs))
+    if bands is not None:
+        rows = []
+        for b, symbols in enumerate(bands):
+            words[INFO_BAND_SAMPLES + b] = sum(len(samples) for samples in symbols)
+            words[INFO_BAND_SYMBOLS + b] = len(symbols)
+            for samples in symbols:
+                for position, (i, q) in enumerate(samples):
+                    rows.append(f"{int(position == 0):01x}{i & 0xFFFF:04x}{q & 0xFFFF:04x}\n")
+        (folder / f"{name}.bands").write_text(lines(rows))
     (folder / f"{name}.info").write_text(
         lines(f"{word:08x}\n" for word in words))
     (folder / f"{name}.events").write_text(
@@ -479,6 +491,85 @@ def case_mixed_64_512():
 
 def case_mixed_sizes():
     mixed_case("mixed_sizes", (0, 1, 2, 3), 141)
+
+
+# ----------------------------------------------------------------------------
+# Start rule: a full ring ahead of another band's first symbol
+# ----------------------------------------------------------------------------
+
+def played_symbols(payload, table, config):
+    """Each band's symbols as the reader plays them, prefix first."""
+    mapped, counters = top.map_symbols(payload, table, config)
+    per_band = [[] for _ in range(BANDS)]
+    for symbol in mapped:
+        samples = top.transform(symbol)
+        per_band[symbol["band"]].append(buffer.play([(symbol["size"], symbol["cp"], samples)]))
+    return per_band, counters
+
+
+def order_case(name, config, order, seed, stops_on_1_1):
+    """The bands' played symbols for a source that sends the given order at
+    256-QAM. The testbench places the symbols and the underrun zeros itself,
+    since the start and the zeros depend on the start rule. The old common
+    start must stop, or not, as the case intends."""
+    table = make_table(seed, [8], gain_range=(96, 255), bands=bands_of(config))
+    payload = build_stream(order, table, [config] * len(order), seed + 1)
+    old = schedule_of(order, config, payload)
+    if (old.start is None) != stops_on_1_1:
+        raise SystemExit(f"{name}: the release 1.1 start rule {'starts' if old.start is not None else 'stops'}")
+    per_band, counters = played_symbols(payload, table, config)
+    info = {}
+    for b in range(BANDS):
+        info[INFO_DROPS + b] = counters["drops"][b]
+        info[INFO_SHORT + b] = counters["short"][b]
+        info[INFO_LONG + b] = counters["long"][b]
+        info[INFO_THRESHOLD + b] = config.bands[b].threshold
+    info[INFO_EXTRA] = config.final_clip
+    writes = []
+    for b in bands_of(config):
+        writes += table_writes(table, [b], POINTS[config.bands[b].size])
+    writes += config_writes(config)
+    write_case(name, writes, payload, [], info, bands=per_band)
+    sent = [order.count(b) for b in range(BANDS)]
+    print(f"  symbols per band {sent}, release 1.1 start rule: "
+          f"{'stops' if old.start is None else 'starts at div4 cycle %d' % old.start}")
+
+
+def case_ring_full():
+    """Two 64-point bands. Twelve symbols of band 0 fill its ring and hold
+    the mapper before band 1 sends its first."""
+    config = BlockConfig()
+    for b in (0, 1):
+        config.bands[b] = BandConfig(enable=True, size=0, cp=16)
+    order = [0] * 12 + [1] + [1, 0] * 18
+    order_case("ring_full", config, order, 151, stops_on_1_1=True)
+
+
+def random_order(config, playing_time, seed):
+    """Every band's symbols for about the same playing time, shuffled."""
+    order = []
+    for b in bands_of(config):
+        settings = config.bands[b]
+        order += [b] * (playing_time // (POINTS[settings.size] + frontend.limited_cp(settings.size, settings.cp)))
+    random.Random(seed).shuffle(order)
+    return order
+
+
+def case_random_equal():
+    config = BlockConfig()
+    for b in range(BANDS):
+        config.bands[b] = BandConfig(enable=True, size=0, cp=16)
+    order_case("random_equal", config, random_order(config, 3200, 161), 162, stops_on_1_1=False)
+
+
+def case_random_mixed():
+    """One seed of the shuffle that fills the 64-point ring before the
+    512-point band's first symbol."""
+    config = BlockConfig()
+    for b, size in enumerate((0, 1, 2, 3)):
+        config.bands[b] = BandConfig(enable=True, size=size, cp=16)
+    order_case("random_mixed", config, random_order(config, 5300, 172), 173,
+               stops_on_1_1=True)
 
 
 # ----------------------------------------------------------------------------
@@ -820,6 +911,9 @@ CASES = {
     "excess_holds": case_excess_holds,
     "traffic": case_traffic,
     "long_symbol": case_long_symbol,
+    "ring_full": case_ring_full,
+    "random_equal": case_random_equal,
+    "random_mixed": case_random_mixed,
 }
 
 
