@@ -83,6 +83,7 @@
    "tb/ahb_master.sv",
    "tb/payload_source.sv",
    "tb/converter_monitor.sv",
+   "tb/band_tracker.sv",
    "tb/marietta_dmx_tb.sv"
   ],
   "inc": [],
@@ -103,7 +104,7 @@
    "+test=core_reset",
    "+test=hreset",
    "+test=reset_length",
-   "+test=mixed"
+   "+test=mixed,ring_full,random_order"
   ]
  },
  "spec": "doc/specification.rst",

@@ -12,9 +12,9 @@ Marietta-DMX Top-Level Verification
 The top-level testbench ``marietta_dmx_tb`` drives the block at its ports
 only and compares every converter sample with the reference model, bit for
 bit. It contains the block as ``dut``, an AHB-Lite master
-(``ahb_master``), a payload source (``payload_source``) and a converter
-monitor (``converter_monitor``). It never reads a signal inside the block,
-uses no DPI and writes no file.
+(``ahb_master``), a payload source (``payload_source``), a converter
+monitor (``converter_monitor``) and a band tracker (``band_tracker``). It
+never reads a signal inside the block, uses no DPI and writes no file.
 
 ``clk_core`` runs at the period given by ``+period_ns`` (0.941176 ns in
 sign-off). ``hclk`` runs at 4.0 ns with its first edge at 1.337 ns, so its
@@ -25,7 +25,9 @@ edge and samples every output at the falling edge, because the clock roots of
 the block pass through the test clock multiplexers and an input changed at
 the edge itself would race with them.
 
-Each run is selected by ``+test=NAME``. It starts with both resets low and the
+Each run is selected by ``+test=NAME``. ``ring_full`` and ``random_order``
+can also follow another run, named after it with a comma, and then start
+from both resets again. A run starts with both resets low and the
 payload and converter inputs toggling at random (``reset_length`` starts with
 no reset at all), has its own watchdog, and prints ``BENCH PASS`` as its last
 line only when every check has passed. A failed check prints ``check failed``
@@ -50,6 +52,8 @@ Component              Function
 ``converter_monitor``  Compares ``{dac_sample0, dac_sample1}`` from the first pair with
                        ``dac_valid`` on, counts valid cycles in a window, and can expect
                        ``dac_valid`` to fall at a given pair and a second stream to follow.
+``band_tracker``       Records a converter stream and places each band's expected
+                       samples and underrun zeros in it, block by block (section 3.1).
 =====================  ==================================================================
 
 1.2 Port rules checked in every run
@@ -97,6 +101,7 @@ NAME.info     counts and expected status counters, one word a line
 NAME.events   pauses of the source, with a band sample to wait for and register writes
 NAME.strobes  frame syncs and watermark clears, at a band sample and core phase
 NAME.history  band thresholds after every frame
+NAME.bands    each band's played samples ``{first, I[15:0], Q[15:0]}``, band 0 first
 ============  =====================================================================
 
 A comparison is exact only while no band runs dry before its last symbol,
@@ -110,6 +115,14 @@ compared with its zeros only when no later symbol follows.
 The cases of ``mixed`` are checked with the schedule model
 (``dmx_model.schedule``) instead, which follows the allocation, the rings and
 the readers cycle by cycle and must predict no underrun in any band.
+
+The cases of ``ring_full`` and ``random_order`` have no expected pairs. Their
+bands start apart and run dry at times that depend on the start rule, so the
+generator writes each band's played samples (``NAME.bands``) and the
+testbench places them in the stream itself (section 3.1). The generator also
+runs the schedule model with the common start of release 1.1 and refuses a
+case that does not stop, or start, as the case intends: ``ring_full`` and
+``random_mixed`` must stop, ``random_equal`` must start.
 
 Configuration changes in mid-stream are deterministic only if the mapper has
 started the last symbol of the old settings. The source therefore waits at a
@@ -195,6 +208,24 @@ keeps the rules of section 1.2.
        plays, and read throughout the comparison so that a failure shows
        where each band first ran dry. ``FIGURE mixed_samples_per_cycle`` at
        least 2.0. ``pl_ready`` held the stream back.
+   * - ``ring_full``
+     - Bands 0 and 1 at 64 points, CP 16, 8 bits on every subcarrier,
+       enabled together. The source sends twelve symbols of band 0, then
+       band 1's first, then the two bands in turn, 49 symbols in all.
+     - Every symbol of each band played once, in order and bit exact, in a
+       stream that the tracker explains block by block. UNDERRUNS of each
+       band equals its zeros after its start, less the four of the stop.
+       No byte held by ``pl_ready`` for more than 4,200 core cycles
+       (section 3.1). DROPS and PAYLOAD_ERRORS zero.
+   * - ``random_order``
+     - Four bands enabled together, 8 bits on every subcarrier. The source
+       sends each band's symbols for about the same playing time in a
+       shuffled order with a fixed seed. First ``random_equal``, four bands
+       at 64 points and CP 16 (160 symbols), then after a core reset
+       ``random_mixed``, bands 0 to 3 at 64, 128, 256 and 512 points and
+       CP 16 (131 symbols), whose order fills band 0's ring before band 3's
+       first symbol.
+     - As ``ring_full``, for each case. Underruns are expected.
    * - ``saturation``
      - Band 0 at 512 points, every entry 8 bits at gain 255, payload bytes
        0xFF for two symbols and 0x00 for two, so every subcarrier is
@@ -274,6 +305,52 @@ keeps the rules of section 1.2.
        cycle after ``hresetn`` and a write in the first cycle after the core
        reset, and a fresh stream exact after each reset.
 
+3.1 Placing the bands in the stream
+-----------------------------------
+
+A band that starts late or runs dry shifts its symbols against the others
+by a number of cycles that the model does not give, so ``ring_full`` and
+``random_order`` cannot compare the stream with fixed pairs. The band
+tracker computes the converter stream itself from each band's played
+samples, with the band clips, the filter bank and the final clip of the
+specification (sections 4.5 and 4.6.1, loop off), and decides for every
+block which bands start a symbol in it.
+
+A band plays a symbol to its end once it has started it, and may send zeros
+only before its first symbol and between two symbols. At each block the
+tracker therefore tries every set of the bands that stand at a symbol
+boundary, and keeps a set only if the block and the next three blocks match
+the stream for some continuation. A start moves the block's samples by a
+few converter steps through the first tap and by far more in the next two
+blocks, so exactly one set is left. Where more than one is left, the
+tracker looks eight blocks ahead, and if that leaves several or none, the
+run fails and names the block and each band's position. A band's zeros are
+counted from its first sample to the end of the stream. Once every symbol
+has been played, the bands are disabled while in underrun, each stops at
+once and sends the four zeros of a stop, and UNDERRUNS must equal its zeros
+less those four.
+
+The payload port must keep taking bytes. While the mapper waits for a grant
+for a band whose ring is full, the FIFO fills and ``pl_ready`` falls, and it
+rises again once the grant comes and the mapper frees seven words. The
+reader frees a slot at most one slot's playing time after the slot's last
+symbol is written. That gives the bound below, in div4 cycles.
+
+==============================================================  ======
+Term                                                            Cycles
+==============================================================  ======
+slot's last symbol written after its grant (512 points)         269
+one slot played, at most for any size and CP                    640
+mapper time of the waiting symbol (512 points)                  130
+Sum                                                             1,039
+==============================================================  ======
+
+The testbench rounds the sum up to 1,050 div4 cycles, 4,200 core cycles.
+The bound holds while every symbol carries at least seven FIFO words, as all
+symbols of these cases do. A byte held longer
+fails the run at once, with the cycle at which ``pl_ready`` fell, the
+symbol and byte on offer and the symbols that each band has played.
+
 4. Coverage of the Design Review
 ================================
 
@@ -296,12 +373,13 @@ R2       ``strobe``, convergence from both ends of the range
 R3       ``saturation``
 R4       ``core_reset``, minimum-length reset in each core phase
 R5       ``band_enable``, enable while a symbol of the band is in the IFFT
-M1       ``mixed``, in the 1.1 configuration only (fails on the 1.0 RTL)
+M1       ``mixed`` (fails on the 1.0 RTL)
+M5       ``ring_full`` and ``random_order`` (both stop on the 1.1 RTL)
 M8       buffer unit test, seven scenarios on the 1.0 and the 1.1 RTL
 =======  ===================================================================
 
-M2 to M7 and M9 of table 3-1 of the design review are conditions of the
-service rule that no run exercises beyond ``mixed`` and ``sizes``.
+M2 to M4, M6, M7 and M9 of table 3-1 of the design review are conditions of
+the service rule that no run exercises beyond ``mixed`` and ``sizes``.
 
 5. Coverage of the Reset Requirements
 =====================================
@@ -332,12 +410,12 @@ prints each verdict with its CPU time and the total, and fails above 40
 seconds. ``--simulator`` runs the same list in the four-state simulator
 through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
 (``build/bench`` by default) and ``BENCH_SEED`` the seed of the four-state
-runs. Names after the options select runs. Its default list is the eleven
-runs of release 1.0. ``mixed`` is named in the run list of the 1.1
-configuration (eco/design_eco1.json) and runs there in sign-off's bench
-check, against the patched RTL in build/eco1/src. ``make ci`` runs the
-function checks of both configurations, and ``make eco1-checks`` runs the
-targets below on the netlists of the ECO.
+runs. Names after the options select runs. Its default list holds all
+fourteen runs. Sign-off's bench check takes twelve runs at most, so the
+design's run list names ``mixed``, ``ring_full`` and ``random_order``
+together in one entry (``+test=mixed,ring_full,random_order``). ``make
+function`` runs sign-off's function checks, and ``make ci`` adds the flow
+through global placement and equivalence checking.
 
 The netlist and start-state checks have make targets, listed below with
 their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
@@ -370,6 +448,8 @@ workload       pass (2.0)   0.31       pass
 qpsk64         pass         0.05       pass
 sizes          pass         0.45       pass
 mixed          pass (2.0)   0.62       pass
+ring_full      stop         0.04       stop
+random_order   stop         0.24       stop
 saturation     pass         0.07       pass
 underrun       pass         0.04       pass
 band_enable    pass         0.10       pass
@@ -401,6 +481,38 @@ allocation rule of release 1.1, which also passed at core periods of 0.93 and
 its first part runs dry between core cycles 1,919 and 2,293 of the stream,
 the first mismatch is at pair 2,112, and UNDERRUNS reads 1,655, 1,729, 1,691
 and 1,559 at the end of the comparison.
+
+The rows of ``ring_full`` and ``random_order`` come from
+``tests/run_bench.sh`` on the RTL of commit ``74fde40``, which has the start
+rule of release 1.1. Both runs stop there, as the schedule model predicts
+for ``ring_full`` and ``random_mixed``, and fail at the stop bound of
+section 3.1. The four-state simulator with seed 1 gave the same figures,
+which are given below with core cycles counted from the first byte of the
+case.
+
+==============  ============================  ===============  ================  ===============
+Case            ``pl_ready`` low from         Symbol on offer  Bytes taken       Symbols played
+==============  ============================  ===============  ================  ===============
+ring_full       core cycle 1,513              24 of 49         1,511 of 3,136    0 and 0
+random_equal    at most 32 cycles at a time   none left        10,240 of 10,240  40 in each band
+random_mixed    core cycle 3,335              32 of 131        3,333 of 18,816   0 in each band
+==============  ============================  ===============  ================  ===============
+
+In ``ring_full`` band 0's ring holds eleven symbols, its twelfth waits for a
+slot, and band 1's first symbol never reaches the mapper, so no band
+starts. ``random_equal`` sends a symbol of every band before any ring fills,
+and it passes on the 1.1 RTL. The tracker placed all 160 symbols in 3,590
+blocks. The bands sent 360, 260, 20 and 299 zeros between their symbols
+and 390 in all, and UNDERRUNS read 386 in each band. The schedule model had predicted 276, 162, 0 and 77 zeros
+between symbols, which shows why the tracker places the zeros from the
+stream rather than from the model. ``random_mixed`` then stops before any
+band starts, because band 0's ring is full before band 3's first symbol.
+
+The tracker was seen to fail on a copy of ``random_equal.bands`` with bit 11
+of one I sample of band 1 inverted. No placement explained block 1,895, two
+samples ahead of the changed one, and the run failed there. A change of bit
+6 of the same sample (64) moved no converter sample and passed, as it would
+in any run compared at the converter.
 
 The following are not checked. ``mixed`` covers two mixes of sizes, at CP 16
 only, and no run uses the minimum CP of 8 for four bands of one size. Its

@@ -184,6 +184,13 @@ module marietta_dmx_tb;
         .dac_sample1 (dac_sample1)
     );
 
+    band_tracker u_tracker (
+        .clk         (clk_core),
+        .dac_valid   (dac_valid),
+        .dac_sample0 (dac_sample0),
+        .dac_sample1 (dac_sample1)
+    );
+
     // ========================================================================
     // Verdict
     // ========================================================================
@@ -222,11 +229,14 @@ module marietta_dmx_tb;
         $finish;
     endtask
 
-    real watchdog_ns = 200000.0;
+    // Each run sets its own limit, counted from the start of the run.
+    real     watchdog_ns    = 200000.0;
+    realtime watchdog_start = 0;
 
     initial begin
         #(1ns);
-        #(watchdog_ns * 1ns);
+        while ($realtime < watchdog_start + watchdog_ns * 1ns)
+            #(100ns);
         $display("BENCH FAIL %s: watchdog after %0.0f ns", test_name, watchdog_ns);
         $error("watchdog");
         $finish;
@@ -487,6 +497,8 @@ module marietta_dmx_tb;
     localparam int INFO_CONFIG      = 29;
     localparam int INFO_HISTORY     = 30;
     localparam int INFO_SMALLEST    = 31;
+    localparam int INFO_BAND_SAMPLES = 32;
+    localparam int INFO_BAND_SYMBOLS = 36;
     localparam int INFO_WORDS       = 64;
 
     logic [47:0] case_regs    [0:4095];
@@ -729,11 +741,44 @@ module marietta_dmx_tb;
             test_name = "workload";
         $display("run %s, clk_core period %0.6f ns", test_name, core_period);
 
-        case (test_name)
+        // Runs named together, separated by commas, follow one another,
+        // each from both resets. Only ring_full and random_order can follow
+        // another run, because a loop around the whole dispatch made the
+        // compiler take minutes longer over the simulator's C++.
+        begin
+            string names [$];
+            int first;
+            first = 0;
+            for (int i = 0; i <= test_name.len(); i++) begin
+                if (i == test_name.len() || test_name[i] == ",") begin
+                    names.push_back(test_name.substr(first, i - 1));
+                    first = i + 1;
+                end
+            end
+            run(names[0]);
+            for (int i = 1; i < names.size(); i++) begin
+                if (names[i] == "ring_full" || names[i] == "random_order")
+                    add_orders(names[i]);
+                else
+                    check(1'b0, $sformatf("%s cannot follow another run", names[i]));
+            end
+            if (order_names.size() > 0 && failures == 0) begin
+                orders_running = 1'b1;
+                wait (!orders_running);
+            end
+        end
+
+        finish_run();
+    end
+
+    task automatic run(input string name);
+        case (name)
             "workload":     run_workload();
             "qpsk64":       run_stream("qpsk64");
             "sizes":        run_sizes();
             "mixed":        run_mixed();
+            "ring_full":    add_orders(name);
+            "random_order": add_orders(name);
             "saturation":   run_saturation();
             "underrun":     run_underrun();
             "band_enable":  run_band_enable();
@@ -742,10 +787,36 @@ module marietta_dmx_tb;
             "core_reset":   run_core_reset();
             "hreset":       run_hreset();
             "reset_length": run_reset_length();
-            default:        check(1'b0, $sformatf("unknown run %s", test_name));
+            default:        check(1'b0, $sformatf("unknown run %s", name));
         endcase
+    endtask
 
-        finish_run();
+    // Cases of ring_full and random_order, each from both resets or after a
+    // core reset
+    string order_names [$];
+    bit    order_resets [$];
+
+    function automatic void add_orders(input string name);
+        if (name == "ring_full") begin
+            order_names.push_back("ring_full");
+            order_resets.push_back(1'b1);
+        end else begin
+            order_names.push_back("random_equal");
+            order_resets.push_back(1'b1);
+            order_names.push_back("random_mixed");
+            order_resets.push_back(1'b0);
+        end
+    endfunction
+
+    // The cases are played by a process of their own. Verilator builds each
+    // process into one C++ function, and the compiler took minutes longer
+    // over the main one with them inside.
+    bit orders_running = 1'b0;
+
+    initial begin
+        wait (orders_running);
+        run_orders();
+        orders_running = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -887,6 +958,131 @@ module marietta_dmx_tb;
         end
         $display("%s: UNDERRUNS read %0d times while the pairs were compared", name, reads);
     endtask
+
+    // ------------------------------------------------------------------------
+    // Start rule: a full ring ahead of another band's first symbol
+    // ------------------------------------------------------------------------
+
+    // A band's request for a full ring waits for its reader to free a slot.
+    // That takes at most one slot's playing time (640 div4 cycles) after the
+    // slot's last symbol is written (269 after its grant at 512 points), and
+    // the mapper then needs at most 130 cycles for the waiting symbol. The
+    // port may therefore hold a byte for 1,039 div4 cycles, rounded up here
+    // to 1,050 (4,200 core cycles), as long as a symbol fills seven FIFO words.
+    localparam int STOP_CYCLES = 4200;
+
+    int stream_cycle = 0;
+
+    task automatic run_orders();
+        for (int i = 0; i < order_names.size() && failures == 0; i++) begin
+            u_monitor.disarm();
+            u_tracker.disarm();
+            watchdog_start = $realtime;
+            watchdog_ns    = 120000.0;
+            if (order_resets[i]) begin
+                if (core_release_cycle != 0) begin
+                    @(posedge clk_core);
+                    #(0.3);
+                    rst_core_n = 1'b0;
+                    hresetn    = 1'b0;
+                end
+                power_up();
+            end else begin
+                core_reset(8);
+            end
+            order_case(order_names[i], 100000.0);
+        end
+    endtask
+
+    // Plays a case whose bands may start apart and run dry. The tracker
+    // places every band's symbols and zeros in the converter stream. Once
+    // every symbol has been played the bands are disabled, and the zeros of
+    // each band, less the four of the stop, must equal its UNDERRUNS.
+    task automatic order_case(input string name, input real limit_ns);
+        realtime deadline;
+        int lengths [4];
+        int symbols [4];
+        int levels  [4];
+        logic [31:0] value;
+        wait_configured();
+        load_case(name);
+        for (int b = 0; b < 4; b++) begin
+            lengths[b] = info(INFO_BAND_SAMPLES + b);
+            symbols[b] = info(INFO_BAND_SYMBOLS + b);
+            levels[b]  = info(INFO_THRESHOLD + b);
+        end
+        u_tracker.load({"tests/cases/", name, ".bands"}, lengths, symbols, levels, info(INFO_EXTRA));
+        configure(0, info(INFO_CONFIG));
+        wait_configured();
+        u_tracker.arm();
+        u_source.stop_at = u_source.length;
+        start_stream();
+        stream_cycle = u_source.cycle;
+
+        deadline = $realtime + limit_ns;
+        while (!u_tracker.complete() && !u_tracker.failed && !u_tracker.ended && $realtime < deadline) begin
+            @(posedge clk_core);
+            if (u_source.held_run > STOP_CYCLES) begin
+                report_stop(name);
+                finish_run();
+            end
+        end
+        check(!u_tracker.failed, $sformatf("%s: %s", name, u_tracker.failure));
+        check(u_tracker.complete(), $sformatf("%s: symbols left after %0.0f ns:%s", name, limit_ns,
+                                              u_tracker.where_bands()));
+        if (failures > 0)
+            return;
+
+        // Stop every band, in underrun, and take the rest of the stream.
+        write_register(BAND_ENABLE, 32'h0);
+        while (!(u_tracker.ended && u_tracker.block == u_tracker.blocks_seen()) && !u_tracker.failed
+               && $realtime < deadline)
+            @(posedge clk_core);
+        check(u_tracker.ended, $sformatf("%s: dac_valid still high %0.0f ns after the bands were disabled",
+                                         name, limit_ns));
+        check(!u_tracker.failed, $sformatf("%s: %s", name, u_tracker.failure));
+        check(u_tracker.pairs % 4 == 0 && u_tracker.block == u_tracker.blocks_seen(),
+              $sformatf("%s: %0d pairs, %0d blocks placed", name, u_tracker.pairs, u_tracker.block));
+        check(u_source.position == u_source.length,
+              $sformatf("%s: %0d of %0d bytes taken", name, u_source.position, u_source.length));
+
+        for (int b = 0; b < 4; b++) begin
+            if (lengths[b] == 0)
+                continue;
+            read_register(UNDERRUNS + 16'(16 * b), value);
+            $display("%s band %0d: %0d symbols from block %0d, %0d zeros before the last symbol and %0d after it, UNDERRUNS %0d",
+                     name, b, u_tracker.symbols_played[b], u_tracker.band_start[b], u_tracker.zeros_inside[b],
+                     u_tracker.zeros[b] - u_tracker.zeros_inside[b], value[15:0]);
+            check(u_tracker.symbols_played[b] == symbols[b],
+                  $sformatf("%s: band %0d played %0d of %0d symbols", name, b, u_tracker.symbols_played[b],
+                            symbols[b]));
+            check(value[15:0] == 16'(u_tracker.underrun_zeros(b)),
+                  $sformatf("%s: UNDERRUNS of band %0d is %0d, the stream holds %0d zeros in underrun",
+                            name, b, value[15:0], u_tracker.underrun_zeros(b)));
+        end
+        check_counters(1'b0);
+        $display("%s: %0d blocks, pl_ready held a byte for %0d core cycles at most (bound %0d)",
+                 name, u_tracker.block, u_source.longest_held, STOP_CYCLES);
+    endtask
+
+    task automatic report_stop(input string name);
+        string played;
+        played = "";
+        for (int b = 0; b < 4; b++)
+            if (info(INFO_BAND_SAMPLES + b) > 0)
+                played = {played, $sformatf(", band %0d %0d", b, u_tracker.symbols_played[b])};
+        check(1'b0, $sformatf("%s: payload stopped, pl_ready low for %0d core cycles from core cycle %0d of the stream, with symbol %0d of %0d on offer and byte %0d of %0d; symbols played%s; %0d pairs seen",
+                              name, u_source.held_run, u_source.held_since - stream_cycle, u_source.symbols_taken(),
+                              count_symbols(), u_source.position, u_source.length, played, u_tracker.pairs));
+    endtask
+
+    function automatic int count_symbols();
+        int total;
+        total = 0;
+        for (int b = 0; b < 4; b++)
+            total += info(INFO_BAND_SYMBOLS + b);
+        return total;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Constant full-gain payload

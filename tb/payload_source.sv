@@ -29,6 +29,11 @@ module payload_source #(
     int held_cycles = 0;
     int cycle       = 0;
 
+    // Current and longest run of cycles with a byte on offer and no pl_ready
+    int held_run     = 0;
+    int held_since   = 0;
+    int longest_held = 0;
+
     logic ready_seen = 1'b0;
 
     always @(negedge clk)
@@ -59,6 +64,11 @@ module payload_source #(
             pl_sos   = 1'($urandom);
         end else if (pl_valid && !ready_seen) begin
             held_cycles++;
+            if (held_run == 0)
+                held_since = cycle;
+            held_run++;
+            if (held_run > longest_held)
+                longest_held = held_run;
         end else if (enabled && position < stop_at && position < length) begin
             pl_valid = 1'b1;
             pl_sos   = stream[position][10];
@@ -67,6 +77,8 @@ module payload_source #(
         end else begin
             pl_valid = 1'b0;
         end
+        if (!pl_valid || ready_seen)
+            held_run = 0;
     end
 
     // ------------------------------------------------------------------------
@@ -81,10 +93,21 @@ module payload_source #(
         for (int i = 0; i < DEPTH; i++)
             stream[i] = '0;
         $readmemh(path, stream);
-        length   = count;
-        position = 0;
-        stop_at  = count;
+        length       = count;
+        position     = 0;
+        stop_at      = count;
+        held_run     = 0;
+        longest_held = 0;
     endtask
+
+    // Symbols whose first byte has been taken
+    function automatic int symbols_taken();
+        int count;
+        count = 0;
+        for (int i = 0; i < position && i < length; i++)
+            count += int'(stream[i][10]);
+        return count;
+    endfunction
 
     task automatic start();
         noise   = 1'b0;
