@@ -15,9 +15,12 @@ FUNC_SDC   := constraints/marietta_dmx.func.sdc
 SHIFT_SDC  := constraints/marietta_dmx.shift.sdc
 SIGNOFF    ?= signoff/marietta_dmx.toml
 
+# The die, rows, macro places and power grid stay those of release 1.1.
+FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
+
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
-                     flow/power_grid.tcl flow/pins.tcl flow/clock_cells.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+                     flow/power_grid.tcl flow/pins.tcl flow/pin_plan.tsv flow/clock_cells.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/checks.tcl
 
 SYNTH_DIR     := $(BUILD)/synth
 UNITS_DIR     := $(BUILD)/synth_units
@@ -103,7 +106,7 @@ $(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
 	DMX_INPUT=$(FLOORPLAN_DIR) DMX_SDC=$(FUNC_SDC) DMX_OUTPUT=$(PLACE_DIR) DMX_REPORTS=$(PLACE_DIR) \
 	PLACE_DENSITY=$(PLACE_DENSITY) DMX_THREADS=$(THREADS) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E '^(scan|check):' $(PLACE_DIR)/place.log
+	@grep -E '^(scan|spares|check):' $(PLACE_DIR)/place.log
 	@cat $(PLACE_DIR)/clock_slack.rpt
 
 # ============================================================================
@@ -112,6 +115,7 @@ $(PLACE_DIR)/marietta_dmx.odb: $(PLACE_DIR)/inputs.sha256
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/marietta_dmx.def --flow flow
+	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(PLACE_DIR)/marietta_dmx.def
 
 early: place
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
@@ -154,7 +158,7 @@ include scripts/paths.mk
 # Sign-off and release
 # ============================================================================
 
-.PHONY: lef-compare lef-reference release-views release-checks
+.PHONY: lef-compare lef-reference pin-plan frame-compare release-views release-checks
 
 # The abstract keeps the outline and pins of release 1.1, whose own abstract
 # stands in tests/fixtures without its obstructions.
@@ -162,6 +166,10 @@ LEF_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.lef
 
 lef-compare: handoff
 	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/marietta_dmx.lef
+
+# The pin plan of the floorplan, from the abstract of release 1.1
+pin-plan:
+	$(PYTHON) scripts/pin_plan.py $(LEF_REFERENCE) flow/pin_plan.tsv --source "the release 1.1 abstract (commit fdaff71)"
 
 # Writes the reference from the hand-off LEF of a build of release 1.1,
 # given as REFERENCE_SOURCE
@@ -172,6 +180,9 @@ lef-reference:
 	  echo "# obstructions and tool line."; \
 	  grep -v '^# generated-by' $(REFERENCE_SOURCE) | awk '/^  OBS/{skip=1} skip&&/^  END/{skip=0; next} !skip'; \
 	} > $(LEF_REFERENCE)
+
+frame-compare: finish
+	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(FINAL_DIR)/marietta_dmx.def
 
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
@@ -186,7 +197,7 @@ release-views:
 release-checks:
 	$(MAKE) checks
 	$(call listed,handoff-check)
-	$(MAKE) lef-compare
+	$(MAKE) lef-compare frame-compare
 
 # Every level from the RTL to GDS, the whole sign-off, then the own checks
 signoff: release-views

@@ -6,6 +6,7 @@
 # middle of the die, so that the three related trees grow from one point.
 # The host multiplexer stands below the north gap, where its pin and its
 # registers are.
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set host_x   [expr {($north_gap_x0 + $north_gap_x1) / 2}]
 set host_y   [expr {$core_y1 - 42.0 - 4 * $halo}]
@@ -63,3 +64,9 @@ foreach group $clock_groups {
         place_on_row $inst $x $y
     }
 }
+
+# The core multiplexer drives the root net of the core tree and both divider
+# gates. As the RVT cell of the RTL it took 60 ps of the 60 ps budget from the
+# port to the core root at SS, so the same gate is used in SLVT.
+set core_mux [$block findInst u_core_mux.u_mux]
+$core_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]

@@ -80,8 +80,11 @@ clock_tree_synthesis \
 # chosen so that the pins arrive at the middle of the registers that they
 # exchange data with, at SS and at FF. A fixed feed two levels above the
 # nearest register leaf moved the worst crossing by 12 ps between layouts.
+# Feeds are sought up to 250 um away, because the macros in the die's
+# corners lie 240 um from the tree nets whose arrival suits them, and with
+# 200 um one corner group had only the root and a late net to choose from.
 set channel_reach  15.0
-set feed_reach     200.0
+set feed_reach     250.0
 set feed_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
@@ -187,6 +190,31 @@ foreach group $groups {
 }
 global_connect
 puts "cts: $index macro clock branches"
+
+# ============================================================================
+# Spare flops
+# ============================================================================
+
+# Each spare flop must hang below the root net that it was given at
+# placement, through clock buffers only. It is held only now, because a held
+# flop stops the tree builder.
+set spare_flops 0
+set spare_lost {}
+foreach inst [$block getInsts] {
+    set root [odb::dbStringProperty_find $inst spare_root]
+    if {$root eq "NULL"} continue
+    incr spare_flops
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && [$net getName] ne [$root getValue] && $depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { set net NULL; break }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [$net getName] ne [$root getValue]} { lappend spare_lost [$inst getName] }
+    $inst setDoNotTouch 1
+}
+puts "cts: [expr {$spare_flops - [llength $spare_lost]}] of $spare_flops spare flops on their trees, held"
+if {[llength $spare_lost]} { error "cts: spare flops off their trees: [lrange $spare_lost 0 9]" }
 
 # ============================================================================
 # Constraints with propagated clocks
