@@ -511,12 +511,16 @@ def order_case(name, config, order, seed, stops_on_1_1):
     """The bands' played symbols for a source that sends the given order at
     256-QAM. The testbench places the symbols and the underrun zeros itself,
     since the start and the zeros depend on the start rule. The old common
-    start must stop, or not, as the case intends."""
+    start must stop, or not, as the case intends, and the full-ring start of
+    release 1.2 must play every symbol."""
     table = make_table(seed, [8], gain_range=(96, 255), bands=bands_of(config))
     payload = build_stream(order, table, [config] * len(order), seed + 1)
     old = schedule_of(order, config, payload)
     if (old.start is None) != stops_on_1_1:
         raise SystemExit(f"{name}: the release 1.1 start rule {'starts' if old.start is not None else 'stops'}")
+    new = schedule_of(order, config, payload, release="1.2")
+    if not new.complete:
+        raise SystemExit(f"{name}: the release 1.2 start rule plays {new.played} of {new.totals} symbols")
     per_band, counters = played_symbols(payload, table, config)
     info = {}
     for b in range(BANDS):
@@ -533,6 +537,10 @@ def order_case(name, config, order, seed, stops_on_1_1):
     sent = [order.count(b) for b in range(BANDS)]
     print(f"  symbols per band {sent}, release 1.1 start rule: "
           f"{'stops' if old.start is None else 'starts at div4 cycle %d' % old.start}")
+    starts = [new.starts[b] for b in bands_of(config)]
+    alone = [b for b in bands_of(config) if new.full_starts[b]]
+    print(f"  release 1.2 start rule: bands start at div4 cycles {starts}, on a full ring {alone}, "
+          f"underruns {[new.underruns[b] for b in bands_of(config)]}")
 
 
 def case_ring_full():

@@ -6,10 +6,11 @@ module band_tracker #(
     parameter int DEPTH  = 32768,
     parameter int BLOCKS = 16384
 ) (
-    input  logic       clk,
-    input  logic       dac_valid,
-    input  logic [7:0] dac_sample0,
-    input  logic [7:0] dac_sample1
+    input  logic        clk,
+    input  logic        dac_valid,
+    input  logic [7:0]  dac_sample0,
+    input  logic [7:0]  dac_sample1,
+    input  logic [63:0] symbols_sent
 );
 
     // A band starts or resumes only at a symbol boundary, and a start moves
@@ -18,6 +19,10 @@ module band_tracker #(
     localparam int LOOKAHEAD      = 3;
     localparam int LONG_LOOKAHEAD = 8;
     localparam int DRAIN_ZEROS    = 4;
+
+    // Symbols that fill a waiting band's ring at 64, 128, 256 and 512 points
+    // (specification, section 4.4.7)
+    localparam int RING_SYMBOLS [4] = '{11, 10, 7, 4};
 
     // Filter bank constants of the specification, section 4.5
     localparam longint C4 = 2896;
@@ -39,8 +44,25 @@ module band_tracker #(
     int band_offset  [4];
     int band_length  [4];
     int band_symbols [4];
+    int ring_symbols [4];
     int threshold    [4];
     int final_clip   = 8191;
+
+    // Size code of a band from its first symbol, N + CP samples with CP at
+    // most N/4
+    function automatic int size_of(input int offset, input int length);
+        int first_length;
+        first_length = length;
+        for (int i = 1; i < length; i++)
+            if (samples[offset + i][32]) begin
+                first_length = i;
+                break;
+            end
+        for (int size = 3; size > 0; size--)
+            if (first_length >= (64 << size))
+                return size;
+        return 0;
+    endfunction
 
     task automatic load(input string path, input int lengths [4], input int symbols [4],
                         input int thresholds [4], input int clip_level);
@@ -54,6 +76,7 @@ module band_tracker #(
             band_length[b]  = lengths[b];
             band_symbols[b] = symbols[b];
             threshold[b]    = thresholds[b];
+            ring_symbols[b] = RING_SYMBOLS[size_of(offset, lengths[b])];
             offset += lengths[b];
         end
         final_clip = clip_level;
@@ -66,6 +89,9 @@ module band_tracker #(
     // ========================================================================
 
     logic [15:0] observed [0:4*BLOCKS-1];
+
+    // Symbols sent of each band when a block's first pair left the ports
+    logic [63:0] sent_at [0:BLOCKS-1];
 
     bit     armed    = 1'b0;
     bit     started  = 1'b0;
@@ -86,6 +112,8 @@ module band_tracker #(
             if (!dac_valid) begin
                 ended = 1'b1;
             end else if (pairs < 4 * BLOCKS) begin
+                if (pairs % 4 == 0)
+                    sent_at[pairs / 4] = symbols_sent;
                 observed[pairs] = {dac_sample0, dac_sample1};
                 pairs++;
             end else begin
@@ -106,15 +134,16 @@ module band_tracker #(
     longint earlier  [0:LONG_LOOKAHEAD][8];
 
     // A variable bound keeps the simulator from unrolling the searches.
-    int     masks          = 16;
-    int     block          = 0;
-    bit     failed         = 1'b0;
-    string  failure        = "";
-    bit     band_started   [4];
-    int     band_start     [4];
-    int     zeros          [4];
-    int     zeros_inside   [4];
-    int     symbols_played [4];
+    int     masks           = 16;
+    int     block           = 0;
+    bit     failed          = 1'b0;
+    string  failure         = "";
+    bit     band_started    [4];
+    int     band_start      [4];
+    int     band_start_sent [4];
+    int     zeros           [4];
+    int     zeros_inside    [4];
+    int     symbols_played  [4];
 
     function automatic void fail_with(input string what);
         if (!failed) begin
@@ -132,12 +161,13 @@ module band_tracker #(
         failed  = 1'b0;
         failure = "";
         for (int b = 0; b < 4; b++) begin
-            position[0][b]    = 0;
-            band_started[b]   = 1'b0;
-            band_start[b]     = -1;
-            zeros[b]          = 0;
-            zeros_inside[b]   = 0;
-            symbols_played[b] = 0;
+            position[0][b]     = 0;
+            band_started[b]    = 1'b0;
+            band_start[b]      = -1;
+            band_start_sent[b] = 0;
+            zeros[b]           = 0;
+            zeros_inside[b]    = 0;
+            symbols_played[b]  = 0;
         end
         for (int r = 0; r < 8; r++) begin
             previous[0][r]   = 0;
@@ -348,13 +378,15 @@ module band_tracker #(
     end
 
     task automatic commit();
+        check_start();
         for (int b = 0; b < 4; b++) begin
             if (chosen_position[b] != position[0][b]) begin
                 if (samples[band_offset[b] + position[0][b]][32])
                     symbols_played[b]++;
                 if (!band_started[b]) begin
-                    band_started[b] = 1'b1;
-                    band_start[b]   = block;
+                    band_started[b]    = 1'b1;
+                    band_start[b]      = block;
+                    band_start_sent[b] = int'(sent_at[block][16*b +: 16]);
                 end
             end else if (band_started[b]) begin
                 zeros[b]++;
@@ -367,6 +399,32 @@ module band_tracker #(
         earlier[0]  = chosen_earlier;
         block++;
     endtask
+
+    // Start rule
+    // Bands that start while others still wait must each have a full ring.
+    // The counts are taken when the block reaches the ports, at least 30 core
+    // cycles after the start, so they can only be higher than at the start.
+    function automatic void check_start();
+        int waiting;
+        int starting;
+        int sent;
+        waiting  = 0;
+        starting = 0;
+        for (int b = 0; b < 4; b++) begin
+            if (band_length[b] > 0 && !band_started[b])
+                waiting |= 1 << b;
+            if (!band_started[b] && chosen_position[b] != position[0][b])
+                starting |= 1 << b;
+        end
+        if (starting == 0 || starting == waiting)
+            return;
+        for (int b = 0; b < 4; b++) begin
+            sent = int'(sent_at[block][16*b +: 16]);
+            if (((starting >> b) & 1) != 0 && sent < ring_symbols[b])
+                fail_with($sformatf("band %0d starts alone at block %0d with %0d symbols sent, fewer than the %0d that fill its ring, while bands %04b wait",
+                                    b, block, sent, ring_symbols[b], 4'(waiting & ~starting)));
+        end
+    endfunction
 
     // Zeros that the band sent in underrun, the four that end a stop aside
     function automatic int underrun_zeros(input int band);

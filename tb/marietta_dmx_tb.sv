@@ -101,6 +101,7 @@ module marietta_dmx_tb;
     logic        pl_sos;
     logic        pl_valid;
     logic        pl_ready;
+    logic [63:0] symbols_sent;
 
     logic [7:0]  dac_sample0;
     logic [7:0]  dac_sample1;
@@ -169,12 +170,13 @@ module marietta_dmx_tb;
     );
 
     payload_source u_source (
-        .clk      (clk_core),
-        .pl_ready (pl_ready),
-        .pl_data  (pl_data),
-        .pl_band  (pl_band),
-        .pl_sos   (pl_sos),
-        .pl_valid (pl_valid)
+        .clk          (clk_core),
+        .pl_ready     (pl_ready),
+        .pl_data      (pl_data),
+        .pl_band      (pl_band),
+        .pl_sos       (pl_sos),
+        .pl_valid     (pl_valid),
+        .symbols_sent (symbols_sent)
     );
 
     converter_monitor u_monitor (
@@ -185,10 +187,11 @@ module marietta_dmx_tb;
     );
 
     band_tracker u_tracker (
-        .clk         (clk_core),
-        .dac_valid   (dac_valid),
-        .dac_sample0 (dac_sample0),
-        .dac_sample1 (dac_sample1)
+        .clk          (clk_core),
+        .dac_valid    (dac_valid),
+        .dac_sample0  (dac_sample0),
+        .dac_sample1  (dac_sample1),
+        .symbols_sent (symbols_sent)
     );
 
     // ========================================================================
@@ -1050,9 +1053,9 @@ module marietta_dmx_tb;
             if (lengths[b] == 0)
                 continue;
             read_register(UNDERRUNS + 16'(16 * b), value);
-            $display("%s band %0d: %0d symbols from block %0d, %0d zeros before the last symbol and %0d after it, UNDERRUNS %0d",
-                     name, b, u_tracker.symbols_played[b], u_tracker.band_start[b], u_tracker.zeros_inside[b],
-                     u_tracker.zeros[b] - u_tracker.zeros_inside[b], value[15:0]);
+            $display("%s band %0d: %0d symbols from block %0d (%0d sent by then), %0d zeros before the last symbol and %0d after it, UNDERRUNS %0d",
+                     name, b, u_tracker.symbols_played[b], u_tracker.band_start[b], u_tracker.band_start_sent[b],
+                     u_tracker.zeros_inside[b], u_tracker.zeros[b] - u_tracker.zeros_inside[b], value[15:0]);
             check(u_tracker.symbols_played[b] == symbols[b],
                   $sformatf("%s: band %0d played %0d of %0d symbols", name, b, u_tracker.symbols_played[b],
                             symbols[b]));

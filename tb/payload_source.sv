@@ -5,12 +5,13 @@
 module payload_source #(
     parameter int DEPTH = 32768
 ) (
-    input  logic       clk,
-    input  logic       pl_ready,
-    output logic [7:0] pl_data,
-    output logic [1:0] pl_band,
-    output logic       pl_sos,
-    output logic       pl_valid
+    input  logic        clk,
+    input  logic        pl_ready,
+    output logic [7:0]  pl_data,
+    output logic [1:0]  pl_band,
+    output logic        pl_sos,
+    output logic        pl_valid,
+    output logic [63:0] symbols_sent
 );
 
     // Inputs change a little after the edge, clear of the design's own
@@ -28,6 +29,11 @@ module payload_source #(
 
     int held_cycles = 0;
     int cycle       = 0;
+
+    // Symbols of each band whose first byte has been taken since the load
+    int band_sent [4] = '{0, 0, 0, 0};
+
+    assign symbols_sent = {16'(band_sent[3]), 16'(band_sent[2]), 16'(band_sent[1]), 16'(band_sent[0])};
 
     // Current and longest run of cycles with a byte on offer and no pl_ready
     int held_run     = 0;
@@ -54,8 +60,11 @@ module payload_source #(
         #(DRIVE_NS);
         cycle++;
 
-        if (pl_valid && ready_seen && !noise)
+        if (pl_valid && ready_seen && !noise) begin
+            if (stream[position][10])
+                band_sent[stream[position][9:8]]++;
             position++;
+        end
 
         if (noise) begin
             pl_valid = 1'($urandom);
@@ -96,6 +105,7 @@ module payload_source #(
         length       = count;
         position     = 0;
         stop_at      = count;
+        band_sent    = '{0, 0, 0, 0};
         held_run     = 0;
         longest_held = 0;
     endtask
