@@ -125,3 +125,8 @@ reason = "the scan outputs carry the last flop of each chain, read by the tester
 [[fault]]
 patch = "tests/faults/close_rule_reverted.patch"
 fails = "bench"
+
+# The common start of release 1.1 put back stops ring_full and random_order.
+[[fault]]
+patch = "tests/faults/full_ring_start_removed.patch"
+fails = "bench"
