@@ -53,7 +53,8 @@ Component              Function
                        ``dac_valid`` on, counts valid cycles in a window, and can expect
                        ``dac_valid`` to fall at a given pair and a second stream to follow.
 ``band_tracker``       Records a converter stream and places each band's expected
-                       samples and underrun zeros in it, block by block (section 3.1).
+                       samples and underrun zeros in it, block by block, and checks
+                       that a band starting alone has a full ring (section 3.1).
 =====================  ==================================================================
 
 1.2 Port rules checked in every run
@@ -86,7 +87,9 @@ the band configuration in force when the mapper starts it, the IFFT model
 transforms it, the buffer model plays the symbols of each band back to back
 with their prefix, and the loop model applies the band clips, the filter bank,
 the final clip and the threshold law. Every enabled band starts in the same
-div4 cycle (specification, section 4.4.7).
+div4 cycle. That holds for every case compared with fixed pairs, because
+none of them sends a band the symbols that fill its ring before the last
+band's first symbol (specification, section 4.4.7).
 
 The files of a case are listed below. Each begins with a comment line naming
 the generator.
@@ -122,7 +125,10 @@ generator writes each band's played samples (``NAME.bands``) and the
 testbench places them in the stream itself (section 3.1). The generator also
 runs the schedule model with the common start of release 1.1 and refuses a
 case that does not stop, or start, as the case intends: ``ring_full`` and
-``random_mixed`` must stop, ``random_equal`` must start.
+``random_mixed`` must stop, ``random_equal`` must start. With the full-ring
+start of release 1.2 the model must play every symbol of each case, and the
+generator prints each band's start cycle and whether it started on a full
+ring.
 
 Configuration changes in mid-stream are deterministic only if the mapper has
 started the last symbol of the old settings. The source therefore waits at a
@@ -215,8 +221,9 @@ keeps the rules of section 1.2.
      - Every symbol of each band played once, in order and bit exact, in a
        stream that the tracker explains block by block. UNDERRUNS of each
        band equals its zeros after its start, less the four of the stop.
-       No byte held by ``pl_ready`` for more than 4,200 core cycles
-       (section 3.1). DROPS and PAYLOAD_ERRORS zero.
+       A band that starts while another waits has been sent the symbols
+       that fill its ring. No byte held by ``pl_ready`` for more than 4,200
+       core cycles (section 3.1). DROPS and PAYLOAD_ERRORS zero.
    * - ``random_order``
      - Four bands enabled together, 8 bits on every subcarrier. The source
        sends each band's symbols for about the same playing time in a
@@ -330,6 +337,19 @@ has been played, the bands are disabled while in underrun, each stops at
 once and sends the four zeros of a stop, and UNDERRUNS must equal its zeros
 less those four.
 
+The tracker also checks the start rule of the specification, section 4.4.7.
+Where some bands start in a block while other enabled bands still wait,
+each band that starts must have a full ring, so the source must have sent
+it at least the symbols that fill one (11, 10, 7 and 4 at 64, 128, 256 and
+512 points). The band's size is taken from the length of its first symbol.
+The payload source counts each band's symbols from their first byte, and
+the tracker keeps the counts of every block as its first pair leaves the
+ports. That is after the start, so the counts can only be higher than at
+the start and a correct start never fails. A band that starts too early
+fails the run with its block and count. A common start that comes later
+than the rule allows is not seen here, only in the exact comparisons of the
+other runs.
+
 The payload port must keep taking bytes. While the mapper waits for a grant
 for a band whose ring is full, the FIFO fills and ``pl_ready`` falls, and it
 rises again once the grant comes and the mapper frees seven words. The
@@ -374,12 +394,15 @@ R3       ``saturation``
 R4       ``core_reset``, minimum-length reset in each core phase
 R5       ``band_enable``, enable while a symbol of the band is in the IFFT
 M1       ``mixed`` (fails on the 1.0 RTL)
-M5       ``ring_full`` and ``random_order`` (both stop on the 1.1 RTL)
+M5       ``ring_full`` and ``random_order`` (stop on the 1.1 RTL, pass on 1.2)
 M8       buffer unit test, seven scenarios on the 1.0 and the 1.1 RTL
 =======  ===================================================================
 
 M2 to M4, M6, M7 and M9 of table 3-1 of the design review are conditions of
-the service rule that no run exercises beyond ``mixed`` and ``sizes``.
+the service rule that no run exercises beyond ``mixed`` and ``sizes``. Of
+the start rule findings (design review, table 4-1), S1 to S3 are covered by
+``ring_full`` and ``random_order``. S4, a band that is enabled and never
+sent a symbol, is not run on the RTL.
 
 5. Coverage of the Reset Requirements
 =====================================
@@ -437,30 +460,34 @@ Target                            Runs                                          
 7. Results
 ==========
 
-The results below are from the RTL and reference model in the checkout at
-the time of writing, in Verilator 5.046 and in the four-state simulator with
-seed 1, with the period of 0.941176 ns.
+The results below are from ``tests/run_bench.sh`` on the RTL of release 1.2
+(commit ``ea501d4``) with the start check of section 3.1, in Verilator 5.046
+with the period of 0.941176 ns. The four-state simulator with seed 1 ran
+``ring_full`` and ``random_order`` on the same RTL. Its results for the
+other runs are from the RTL of release 1.1 and were not repeated on 1.2.
 
-=============  ===========  =========  ============
+=============  ===========  =========  ================
 Run            Verilator    CPU (s)    Four-state
-=============  ===========  =========  ============
-workload       pass (2.0)   0.31       pass
-qpsk64         pass         0.05       pass
-sizes          pass         0.45       pass
-mixed          pass (2.0)   0.62       pass
-ring_full      stop         0.04       stop
-random_order   stop         0.24       stop
-saturation     pass         0.07       pass
-underrun       pass         0.04       pass
-band_enable    pass         0.10       pass
-strobe         pass         0.22       pass
-table          pass         0.11       pass
-core_reset     pass         0.13       pass
-hreset         pass         0.11       pass
-reset_length   pass         0.03       pass
-=============  ===========  =========  ============
+=============  ===========  =========  ================
+workload       pass (2.0)   0.33       pass on 1.1
+qpsk64         pass         0.05       pass on 1.1
+sizes          pass         0.48       pass on 1.1
+mixed          pass (2.0)   0.44       pass on 1.1
+ring_full      pass         0.05       pass
+random_order   pass         0.28       pass
+saturation     pass         0.09       pass on 1.1
+underrun       pass         0.04       pass on 1.1
+band_enable    pass         0.11       pass on 1.1
+strobe         pass         0.43       pass on 1.1
+table          pass         0.14       pass on 1.1
+core_reset     pass         0.15       pass on 1.1
+hreset         pass         0.12       pass on 1.1
+reset_length   pass         0.04       pass on 1.1
+=============  ===========  =========  ================
 
-The eleven runs took 1.6 s of CPU time together. Every run also passed in
+The fourteen runs took 2.8 s of CPU time together. Sign-off's bench check
+(``--only bench``) passed all 17 of its items on the same RTL. On the 1.1
+RTL the eleven runs of release 1.0 took 1.6 s. Every run also passed in
 Verilator at core periods of 0.93 and 0.95 ns. Those variants were last
 repeated for ``strobe`` alone, after its third part and its watermark and
 stopped-band checks were added. The runs from other start states are given
@@ -482,13 +509,44 @@ its first part runs dry between core cycles 1,919 and 2,293 of the stream,
 the first mismatch is at pair 2,112, and UNDERRUNS reads 1,655, 1,729, 1,691
 and 1,559 at the end of the comparison.
 
-The rows of ``ring_full`` and ``random_order`` come from
-``tests/run_bench.sh`` on the RTL of commit ``74fde40``, which has the start
-rule of release 1.1. Both runs stop there, as the schedule model predicts
-for ``ring_full`` and ``random_mixed``, and fail at the stop bound of
-section 3.1. The four-state simulator with seed 1 gave the same figures,
-which are given below with core cycles counted from the first byte of the
-case.
+On the RTL of release 1.2 every symbol of ``ring_full`` and
+``random_order`` is placed, and the two simulators print the same figures,
+given below. A block is one div4 cycle and four core cycles. The stream runs
+from the first valid pair until ``dac_valid`` falls after the disable. The
+start block of each band is given with the symbols that the source had
+sent it by then.
+
+============  ==============  ====================  ====================  ===============================
+Case          Symbols played  UNDERRUNS             Start blocks (sent)   Stream, longest ``pl_ready`` hold
+============  ==============  ====================  ====================  ===============================
+ring_full     30, 19          26, 648               0 (12), 258 (10)      2,430 blocks, 18 cycles
+random_equal  40 each         386 each              0 in each band        3,590 blocks, 32 cycles
+random_mixed  66, 36, 19, 10  1,252, 1,292, 138,    0 (12), 56 (10),      6,536 blocks, 1,193 cycles
+                              26                    1,226 (4), 1,226 (3)
+============  ==============  ====================  ====================  ===============================
+
+Band 0 of ``ring_full`` and bands 0 and 1 of ``random_mixed`` start alone on
+a full ring, as the schedule model of release 1.2 also predicts, and bands 2
+and 3 of ``random_mixed`` start together. The model places the later starts
+256, 52 and 1,220 div4 cycles after the first, and the RTL 258, 56 and
+1,226. The run record Marietta-DMX Start Rule Bench Runs gives these runs
+against release 1.1 in full.
+
+On a scratch copy of the 1.2 RTL with ``ring_full`` held at 1 in
+``dmx_playback_control``, every band started as soon as it had a ready
+slot. ``random_order`` then failed at the start check, because band 3 of
+``random_equal`` started alone at block 0 with 5 of the 11 symbols that
+fill its ring, and nine of the twelve runs of the fixed-pair cases failed
+their exact comparisons. ``ring_full`` passed on that copy, because its band
+0 fills its ring before its first symbol is ready.
+
+The two runs stopped on the RTL of commit ``74fde40``, which has the start
+rule of release 1.1, as the schedule model predicts for ``ring_full`` and
+``random_mixed``, and failed at the stop bound of section 3.1. The
+four-state simulator with seed 1 gave the same figures, which are given
+below with core cycles counted from the first byte of the case. The
+sign-off fault ``full_ring_start_removed`` puts that start back and
+reproduces the stop of ``ring_full`` exactly.
 
 ==============  ============================  ===============  ================  ===============
 Case            ``pl_ready`` low from         Symbol on offer  Bytes taken       Symbols played
@@ -501,9 +559,10 @@ random_mixed    core cycle 3,335              32 of 131        3,333 of 18,816  
 In ``ring_full`` band 0's ring holds eleven symbols, its twelfth waits for a
 slot, and band 1's first symbol never reaches the mapper, so no band
 starts. ``random_equal`` sends a symbol of every band before any ring fills,
-and it passes on the 1.1 RTL. The tracker placed all 160 symbols in 3,590
-blocks. The bands sent 360, 260, 20 and 299 zeros between their symbols
-and 390 in all, and UNDERRUNS read 386 in each band. The schedule model had predicted 276, 162, 0 and 77 zeros
+and it passed on the 1.1 RTL with the figures that it gives on 1.2. The
+tracker placed all 160 symbols in 3,590 blocks. The bands sent 360, 260, 20
+and 299 zeros between their symbols and 390 in all, and UNDERRUNS read 386
+in each band. The schedule model had predicted 276, 162, 0 and 77 zeros
 between symbols, which shows why the tracker places the zeros from the
 stream rather than from the model. ``random_mixed`` then stops before any
 band starts, because band 0's ring is full before band 3's first symbol.
@@ -533,12 +592,31 @@ exactly the threshold plus 2^k on purpose only for k = 10. A fault in
 another bit of its equality term shows only on a magnitude at the threshold
 plus that bit, and no case places one there.
 
-8. Mutation Check
-=================
+8. Coverage and Mutation Check
+==============================
+
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)
+were run on the RTL of release 1.2 with all fourteen runs and the start
+check of section 3.1, and passed. The figures are given below.
+
+=============================  ===============================  ======
+Figure                         Release 1.2                      Needed
+=============================  ===============================  ======
+Line coverage                  99.8 % (1,333 of 1,336)          90 %
+Branch coverage                98.0 % (627 of 640)              90 %
+Mutants caught, all modules    28 of 30, 1 replaced as proved   26
+Mutants caught, control logic  20 of 20, 5 replaced as proved   14
+=============================  ===============================  ======
+
+The three lines not covered are the empty ``default`` items of two register
+decodes in ``dmx_ahb_regs`` and the ``default`` octant of the twiddle ROM.
+The default draw of mutants places none in the full-ring start, which the
+start check and the sign-off fault ``full_ring_start_removed`` cover
+instead (section 7).
 
 The mutation check of sign-off draws 30 mutants over all modules and 20 more
 in control logic, with the default seed, and needs 26 and 14 of them caught.
-The counts of caught mutants below are from the RTL in the checkout, before
+The counts of caught mutants below are from an earlier RTL, before
 and after the third ``strobe`` part and its two checks were added. The draw
 is the same in both.
 
@@ -557,10 +635,10 @@ moves floor(E_f / 4) by one, which flips one of the first decisions of
 ``loop_margin``. A watermark snapshot taken outside core phase 3 shows the
 level of core phase 0 instead of phase 1.
 
-The mutation check was not repeated after the two excess parts were added
-to ``strobe``.
-
-Two mutants of the all-modules draw survive, and no test can reach either.
+The same two mutants of the all-modules draw survive on release 1.2, with
+the excess parts of ``strobe``, ``ring_full`` and ``random_order`` in the
+bench, and no test can reach either. Neither module has changed since the
+arguments below were made.
 
 * ``dmx_egress``, the constant loaded into ``early_magnitude`` while the
   block is not valid, bit 0 inverted. The magnitude of 1 becomes an excess
