@@ -119,3 +119,8 @@ reason = "held read data, stable from before the acknowledge until the next requ
 [[fault]]
 patch = "tests/faults/close_rule_reverted.patch"
 fails = "bench"
+
+# The common start of release 1.1 put back stops ring_full and random_order.
+[[fault]]
+patch = "tests/faults/full_ring_start_removed.patch"
+fails = "bench"

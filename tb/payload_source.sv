@@ -5,12 +5,13 @@
 module payload_source #(
     parameter int DEPTH = 32768
 ) (
-    input  logic       clk,
-    input  logic       pl_ready,
-    output logic [7:0] pl_data,
-    output logic [1:0] pl_band,
-    output logic       pl_sos,
-    output logic       pl_valid
+    input  logic        clk,
+    input  logic        pl_ready,
+    output logic [7:0]  pl_data,
+    output logic [1:0]  pl_band,
+    output logic        pl_sos,
+    output logic        pl_valid,
+    output logic [63:0] symbols_sent
 );
 
     // Inputs change a little after the edge, clear of the design's own
@@ -28,6 +29,16 @@ module payload_source #(
 
     int held_cycles = 0;
     int cycle       = 0;
+
+    // Symbols of each band whose first byte has been taken since the load
+    int band_sent [4] = '{0, 0, 0, 0};
+
+    assign symbols_sent = {16'(band_sent[3]), 16'(band_sent[2]), 16'(band_sent[1]), 16'(band_sent[0])};
+
+    // Current and longest run of cycles with a byte on offer and no pl_ready
+    int held_run     = 0;
+    int held_since   = 0;
+    int longest_held = 0;
 
     logic ready_seen = 1'b0;
 
@@ -49,8 +60,11 @@ module payload_source #(
         #(DRIVE_NS);
         cycle++;
 
-        if (pl_valid && ready_seen && !noise)
+        if (pl_valid && ready_seen && !noise) begin
+            if (stream[position][10])
+                band_sent[stream[position][9:8]]++;
             position++;
+        end
 
         if (noise) begin
             pl_valid = 1'($urandom);
@@ -59,6 +73,11 @@ module payload_source #(
             pl_sos   = 1'($urandom);
         end else if (pl_valid && !ready_seen) begin
             held_cycles++;
+            if (held_run == 0)
+                held_since = cycle;
+            held_run++;
+            if (held_run > longest_held)
+                longest_held = held_run;
         end else if (enabled && position < stop_at && position < length) begin
             pl_valid = 1'b1;
             pl_sos   = stream[position][10];
@@ -67,6 +86,8 @@ module payload_source #(
         end else begin
             pl_valid = 1'b0;
         end
+        if (!pl_valid || ready_seen)
+            held_run = 0;
     end
 
     // ------------------------------------------------------------------------
@@ -81,10 +102,22 @@ module payload_source #(
         for (int i = 0; i < DEPTH; i++)
             stream[i] = '0;
         $readmemh(path, stream);
-        length   = count;
-        position = 0;
-        stop_at  = count;
+        length       = count;
+        position     = 0;
+        stop_at      = count;
+        band_sent    = '{0, 0, 0, 0};
+        held_run     = 0;
+        longest_held = 0;
     endtask
+
+    // Symbols whose first byte has been taken
+    function automatic int symbols_taken();
+        int count;
+        count = 0;
+        for (int i = 0; i < position && i < length; i++)
+            count += int'(stream[i][10]);
+        return count;
+    endfunction
 
     task automatic start();
         noise   = 1'b0;
