@@ -319,9 +319,10 @@ change and have not been run.
        together, and a checker written from the proposal would fail them.
      - minor
      - Section 4.4.7 states that the later bands start by the same rule.
-       The bench's start check accepts a band that starts alone on a full
-       ring and applies the common start to the bands still waiting.
-     - ``random_order``
+       The bench's start check accepts a band that starts alone only with a
+       full ring. Whether the bands still waiting then start together is
+       seen only by the exact comparisons of the other runs.
+     - ``random_order``, ``ring_full``
    * - S3
      - The top-level reference model (``dmx_model.top``) starts every
        enabled band in one cycle, so it cannot give the expected output of

@@ -115,7 +115,7 @@ reason = "held read data, stable from before the acknowledge until the next requ
 
 # ---------------------------------------------------------------- faults
 
-# The allocation rule of release 1.0 put back fails the mixed-size run.
+# The allocation rule of release 1.0 put back fails the bench (first in qpsk64).
 [[fault]]
 patch = "tests/faults/close_rule_reverted.patch"
 fails = "bench"
