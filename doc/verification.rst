@@ -670,8 +670,8 @@ had passed on the netlists of run full3 with the same results.
 --------------
 
 ``make scan-shift`` traces the eight chains of the final netlist from
-``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters and fails
-when a scan flop is on no chain. With ``test_mode`` and ``scan_en`` high it
+``scan_in[i]`` to ``scan_out[i]`` through buffers, inverters and lock-up
+latches and fails when a scan flop or a latch is on no chain. With ``test_mode`` and ``scan_en`` high it
 then shifts a 32-bit maximal-length sequence into each chain for the length
 of the longest chain and 256 more clocks. Every bit that has passed its
 whole chain is compared with the sequence, inverted once for each inverting
@@ -681,7 +681,12 @@ stage, and one wrong bit fails the run. The result is given below.
 Netlist                      Chains  Flops   Bits compared  Result  Time
 ===========================  ======  ======  =============  ======  ======
 final netlist of run full5   8       12,509  6,195          pass    4 s
+final netlist of run int1    8       12,709  2,051          pass    -
 ===========================  ======  ======  =============  ======  ======
+
+The time of the int1 trace was not taken. From release 1.2 the chains are
+balanced and three lock-up latches join them, so the longest chain is shorter and fewer bits pass a whole chain in
+the 256 extra clocks.
 
 The simulation ran in Icarus Verilog before and gave the same count there.
 It was seen to fail on the two damaged inputs below.
@@ -691,6 +696,8 @@ Damage                                                     Outcome
 =========================================================  ==================================
 SE pin of ``u_ahb_regs.ahb_hrdata[10]`` tied low           1,755 of 6,195 bits wrong, exit 1
 chain header with chain 0 one flop longer than traced      938 of 6,194 bits wrong, exit 1
+D pin of ``scan_lockup_7_1`` tied low (run scan12)          trace stops after 1,055 flops of
+                                                           chain 7, exit 1
 =========================================================  ==================================
 
 9.2 Reset and bench runs from X
