@@ -35,5 +35,22 @@ reset               the D input of the pl_ready flop left floating            pl
 GDS merge           no empty macro cell allowed                               the three macro cells named, exit 1
 ==================  ========================================================  ==========================================
 
-The clock slew check of the requirements is not written, because neither
-SDC limits the slew on clock paths.
+Neither SDC limits the slew on clock paths, and sign-off holds the clock
+slew to 60 ps at TT. From release 1.2 the clock report holds the same limit
+at SS and FF on the register clock pins. Run on the final layout of the
+build at commit 11037e4 with its limit set to 40 ps in a scratch copy of
+the script, it reported 42.6 ps at SS and exited with 1.
+
+The checks added in release 1.2 were seen to fail as below, each on copies
+made in the build folder and not kept.
+
+==================  ========================================================  ==========================================
+Check               Damage                                                    Outcome
+==================  ========================================================  ==========================================
+frame_compare       one macro of the 1.1 final DEF moved by 54 nm             the macro named, exit 1
+frame_compare       one M7 stripe of the 1.1 final DEF removed                stripe count and grid digest, exit 1
+floorplan, chains   lock-up latch ``scan_lockup_4_0`` removed                 2 latches for 3 changes of tree, exit 1
+floorplan, chains   SI of two chains swapped                                  longest chain 2,489 flops, exit 1
+floorplan, spares   cluster g4_2 removed                                      17 spares missing, region empty, exit 1
+floorplan, spares   ``spare_g4_2_inv0/Y`` joined to a function net            1 loaded spare output, exit 1
+==================  ========================================================  ==========================================
