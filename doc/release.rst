@@ -73,6 +73,54 @@ fdaff71) are built from their commits in a worktree of their own, where
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.2 are given below, from the whole sign-off run
+int2 of the layout of run int1 and the project's checks of it.
+
+=====================================  ===========================  ==========
+Figure                                 Value                        Limit
+=====================================  ===========================  ==========
+Setup slack, both modes, SS to FF      +57.3 ps (func, SS)          >= 0
+Hold slack, both modes, SS to FF       +7.8 ps (shift, FF)          >= 0
+Clock slew, TT (sign-off)              28.4 ps                      60 ps
+Worst crossing mismatch, SS and FF     19.3 and 14.9 ps             50 ps
+Static IR drop                         2.47%                        3%
+Power on the sustained workload        108.7 mW                     -
+Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
+Scan shift cycles per pattern          1,589 (15.89 us)             -
+Spare cells                            848, 1.36% of the cells      1 to 2%
+Synthesized cells (function only)      54,149                       100,000
+=====================================  ===========================  ==========
+
+1.6 Known Limitations of Release 1.2
+------------------------------------
+
+The limitations of releases 1.1 and 1.0 in sections 2.4 and 3.5 still hold,
+except those corrected below.
+
+* The block no longer stops when one band's ring fills before another
+  band's first symbol. A band that is enabled but never sent a symbol still
+  holds back the start of the others until their rings are full, and keeps
+  fewer symbols than that in their rings until its first symbol comes or it
+  is disabled (Marietta-DMX Design Review, S4). No run covers that case.
+* The bench checks that a band starting alone has a full ring, but not that
+  the bands still waiting then start together, which only the exact
+  comparisons of the other runs see.
+* The service rule of section 4.4.10 of the specification is unchanged and
+  still rests on the schedule model and bench cases.
+* The 1.1 ECO's size and the clock slew of 59.1 ps at its new flop are gone
+  with the full implementation (28.4 ps at TT).
+* The hand-off models of 1.2 agree with the netlist on every port check,
+  the ``pl_valid`` setup at func SS included (0.4 ps apart). The cause of
+  the earlier 2.5 ps miss, the model writer's output load while it builds
+  input arcs, is still in the writer.
+* Hold in shift mode at FF is +7.8 ps on a scan input, where the flow's
+  hold repair works against a reference that differs from sign-off's.
+* The spare cells are RVT and the smallest sizes, and the library has no
+  MUX2, so a multiplexer is built from an AO22 and a spare inverter.
+
 2. Release 1.1
 ==============
 
