@@ -277,15 +277,16 @@ equal          100     34                    0, 162, 2,604
 The playing-order runs of section 4.4.10 (``service_rule.py``) give the same
 figures under both rules. No underrun occurs in the 256 assignments at CP 16
 or in the 300 random mixes, and underruns occur in 20 assignments at CP 12 and
-in 168 at CP 8. No band of these runs starts on a full ring, so the 1.2 rule never acts in
-them and the service rule's conditions are unchanged. The script fails when
+in 168 at CP 8. No band of these runs starts on a full ring, so the 1.2 rule
+never acts in them and the service rule's conditions are unchanged. The script fails when
 the full-ring start is taken out of the model (M5 then stops under 1.2, and
 10 of 20 random orders stop). The 18 cases of the top-level testbench send at
 most three symbols of a band ahead of the last band's first symbol, fewer
 than fill any ring, so their first start is the same under both rules. Their
-restarts and the buffer unit scenarios were not checked against the new rule.
-The bench runs ``ring_full`` and ``random_order`` are written with the RTL
-change and have not been run.
+restarts were not read against the new rule in the model. On the 1.2 RTL all
+fourteen runs of the top-level testbench and the seven scenarios of the
+buffer unit testbench pass. The runs ``ring_full`` and ``random_order``
+stopped on the 1.1 RTL and play every symbol on 1.2 (runs/start_rule.rst).
 
 .. list-table:: Table 4-1. Findings on the start rule change
    :header-rows: 1
