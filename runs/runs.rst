@@ -32,6 +32,8 @@ eco1a     334389d   SIGNOFF PASS,    +43.2      0         +7.8   245       0    
                     1.1 ECO
 rel1.1    fdaff71   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
                     release 1.1
+int1      4b7a18d   GDS, sign-off    +57.3      0         +7.8   1         0      10,100.2
+int2      1c8aa92   SIGNOFF PASS     +57.3      0         +7.8   1         0      10,100.2
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -40,6 +42,12 @@ Run eco1a is not a build from the RTL. It is the functional ECO of release
 of the incremental global route of the touched nets, 245 tracks over the
 adjusted capacity on 232 edges, all of which still had free tracks, and the
 detailed route left no violation (runs/release_1.1.rst).
+Runs int1 and int2 are the first layout of release 1.2 and its second whole
+sign-off. The commits between them changed no RTL or layout script, so int2
+judged the layout of int1. The whole sign-off of int1 failed four checks,
+DRC and LVS on a GDS that predated the layout among them. With the GDS
+written, DRC found no marker, and none of the four needed a layout change
+(runs/layout_1.2.rst).
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.
