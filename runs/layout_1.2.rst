@@ -127,3 +127,31 @@ The GDS was that of an older layout, because only ``make finish`` had run.
 No chain ends on an hclk flop any more, so the crossing entry for the scan
 outputs matched nothing and was dropped. The record held the figures of
 release 1.0, and is written again by the next whole run with ``--record``.
+
+With the GDS written, ``--only crossings,lvs,drc`` passed all three, DRC
+with no marker.
+
+5. Whole Sign-off int2
+======================
+
+Run int2 (commit 1c8aa92) judged the same layout with the bench runs
+``ring_full`` and ``random_order`` and the second fault added, and wrote the
+record. It took 22 minutes at eight threads.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 107 s
+   PASS  slack        45 of 45 items passed, 323 s
+   PASS  clocks       19 of 19 items passed, 793 s
+   PASS  drc          3 of 3 items passed, 1114 s
+   PASS  rtl          7 of 7 items passed, 1124 s
+   PASS  ir           2 of 2 items passed, 1182 s
+   PASS  mutants      2 of 2 items passed, 1198 s
+   PASS  faults       2 of 2 items passed, 134 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS marietta_dmx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The rtl check proved all but 1,156 of 40,118 compare points and rests those
+on 20,000 random cycles, as in earlier releases. Power on the sustained
+workload read 108.7 mW and IR drop 2.47%, both estimates through the
+macros' stated power.
