@@ -390,8 +390,9 @@ The views leave out or approximate the points below.
 * In shift mode the models' checks of the scan inputs are looser than the
   netlist's by up to 1.4 ps in hold and 3.1 ps in setup, within the
   tolerance of ``make handoff-check`` (run full5).
-* The model's setup check of ``pl_valid`` at SS is 2.5 ps tighter than the
-  netlist's with ``pl_ready`` loaded with 10 fF (section 8.3).
-  ``make handoff-check`` fails on this difference, which the record Hand-off
-  Models Against the Netlist gives with its cause (hand-off views of the 1.0
-  layout, build/final of run full5).
+* The model writer loads ``pl_ready`` at its capacitance limit while it
+  builds the setup arc of ``pl_valid``, which shares a gate with it (section
+  8.3). On the 1.0 and 1.1 layouts the model was 2.5 ps tighter than the
+  netlist there, and ``make handoff-check`` failed on it (record Hand-off
+  Models Against the Netlist). On the layout of run int1 the two agree
+  within 0.4 ps, and every port check passes.

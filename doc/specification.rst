@@ -289,8 +289,9 @@ See doc/floorplan.rst, section on clock trees.
 ========================
 
 Every flop is a scan flop except the two asynchronous flops of each
-``dmx_reset_sync``. Eight chains are stitched by placement, each within one
-clock tree, and none ends on the first stage of a synchronizer. The ASAP7 scan
+``dmx_reset_sync``. Eight chains of equal length are stitched by placement,
+with a lock-up latch wherever a chain passes from one clock tree to another,
+and none ends on the first stage of a synchronizer. The ASAP7 scan
 flop has only an inverted output, so each chain inverts once per flop.
 
 Clock gates (``dmx_clock_gate``, an ICG cell with its test enable on ``scan_en``)
