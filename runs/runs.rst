@@ -34,6 +34,8 @@ rel1.1    fdaff71   SIGNOFF PASS,    +43.2      0         +7.8   245       0    
                     release 1.1
 int1      4b7a18d   GDS, sign-off    +57.3      0         +7.8   1         0      10,100.2
 int2      1c8aa92   SIGNOFF PASS     +57.3      0         +7.8   1         0      10,100.2
+rel1.2    aa37a51   SIGNOFF PASS,    +57.3      0         +7.8   1         0      10,100.2
+                    release 1.2
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).

@@ -8,70 +8,75 @@ symbol with its cyclic prefix, clips each band, stacks the bands on four
 synthesis filter bank, and delivers two 8-bit converter samples in every
 cycle of the 1.0625 GHz core clock (2.125 GS/s). It is closed flat in ASAP7
 as one level, `marietta_dmx`, with on-block div2 and div4 clocks, about
-53,000 standard cells and 22 SRAM macros.
+54,000 standard cells and 22 SRAM macros.
 
-![Routed layout of release 1.1](runs/marietta_dmx.png)
+![Routed layout of release 1.2](runs/marietta_dmx.png)
 
 ## Status
 
-**Release 1.1 is commit `fdaff71`.** It serves four bands of any mix
-of sizes from 64 to 512 points, which release 1.0 did not: a 64-point band
-beside larger ones ran dry ([runs/mixed_sizes.rst](runs/mixed_sizes.rst)).
-Release 1.1 changes when a symbol buffer's open slot closes, and the
-specification states the service rule that follows (every CP at least 16 for
-mixed sizes, a source in playing order). The change is a functional ECO on
-the routed database of release 1.0: the RTL patch in `eco/` is applied to a
-copy, synthesized, and the changed registers' cones are copied into the 1.0
-layout and rerouted (4,431 cells added, 11,506 nets rerouted). `make release`
-on a clean clone of `fdaff71` rebuilt the 1.0 layout byte for byte, applied
-the ECO, wrote the views of both levels and ran the whole sign-off of each
-configuration with its release bars: **SIGNOFF PASS** for
-`signoff/marietta_dmx.toml` (release 1.0) and for
-`signoff/marietta_dmx_eco1.toml` (release 1.1), and every own check passed
-or stands listed in `signoff/pending` (run `rel1.1`,
-[runs/release_1.1.rst](runs/release_1.1.rst)).
+**Release 1.2 is built by main** as a full implementation from the RTL of
+release 1.1's function, at the outline, pins and pin order of releases 1.0
+and 1.1. It carries the ring close rule of 1.1 in the RTL, starts a band
+alone when its ring is full so that no payload order that the port accepts
+can stop the block ([runs/start_rule.rst](runs/start_rule.rst)), balances
+the eight scan chains with lock-up latches, and holds 53 clusters of spare
+cells for metal-only fixes ([doc/release.rst](doc/release.rst),
+[runs/layout_1.2.rst](runs/layout_1.2.rst)). `make release` on a
+clean clone of `aa37a51` (tag `v1.2`; empty HOME, empty build folder) built
+the layout from the RTL byte for byte as run `int1`, wrote and checked its
+views and ended **SIGNOFF PASS** with the release bars (30 checks), and
+every own check passed, with nothing on the pending list (run `rel1.2`,
+[runs/release_1.2.rst](runs/release_1.2.rst)).
 
-What 1.1 keeps from 1.0: the die and core outline, the 153 pins with their
-order and shapes (the 1.1 LEF equals 1.0's), the power grid, the macros and
-the clock tree, all held by sign-off's frozen check against the 1.0
-database, with the 200 new flops on existing leaf nets as the only
-exception. The two div4 scan chains are longer by those flops. `make` still
-rebuilds the 1.0 database exactly (release 1.0 is commit `1234884`, tag
-`v1.0`).
+Release 1.1 is commit `fdaff71` (tag `v1.1`) and release 1.0 is commit
+`1234884` (tag `v1.0`). Each is built from its commit in a worktree of its
+own: `git worktree add ../marietta-dmx-1.1 fdaff71`, then `make release
+THREADS=8` there, which rebuilds 1.0 and, at 1.1, applies the ECO on it.
 
-The figures below come from the whole sign-off run `eco1a` of the 1.1
-layout and the project's own checks of it, and the 1.0 column from run
-`full5` ([runs/release_1.1.rst](runs/release_1.1.rst),
-[runs/release_1.0.rst](runs/release_1.0.rst), [runs/runs.rst](runs/runs.rst)).
+What 1.2 keeps from 1.1: the die and core outline, the 153 pins with their
+layers, order and shapes, the rows, the macro places and the power grid.
+`make lef-compare` holds the hand-off LEF to the 1.1 abstract and `make
+frame-compare` the final DEF to the 1.1 frame, both kept in `tests/fixtures`.
+The netlist, the chains and every view are new.
+
+The figures below come from the whole sign-off run `int2` (commit
+`1c8aa92`) of the layout of run `int1`, which the release run `rel1.2`
+(commit `aa37a51`) rebuilt byte for byte and repeated within the record
+bound, and from the project's own checks of that layout in `rel1.2`; the
+1.1 column is from run `eco1a`
+([runs/runs.rst](runs/runs.rst), [runs/release_1.1.rst](runs/release_1.1.rst)).
 Paths and power through the macros rest on their typical-only views and
 stated power, so they are estimates.
 
-| Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | 1.1 (eco1a) | 1.0 (full5) | Result |
+| Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | 1.2 (int2) | 1.1 (eco1a) | Result |
 |---|---|---|---|---|
-| Setup slack, both modes, SS, TT and FF | >= 0 | +43.2 ps (func, SS) | +44.7 ps | met |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +7.8 ps (shift, FF) | +7.9 ps | met |
-| Insertion delay, clk_core, from the port | 350 ps | 346.2 ps (SS) | 341.7 ps | met |
-| Insertion delay, clk_div2 and clk_div4, from the port | 420 ps | 360.7 and 355.4 ps (SS) | 360.7 and 346.9 ps | met |
-| Skew within each domain | 80 ps | 25.1 ps (clk_div4, SS) | 23.1 ps | met |
-| Arrival mismatch at crossing registers and macros, SS | 50 ps (own aim 40) | 19.3 ps | 21.2 ps | met |
-| Arrival mismatch at crossing registers and macros, FF | 50 ps (own aim 40) | 14.0 ps | 10.5 ps | met |
-| Die area (frozen outline, 269.784 x 170.640 um) | 46,036 um2 | 46,036 um2 | 46,036 um2 | met |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +57.3 ps (func, SS) | +43.2 ps | met |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.8 ps (shift, FF) | +7.8 ps | met |
+| Insertion delay, clk_core, from the port (latest register, SS) | 350 ps | 329.6 ps | 346.2 ps | met |
+| Insertion delay, clk_div2 and clk_div4, from the port (latest, SS) | 420 ps | 345.9 and 339.5 ps | 360.7 and 355.4 ps | met |
+| Skew within each domain | 80 ps | 27.5 ps (clk_div4, SS) | 25.1 ps | met |
+| Arrival mismatch at crossing registers and macros, SS | 50 ps (own aim 40) | 19.3 ps | 19.3 ps | met |
+| Arrival mismatch at crossing registers and macros, FF | 50 ps (own aim 40) | 14.9 ps | 14.0 ps | met |
+| Clock slew at register clock pins, TT (sign-off); SS and FF (own) | 60 ps | 28.4 ps; 38.9 and 24.3 ps | 59.1 ps (TT) | met |
+| Die area (outline of 1.0 and 1.1, 269.784 x 170.640 um) | 46,036 um2 | 46,036 um2 | 46,036 um2 | met |
 | Static IR drop per rail | 3% | 2.47% | 2.47% | met |
 | Converter samples per core cycle (sustained workload) | >= 2.0 | 2.0 | 2.0 | met |
-| Mixed sizes (64 beside 3 x 512, and 64/128/256/512), CP 16 | 2.0, no underrun | 2.0, UNDERRUNS 0 in every band | runs dry (UNDERRUNS 1,559 to 1,729) | met in 1.1 |
-| Synthesized cells (planned 50,000, FILTER_TAPS = 3) | 100,000 | 53,884 | 52,942 | met |
+| Mixed sizes (64 beside 3 x 512, and 64/128/256/512), CP 16 | 2.0, no underrun | 2.0, UNDERRUNS 0 in every band | 2.0, UNDERRUNS 0 | met |
+| Symbols in any order (runs `ring_full`, `random_order`) | no stop, every symbol played, every zero counted | all played, zeros equal UNDERRUNS | stops (ring_full at core cycle 1,513 with 0 symbols played) | met in 1.2 |
+| Scan load time per pattern (longest chain at 10 ns) | shortest, chains within 1% | 1,589 cycles, 15.89 us | 2,245 cycles, 22.45 us | met |
+| Spare cells (own plan 1 to 2% of the cells) | 1 to 2% | 848 in 53 clusters, 1.36% of 62,447 cells, 109.7 um2, 0.25 points of 54.3% utilization | none | met |
+| Synthesized cells (planned 50,000, FILTER_TAPS = 3), function only | 100,000 | 54,149 | 53,884 | met |
 | Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
-| Coverage, lines and branches | 90% | 99.8%, 98.0% | 99.8%, 97.9% | met |
+| Coverage, lines and branches | 90% | 99.8%, 98.0% | 99.8%, 98.0% | met |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 100% | 93.3%, 100% | met |
-| ECO cells added, nets rerouted (own goals) | 5,840, 15,200 | 4,431, 11,506 | - | met |
 
-What stays open: the hand-off models of both releases miss the netlist on
-one port check, `pl_valid` setup at func SS, by 2.5 ps on the safe side, and
-that miss stands in `signoff/pending` with its cause
-([runs/handoff_models.rst](runs/handoff_models.rst)). The service rule rests
-on a schedule model and two bench cases rather than a closed derivation. The
-cell count is 8% over the planned 50,000, and the power and drop figures rest
-on the macros' stated power. The releases' content, known limitations and
+What stays open: the service rule of the specification (section 4.4.10)
+rests on a schedule model and bench cases rather than a closed derivation,
+and a band that is enabled but never sent a symbol keeps the symbols of the
+other bands in their rings until those rings fill (design review S4, no
+run covers it). The cell count is 8% over the planned 50,000, and the power
+and drop figures rest on the macros' stated power. Hold in shift mode at FF
+is +7.8 ps on a scan input. The release's content, known limitations and
 every listed weakness are in [doc/release.rst](doc/release.rst).
 
 ## Layout of the repository
@@ -82,12 +87,11 @@ every listed weakness are in [doc/release.rst](doc/release.rst).
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model (Python) and the generator of the test cases |
 | tb/ | top-level testbench and macro models |
-| tests/ | generated cases, unit testbenches, scan shift, reset, netlist and start-state simulations |
+| tests/ | generated cases, fixtures of release 1.1, faults, unit testbenches, scan shift, reset, netlist and start-state simulations |
 | constraints/ | SDC of the `func` and `shift` modes |
-| eco/ | RTL patch of the release 1.1 ECO, its make targets and the design file of its sign-off |
-| flow/ | floorplan, power grid, placement, scan, clock tree, routing, ECO and GDS scripts |
-| scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan, routed path record) |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| flow/ | floorplan, pin plan, power grid, placement, scan, spare cells, clock tree, routing, ECO and GDS scripts |
+| scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan with chains and spares, spare report, frame and LEF comparison, routed path record) |
+| signoff/ | sign-off configuration and locked limits (a pending list stands here only while something is open) |
 | runs/ | run table, run records, layout picture |
 | tools/ | command lines and scripts of the EDA tools, with their versions |
 
@@ -103,19 +107,17 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: sign-off's function checks (lock, design, bench, coverage, mutants) of release 1.0 and of the patched copy of 1.1, the flow through global placement with the floorplan check and the early sign-off, and the equivalence proof of the placed netlist |
+| `make ci` | the landing checks: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the floorplan check (chains, spares) and the frame comparison, the early sign-off, and the equivalence proof of the placed netlist |
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires |
-| `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps), SLVT share, utilization, scan shift, reset and workload simulations from X |
-| `make handoff`, `make handoff-check` | the hand-off views of 1.0 in `build/handoff` and their checks in fresh timer sessions; the model check misses on one port check, listed in `signoff/pending` ([runs/handoff_models.rst](runs/handoff_models.rst)) |
+| `make checks` | the project's own checks on the final layout: clock report (crossings within 40 ps, clock slew at SS and FF), SLVT share, utilization, scan shift, reset and workload simulations from X |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their checks in fresh timer sessions |
+| `make lef-compare`, `make frame-compare` | the hand-off LEF against the 1.1 abstract, and the final DEF's die, rows, macros and power grid against the 1.1 frame |
+| `make pin-plan`, `make lef-reference REFERENCE_SOURCE=...` | the generators of `flow/pin_plan.tsv` and of the 1.1 abstract in `tests/fixtures` |
+| `python3 scripts/spare_report.py --def build/final/marietta_dmx.def --spares build/place/spares.rpt` | the spare cells' count, area and share, and their checks on the final layout |
 | `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst`, functional and scan shift modes; `PATH_RECORD=FILE` writes a check elsewhere |
-| `make chain-faults` | the floorplan check on the placed DEF and on damaged copies of its scan chains (a latch taken out or on the wrong clock, two chains crossed, a chain ending on a synchronizer first stage), each of which must fail |
 | `make start-states` | every bench run from all-ones and random register start values |
-| `make signoff` | from a clean checkout, the 1.0 layout to GDS and the 1.1 ECO on it, the views of both, the whole sign-off of each configuration one after the other, then the own checks of both, the model checks (a miss passes only while `signoff/pending` lists it) and the LEF comparison |
+| `make signoff` | from a clean checkout, the layout to GDS, its views, the whole sign-off, then the own checks, the model checks and the LEF and frame comparisons |
 | `make release` | the same with sign-off's release bars |
-| `make eco1 eco1-gds eco1-picture` | the release 1.1 ECO: the RTL patch applied to a copy in `build/eco1/src`, that copy synthesized, and its changed registers' cones copied into the 1.0 final layout, placed and routed in `build/eco1/final` |
-| `make eco1-checks` | the own checks above on the ECO's netlists |
-| `make eco1-handoff`, `make eco1-handoff-check`, `make eco1-lef-compare` | the views of 1.1 in `build/eco1/handoff`, their model check, and the comparison of the 1.1 LEF's outline and pins with 1.0's |
-| `make eco1-signoff` | the ECO's whole sign-off (`signoff/marietta_dmx_eco1.toml`) and its own checks |
 | `sh tests/run_bench.sh` | every testbench run in Verilator |
 
 The test command is `make ci`, which `.ci/run` calls.
