@@ -67,6 +67,13 @@ Scan flops on the eight chains              12,709           12,709
 Longest chain                               1,589            2,245
 ==========================================  ===============  ===========
 
+The continuous integration run of commit ``6ff3a05``, which adds only this
+record, the README and the picture to the release commit (``.ci/run`` on
+another clean clone, empty HOME), passed in 7.3 minutes: the function
+checks with the fourteen bench runs, coverage and mutants, the flow through
+global placement with the floorplan check and the frame comparison, the
+early sign-off, and the equivalence proof of the placed netlist.
+
 3. What Was Not Run
 ===================
 
