@@ -14,9 +14,10 @@ cases through it: ordinary operation, then limits, errors and mode changes,
 then budgets. A second review of the plan added five cases (R1 to R5). Every
 finding of Table 2-1 held for the plan and was fixed before or while the RTL
 was written. The allocation change of release 1.1 was reviewed the same way
-before it was built, with its own cases in Table 3-1, and so was the start
-rule of release 1.2 (Table 4-1). The severity is serious where data is lost
-or corrupted, or a target cannot be met, and moderate otherwise.
+before it was built, with its own cases in Table 3-1, and so were the start
+rule of release 1.2 (Table 4-1) and the payload port hold of release 1.3
+(Table 5-1). The severity is serious where data is lost or corrupted, or a
+target cannot be met, and moderate otherwise.
 
 2. Findings
 ===========
@@ -410,5 +411,228 @@ stopped on the 1.1 RTL and play every symbol on 1.2 (runs/start_rule.rst).
      - Nothing waits, because the copy restores the enables and the bands
        start together from empty rings. The dropped symbols are counted in
        DROPS. The interface document should ask the source to wait for
-       STATUS.copy_pending to read 0 after a core reset.
-     - ``core_reset``; the drop window is not run
+       STATUS.copy_pending to read 0 after a core reset. Resolved in
+       release 1.3, whose port stays closed until that copy (section 5).
+     - ``core_reset``; the drop window is not run on 1.2
+
+
+5. Payload Port Hold of Release 1.3
+===================================
+
+In release 1.2 ``pl_ready`` rose two core cycles after the core reset ended,
+while the band enables in the configuration shadows were still 0 until the
+copy that follows the reset, so symbols sent in that window were accepted
+and dropped whole (S11). Release 1.3 keeps the payload port closed from a
+core reset until the first configuration copy after it has loaded the
+shadows (Marietta-DMX Specification, sections 4.1.2 and 4.7.5, and
+Marietta-DMX Interface, sections 4.3 and 4.5). It is a metal-only change of
+the 1.2 layout. ``dmx_core_port`` holds a new div4 flop ``port_closed``, which
+``reset_div4`` sets and ``copy_load`` clears, and ``dmx_ingress`` registers
+``pl_ready`` from ``write_room`` and the inverse of ``port_closed``.
+
+The change was reviewed from the requirements, the changed sections and the
+RTL of the AHB-Lite slave, the core port, the reset control, the ingress,
+the payload FIFO, the unpacker and the mapper with the change applied. Every
+order of resets, copies and register writes in which the port could open
+before the shadows hold a copy, or stay closed for good, was read through it.
+
+The timing below holds for a core reset with the ``hclk`` side out of reset
+and idle. The domain resets are released at core edge E8 (section 4.7.2 of
+the specification). The ``hclk`` side sees this at its second or third edge
+after E8 and raises ``req`` for the pending copy at the next edge. The core
+port sees ``req`` at its second or third div4 edge after that, and the next
+div4 edge, called L here, loads the shadows, sets ``ack`` and clears
+``port_closed``. ``pl_ready`` rises at the first core edge after L, and the
+first byte is taken at the second. L lies at most four ``hclk`` and four div4
+edges after E8 (31.1 ns), which is eight div4 cycles, so ``pl_ready`` rises at
+most 33 core cycles after E8. Release 1.2 raised it 2 cycles after E8.
+STATUS.copy_pending reads 1 until the ``hclk`` side sees ``ack``, two or three
+``hclk`` edges after L, so it reads 0 only once the port is open.
+
+The reference model had no payload handshake, so the port registers, the
+band enable shadows and a source that holds its symbols while ``pl_ready`` is
+low were added to it (``dmx_model.port``), and ``model/port_hold.py`` plays
+cases H1, H3 and H5 to H8 through them. Under the 1.3 rule ``pl_ready`` rises
+at L + 1 and the first byte is taken at L + 2 for copies 12 to 32 core cycles
+after E8, and no symbol of 9 bytes is dropped. Under the 1.2 rule the port
+opens at E8 + 2, one or two symbols are dropped when the copy comes 20 to 32
+cycles after E8, and the script reports 20 misses and fails. The model takes
+the enables at the earliest div4 edge at which the mapper can start a
+symbol, so its drop counts under the 1.2 rule are an upper bound.
+
+Table 5-1 lists the cases. L always denotes the div4 edge at which the first
+copy after the last core reset loads the shadows. The cover column names the
+runs of the top-level testbench and the model scripts. ``reset_payload``, ``reset_cases`` and
+``silent_band`` are new in release 1.3, and no result of theirs is quoted in
+this review. Cases marked not run are covered by this reading alone.
+
+.. list-table:: Table 5-1. Cases of the payload port hold
+   :header-rows: 1
+   :widths: 5 19 27 17 10 9 13
+
+   * - ID
+     - Case
+     - Port and STATUS
+     - Counters
+     - Port opens
+     - Waits for ever
+     - Cover
+   * - H1
+     - ``rst_core_n`` alone in mid-traffic, the source offering a symbol
+       start from the first core cycle after the release (S11).
+     - ``pl_ready`` is low from the reset to L. STATUS.core_reset reads 1
+       from four ``hclk`` cycles after the assertion until two or three
+       cycles after E8, and copy_pending reads 1 from then until ``ack`` is
+       seen after L.
+     - Status reads end with ERROR in the reset and read 0 after it. DROPS
+       stays 0 for the enabled bands. UNDERRUNS stays 0 while the source
+       keeps up, because the bands start together from empty rings.
+     - first edge after L, at most E8 + 33
+     - no
+     - ``reset_payload``, ``core_reset``; ``model/port_hold.py``
+   * - H2
+     - ``rst_core_n`` and ``hresetn`` together.
+     - As H1, except that the copy waits for the settle count (15 ``hclk``
+       cycles after ``hresetn``) as well. It carries the registers as they
+       are when it starts, the reset values unless a write came first.
+       STATUS.core_reset reads 0 in the first two cycles after
+       ``hresetn``.
+     - All 0 after the reset. Unless a write came first, every band is
+       disabled, so each symbol taken is dropped and counted (H6).
+     - first edge after L
+     - no
+     - ``reset_cases``
+   * - H3
+     - ``hresetn`` held low across a core reset, released long after it.
+     - ``hresetn`` holds ``req`` low, so no copy comes and ``pl_ready`` stays
+       low after E8 for as long as ``hresetn`` is low. The copy after the
+       release is that of H2. STATUS cannot be read in the reset. The wait
+       costs nothing, because the registers hold their reset values, every
+       band of the image is disabled and each symbol would be dropped.
+       Release 1.2 took those symbols and dropped them, and the source now
+       keeps them instead.
+     - DROPS stays 0 while the port is closed. After it opens as in H2.
+     - first edge after L, after the release
+     - only while ``hresetn`` is low
+     - ``reset_cases``; ``model/port_hold.py``
+   * - H4
+     - A register write presented during the core reset.
+     - The write completes on ``hclk`` without the core, because ``req`` is
+       low while the core is seen in reset, and it sets copy_pending. The
+       first copy after the reset carries it, so the port opens with the
+       written enables. STATUS reads 3 during the reset.
+     - DROPS stays 0 for the bands that the write enabled.
+     - first edge after L
+     - no
+     - ``table`` (the write reaches the shadows), ``reset_cases`` (port)
+   * - H5
+     - A core reset in the middle of a copy, including a copy that the
+       ``hclk`` side starts before it sees the core reset.
+     - A copy that the core port had loaded is cleared from the shadows at
+       the first div4 edge after the release (E4), which also sets
+       ``port_closed``. A request that the stopped div4 synchronizer still
+       holds when the clock resumes is not performed, because
+       ``reset_div4`` takes precedence over ``copy_load`` at E4 and E8.
+       copy_pending is set again while the core is seen in reset, and the
+       repeated copy takes the image afresh.
+     - As H1.
+     - first edge after L of the repeated copy
+     - no
+     - ``reset_cases``; ``model/port_hold.py``
+   * - H6
+     - The first copy after a core reset has every band disabled.
+     - The port opens and takes every symbol. ``pl_ready`` then follows the
+       FIFO room at the rate at which the mapper drops symbols.
+     - Each symbol is dropped whole and counted in DROPS of its band, as in
+       release 1.2. UNDERRUNS stays 0, because no band plays.
+     - first edge after L
+     - no
+     - ``reset_cases``; ``model/port_hold.py``
+   * - H7
+     - ``hresetn`` alone while bands play (S10).
+     - Unchanged. ``port_closed`` is not set, and ``pl_ready`` follows the FIFO
+       room throughout. STATUS.copy_pending reads 1 until the copy of the
+       reset values, which stops every band as in S10.
+     - Later symbols are dropped and counted in DROPS until the bands are
+       enabled again.
+     - never closes
+     - no
+     - ``hreset``; ``model/port_hold.py``
+   * - H8
+     - Another core reset while the port is still closed.
+     - E4 of the new reset sets ``port_closed`` again and copy_pending stays
+       1. A copy started between the two resets is abandoned as in H5. The
+       port opens with the first copy after the last reset.
+     - As H1.
+     - first edge after L of that copy
+     - only while resets follow each other
+     - not run on the bench; ``model/port_hold.py``
+   * - H9
+     - Register writes hold the copy back after the core reset.
+     - A copy never starts in a cycle in which a register write is in its
+       address or data phase, so an unbroken run of back-to-back register
+       writes keeps the port closed. The copy starts in the first cycle
+       without one and carries every write.
+     - As H1.
+     - first edge after L
+     - only while the bus writes without a gap
+     - not run
+   * - H10
+     - The port against the shadows.
+     - ``port_closed`` and the shadows change at the same div4 edge, from
+       the same ``copy_load`` (the shadow clock gate is enabled by
+       ``copy_load`` or ``reset_div4``), and ``pl_ready`` follows one core
+       edge later. The first byte reaches the mapper's enable check no
+       earlier than the fourth div4 edge after L, through the port
+       register, the packer, the published pointer and the FIFO head, so
+       no symbol meets the shadows of before the copy.
+     - DROPS counts only bands that the copy left disabled.
+     - first edge after L
+     - no
+     - ``reset_payload``
+   * - H11
+     - ``reset_div4`` against ``reset_core``, also at power-up.
+     - Both are released at E8 by ``dmx_reset_control``. ``port_closed`` is
+       set at E4, and ``reset_core`` holds ``pl_ready`` low from the core
+       edge after its own assertion until E8. At E9 ``pl_ready`` takes the
+       room flag, still 0 from the reset, with ``port_closed`` set, so no
+       cycle between E8 and L has ``pl_ready`` high. Before E4 the div4 clock is stopped and ``port_closed`` is old
+       or unknown, which ``reset_core`` covers.
+     - none
+     - first edge after L
+     - no
+     - ``core_reset`` (port low for ten cycles after the release, each
+       core phase), ``reset_payload``
+   * - H12
+     - ``pl_valid`` held high across the opening.
+     - The first byte is taken at the second core edge after L, and the
+       empty FIFO keeps ``pl_ready`` high until its room falls. No byte is
+       lost or taken twice. A symbol that the reset cut is lost, and bytes
+       ahead of the first symbol start after the reset are dropped without
+       a count (section 4.1.5 of the specification).
+     - DROPS and the payload errors stay 0 for a source that starts with a
+       symbol start.
+     - second edge after L (first byte)
+     - no
+     - ``reset_payload``
+   * - H13
+     - The copy after a core reset enables a band that the source never
+       sends (S4).
+     - The port opens with the copy and S4 holds unchanged. Another band
+       keeps its symbols until they fill its ring, and ``pl_ready`` stays
+       high.
+     - No underrun is counted.
+     - first edge after L
+     - no stop (S4)
+     - ``silent_band`` (S4 without a core reset)
+   * - H14
+     - ``port_closed`` reaching ``pl_ready``.
+     - A new transfer from div4 to the core clock, flop to flop, timed over
+       one core period like every transfer between the related clocks
+       (specification, Table 2-1, row 13). In the 1.3 layout the path runs
+       from a spare flop at the core port through a spare buffer across
+       the die to the gate in front of the ``pl_ready`` flop.
+     - none
+     - not affected
+     - no
+     - not run on the bench, left to static timing of the 1.3 layout

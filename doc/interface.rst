@@ -85,7 +85,8 @@ that samples an input or launches an output.
      - clk_core
      - 0.424 ns
      - The block takes the byte. A byte is transferred at each ``clk_core``
-       edge at which ``pl_valid`` and ``pl_ready`` are both high.
+       edge at which ``pl_valid`` and ``pl_ready`` are both high. Low after a
+       core reset until the configuration has reached the core side (4.3).
    * - ``dac_sample0[7:0]``
      - out
      - clk_core
@@ -495,10 +496,18 @@ cycles after the release of ``rst_core_n`` has passed its three-flop
 synchronizer, and is seen on ``hclk`` two or three cycles later. STATUS.core_reset
 then reads 0, a copy of the registers starts by itself, and core-side accesses
 are served, after that copy. Every core-side counter reads 0 after the core
-reset. The band enables on the core side are 0 until that copy arrives, so
-payload sent earlier is dropped whole and counted in DROPS. A source that
-must lose no symbol waits for STATUS.copy_pending to read 0 before its first
-word.
+reset.
+
+After a core reset ``pl_ready`` stays low until that copy has loaded the
+registers into the core side, and then follows the room in the payload FIFO.
+Unless ``hresetn`` was low in the last 16 ``hclk`` cycles or register writes
+hold the copy back (4.4), it rises at most 33 ``clk_core`` cycles after the
+core reset ends. The source may offer payload from the first cycle after the
+core reset and needs to watch only ``pl_ready``. It loses no symbol, because
+every symbol that the block takes meets the band enables of the registers.
+STATUS.copy_pending reads 0 only once the port is open. ``hresetn`` alone does
+not hold the port. Table 4-2 in 4.5 gives the port, STATUS and the counters
+for each reset.
 
 ``rst_core_n`` must be low for at least 4 ``clk_core`` cycles, and also for 3
 ``hclk`` cycles if an AHB access may be in flight. ``hresetn`` must be low for
@@ -557,14 +566,82 @@ handshake are listed below with their outcome.
        ends with ERROR may or may not have been written, and never with other
        data.
    * - ``rst_core_n`` during a copy
-     - The copy is abandoned and repeated after the core reset.
+     - The copy is abandoned and repeated after the core reset. The payload
+       port opens with the repeated copy.
+   * - Register write during the core reset
+     - The write is performed, and the first copy after the core reset
+       carries it.
+   * - Register writes against the copy after a core reset
+     - A copy does not start while a register write is in its address or
+       data phase, so writes presented back to back without a gap keep
+       ``pl_ready`` low until they end.
    * - Converter strobe and level codes in the core reset
      - The codes are defined in section 4.6 of the specification. The
        converter counters and watermarks are held in reset with the core, so
        codes presented then are not counted.
    * - Payload bytes in the core reset
-     - No byte is accepted while ``pl_ready`` is low. Payload errors are
-       defined in section 4.1 of the specification.
+     - No byte is accepted while ``pl_ready`` is low, which lasts until the
+       copy after the core reset. A symbol that the core reset cuts is lost.
+       Bytes ahead of the first symbol start after the core reset are
+       dropped without a count. Payload errors are defined in section 4.1
+       of the specification.
+
+4.5 Payload port after resets
+-----------------------------
+
+The payload port, STATUS and the core-side counters behave as listed below
+after each reset. The copy is the first configuration copy after the last
+core reset, and ``pl_ready`` rises at the first ``clk_core`` edge after it has
+loaded the registers into the core side. The counters can be read once the
+copy is done.
+
+.. list-table:: Table 4-2. Payload port after resets
+   :header-rows: 1
+   :widths: 22 28 24 26
+
+   * - Case
+     - ``pl_ready``
+     - STATUS
+     - Counters
+   * - ``rst_core_n`` alone
+     - Low from the core reset until the copy, at most 33 cycles after the
+       core reset ends.
+     - core_reset reads 1 while the core is seen in reset. copy_pending
+       reads 1 from then until the copy is done.
+     - 0 after the core reset. DROPS counts only symbols of disabled bands.
+       UNDERRUNS stays 0 while the source keeps every enabled band fed.
+   * - ``rst_core_n`` and ``hresetn`` together
+     - Low until the copy, which also waits for the first 15 ``hclk`` cycles
+       after ``hresetn`` and carries the registers as they are when it
+       starts.
+     - core_reset reads 0 in the first two cycles after ``hresetn``, then as
+       above.
+     - 0 after the reset. Unless a write came first, every band is
+       disabled, so every symbol taken is dropped and counted in DROPS.
+   * - ``hresetn`` held low across a core reset
+     - Low until ``hresetn`` is released and the copy after it is done. No
+       symbol that the block could send waits, because every band is
+       disabled while ``hresetn`` is low.
+     - Not readable while ``hresetn`` is low, then as above.
+     - DROPS stays 0 while ``pl_ready`` is low, then as above.
+   * - Register write during the core reset
+     - Rises with the copy, which carries the write.
+     - Reads 3 during the core reset.
+     - DROPS stays 0 for the bands that the write enabled.
+   * - ``rst_core_n`` during a copy
+     - Rises with the repeated copy.
+     - As ``rst_core_n`` alone.
+     - As ``rst_core_n`` alone.
+   * - Copy with every band disabled
+     - Rises with the copy and then follows the FIFO room.
+     - As ``rst_core_n`` alone.
+     - Every symbol taken is dropped whole and counted in DROPS of its band.
+       UNDERRUNS stays 0.
+   * - ``hresetn`` alone
+     - Not held. It follows the FIFO room throughout.
+     - copy_pending reads 1 until the copy of the reset values is done.
+     - The copy disables every band at a symbol boundary, and later
+       symbols are counted in DROPS until the bands are enabled again.
 
 5. Test Mode
 ============

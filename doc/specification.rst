@@ -115,6 +115,7 @@ Table 2-1 lists every transfer.
 11  converter level watermarks  core    div4    phase         snapshot register updated when core_phase = 3
 12  divided-domain resets       core    div2/4  phase         released at the core edge where core_phase
                                                               becomes 0
+13  payload port hold           div4    core    none needed   port_closed, taken by the pl_ready flop
 ==  ==========================  ======  ======  ============  ============================================
 
 Transfers to and from ``hclk`` are asynchronous. They use two-flop
@@ -156,7 +157,8 @@ AHB access to a core-side address (status or table) ends with an ERROR
 response. The core reset state reaches ``hclk`` through a synchronizer from
 ``reset_div4``. A core-side access that is waiting when the core reset arrives
 ends with ERROR. The configuration registers stay writable, and their values
-are copied to the core side again once the core reset has ended.
+are copied to the core side again once the core reset has ended. ``pl_ready``
+stays low until that copy has loaded the shadows (section 4.1.2).
 
 2.4 Configuration crossing
 --------------------------

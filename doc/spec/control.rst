@@ -167,6 +167,19 @@ An operation that has started always finishes, even if ``req`` falls first.
 (to the reset values of the interface datasheet). The read register has no
 reset.
 
+``port_closed`` holds the payload port closed after a core reset. It is a div4
+flop that ``reset_div4`` sets and a copy clears in the cycle that loads the
+shadows, and it holds otherwise. The ingress keeps ``pl_ready`` low while it is
+set (section 4.1.2), so after a core reset the port opens only with the band
+enables of a copy. Status reads and table accesses leave it set. Because the
+divided clocks stop while the synchronizer output is high, the flop is set at
+E4 of section 4.7.2, and ``reset_core``, which holds ``pl_ready`` low until E8,
+covers the cycles before it. The
+synchronized ``req`` keeps its value while the div4 clock is stopped, so it can
+be high at E4. ``reset_div4`` then takes precedence over the copy at E4 and E8,
+and a copy cut by the core reset is performed only when the ``hclk`` side
+repeats it after the reset. ``hresetn`` does not reach the flop.
+
 The status word of each status address is formed as follows.
 
 .. list-table:: Table 4.7-1. Status words

@@ -33,6 +33,7 @@ pl_band              in     2       core    band of the symbol, read on its firs
 pl_sos               in     1       core    first byte of a symbol
 pl_valid             in     1       core    byte offered
 pl_ready             out    1       core    byte accepted when high together with ``pl_valid``
+port_closed          in     1       div4    payload port held closed after a core reset (4.7.5)
 cfg_band_enable      in     4       div4    band enables
 cfg_band_size        in     8       div4    size code per band
 cfg_band_cp          in     28      div4    CP field per band, 7 bits each
@@ -76,9 +77,23 @@ lower ``pl_valid`` at any time.
 
 Every port input is registered in the first stage, and ``pl_ready`` comes
 straight from a flop, so the port has a full cycle against the 424 ps budget
-at each side. ``pl_ready`` is low while ``reset_core`` is asserted and for two
-core cycles after it. From then on it is high whenever the FIFO has room for
-seven more words (section 4.1.4).
+at each side. ``pl_ready`` is low while ``reset_core`` is asserted and stays
+low after a core reset until the first configuration copy after it has loaded
+the shadows. It is registered from the FIFO room flag and the inverse of
+``port_closed`` of the core port (section 4.7.5), which that copy clears in
+the div4 cycle that loads the shadows. ``pl_ready`` therefore rises at the first
+core edge after that div4 edge, and the first byte is taken at the second. From
+then on it is high whenever the FIFO has room for seven more words (section
+4.1.4).
+
+A source can offer its first symbol from the first core cycle after the core
+reset and loses none of it, because every symbol that the port takes meets
+the band enables of that copy. A symbol of a band that the copy leaves
+disabled is dropped whole and counted (section 4.1.6). A symbol that the core
+reset cut is lost, and bytes ahead of the first symbol start after the reset
+are dropped without a count (section 4.1.5). ``hresetn`` alone does not close
+the port. In release 1.2 ``pl_ready`` rose two core cycles after the core
+reset, before the copy, and symbols sent in that window were dropped.
 
 4.1.3 FIFO word
 ~~~~~~~~~~~~~~~
