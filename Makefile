@@ -154,6 +154,7 @@ include eco/eco2.mk
 include flow/handoff.mk
 include tests/tests.mk
 include scripts/paths.mk
+include scripts/gds.mk
 
 # ============================================================================
 # Sign-off and release
@@ -211,6 +212,10 @@ eco2-floorplan: eco2
 	    --spares $(PLACE_DIR)/spares.rpt --eco-spares $(ECO2_ROUTE_DIR)/spares_used.tsv
 	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(ECO2_FINAL_DIR)/marietta_dmx.def
 
+# The masks that the mapping of the ECO may change (Floorplan, Clocks and
+# Scan, section 5.7). Every other layer of the 1.3 GDS must equal 1.2's.
+ECO2_MASKS := V1 M2 V2 M3 V3 M4
+
 # Sign-off's function checks on the patched RTL and the bench
 function-eco2: eco2-rtl
 	signoff run $(ECO2_SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
@@ -232,7 +237,8 @@ release-checks:
 	$(MAKE) eco2-checks
 	$(call listed,handoff-check)
 	$(call listed,eco2-handoff-check)
-	$(MAKE) lef-compare frame-compare eco2-lef-compare eco2-floorplan gds-compare
+	$(MAKE) lef-compare frame-compare eco2-lef-compare eco2-floorplan
+	$(MAKE) gds-compare GDS_CHANGED=$(ECO2_FINAL_DIR)/marietta_dmx.gds GDS_ALLOWED="$(ECO2_MASKS)"
 
 # Every level from the RTL to GDS, release 1.2 and the ECO of release 1.3,
 # the whole sign-off of each configuration, one after the other, then the

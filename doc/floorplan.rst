@@ -559,3 +559,135 @@ carry dont_touch, so the hold of the gates and tie cells is taken from the
 placement's listing, and an unchanged cell in the final layout shows that
 it held. The flops are held and traced to their roots by the clock tree
 stage, as section 5.3 describes.
+
+The same check runs on the final DEF. Its fillers and the cells that the
+clock trees and repair added leave the utilization of the first placement
+unknown there, so that rule is printed as not applicable (SKIP) with the
+figure found, and every other rule is held as on the placed DEF.
+
+After an ECO the check takes the ECO's listing of used spares
+(``--eco-spares``), a tab-separated table with the columns spare, cluster,
+kind, pin and net and one row for every signal pin of each used spare,
+``-`` standing for a pin on no net. Every pin of a listed spare must be on
+exactly its listed net, and a row that names a spare, pin or net missing
+from the DEF fails. A spare that is not listed must still be free. The
+count, mix, hold, clocks and places of the spares are held as before.
+
+5.7 Use in Release 1.3
+----------------------
+
+Release 1.3 keeps the payload port closed after a core reset until the
+first configuration copy (Specification, sections 4.1.2 and 4.7.5). The
+change adds one state bit and one gate term to the 1.2 logic, and is made
+from spares of the 1.2 layout in the metal and via layers alone. The state
+bit is ``port_closed`` of the core port, on ``clk_div4``, set by
+``reset_div4`` and cleared by ``copy_load``. The term gates the next state
+of the ``pl_ready`` register.
+
+The mapping below follows from the cluster mix of section 5.1. It needs no
+inverter, because both existing signals are taken in the polarity that the
+spares need.
+
+* The state bit takes the free spare flop on ``clk_div4`` nearest the clock
+  gate of the configuration shadows, whose enable carries the clear. The
+  core port's cluster has one on that root. A spare flop has no reset pin,
+  so the reset becomes part of its next state. ``reset_div4`` is a
+  core-clock register that stays high for at least two ``clk_div4`` edges
+  before its release, so the flop is set before the core reset ends. The
+  flop holds ``port_closed``, and its QN output gives the open level.
+* The next state ``reset_div4 | (port_closed & ~copy_load)`` is the OAI22
+  nearest the flop, ``~((open | EN) & RB)``. EN is the shadow gate's enable
+  (``copy_load | reset_div4``) and RB is the inverted ``reset_div4``, which
+  the reset register gives on its QN. With the reset high RB is low and the
+  flop is set, and with it low EN equals ``copy_load``. Input B2 stays on
+  the tie net.
+* EN and RB each reach their loads through a tree of buffers and
+  inverters. The ECO taps the net of each tree that has the wanted
+  polarity, lies nearest the OAI22 and whose wires stay on M1 to M4, so that
+  rerouting it leaves the upper masks alone. The gate's own enable net runs
+  on M5 and is not taken.
+* The flop lies at the core port, about 230 um (x plus y) from the
+  ``pl_ready`` register at the west edge. The BUFx2 nearest the flop drives
+  the open level, and the BUFx2 nearest the midpoint repeats it, because a
+  single BUFx2 over the whole length gave a slew of 345 ps at the far input
+  against the library's 320 ps (first ECO build, runs/eco_1.3.rst).
+* ``pl_ready``'s next state is the AO22 nearest that register, used as a
+  two-input AND of the old next-state net and the repeated open level.
+  Inputs B1 and B2 stay on the tie net, which holds their term at 0.
+
+The ECO stage (``flow/eco2.tcl``) finds each spare by kind, clock and
+distance among the free spares of the placement's listing, and writes the
+spares it used, with every pin's net, to ``spares_used.tsv``. The targets
+below follow from the mapping. The run record gives the built figures
+beside them.
+
+=====================================  =============================================
+Target                                 Value
+=====================================  =============================================
+Spares used                            5 (one flop, one OAI22, two BUFx2, one AO22)
+Cells added, removed, moved, resized   0
+Nets routed                            11: five new, the EN and RB taps, the old
+                                       next-state net of ``pl_ready``, three tie nets
+Routing layers                         M2 to M4
+Masks that may change                  M1 (via enclosures), V1, M2, V2, M3, V3, M4
+Masks kept                             every base layer, V4 and above
+=====================================  =============================================
+
+M4 is the lowest top layer that serves, because the macros' pins lie on M4
+and global routing refuses a top layer below them. The touched nets are
+routed in a scratch copy of the database in which every other net is made
+special, its wires copied shape by shape, so the router treats them as
+fixed. Their wiring is then spliced into the patched DEF, and every other
+statement of the 1.2 DEF stays as it was.
+
+The used flop is a plain flop and stays off the scan chains. In the shift
+mode ``clk_div4`` passes every ``scan_clk`` edge, so the flop loads its
+next state in each shift cycle. After a pattern is loaded it holds the
+value given by the chain state of the last shift cycle, and after a capture
+cycle the functional next state. Its only load is the next state of
+``pl_ready``, a scan flop, so a test sees it through that register one
+capture later.
+
+5.8 GDS Comparison
+------------------
+
+A change made in the metal and via layers alone is shown by comparing the
+GDS of the changed layout with that of the released one. The comparison
+flattens and merges each layer and datatype of both files and measures the
+XOR of the two in tiles on several threads. The layers are named as the
+kit's layer properties name them, and each falls in one of the classes
+below.
+
+=====  ==============================================  ============================
+Class  Layers                                          A difference
+=====  ==============================================  ============================
+base   well, fin, Gate, GCut, Active, Nselect,         fails the comparison
+       Pselect, SDT, LVT, SLVT, LIG, LISD, V0,
+       BOUNDARY, DIEAREA, and any layer that the
+       kit does not name
+metal  M1 to M9, V1 to V9 and Pad, every datatype      is listed as a changed mask,
+       but pins and labels                             and fails when the mask is
+                                                       not in the allowed list
+label  pin, label and text datatypes (M1 pin, M5       is listed only
+       label, TEXT)
+=====  ==============================================  ============================
+
+Pin and label shapes name the nets for extraction and are not masks. A
+cell's pin shapes move with its drawn layers, and a port's pin shape with
+its metal, so a change that matters always shows on a mask as well. Text
+strings are compared by string and position on every layer and are counted
+beside the XOR.
+
+The comparison also fails when a layer is held by one file only and when a
+file cannot be read, so a metal layer that the released layout leaves empty
+cannot take new wires unnoticed. The allowed list names the masks that a
+change may alter, so that its sign-off states that only these changed.
+
+``make gds-compare GDS_CHANGED=<file> GDS_ALLOWED="<masks>"`` compares
+against the released layout of the build folder, and
+``make gds-compare-faults`` runs the comparison on damaged copies of that
+layout (a logic cell moved by one site, an M2 shape moved by one track with
+and without M2 allowed, a V9 box added, a truncated and a missing file).
+The GDS of release 1.2 (118 MB, from the final DEF of run int1, SHA-256
+``d0d64ac8b80e``) compared with itself at 4 threads took 2 min 46 s, of
+which reading both files took 8 s.

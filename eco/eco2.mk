@@ -21,7 +21,7 @@ ECO2_TREE_FILES = $(shell find $(ECO2_TREES) -type f -not -name '*.pyc' | sort)
 # the ECO's own rules stay out of it.
 ifeq ($(ECO2_CHECKING),)
 
-.PHONY: eco2-rtl eco2-synth eco2 eco2-gds eco2-picture eco2-checks eco2-fault-patch clean-eco2
+.PHONY: eco2-rtl eco2-synth eco2 eco2-gds eco2-picture eco2-checks eco2-equivalence eco2-fault-patch clean-eco2
 
 eco2-rtl:     $(ECO2_SRC)/patch.log
 eco2-synth:   $(ECO2_SYNTH_DIR)/marietta_dmx.v
@@ -112,6 +112,15 @@ $(ECO2_FINAL_DIR)/marietta_dmx.png: $(ECO2_FINAL_DIR)/picture_inputs.sha256
 # ============================================================================
 # Own checks
 # ============================================================================
+
+# The ECO's final netlist, scan chains and spares and all, against the
+# patched RTL in functional mode, with the patched copy's synthesis stages
+# as hints
+eco2-equivalence: eco2 eco2-synth
+	EQUIVALENCE_RENAME=$(ECO2_ROUTE_DIR)/registers.txt \
+	    $(EQUIVALENCE) $(ECO2_FINAL_DIR)/marietta_dmx.v $(ECO2_SYNTH_DIR)/stages $(ECO2_DIR)/equivalence $(THREADS) \
+	    $(ECO2_RTL) > $(ECO2_DIR)/equivalence.log 2>&1 || { tail -5 $(ECO2_DIR)/equivalence.log; exit 1; }
+	@tail -1 $(ECO2_DIR)/equivalence.log
 
 # The 1.2 checks, pointed at the ECO's netlists. The sub-make takes the ECO
 # files as they stand and never rebuilds them through the 1.2 rules.

@@ -307,6 +307,12 @@ foreach spare $spares {
 }
 close $channel
 
+# The RTL register that each used spare flop holds, for checks that pair
+# registers by name
+set channel [open $reports/registers.txt w]
+puts $channel "[$hold_flop getName] u_core_port.port_closed"
+close $channel
+
 set channel [open $reports/touched_nets.txt w]
 foreach net $touched { puts $channel [$net getName] }
 close $channel

@@ -30,6 +30,7 @@ SPARE_PREFIX    = "spare_"
 SPARE_SHARE     = (0.01, 0.02)
 SPARE_CLOCKS    = ("clk_core", "clk_div2", "clk_div4")
 CONTROL_REACH   = 15.0
+ECO_HEADER      = ["spare", "cluster", "kind", "pin", "net"]
 PIN_SIDES = [
     (re.compile(r"^dac_"), "east"),
     (re.compile(r"^pl_"), "west"),
@@ -116,6 +117,23 @@ def read_spare_listing(path):
     return listing
 
 
+def read_eco_listing(path):
+    """Rows of the ECO's listing of used spares, with their line numbers."""
+    rows = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ECO_HEADER:
+            raise ValueError(f"{path}: header {' '.join(header)}, not {' '.join(ECO_HEADER)}")
+        for number, line in enumerate(table, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(ECO_HEADER):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, not {len(ECO_HEADER)}")
+            rows.append((number, dict(zip(ECO_HEADER, fields))))
+    return rows
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
     section = None
@@ -164,7 +182,10 @@ def parse_statement(design, section, words):
                 pin["location"] = (float(words[at + 2]), float(words[at + 3]))
         design["pins"][words[1]] = pin
     elif section == "NETS":
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+        # Wire points of a routed DEF parse like connections, so only cells
+        # and ports count.
+        connections = [(instance, pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+                       if instance == "PIN" or instance in design["components"]]
         design["nets"][words[1]] = connections
     elif section == "BLOCKAGES" and words[1] == "PLACEMENT":
         numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
@@ -198,6 +219,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def skip(self, text):
+        print("SKIP  " + text)
+
 
 def outline(design, sizes, name):
     master, _, location, orient = design["components"][name]
@@ -223,8 +247,16 @@ def check_area(report, design, sizes, blocks, settings):
     used = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values())
     utilization = used / core_area
     target = settings["utilization"]
-    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.1%} at first placement, target {target:.0%}")
+
+    # Fillers and the cells of the clock trees and of repair fill a finished
+    # layout, so its utilization says nothing of the first placement.
+    fillers = sum(1 for master, *_ in design["components"].values() if master.startswith("FILLER"))
+    if fillers:
+        report.skip(f"utilization at first placement, target {target:.0%}: not held on a DEF with "
+                    f"{fillers} fillers ({utilization:.1%} with them and the cells added after placement)")
+    else:
+        report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                     f"utilization {utilization:.1%} at first placement, target {target:.0%}")
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
     report.check(abs(aspect - settings["aspect"]) <= ASPECT_TOLERANCE,
                  f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, aspect {aspect:.2f}")
@@ -493,7 +525,46 @@ def covered_area(region, boxes):
     return area
 
 
-def check_spares(report, design, sizes, pins, settings, plan, listing, core, macros):
+def check_used_spares(report, design, pins, listing, net_of, rows):
+    """Pin nets of the spares that the ECO listing names, against the DEF.
+    Returns the spares that it names."""
+    components = design["components"]
+    nets = {net.replace("\\", ""): net for net in design["nets"]}
+    used, wrong = defaultdict(dict), []
+    for number, row in rows:
+        name, pin, net = row["spare"].replace("\\", ""), row["pin"], row["net"].replace("\\", "")
+        entry = listing.get(name)
+        if name not in components or entry is None:
+            wrong.append(f"line {number}: no spare {name}")
+            continue
+        if (row["cluster"], row["kind"]) != (entry["cluster"], entry["kind"]):
+            wrong.append(f"line {number}: {name} of {row['cluster']} {row['kind']}, "
+                         f"placed as {entry['cluster']} {entry['kind']}")
+        if pin not in pins.get(components[name][0], {}):
+            wrong.append(f"line {number}: {name} has no signal pin {pin}")
+            continue
+        if net != "-" and net not in nets:
+            wrong.append(f"line {number}: no net {row['net']}")
+            continue
+        if pin in used[name]:
+            wrong.append(f"line {number}: {name}/{pin} listed twice")
+            continue
+        used[name][pin] = nets.get(net)
+
+    # Every signal pin of a used spare exactly on its listed net
+    for name, wanted in sorted(used.items()):
+        for pin in sorted(pins.get(components[name][0], {})):
+            if pin not in wanted:
+                wrong.append(f"{name}/{pin} not listed")
+            elif net_of.get((name, pin)) != wanted[pin]:
+                wrong.append(f"{name}/{pin} on {net_of.get((name, pin)) or 'no net'}, "
+                             f"listed on {wanted[pin] or 'no net'}")
+    report.check(not wrong, f"{len(used)} spares used, each wired as the ECO lists it "
+                 f"({len(rows)} rows, {len(wrong)} wrong: {', '.join(wrong[:4])})")
+    return set(used)
+
+
+def check_spares(report, design, sizes, pins, settings, plan, listing, core, macros, eco_rows=None):
     components, dbu = design["components"], design["dbu"]
     placed = {name for name in components if name.startswith("spare_")}
     wrong_master = [name for name, entry in listing.items()
@@ -541,6 +612,13 @@ def check_spares(report, design, sizes, pins, settings, plan, listing, core, mac
     for net, ends in connections.items():
         for end in ends:
             net_of[end] = net
+
+    # A spare that the ECO lists is held to its listed nets, every other
+    # one to its tie net.
+    used = set()
+    if eco_rows is not None:
+        used = check_used_spares(report, design, pins, listing, net_of, eco_rows)
+
     untied, loaded, loose, unheld = [], [], [], []
     for cluster, names in clusters.items():
         ties = [name for name in names if listing[name]["kind"] == "tie"]
@@ -549,6 +627,8 @@ def check_spares(report, design, sizes, pins, settings, plan, listing, core, mac
             master = components[name][0]
             if listing[name]["kind"] != "flop" and listing[name]["held"] != "1":
                 unheld.append(name)
+            if name in used:
+                continue
             for pin, direction in pins.get(master, {}).items():
                 net = net_of.get((name, pin))
                 if direction == "INPUT" and pin != "CLK" and (tie_net is None or net != tie_net):
@@ -558,9 +638,10 @@ def check_spares(report, design, sizes, pins, settings, plan, listing, core, mac
         if tie_net is not None:
             loose += [f"{instance}/{pin}" for instance, pin in connections[tie_net]
                       if instance not in names]
-    report.check(not untied and not loose, f"spare inputs on their cluster's tie cell "
+    aside = f", {len(used)} used aside" if eco_rows is not None else ""
+    report.check(not untied and not loose, f"spare inputs on their cluster's tie cell{aside} "
                  f"({len(untied)} untied, {len(loose)} other pins on tie nets: {', '.join((untied + loose)[:3])})")
-    report.check(not loaded, f"spare outputs drive nothing ({len(loaded)} loaded: {', '.join(loaded[:3])})")
+    report.check(not loaded, f"spare outputs drive nothing{aside} ({len(loaded)} loaded: {', '.join(loaded[:3])})")
     report.check(not unheld, f"spare gates and ties held from resizing and removal ({len(unheld)} free)")
 
     # Flops below the roots of the related clocks
@@ -658,11 +739,14 @@ def check_spares(report, design, sizes, pins, settings, plan, listing, core, mac
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--spares", help="spare listing of the placement, by default spares.rpt beside the DEF")
+    parser.add_argument("--eco-spares", metavar="FILE",
+                        help="spares that an ECO used, one row per signal pin (spare cluster kind pin net, "
+                             "tab separated, - for a pin on no net); every other spare must be free")
     arguments = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -689,8 +773,15 @@ def main():
     if missing or not os.path.isfile(spare_listing):
         report.check(False, f"spare plan or listing missing ({', '.join(missing) or spare_listing})")
     else:
+        eco_rows = None
+        if arguments.eco_spares:
+            try:
+                eco_rows = read_eco_listing(arguments.eco_spares)
+            except (OSError, ValueError) as error:
+                report.check(False, f"ECO spare listing unreadable: {error}")
+                eco_rows = []
         check_spares(report, design, sizes, read_lef_pins(lefs), settings, read_spare_plan(arguments.flow),
-                     read_spare_listing(spare_listing), core, macros)
+                     read_spare_listing(spare_listing), core, macros, eco_rows)
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 

@@ -16,7 +16,7 @@ export SIM_THREADS = $(THREADS)
 export SIMULATE_NETLIST
 export SIMULATE_START
 
-.PHONY: gate-workload start-states chain-faults
+.PHONY: gate-workload start-states chain-faults spare-faults
 
 # ============================================================================
 # Netlists from X
@@ -48,3 +48,9 @@ start-states:
 # the build folder. The first must pass and every copy must fail.
 chain-faults:
 	$(PYTHON) tests/chain_check/faults.py --def $(PLACE_DIR)/marietta_dmx.def --work $(BUILD)/chain_faults
+
+# The spare check on damaged copies of the placed and final DEFs, and on
+# ECO listings that leave a used spare out or list it wired otherwise
+spare-faults:
+	$(PYTHON) tests/spares/faults.py --place $(PLACE_DIR)/marietta_dmx.def --final $(FINAL_DIR)/marietta_dmx.def \
+	    --work $(BUILD)/spare_faults --jobs $(THREADS)

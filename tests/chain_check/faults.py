@@ -131,8 +131,10 @@ FAULTS = [latch_removed, latch_on_capture_clock, chains_crossed, first_stage_end
 # Runs
 # ============================================================================
 
-def run_check(path, flow):
-    result = subprocess.run([sys.executable, CHECK, "--def", path, "--flow", flow],
+# The damaged copies lie away from the placement's spare listing, which is
+# named so that only the planted fault can fail them.
+def run_check(path, flow, spares):
+    result = subprocess.run([sys.executable, CHECK, "--def", path, "--flow", flow, "--spares", spares],
                             capture_output=True, text=True)
     lines = result.stdout.splitlines()
     finished = bool(lines) and re.fullmatch(r"\d+ failed", lines[-1]) is not None
@@ -148,7 +150,8 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     status = 0
-    code, finished, failures = run_check(arguments.def_path, arguments.flow)
+    spares = os.path.join(os.path.dirname(os.path.abspath(arguments.def_path)), "spares.rpt")
+    code, finished, failures = run_check(arguments.def_path, arguments.flow, spares)
     print(f"faults: undamaged, exit {code}, {len(failures)} failed")
     if code != 0 or not finished:
         status = 1
@@ -159,7 +162,7 @@ def main():
         description = fault(layout, netlist, flops, latches, chains)
         path = os.path.join(arguments.work, f"{fault.__name__}.def")
         layout.write(path)
-        code, finished, failures = run_check(path, arguments.flow)
+        code, finished, failures = run_check(path, arguments.flow, spares)
         caught = code == 1 and finished and failures
         print(f"faults: {fault.__name__}, {description}: exit {code}, {len(failures)} failed"
               + ("" if caught else ", NOT CAUGHT"))
