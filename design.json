@@ -104,7 +104,7 @@
    "+test=core_reset",
    "+test=hreset",
    "+test=reset_length",
-   "+test=mixed,ring_full,random_order"
+   "+test=mixed,ring_full,random_order,silent_band"
   ]
  },
  "spec": "doc/specification.rst",

@@ -241,7 +241,8 @@ carry ``scan_clk``, the divider gates pass every edge, and every functional
 clock gate is open. In functional operation both controls are low, and the
 latches follow their launching flops without effect, since every SI is
 then deselected. The two asynchronous flops of the reset synchronizer and
-the spare flops (section 6.1) are on no chain.
+the spare flops (section 6.1), one of which holds a function register from
+release 1.3 on, are on no chain.
 
 The shift timing of the layout of run int1 is given below, from sign-off's
 slack check. The worst shift hold is a scan input, ``scan_in[7]`` to the
@@ -275,6 +276,20 @@ and the 106 spare flops hang on the trees of ``clk_core``, ``clk_div2`` and
 ``clk_div4``. The hand-off netlist contains them, so the top's LVS and
 power analysis see them. Their leakage is part of the block's power, and
 they carry no timing path.
+
+Release 1.3 uses five of them for the payload port hold (Floorplan, Clocks
+and Scan, section 5.7). The flop of the core port's cluster on ``clk_div4``
+holds ``u_core_port.port_closed`` under its spare name,
+``spare_coreport_flop0``. It is a plain flop and stays off the chains, and it
+is the one flop of the function that no chain holds. In shift mode it loads
+its next state at every ``scan_clk`` edge, so after a pattern it holds the
+value that the chain state of the last shift cycle gives, and after a
+capture cycle the functional next state. It is observed only through the
+``pl_ready`` register, a scan flop, one capture later. The four used gates
+carry the timed paths of the hold: the flop's next state from the shadow
+gate's enable and the inverted ``reset_div4``, and a ``clk_div4`` to
+``clk_core`` transfer from the flop to ``pl_ready``'s next state across the
+die, timed in one core period like every other such transfer.
 
 7. Power
 ========

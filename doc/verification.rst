@@ -25,9 +25,10 @@ edge and samples every output at the falling edge, because the clock roots of
 the block pass through the test clock multiplexers and an input changed at
 the edge itself would race with them.
 
-Each run is selected by ``+test=NAME``. ``ring_full`` and ``random_order``
-can also follow another run, named after it with a comma, and then start
-from both resets again. A run starts with both resets low and the
+Each run is selected by ``+test=NAME``. ``ring_full``, ``random_order``,
+``silent_band``, ``reset_payload`` and ``reset_cases`` can also follow
+another run, named after it with a comma, and then start from both resets
+again. A run starts with both resets low and the
 payload and converter inputs toggling at random (``reset_length`` starts with
 no reset at all), has its own watchdog, and prints ``BENCH PASS`` as its last
 line only when every check has passed. A failed check prints ``check failed``
@@ -54,7 +55,8 @@ Component              Function
                        ``dac_valid`` to fall at a given pair and a second stream to follow.
 ``band_tracker``       Records a converter stream and places each band's expected
                        samples and underrun zeros in it, block by block, and checks
-                       that a band starting alone has a full ring (section 3.1).
+                       that a band starting alone has a full ring and that the bands
+                       left waiting could not have started with it (section 3.1).
 =====================  ==================================================================
 
 1.2 Port rules checked in every run
@@ -119,16 +121,16 @@ The cases of ``mixed`` are checked with the schedule model
 (``dmx_model.schedule``) instead, which follows the allocation, the rings and
 the readers cycle by cycle and must predict no underrun in any band.
 
-The cases of ``ring_full`` and ``random_order`` have no expected pairs. Their
-bands start apart and run dry at times that depend on the start rule, so the
-generator writes each band's played samples (``NAME.bands``) and the
-testbench places them in the stream itself (section 3.1). The generator also
-runs the schedule model with the common start of release 1.1 and refuses a
-case that does not stop, or start, as the case intends: ``ring_full`` and
-``random_mixed`` must stop, ``random_equal`` must start. With the full-ring
-start of release 1.2 the model must play every symbol of each case, and the
-generator prints each band's start cycle and whether it started on a full
-ring.
+The cases of ``ring_full``, ``random_order`` and ``silent_band`` have no
+expected pairs. Their bands start apart and run dry at times that depend on
+the start rule, so the generator writes each band's played samples
+(``NAME.bands``) and the testbench places them in the stream itself (section
+3.1). The generator also runs the schedule model with the common start of
+release 1.1 and refuses a case that does not stop, or start, as the case
+intends: ``ring_full``, ``random_mixed`` and ``silent_band`` must stop,
+``random_equal`` must start. With the full-ring start of release 1.2 the
+model must play every symbol of each case, and the generator prints each
+band's start cycle and whether it started on a full ring.
 
 Configuration changes in mid-stream are deterministic only if the mapper has
 started the last symbol of the old settings. The source therefore waits at a
@@ -233,6 +235,13 @@ keeps the rules of section 1.2.
        CP 16 (131 symbols), whose order fills band 0's ring before band 3's
        first symbol.
      - As ``ring_full``, for each case. Underruns are expected.
+   * - ``silent_band``
+     - Bands 0, 1 and 2 at 64 points, CP 16, 8 bits on every subcarrier,
+       enabled together. The source sends bands 0 and 1 in turn, 16 symbols
+       each, and never a symbol of band 2 (design review, S4).
+     - As ``ring_full``. Band 2 holds back the common start, so each of
+       bands 0 and 1 starts alone on its full ring, and every symbol of
+       both is played. UNDERRUNS of band 2 zero.
    * - ``saturation``
      - Band 0 at 512 points, every entry 8 bits at gain 255, payload bytes
        0xFF for two symbols and 0x00 for two, so every subcarrier is
@@ -311,6 +320,32 @@ keeps the rules of section 1.2.
      - Registers and counters at their reset values, a read in the first
        cycle after ``hresetn`` and a write in the first cycle after the core
        reset, and a fresh stream exact after each reset.
+   * - ``reset_payload``
+     - ``qpsk64`` in mid-traffic, then ``rst_core_n`` alone, eight times,
+       for 16 to 23 core cycles, so that the release meets ``hclk`` in
+       several phases. The source offers ``qpsk64`` again from the first
+       core cycle after each release and does not read STATUS.
+     - ``pl_ready`` rises within the bounds of section 3.2. After each
+       reset 6,880 pairs exact, DROPS of every band zero and UNDERRUNS
+       zero.
+   * - ``reset_cases``
+     - Five cases, the source offering ``restart`` or ``qpsk64`` from the
+       first core cycle after the core reset: both resets together in
+       traffic; ``hresetn`` held low across a core reset and for 2,000
+       core cycles after it; a write of BAND_ENABLE in a core reset of 200
+       cycles, which alone enables band 3; a core reset of 16 core cycles
+       started 0 to 11 ``hclk`` cycles after a write of BAND_ENABLE that
+       enables band 1, so that some of them cut its copy; a core reset of 4
+       core cycles started 2 to 11 ``hclk`` cycles after a write that
+       disables band 1, with a write that enables it again in the first
+       ``hclk`` cycle after ``rst_core_n`` rises, while the core is still
+       in reset; BAND_ENABLE = 0 written in a core reset.
+     - ``pl_ready`` rises within the bounds of section 3.2 and stays low
+       while ``hresetn`` is low. After the copy of the reset values, or of
+       BAND_ENABLE = 0, every symbol sent is taken, dropped and counted in
+       DROPS, ``dac_valid`` stays low, and ``restart`` configured afterwards
+       is exact with DROPS unchanged. After the writes in the reset and
+       after each cut copy the stream is exact with DROPS zero.
 
 3.1 Placing the bands in the stream
 -----------------------------------
@@ -338,17 +373,30 @@ once and sends the four zeros of a stop, and UNDERRUNS must equal its zeros
 less those four.
 
 The tracker also checks the start rule of the specification, section 4.4.7.
-Where some bands start in a block while other enabled bands still wait,
-each band that starts must have a full ring, so the source must have sent
-it at least the symbols that fill one (11, 10, 7 and 4 at 64, 128, 256 and
-512 points). The band's size is taken from the length of its first symbol.
-The payload source counts each band's symbols from their first byte, and
-the tracker keeps the counts of every block as its first pair leaves the
-ports. That is after the start, so the counts can only be higher than at
-the start and a correct start never fails. A band that starts too early
-fails the run with its block and count. A common start that comes later
-than the rule allows is not seen here, only in the exact comparisons of the
-other runs.
+A band counts as waiting from its enable, whether or not it has been sent a
+symbol. Where some bands start in a block while other enabled bands still
+wait, each band that starts must have a full ring, so the source must have
+sent it at least the symbols that fill one (11, 10, 7 and 4 at 64, 128, 256
+and 512 points). The band's size is taken from the length of its first
+symbol. The payload source counts each band's symbols from their first byte,
+and the tracker keeps the counts of every block as its first pair leaves the
+ports. That is after the start, so the counts can only be higher than at the
+start and a correct start never fails. A band that starts too early fails
+the run with its block and count.
+
+Bands with a ready slot start together as soon as every waiting band has
+one, so a full-ring start that leaves bands waiting must leave at least one
+of them without a ready slot. The mapper grants symbols in the order sent
+and keeps a symbol of N points for N/4 div4 cycles at least, and a symbol
+is written N/4 + 143 div4 cycles after its grant when the IFFT does not
+hold (specification, section 4.4.3). The tracker takes the order of the
+payload and adds, for each band left waiting, the mapper time of the
+symbols from its first symbol up to the one that filled the starting
+band's ring. Where that time exceeds the band's write time and a margin of
+64 div4 cycles for holds, the band had a ready slot at the start. If every
+band left waiting had one, the run fails with the block and the bands. A
+common start that is late by less than the margin is not seen, and neither
+is one held back by a band that has been sent no symbol.
 
 The payload port must keep taking bytes. While the mapper waits for a grant
 for a band whose ring is full, the FIFO fills and ``pl_ready`` falls, and it
@@ -370,6 +418,42 @@ The bound holds while every symbol carries at least seven FIFO words, as all
 symbols of these cases do. A byte held longer
 fails the run at once, with the cycle at which ``pl_ready`` fell, the
 symbol and byte on offer and the symbols that each band has played.
+
+3.2 Payload port after a core reset
+-----------------------------------
+
+From release 1.3 the payload port stays closed after a core reset until the
+first configuration copy after it has loaded the shadows (interface
+datasheet, section 4.3). The testbench does not see the copy, so it bounds
+the first ``pl_ready`` after the reset from the ``hclk`` side, with STATUS
+read back to back from the release of ``rst_core_n`` until copy_pending
+reads 0.
+
+A copy starts only in an ``hclk`` cycle in which the core is not seen in
+reset, and after ``hresetn`` only once the settle count of 15 ``hclk``
+cycles has run out. Its request then passes three div4 edges of
+synchronizer, at least two div4 periods (8 core cycles), before the shadows
+load (specification, sections 4.7.4 and 4.7.5). The acknowledge leaves the
+core port in the cycle that loads them, and copy_pending falls only once
+the ``hclk`` side has seen it. The first ``pl_ready`` after the reset is
+therefore held to the bounds below.
+
+==========================  ===================================================
+Bound                       Time
+==========================  ===================================================
+earliest, core reset alone  end of the last STATUS read with core_reset = 1,
+                            and 8 core cycles
+earliest, with ``hresetn``  release of ``hresetn``, 15 ``hclk`` cycles and 8
+                            core cycles
+earliest, write in reset    end of the register write, and 8 core cycles
+latest                      end of the first STATUS read with copy_pending = 0
+==========================  ===================================================
+
+A copy never starts while a register write is in its data phase, so the copy
+that carries a write made in the core reset starts after the write has
+ended. While ``hresetn`` is held low no copy can start, so ``pl_ready`` must
+stay low throughout. The STATUS synchronizer is reset with the slave, so the
+first bound does not apply after ``hresetn``.
 
 4. Coverage of the Design Review
 ================================
@@ -401,8 +485,11 @@ M8       buffer unit test, seven scenarios on the 1.0 and the 1.1 RTL
 M2 to M4, M6, M7 and M9 of table 3-1 of the design review are conditions of
 the service rule that no run exercises beyond ``mixed`` and ``sizes``. Of
 the start rule findings (design review, table 4-1), S1 to S3 are covered by
-``ring_full`` and ``random_order``. S4, a band that is enabled and never
-sent a symbol, is not run on the RTL.
+``ring_full`` and ``random_order``, and the common start of S2 also by the
+tracker's check of section 3.1. S4, a band that is enabled and never sent a
+symbol, is run by ``silent_band``. S10 is covered by ``hreset`` and
+``reset_cases``, and S11, the drop window after a core reset that release
+1.3 closes, by ``reset_payload`` and ``reset_cases``.
 
 5. Coverage of the Reset Requirements
 =====================================
@@ -422,6 +509,8 @@ in each cycle of a transfer between clocks               ``core_reset`` (four co
                                                          14 cycles of a table access),
                                                          ``hreset`` (16 cycles)
 no port accepts a transfer while its logic is in reset   every run (section 1.2)
+payload from the first core cycle after a core reset     ``reset_payload``, ``reset_cases``
+(release 1.3)
 =======================================================  ======================================
 
 6. Running
@@ -432,13 +521,18 @@ testbench in Verilator and runs every run with ``+period_ns=0.941176``. It
 prints each verdict with its CPU time and the total, and fails above 40
 seconds. ``--simulator`` runs the same list in the four-state simulator
 through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
-(``build/bench`` by default) and ``BENCH_SEED`` the seed of the four-state
-runs. Names after the options select runs. Its default list holds all
-fourteen runs. Sign-off's bench check takes twelve runs at most, so the
-design's run list names ``mixed``, ``ring_full`` and ``random_order``
-together in one entry (``+test=mixed,ring_full,random_order``). ``make
-function`` runs sign-off's function checks, and ``make ci`` adds the flow
-through global placement and equivalence checking.
+(``build/bench`` by default), ``BENCH_RTL`` the RTL folder (``rtl`` by
+default, ``build/eco2/src/rtl`` for the patched copy of release 1.3) and
+``BENCH_SEED`` the seed of the four-state runs. Names after the options
+select runs. Its default list holds all seventeen runs, and
+``reset_payload`` and ``reset_cases`` fail on the 1.2 RTL (section 7).
+Sign-off's bench check takes twelve runs at most, so the design's run list
+names ``mixed``, ``ring_full``, ``random_order`` and ``silent_band``
+together in one entry (``+test=mixed,ring_full,random_order,silent_band``).
+The design file of release 1.3 (``eco/design_eco2.json``) names the patched
+RTL and adds ``reset_payload`` after ``core_reset`` and ``reset_cases``
+after ``hreset``. ``make function`` runs sign-off's function checks, and
+``make ci`` adds the flow through global placement and equivalence checking.
 
 The netlist and start-state checks have make targets, listed below with
 their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
@@ -591,6 +685,72 @@ within the frame, is not seen by them. The clip compare meets a magnitude of
 exactly the threshold plus 2^k on purpose only for k = 10. A fault in
 another bit of its equality term shows only on a magnitude at the threshold
 plus that bit, and no case places one there.
+
+7.1 Runs of release 1.3
+-----------------------
+
+The results below are from ``tests/run_bench.sh`` with all seventeen runs,
+on the 1.2 RTL (``rtl``, last changed in commit ``ea501d4``) and on the copy
+patched for release 1.3 by ``make eco2-rtl`` (``BENCH_RTL``), both in the
+work tree of commit ``1f2306c``, in Verilator 5.046 at 0.941176 ns. The
+machine was shared, so the CPU times vary by up to a factor of two between
+sessions.
+
+=============  ==================  ========  ==========  ========
+Run            1.2 RTL             CPU (s)   1.3 RTL     CPU (s)
+=============  ==================  ========  ==========  ========
+workload       pass (2.0)          0.62      pass (2.0)  0.45
+qpsk64         pass                0.09      pass        0.07
+sizes          pass                1.03      pass        0.69
+saturation     pass                0.11      pass        0.11
+underrun       pass                0.05      pass        0.05
+band_enable    pass                0.22      pass        0.14
+strobe         pass                0.89      pass        0.55
+table          pass                0.24      pass        0.15
+core_reset     pass                0.30      pass        0.18
+hreset         pass                0.17      pass        0.15
+reset_length   pass                0.08      pass        0.04
+mixed          pass (2.0)          0.97      pass (2.0)  0.65
+ring_full      pass                0.06      pass        0.06
+random_order   pass                0.57      pass        0.34
+silent_band    pass                0.05      pass        0.05
+reset_payload  fail, listed miss   0.63      pass        0.35
+reset_cases    fail, listed miss   0.73      pass        0.42
+=============  ==================  ========  ==========  ========
+
+The seventeen runs took 6.8 s on the 1.2 RTL and 4.4 s on the 1.3 copy.
+``reset_payload`` and ``reset_cases`` check the port hold of release 1.3
+and stay in the list as misses of the 1.2 RTL. On it ``pl_ready`` rose 6.6
+to 12.2 ns before the earliest bound of section 3.2 after every core reset
+alone, and after three of the eight resets of ``reset_payload`` the first
+symbol of band 0 was dropped (DROPS 1, 4,941 of 6,880 pairs wrong). With
+``hresetn`` held low ``pl_ready`` rose 1,940 ns before the copy could load
+and 156 bytes were taken. On the 1.3 copy ``pl_ready`` rose 5.1 to 12.5 ns
+after the earliest bound and 15.2 to 30.9 ns before the latest, over 34
+openings. The run record Marietta-DMX Payload Port Reset Bench Runs gives
+both in full. In the four-state simulator with seed 1, ``silent_band``,
+``reset_payload`` and ``reset_cases`` passed on the 1.3 copy, with the
+openings 5.1 to 12.9 ns after the earliest bound. On the 1.2 RTL
+``silent_band`` passed there and the other two failed as in Verilator,
+except that the symbol of band 0 was dropped after two of the eight resets
+instead of three.
+
+On both RTLs the start blocks of ``ring_full`` and ``random_order`` are
+those of the table above, and the common-start check of section 3.1 passed
+them. In ``silent_band`` band 0 started alone at block 0 and band 1 at block
+20, each with 14 symbols sent, and every symbol of both was placed. On a
+scratch copy of the 1.2 RTL that starts a waiting band only on a full ring
+once a band plays, band 3 of ``random_mixed`` started alone at block 1,486
+while band 2 had a ready slot. The bench of commit ``1f2306c`` passed
+``random_order`` on it, and the new check failed it at that block.
+
+Sign-off's bench check (``--only bench``) passed all 17 of its items on the
+1.2 RTL with the run list that adds ``silent_band``, in 64 s on 4 threads.
+The entries of ``eco/design_eco2.json`` that add ``reset_payload`` and
+``reset_cases`` (``+test=core_reset,reset_payload`` and
+``+test=hreset,reset_cases``) passed on the 1.3 copy in 0.49 and 0.54 s of
+CPU time, and ``+test=mixed,ring_full,random_order,silent_band`` in 0.94 s
+on each RTL.
 
 8. Coverage and Mutation Check
 ==============================

@@ -580,6 +580,17 @@ def case_random_mixed():
                stops_on_1_1=True)
 
 
+def case_silent_band():
+    """Bands 0 and 1 at 64 points sent in turn, band 2 enabled and never sent
+    a symbol. The silent band holds back the common start, so each of the
+    other two starts alone once its ring is full."""
+    config = BlockConfig()
+    for b in (0, 1, 2):
+        config.bands[b] = BandConfig(enable=True, size=0, cp=16)
+    order = [0, 1] * 16
+    order_case("silent_band", config, order, 181, stops_on_1_1=True)
+
+
 # ----------------------------------------------------------------------------
 # Underrun and payload errors
 # ----------------------------------------------------------------------------
@@ -922,6 +933,7 @@ CASES = {
     "ring_full": case_ring_full,
     "random_equal": case_random_equal,
     "random_mixed": case_random_mixed,
+    "silent_band": case_silent_band,
 }
 
 

@@ -3,8 +3,9 @@
 // ============================================================================
 
 module band_tracker #(
-    parameter int DEPTH  = 32768,
-    parameter int BLOCKS = 16384
+    parameter int DEPTH   = 32768,
+    parameter int BLOCKS  = 16384,
+    parameter int SYMBOLS = 4096
 ) (
     input  logic        clk,
     input  logic        dac_valid,
@@ -23,6 +24,12 @@ module band_tracker #(
     // Symbols that fill a waiting band's ring at 64, 128, 256 and 512 points
     // (specification, section 4.4.7)
     localparam int RING_SYMBOLS [4] = '{11, 10, 7, 4};
+
+    // A symbol is written N/4 + 141 div4 cycles after its grant, two more
+    // from idle (specification, section 4.4.3). The margin covers IFFT holds,
+    // which the ports do not show.
+    localparam int WRITE_CYCLES = 143;
+    localparam int HOLD_MARGIN  = 64;
 
     // Filter bank constants of the specification, section 4.5
     localparam longint C4 = 2896;
@@ -44,7 +51,14 @@ module band_tracker #(
     int band_offset  [4];
     int band_length  [4];
     int band_symbols [4];
+    int band_points  [4];
     int ring_symbols [4];
+
+    // Bands enabled by the case, silent ones included, and the band of each
+    // symbol in the order sent
+    int         enabled    = 0;
+    int         sent_count = 0;
+    logic [1:0] sent_band [0:SYMBOLS-1];
     int threshold    [4];
     int final_clip   = 8191;
 
@@ -65,20 +79,25 @@ module band_tracker #(
     endfunction
 
     task automatic load(input string path, input int lengths [4], input int symbols [4],
-                        input int thresholds [4], input int clip_level);
+                        input int thresholds [4], input int clip_level, input int band_enable);
         int offset;
+        int size;
         for (int i = 0; i < DEPTH; i++)
             samples[i] = '0;
         $readmemh(path, samples);
         offset = 0;
         for (int b = 0; b < 4; b++) begin
+            size            = size_of(offset, lengths[b]);
             band_offset[b]  = offset;
             band_length[b]  = lengths[b];
             band_symbols[b] = symbols[b];
+            band_points[b]  = 64 << size;
             threshold[b]    = thresholds[b];
-            ring_symbols[b] = RING_SYMBOLS[size_of(offset, lengths[b])];
+            ring_symbols[b] = RING_SYMBOLS[size];
             offset += lengths[b];
         end
+        enabled    = band_enable;
+        sent_count = 0;
         final_clip = clip_level;
         if (offset > DEPTH)
             fail_with($sformatf("%0d band samples exceed the tracker's %0d", offset, DEPTH));
@@ -401,9 +420,11 @@ module band_tracker #(
     endtask
 
     // Start rule
-    // Bands that start while others still wait must each have a full ring.
-    // The counts are taken when the block reaches the ports, at least 30 core
-    // cycles after the start, so they can only be higher than at the start.
+    // Bands that start while other enabled bands still wait must each have a
+    // full ring. The counts are taken when the block reaches the ports, at
+    // least 30 core cycles after the start, so they can only be higher than
+    // at the start. An enabled band that is never sent a symbol waits for
+    // ever.
     function automatic void check_start();
         int waiting;
         int starting;
@@ -411,7 +432,7 @@ module band_tracker #(
         waiting  = 0;
         starting = 0;
         for (int b = 0; b < 4; b++) begin
-            if (band_length[b] > 0 && !band_started[b])
+            if (((enabled >> b) & 1) != 0 && !band_started[b])
                 waiting |= 1 << b;
             if (!band_started[b] && chosen_position[b] != position[0][b])
                 starting |= 1 << b;
@@ -424,6 +445,53 @@ module band_tracker #(
                 fail_with($sformatf("band %0d starts alone at block %0d with %0d symbols sent, fewer than the %0d that fill its ring, while bands %04b wait",
                                     b, block, sent, ring_symbols[b], 4'(waiting & ~starting)));
         end
+        check_together(starting, waiting & ~starting);
+    endfunction
+
+    // Common start
+    // Bands left waiting by a full-ring start must include one without a
+    // ready slot, or they would all have started with it. The mapper grants
+    // in the order sent and keeps a symbol of N points for N/4 div4 cycles at
+    // least, so a band whose first symbol was sent far enough ahead of the
+    // symbol that filled the starting ring has been written by the start.
+    function automatic void check_together(input int starting, input int left);
+        int filled;
+        int count [4];
+        int first [4];
+        int cycles;
+        bit all_ready;
+        filled = SYMBOLS;
+        for (int b = 0; b < 4; b++) begin
+            count[b] = 0;
+            first[b] = -1;
+        end
+        for (int i = 0; i < sent_count; i++) begin
+            count[sent_band[i]]++;
+            if (first[sent_band[i]] < 0)
+                first[sent_band[i]] = i;
+            if (((starting >> sent_band[i]) & 1) != 0 && count[sent_band[i]] == ring_symbols[sent_band[i]]
+                && i < filled)
+                filled = i;
+        end
+        if (filled == SYMBOLS)
+            return;
+        all_ready = 1'b1;
+        for (int b = 0; b < 4; b++) begin
+            if (((left >> b) & 1) == 0)
+                continue;
+            if (first[b] < 0 || first[b] >= filled) begin
+                all_ready = 1'b0;
+                continue;
+            end
+            cycles = 0;
+            for (int i = first[b]; i < filled; i++)
+                cycles += band_points[sent_band[i]] / 4;
+            if (cycles < band_points[b] / 4 + WRITE_CYCLES + HOLD_MARGIN)
+                all_ready = 1'b0;
+        end
+        if (all_ready)
+            fail_with($sformatf("bands %04b wait at block %0d, where bands %04b start on a full ring, though each was sent its first symbol early enough to have a ready slot",
+                                4'(left), block, 4'(starting)));
     endfunction
 
     // Zeros that the band sent in underrun, the four that end a stop aside

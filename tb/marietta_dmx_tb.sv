@@ -280,6 +280,7 @@ module marietta_dmx_tb;
 
     longint core_release_cycle = 0;
     longint ahb_release_cycle  = 0;
+    realtime ahb_release_time  = 0;
     bit     converter_noise    = 1'b0;
 
     // Asserted at an offset after a core edge and held for whole core cycles.
@@ -324,6 +325,7 @@ module marietta_dmx_tb;
         #(u_ahb.DRIVE_NS);
         hresetn = 1'b1;
         ahb_release_cycle = hclk_cycle;
+        ahb_release_time  = $realtime;
     endtask
 
     // Both resets from power-up, with the payload and converter inputs busy.
@@ -745,8 +747,9 @@ module marietta_dmx_tb;
         $display("run %s, clk_core period %0.6f ns", test_name, core_period);
 
         // Runs named together, separated by commas, follow one another,
-        // each from both resets. Only ring_full and random_order can follow
-        // another run, because a loop around the whole dispatch made the
+        // each from both resets. Only the order runs and the port runs of
+        // the core reset can follow another run, each group in a process of
+        // its own, because a loop around the whole dispatch made the
         // compiler take minutes longer over the simulator's C++.
         begin
             string names [$];
@@ -760,14 +763,20 @@ module marietta_dmx_tb;
             end
             run(names[0]);
             for (int i = 1; i < names.size(); i++) begin
-                if (names[i] == "ring_full" || names[i] == "random_order")
+                if (names[i] == "ring_full" || names[i] == "random_order" || names[i] == "silent_band")
                     add_orders(names[i]);
+                else if (names[i] == "reset_payload" || names[i] == "reset_cases")
+                    reset_names.push_back(names[i]);
                 else
                     check(1'b0, $sformatf("%s cannot follow another run", names[i]));
             end
             if (order_names.size() > 0 && failures == 0) begin
                 orders_running = 1'b1;
                 wait (!orders_running);
+            end
+            if (reset_names.size() > 0 && failures == 0) begin
+                resets_running = 1'b1;
+                wait (!resets_running);
             end
         end
 
@@ -782,6 +791,9 @@ module marietta_dmx_tb;
             "mixed":        run_mixed();
             "ring_full":    add_orders(name);
             "random_order": add_orders(name);
+            "silent_band":  add_orders(name);
+            "reset_payload": reset_names.push_back(name);
+            "reset_cases":  reset_names.push_back(name);
             "saturation":   run_saturation();
             "underrun":     run_underrun();
             "band_enable":  run_band_enable();
@@ -800,8 +812,8 @@ module marietta_dmx_tb;
     bit    order_resets [$];
 
     function automatic void add_orders(input string name);
-        if (name == "ring_full") begin
-            order_names.push_back("ring_full");
+        if (name == "ring_full" || name == "silent_band") begin
+            order_names.push_back(name);
             order_resets.push_back(1'b1);
         end else begin
             order_names.push_back("random_equal");
@@ -1014,7 +1026,14 @@ module marietta_dmx_tb;
             symbols[b] = info(INFO_BAND_SYMBOLS + b);
             levels[b]  = info(INFO_THRESHOLD + b);
         end
-        u_tracker.load({"tests/cases/", name, ".bands"}, lengths, symbols, levels, info(INFO_EXTRA));
+        u_tracker.load({"tests/cases/", name, ".bands"}, lengths, symbols, levels, info(INFO_EXTRA),
+                       case_band_enable());
+        for (int i = 0; i < u_source.length; i++) begin
+            if (u_source.stream[i][10] && u_tracker.sent_count < u_tracker.SYMBOLS) begin
+                u_tracker.sent_band[u_tracker.sent_count] = u_source.stream[i][9:8];
+                u_tracker.sent_count++;
+            end
+        end
         configure(0, info(INFO_CONFIG));
         wait_configured();
         u_tracker.arm();
@@ -1050,6 +1069,11 @@ module marietta_dmx_tb;
               $sformatf("%s: %0d of %0d bytes taken", name, u_source.position, u_source.length));
 
         for (int b = 0; b < 4; b++) begin
+            if (lengths[b] == 0 && ((u_tracker.enabled >> b) & 1) != 0) begin
+                read_register(UNDERRUNS + 16'(16 * b), value);
+                $display("%s band %0d: enabled and never sent a symbol, UNDERRUNS %0d", name, b, value[15:0]);
+                check(value[15:0] == 16'd0, $sformatf("%s: UNDERRUNS of silent band %0d is %0d", name, b, value[15:0]));
+            end
             if (lengths[b] == 0)
                 continue;
             read_register(UNDERRUNS + 16'(16 * b), value);
@@ -1067,6 +1091,16 @@ module marietta_dmx_tb;
         $display("%s: %0d blocks, pl_ready held a byte for %0d core cycles at most (bound %0d)",
                  name, u_tracker.block, u_source.longest_held, STOP_CYCLES);
     endtask
+
+    // BAND_ENABLE as the case's initial writes leave it
+    function automatic int case_band_enable();
+        int mask;
+        mask = 0;
+        for (int i = 0; i < info(INFO_CONFIG); i++)
+            if (case_regs[i][47:32] == BAND_ENABLE)
+                mask = int'(case_regs[i][3:0]);
+        return mask;
+    endfunction
 
     task automatic report_stop(input string name);
         string played;
@@ -1618,6 +1652,394 @@ module marietta_dmx_tb;
               $sformatf("UNDERRUNS read after both resets ended %s with %h", u_ahb.response_name(response), value));
         wait_configured();
         expect_core_reset_values();
+        play_case("restart", 30000.0, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Payload port after a core reset
+    // ------------------------------------------------------------------------
+
+    // These runs also follow another run, from both resets, in a process of
+    // their own for the reason given above.
+    string reset_names [$];
+    bit    resets_running = 1'b0;
+
+    initial begin
+        wait (resets_running);
+        for (int i = 0; i < reset_names.size() && failures == 0; i++) begin
+            u_monitor.disarm();
+            watchdog_start = $realtime;
+            if (core_release_cycle != 0) begin
+                @(posedge clk_core);
+                #(0.3);
+                rst_core_n = 1'b0;
+                hresetn    = 1'b0;
+            end
+            if (reset_names[i] == "reset_payload")
+                run_reset_payload();
+            else
+                run_reset_cases();
+        end
+        resets_running = 1'b0;
+    end
+
+    // First pl_ready high after the last core reset acted, or -1
+    bit      port_watching  = 1'b0;
+    realtime port_open_time = -1;
+
+    always @(negedge clk_core)
+        if (port_watching && pl_ready && port_open_time < 0)
+            port_open_time = $realtime;
+
+    // The source is loaded with a case while rst_core_n is low and offers its
+    // first byte in the first core cycle after the release. The monitor
+    // compares from the first pair.
+    task automatic source_in_reset(input string name);
+        wait (!rst_core_n);
+        u_source.abandon(0);
+        load_case(name);
+        repeat (4) @(posedge clk_core);
+        port_watching  = 1'b1;
+        port_open_time = -1;
+        wait (rst_core_n);
+        u_monitor.arm(0, 0);
+        u_source.stop_at = u_source.length;
+        u_source.start();
+    endtask
+
+    task automatic core_reset_with_source(input string name, input int cycles, input real offset_ns);
+        fork
+            core_reset(cycles, offset_ns);
+            source_in_reset(name);
+        join
+    endtask
+
+    // Reads STATUS back to back until copy_pending reads 0, and gives the end
+    // of the last read that saw the core in reset and of the first that saw
+    // no copy pending.
+    task automatic follow_copy(output realtime in_reset_until, output realtime copied_at);
+        logic [31:0] status;
+        int polls;
+        in_reset_until = 0;
+        copied_at      = -1;
+        polls          = 0;
+        status         = 32'h3;
+        while (status[1] && polls < 400) begin
+            read_register(STATUS, status);
+            polls++;
+            if (status[0])
+                in_reset_until = $realtime;
+        end
+        if (!status[1])
+            copied_at = $realtime;
+        check(!status[1], $sformatf("STATUS still %h after %0d reads", status, polls));
+    endtask
+
+    // A copy starts only once the hclk side sees the core out of reset (or
+    // after the settle count of hresetn), and its request passes three div4
+    // edges of synchronizer, two div4 periods at least, before the shadows
+    // load. pl_ready must rise after that and before STATUS.copy_pending
+    // reads 0.
+    localparam int REQUEST_SYNC_CYCLES = 8;
+
+    task automatic check_port_open(input string what, input realtime copy_from, input realtime latest);
+        realtime earliest;
+        earliest = copy_from + REQUEST_SYNC_CYCLES * core_period;
+        $display("%s: pl_ready rose at %0.3f ns, the copy could load from %0.3f ns, STATUS.copy_pending read 0 at %0.3f ns",
+                 what, port_open_time, earliest, latest);
+        check(port_open_time >= 0 && port_open_time <= latest,
+              $sformatf("%s: pl_ready still low when STATUS.copy_pending read 0 at %0.3f ns", what, latest));
+        check(port_open_time < 0 || port_open_time > earliest,
+              $sformatf("%s: pl_ready rose at %0.3f ns, before the copy after the reset could load (%0.3f ns)",
+                        what, port_open_time, earliest));
+        port_watching = 1'b0;
+    endtask
+
+    // DROPS of every band against the expected counts
+    task automatic expect_drops(input string what, input int expected [4]);
+        logic [31:0] value;
+        string text;
+        text = "";
+        for (int band = 0; band < 4; band++) begin
+            read_register(DROPS + 16'(16 * band), value);
+            text = {text, $sformatf(" %0d", value[15:0])};
+            check(value[15:0] == 16'(expected[band]),
+                  $sformatf("%s: DROPS of band %0d is %0d, expected %0d", what, band, value[15:0], expected[band]));
+        end
+        $display("%s: DROPS of bands 0 to 3:%s", what, text);
+    endtask
+
+    function automatic string symbols_taken_text();
+        return $sformatf("%0d %0d %0d %0d", u_source.band_sent[0], u_source.band_sent[1],
+                         u_source.band_sent[2], u_source.band_sent[3]);
+    endfunction
+
+    // A case configured, with its table if asked, and played until the given
+    // band sample
+    task automatic traffic(input string name, input int band_index, input bit with_table = 1'b1);
+        wait_configured();
+        load_case(name);
+        configure(with_table ? 0 : info(INFO_CONFIG) - config_writes(), info(INFO_CONFIG));
+        wait_configured();
+        u_monitor.arm(0, 0);
+        u_source.stop_at = u_source.length;
+        start_stream();
+        wait_band_index(band_index, 50000.0);
+        u_monitor.disarm();
+    endtask
+
+    // The source keeps its symbols from a core reset until the first copy,
+    // so a stream sent from the first core cycle after the reset plays whole.
+    // The release moves through the phases of hclk, which set how long the
+    // copy takes to arrive.
+    localparam int PAYLOAD_RESETS = 8;
+
+    task automatic run_reset_payload();
+        realtime in_reset_until;
+        realtime copied_at;
+        string   what;
+        watchdog_ns = 300000.0;
+        power_up();
+        for (int i = 0; i < PAYLOAD_RESETS; i++) begin
+            what = $sformatf("reset_payload, core reset of %0d cycles", 16 + i);
+            traffic("qpsk64", 800, i == 0);
+            core_reset_with_source("qpsk64", 16 + i, 0.37);
+            follow_copy(in_reset_until, copied_at);
+            $display("%s: symbols taken of bands 0 to 3 when STATUS.copy_pending read 0: %s", what,
+                     symbols_taken_text());
+            check_port_open(what, in_reset_until, copied_at);
+            wait_output(20000.0);
+            expect_drops(what, '{0, 0, 0, 0});
+            check_output(what);
+            check_counters(1'b1);
+        end
+    endtask
+
+    task automatic run_reset_cases();
+        watchdog_ns = 600000.0;
+        power_up();
+        both_resets();
+        core_reset_in_hreset();
+        write_in_core_reset();
+        for (int offset = 0; offset < 12; offset++)
+            core_reset_in_copy(offset, 16);
+        for (int offset = 2; offset < 12; offset++)
+            short_reset_in_copy(offset);
+        disabled_copy();
+    endtask
+
+    // rst_core_n and hresetn together in traffic. The copy after them holds
+    // the reset values, so the port opens with every band disabled and the
+    // symbols are dropped until the bands are configured again.
+    task automatic both_resets();
+        realtime in_reset_until;
+        realtime copied_at;
+        int sent [4];
+        $display("both resets in traffic");
+        traffic("qpsk64", 800);
+        fork
+            ahb_reset(2);
+            core_reset_with_source("restart", 16, 0.3);
+        join
+        follow_copy(in_reset_until, copied_at);
+        check_port_open("both resets", ahb_release_time + 15.0 * hclk_period, copied_at);
+        wait_source_at(u_source.length, 20000.0);
+        wait_quiet(64, 10000.0);
+        check(!u_monitor.started, "both resets: dac_valid high with every band disabled");
+        sent = u_source.band_sent;
+        expect_drops("both resets, reset values", sent);
+        play_case("restart", 30000.0, 1'b1);
+        expect_drops("both resets, configured", sent);
+    endtask
+
+    // hresetn low across a core reset. No copy comes while hresetn is low, so
+    // the port stays closed until hresetn is released and its copy arrives.
+    task automatic core_reset_in_hreset();
+        realtime in_reset_until;
+        realtime copied_at;
+        int sent [4];
+        $display("core reset with hresetn held low");
+        traffic("qpsk64", 800);
+        @(posedge hclk);
+        #(u_ahb.DRIVE_NS);
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        core_reset_with_source("restart", 16, 0.3);
+        repeat (2000) @(posedge clk_core);
+        check(port_open_time < 0,
+              $sformatf("core reset in hresetn: pl_ready rose at %0.3f ns with hresetn low", port_open_time));
+        check(u_source.position == 0,
+              $sformatf("core reset in hresetn: %0d bytes taken with hresetn low", u_source.position));
+        @(posedge hclk);
+        #(u_ahb.DRIVE_NS);
+        hresetn = 1'b1;
+        ahb_release_cycle = hclk_cycle;
+        ahb_release_time  = $realtime;
+        follow_copy(in_reset_until, copied_at);
+        check_port_open("core reset in hresetn", ahb_release_time + 15.0 * hclk_period, copied_at);
+        wait_source_at(u_source.length, 20000.0);
+        wait_quiet(64, 10000.0);
+        check(!u_monitor.started, "core reset in hresetn: dac_valid high with every band disabled");
+        sent = u_source.band_sent;
+        expect_drops("core reset in hresetn, reset values", sent);
+        play_case("restart", 30000.0, 1'b1);
+        expect_drops("core reset in hresetn, configured", sent);
+    endtask
+
+    // A register write in the core reset completes on the hclk side and is
+    // carried by the first copy after it. Band 3 is enabled only by it.
+    task automatic write_in_core_reset();
+        realtime in_reset_until;
+        realtime copied_at;
+        int mask;
+        $display("register write in the core reset");
+        traffic("qpsk64", 800);
+        mask = case_band_enable();
+        write_register(BAND_ENABLE, 32'(mask & 'h7));
+        wait_configured();
+        fork
+            core_reset_with_source("qpsk64", 200, 0.3);
+            begin
+                repeat (6) @(posedge hclk);
+                expect_register(STATUS, 32'h3, 32'h3);
+                write_register(BAND_ENABLE, 32'(mask));
+                expect_register(BAND_ENABLE, 32'(mask));
+                expect_register(STATUS, 32'h3, 32'h3);
+            end
+        join
+        follow_copy(in_reset_until, copied_at);
+        $display("write in the core reset: symbols taken of bands 0 to 3 when STATUS.copy_pending read 0: %s",
+                 symbols_taken_text());
+        check_port_open("write in the core reset", in_reset_until, copied_at);
+        wait_output(20000.0);
+        expect_drops("write in the core reset", '{0, 0, 0, 0});
+        check_output("qpsk64 after a write in the core reset");
+        check_counters(1'b1);
+    endtask
+
+    // A core reset offset hclk cycles after a write whose copy enables the
+    // band. A copy cut by the reset is repeated after it, and the port opens
+    // only after the repeated copy.
+    task automatic core_reset_in_copy(input int offset, input int cycles = 16);
+        realtime in_reset_until;
+        realtime copied_at;
+        logic [31:0] unused;
+        int response;
+        int mask;
+        string what;
+        what = $sformatf("core reset of %0d cycles %0d hclk cycles into a write and its copy", cycles, offset);
+        $display("%s", what);
+        wait_configured();
+        load_case("restart");
+        mask = case_band_enable();
+        configure(offset == 0 && cycles == 16 ? 0 : info(INFO_CONFIG) - config_writes(), info(INFO_CONFIG));
+        write_register(BAND_ENABLE, 32'h0);
+        wait_configured();
+        fork
+            begin
+                @(posedge hclk);
+                #(u_ahb.DRIVE_NS);
+                u_ahb.transfer_now(1'b1, BAND_ENABLE, 32'(mask), unused, response);
+                check(response == OKAY, $sformatf("%s: write ended %s", what, u_ahb.response_name(response)));
+            end
+            begin
+                @(posedge hclk);
+                repeat (offset) @(posedge hclk);
+                core_reset_with_source("restart", cycles, 0.21);
+            end
+        join
+        follow_copy(in_reset_until, copied_at);
+        check_port_open(what, in_reset_until, copied_at);
+        wait_output(20000.0);
+        expect_drops(what, '{0, 0, 0, 0});
+        check_output(what);
+    endtask
+
+    // A core reset of the minimum length offset hclk cycles after a write
+    // whose copy disables the band, and a write that enables it again in the
+    // first hclk cycle after rst_core_n rises, while the core is still in
+    // reset. The reset starts once the first write has ended, since no
+    // access may then be in flight, and the port must open only on a copy
+    // that carries the second write.
+    task automatic short_reset_in_copy(input int offset);
+        realtime in_reset_until;
+        realtime copied_at;
+        realtime second_end;
+        logic [31:0] unused;
+        int first_response;
+        int second_response;
+        int mask;
+        string what;
+        what = $sformatf("core reset of 4 cycles %0d hclk cycles into a write and its copy", offset);
+        $display("%s", what);
+        wait_configured();
+        load_case("restart");
+        mask = case_band_enable();
+        configure(info(INFO_CONFIG) - config_writes(), info(INFO_CONFIG));
+        wait_configured();
+        fork
+            begin
+                @(posedge hclk);
+                #(u_ahb.DRIVE_NS);
+                u_ahb.transfer_now(1'b1, BAND_ENABLE, 32'h0, unused, first_response);
+            end
+            begin
+                @(posedge hclk);
+                repeat (offset) @(posedge hclk);
+                fork
+                    core_reset_with_source("restart", CORE_RESET_CYCLES, 0.21);
+                    begin
+                        wait (!rst_core_n);
+                        wait (rst_core_n);
+                        @(posedge hclk);
+                        #(u_ahb.DRIVE_NS);
+                        u_ahb.transfer_now(1'b1, BAND_ENABLE, 32'(mask), unused, second_response);
+                        second_end = $realtime;
+                    end
+                join
+            end
+        join
+        check(first_response == OKAY && second_response == OKAY,
+              $sformatf("%s: writes ended %s and %s", what, u_ahb.response_name(first_response),
+                        u_ahb.response_name(second_response)));
+
+        // No copy starts while a register write is in its data phase, so a
+        // copy that carries the second write starts after it has ended.
+        follow_copy(in_reset_until, copied_at);
+        check_port_open(what, (second_end > in_reset_until) ? second_end : in_reset_until, copied_at);
+        wait_output(20000.0);
+        expect_drops(what, '{0, 0, 0, 0});
+        check_output(what);
+    endtask
+
+    // A first copy with every band disabled opens the port, and every symbol
+    // is dropped and counted.
+    task automatic disabled_copy();
+        realtime in_reset_until;
+        realtime copied_at;
+        int sent [4];
+        int mask;
+        $display("first copy with every band disabled");
+        wait_configured();
+        load_case("restart");
+        mask = case_band_enable();
+        fork
+            core_reset_with_source("restart", 200, 0.3);
+            begin
+                repeat (6) @(posedge hclk);
+                expect_register(STATUS, 32'h3, 32'h3);
+                write_register(BAND_ENABLE, 32'h0);
+            end
+        join
+        follow_copy(in_reset_until, copied_at);
+        check_port_open("disabled copy", in_reset_until, copied_at);
+        wait_source_at(u_source.length, 20000.0);
+        wait_quiet(64, 10000.0);
+        check(!u_monitor.started, "disabled copy: dac_valid high with every band disabled");
+        sent = u_source.band_sent;
+        expect_drops("disabled copy", sent);
+        check(sent[1] > 0, "disabled copy: no symbol taken");
+        write_register(BAND_ENABLE, 32'(mask));
         play_case("restart", 30000.0, 1'b0);
     endtask
 

@@ -6,9 +6,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order"
+RUNS="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order silent_band reset_payload reset_cases"
 PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
+RTL=${BENCH_RTL:-rtl}
 SEED=${BENCH_SEED:-1}
 SIMULATOR=0
 if [ "${1:-}" = "--simulator" ]; then
@@ -39,11 +40,17 @@ fi
 # File list
 # ----------------------------------------------------------------------------
 
+if ! ls "$RTL"/*.sv > /dev/null 2>&1; then
+    echo "FAIL build: no RTL in $RTL"
+    exit 1
+fi
+echo "RTL $RTL"
+
 FILES="$BUILD/files.f"
 {
     echo tb/cells/asap7_cells.sv
     ls tb/macros/*.v
-    ls rtl/*.sv
+    ls "$RTL"/*.sv
     ls tb/*.sv | grep -v marietta_dmx_tb.sv
     echo tb/marietta_dmx_tb.sv
 } > "$FILES"
