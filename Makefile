@@ -139,9 +139,12 @@ function:
 	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
 
-# The landing checks: function, the flow through global placement, and the
-# placed netlist proved equal to the RTL
-ci: function ci-flow equivalence
+# The landing checks: function of both releases, the flow through global
+# placement, the placed netlist proved equal to the RTL, and the 1.2 layout
+# finished and changed by the ECO, whose DEF the spare check holds to the
+# ECO's listing
+ci: function function-eco2 ci-flow equivalence chain-faults
+	$(MAKE) eco2-floorplan spare-faults
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -216,9 +219,12 @@ eco2-floorplan: eco2
 # Scan, section 5.7). Every other layer of the 1.3 GDS must equal 1.2's.
 ECO2_MASKS := V1 M2 V2 M3 V3 M4
 
-# Sign-off's function checks on the patched RTL and the bench
+# Sign-off's bench on the patched RTL. Coverage and mutants of the patched
+# copy are left to its whole sign-off run.
+ECO2_FUNCTION_CHECKS := lock,design,bench
+
 function-eco2: eco2-rtl
-	signoff run $(ECO2_SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	signoff run $(ECO2_SIGNOFF) --only $(ECO2_FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx_eco2.function
 
 # An own check that misses passes here only while signoff/pending lists it

@@ -1,15 +1,70 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.2, 1.1 and 1.0
+.. release.rst : content and known limits of releases 1.3 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Change
+----------
+
+Release 1.3 holds ``pl_ready`` low after a core reset until the first
+configuration copy has loaded the band enables, so a source may send from
+the first cycle after the reset and loses no symbol (Marietta-DMX Design
+Review, section 5, and Marietta-DMX Interface, section 4.5). In release 1.2
+the port opened two core cycles after the core reset, before the copy, and
+a symbol that reached the mapper first was dropped whole (runs/reset_port.rst).
+The advice to wait for STATUS.copy_pending before sending is withdrawn. The
+behaviour after ``hresetn`` alone and the drops of bands that the
+configuration leaves disabled are unchanged.
+
+The change is a metal-only ECO on the signed-off 1.2 layout. The RTL change
+stands as ``eco/port_hold.patch``, which make applies to a copy of the 1.2
+RTL. Five spare cells of the 1.2 layout implement it: a spare flop on
+``clk_div4`` holds the new ``port_closed`` register, an OAI22 makes its next
+state, two BUFx2 carry its output across the die and an AO22 gates the next
+state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
+5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
+and only the eleven touched nets are routed, on M2 to M4.
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist differs from that of 1.2 in the connections of the five spares
+and the eleven nets. The SPEF, the timing models and the hand-off netlist
+are written from the ECO database, so they carry the new paths and the
+changed parasitics of those nets. ``u_core_port.port_closed`` keeps its
+spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
+(Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
+is as above.
+
+1.3 What Stays
+--------------
+
+Every base layer and every mask from V4 upwards are those of release 1.2:
+the GDS comparison of 1.3 against 1.2 finds the masks V1, M2, V2, M3, V3 and
+M4 changed and every other layer equal, M1 included. The LEF, pins and pin
+order, the outline, rows, macro places, power grid and clock trees are
+those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
+their lengths and order are unchanged.
+
+1.4 Building the Releases
+-------------------------
+
+``make release`` on main first builds release 1.2 from the RTL in rtl/,
+byte for byte as before, then applies the ECO to the 1.2 final database in
+``build/eco2`` and builds the 1.3 views there. Releases 1.2, 1.1 and 1.0 are
+commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built from a worktree
+of its own commit with ``make release``.
+
+2. Release 1.2
+==============
+
+2.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -37,7 +92,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -48,7 +103,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -61,19 +116,20 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
-Main builds release 1.2. Releases 1.0 (commit 1234884) and 1.1 (commit
-fdaff71) are built from their commits in a worktree of their own, where
-``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
+Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
+layout as the base of release 1.3. Releases 1.0 (commit 1234884) and 1.1
+(commit fdaff71) are built from their commits in a worktree of their own,
+where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
 
 .. code-block:: text
 
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -94,7 +150,7 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-1.6 Known Limitations of Release 1.2
+2.6 Known Limitations of Release 1.2
 ------------------------------------
 
 The limitations of releases 1.1 and 1.0 in sections 2.4 and 3.5 still hold,
@@ -121,10 +177,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -148,7 +204,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-2.2 What Stays
+3.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -161,7 +217,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-2.3 Signed-off Figures
+3.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -180,10 +236,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-2.4 Known Limitations of Release 1.1
+3.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 3.5 still hold, except those
+The limitations of release 1.0 in section 4.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -205,10 +261,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -221,7 +277,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-3.2 Content
+4.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -244,7 +300,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-3.3 Signed-off Figures
+4.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -264,7 +320,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-3.4 Estimates
+4.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -274,7 +330,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-3.5 Known Limitations
+4.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in

@@ -21,7 +21,7 @@ ECO2_TREE_FILES = $(shell find $(ECO2_TREES) -type f -not -name '*.pyc' | sort)
 # the ECO's own rules stay out of it.
 ifeq ($(ECO2_CHECKING),)
 
-.PHONY: eco2-rtl eco2-synth eco2 eco2-gds eco2-picture eco2-checks eco2-equivalence eco2-fault-patch clean-eco2
+.PHONY: eco2-rtl eco2-synth eco2 eco2-gds eco2-picture eco2-checks eco2-equivalence eco2-paths eco2-fault-patch clean-eco2
 
 eco2-rtl:     $(ECO2_SRC)/patch.log
 eco2-synth:   $(ECO2_SYNTH_DIR)/marietta_dmx.v
@@ -130,6 +130,17 @@ eco2-checks: eco2
 	$(MAKE) -o $(ECO2_FINAL_DIR)/marietta_dmx.odb -o $(ECO2_SYNTH_DIR)/marietta_dmx.v \
 	    ECO2_CHECKING=1 FINAL_DIR=$(ECO2_FINAL_DIR) SYNTH_DIR=$(ECO2_SYNTH_DIR) CHECKS_DIR=$(ECO2_CHECKS) \
 	    SIM_DIR=$(ECO2_DIR)/simulation GATE_NETLISTS=$(ECO2_FINAL_DIR)/marietta_dmx.v $(ECO2_CHECK_TARGETS)
+
+# The timing of the paths through the used spares, at SS and FF, for the
+# run record
+eco2-paths: eco2
+	@mkdir -p $(ECO2_CHECKS)
+	@for corner in slow fast; do \
+	    DMX_CORNER=$$corner DMX_NETLIST=$(ECO2_FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(ECO2_FINAL_DIR)/marietta_dmx.spef \
+	    DMX_SDC=$(FUNC_SDC) DMX_SPARES_USED=$(ECO2_ROUTE_DIR)/spares_used.tsv \
+	    $(TIMER) scripts/eco2_paths.tcl > $(ECO2_CHECKS)/paths_$$corner.rpt 2>&1 || exit 1; \
+	    grep -E '^(====|Startpoint|.*slack)' $(ECO2_CHECKS)/paths_$$corner.rpt; \
+	done
 
 # The sign-off fault takes the hold out of pl_ready's next state in the
 # patched copy in the build folder, and leaves the ports as they are. It is

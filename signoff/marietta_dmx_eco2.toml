@@ -14,7 +14,7 @@ gds   = "build/eco2/final/marietta_dmx.gds"
 
 # ---------------------------------------------------------------- frozen
 
-# The ECO rewires four spare cells of the signed-off 1.2 layout and routes
+# The ECO rewires five spare cells of the signed-off 1.2 layout and routes
 # its nets on M2 to M4 alone, so every cell, the fill, the clock trees and
 # the wiring of M5 and above stay those of release 1.2.
 [frozen]
@@ -25,9 +25,10 @@ reason = "metal-only change on the spares of release 1.2, whose base masks and u
 
 # ---------------------------------------------------------------- goals
 
-# The gate mapping of the floorplan document, section 5.7: four spares
-# rewired, no cell added, removed, moved or resized, and nine nets routed
-# (four new, the three signals tapped or moved, and two tie nets).
+# The gate mapping of the floorplan document, section 5.7: five spares
+# rewired, no cell added, removed, moved or resized, and eleven nets routed
+# (five new, the enable and reset taps, the old next state of pl_ready, and
+# three tie nets).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -46,7 +47,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 9
+max    = 11
 
 # ---------------------------------------------------------------- modes
 
