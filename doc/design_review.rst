@@ -463,8 +463,8 @@ symbol, so its drop counts under the 1.2 rule are an upper bound.
 Table 5-1 lists the cases. L always denotes the div4 edge at which the first
 copy after the last core reset loads the shadows. The cover column names the
 runs of the top-level testbench and the model scripts. ``reset_payload``, ``reset_cases`` and
-``silent_band`` are new in release 1.3, and no result of theirs is quoted in
-this review. Cases marked not run are covered by this reading alone.
+``silent_band`` are new in release 1.3. They pass on the 1.3 RTL, and the
+first two fail on the 1.2 RTL (runs/reset_port.rst). Cases marked not run are covered by this reading alone.
 
 .. list-table:: Table 5-1. Cases of the payload port hold
    :header-rows: 1

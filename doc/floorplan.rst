@@ -634,13 +634,19 @@ Masks kept                             every base layer, V4 and above
 =====================================  =============================================
 
 M4 is the lowest top layer that serves, because the macros' pins lie on M4
-and global routing refuses a top layer below them. The touched nets are
+and global routing refuses a top layer below them. The new V1 vias land on
+the cells' M1 pins, and their M1 plates lie inside the pin shapes, so the
+M1 mask stays as it is (section 5.8). Sign-off's frozen check counts a new
+V1 via as a change on M1 as well, so M1 is not among the layers that its
+``[frozen]`` table holds, and the GDS comparison shows that mask equal. The touched nets are
 routed in a scratch copy of the database in which every other net is made
 special, its wires copied shape by shape, so the router treats them as
 fixed. Their wiring is then spliced into the patched DEF, and every other
 statement of the 1.2 DEF stays as it was.
 
-The used flop is a plain flop and stays off the scan chains. In the shift
+The used flop is a plain flop and stays off the scan chains, because a
+scan flop in its place, or a chain rewired through it, would change base
+layers or the chains' order and length at the top. In the shift
 mode ``clk_div4`` passes every ``scan_clk`` edge, so the flop loads its
 next state in each shift cycle. After a pattern is loaded it holds the
 value given by the chain state of the last shift cycle, and after a capture

@@ -36,6 +36,10 @@ int1      4b7a18d   GDS, sign-off    +57.3      0         +7.8   1         0    
 int2      1c8aa92   SIGNOFF PASS     +57.3      0         +7.8   1         0      10,100.2
 rel1.2    aa37a51   SIGNOFF PASS,    +57.3      0         +7.8   1         0      10,100.2
                     release 1.2
+eco2a     1f2306c   1.3 ECO, FAIL    +57.4      0         +7.3   0         n/a    10,100.2
+                    (two checks)
+eco2b     ec4e609   1.3 ECO, all     +57.3      0         +7.6   0         0      10,100.2
+                    but a stale goal
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -50,6 +54,15 @@ judged the layout of int1. The whole sign-off of int1 failed four checks,
 DRC and LVS on a GDS that predated the layout among them. With the GDS
 written, DRC found no marker, and none of the four needed a layout change
 (runs/layout_1.2.rst).
+Runs eco2a and eco2b are not builds from the RTL. They are the metal-only
+ECO of release 1.3 on the final database of int1, rebuilt by make, whose
+touched nets were routed with every other net held fixed, so their overflow
+is that of the scratch global route of the touched nets alone. eco2a was
+judged by sign-off's checks of the logic, timing and layout only, and
+failed slew at the far end of its long net and the frozen V4 and M5 layers.
+eco2b's whole sign-off passed every check but the nets_rerouted goal, which
+still held the first mapping's nine nets and was set to eleven afterwards
+(runs/eco_1.3.rst).
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.
