@@ -61,6 +61,51 @@ byte for byte as before, then applies the ECO to the 1.2 final database in
 commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built from a worktree
 of its own commit with ``make release``.
 
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.3 are given below, from the whole sign-off run
+eco2b of the ECO layout, the release run rel1.3 and the project's checks of
+that layout (runs/eco_1.3.rst, runs/release_1.3.rst).
+
+=====================================  ===========================  ==========
+Figure                                 Value                        Limit
+=====================================  ===========================  ==========
+Setup slack, both modes, SS to FF      +57.3 ps (func, SS)          >= 0
+Hold slack, both modes, SS to FF       +7.6 ps (shift, FF)          >= 0
+Spare flop to ``pl_ready``, SS         +440.4 ps                    >= 0
+Clock slew, TT (sign-off)              28.4 ps                      60 ps
+Worst crossing mismatch, SS and FF     19.3 and 14.9 ps             50 ps
+Static IR drop                         2.47%                        3%
+Power on the sustained workload        108.7 mW                     -
+Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
+Spares used, cells added or changed    5, 0                         plan 5, 0
+Nets rerouted against 1.2              11                           plan 11
+Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
+=====================================  ===========================  ==========
+
+1.6 Known Limitations of Release 1.3
+------------------------------------
+
+The limitations of release 1.2 in section 2.6 still hold, except those
+corrected below.
+
+* A band that is enabled and never sent a symbol is now covered by the run
+  ``silent_band``, and the bench checks that bands still waiting start
+  together after a band has started alone.
+* With ``hresetn`` held low after a core reset the payload port stays
+  closed until ``hresetn`` is released and its copy is done. Release 1.2
+  took the payload and dropped it (Marietta-DMX Design Review, H3).
+* Register writes presented back to back without a gap hold the copy, and
+  with it the port, for as long as they last (H9). No run covers it, nor a
+  second core reset before the first copy (H8), which the port model covers.
+* The bench bounds the rise of ``pl_ready`` from the ``hclk`` side with 5 to
+  12 ns of slack, so a port opening a few core cycles early would pass it.
+* The used spare flop holds ``u_core_port.port_closed`` under its spare name
+  and is on no scan chain.
+* The team's equivalence tool gives no answer on the ECO's final netlist.
+  Sign-off's equiv and rtl checks prove it equal to the patched RTL.
+
 2. Release 1.2
 ==============
 
@@ -153,7 +198,7 @@ Synthesized cells (function only)      54,149                       100,000
 2.6 Known Limitations of Release 1.2
 ------------------------------------
 
-The limitations of releases 1.1 and 1.0 in sections 2.4 and 3.5 still hold,
+The limitations of releases 1.1 and 1.0 in sections 3.4 and 4.5 still hold,
 except those corrected below.
 
 * The block no longer stops when one band's ring fills before another

@@ -739,6 +739,13 @@ module marietta_dmx_tb;
     // Runs
     // ========================================================================
 
+    // Runs that follow another, played by processes of their own below
+    string order_names [$];
+    bit    order_resets [$];
+    bit    orders_running = 1'b0;
+    string reset_names [$];
+    bit    resets_running = 1'b0;
+
     initial begin
         if (!$value$plusargs("trace=%d", u_monitor.trace))
             u_monitor.trace = 0;
@@ -808,9 +815,6 @@ module marietta_dmx_tb;
 
     // Cases of ring_full and random_order, each from both resets or after a
     // core reset
-    string order_names [$];
-    bit    order_resets [$];
-
     function automatic void add_orders(input string name);
         if (name == "ring_full" || name == "silent_band") begin
             order_names.push_back(name);
@@ -826,8 +830,6 @@ module marietta_dmx_tb;
     // The cases are played by a process of their own. Verilator builds each
     // process into one C++ function, and the compiler took minutes longer
     // over the main one with them inside.
-    bit orders_running = 1'b0;
-
     initial begin
         wait (orders_running);
         run_orders();
@@ -1661,9 +1663,6 @@ module marietta_dmx_tb;
 
     // These runs also follow another run, from both resets, in a process of
     // their own for the reason given above.
-    string reset_names [$];
-    bit    resets_running = 1'b0;
-
     initial begin
         wait (resets_running);
         for (int i = 0; i < reset_names.size() && failures == 0; i++) begin
