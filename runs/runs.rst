@@ -40,6 +40,8 @@ eco2a     1f2306c   1.3 ECO, FAIL    +57.4      0         +7.3   0         n/a  
                     (two checks)
 eco2b     ec4e609   1.3 ECO, all     +57.3      0         +7.6   0         0      10,100.2
                     but a stale goal
+rel1.3    bd7de62   SIGNOFF PASS,    +57.3      0         +7.6   0         0      10,100.2
+                    release 1.3
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -62,7 +64,9 @@ judged by sign-off's checks of the logic, timing and layout only, and
 failed slew at the far end of its long net and the frozen V4 and M5 layers.
 eco2b's whole sign-off passed every check but the nets_rerouted goal, which
 still held the first mapping's nine nets and was set to eleven afterwards
-(runs/eco_1.3.rst).
+(runs/eco_1.3.rst). The release run rel1.3 rebuilt the layouts of int1 and
+eco2b byte for byte and passed the whole sign-off of both configurations
+with the release bars (runs/release_1.3.rst).
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.

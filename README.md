@@ -27,6 +27,15 @@ GDS comparison with 1.2 finds the masks V1, M2, V2, M3, V3 and M4 changed
 and every base layer, M1 and every layer from V4 up equal
 ([runs/eco_1.3.rst](runs/eco_1.3.rst), [doc/release.rst](doc/release.rst)).
 
+Release 1.3 is commit `bd7de62` (tag `v1.3`). `make release` on a clean
+clone of it (empty HOME, empty build folder) ran in 62.5 minutes, rebuilt
+the 1.2 layout of run `int1` and the ECO layout of run `eco2b` byte for
+byte, and ended **SIGNOFF PASS** with the release bars for both
+configurations (30 and 31 checks); every own check of both layouts, the
+model checks of both sets of views, the LEF, frame and GDS comparisons and
+the spare check of the ECO passed, with nothing on the pending list (run
+`rel1.3`, [runs/release_1.3.rst](runs/release_1.3.rst)).
+
 `make release` first rebuilds release 1.2 from the RTL in `rtl/`, then
 applies the ECO on its final database in `build/eco2`, writes the views of
 both and runs the whole sign-off of each configuration
@@ -42,12 +51,14 @@ this rebuilds 1.0 and applies the 1.1 ECO on it.
 
 The 1.3 figures below come from the whole sign-off run `eco2b` (commit
 `ec4e609`, before its goals were set to the final mapping) of the ECO
-layout, and from the project's own checks of that layout; the 1.2 column
-is from runs `int2` and `rel1.2` ([runs/runs.rst](runs/runs.rst)). Paths
+layout, which the release run `rel1.3` (commit `bd7de62`) rebuilt byte for
+byte and repeated within the record bound, and from the project's own
+checks of that layout in `rel1.3`; the 1.2 column is from runs `int2` and
+`rel1.2` ([runs/runs.rst](runs/runs.rst)). Paths
 and power through the macros rest on their typical-only views and stated
 power, so they are estimates.
 
-| Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | 1.3 (eco2b) | 1.2 (int2, rel1.2) | Result |
+| Target (SS 0.63 V 100 C, 5% OCV; hold also at FF) | Limit | 1.3 (eco2b, rel1.3) | 1.2 (int2, rel1.2) | Result |
 |---|---|---|---|---|
 | Setup slack, both modes, SS, TT and FF | >= 0 | +57.3 ps (func, SS) | +57.3 ps | met |
 | Hold slack, both modes, SS, TT and FF | >= 0 | +7.6 ps (shift, FF) | +7.8 ps | met |
