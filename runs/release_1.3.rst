@@ -80,7 +80,9 @@ passed in 12.8 minutes: the function checks of 1.2 and the bench on the
 patched copy, the flow through global placement with the floorplan check,
 the early sign-off, the equivalence proof of the placed netlist, the chain
 and spare fault runs, and the 1.2 layout finished with the ECO applied and
-its DEF held to the ECO's listing.
+its DEF held to the ECO's listing. The same run on commit ``7f5813a``, which
+adds this record and the README to the release commit, passed in 12.6
+minutes on an otherwise idle machine.
 
 3. An Earlier Release Run
 =========================
