@@ -38,6 +38,9 @@ module dmx_core_port (
     output logic [14:0]  cfg_threshold_min,
     output logic         cfg_loop_enable,
 
+    // Payload port hold
+    output logic         port_closed,
+
     // Table port
     output logic         tbl_request,
     output logic         tbl_write,
@@ -194,6 +197,21 @@ module dmx_core_port (
             cfg_threshold_step <= image_threshold_step;
             cfg_threshold_min  <= image_threshold_min;
             cfg_loop_enable    <= image_loop_enable;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Payload port hold
+    // ------------------------------------------------------------------------
+
+    // The payload port stays closed from a core reset until the first
+    // configuration copy after it has loaded the shadows, in the same div4
+    // edge as the shadows.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            port_closed <= 1'b1;
+        end else if (copy_load) begin
+            port_closed <= 1'b0;
         end
     end
 

@@ -15,6 +15,7 @@ module dmx_front_end (
     input  logic         pl_sos,
     input  logic         pl_valid,
     output logic         pl_ready,
+    input  logic         port_closed,
 
     input  logic [3:0]   cfg_band_enable,
     input  logic [7:0]   cfg_band_size,
@@ -79,6 +80,7 @@ module dmx_front_end (
         .pl_valid     (pl_valid),
         .pl_ready     (pl_ready),
         .write_room   (write_room),
+        .port_closed  (port_closed),
         .write_enable (write_enable),
         .write_data   (write_data)
     );

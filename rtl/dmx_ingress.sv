@@ -13,6 +13,7 @@ module dmx_ingress (
     output logic        pl_ready,
 
     input  logic        write_room,
+    input  logic        port_closed,
     output logic        write_enable,
     output logic [63:0] write_data
 );
@@ -20,6 +21,9 @@ module dmx_ingress (
     // ------------------------------------------------------------------------
     // Port registers
     // ------------------------------------------------------------------------
+
+    // pl_ready stays low while the core port holds the payload port closed,
+    // from a core reset until the first configuration copy after it.
 
     logic       in_valid;
     logic [7:0] in_data;
@@ -32,7 +36,7 @@ module dmx_ingress (
             pl_ready <= 1'b0;
         end else begin
             in_valid <= pl_valid & pl_ready;
-            pl_ready <= write_room;
+            pl_ready <= write_room & ~port_closed;
         end
     end
 

@@ -132,6 +132,7 @@ module marietta_dmx #(
     logic [7:0]  cfg_threshold_step;
     logic [14:0] cfg_threshold_min;
     logic        cfg_loop_enable;
+    logic        port_closed;
 
     logic        tbl_request;
     logic        tbl_write;
@@ -213,6 +214,7 @@ module marietta_dmx #(
         .cfg_threshold_step   (cfg_threshold_step),
         .cfg_threshold_min    (cfg_threshold_min),
         .cfg_loop_enable      (cfg_loop_enable),
+        .port_closed          (port_closed),
         .tbl_request          (tbl_request),
         .tbl_write            (tbl_write),
         .tbl_index            (tbl_index),
@@ -277,6 +279,7 @@ module marietta_dmx #(
         .pl_sos          (pl_sos),
         .pl_valid        (pl_valid),
         .pl_ready        (pl_ready),
+        .port_closed     (port_closed),
         .cfg_band_enable (cfg_band_enable),
         .cfg_band_size   (cfg_band_size),
         .cfg_band_cp     (cfg_band_cp),
