@@ -44,22 +44,10 @@ done
 gatesyn ref --top marietta_dmx $(printf -- '--lib %s ' "${libraries[@]}") \
     --remove-port scan_out -o "$work/in/ref.v" "$@"
 
-# EQUIVALENCE_RENAME may name a file of "instance register" lines: spare
-# flops that an ECO used take the names of the RTL registers they hold, so
-# that eqcheck pairs them.
-python3 - "$netlist" "$work/in/net.v" "${EQUIVALENCE_RENAME:-}" <<'EOF'
+python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re
 import sys
 text = open(sys.argv[1]).read()
-if sys.argv[3]:
-    for line in open(sys.argv[3]):
-        if not line.strip():
-            continue
-        instance, register = line.split()
-        pattern = r"(?<=\s)" + re.escape(instance) + r"(?=\s*\()"
-        text, count = re.subn(pattern, "\\\\" + register + "$_DFF_P_ ", text)
-        if count != 1:
-            sys.exit(f"equivalence: {instance} found {count} times in the netlist")
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", text, count=1)
 text = re.sub(r"^\s*TAPCELL_\S+ \S+ \(\);\n", "", text, flags=re.MULTILINE)
