@@ -139,12 +139,12 @@ function:
 	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
 
-# The landing checks: function of both releases, the flow through global
-# placement, the placed netlist proved equal to the RTL, and the 1.2 layout
-# finished and changed by the ECO, whose DEF the spare check holds to the
-# ECO's listing
-ci: function function-eco2 ci-flow equivalence chain-faults
-	$(MAKE) eco2-floorplan spare-faults
+# The landing checks: function, the flow through global placement, the
+# placed netlist proved equal to the RTL, and the layout finished for the
+# chain and spare checks
+ci: function ci-flow equivalence chain-faults
+	$(MAKE) finish
+	$(MAKE) spare-faults
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -153,18 +153,15 @@ clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence
 
 include flow/late.mk
-include eco/eco2.mk
 include flow/handoff.mk
 include tests/tests.mk
 include scripts/paths.mk
-include scripts/gds.mk
 
 # ============================================================================
 # Sign-off and release
 # ============================================================================
 
-.PHONY: lef-compare lef-reference pin-plan frame-compare release-views release-checks \
-        eco2-handoff eco2-handoff-check eco2-lef-compare eco2-floorplan function-eco2
+.PHONY: lef-compare lef-reference pin-plan frame-compare release-views release-checks
 
 # The abstract keeps the outline and pins of release 1.1, whose own abstract
 # stands in tests/fixtures without its obstructions.
@@ -190,43 +187,6 @@ lef-reference:
 frame-compare: finish
 	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(FINAL_DIR)/marietta_dmx.def
 
-# ============================================================================
-# Release 1.3 views and checks
-# ============================================================================
-
-# The views of release 1.3, made by the hand-off rules from the ECO's final
-# files into folders of their own
-ECO2_HANDOFF := HANDOFF_SOURCE=$(ECO2_FINAL_DIR) HANDOFF_DIR=$(ECO2_DIR)/handoff \
-                HANDOFF_LOGS=$(ECO2_DIR)/handoff_logs HANDOFF_SCRATCH=$(ECO2_DIR)/handoff_scratch
-
-eco2-handoff: eco2 eco2-gds
-	$(MAKE) -o $(ECO2_FINAL_DIR)/marietta_dmx.odb $(ECO2_HANDOFF) handoff
-
-eco2-handoff-check: eco2-handoff
-	$(MAKE) -o $(ECO2_FINAL_DIR)/marietta_dmx.odb $(ECO2_HANDOFF) handoff-check
-
-eco2-lef-compare: eco2-handoff
-	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(ECO2_DIR)/handoff/marietta_dmx.lef
-
-# The spare and floorplan rules on the ECO's final DEF, which accept a used
-# spare only as the ECO stage lists it
-eco2-floorplan: eco2
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO2_FINAL_DIR)/marietta_dmx.def --flow flow \
-	    --spares $(PLACE_DIR)/spares.rpt --eco-spares $(ECO2_ROUTE_DIR)/spares_used.tsv
-	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(ECO2_FINAL_DIR)/marietta_dmx.def
-
-# The masks that the mapping of the ECO may change (Floorplan, Clocks and
-# Scan, section 5.7). Every other layer of the 1.3 GDS must equal 1.2's.
-ECO2_MASKS := V1 M2 V2 M3 V3 M4
-
-# Sign-off's bench on the patched RTL. Coverage and mutants of the patched
-# copy are left to its whole sign-off run.
-ECO2_FUNCTION_CHECKS := lock,design,bench
-
-function-eco2: eco2-rtl
-	signoff run $(ECO2_SIGNOFF) --only $(ECO2_FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD)/signoff/marietta_dmx_eco2.function
-
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
 listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
@@ -235,27 +195,19 @@ listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the m
 # finished before its views are made.
 release-views:
 	$(MAKE) finish gds picture
-	$(MAKE) eco2-synth eco2 eco2-gds eco2-picture
-	$(MAKE) handoff eco2-handoff
+	$(MAKE) handoff
 
 release-checks:
 	$(MAKE) checks
-	$(MAKE) eco2-checks
 	$(call listed,handoff-check)
-	$(call listed,eco2-handoff-check)
-	$(MAKE) lef-compare frame-compare eco2-lef-compare eco2-floorplan
-	$(MAKE) gds-compare GDS_CHANGED=$(ECO2_FINAL_DIR)/marietta_dmx.gds GDS_ALLOWED="$(ECO2_MASKS)"
+	$(MAKE) lef-compare frame-compare
 
-# Every level from the RTL to GDS, release 1.2 and the ECO of release 1.3,
-# the whole sign-off of each configuration, one after the other, then the
-# own checks
+# Every level from the RTL to GDS, the whole sign-off, then the own checks
 signoff: release-views
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
-	signoff run $(ECO2_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco2
 	$(MAKE) release-checks
 
 # The same with the release bars, under which nothing may be open
 release: release-views
 	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
-	signoff run $(ECO2_SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_eco2.release
 	$(MAKE) release-checks

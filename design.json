@@ -101,8 +101,8 @@
    "+test=band_enable",
    "+test=strobe",
    "+test=table",
-   "+test=core_reset",
-   "+test=hreset",
+   "+test=core_reset,reset_payload",
+   "+test=hreset,reset_cases",
    "+test=reset_length",
    "+test=mixed,ring_full,random_order,silent_band"
   ]

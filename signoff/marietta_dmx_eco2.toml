@@ -1,159 +1,0 @@
-# ============================================================================
-# marietta_dmx_eco2.toml : sign-off configuration of the release 1.3 ECO
-# ============================================================================
-
-include = "signoff/marietta_dmx.limits.toml"
-design  = "eco/design_eco2.json"
-patience = 3
-related_clocks = [["clk_core", "clk_div2", "clk_div4"]]
-
-[files]
-synth = "build/eco2/synth/marietta_dmx.v"
-def   = "build/eco2/final/marietta_dmx.def"
-gds   = "build/eco2/final/marietta_dmx.gds"
-
-# ---------------------------------------------------------------- frozen
-
-# The ECO rewires five spare cells of the signed-off 1.2 layout and routes
-# its nets on M2 to M4 alone, so every cell, the fill, the clock trees and
-# the wiring of M5 and above stay those of release 1.2.
-[frozen]
-start  = "build/final/marietta_dmx.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "metal-only change on the spares of release 1.2, whose base masks and upper metal masks are kept"
-
-# ---------------------------------------------------------------- goals
-
-# The gate mapping of the floorplan document, section 5.7: five spares
-# rewired, no cell added, removed, moved or resized, and eleven nets routed
-# (five new, the enable and reset taps, the old next state of pl_ready, and
-# three tie nets).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 11
-
-# ---------------------------------------------------------------- modes
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/marietta_dmx.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/marietta_dmx.shift.sdc"]
-
-# ---------------------------------------------------------------- ports
-
-# Drivers and loads of every port, and the test and reset ports that no
-# budget of the specification names. The converter, payload and AHB budgets
-# stand in the locked limits.
-[[timing.port]]
-name      = ["*"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# ---------------------------------------------------------------- macros
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-# ---------------------------------------------------------------- scan
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after the first global placement"
-
-# ---------------------------------------------------------------- power
-
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ---------------------------------------------------------------- structure
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lock-up latches of the scan chains, one where a chain passes from one clock tree to another, transparent while the launching clock is low"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "AHB-Lite's SEQ and NONSEQ are served alike, so only HTRANS[1] tells a transfer from IDLE or BUSY"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable register field lies above bit 23"
-
-[[allow]]
-what   = "unread_input"
-names  = ["dac_strobe[2]"]
-reason = "strobe bit 2 is reserved by the converter interface and ignored"
-
-# ---------------------------------------------------------------- crossings
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-reason = "the core reset is asserted asynchronously and released through the two flops of the reset synchronizer"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_ahb_regs.cross_req"]
-gated_by = ["u_reset_control.reset_div4"]
-reason   = "host request level into the div4 side, two flops cleared by the div4 domain reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_port.cross_ack", "u_reset_control.reset_div4"]
-reason = "acknowledge level and core reset state into the host clock, two flops each"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_regs.cross_operation", "u_ahb_regs.cross_address", "u_ahb_regs.cross_write_data", "u_ahb_regs.image_*"]
-reason = "held request data and configuration image, stable from before the request until the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core_port.cross_read_data"]
-reason = "held read data, stable from before the acknowledge until the next request"
-
-# ---------------------------------------------------------------- faults
-
-# The patched copy with pl_ready opening at the end of a core reset again
-# fails the bench (reset_payload).
-[[fault]]
-patch = "tests/faults/eco2_hold_removed.patch"
-fails = "bench"
