@@ -124,3 +124,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/full_ring_start_removed.patch"
 fails = "bench"
+
+# The port opened at the end of a core reset, as in release 1.2, fails
+# reset_payload and reset_cases.
+[[fault]]
+patch = "tests/faults/port_hold_removed.patch"
+fails = "bench"
