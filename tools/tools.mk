@@ -33,6 +33,10 @@ SIMULATE         = poppy sim
 SIMULATE_NETLIST = tools/simulate_netlist.sh
 SIMULATE_START   = tools/simulate_start.sh
 
+# A bench with a probe of its own as a second root, on SIM_THREADS threads:
+# FILELIST TOP,TOP SEED [+plusarg ..]
+SIMULATE_TOPS    = tools/simulate_tops.sh
+
 # eqcheck against a reference from the RTL, with the synthesis stages as
 # hints: NETLIST STAGES WORK_DIR THREADS RTL_FILES..
 EQUIVALENCE      = bash tools/equivalence.sh
