@@ -1,5 +1,5 @@
 # ============================================================================
-# tests.mk : netlist runs from X and start-state runs of the RTL
+# tests.mk : netlist runs from X, start states and macro access
 # ============================================================================
 
 # Included by the Makefile after flow/late.mk, whose SYNTH_DIR and FINAL_DIR
@@ -15,8 +15,9 @@ START_SEEDS   ?= 2 3 5
 export SIM_THREADS = $(THREADS)
 export SIMULATE_NETLIST
 export SIMULATE_START
+export SIMULATE_TOPS
 
-.PHONY: gate-workload start-states chain-faults spare-faults
+.PHONY: gate-workload start-states chain-faults spare-faults macro-access
 
 # ============================================================================
 # Netlists from X
@@ -54,3 +55,12 @@ chain-faults:
 spare-faults:
 	$(PYTHON) tests/spares/faults.py --place $(PLACE_DIR)/marietta_dmx.def --final $(FINAL_DIR)/marietta_dmx.def \
 	    --work $(BUILD)/spare_faults --jobs $(THREADS)
+
+# ============================================================================
+# Macro access
+# ============================================================================
+
+# Clock edges, enables, reads and writes of every macro clock pin in the
+# window of the workload run, with a probe compiled beside the testbench
+macro-access:
+	tests/power/run.sh $(BUILD)/power

@@ -103,11 +103,11 @@ weakness of each release are in [doc/release.rst](doc/release.rst).
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model (Python) and the generator of the test cases |
 | tb/ | top-level testbench and macro models |
-| tests/ | generated cases, fixtures of release 1.1, faults, unit testbenches, scan shift, reset, netlist and start-state simulations, spare, chain and GDS comparison fault runs |
+| tests/ | generated cases, fixtures of release 1.1, faults, unit testbenches, scan shift, reset, netlist and start-state simulations, macro access probe, spare, chain and GDS comparison fault runs |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | floorplan, pin plan, power grid, placement, scan, spare cells, clock tree, routing, ECO and GDS scripts, and the spare rewiring of the 1.3 ECO |
 | eco/ | the RTL patch of release 1.3, its make include and its design file for sign-off |
-| scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan with chains and spares and the ECO's spare listing, spare report, frame, LEF and GDS comparison, routed path record, paths of the ECO) and the DEF splice of the ECO |
+| scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan with chains and spares and the ECO's spare listing, spare report, frame, LEF and GDS comparison, routed path record, paths of the ECO, power breakdown) and the DEF splice of the ECO |
 | signoff/ | sign-off configurations of 1.2 and of the 1.3 ECO, and the locked limits (a pending list stands here only while something is open) |
 | runs/ | run table, run records, layout picture |
 | tools/ | command lines and scripts of the EDA tools, with their versions |
@@ -133,6 +133,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `python3 scripts/spare_report.py --def build/final/marietta_dmx.def --spares build/place/spares.rpt` | the spare cells' count, area and share, and their checks on the final layout |
 | `make path-record RUN=NAME` | the routed path record of the final layout in `runs/paths_NAME.rst`, functional and scan shift modes; `PATH_RECORD=FILE` writes a check elsewhere |
 | `make start-states` | every bench run from all-ones and random register start values |
+| `make macro-access`, `python3 scripts/power_breakdown.py --run build/signoff/NAME --access build/power/macro_access.tsv` | the clock edges and enables of every macro clock pin in the workload window, and a sign-off power result by part, unit and macro with the savings of clock gates (runs/power_plan.rst) |
 | `make signoff` | from a clean checkout, the layout to GDS, its views, the whole sign-off, then the own checks, the model checks and the LEF and frame comparisons |
 | `make release` | the same with sign-off's release bars |
 | `make eco2`, `make eco2-gds eco2-picture` | the 1.3 ECO on the 1.2 final database, in `build/eco2` |
