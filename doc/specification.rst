@@ -107,7 +107,8 @@ Table 2-1 lists every transfer.
 3   FIFO word (macro)           core    div4    pointer       read only after the published pointer passes it
 4   mapper groups               div4    div2    none needed   div2 takes pair 0 when div2_first = 1
 5   symbol-written toggles      div2    div4    flag          one toggle per band, at most one per 32 div2 cycles
-6   buffer read address/enable  div4    div2    none needed   macro read in the second div2 cycle of the period
+6   buffer read address/enable  div4    div2    none needed   macro read in the second div2 cycle of the period,
+                                                              and the enable of the macro's clock gate
 7   buffer read data            div2    div4    phase         prefetch register loads when div2_first = 0
 8   filter bank output, 112 b   div4    core    none needed   captured when core_phase = 0
 9   final clip excess, frame    core    div4    flag          held sum and toggle per frame end
@@ -300,3 +301,37 @@ Clock gates (``dmx_clock_gate``, an ICG cell with its test enable on ``scan_en``
 stop each band's reader datapath and clip when the band is stopped, the IFFT
 and the mapper when no symbol is in flight and no table access is pending, and
 the configuration register banks between writes.
+
+8.1 Macro clock gates
+---------------------
+
+Each clock pin of a symbol-buffer macro, a mapper table macro and the payload
+FIFO macro is driven by a clock gate of its own, enabled by the port's enable
+in that cycle, so a macro is clocked only at the edges that read or write
+it. The macro models hold their read word between enabled edges, so the gate
+changes no value that a register takes. The enable of each gate is the
+signal that also drives the macro's enable pin, as Table 8-1 lists.
+
+==============================  ==========  =====  ====================================  ==============
+Macro pin                       Gate clock  Gates  Enable                                Enable from
+==============================  ==========  =====  ====================================  ==============
+symbol buffer ``clk``           clk_div2    16     write_select or read_select           div2, div4
+                                                   (``div2_first`` and the div4 read
+                                                   state)
+mapper table ``clk``            clk_div4    2      table access or mapper read issued    div4
+payload FIFO ``wclk``           clk_core    1      ``write_enable`` of the ingress       core
+payload FIFO ``rclk``           clk_div4    1      ``read_enable`` (head free, not       div4
+                                                   empty)
+==============================  ==========  =====  ====================================  ==============
+
+The IFFT delay-line register files are written and read in every cycle of the
+IFFT's own gated clock, so they take no gate of their own. Every gate has its
+test enable on ``scan_en``, so every macro is clocked at each shift edge, as
+in release 1.3.
+
+The read select of a symbol-buffer macro is formed from div4 registers
+(``read_enable_q``, ``read_macro_q``) and ``div2_first``, so the enable of its
+gate is a div4-to-div2 transfer (Table 2-1, transfer 6), timed as a single div2
+period. A gate sits beside its macro, after the macro's clock branch, so its
+clock pin is a few picoseconds ahead of the macro pin. The clock report holds
+each macro gate's enable to the mismatch target at the gate's clock pin.

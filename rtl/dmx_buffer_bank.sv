@@ -48,6 +48,7 @@ module dmx_buffer_bank (
             .reset_div2    (reset_div2),
             .reset_div4    (reset_div4),
             .div2_first    (div2_first),
+            .scan_en       (scan_en),
             .band_enable   (cfg_band_enable[b]),
             .ifft_valid    (ifft_valid),
             .ifft_first    (ifft_first),

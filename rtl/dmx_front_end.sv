@@ -90,6 +90,7 @@ module dmx_front_end (
         .clk_div4     (clk_div4),
         .reset_core   (reset_core),
         .reset_div4   (reset_div4),
+        .scan_en      (scan_en),
         .core_phase   (core_phase),
         .write_enable (write_enable),
         .write_data   (write_data),

@@ -208,6 +208,7 @@ module dmx_mapper (
         .clk            (clk),
         .gated_clk      (gated_clk),
         .reset          (reset),
+        .scan_en        (scan_en),
         .read_request   (read_request),
         .read_macro     (read_band[1]),
         .read_address   ({read_band[0], table_word[6:0]}),

@@ -6,6 +6,7 @@ module dmx_mapper_table (
     input  logic        clk,
     input  logic        gated_clk,
     input  logic        reset,
+    input  logic        scan_en,
 
     input  logic        read_request,
     input  logic        read_macro,
@@ -116,9 +117,18 @@ module dmx_mapper_table (
         end
     end
 
+    logic [1:0] macro_clk;
+
     for (genvar macro = 0; macro < 2; macro++) begin : g_macro
+        dmx_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (macro_enable[macro]),
+            .test_enable (scan_en),
+            .gated_clk   (macro_clk[macro])
+        );
+
         dmx_ram_256x64 u_table (
-            .clk        (clk),
+            .clk        (macro_clk[macro]),
             .enable     (macro_enable[macro]),
             .write      (macro_write[macro]),
             .address    (macro_address[macro]),

@@ -7,6 +7,7 @@ module dmx_payload_fifo (
     input  logic        clk_div4,
     input  logic        reset_core,
     input  logic        reset_div4,
+    input  logic        scan_en,
     input  logic [1:0]  core_phase,
 
     input  logic        write_enable,
@@ -73,12 +74,30 @@ module dmx_payload_fifo (
     // Storage
     // ------------------------------------------------------------------------
 
+    // Each port of the macro is clocked only at the edges that use it.
+    logic write_clk;
+    logic read_clk;
+
+    dmx_clock_gate u_write_gate (
+        .clk         (clk_core),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    dmx_clock_gate u_read_gate (
+        .clk         (clk_div4),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
     dmx_regfile_128x64 u_storage (
-        .write_clk     (clk_core),
+        .write_clk     (write_clk),
         .write_enable  (write_enable),
         .write_address (write_pointer[6:0]),
         .write_data    (write_data),
-        .read_clk      (clk_div4),
+        .read_clk      (read_clk),
         .read_enable   (read_enable),
         .read_address  (read_pointer[6:0]),
         .read_data     (head_word)

@@ -10,6 +10,7 @@ module dmx_symbol_buffer #(
     input  logic        reset_div2,
     input  logic        reset_div4,
     input  logic        div2_first,
+    input  logic        scan_en,
     input  logic        band_enable,
 
     input  logic        ifft_valid,
@@ -84,6 +85,7 @@ module dmx_symbol_buffer #(
     logic [63:0] read_data [4];
     logic [63:0] read_word;
     logic [31:0] prefetch;
+    logic [3:0]  macro_clk;
 
     for (genvar m = 0; m < 4; m++) begin : g_macro
         // The read is enabled for the div2 edge in the middle of the div4
@@ -91,8 +93,17 @@ module dmx_symbol_buffer #(
         assign write_select[m] = write_active & (ifft_slot[9:8] == m);
         assign read_select[m]  = read_enable_q & (read_macro_q == m) & div2_first;
 
+        // The macro holds its read word between enabled edges, so its clock
+        // runs only at the edges that read or write it.
+        dmx_clock_gate u_gate (
+            .clk         (clk_div2),
+            .enable      (write_select[m] | read_select[m]),
+            .test_enable (scan_en),
+            .gated_clk   (macro_clk[m])
+        );
+
         dmx_ram_256x64 u_ram (
-            .clk        (clk_div2),
+            .clk        (macro_clk[m]),
             .enable     (write_select[m] | read_select[m]),
             .write      (write_select[m]),
             .address    (write_select[m] ? write_address : read_address_q),

@@ -56,6 +56,18 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
+# ---------------------------------------------------------------- goals
+
+# Release 1.4 power recovery: the power plan's target on the sustained
+# workload, and no growth of the cell area over release 1.3.
+[[goal]]
+figure = "power_mw"
+max    = 88.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 10100
+
 # ---------------------------------------------------------------- power
 
 [power]
@@ -129,4 +141,10 @@ fails = "bench"
 # reset_payload and reset_cases.
 [[fault]]
 patch = "tests/faults/port_hold_removed.patch"
+fails = "bench"
+
+# A symbol-buffer macro gate that opens one div2 cycle after its access
+# loses every access of the macro.
+[[fault]]
+patch = "tests/faults/macro_gate_late.patch"
 fails = "bench"
