@@ -230,6 +230,12 @@ repeated for up to six rounds, and each group keeps the branch of its least
 error. The rounds are written to ``macro_balance.rpt`` in the clock tree
 stage's folder.
 
+A macro pin behind its own clock gate (specification section 8.1) is taken
+off with the gate. The gate's clock pin leaves its tree net, the gate is
+moved beside the macro pin, and the group's branch drives the gates' clock
+pins in place of the macro pins. The balance still aims the macro pins, one
+gate delay after the branch, at the middle of the partners' arrivals.
+
 The clock report then runs on the netlist and estimated wires of the clock
 tree stage at SS and FF, each in a session of its own, and the build stops
 before routing if any crossing exceeds 45 ps. Insertion delay is printed

@@ -42,18 +42,50 @@ check_placement
 # The tree builder gives the macros a tree of their own, which clocked them
 # well ahead of the registers that they talk to. Their clock pins are taken
 # off before the tree is built and hung on its register leaves afterwards.
+# A macro pin behind its own clock gate is taken off with its gate: the
+# gate's clock pin leaves the tree net and the gate moves beside the macro
+# pin, so the gated wire stays a few microns long. The RTL's ICGx2 took
+# 105 ps and a 149 ps slew into the 25 fF macro pin at SS, and ICGx8DC
+# takes 45 ps and 42 ps, which keeps the gate's clock pin within the
+# mismatch target of the macro pin.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+proc macro_gate_of {net} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
 set macro_clock_pins {}
+set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-        $iterm disconnect
+        set gate [macro_gate_of $net]
+        if {$gate eq "NULL"} {
+            lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] {}]
+            $iterm disconnect
+            continue
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$gate_clock getNet] getName] [$gate getName]]
+        $gate_clock disconnect
+        $gate swapMaster $macro_gate_master
+        lassign [$iterm getAvgXY] found x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        incr macro_gates
     }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets"
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets, $macro_gates behind their own gates"
 
 # ============================================================================
 # Clock trees
@@ -147,21 +179,25 @@ proc attach_feed {buffer net} {
 }
 
 # Pins of one root net that lie within reach of each other form a group.
+# A group's members are the macro clock pins, and its entries the pins that
+# its branch drives: the macro pin itself or the clock pin of its gate.
 set groups {}
 foreach entry $macro_clock_pins {
-    lassign $entry inst_name pin_name net_name
+    lassign $entry inst_name pin_name net_name gate_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set entry_iterm [expr {$gate_name eq "" ? $iterm : [[$block findInst $gate_name] findITerm CLK]}]
     lassign [$iterm getAvgXY] found x y
     set joined 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index] group_net group_x group_y members
+        lassign [lindex $groups $index] group_net group_x group_y members entries
         if {$group_net eq $net_name && abs($group_x - $x) + abs($group_y - $y) < $channel_reach * $dbu} {
             lset groups $index 3 [concat $members [list $iterm]]
+            lset groups $index 4 [concat $entries [list $entry_iterm]]
             set joined 1
             break
         }
     }
-    if {!$joined} { lappend groups [list $net_name $x $y [list $iterm]] }
+    if {!$joined} { lappend groups [list $net_name $x $y [list $iterm] [list $entry_iterm]] }
 }
 
 # Branches, first fed from the group's root net. The balance below moves
@@ -169,7 +205,7 @@ foreach entry $macro_clock_pins {
 set feed_buffers {}
 set index 0
 foreach group $groups {
-    lassign $group net_name x y members
+    lassign $group net_name x y members entries
     set feed_buffer  [odb::dbInst_create $block $feed_master "macro_clock_feed_$index"]
     set macro_buffer [odb::dbInst_create $block $macro_master "macro_clock_buffer_$index"]
     set trunk  [odb::dbNet_create $block "macro_clock_trunk_$index"]
@@ -179,7 +215,7 @@ foreach group $groups {
     [$feed_buffer findITerm Y] connect $trunk
     [$macro_buffer findITerm A] connect $trunk
     [$macro_buffer findITerm Y] connect $branch
-    foreach iterm $members {
+    foreach iterm $entries {
         $iterm connect $branch
     }
     $macro_buffer setLocation $x $y
@@ -320,7 +356,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     set worst_error 0.0
     set changes 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index] net_name x y members
+        lassign [lindex $groups $index] net_name x y members entries
         set feed_buffer [lindex $feed_buffers $index]
         set macro_buffer [$block findInst macro_clock_buffer_$index]
         set macro_size [[$macro_buffer getMaster] getName]
@@ -330,6 +366,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
         lassign [$feed_driver getAvgXY] found feed_x feed_y
         set wire [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
         set macro_pin "[[[lindex $members 0] getInst] getName]/[[[lindex $members 0] getMTerm] getName]"
+        set entry_pin "[[[lindex $entries 0] getInst] getName]/[[[lindex $entries 0] getMTerm] getName]"
 
         # Targets and errors at each corner
         set group_error 0.0
@@ -338,7 +375,12 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
             set earliest [tcl::mathfunc::min {*}$arrivals]
             set latest   [tcl::mathfunc::max {*}$arrivals]
             set target   [expr {($earliest + $latest) / 2.0}]
+            # A gated group aims the middle of its gates' and its macros'
+            # arrivals at the target, since the gate enables cross too.
             set macro    [clock_arrival $macro_pin $scene]
+            if {$entry_pin ne $macro_pin} {
+                set macro [expr {($macro + [clock_arrival $entry_pin $scene]) / 2.0}]
+            }
             set error    [expr {$macro - $target}]
             dict set target_of $scene $target
             dict set branch_of $scene [expr {$macro - [clock_arrival $feed_pin $scene] \
