@@ -155,7 +155,19 @@ puts "    worst: $worst_slew_pin"
 # each register of that clock in its fan-in cone.
 puts ""
 puts [format "%-22s %9s %9s %9s %9s  %s" crossing endpoints launches mismatch limit result]
-puts "(clock gate enables and scan inputs are left out and counted under each line)"
+puts "(macro clock gate enables count at the gate's clock pin, root gate enables are listed, scan inputs left out)"
+
+# A gate in a macro clock path sits beside its macro, so its enable is held
+# to the limit like a register. A gate at the root of a tree captures its
+# enable a tree depth ahead of the leaves by construction, so its mismatch
+# is listed and its setup is left to the timer.
+proc gates_macro {gate} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"] {
+        set cell [get_cells [file dirname [get_full_name $pin]]]
+        if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]]} { return 1 }
+    }
+    return 0
+}
 
 foreach launch $related_clocks {
     foreach capture $related_clocks {
@@ -172,18 +184,41 @@ foreach launch $related_clocks {
         set pairs 0
         set measured 0
         set gates 0
+        set root_gates 0
+        set root_worst 0.0
+        set root_worst_pair ""
         set ports 0
         set unmeasured 0
         foreach endpoint $endpoints {
             lassign $endpoint data_pin clock_pin
 
-            # Clock gate enables are not register crossings.
+            # A clock gate's enable is captured at the gate's own clock pin,
+            # which is ahead of the registers and macros that it clocks.
             set end [file dirname [get_full_name $clock_pin]]
-            if {![dict exists $arrival_of $capture $end]} {
+            if {[dict exists $arrival_of $capture $end]} {
+                set capture_arrival [dict get $arrival_of $capture $end]
+            } elseif {[string match ICG* [get_property [get_cells $end] ref_name]]} {
+                set capture_arrival [get_property $clock_pin arrival_max_rise]
+                if {![gates_macro $end]} {
+                    incr root_gates
+                    foreach cell [get_fanin -to $data_pin -flat -startpoints_only -only_cells] {
+                        set start [get_full_name $cell]
+                        if {![dict exists $arrival_of $launch $start]} continue
+                        set mismatch [expr {abs([dict get $arrival_of $launch $start] - $capture_arrival)}]
+                        if {$mismatch > $root_worst} {
+                            set root_worst $mismatch
+                            set root_worst_pair [format "%s (%.1f) -> %s (%.1f)" $start \
+                                [dict get $arrival_of $launch $start] $end $capture_arrival]
+                        }
+                    }
+                    continue
+                }
                 incr gates
+            } else {
+                if {$unmeasured < 5} { puts "    no $capture arrival at $end" }
+                incr unmeasured
                 continue
             }
-            set capture_arrival [dict get $arrival_of $capture $end]
             set launches 0
             foreach cell [get_fanin -to $data_pin -flat -startpoints_only -only_cells] {
                 set start [get_full_name $cell]
@@ -222,7 +257,11 @@ foreach launch $related_clocks {
         puts [format "%-22s %9d %9d %9.1f %9.0f  %s" "$launch -> $capture" $measured \
             $pairs $worst $mismatch_limit $result]
         if {$worst_pair ne ""} { puts "    worst: $worst_pair" }
-        if {$gates || $ports} { puts "    $gates clock gate enables and $ports scan inputs left out" }
+        if {$gates} { puts "    $gates of the endpoints are macro clock gate enables" }
+        if {$root_gates} {
+            puts [format "    %d root clock gate enables listed, worst %.1f ps: %s" $root_gates $root_worst $root_worst_pair]
+        }
+        if {$ports} { puts "    $ports scan inputs left out" }
         if {$unmeasured} { puts "    $unmeasured endpoints without a measured launch register" }
     }
 }
