@@ -233,8 +233,18 @@ stage's folder.
 A macro pin behind its own clock gate (specification section 8.1) is taken
 off with the gate. The gate's clock pin leaves its tree net, the gate is
 moved beside the macro pin, and the group's branch drives the gates' clock
-pins in place of the macro pins. The balance still aims the macro pins, one
-gate delay after the branch, at the middle of the partners' arrivals.
+pins in place of the macro pins. The RTL's ICGx2 took 105 ps into the
+25 fF macro pin at SS with a 149 ps slew, so the layout sizes each macro
+gate to ICGx8DC, which takes about 45 ps with a 42 ps slew. Both the gate's
+clock pin and the macro pin capture from the partners, so a gated group
+aims the middle of the two arrivals at the target.
+
+Only partners of another clock form crossings with a group. A group that
+has such partners (the symbol buffers, whose div4 readers drive the read
+address, enable and gate enable) aims at those alone, and its partners on
+its own clock are left to the timer. The first gated layout, aimed at all
+154 partners of each symbol-buffer group, had a div4-to-div2 crossing of
+48.0 ps at SS, and aimed at the 11 div4 readers 37.1 ps.
 
 The clock report then runs on the netlist and estimated wires of the clock
 tree stage at SS and FF, each in a session of its own, and the build stops

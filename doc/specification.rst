@@ -333,5 +333,7 @@ The read select of a symbol-buffer macro is formed from div4 registers
 (``read_enable_q``, ``read_macro_q``) and ``div2_first``, so the enable of its
 gate is a div4-to-div2 transfer (Table 2-1, transfer 6), timed as a single div2
 period. A gate sits beside its macro, after the macro's clock branch, so its
-clock pin is a few picoseconds ahead of the macro pin. The clock report holds
-each macro gate's enable to the mismatch target at the gate's clock pin.
+clock pin leads the macro pin by the gate's delay (about 45 ps at SS and
+20 ps at FF for the ICGx8DC of the layout). The clock report holds each macro
+gate's enable to the mismatch target at the gate's clock pin, beside the
+macro pin's own inputs.

@@ -284,6 +284,23 @@ proc clock_arrival {pin_name scene} {
     return {}
 }
 
+# The related clock that a pin's arrival is taken from, as above
+proc arrival_clock {pin_name scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+)} $line -> clock early late] && $late ne "---"} {
+            dict set found $clock 1
+        }
+    }
+    foreach clock {clk_div4 clk_div2 clk_core} {
+        if {[dict exists $found $clock]} { return $clock }
+    }
+    return {}
+}
+
 # Data pins that belong to a macro clock pin: every other signal pin of a
 # single-port macro, and the pins of the same port (w or r) of a register file.
 proc macro_data_pins {iterm} {
@@ -326,10 +343,21 @@ proc partner_clock_pins {members} {
     return $pins
 }
 
+# A group whose partners include registers of another clock aims at those
+# alone, because only they form crossings with the macros and their gates.
+# The group's own clock's partners are left to the timer.
 set partners {}
 for {set index 0} {$index < [llength $groups]} {incr index} {
-    set pins [partner_clock_pins [lindex $groups $index 3]]
+    lassign [lindex $groups $index] net_name x y members entries
+    set pins [partner_clock_pins $members]
     if {![llength $pins]} { error "cts: macro clock group $index has no partner register" }
+    set member_pin "[[[lindex $members 0] getInst] getName]/[[[lindex $members 0] getMTerm] getName]"
+    set own_clock [arrival_clock $member_pin func_slow]
+    set crossing [lmap pin $pins { expr {[arrival_clock $pin func_slow] ne $own_clock ? $pin : [continue]} }]
+    if {[llength $crossing]} {
+        puts "cts: macro clock group $index aims at [llength $crossing] of [llength $pins] partners, those off $own_clock"
+        set pins $crossing
+    }
     lappend partners $pins
 }
 
