@@ -139,10 +139,10 @@ function:
 	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
 
-# The landing checks: function, the flow through global placement, the
-# placed netlist proved equal to the RTL, and the layout finished for the
-# chain and spare checks
-ci: function ci-flow equivalence chain-faults
+# The landing checks: function, the macro clock gates, the flow through
+# global placement, the placed netlist proved equal to the RTL, and the
+# layout finished for the chain and spare checks
+ci: function ci-flow equivalence chain-faults macro-gates macro-gates-faults
 	$(MAKE) finish
 	$(MAKE) spare-faults
 
@@ -198,7 +198,7 @@ release-views:
 	$(MAKE) handoff
 
 release-checks:
-	$(MAKE) checks
+	$(MAKE) checks macro-gates
 	$(call listed,handoff-check)
 	$(MAKE) lef-compare frame-compare
 

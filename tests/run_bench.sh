@@ -25,11 +25,15 @@ failed=0
 # Cases must match the reference model
 # ----------------------------------------------------------------------------
 
+# Subfolders hold the inputs of other checks, so only files are compared.
+
 rm -rf "$BUILD/cases"
 if ! python3 model/generate_cases.py --out "$BUILD/cases" > "$BUILD/cases.log" 2>&1; then
     echo "FAIL cases: the generator failed, see $BUILD/cases.log"
     failed=1
-elif ! diff -rq "$BUILD/cases" tests/cases > "$BUILD/cases.diff"; then
+elif diff -q "$BUILD/cases" tests/cases | grep -v '^Common subdirectories: ' \
+        | grep -v -x -F "$(cd tests/cases && find . -mindepth 1 -maxdepth 1 -type d -printf 'Only in tests/cases: %f\n')" \
+        > "$BUILD/cases.diff"; then
     echo "FAIL cases: tests/cases differs from the reference model, see $BUILD/cases.diff"
     failed=1
 else

@@ -17,7 +17,7 @@ export SIMULATE_NETLIST
 export SIMULATE_START
 export SIMULATE_TOPS
 
-.PHONY: gate-workload start-states chain-faults spare-faults macro-access
+.PHONY: gate-workload start-states chain-faults spare-faults macro-access macro-gates macro-gates-faults
 
 # ============================================================================
 # Netlists from X
@@ -64,3 +64,23 @@ spare-faults:
 # window of the workload run, with a probe compiled beside the testbench
 macro-access:
 	tests/power/run.sh $(BUILD)/power
+
+# ============================================================================
+# Macro clock gates
+# ============================================================================
+
+# Runs with plusargs as the bench entries of design.json give them: the
+# workload, AHB table accesses, accesses right after core and host resets,
+# and the mixed sizes
+MACRO_GATE_RUNS ?= workload table core_reset,reset_payload hreset,reset_cases \
+                   mixed,ring_full,random_order,silent_band
+
+# Each gated macro pin over the whole run after reset: an edge only with
+# its port enabled, and an edge at every enabled edge of its source clock
+macro-gates:
+	tests/power/gates.sh $(BUILD)/macro_gates $(MACRO_GATE_RUNS)
+
+# The same on a clean copy of the RTL, which must pass, and on the damaged
+# copies of tests/cases/macro_gates, each of which must fail as it expects
+macro-gates-faults:
+	$(PYTHON) tests/power/gate_faults.py --work $(BUILD)/macro_gate_faults --runs "$(MACRO_GATE_RUNS)"
