@@ -486,15 +486,20 @@ foreach scene {func_fast shift_fast} {
 # Timing repair
 # ============================================================================
 
-# Setup is repaired at SS and hold at FF. Hold gets 18 ps in hand, because
-# routing and extraction take 9 to 11 ps of it, and the block keeps a few
-# picoseconds for flat timing at the chip top. A margin of 22 ps doubled the
-# hold buffers.
-set hold_margin 18.0
+# Chains by leaf, repair settings, port budgets on estimated wires
+source [file dirname [info script]]/scan_leaves.tcl
+source $::env(DMX_REPAIR_TIMING)
+estimate_parasitics -placement
+read_constraints
+
+# Setup is repaired at SS and hold at FF. On the 1.3 layout the placement
+# estimate read hold at most 11 ps above sign-off at 999 ends in 1,000 near
+# the margin, and the block keeps 5 ps for flat timing at the chip top.
+set hold_margin 16.0
 
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold  -hold_margin $hold_margin
+repair_timing -hold  -hold_margin $hold_margin {*}$hold_repair_options
 
 # Chains of hold buffers can break the slew limit on long wires.
 repair_design

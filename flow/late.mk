@@ -14,7 +14,7 @@ CHECKS_DIR := $(BUILD)/checks
 
 TIMER       ?= sta -no_init -exit
 VIEWER      ?= openroad -no_init -exit
-LATE_COMMON := flow/setup.tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+LATE_COMMON := flow/setup.tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REPAIR_TIMING)
 
 .PHONY: cts cts-check route eco finish gds picture checks \
         clock-report vt-share utilization scan-shift reset-synth reset-final clean-late
@@ -32,7 +32,7 @@ picture: $(BUILD)/picture/marietta_dmx.png
 # ============================================================================
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/marietta_dmx.odb FORCE
-	$(call stamp,$(PLACE_DIR)/inputs.sha256 $(LATE_COMMON) flow/cts.tcl)
+	$(call stamp,$(PLACE_DIR)/inputs.sha256 $(LATE_COMMON) flow/cts.tcl flow/scan_leaves.tcl)
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb $(CTS_DIR)/clock_check.rpt FORCE
 	$(call stamp,$(CTS_DIR)/inputs.sha256 $(LATE_COMMON) flow/route.tcl)
@@ -56,7 +56,7 @@ $(BUILD)/picture/inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
 # DMX_INPUT DMX_OUTPUT SCRIPT
 define layout_stage
 	DMX_INPUT=$(1) DMX_OUTPUT=$(2) DMX_REPORTS=$(2) DMX_SDC=$(FUNC_SDC) DMX_SHIFT_SDC=$(SHIFT_SDC) \
-	DMX_THREADS=$(THREADS) $(LAYOUT) $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
+	DMX_REPAIR_TIMING=$(REPAIR_TIMING) DMX_THREADS=$(THREADS) $(LAYOUT) $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
 	    || { tail -20 $(2)/$(basename $(notdir $(3))).log; exit 1; }
 endef
 

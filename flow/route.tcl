@@ -31,6 +31,7 @@ global_route -congestion_iterations 100 \
     -verbose
 
 estimate_parasitics -global_routing
+read_constraints
 report_checks -path_delay max -format slack_only > $reports/slack_global.rpt
 report_checks -path_delay min -format slack_only >> $reports/slack_global.rpt
 
@@ -38,12 +39,16 @@ report_checks -path_delay min -format slack_only >> $reports/slack_global.rpt
 # Repair on global routes
 # ============================================================================
 
-set hold_margin 10.0
+# On the 1.3 layout the global route estimate read hold at most 9 ps above
+# sign-off at register ends near the margin, and the block keeps 5 ps for
+# flat timing at the chip top.
+source $::env(DMX_REPAIR_TIMING)
+set hold_margin 14.0
 
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold  -hold_margin $hold_margin
+repair_timing -hold  -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -23,10 +23,16 @@ set macro_libraries [lmap macro $macros { file join $lib_dir $macro.lib }]
 # Modes and scenes
 # ============================================================================
 
-# The tree is built by now, so the constraints propagate every clock.
+# The tree is built by now, so the constraints propagate every clock. The
+# port budgets count from the register nearest the mean clock arrival, which
+# is chosen as the constraints are read, so a stage reads them again once
+# its wires are estimated.
 set ::clock_tree_built 1
-read_sdc -mode func  $::env(DMX_SDC)
-read_sdc -mode shift $::env(DMX_SHIFT_SDC)
+proc read_constraints {} {
+    read_sdc -mode func  $::env(DMX_SDC)
+    read_sdc -mode shift $::env(DMX_SHIFT_SDC)
+}
+read_constraints
 
 define_scene func_slow  -mode func  -liberty [concat $slow_libraries $macro_libraries]
 define_scene func_fast  -mode func  -liberty [concat $fast_libraries $macro_libraries]

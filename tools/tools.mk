@@ -21,6 +21,10 @@ LAYOUT           = laypnr -exit
 # Sourced by the session that writes the hand-off timing models
 MODEL_TIMING     = tools/model_timing.tcl
 
+# Sourced by the clock tree and route stages ahead of timing repair; it
+# sets hold_repair_options.
+REPAIR_TIMING    = tools/repair_timing.tcl
+
 # ============================================================================
 # Simulation and equivalence
 # ============================================================================
