@@ -93,3 +93,90 @@ path-record: $(PATHS_DIR)/paths_slow.tsv $(PATHS_DIR)/paths_fast.tsv \
 	    --netlist $(PATHS_LAYOUT)/marietta_dmx.v --spef $(PATHS_LAYOUT)/marietta_dmx.spef \
 	    --commit $$(git rev-parse --short HEAD) --target "make path-record RUN=$(RUN)" \
 	    --reading $(PATH_READING) --output $(PATH_RECORD)
+
+# ============================================================================
+# Hold buffers by class
+# ============================================================================
+
+# The hold buffers of a database, by the class of the path each chain of
+# them serves (scripts/hold_rules.tcl). Any buffer left without a class
+# fails the target. HOLD_DB names the database, the final one by default.
+HOLD_DB  ?= $(FINAL_DIR)/marietta_dmx.odb
+HOLD_DIR ?= $(BUILD)/hold
+
+.PHONY: hold-classes hold-classes-fault hold-compare
+
+hold-classes:
+	@test -r "$(HOLD_DB)" || { echo "hold-classes: cannot read $(HOLD_DB)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)
+	DMX_DATABASE=$(HOLD_DB) DMX_SDC=$(FUNC_SDC) DMX_SHIFT_SDC=$(SHIFT_SDC) DMX_OUTPUT=$(HOLD_DIR) \
+	DMX_THREADS=$(THREADS) $(LAYOUT) scripts/hold_classes.tcl > $(HOLD_DIR)/hold_classes.log 2>&1 \
+	    || { grep '^hold_classes:' $(HOLD_DIR)/hold_classes.log || tail -20 $(HOLD_DIR)/hold_classes.log; exit 1; }
+	@cat $(HOLD_DIR)/hold_classes.rpt
+	@grep '^hold_classes:' $(HOLD_DIR)/hold_classes.log
+
+# The count must fail on a copy of HOLD_DB in which one hold buffer drives
+# nothing.
+hold-classes-fault:
+	@test -r "$(HOLD_DB)" || { echo "hold-classes-fault: cannot read $(HOLD_DB)"; exit 1; }
+	@mkdir -p $(HOLD_DIR)/fault
+	DMX_DATABASE=$(HOLD_DB) DMX_OUTPUT=$(HOLD_DIR)/fault/orphan.odb $(LAYOUT) tests/cases/hold/orphan.tcl \
+	    > $(HOLD_DIR)/fault/orphan.log 2>&1 || { tail -5 $(HOLD_DIR)/fault/orphan.log; exit 1; }
+	@grep '^hold_orphan:' $(HOLD_DIR)/fault/orphan.log
+	@if $(MAKE) --no-print-directory hold-classes HOLD_DB=$(HOLD_DIR)/fault/orphan.odb HOLD_DIR=$(HOLD_DIR)/fault; then \
+	    echo "hold-classes-fault: the count passed on a buffer that serves no endpoint"; exit 1; \
+	else \
+	    echo "hold-classes-fault: the count failed, as it must"; \
+	fi
+
+# ============================================================================
+# Flow hold timing against one-corner timing
+# ============================================================================
+
+# The flow's view of HOLD_DB, with placement and global route estimates,
+# against one-corner sessions at FF on a netlist, its SPEF and the
+# effective constraints of a sign-off run (HOLD_SIGNOFF_DIR), endpoint by
+# endpoint, and an estimate of the hold buffers that those sessions need.
+HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/marietta_dmx
+HOLD_NETLIST     ?= $(FINAL_DIR)/marietta_dmx.v
+HOLD_SPEF        ?= $(HOLD_SIGNOFF_DIR)/parasitics/FF.spef
+
+# The hold margins of the clock tree and route stages, for the count of
+# ends under them
+HOLD_TREE_MARGIN  ?= 16
+HOLD_ROUTE_MARGIN ?= 14
+
+$(HOLD_DIR)/liberty/libraries.txt: scripts/handoff_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_liberty.py --platform $(FLOW_HOME)/platforms/asap7 --corner FF \
+	    --output $(@D) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+hold-compare: hold-classes $(HOLD_DIR)/liberty/libraries.txt
+	@for input in $(HOLD_DB) $(HOLD_NETLIST) $(HOLD_SPEF) $(HOLD_SIGNOFF_DIR)/timing/func/FF/effective.sdc \
+	              $(HOLD_SIGNOFF_DIR)/timing/shift/FF/effective.sdc; do \
+	    test -r $$input || { echo "hold-compare: cannot read $$input"; exit 1; }; \
+	done
+	@status=0; for estimate in placement global_routing; do \
+	    DMX_VIEW=flow DMX_DATABASE=$(HOLD_DB) DMX_SDC=$(FUNC_SDC) DMX_SHIFT_SDC=$(SHIFT_SDC) DMX_ESTIMATE=$$estimate \
+	    DMX_REPAIR_TIMING=$(REPAIR_TIMING) DMX_THREADS=$(THREADS) DMX_TABLE=$(HOLD_DIR)/flow_$$estimate.tsv \
+	        $(LAYOUT) scripts/hold_endpoints.tcl > $(HOLD_DIR)/flow_$$estimate.log 2>&1 || status=1; \
+	    grep '^hold_endpoints:' $(HOLD_DIR)/flow_$$estimate.log; \
+	done; \
+	for mode in func shift; do \
+	    DMX_VIEW=corner DMX_MODE=$$mode DMX_LIBRARIES=$(HOLD_DIR)/liberty/libraries.txt DMX_NETLIST=$(HOLD_NETLIST) \
+	    DMX_SPEF=$(HOLD_SPEF) DMX_SDC=$(HOLD_SIGNOFF_DIR)/timing/$$mode/FF/effective.sdc DMX_SDC_UNIT=ns \
+	    DMX_TABLE=$(HOLD_DIR)/corner_$$mode.tsv $(TIMER) scripts/hold_endpoints.tcl > $(HOLD_DIR)/corner_$$mode.log 2>&1 || status=1; \
+	    grep '^hold_endpoints:' $(HOLD_DIR)/corner_$$mode.log; \
+	    DMX_MODE=$$mode DMX_LIBRARIES=$(HOLD_DIR)/liberty/libraries.txt DMX_NETLIST=$(HOLD_NETLIST) DMX_SPEF=$(HOLD_SPEF) \
+	    DMX_SDC=$(HOLD_SIGNOFF_DIR)/timing/$$mode/FF/effective.sdc DMX_SDC_UNIT=ns DMX_CHAINS=$(HOLD_DIR)/hold_chains.tsv \
+	    DMX_TABLE=$(HOLD_DIR)/need_$$mode.tsv $(TIMER) scripts/hold_need.tcl > $(HOLD_DIR)/need_$$mode.log 2>&1 || status=1; \
+	    grep '^hold_need:' $(HOLD_DIR)/need_$$mode.log; \
+	done; exit $$status
+	@for pair in placement:$(HOLD_TREE_MARGIN) global_routing:$(HOLD_ROUTE_MARGIN); do \
+	    estimate=$${pair%:*}; \
+	    $(PYTHON) scripts/hold_compare.py --flow $(HOLD_DIR)/flow_$$estimate.tsv \
+	        --corner $(HOLD_DIR)/corner_func.tsv $(HOLD_DIR)/corner_shift.tsv --label $$estimate \
+	        --margin $${pair#*:} --output $(HOLD_DIR)/compare_$$estimate.tsv --chains $(HOLD_DIR)/hold_chains.tsv \
+	        --need $(HOLD_DIR)/need_func.tsv $(HOLD_DIR)/need_shift.tsv > $(HOLD_DIR)/compare_$$estimate.txt || exit 1; \
+	    cat $(HOLD_DIR)/compare_$$estimate.txt; \
+	done
