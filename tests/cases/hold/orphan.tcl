@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_orphan.tcl : a database with one hold buffer driving nothing
+# orphan.tcl : a database with one hold buffer driving nothing
 # ============================================================================
 
 # Reads DMX_DATABASE, takes the first hold buffer's output off its net and
