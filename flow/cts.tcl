@@ -374,6 +374,19 @@ set macro_sizes [dict create \
     BUFx8_ASAP7_75t_L   {10.0 6.0} \
     BUFx6f_ASAP7_75t_L  {14.0 8.0}]
 set balance_rounds 6
+
+# A branch that drives macro pins (25 fF each) keeps one of the two largest
+# buffers. A BUFx6f at two IFFT line pins gave them a 167 ps slew at SS. A
+# branch that drives gate clock pins may take any size.
+set group_sizes [dict create]
+for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] net_name x y members entries
+    if {[lindex $entries 0] eq [lindex $members 0]} {
+        dict set group_sizes $index {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    } else {
+        dict set group_sizes $index [dict keys $macro_sizes]
+    }
+}
 set balance_report [open $reports/macro_balance.rpt w]
 puts $balance_report [format "%-5s %-5s %-9s %5s %8s %8s %8s %8s %8s %7s  %s" \
     round group scene pins earliest latest target macro error wire_um feed]
@@ -434,6 +447,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
                 dict set driver_arrival $scene [clock_arrival $driver_pin $scene]
             }
             dict for {size steps} $macro_sizes {
+                if {$size ni [dict get $group_sizes $index]} continue
                 set score 0.0
                 foreach scene $balance_scenes step $steps present [dict get $macro_sizes $macro_size] {
                     set predicted [expr {[dict get $driver_arrival $scene] + [dict get $branch_of $scene] \
@@ -470,6 +484,22 @@ dict for {index best} $best_of {
 }
 close $balance_report
 detailed_placement
+
+# Gate to macro pin distance after legalization
+set gate_reach 10.0
+set gate_far {}
+set gate_worst 0.0
+foreach entry $macro_clock_pins {
+    lassign $entry inst_name pin_name net_name gate_name
+    if {$gate_name eq ""} continue
+    lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found pin_x pin_y
+    lassign [[[$block findInst $gate_name] findITerm GCLK] getAvgXY] found gate_x gate_y
+    set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
+    set gate_worst [expr {max($gate_worst, $distance)}]
+    if {$distance > $gate_reach} { lappend gate_far "$gate_name ([format %.1f $distance] um)" }
+}
+puts [format "cts: macro gates at most %.1f um from their macro pins" $gate_worst]
+if {[llength $gate_far]} { error "cts: macro gates over $gate_reach um from their pins: $gate_far" }
 
 set_dont_touch [get_cells macro_clock_*]
 estimate_parasitics -placement
