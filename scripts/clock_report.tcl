@@ -122,30 +122,60 @@ foreach clock $clocks {
 # ============================================================================
 
 # Sign-off holds the clock slew at the register clock pins at TT. The same
-# limit is held here at SS and FF. Macro clock pins are left out, as there.
-set worst_slew 0.0
-set worst_slew_pin ""
-set slew_pins 0
+# limit is held here at SS and FF, and at the macro clock pins behind their
+# own gates. Other macro pins hang on a buffer of the clock tree with up to
+# four macros, and only their view's limit (227 ps) holds them, in
+# sign-off's electrical check, so their worst slew is listed.
+proc macro_pin_kind {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells [file dirname [get_full_name $driver]]]
+        if {[string match ICG* [get_property $cell ref_name]]} { return "gated macro" }
+    }
+    return "other macro"
+}
+
+foreach kind {register "gated macro" "other macro"} {
+    set worst_slew($kind) 0.0
+    set worst_slew_pin($kind) ""
+    set slew_pins($kind) 0
+}
+# The timer lists no write clock of a register file among its register
+# clock pins, so the macro pins are taken from the macros themselves.
+set slew_pins_all {}
 foreach clock $clocks {
     foreach pin $pins_of($clock) {
         set cell [get_cells [file dirname [get_full_name $pin]]]
-        if {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]]} continue
-        set slew [get_property $pin slew_max]
-        incr slew_pins
-        if {$slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_slew_pin [get_full_name $pin]
-        }
+        if {![regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]]} { lappend slew_pins_all $pin }
     }
 }
-set result pass
-if {$worst_slew > $slew_limit} {
-    set result FAIL
-    incr misses
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        if {[regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} { lappend slew_pins_all $pin }
+    }
+}
+foreach pin $slew_pins_all {
+    set cell [get_cells [file dirname [get_full_name $pin]]]
+    set kind [expr {[regexp {^(fakeram|fakeregfile)} [get_property $cell ref_name]] ? [macro_pin_kind $pin] : "register"}]
+    set slew [get_property $pin slew_max]
+    incr slew_pins($kind)
+    if {$slew > $worst_slew($kind)} {
+        set worst_slew($kind) $slew
+        set worst_slew_pin($kind) [get_full_name $pin]
+    }
 }
 puts ""
-puts [format "clock slew: worst %.1f ps of %d register clock pins, limit %.0f ps, %s" $worst_slew $slew_pins $slew_limit $result]
-puts "    worst: $worst_slew_pin"
+foreach kind {register "gated macro" "other macro"} {
+    set result pass
+    if {$kind eq "other macro"} {
+        set result listed
+    } elseif {$worst_slew($kind) > $slew_limit} {
+        set result FAIL
+        incr misses
+    }
+    puts [format "clock slew: worst %.1f ps of %d %s clock pins, limit %.0f ps, %s" \
+        $worst_slew($kind) $slew_pins($kind) $kind $slew_limit $result]
+    puts "    worst: $worst_slew_pin($kind)"
+}
 
 # ============================================================================
 # Crossings
@@ -160,7 +190,9 @@ puts "(macro clock gate enables count at the gate's clock pin, root gate enables
 # A gate in a macro clock path sits beside its macro, so its enable is held
 # to the limit like a register. A gate at the root of a tree captures its
 # enable a tree depth ahead of the leaves by construction, so its mismatch
-# is listed and its setup is left to the timer.
+# is listed and its setup is left to the timer. A root gate clocked later
+# than a launching register by more than the limit fails, since hold is
+# exposed on that side.
 proc gates_macro {gate} {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"] {
         set cell [get_cells [file dirname [get_full_name $pin]]]
@@ -187,6 +219,7 @@ foreach launch $related_clocks {
         set root_gates 0
         set root_worst 0.0
         set root_worst_pair ""
+        set root_late 0.0
         set ports 0
         set unmeasured 0
         foreach endpoint $endpoints {
@@ -205,6 +238,7 @@ foreach launch $related_clocks {
                         set start [get_full_name $cell]
                         if {![dict exists $arrival_of $launch $start]} continue
                         set mismatch [expr {abs([dict get $arrival_of $launch $start] - $capture_arrival)}]
+                        set root_late [expr {max($root_late, $capture_arrival - [dict get $arrival_of $launch $start])}]
                         if {$mismatch > $root_worst} {
                             set root_worst $mismatch
                             set root_worst_pair [format "%s (%.1f) -> %s (%.1f)" $start \
@@ -252,6 +286,7 @@ foreach launch $related_clocks {
         set result pass
         if {!$measured} { set result none }
         if {$worst > $mismatch_limit} { set result FAIL }
+        if {$root_late > $mismatch_limit} { set result "FAIL root gate late" }
         if {$unmeasured} { set result "FAIL unmeasured" }
         if {[string match FAIL* $result]} { incr misses }
         puts [format "%-22s %9d %9d %9.1f %9.0f  %s" "$launch -> $capture" $measured \
@@ -260,6 +295,7 @@ foreach launch $related_clocks {
         if {$gates} { puts "    $gates of the endpoints are macro clock gate enables" }
         if {$root_gates} {
             puts [format "    %d root clock gate enables listed, worst %.1f ps: %s" $root_gates $root_worst $root_worst_pair]
+            puts [format "    root gate clock pins at most %.1f ps after a launching register" $root_late]
         }
         if {$ports} { puts "    $ports scan inputs left out" }
         if {$unmeasured} { puts "    $unmeasured endpoints without a measured launch register" }
