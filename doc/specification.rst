@@ -83,7 +83,8 @@ div2_first     div2    1 in the div2 cycle that begins with a div4 edge, 0 in th
 ----------------------------------------
 
 Every transfer between ``clk_core``, ``clk_div2`` and ``clk_div4`` is flop to
-flop and is timed as a single period of the faster clock, with no exception.
+flop, or flop to a macro clock gate (transfer 6), and is timed as a single
+period of the faster clock, with no exception.
 Slow-to-fast transfers need no rule, because the slower register changes only
 at an edge that the faster clock shares. A fast-to-slow transfer follows one of
 the holding rules below, so that the value that the slower clock takes is the
@@ -327,7 +328,8 @@ payload FIFO ``rclk``           clk_div4    1      ``read_enable`` (head free, n
 The IFFT delay-line register files are written and read in every cycle of the
 IFFT's own gated clock, so they take no gate of their own. Every gate has its
 test enable on ``scan_en``, so every macro is clocked at each shift edge, as
-in release 1.3.
+in release 1.3. The macro contents are therefore lost in scan shift, and the
+macro outputs that reach scan flops are unknown at the capture edge.
 
 The read select of a symbol-buffer macro is formed from div4 registers
 (``read_enable_q``, ``read_macro_q``) and ``div2_first``, so the enable of its
