@@ -513,6 +513,68 @@ foreach scene {func_fast shift_fast} {
 }
 
 # ============================================================================
+# Host tree in test mode
+# ============================================================================
+
+# In test mode scan_clk reaches the host registers through the host
+# multiplexer alone, and the core port's registers through the core
+# multiplexer, a divider gate and a deeper tree. The host tree was about
+# 100 ps ahead at SS in shift mode, and hold repair put over 1,000 buffers
+# on the paths from the host registers into the core port, which capture
+# tests in both modes. A chain of buffers on the host multiplexer's test
+# input brings the host registers near the core port's arrival. The
+# functional hclk path does not pass through it.
+proc test_arrival {pin_name scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_pins $pin_name]
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {^\(scan_clk \^\) r (\S+):(\S+)} $line -> early late] && $late ne "---"} { return $late }
+    }
+    error "cts: no scan_clk arrival at $pin_name"
+}
+
+proc mean_test_arrival {prefix scene} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ${prefix}* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set sum [expr {$sum + [test_arrival "[$inst getName]/CLK" $scene]}]
+        if {[incr count] == 200} break
+    }
+    if {!$count} { error "cts: no scan flop under $prefix" }
+    expr {$sum / $count}
+}
+
+set host_mux     [$block findInst u_hclk_mux.u_mux]
+set test_input   [$host_mux findITerm B1]
+set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+lassign [$host_mux getLocation] mux_x mux_y
+set port_arrival [mean_test_arrival u_core_port. shift_slow]
+set host_arrival [mean_test_arrival u_ahb_regs. shift_slow]
+puts [format "cts: in shift at SS the host registers arrive at %.1f ps, the core port at %.1f ps" $host_arrival $port_arrival]
+set chain 0
+while {$host_arrival < $port_arrival - 10.0} {
+    if {$chain == 12} { error "cts: the host test delay chain reached 12 buffers" }
+    set buffer [odb::dbInst_create $block $chain_master "hclk_test_delay_$chain"]
+    set net [odb::dbNet_create $block "hclk_test_delay_$chain"]
+    $net setSigType CLOCK
+    set source [$test_input getNet]
+    $test_input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $test_input connect $net
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    incr chain
+    estimate_parasitics -placement
+    set host_arrival [mean_test_arrival u_ahb_regs. shift_slow]
+}
+global_connect
+if {$chain} { set_dont_touch [get_cells hclk_test_delay_*] }
+puts [format "cts: %d buffers on the host test input, host registers at %.1f ps" $chain $host_arrival]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
