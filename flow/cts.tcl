@@ -557,7 +557,7 @@ set chain 0
 while {$host_arrival < $port_arrival - 10.0} {
     if {$chain == 12} { error "cts: the host test delay chain reached 12 buffers" }
     set buffer [odb::dbInst_create $block $chain_master "hclk_test_delay_$chain"]
-    set net [odb::dbNet_create $block "hclk_test_delay_$chain"]
+    set net [odb::dbNet_create $block "hclk_test_delay_net_$chain"]
     $net setSigType CLOCK
     set source [$test_input getNet]
     $test_input disconnect
