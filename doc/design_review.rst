@@ -636,3 +636,144 @@ first two fail on the 1.2 RTL (runs/reset_port.rst). Cases marked not run are co
      - not affected
      - no
      - not run on the bench, left to static timing of the 1.3 layout
+
+6. Macro Clock Gates of Release 1.4
+===================================
+
+Release 1.4 drives each clock pin of the 16 symbol-buffer macros, the 2
+mapper table macros and the payload FIFO macro through a clock gate of its
+own, enabled by that port's access in the cycle, so that a macro is
+clocked only at the edges that read or write it (Marietta-DMX
+Specification, section 8.1, and Marietta-DMX Release 1.4 Power Plan). The
+IFFT line register files stay on the IFFT's gated clock, which they use at
+every edge. The layout takes each gate off the tree with its macro pin,
+sizes it to ICGx8DC and sets it beside the macro on the macro's clock
+branch (Marietta-DMX Floorplan, Clocks and Scan, section 2.3).
+
+The change was reviewed from the requirements, specification sections 2.2
+and 8, floorplan section 2.3, the RTL of the symbol buffer, mapper table and
+payload FIFO, the clock tree stage and the clock report, before the layout
+sized the gates. The review ran the bench in both simulators, the late-gate
+fault, a table gate without the host access, and the clock report on the
+clock tree netlist of the first gated build. It found three defects, each
+fixed before the release:
+
+* With the RTL's ICGx2 the gate's clock pin led the macro pin by 105 to
+  120 ps at SS, so the gate enable could not meet the mismatch target, and
+  the ICGx2 gave the 25 fF macro pin a slew of 137 to 149 ps that no check
+  read. The layout now sizes the macro gates to ICGx8DC (45 ps and a 42 ps
+  slew at SS), aims the middle of gate and macro arrivals at the partners,
+  and the clock report holds the gated macro pins to the 60 ps clock slew.
+* Specification section 8.1 gave the gate's lead as a few picoseconds, and
+  section 2.2 called every transfer flop to flop. Both now state the gate.
+* The clock tree stage printed no distance between a gate and its macro.
+  It now stops when a gate lies more than 10 um from its macro pin.
+
+Table 6-1 lists the cases. The runs named are bench runs (every run passes
+on the 1.4 RTL), the macro gate check (``make macro-gates``, runs/macro_gates.rst),
+timing queries on the final layout of build gate5 (the SDC's derates and
+the flow's extraction) and the whole sign-off of that layout.
+
+.. list-table:: Table 6-1. Cases of the macro clock gates
+   :header-rows: 1
+   :widths: 5 22 45 28
+
+   * - ID
+     - Case
+     - Finding
+     - Cover
+   * - G1
+     - Setup of each gate enable at SS against a gate clock that leads the
+       macro pin.
+     - Holds. The symbol-buffer enable has a div2 period, the FIFO write
+       enable comes straight from an ingress flop over a core period, and
+       the table and FIFO read enables have a div4 period. The gate's lead
+       and its setup (78 ps for ICGx2 at SS) leave the budgets wide.
+     - gate5: worst setup slack at the 20 gate enables +563.7 ps at SS
+       (FIFO write gate); sign-off setup at SS.
+   * - G2
+     - Hold of the enable at FF.
+     - Holds. The gate's clock pin is earlier than the launching leaves, so
+       hold is safe by construction.
+     - gate5: worst hold slack at the gate enables +66.8 ps at FF; sign-off
+       hold at FF.
+   * - G3
+     - The enable of a symbol-buffer gate comes from div4 registers and the
+       div2 phase, a timed synchronous crossing.
+     - Held to the mismatch target at the gate's clock pin. With ICGx2 and
+       the macro pin at the middle of the partners the estimate was
+       111 ps at SS (defect, fixed as above). The review proposed a one-sided
+       rule instead. The two-sided rule is kept, since it is met.
+     - ``make clock-report``: div4 to div2 37.3 ps at SS and 18.2 ps at FF
+       in gate5, 16 gate enables counted.
+   * - G4
+     - Root gates (IFFT, mapper, band clips, configuration and shadow
+       gates), whose enables also cross clocks.
+     - Holds. They capture a tree depth ahead of the leaves, so they are
+       listed with their mismatch and their setup is left to the timer. A
+       root gate clocked later than a launching register by more than the
+       limit fails the report.
+     - ``make clock-report`` (listed lines); sign-off setup and hold.
+   * - G5
+     - Crossing mismatch at the symbol-buffer macro pins and the FIFO pins
+       with a gate in each macro clock path.
+     - Holds. The symbol-buffer groups aim at their 11 div4 readers, the
+       only partners of another clock. The FIFO's write and read partners
+       are on the pin's own clock, and the FIFO word is read at least nine
+       core periods after its write.
+     - ``make clock-report``; ``workload``, ``reset_payload``.
+   * - G6
+     - Scan shift, with the test enable opening every gate.
+     - Holds. Every macro is clocked at each shift edge as in release 1.3.
+       Macro contents are lost in shift (section 8.1).
+     - ``make scan-shift`` on the gate5 final netlist.
+   * - G7
+     - Capture cycle, ``scan_en`` low and ``test_mode`` high.
+     - Holds. The gates follow their functional enables, so each macro acts
+       as in release 1.3. Macro outputs that reach scan flops are unknown
+       at capture in both releases.
+     - Not run. No capture cycle is simulated in the project.
+   * - G8
+     - Reset and power-up state of the gate latch.
+     - Holds. The latch is transparent in the low phase and holds only the
+       present cycle's enable. Every enable is qualified by reset state.
+     - ``make reset-synth``, ``reset-final``; ``reset_length`` and the
+       four-state bench runs.
+   * - G9
+     - An access in the first cycle after each reset ends.
+     - Holds. The gate adds no cycle and no condition beyond the macro's
+       own enable. A cut table write completes at the first div4 edge.
+     - ``core_reset``, ``hreset``, ``reset_length``, ``reset_payload``,
+       ``reset_cases``; ``make macro-gates`` (no lost access after reset).
+   * - G10
+     - A table access from the host while the mapper is idle.
+     - Holds. The table gates hang on the ungated div4 clock, and their
+       enable includes the host access.
+     - ``table``; ``make macro-gates-faults`` (a table gate without the
+       host access loses accesses and fails ``table``).
+   * - G11
+     - A write and a read of one macro at one edge.
+     - Holds as in release 1.3. A symbol-buffer slot is read only when
+       closed with no symbol pending. The FIFO ports have their own gates
+       on their own clocks. A host access blocks the mapper read of the
+       accessed table macro.
+     - ``workload``, ``mixed``, ``random_order``, ``ring_full``, ``table``.
+   * - G12
+     - Glitches on a gated clock.
+     - Holds. Every launching register is later than the gate's clock pin,
+       so the enable changes while the latch is closed.
+     - As G1 and G2.
+   * - G13
+     - A gate that opens one cycle late, or opens when nothing is accessed.
+     - Equivalence cannot see either, since the RTL holds the same gate.
+       A late gate fails the bench. A gate that opens at every edge changes
+       no port and survived the mutant draw (mutant 107), so the macro gate
+       check counts every edge at each gated pin against the accesses.
+     - Sign-off fault ``macro_gate_late.patch``; ``make macro-gates`` and
+       ``macro-gates-faults`` (mutant 107 fails).
+   * - G14
+     - Gate drive and slew at the macro pin, and the gate's place.
+     - Defect with ICGx2 (137 to 149 ps at SS), fixed by ICGx8DC. Gates lie
+       at most 6.5 um from their macro pins in gate5.
+     - ``make clock-report``: 41.8 ps at SS over the 20 gated pins in gate5;
+       the clock tree stage's distance bound.
