@@ -253,6 +253,23 @@ there but not held, because estimated clock wires read about 20 ps later
 than routed ones. The final layout is held to 40 ps by ``make
 clock-report``.
 
+2.4 Host tree in test mode
+--------------------------
+
+In test mode ``scan_clk`` reaches the host registers through the host
+multiplexer alone, and the registers of the core port through the core
+multiplexer, a divider gate and a deeper tree. The host tree was about
+95 ps ahead at SS in shift mode, and the hold repair put over 1,000 buffers
+on the data paths from the host registers into the core port, which the
+capture cycle uses in both directions. The clock tree stage measures the
+mean shift arrival of up to 200 host registers and 200 core port
+registers at SS, and puts BUFx12f cells one by one on the host
+multiplexer's test input until the host registers are within 10 ps of the
+core port or later (at most 12). Build gate5 took six, from 302.6 to
+403.0 ps against 398.0 ps, and the hold buffers of those paths fell from
+1,190 to 15. The functional ``hclk`` path does not pass through the
+chain, and its cells are named ``hclk_test_delay_*``.
+
 3. Scan
 =======
 
@@ -281,16 +298,18 @@ of which is one tree in shift mode.
 Domain      Flops
 ==========  =========
 clk_div2    7,229
-clk_div4    4,364
+clk_div4    4,365
 hclk        583
 clk_core    533
-Total       12,709
+Total       12,710
 ==========  =========
 
-The mean chain is 12,709 / 8 = 1,588.6 flops, and the longest chain may
+The mean chain is 12,710 / 8 = 1,588.75 flops, and the longest chain may
 exceed it by 1% (1,604 flops). The domains are laid end to end, largest
 first (clk_div2, clk_div4, hclk, clk_core), and the sequence is cut into
-five chains of 1,589 flops and three of 1,588. A chain changes tree only
+six chains of 1,589 flops and two of 1,588. Release 1.2 had one flop fewer
+on clk_div4, ``port_closed`` of release 1.3, which is in the RTL from
+release 1.4 on. A chain changes tree only
 where a domain ends inside it, so the four domains give three changes.
 
 Three changes is the least that these sizes allow. A chain that holds k
@@ -307,7 +326,8 @@ each of its pieces, and each strip is walked as a snake over bands of
 the one with the least distance between the strips that meet at a change
 is taken. Each piece is walked from the end nearer the flop before it, or
 nearer the scan input pin for the first piece of a chain. The placement log
-prints the plan, and the layout of run int1 has the chains below.
+prints the plan, and the layouts of run int1 and build gate5 have the
+chains below (chain 5 held 1,588 flops in int1).
 
 =====  ======  ===================================  ===========================
 Chain  Flops   Domains in order                     Lock-up latches
@@ -317,13 +337,24 @@ Chain  Flops   Domains in order                     Lock-up latches
 2      1,589   clk_div2                             none
 3      1,589   clk_div2                             none
 4      1,589   clk_div2 873, clk_div4 716           1, on clk_div2
-5      1,588   clk_div4                             none
+5      1,589   clk_div4                             none
 6      1,588   clk_div4                             none
 7      1,588   clk_div4 472, hclk 583, clk_core 533 2, on clk_div4 and hclk
 =====  ======  ===================================  ===========================
 
+Once the trees are built, each piece of a chain between flops that stay
+(a port, a latch, an inverter or an output buffer at either end) is walked
+again leaf by leaf of the clock tree (flow/scan_leaves.tcl), because a link
+between two leaves needs hold buffers wherever the capturing leaf is the
+later one. In build gate5 the links that change leaf fell from 2,665 to
+469, and the hold buffers on scan links from 946 in release 1.3 to 82
+(Hold Buffers by Cause).
+
 In shift mode the hclk tree reaches its flops well before the other three,
-because it starts at its own multiplexer near the north gap. In the first
+because it starts at its own multiplexer near the north gap. From release
+1.4 on, six buffers on that multiplexer's test input bring the host
+registers near the core port's arrival in test mode (section 2.4), and the
+latch below is still needed for the links that change tree. In the first
 layout with balanced chains (run scan12) at FF, the latch of chain 7 on hclk is clocked at 118.3 ps and the
 clk_core flop after it at 227.5 ps, so a link straight from the hclk flop
 would see 109 ps of skew against its hold check, more than the

@@ -199,10 +199,13 @@ The budget loop has no path from ``clk_div4`` back to ``clk_core``.
 
 Eight chains are stitched in the layout, balanced to within one flop, and
 two of them cross from one clock tree to another through lock-up latches
-(Floorplan, Clocks and Scan, section 3.2). The chains of release 1.2 are
-given below, from the layout of run int1. The scan shift simulation traced
-the same lengths and latches in its final netlist, 12,709 scan flops and 3
-latches in all.
+(Floorplan, Clocks and Scan, section 3.2). The chains are given below. The
+domains and latches are those of release 1.2 (run int1) and of release 1.4
+(build gate5), whose scan shift simulation traced them in its final
+netlist, 12,710 scan flops and 3 latches in all. Chain 5 holds 1,589 flops
+from release 1.4 on, with ``port_closed`` on a chain (1,588 in 1.2). Release 1.4 orders
+the flops of each chain anew by clock tree leaf after the trees are built,
+so the order within a chain differs from release 1.2.
 
 =====  ======  ===================================  ===================================
 Chain  Flops   Domains in order                     Lock-up latches
@@ -212,7 +215,7 @@ Chain  Flops   Domains in order                     Lock-up latches
 2      1,589   clk_div2                             none
 3      1,589   clk_div2                             none
 4      1,589   clk_div2, clk_div4                   ``scan_lockup_4_0`` on clk_div2
-5      1,588   clk_div4                             none
+5      1,589   clk_div4                             none
 6      1,588   clk_div4                             none
 7      1,588   clk_div4, hclk, clk_core             ``scan_lockup_7_0`` on clk_div4,
                                                     ``scan_lockup_7_1`` on hclk
@@ -228,21 +231,27 @@ Release        Shift cycles  Time per pattern
 =============  ============  =================
 1.0            2,082         20.82 us
 1.1            2,245         22.45 us
-1.2            1,589         15.89 us
+1.2 to 1.4     1,589         15.89 us
 =============  ============  =================
 
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` carries its last flop. The
 scan flop has only an inverted output, so every chain inverts once per
 flop, and a pattern must allow for the parity of its chain's length.
-Chains 0 to 4 invert and chains 5 to 7 do not. The lock-up latches neither
+Chains 0 to 5 invert and chains 6 and 7 do not (chain 5 did not in
+release 1.2). The lock-up latches neither
 invert nor add a shift cycle. ``test_mode`` is static. In shift it is high
 together with ``scan_en``, and only ``scan_clk`` runs. Both clock roots then
 carry ``scan_clk``, the divider gates pass every edge, and every functional
-clock gate is open. In functional operation both controls are low, and the
+clock gate is open, the 20 macro clock gates of release 1.4 included. From
+release 1.4 on, ``scan_clk`` reaches the host multiplexer through six
+buffers (``hclk_test_delay_*``), which clock the host registers about
+100 ps later in test mode than in release 1.3, near the core port's
+registers. The functional ``hclk`` path does not pass through them. In functional operation both controls are low, and the
 latches follow their launching flops without effect, since every SI is
 then deselected. The two asynchronous flops of the reset synchronizer and
-the spare flops (section 6.1), one of which holds a function register from
-release 1.3 on, are on no chain.
+the spare flops (section 6.1) are on no chain. ``u_core_port.port_closed``,
+which a spare flop held in release 1.3, is a scan flop of the RTL from
+release 1.4 on.
 
 The shift timing of the layout of run int1 is given below, from sign-off's
 slack check. The worst shift hold is a scan input, ``scan_in[7]`` to the
@@ -256,6 +265,7 @@ at SS for the worst link from a flop into a latch.
 Check                                       Setup at SS  Hold at FF
 ==========================================  ===========  ==========
 All shift paths, run int1                   4,360.5 ps   7.8 ps
+All shift paths, run sig5 (release 1.4)     4,421.3 ps   14.8 ps
 ==========================================  ===========  ==========
 
 The ICG cell's Liberty makes its CLK to GCLK arc conditional on the enables.
@@ -277,8 +287,9 @@ and the 106 spare flops hang on the trees of ``clk_core``, ``clk_div2`` and
 power analysis see them. Their leakage is part of the block's power, and
 they carry no timing path.
 
-Release 1.3 uses five of them for the payload port hold (Floorplan, Clocks
-and Scan, section 5.7). The flop of the core port's cluster on ``clk_div4``
+Release 1.3 used five of them for the payload port hold (Floorplan, Clocks
+and Scan, section 5.7). Release 1.4 has the hold in its RTL and uses no
+spare, and the paragraph below describes release 1.3 only. The flop of the core port's cluster on ``clk_div4``
 holds ``u_core_port.port_closed`` under its spare name,
 ``spare_coreport_flop0``. It is a plain flop and stays off the chains, and it
 is the one flop of the function that no chain holds. In shift mode it loads
@@ -294,17 +305,19 @@ die, timed in one core period like every other such transfer.
 7. Power
 ========
 
-The power figures below are those of run full5 on the sustained workload.
-The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
-of each register file, so the total and the drop are estimates.
+The power figures below are those of run sig5 (release 1.4) on the
+sustained workload. The macro power rests on the stated 2.5 mW of each
+256x64 macro and 1.5 mW of each register file, so the total and the drop
+are estimates. Releases 1.0 to 1.3 drew 108.5 to 108.7 mW, of which about
+89 mW in the macros, whose clock pins ran at every edge.
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
-Power, workload window              108.5 mW, of which 89.4 mW in the macros
+Power, workload window              86.0 mW, of which 66.8 mW in the macros
 Supply pins                         ``VDD`` and ``VSS``, straps on M9 of
                                     1.6 um at a pitch of 21.6 um
-Static IR drop inside the block     2.47% (17.3 mV)
+Static IR drop inside the block     2.46% (17.2 mV)
 ==================================  ==========================================
 
 The block's static drop adds to the drop of the top's own grid, and the top

@@ -491,6 +491,13 @@ symbol, is run by ``silent_band``. S10 is covered by ``hreset`` and
 ``reset_cases``, and S11, the drop window after a core reset that release
 1.3 closes, by ``reset_payload`` and ``reset_cases``.
 
+The cases of the macro clock gate review (design review, table 6-1) are
+covered as that table gives. G6 and G8 rest on the scan shift and reset
+simulations of the final netlist (section 9), G9 to G11 on the bench runs
+and the macro gate check, G13 on the sign-off fault
+``macro_gate_late.patch`` and the macro gate check, and G7 (the capture
+cycle) is not run.
+
 5. Coverage of the Reset Requirements
 =====================================
 
@@ -528,11 +535,21 @@ select runs. Its default list holds all seventeen runs, and
 ``reset_payload`` and ``reset_cases`` fail on the 1.2 RTL (section 7).
 Sign-off's bench check takes twelve runs at most, so the design's run list
 names ``mixed``, ``ring_full``, ``random_order`` and ``silent_band``
-together in one entry (``+test=mixed,ring_full,random_order,silent_band``).
-The design file of release 1.3 (``eco/design_eco2.json``) names the patched
-RTL and adds ``reset_payload`` after ``core_reset`` and ``reset_cases``
-after ``hreset``. ``make function`` runs sign-off's function checks, and
-``make ci`` adds the flow through global placement and equivalence checking.
+together in one entry (``+test=mixed,ring_full,random_order,silent_band``),
+and adds ``reset_payload`` after ``core_reset`` and ``reset_cases`` after
+``hreset``. ``make function`` runs sign-off's function checks, and ``make
+ci`` adds the macro clock gate check, the flow through global placement and
+equivalence checking.
+
+Two probes are compiled beside the unchanged testbench and read the design
+through hierarchical names. ``make macro-access`` counts the clock edges,
+enables, reads and writes of every macro clock pin in the workload window,
+which the power plan uses (Marietta-DMX Release 1.4 Power Plan).
+``make macro-gates`` holds each of the 20 gated macro clock pins to an edge
+only with its port enabled and an edge at every enabled edge of its source
+clock, on five bench entries, and ``make macro-gates-faults`` shows it
+failing on three damaged copies of the RTL in tests/cases/macro_gates
+(runs/macro_gates.rst).
 
 The netlist and start-state checks have make targets, listed below with
 their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
@@ -754,6 +771,17 @@ on each RTL.
 
 8. Coverage and Mutation Check
 ==============================
+
+On the RTL of release 1.4 (commit ``c8c2c04``, run fn14b) the function
+checks passed with line coverage 99.8 %, branch coverage 98.0 %, mutants
+28 of 30 over all modules and 19 of 20 in control logic, and four of four
+sign-off faults caught. The new survivor is mutant 107, ``write_select[2]``
+of band 0 stuck at 1 in the enable of that macro's clock gate only. The gate
+then opens at every div2 edge, the macro's own enable is unchanged, and no
+port of the block differs, so no run of the testbench can see it. The macro
+gate check of section 6 fails on it (71,235 edges without access at that
+pin in ``workload``), and it stays listed as a survivor of the draw. The
+release 1.2 figures follow.
 
 Sign-off's function checks (``--only lock,design,bench,coverage,mutants``)
 were run on the RTL of release 1.2 with all fourteen runs and the start
