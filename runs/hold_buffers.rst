@@ -299,10 +299,40 @@ and were not tried. The macro class is a known need of the fakeram views
 (about 50 ps of hold at every corner), and the crossings that remain are
 the cost of the margins, since one-corner timing needs none of them.
 
-6. Not Run or Unchecked
+6. Release 1.4 Build
+====================
+
+The 1.4 build took the fixes of section 3 on the RTL with the macro clock
+gates (Marietta-DMX Release 1.4 Layouts). Build gate4 ended with 2,466 hold
+buffers, over the target, of which 540 on macro pins and 1,190 in the
+host_reset class. The gated symbol-buffer macros aim at their div4 readers
+(Layouts, section 2.2), which moved their pins later against the IFFT
+writers, and the host class was as section 5 describes. Build gate5 aligns
+the host tree with the core port in test mode by a delay chain on the host
+multiplexer's test input, the first of the two remedies named above, and
+ended with 1,303. The table gives the classes by ``make hold-classes`` on
+the final databases.
+
+==========  ======  ======  ======  ======
+Class       1.3     hold3   gate4   gate5
+==========  ======  ======  ======  ======
+scan        946     66      79      82
+port        290     231     222     196
+macro       566     276     540     544
+host_reset  2,075   1,069   1,190   15
+crossing    565     237     307     337
+other       146     117     128     129
+all         4,588   1,996   2,466   1,303
+==========  ======  ======  ======  ======
+
+The whole sign-off of gate5 (run sig5) passed with hold +14.8 ps at FF, and
+the target of 2,100 buffers and 5 ps is met. The macro class stays the
+largest, since the fakeram views need about 50 ps of hold at their inputs.
+
+7. Not Run or Unchecked
 =======================
 
-No ``signoff run`` was made on any of these builds. The hold and setup
+No ``signoff run`` was made on the builds of sections 1 to 5. The hold and setup
 figures of base and hold3 rest on the flow's own extraction, which leaves
 out the via resistances that sign-off sets, and the TT corner was not
 timed. The equivalence check, the clock report and the electrical checks of

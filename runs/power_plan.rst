@@ -302,9 +302,9 @@ Line 1000 cut to five fields                     ``FAIL ... line 1000: 5 fields,
                                                  report; total is 108.872 mW against 108.722 mW in the report``
 The rclk row of the stage 2 upper line removed   ``FAIL ... has no row for u_ifft.u_stage2...u_upper_line.u_macro
                                                  rclk``
-200 enabled reads added to band 0, macro 0       ``FAIL ... clk is enabled at 0.1825 of its edges in the probe,
-                                                 and ...ce_in is high 0.1652 of the window in the sign-off
-                                                 activity``
+200 enabled reads added to band 0, macro 0       ``FAIL ... clk is enabled at 0.1825 of its edges ... in the
+                                                 probe, and ...ce_in is high 0.1652 of the window in the
+                                                 sign-off activity``
 ===============================================  ==============================================================
 
 tests/power/run.sh, which ``make macro-access`` calls, was run on a copy of
@@ -315,11 +315,47 @@ whose path to the macro no longer resolved, and the script ended with
 which never arms the converter monitor, and the probe ended the run with
 ``MACRO ACCESS FAIL: the window of the run is empty (from 0.0 to 0.0 ns)``.
 
-8. Not Run or Unchecked
+8. Built Figures
+================
+
+Release 1.4 was built with the 20 gates of the plan (Marietta-DMX Release
+1.4 Layouts). The whole sign-off of build gate5 (run sig5, commit
+``bcff01d`` with the record) passed with 86.018 mW on the same workload and
+window, against the 86.1 mW predicted. The breakdown below was made by
+``python3 scripts/power_breakdown.py --run build/signoff/sig5 --access
+build/power/macro_access.tsv`` in that build. A gated pin sees only its
+enabled edges, so the script holds each enable's high time to the enabled
+share of the source clock's edges there, and to the share of the pin's own
+edges where the pin has no gate of its own.
+
+===================================  ===========  =======  =============
+Part (mW)                            1.3          Plan     1.4 (sig5)
+                                     (eco2_full)
+===================================  ===========  =======  =============
+Stated macro power                   51.000       51.000   51.000
+Symbol-buffer macro views            24.993       6.218    6.217
+IFFT line macro views                7.998        7.998    7.998
+Payload FIFO macro view              3.712        0.673    0.673
+Mapper table macro views             1.691        0.862    0.862
+Sequential                           9.665        -        9.687
+Combinational, hold buffers incl.    6.300        -        6.243
+of which hold buffers                0.332        -        0.183
+Clock tree and gates                 3.363        -        3.337
+Total (power_mw)                     108.722      86.1     86.018
+===================================  ===========  =======  =============
+
+Each macro pin's edges in the probe of the 1.4 RTL equal its enabled edges,
+and its clock pin power matches sign-off's activity to 0.0001 mW. The
+gates, the branches behind them and the sized gates cost less than the
+margin allowed: the clock part fell by 0.026 mW, and the 1,303 hold buffers
+draw 0.149 mW less than the 4,588 of release 1.3. The goal ``power_mw`` of
+88.0 mW is met with 2.0 mW to spare.
+
+9. Not Run or Unchecked
 =======================
 
-No sign-off run was made for this plan, and no gate is in the RTL, so the
-86.1 mW is a prediction from eco2_full. The probe ran in the simulator only
+No sign-off run was made for the plan itself, so its 86.1 mW was a
+prediction from eco2_full, which section 8 compares with the build. The probe ran in the simulator only
 and was not tried in Verilator. The timing of the gates' enables, which must
 settle before the clock reaches the gate rather than the macro pin, and the
 test mode of the new gates were not examined. The saving of the quiet
