@@ -623,6 +623,10 @@ count, mix, hold, clocks and places of the spares are held as before.
 5.7 Use in Release 1.3
 ----------------------
 
+This section and the next describe the ECO of release 1.3, whose stages
+and scripts are in commit ``bd7de62`` and left main with release 1.4. The
+1.4 layout has the change in its RTL and uses no spare.
+
 Release 1.3 keeps the payload port closed after a core reset until the
 first configuration copy (Specification, sections 4.1.2 and 4.7.5). The
 change adds one state bit and one gate term to the 1.2 logic, and is made
@@ -703,6 +707,8 @@ capture later.
 
 5.8 GDS Comparison
 ------------------
+
+The comparison below served release 1.3 and is in commit ``bd7de62``.
 
 A change made in the metal and via layers alone is shown by comparing the
 GDS of the changed layout with that of the released one. The comparison

@@ -529,7 +529,7 @@ prints each verdict with its CPU time and the total, and fails above 40
 seconds. ``--simulator`` runs the same list in the four-state simulator
 through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
 (``build/bench`` by default), ``BENCH_RTL`` the RTL folder (``rtl`` by
-default, ``build/eco2/src/rtl`` for the patched copy of release 1.3) and
+default) and
 ``BENCH_SEED`` the seed of the four-state runs. Names after the options
 select runs. Its default list holds all seventeen runs, and
 ``reset_payload`` and ``reset_cases`` fail on the 1.2 RTL (section 7).
