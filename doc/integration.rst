@@ -417,10 +417,16 @@ The views leave out or approximate the points below.
   shift has no TT view.
 * In shift mode the models' checks of the scan inputs are looser than the
   netlist's by up to 1.4 ps in hold and 3.1 ps in setup, within the
-  tolerance of ``make handoff-check`` (run full5).
+  tolerance of ``make handoff-check`` (run full5). In the 1.4 views the
+  hold of ``scan_in[0]`` at FF is 2.2 ps looser (23.2 against 21.0 ps),
+  0.2 ps past the tolerance, because its wire to the first flop gives the
+  widest port slew of the scan inputs (24.2 ps). The miss is listed in
+  signoff/pending.
 * The model writer loads ``pl_ready`` at its capacitance limit while it
   builds the setup arc of ``pl_valid``, which shares a gate with it (section
   8.3). On the 1.0 and 1.1 layouts the model was 2.5 ps tighter than the
   netlist there, and ``make handoff-check`` failed on it (record Hand-off
-  Models Against the Netlist). On the layout of run int1 the two agree
-  within 0.4 ps, and every port check passes.
+  Models Against the Netlist). On the layout of run int1 the two agreed
+  within 0.4 ps. The 1.4 layout has the shared net again, and the model is
+  3.1 ps tighter at func SS (222.6 against 225.8 ps), on the safe side and
+  listed in signoff/pending.
