@@ -1,15 +1,126 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.3 to 1.0
+.. release.rst : content and known limits of releases 1.4 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Change
+----------
+
+Release 1.4 recovers power and area on the function of release 1.3, with
+no change of function, throughput or any target of the specification. It
+is a full implementation from the RTL at the outline, pins and pin order of
+releases 1.0 to 1.3, with the payload port hold of release 1.3 folded into
+the RTL.
+
+* Each clock pin of the 16 symbol-buffer macros, the 2 mapper table macros
+  and the payload FIFO macro is driven by a clock gate of its own, enabled
+  by that port's access in the cycle (Marietta-DMX Specification, section
+  8.1). The macros were clocked at every edge before and charge their clock
+  energy whether enabled or not. The IFFT line register files, used at
+  every edge of the IFFT's gated clock, keep it.
+* The hold buffers are fixed at their causes (Hold Buffers by Cause): the
+  layout's hold repair acts only at ends under its margin and times gate
+  inputs one by one as the sign-off timer does, the scan chains are
+  reordered by clock tree leaf, the margins come from the measured
+  difference to sign-off's timing, and a delay chain on the host
+  multiplexer's test input brings the host registers to the core port's
+  clock arrival in test mode.
+
+The change was planned from the power of release 1.3 (runs/power_plan.rst)
+and reviewed before the layout (Marietta-DMX Design Review, section 6).
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist, SPEF, timing models and hand-off netlist are new, from a new
+layout of the same floorplan. The 20 macro gates are ICGx8DC cells named
+``*.u_gate.u_icg``, ``u_front_end.u_fifo.u_write_gate.u_icg`` and
+``u_front_end.u_fifo.u_read_gate.u_icg``, each beside its macro, with their
+test enable on ``scan_en``. In test mode the host registers are clocked
+about 100 ps later than in release 1.3, through six buffers on the host
+multiplexer's ``scan_clk`` input (``hclk_test_delay_*``). The scan chains
+keep their ports, count and lengths, and their order within each tree leaf
+changes. Power on the sustained workload and the IR drop are given in
+section 1.4.
+
+1.3 What Stays
+--------------
+
+The function, the throughput of 2.0 converter samples per core cycle, the
+LEF (equal to the 1.1 abstract), pins and pin order, outline, rows, macro
+places and power grid (equal to the 1.1 frame), the spare cell plan of
+release 1.2, the clock targets and the timing at the ports are those of
+release 1.3. The functional ``hclk`` path is unchanged.
+
+1.4 Building the Releases
+-------------------------
+
+``make release`` on main builds release 1.4 from the RTL in rtl/ to GDS,
+writes its views, runs the whole sign-off with the release bars and then
+the own checks. Releases 1.3, 1.2, 1.1 and 1.0 are commits ``bd7de62``,
+``aa37a51``, ``fdaff71`` and ``1234884``, each built from a worktree of its
+own commit with ``make release``. The ECO stages of releases 1.1 and 1.3
+live in those commits only.
+
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.4 are given below, from the whole sign-off run
+sig5 of build gate5, which the release run rel1.4 rebuilt byte for byte,
+and from the project's checks of that layout (runs/layout_1.4.rst,
+runs/release_1.4.rst).
+
+=====================================  ===========================  ============
+Figure                                 Value                        Limit
+=====================================  ===========================  ============
+Power on the sustained workload        86.0 mW (108.7 mW in 1.3)    goal 88.0 mW
+Macro power, stated and views          51.0 and 15.8 mW             -
+Hold buffers                           1,303 (4,588 in 1.3)         plan 2,100
+Cell area                              9,883.6 um2                  goal 10,100
+Setup slack, both modes, SS to FF      +54.8 ps (func, SS)          >= 0
+Hold slack, both modes, SS to FF       +14.8 ps (FF)                >= 0
+Macro gate enables, setup SS, hold FF  +563.7 and +66.8 ps          >= 0
+Clock slew, TT (sign-off)              27.6 ps                      60 ps
+Worst crossing mismatch, SS and FF     37.3 and 18.2 ps             50 ps
+Static IR drop                         2.46%                        3%
+Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
+=====================================  ===========================  ============
+
+1.6 Known Limitations of Release 1.4
+------------------------------------
+
+The limitations of release 1.3 in section 2.6 still hold, except those that
+concern its ECO (the used spare flop and the equivalence tool on the ECO
+netlist), since release 1.4 has the port hold in its RTL. Added:
+
+* Mutant 107 of the sign-off draw, a symbol-buffer gate enable stuck at 1,
+  changes no port and survives the bench (control logic 19 of 20). The
+  project's macro gate check fails on it (runs/macro_gates.rst).
+* The six IFFT line macro clock pins hang, without a gate of their own, on
+  branch buffers that drive up to four macro pins, and reach 77.3 ps of
+  clock slew at SS. Only their view's limit of 227 ps, in sign-off's
+  electrical check, holds them. Release 1.3 had 86.0 ps at a symbol-buffer
+  pin.
+* The hand-off model of ``pl_valid`` setup at func SS is 3.1 ps tighter
+  than the netlist, and the model of ``scan_in[0]`` hold at shift FF 2.2 ps
+  looser, both listed in signoff/pending (Integration Notes, section 9).
+* The capture cycle of scan test is neither simulated nor timed. Macro
+  contents are lost in scan shift, as before.
+* The crossing mismatch of 37.3 ps at SS is nearer the own aim of 40 ps
+  than in release 1.3 (19.3 ps), because each symbol-buffer macro gate's
+  clock pin leads its macro pin by the gate's delay and the branch can only
+  centre the two on the div4 readers.
+
+2. Release 1.3
+==============
+
+2.1 Change
 ----------
 
 Release 1.3 holds ``pl_ready`` low after a core reset until the first
@@ -31,7 +142,7 @@ state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
 5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
 and only the eleven touched nets are routed, on M2 to M4.
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist differs from that of 1.2 in the connections of the five spares
@@ -42,7 +153,7 @@ spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
 (Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
 is as above.
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 Every base layer and every mask from V4 upwards are those of release 1.2:
@@ -52,16 +163,16 @@ order, the outline, rows, macro places, power grid and clock trees are
 those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
 their lengths and order are unchanged.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
-``make release`` on main first builds release 1.2 from the RTL in rtl/,
-byte for byte as before, then applies the ECO to the 1.2 final database in
-``build/eco2`` and builds the 1.3 views there. Releases 1.2, 1.1 and 1.0 are
-commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built from a worktree
-of its own commit with ``make release``.
+``make release`` at commit ``bd7de62`` first builds release 1.2 from its
+RTL, byte for byte as before, then applies the ECO to the 1.2 final
+database in ``build/eco2`` and builds the 1.3 views there. Releases 1.2,
+1.1 and 1.0 are commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built
+from a worktree of its own commit with ``make release``.
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.3 are given below, from the whole sign-off run
@@ -84,10 +195,10 @@ Nets rerouted against 1.2              11                           plan 11
 Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
 =====================================  ===========================  ==========
 
-1.6 Known Limitations of Release 1.3
+2.6 Known Limitations of Release 1.3
 ------------------------------------
 
-The limitations of release 1.2 in section 2.6 still hold, except those
+The limitations of release 1.2 in section 3.6 still hold, except those
 corrected below.
 
 * A band that is enabled and never sent a symbol is now covered by the run
@@ -106,10 +217,10 @@ corrected below.
 * The team's equivalence tool gives no answer on the ECO's final netlist.
   Sign-off's equiv and rtl checks prove it equal to the patched RTL.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -137,7 +248,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-2.2 What Changes for the Top
+3.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -148,7 +259,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-2.3 What Stays
+3.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -161,7 +272,7 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-2.4 Building the Releases
+3.4 Building the Releases
 -------------------------
 
 Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
@@ -174,7 +285,7 @@ where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-2.5 Signed-off Figures
+3.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -195,10 +306,10 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-2.6 Known Limitations of Release 1.2
+3.6 Known Limitations of Release 1.2
 ------------------------------------
 
-The limitations of releases 1.1 and 1.0 in sections 3.4 and 4.5 still hold,
+The limitations of releases 1.1 and 1.0 in sections 4.4 and 5.5 still hold,
 except those corrected below.
 
 * The block no longer stops when one band's ring fills before another
@@ -222,10 +333,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -249,7 +360,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-3.2 What Stays
+4.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -262,7 +373,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-3.3 Signed-off Figures
+4.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -281,10 +392,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-3.4 Known Limitations of Release 1.1
+4.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 4.5 still hold, except those
+The limitations of release 1.0 in section 5.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -306,10 +417,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -322,7 +433,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-4.2 Content
+5.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -345,7 +456,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-4.3 Signed-off Figures
+5.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -365,7 +476,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-4.4 Estimates
+5.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -375,7 +486,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-4.5 Known Limitations
+5.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in

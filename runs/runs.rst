@@ -42,6 +42,11 @@ eco2b     ec4e609   1.3 ECO, all     +57.3      0         +7.6   0         0    
                     but a stale goal
 rel1.3    bd7de62   SIGNOFF PASS,    +57.3      0         +7.6   0         0      10,100.2
                     release 1.3
+g3        6461784   FAIL (goals,     +64.1      0         +11.4  n/a       n/a    10,106.0
+                    no GDS)
+sig5      a8eb1c5   SIGNOFF PASS     +54.8      0         +14.8  37        0      9,883.6
+rel1.4    7b4769d   SIGNOFF PASS,    +54.8      0         +14.8  37        0      9,883.6
+                    release 1.4
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -67,6 +72,15 @@ still held the first mapping's nine nets and was set to eleven afterwards
 (runs/eco_1.3.rst). The release run rel1.3 rebuilt the layouts of int1 and
 eco2b byte for byte and passed the whole sign-off of both configurations
 with the release bars (runs/release_1.3.rst).
+Runs g3 and sig5 are the whole sign-off runs of builds gate3 and gate5 of
+release 1.4 (runs/layout_1.4.rst). g3 ran without a GDS, so its drc and lvs
+checks could not run, and it failed the cell area goal with 10,106 um2 and
+the record of release 1.3's figures, but it gave the first power of the
+gated layout, 86.1 mW. sig5 passed every check and wrote the record. Its
+overflow is the 37 tracks on 35 gcell edges that the last global route
+left, which detailed routing cleared. The release run rel1.4 rebuilt the
+layout of gate5 byte for byte and passed with the release bars
+(runs/release_1.4.rst).
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.
