@@ -75,6 +75,13 @@ ci`` and passed on the placed DEF of build gate5, which the release rebuilt
 byte for byte. The mutant draw left the two survivors of earlier releases
 and mutant 107, which the macro gate check catches.
 
+``.ci/run`` on a clean clone of the record commit ``deb8505``, with an
+empty HOME, passed in 787 s (13.1 minutes): the function checks, the macro
+clock gate check and its faults, the flow through global placement with the
+floorplan and frame checks and the early sign-off, the equivalence proof of
+the placed netlist, the chain faults, the layout finished and the spare
+faults (14 of 14).
+
 3. Not Run
 ==========
 

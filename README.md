@@ -75,7 +75,7 @@ estimates.
 | Die area (outline of 1.0 to 1.3, 269.784 x 170.640 um) | 46,036 um2 | 46,036 um2 | 46,036 um2 | met |
 | Static IR drop per rail | 3% | 2.46% | 2.47% | met |
 | Converter samples per core cycle (sustained workload) | >= 2.0 | 2.0 | 2.0 | met |
-| Scan chains within 1% (longest chain at 10 ns) | 1,604.5 flops | 1,589, 15.89 us | 1,589 | met |
+| Scan chains within 1% (longest chain at 10 ns) | 1,604.6 flops | 1,589, 15.89 us | 1,589 | met |
 | Spare cells of the 1.2 plan | 53 clusters | 53 clusters, 848 cells and 53 ties | same | met |
 | Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | 0, 0, pass | met |
 | Coverage, lines and branches | 90% | 99.8%, 98.0% | 99.8%, 98.0% | met |
