@@ -11,9 +11,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 RTL        := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC   := constraints/marietta_dmx.func.sdc
 SHIFT_SDC  := constraints/marietta_dmx.shift.sdc
 SIGNOFF    ?= signoff/marietta_dmx.toml
+SIGNOFF_1250 ?= signoff/marietta_dmx_1250.toml
+
+# One layout serves both speed grades. It is synthesized and closed with the
+# constraints of the faster grade, and judged with those of each grade.
+FUNC_SDC_1062 := constraints/marietta_dmx.func.sdc
+FUNC_SDC_1250 := constraints/marietta_dmx_1250.func.sdc
+FUNC_SDC      := $(FUNC_SDC_1250)
 
 # The die, rows, macro places and power grid stay those of release 1.1.
 FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
@@ -120,6 +126,8 @@ check-floorplan: place
 early: place
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.early
+	signoff run $(SIGNOFF_1250) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
+	    --out $(BUILD)/signoff/marietta_dmx_1250.early
 
 # The placed netlist, scan chains and all, against the RTL in functional mode
 equivalence: place
@@ -132,12 +140,15 @@ equivalence: place
 # (the placement checks) and on an illegal macro (the floorplan check).
 ci-flow: place check-floorplan early
 
-# Sign-off's function checks on the RTL and the testbench
+# Sign-off's function checks on the RTL and the testbench. The 1.25 GHz
+# grade runs the bench at its own period on the same RTL.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-function:
+function: grade-check
 	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.function
+	signoff run $(SIGNOFF_1250) --only lock,design,bench -j $(THREADS) \
+	    --out $(BUILD)/signoff/marietta_dmx_1250.function
 
 # The landing checks: function, the macro clock gates, the flow through
 # global placement, the placed netlist proved equal to the RTL, and the
@@ -148,6 +159,15 @@ ci: function ci-flow equivalence chain-faults macro-gates macro-gates-faults
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# The constraints and design description of the 1.25 GHz grade are written
+# from those of the 1.0625 GHz grade.
+.PHONY: grade-files grade-check
+grade-files:
+	$(PYTHON) scripts/grade_files.py
+
+grade-check:
+	$(PYTHON) scripts/grade_files.py --check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/equivalence
@@ -202,12 +222,15 @@ release-checks:
 	$(call listed,handoff-check)
 	$(MAKE) lef-compare frame-compare
 
-# Every level from the RTL to GDS, the whole sign-off, then the own checks
+# Every level from the RTL to GDS, the whole sign-off of each grade, then
+# the own checks
 signoff: release-views
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
+	signoff run $(SIGNOFF_1250) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_1250
 	$(MAKE) release-checks
 
 # The same with the release bars, under which nothing may be open
 release: release-views
 	signoff run $(SIGNOFF) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx.release
+	signoff run $(SIGNOFF_1250) --release -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_1250.release
 	$(MAKE) release-checks

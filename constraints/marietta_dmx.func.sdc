@@ -5,10 +5,20 @@
 # Times in ps, capacitances in fF (the ASAP7 library units).
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# The core period in ps. The constraints of the 1.25 GHz grade are written
+# from those of the 1.0625 GHz grade by scripts/grade_files.py, which changes
+# this line and the title only. Every other figure is kept in ps at both
+# grades: the port budgets, the setup uncertainties and the hold uncertainty.
+set core_period 941.176
+
+# ============================================================================
 # Core clock family
 # ============================================================================
 
-create_clock -name clk_core -period 941.176 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # Core root and divider gates, found by cell type
 set core_root [get_pins -filter "direction == output" \
@@ -135,14 +145,14 @@ set core_clocks [get_clocks {clk_core clk_div2 clk_div4}]
 # The core reset is asserted asynchronously and released through the reset
 # synchronizer, so only its spread to the synchronizer flops is bounded, to
 # one core period, and its removal check is dropped.
-set_max_delay 941.176 -ignore_clock_latency -from $core_async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $core_async_inputs
 set_false_path -hold -from $core_async_inputs
 
 # The host and core clocks are asynchronous. Requests and acknowledges cross
 # through two-flop synchronizers and the data beside them is held for at
 # least two cycles of the receiving clock, so each crossing is bounded to one
 # period of the fastest receiving clock and has no hold check.
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks hclk] -to $core_clocks
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_clocks
 set_false_path -hold -from [get_clocks hclk] -to $core_clocks
 
 # Same reason, from the core clocks into the host clock.
