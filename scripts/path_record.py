@@ -55,7 +55,7 @@ def read_corner(mode, corner, check):
         fail(f"{path} is cut short")
 
     result = {"periods": {}, "groups": [], "classes": {}, "paths": {}, "empty": {}, "outside": [],
-              "links": {}, "chains": []}
+              "links": {}, "chains": [], "endpoints": {}}
     for fields in lines[:-1]:
         kind, rest = fields[0], fields[1:]
         try:
@@ -98,6 +98,9 @@ def read_corner(mode, corner, check):
             elif kind == "chain":
                 source, sink, flops, clocks = rest
                 result["chains"].append((source, sink, int(flops), clocks.split()))
+            elif kind == "endpoints":
+                group, worst_slack, total, failing, count = rest
+                result["endpoints"][group] = (float(worst_slack), float(total), int(failing), int(count))
             elif kind == "scan_flops":
                 (count,) = rest
                 result["scan_flops"] = int(count)
@@ -117,6 +120,8 @@ def read_corner(mode, corner, check):
             fail(f"{path} has no period or group of {clock}")
     if not result["classes"]:
         fail(f"{path} has no class")
+    if not result["endpoints"]:
+        fail(f"{path} has no endpoint census")
     if mode == "shift":
         if not result["chains"]:
             fail(f"{path} has no chain")
@@ -326,6 +331,24 @@ def summary(slow_result, fast_result, group_list, known):
     return table(["Group", "Setup at SS", "Hold at FF"], rows, right={1, 2}) + [""]
 
 
+def census(slow_result, fast_result):
+    """Endpoints by group: worst slack, total negative slack and failing
+    endpoints, setup at SS and hold at FF."""
+    groups = sorted(set(slow_result["endpoints"]) | set(fast_result["endpoints"]))
+    rows = []
+    for group in groups:
+        row = [group]
+        for result in (slow_result, fast_result):
+            if group in result["endpoints"]:
+                worst_slack, total, failing, count = result["endpoints"][group]
+                row += [f"{count:,}", f"{worst_slack:.1f}", f"{total:.1f}", f"{failing:,}"]
+            else:
+                row += ["-", "-", "-", "-"]
+        rows.append(row)
+    return table(["Group", "Ends SS", "WNS SS", "TNS SS", "Fail SS",
+                  "Ends FF", "WNS FF", "TNS FF", "Fail FF"], rows, right=set(range(1, 9))) + [""]
+
+
 def path_table(result, group_list, known):
     rows = []
     for group in group_list:
@@ -366,6 +389,13 @@ def makeup_table(mode_results, group_list, known):
 
 
 out += summary(slow, fast, groups, classes)
+out += wrap(
+    "Every endpoint is counted below once, in the group of its worst path: a port group where "
+    "that path starts or ends at a port, a macro group where it starts at a macro output or ends "
+    "at a macro input, else its launch and capture clocks, with the paths inside clk_div2 that "
+    "end in the IFFT split by the stage of their endpoint. WNS and TNS are in ps; TNS sums the "
+    "negative slacks, and Fail counts the endpoints with negative slack.")
+out += census(slow, fast)
 
 # 3 and 4. Path tables
 for section, (corner, process, check) in zip((3, 4), CORNERS):
@@ -422,6 +452,8 @@ out += table(["Input", "Output", "Functional clock", "Flops"], rows, right={3}) 
 out += heading("6.2 Worst Slack by Group", "-")
 out += ["The worst slack of each shift group at each corner is given below.", ""]
 out += summary(shift_slow, shift_fast, shift_groups, shift_classes)
+out += ["The endpoints of shift mode by group, as in section 2, are given below.", ""]
+out += census(shift_slow, shift_fast)
 
 for section, (corner, process, check) in zip((3, 4), CORNERS):
     out += heading(f"6.{section} {check.capitalize()} Paths at {process}", "-")

@@ -137,8 +137,8 @@ if {[catch {
     read_verilog $::env(DMX_NETLIST)
     link_design marietta_dmx
     set ::clock_tree_built 1
-    read_sdc $::env(DMX_SDC)
     read_spef $::env(DMX_SPEF)
+    read_sdc $::env(DMX_SDC)
 } message]} {
     fail "cannot load the design ($message)"
 }
@@ -435,6 +435,70 @@ if {$mode eq "func"} {
     source [file join [file dirname [info script]] path_crossings.tcl]
 } else {
     source [file join [file dirname [info script]] path_chains.tcl]
+}
+
+# ============================================================================
+# Endpoints by group
+# ============================================================================
+
+# Every endpoint is counted once, in the group of its worst path: a port
+# group where that path starts or ends at a port, a macro group where it
+# starts at a macro's output or ends at a macro's input, else its launch and
+# capture clocks. Paths within clk_div2 that end in the IFFT are split by
+# the stage of their endpoint. Recovery and removal checks are left out.
+proc port_group {port direction} {
+    foreach {pattern name} {dac_* converter pl_* payload ahb_* host hresetn host scan_* scan} {
+        if {[string match $pattern $port]} { return "$name ${direction}s" }
+    }
+    return "other ${direction}s"
+}
+
+proc endpoint_group {start_pin end_pin launch capture} {
+    set start_instance [instance_of $start_pin]
+    set end_instance [instance_of $end_pin]
+    if {$start_instance eq ""} { return [port_group $start_pin input] }
+    if {$end_instance eq ""} { return [port_group $end_pin output] }
+    set clocks [expr {$launch eq $capture ? $launch : "$launch to $capture"}]
+    if {[dict exists $::macro_instances $start_instance]} { return "macro outputs, $clocks" }
+    if {[dict exists $::macro_instances $end_instance]} { return "macro inputs, $clocks" }
+    if {$launch eq "clk_div2" && $capture eq "clk_div2"} {
+        if {[regexp {^u_ifft\.(?:g_stage\[([0-9])\]|u_stage([0-9]))\.} $end_instance -> stage last]} {
+            return "clk_div2, IFFT stage $stage$last"
+        }
+        if {[string match u_ifft.* $end_instance]} { return "clk_div2, IFFT control" }
+    }
+    return $clocks
+}
+
+set macro_instances {}
+foreach cell [get_cells -hierarchical *] {
+    if {[regexp {^fake(ram|regfile)_} [get_property $cell ref_name]]} {
+        dict set macro_instances [get_full_name $cell] 1
+    }
+}
+
+set census {}
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
+    if {[$path_end check_role] in {recovery removal}} continue
+    set group [endpoint_group [get_full_name [get_property $path_end startpoint]] \
+                   [get_full_name [get_property $path_end endpoint]] \
+                   [clock_name [get_property $path_end startpoint_clock]] \
+                   [clock_name [get_property $path_end endpoint_clock]]]
+    set slack [get_property $path_end slack]
+    if {![string is double -strict $slack] || $slack > 1e20} continue
+    if {![dict exists $census $group]} { dict set census $group [list $slack 0.0 0 0] }
+    lassign [dict get $census $group] worst total failing count
+    if {$slack < $worst} { set worst $slack }
+    if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    dict set census $group [list $worst $total $failing [incr count]]
+}
+if {![dict size $census]} { fail "no endpoint was timed at the $corner corner" }
+foreach group [lsort [dict keys $census]] {
+    lassign [dict get $census $group] worst total failing count
+    emit endpoints $group [format %.1f $worst] [format %.1f $total] $failing $count
 }
 
 close $report_file

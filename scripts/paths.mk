@@ -3,20 +3,27 @@
 # ============================================================================
 
 # Included by the Makefile, whose BUILD, THREADS, PYTHON, FUNC_SDC,
-# SHIFT_SDC, stamp and FORCE this file uses. The layout is read as it stands
-# in PATHS_LAYOUT and is never rebuilt by this target. A record that is only
-# a check goes outside runs/ by PATH_RECORD.
+# FUNC_SDC_1062, FUNC_SDC_1250, SHIFT_SDC, stamp and FORCE this file uses.
+# The layout is read as it stands in PATHS_LAYOUT and is never rebuilt by
+# this target. A record that is only a check goes outside runs/ by
+# PATH_RECORD.
 
+# GRADE=1062 or GRADE=1250 times the layout with the constraints of that
+# speed grade, in a folder and record of the grade's own. Without GRADE the
+# record takes FUNC_SDC, the constraints the layout was closed with.
 RUN           ?=
+GRADE         ?=
+PATHS_SDC     := $(if $(GRADE),$(FUNC_SDC_$(GRADE)),$(FUNC_SDC))
+PATHS_TAG     := $(if $(GRADE),_$(GRADE))
 PATHS_LAYOUT  ?= $(BUILD)/final
-PATHS_DIR     ?= $(BUILD)/paths
+PATHS_DIR     ?= $(BUILD)/paths$(PATHS_TAG)
 PATH_CLASSES  ?= scripts/path_classes.tcl
 CHAIN_CLASSES ?= scripts/chain_classes.tcl
-PATH_RECORD   ?= runs/paths_$(RUN).rst
-PATH_READING  ?= runs/paths_$(RUN)_reading.rst
+PATH_RECORD   ?= runs/paths_$(RUN)$(PATHS_TAG).rst
+PATH_READING  ?= runs/paths_$(RUN)$(PATHS_TAG)_reading.rst
 TIMER         ?= sta -no_init -exit
 
-PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx.spef $(FUNC_SDC) \
+PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx.spef $(PATHS_SDC) \
                $(PATH_CLASSES) scripts/path_record.tcl scripts/path_crossings.tcl
 SHIFT_PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx.spef $(SHIFT_SDC) \
                      $(CHAIN_CLASSES) scripts/path_record.tcl scripts/path_chains.tcl
@@ -26,6 +33,9 @@ SHIFT_PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx
 ifneq ($(filter path-record,$(MAKECMDGOALS)),)
 ifeq ($(strip $(RUN)),)
 $(error path-record: name the run, as in RUN=full3)
+endif
+ifeq ($(strip $(PATHS_SDC)),)
+$(error path-record: GRADE is 1062 or 1250, not $(GRADE))
 endif
 endif
 
@@ -54,7 +64,7 @@ $(PATHS_DIR)/shift_inputs.sha256: FORCE
 # of its corner.
 $(PATHS_DIR)/paths_%.tsv: $(PATHS_DIR)/inputs.sha256
 	DMX_MODE=func DMX_CORNER=$* DMX_NETLIST=$(PATHS_LAYOUT)/marietta_dmx.v DMX_SPEF=$(PATHS_LAYOUT)/marietta_dmx.spef \
-	DMX_SDC=$(FUNC_SDC) DMX_PATH_CLASSES=$(PATH_CLASSES) DMX_OUTPUT=$(PATHS_DIR) DMX_THREADS=$(THREADS) \
+	DMX_SDC=$(PATHS_SDC) DMX_PATH_CLASSES=$(PATH_CLASSES) DMX_OUTPUT=$(PATHS_DIR) DMX_THREADS=$(THREADS) \
 	    $(TIMER) scripts/path_record.tcl > $(PATHS_DIR)/paths_$*.log 2>&1 \
 	    || { grep '^path_record:' $(PATHS_DIR)/paths_$*.log || tail -20 $(PATHS_DIR)/paths_$*.log; exit 1; }
 	@grep '^path_record:' $(PATHS_DIR)/paths_$*.log
@@ -91,7 +101,7 @@ path-record: $(PATHS_DIR)/paths_slow.tsv $(PATHS_DIR)/paths_fast.tsv \
              $(PATHS_DIR)/shift_slow.tsv $(PATHS_DIR)/shift_fast.tsv
 	$(PYTHON) scripts/path_record.py --run $(RUN) --paths $(PATHS_DIR) \
 	    --netlist $(PATHS_LAYOUT)/marietta_dmx.v --spef $(PATHS_LAYOUT)/marietta_dmx.spef \
-	    --commit $$(git rev-parse --short HEAD) --target "make path-record RUN=$(RUN)" \
+	    --commit $$(git rev-parse --short HEAD) --target "make path-record RUN=$(RUN)$(if $(GRADE), GRADE=$(GRADE))" \
 	    --reading $(PATH_READING) --output $(PATH_RECORD)
 
 # ============================================================================
