@@ -3,15 +3,15 @@
 # ============================================================================
 
 # Included by the Makefile after late.mk, whose FINAL_DIR and TIMER this file
-# uses along with BUILD, PYTHON, THREADS, LAYOUT, FUNC_SDC and SHIFT_SDC.
-# Nothing here builds the layout. The views are made from the final files
-# as they stand, so `make finish gds` comes first.
+# uses along with BUILD, PYTHON, THREADS, LAYOUT, FUNC_SDC_1062,
+# FUNC_SDC_1250 and SHIFT_SDC. Nothing here builds the layout. The views are
+# made from the final files as they stand, so `make finish gds` comes first.
 
 HANDOFF_SOURCE  ?= $(FINAL_DIR)
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_SCRATCH ?= $(BUILD)/handoff_scratch
-HANDOFF_CASES   := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_CASES   := func_ss func_tt func_ff func1250_ss func1250_tt func1250_ff shift_ss shift_ff
 HANDOFF_FILES   := marietta_dmx.odb marietta_dmx.v marietta_dmx.spef marietta_dmx.gds
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/marietta_dmx.gds \
@@ -24,10 +24,27 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/marietta_dmx.gds \
 HANDOFF_CHECKS := $(foreach case,$(HANDOFF_CASES),$(HANDOFF_LOGS)/check/$(case).compare) \
                   $(HANDOFF_LOGS)/check/lef.ok
 
-# mode, corner in capitals, block constraints of a case such as func_ss
+# Each functional case is made at both speed grades from one layout. The
+# cases of the 1.0625 GHz grade keep their names of release 1.4, and those
+# of the 1.25 GHz grade carry 1250. Scan shift serves both grades.
+HANDOFF_SDC_func       := $(FUNC_SDC_1062)
+HANDOFF_SDC_func1250   := $(FUNC_SDC_1250)
+HANDOFF_SDC_shift      := $(SHIFT_SDC)
+HANDOFF_GRADE_func     := 1.0625 GHz
+HANDOFF_GRADE_func1250 := 1.25 GHz
+
+# Parts of a case name such as func1250_ss
 handoff_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_timing = $(if $(filter shift,$(call handoff_mode,$(1))),shift,func)
 handoff_corner = $(shell echo $(word 2,$(subst _, ,$(1))) | tr a-z A-Z)
-handoff_sdc    = $(if $(filter func,$(call handoff_mode,$(1))),$(FUNC_SDC),$(SHIFT_SDC))
+handoff_sdc    = $(HANDOFF_SDC_$(call handoff_mode,$(1)))
+handoff_grade  = $(HANDOFF_GRADE_$(call handoff_mode,$(1)))
+
+# File stem that a constraints session gives a case, and the end of the
+# title line that names the case's grade
+handoff_stem  = marietta_dmx_$(call handoff_timing,$(1))_$(word 2,$(subst _, ,$(1)))
+comma        := ,
+handoff_title = $(if $(call handoff_grade,$(1)),$(comma) $(call handoff_grade,$(1)) grade)
 
 .PHONY: handoff handoff-check clean-handoff
 
@@ -41,7 +58,7 @@ handoff-check: $(HANDOFF_LOGS)/models.rst
 
 $(HANDOFF_LOGS)/inputs.sha256: FORCE
 	@test -d $(HANDOFF_SOURCE) || { echo "handoff: no final layout in $(HANDOFF_SOURCE)"; exit 1; }
-	$(call stamp,$(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FILES)) $(FUNC_SDC) $(SHIFT_SDC) \
+	$(call stamp,$(addprefix $(HANDOFF_SOURCE)/,$(HANDOFF_FILES)) $(FUNC_SDC_1062) $(FUNC_SDC_1250) $(SHIFT_SDC) \
 	    flow/handoff.tcl flow/handoff_constraints.tcl scripts/handoff_liberty.py scripts/handoff_derate.py \
 	    $(MODEL_TIMING))
 
@@ -75,20 +92,30 @@ $(HANDOFF_SCRATCH)/liberty/%/libraries.txt: scripts/handoff_liberty.py
 # Constraints
 # ============================================================================
 
-# One timer session for each mode and corner writes the block's constraints
-# as plain commands, for the netlist and for the model.
+# One timer session for each case writes the block's constraints as plain
+# commands, for the netlist and for the model. The session names its files
+# after the timing mode alone, so it writes them to a folder of the case,
+# and they are copied under the case's name with its grade in the title.
 define handoff_constraints_rule
 $(HANDOFF_DIR)/marietta_dmx_$(1).sdc $(HANDOFF_DIR)/marietta_dmx_$(1).model.sdc &: \
         $(HANDOFF_DIR)/marietta_dmx.v $(HANDOFF_DIR)/marietta_dmx.spef \
         $(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt
 	@mkdir -p $(HANDOFF_LOGS)
-	DMX_MODE=$(call handoff_mode,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
+	@rm -rf $(HANDOFF_SCRATCH)/constraints/$(1)
+	DMX_MODE=$(call handoff_timing,$(1)) DMX_CORNER=$(call handoff_corner,$(1)) \
 	DMX_LIBRARIES=$(HANDOFF_SCRATCH)/liberty/$(call handoff_corner,$(1))/libraries.txt \
 	DMX_NETLIST=$(HANDOFF_DIR)/marietta_dmx.v DMX_SPEF=$(HANDOFF_DIR)/marietta_dmx.spef \
-	DMX_BLOCK_SDC=$(call handoff_sdc,$(1)) DMX_OUTPUT=$(HANDOFF_DIR) \
+	DMX_BLOCK_SDC=$(call handoff_sdc,$(1)) DMX_OUTPUT=$(HANDOFF_SCRATCH)/constraints/$(1) \
 	    $(TIMER) flow/handoff_constraints.tcl > $(HANDOFF_LOGS)/constraints_$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/constraints_$(1).log; rm -f $(HANDOFF_DIR)/marietta_dmx_$(1).*sdc; exit 1; }
 	@grep '^handoff: .* reference' $(HANDOFF_LOGS)/constraints_$(1).log
+	@for kind in sdc model.sdc; do \
+	    sed "2s/^# $(call handoff_stem,$(1))\.$$$$kind : \(.*\)$$$$/# marietta_dmx_$(1).$$$$kind : \1$(call handoff_title,$(1))/" \
+	        $(HANDOFF_SCRATCH)/constraints/$(1)/$(call handoff_stem,$(1)).$$$$kind > $(HANDOFF_DIR)/marietta_dmx_$(1).$$$$kind \
+	        && sed -n 2p $(HANDOFF_DIR)/marietta_dmx_$(1).$$$$kind | grep -q "^# marietta_dmx_$(1)\.$$$$kind : " \
+	        || { echo "handoff: marietta_dmx_$(1).$$$$kind has no title of its own"; \
+	             rm -f $(HANDOFF_DIR)/marietta_dmx_$(1).*sdc; exit 1; }; \
+	done
 endef
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_constraints_rule,$(case))))
 
@@ -140,6 +167,9 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 # Checks
 # ============================================================================
 
+# The core clock of a functional case is held to its grade's period.
+handoff_period = $(if $(call handoff_grade,$(1)),--block-sdc $(call handoff_sdc,$(1)))
+
 # Each case is timed twice in fresh sessions: the netlist with its SPEF and
 # plain constraints, then the model in a one-cell wrapper with the model's
 # constraints. Both must read their constraints without a word from the
@@ -153,7 +183,8 @@ $(HANDOFF_LOGS)/check/$(1).netlist.tsv: $(HANDOFF_DIR)/marietta_dmx_$(1).sdc flo
 	DMX_SDC=$$< DMX_OUTPUT=$$@ $(TIMER) flow/handoff_check.tcl > $$(basename $$@).log 2>&1 \
 	    || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
 	$(PYTHON) scripts/handoff_check.py constraints --log $$(basename $$@).log --setup $$(basename $$@).setup \
-	    --clocks $$(basename $$@).clocks --mode $(call handoff_mode,$(1)) --view netlist || { rm -f $$@; exit 1; }
+	    --clocks $$(basename $$@).clocks --mode $(call handoff_timing,$(1)) --view netlist $(call handoff_period,$(1)) \
+	    || { rm -f $$@; exit 1; }
 
 $(HANDOFF_LOGS)/check/$(1).model.tsv: $(HANDOFF_DIR)/marietta_dmx_$(1).lib $(HANDOFF_DIR)/marietta_dmx_$(1).model.sdc \
         flow/handoff_check.tcl scripts/handoff_check.py
@@ -164,7 +195,8 @@ $(HANDOFF_LOGS)/check/$(1).model.tsv: $(HANDOFF_DIR)/marietta_dmx_$(1).lib $(HAN
 	DMX_OUTPUT=$$@ $(TIMER) flow/handoff_check.tcl > $$(basename $$@).log 2>&1 \
 	    || { tail -20 $$(basename $$@).log; rm -f $$@; exit 1; }
 	$(PYTHON) scripts/handoff_check.py constraints --log $$(basename $$@).log --setup $$(basename $$@).setup \
-	    --clocks $$(basename $$@).clocks --mode $(call handoff_mode,$(1)) --view model || { rm -f $$@; exit 1; }
+	    --clocks $$(basename $$@).clocks --mode $(call handoff_timing,$(1)) --view model $(call handoff_period,$(1)) \
+	    || { rm -f $$@; exit 1; }
 
 $(HANDOFF_LOGS)/check/$(1).compare: $(HANDOFF_LOGS)/check/$(1).netlist.tsv $(HANDOFF_LOGS)/check/$(1).model.tsv
 	$(PYTHON) scripts/handoff_check.py compare --case $(1) --netlist $$(word 1,$$^) --model $$(word 2,$$^) \

@@ -123,7 +123,7 @@ proc top_exceptions {statements reset_note scan_note} {
     foreach statement $statements {
         lassign $statement comments text
         switch -regexp -- $text {
-            {^set_max_delay\s+[\d.]+\s+-ignore_clock_latency\s+-from\s+\$core_async_inputs$} {
+            {^set_max_delay\s+(?:[\d.]+|\$core_period)\s+-ignore_clock_latency\s+-from\s+\$core_async_inputs$} {
                 dict incr found reset
                 set blank [lsearch -exact -all $comments ""]
                 set kept [lrange $comments 0 [expr {[llength $blank] ? [lindex $blank end] : -1}]]
@@ -271,7 +271,7 @@ proc write_constraints {path title statements trailer references port_clocks cor
 
     # Drop the block's own banner and any ruled title left without a statement.
     set text [join $lines \n]
-    regsub {\n# =+\n# marietta_dmx\.\w+\.sdc : [^\n]*\n# =+\n} $text "\n" text
+    regsub {\n# =+\n# marietta_dmx(?:_\d+)?\.\w+\.sdc : [^\n]*\n(?:# [^=\n][^\n]*\n)*# =+\n} $text "\n" text
     set rule "# [string repeat = 76]"
     while {[regsub -all "\n$rule\n# \[^\n\]*\n$rule\n(\n*)(?=$rule\n|\$)" $text "\n" text]} {}
     regsub -all {\n{3,}} $text "\n\n" text

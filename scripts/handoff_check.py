@@ -70,12 +70,25 @@ def check_constraints(arguments):
                             "cells": cells.split(",")}
 
     faults += judge_clocks(clocks, arguments.mode, arguments.view)
+    if arguments.block_sdc and "clk_core" in clocks:
+        period = core_period(arguments.block_sdc)
+        if abs(clocks["clk_core"]["period"] - period) > PERIOD_TOLERANCE_PS:
+            faults.append(f"clk_core period {clocks['clk_core']['period']} ps, not the {period} ps "
+                          f"of {arguments.block_sdc}")
 
     for fault in faults:
         print(f"handoff_check: {arguments.setup.rsplit('.', 1)[0]}: {fault}")
     if faults:
         sys.exit(1)
     print(f"handoff_check: {arguments.log}: constraints read cleanly, clocks {', '.join(sorted(clocks))}")
+
+
+def core_period(path):
+    with open(path) as sdc:
+        periods = re.findall(r"^set core_period ([\d.]+)\s*$", sdc.read(), re.M)
+    if len(periods) != 1:
+        fail(f"{path}: expected one 'set core_period' line, found {len(periods)}")
+    return float(periods[0])
 
 
 def scan_data_only(text, mode):
@@ -211,7 +224,7 @@ def table(arguments):
                 rows.append(words)
         timed = [row for row in rows if row[6] != "untimed"]
         ports = len({row[0] for row in timed})
-        summary = [case, str(ports)]
+        summary = [case, first_port_clock(path.rsplit(".", 1)[0] + ".netlist.clocks"), str(ports)]
         for check in ("setup", "hold"):
             both = [row for row in timed if row[2] == check and row[3] != "none" and row[4] != "none"]
             if not both:
@@ -227,13 +240,13 @@ def table(arguments):
         for row in sorted(misses, key=lambda row: -abs(float(row[5])) if row[5] else 0)[:arguments.listed]:
             miss_rows.append([case, row[0], row[2], row[3], row[4], row[5] or "one side untimed"])
 
-    headers = ["Case", "Ports", "Setup, netlist", "Setup, model", "Worst setup difference",
+    headers = ["Case", "Clock period", "Ports", "Setup, netlist", "Setup, model", "Worst setup difference",
                "Hold, netlist", "Hold, model", "Worst hold difference", "Misses"]
     text = [
         ".. Written by scripts/handoff_check.py table (make handoff-check). Do not edit.",
         "",
         f"Layout: {manifest.get('layout', 'unknown')}. Commit: {manifest.get('commit', 'unknown')}.",
-        "Slacks and differences in ps. A difference is the model's slack less the netlist's.",
+        "Periods, slacks and differences in ps. A difference is the model's slack less the netlist's.",
         "",
     ]
     text += rst_table(headers, summaries)
@@ -248,6 +261,20 @@ def table(arguments):
     if total:
         fail(f"{total} port checks miss the netlist by more than {SLACK_TOLERANCE_PS} ps "
              f"and {SLACK_TOLERANCE_PCT}%")
+
+
+def first_port_clock(path):
+    """The core clock of a functional case, the scan clock of a shift case."""
+    try:
+        with open(path) as table:
+            rows = [line.split("\t") for line in table if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for name in ("clk_core", "scan_clk"):
+        for row in rows:
+            if row[0] == name:
+                return f"{name} {float(row[1]):.3f}"
+    fail(f"{path} holds neither clk_core nor scan_clk")
 
 
 def rst_table(headers, rows):
@@ -371,6 +398,7 @@ def main():
     constraints.add_argument("--clocks", required=True)
     constraints.add_argument("--mode", required=True, choices=["func", "shift"])
     constraints.add_argument("--view", required=True, choices=["netlist", "model"])
+    constraints.add_argument("--block-sdc")
 
     compared = commands.add_parser("compare")
     compared.add_argument("--case", required=True)

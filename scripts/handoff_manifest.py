@@ -15,7 +15,8 @@ SOURCES = ["constraints", "flow/handoff.mk", "flow/handoff.tcl", "flow/handoff_c
            "flow/handoff_check.tcl", "scripts/handoff_liberty.py", "scripts/handoff_derate.py",
            "scripts/handoff_check.py", "scripts/handoff_manifest.py"]
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
-MODES   = {"func": "functional", "shift": "scan shift"}
+MODES   = {"func": ("functional", "1.0625 GHz"), "func1250": ("functional", "1.25 GHz"),
+           "shift": ("scan shift", "any")}
 
 
 def sha256(path):
@@ -31,17 +32,17 @@ def git(*words):
 
 
 def describe(name):
-    match = re.match(r"marietta_dmx_(func|shift)_(ss|tt|ff)\.(lib|sdc|model\.sdc)$", name)
+    match = re.match(r"marietta_dmx_(func|func1250|shift)_(ss|tt|ff)\.(lib|sdc|model\.sdc)$", name)
     if match:
         mode, corner, kind = match.groups()
         what = {"lib": "timing model", "sdc": "constraints of the netlist",
                 "model.sdc": "constraints of the model"}[kind]
-        return MODES[mode], CORNERS[corner], what
+        return (*MODES[mode], CORNERS[corner], what)
     what = {"marietta_dmx.gds": "layout, macros as empty cells", "marietta_dmx.lef": "abstract",
             "marietta_dmx.v": "netlist without fill and taps", "marietta_dmx.spef": "parasitics"}.get(name)
     if what is None:
         sys.exit(f"handoff_manifest: no description for {name}")
-    return "any", "any", what
+    return "any", "any", "any", what
 
 
 def main():
@@ -67,12 +68,11 @@ def main():
 
     names = sorted(name for name in os.listdir(arguments.folder)
                    if name != os.path.basename(arguments.output) and not name.startswith("."))
-    rows = [("file", "sha256", "mode", "corner", "contents")]
+    rows = [("file", "sha256", "mode", "grade", "corner", "contents")]
     for name in names:
-        mode, corner, what = describe(name)
-        rows.append((name, sha256(os.path.join(arguments.folder, name)), mode, corner, what))
+        rows.append((name, sha256(os.path.join(arguments.folder, name)), *describe(name)))
 
-    widths = [max(len(row[index]) for row in rows) for index in range(4)]
+    widths = [max(len(row[index]) for row in rows) for index in range(5)]
     lines = [
         "# marietta_dmx hand-off views, written by scripts/handoff_manifest.py (make handoff)",
         f"# commit: {commit}",
@@ -80,7 +80,7 @@ def main():
         "",
     ]
     for row in rows:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row[:4], widths)) + "  " + row[4])
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row[:5], widths)) + "  " + row[5])
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"handoff_manifest: {len(names)} files in {arguments.output}")

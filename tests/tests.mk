@@ -9,6 +9,7 @@
 SIM_DIR       ?= $(BUILD)/simulation
 GATE_NETLISTS ?= $(SYNTH_DIR)/marietta_dmx.v $(FINAL_DIR)/marietta_dmx.v
 GATE_RUNS     ?= workload
+GATE_GRADES   ?= 1062 1250
 START_SEEDS   ?= 2 3 5
 
 # The scan, reset and workload scripts reach the simulator through these.
@@ -23,13 +24,23 @@ export SIMULATE_TOPS
 # Netlists from X
 # ============================================================================
 
-# Four-state bench runs, with resets as the testbench applies them. Each
-# netlist's logs go to a folder named after the netlist's own folder.
+# Core period of each speed grade in ns, as the testbench's +period_ns
+# takes it
+GATE_PERIOD_1062 := 0.941176
+GATE_PERIOD_1250 := 0.8
+
+# Four-state bench runs, with resets as the testbench applies them, at the
+# core period of each grade. The logs of a netlist go to a folder named
+# after the netlist's own folder, with _1250 added for the 1.25 GHz grade.
 gate-workload:
 	@status=0; for netlist in $(GATE_NETLISTS); do \
 	    label=$$(basename $$(dirname $$netlist)); \
-	    echo "netlist $$netlist"; \
-	    tests/reset/workload.sh $$netlist $(SIM_DIR)/workload_$$label $(GATE_RUNS) || status=1; \
+	    for grade in $(foreach grade,$(GATE_GRADES),$(grade):$(GATE_PERIOD_$(grade))); do \
+	        period=$${grade#*:}; grade=$${grade%:*}; \
+	        folder=workload_$$label; [ $$grade = 1062 ] || folder=$${folder}_$$grade; \
+	        echo "netlist $$netlist, core period $$period ns"; \
+	        tests/reset/workload.sh --period "$$period" $$netlist $(SIM_DIR)/$$folder $(GATE_RUNS) || status=1; \
+	    done; \
 	done; exit $$status
 
 # ============================================================================
