@@ -155,7 +155,7 @@ function: grade-check
 # layout finished for the chain and spare checks
 ci: function ci-flow equivalence chain-faults macro-gates macro-gates-faults
 	$(MAKE) finish
-	$(MAKE) spare-faults
+	$(MAKE) spare-faults shift-data-pins shift-data-pins-fault
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -218,7 +218,7 @@ release-views:
 	$(MAKE) handoff
 
 release-checks:
-	$(MAKE) checks macro-gates
+	$(MAKE) checks macro-gates shift-data-pins-fault
 	$(call listed,handoff-check)
 	$(MAKE) lef-compare frame-compare
 

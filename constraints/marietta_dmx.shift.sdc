@@ -80,3 +80,14 @@ set_input_delay  {*}$outside -max 2000.0 $tester_inputs
 set_input_delay  {*}$outside -min 0.0    $tester_inputs
 set_output_delay {*}$outside -max 2000.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0    [all_outputs]
+
+# ============================================================================
+# Exceptions
+# ============================================================================
+
+# Scan enable holds every scan flop on its scan input in this mode, and the
+# converter inputs reach only the data pins of the seven scan flops that
+# capture them (make shift-data-pins proves it on the netlist). Those pins
+# select nothing while scan_en is high, so no shift path starts at these
+# ports. Their functional budgets are timed in functional mode.
+set_false_path -from [get_ports {dac_strobe[0] dac_strobe[1] dac_level[*]}]

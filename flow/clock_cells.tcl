@@ -2,8 +2,11 @@
 # clock_cells.tcl : clock multiplexers and divider gates at fixed places
 # ============================================================================
 
-# The core multiplexer and both divider gates stand side by side in the
-# middle of the die, so that the three related trees grow from one point.
+# The core multiplexer, both divider gates and the IFFT's clock gate stand
+# side by side in the middle of the die, so that the related trees grow from
+# one point. Placed by its enable logic, 44 um away, the IFFT gate took a
+# buffer of its own between the gates, and the IFFT branch behind two gates
+# sets the latency of every tree.
 # The host multiplexer stands below the north gap, where its pin and its
 # registers are.
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
@@ -13,7 +16,8 @@ set host_y   [expr {$core_y1 - 42.0 - 4 * $halo}]
 
 set clock_groups [list \
     [list $centre_x $centre_y {u_core_mux.u_select_inverter u_core_mux.u_mux
-                               u_clock_gen.u_div2_gate.u_icg u_clock_gen.u_div4_gate.u_icg}] \
+                               u_clock_gen.u_div2_gate.u_icg u_clock_gen.u_div4_gate.u_icg
+                               u_ifft.u_clock_gate.u_icg}] \
     [list $host_x $host_y     {u_hclk_mux.u_select_inverter u_hclk_mux.u_mux}]]
 
 # Puts an instance on the row at y, in the row's orientation, at the first

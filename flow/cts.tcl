@@ -88,18 +88,64 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets, $macro_gates behind their own gates"
 
 # ============================================================================
+# Port registers
+# ============================================================================
+
+# The converter budgets leave 188 ps inside the block at 1.25 GHz, and every
+# port budget counts from the mean clock arrival of clk_core. The registers
+# behind the converter and payload inputs and ahead of their outputs sit
+# beside their pins. Their clock pins are taken off before the tree is built
+# and get a branch of their own, balanced to that mean at SS and at FF,
+# since a leaf of the tree put them 10 ps late at FF and 15 ps early at SS.
+proc is_register_clock {iterm} {
+    expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+set port_clock_pins {}
+foreach port [get_ports {dac_* pl_*}] {
+    set port_name [get_full_name $port]
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || ![is_register_clock $clock] || [$clock getNet] eq "NULL"} continue
+        if {![string match dac_* $port_name]} {
+            set side payload
+        } elseif {[get_property $port direction] eq "input"} {
+            set side converter_input
+        } else {
+            set side converter_output
+        }
+        dict set port_clock_pins [$inst getName] [list $side [[$clock getNet] getName]]
+    }
+}
+dict for {inst_name entry} $port_clock_pins {
+    [[$block findInst $inst_name] findITerm CLK] disconnect
+}
+puts "cts: [dict size $port_clock_pins] port register clock pins taken off their nets"
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
 # One tree starts at the core root and reaches through the divider gates to
 # clk_div2 and clk_div4. Clock wires are estimated on M5 (setup.tcl).
 # LVT buffers keep the insertion delay from the port within 350 ps at SS.
+# Leaves of up to 64 registers put a 44 ps leaf stage and a 45 ps slew on
+# the IFFT tree, whose branch behind two gates sets the latency of every
+# tree, so leaves take at most 48.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf  BUFx24_ASAP7_75t_L \
     -buf_list  $clock_buffers \
     -no_inverters \
-    -max_skew  40
+    -max_skew  40 \
+    -sink_clustering_size 48
 
 # ============================================================================
 # Macros onto the register trees
@@ -112,75 +158,19 @@ clock_tree_synthesis \
 # chosen so that the pins arrive at the middle of the registers that they
 # exchange data with, at SS and at FF. A fixed feed two levels above the
 # nearest register leaf moved the worst crossing by 12 ps between layouts.
-# Feeds are sought up to 250 um away, because the macros in the die's
-# corners lie 240 um from the tree nets whose arrival suits them, and with
-# 200 um one corner group had only the root and a late net to choose from.
 set channel_reach  15.0
-set feed_reach     250.0
 set feed_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_master   [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-
-proc is_register_clock {iterm} {
-    expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-# Walks from a net through the tree buffers and returns every net on the way.
-proc tree_nets {net} {
-    set nets {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        lappend nets $current
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match macro_clock_* [$inst getName]]} continue
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} { lappend pending $output }
-            }
-        }
-    }
-    return $nets
-}
-
-# Feed candidates of a group: tree nets of its own clock whose driver lies
-# within reach of the pins.
-proc feed_candidates {net_name x y} {
-    global block dbu feed_reach
-    set candidates {}
-    foreach net [tree_nets [$block findNet $net_name]] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance > $feed_reach} continue
-        lappend candidates [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $distance]
-    }
-    return $candidates
-}
-
-# Moves a group's feed buffer onto a tree net, beside the net's driver.
-proc attach_feed {buffer net} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $net
-    set driver [driver_of $net]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    $buffer setLocation $driver_x $driver_y
-    $buffer setPlacementStatus PLACED
-}
+set port_master    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set port_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+source [file dirname [info script]]/clock_branches.tcl
 
 # Pins of one root net that lie within reach of each other form a group.
 # A group's members are the macro clock pins, and its entries the pins that
 # its branch drives: the macro pin itself or the clock pin of its gate.
+# A branch drives at most two ungated macro pins: with four IFFT line pins
+# (100 fF) a BUFx24 gave them a 64 ps slew at SS.
+set macro_pins_per_branch 2
 set groups {}
 foreach entry $macro_clock_pins {
     lassign $entry inst_name pin_name net_name gate_name
@@ -190,6 +180,7 @@ foreach entry $macro_clock_pins {
     set joined 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
         lassign [lindex $groups $index] group_net group_x group_y members entries
+        if {$gate_name eq "" && [lindex $entries 0] eq [lindex $members 0] && [llength $entries] >= $macro_pins_per_branch} continue
         if {$group_net eq $net_name && abs($group_x - $x) + abs($group_y - $y) < $channel_reach * $dbu} {
             lset groups $index 3 [concat $members [list $iterm]]
             lset groups $index 4 [concat $entries [list $entry_iterm]]
@@ -199,21 +190,81 @@ foreach entry $macro_clock_pins {
     }
     if {!$joined} { lappend groups [list $net_name $x $y [list $iterm] [list $entry_iterm]] }
 }
+set macro_groups [llength $groups]
+
+# Port groups, each with its branch buffer at the middle of its registers.
+# At the converter inputs the setup slack at SS with no hold delay, about
+# 50 ps, must pay for the hold need at FF, about 20 ps, at 2.2 ps of SS
+# delay for each ps of FF delay. The clock tree scales by 1.6 from FF to SS,
+# and a branch with a long channel wire by less, so such a branch could not
+# be early at FF without being far earlier at SS. The converter-input branch
+# therefore passes four RVT buffers, which scale by about 2.4 like the hold
+# buffers, and a feed high in the tree. It aims 5 ps before the mean at SS
+# and 20 ps before it at FF, within sign-off's 40 ps from the mean.
+set port_sides {converter_input converter_output payload}
+set port_delay_stages [dict create converter_input 4 converter_output 0 payload 0]
+set port_offsets [dict create \
+    converter_input  {func_slow -5.0 func_fast -20.0} \
+    converter_output {func_slow 0.0 func_fast 0.0} \
+    payload          {func_slow 0.0 func_fast 0.0}]
+foreach side $port_sides {
+    set members {}
+    set net_name ""
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {inst_name entry} $port_clock_pins {
+        lassign $entry register_side register_net
+        if {$register_side ne $side} continue
+        set iterm [[$block findInst $inst_name] findITerm CLK]
+        lassign [[$block findInst $inst_name] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend members $iterm
+        set net_name $register_net
+    }
+    if {![llength $members]} { error "cts: no $side port register" }
+    set count [llength $members]
+    lappend groups [list $net_name [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $members $members]
+}
 
 # Branches, first fed from the group's root net. The balance below moves
 # each feed onto the tree net that suits it.
 set feed_buffers {}
+set pin_buffers {}
 set index 0
 foreach group $groups {
     lassign $group net_name x y members entries
-    set feed_buffer  [odb::dbInst_create $block $feed_master "macro_clock_feed_$index"]
-    set macro_buffer [odb::dbInst_create $block $macro_master "macro_clock_buffer_$index"]
-    set trunk  [odb::dbNet_create $block "macro_clock_trunk_$index"]
-    set branch [odb::dbNet_create $block "macro_clock_$index"]
+    if {$index < $macro_groups} {
+        set kind macro
+        set number $index
+        set pin_master $macro_master
+    } else {
+        set kind port
+        set number [expr {$index - $macro_groups}]
+        set pin_master $port_master
+    }
+    set feed_buffer  [odb::dbInst_create $block $feed_master "${kind}_clock_feed_$number"]
+    set macro_buffer [odb::dbInst_create $block $pin_master "${kind}_clock_buffer_$number"]
+    set trunk  [odb::dbNet_create $block "${kind}_clock_trunk_$number"]
+    set branch [odb::dbNet_create $block "${kind}_clock_$number"]
     $trunk setSigType CLOCK
     $branch setSigType CLOCK
     [$feed_buffer findITerm Y] connect $trunk
-    [$macro_buffer findITerm A] connect $trunk
+    set stage_input $trunk
+    if {$kind eq "port"} {
+        set side [lindex $port_sides $number]
+        for {set stage 0} {$stage < [dict get $port_delay_stages $side]} {incr stage} {
+            set delay [odb::dbInst_create $block $port_delay_master "port_clock_delay_${number}_$stage"]
+            set delayed [odb::dbNet_create $block "port_clock_delayed_${number}_$stage"]
+            $delayed setSigType CLOCK
+            [$delay findITerm A] connect $stage_input
+            [$delay findITerm Y] connect $delayed
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            set stage_input $delayed
+        }
+    }
+    [$macro_buffer findITerm A] connect $stage_input
     [$macro_buffer findITerm Y] connect $branch
     foreach iterm $entries {
         $iterm connect $branch
@@ -222,10 +273,11 @@ foreach group $groups {
     $macro_buffer setPlacementStatus PLACED
     attach_feed $feed_buffer [$block findNet $net_name]
     lappend feed_buffers $feed_buffer
+    lappend pin_buffers $macro_buffer
     incr index
 }
 global_connect
-puts "cts: $index macro clock branches"
+puts "cts: $macro_groups macro clock branches, [expr {$index - $macro_groups}] port clock branches"
 
 # ============================================================================
 # Spare flops
@@ -262,27 +314,6 @@ estimate_parasitics -placement
 # ============================================================================
 # Macro clock balance
 # ============================================================================
-
-set balance_scenes {func_slow func_fast}
-
-# Late arrival of the rising clock edge at a pin in one scene. A divided
-# register also sees clk_core through the divider gates, so the divided
-# clock is taken where the pin has one. Pins of no related clock give {}.
-proc clock_arrival {pin_name scene} {
-    sta::redirect_string_begin
-    report_arrival -scene $scene -digits 3 [get_pins $pin_name]
-    set text [sta::redirect_string_end]
-    set found {}
-    foreach line [split $text \n] {
-        if {[regexp {^\((\S+) \^\) r (\S+):(\S+)} $line -> clock early late] && $late ne "---"} {
-            dict set found $clock $late
-        }
-    }
-    foreach clock {clk_div4 clk_div2 clk_core} {
-        if {[dict exists $found $clock]} { return [dict get $found $clock] }
-    }
-    return {}
-}
 
 # The related clock that a pin's arrival is taken from, as above
 proc arrival_clock {pin_name scene} {
@@ -343,12 +374,18 @@ proc partner_clock_pins {members} {
     return $pins
 }
 
-# A group whose partners include registers of another clock aims at those
-# alone, because only they form crossings with the macros and their gates.
-# The group's own clock's partners are left to the timer.
+# The port groups aim at every clk_core register off their branches. A
+# macro group whose partners include registers of another clock aims at
+# those alone, because only they form crossings with the macros and their
+# gates. The group's own clock's partners are left to the timer.
+set core_register_pins [core_register_pins]
 set partners {}
 for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] net_name x y members entries
+    if {$index >= $macro_groups} {
+        lappend partners $core_register_pins
+        continue
+    }
     set pins [partner_clock_pins $members]
     if {![llength $pins]} { error "cts: macro clock group $index has no partner register" }
     set member_pin "[[[lindex $members 0] getInst] getName]/[[[lindex $members 0] getMTerm] getName]"
@@ -361,128 +398,42 @@ for {set index 0} {$index < [llength $groups]} {incr index} {
     lappend partners $pins
 }
 
-# A candidate's arrival at the pins is its driver's arrival plus the
-# branch delay. The branch delay is measured on the group's present feed
-# and moved by the change in channel wire, at 0.10 ps/um at SS and
-# 0.06 ps/um at FF, and by the change of the buffer at the pins, whose
-# sizes step the delay by a few picoseconds.
-set wire_slope [dict create func_slow 0.10 func_fast 0.06]
-set macro_sizes [dict create \
-    BUFx24_ASAP7_75t_L  {0.0  0.0} \
-    BUFx16f_ASAP7_75t_L {3.0  2.0} \
-    BUFx12f_ASAP7_75t_L {6.0  4.0} \
-    BUFx8_ASAP7_75t_L   {10.0 6.0} \
-    BUFx6f_ASAP7_75t_L  {14.0 8.0}]
-set balance_rounds 6
-
 # A branch that drives macro pins (25 fF each) keeps one of the two largest
 # buffers. A BUFx6f at two IFFT line pins gave them a 167 ps slew at SS. A
-# branch that drives gate clock pins may take any size.
+# port branch does too, since a BUFx6f at the converter inputs raised their
+# setup time at SS from 17 to 34 ps. A branch that drives gate clock pins
+# may take any size.
 set group_sizes [dict create]
 for {set index 0} {$index < [llength $groups]} {incr index} {
     lassign [lindex $groups $index] net_name x y members entries
-    if {[lindex $entries 0] eq [lindex $members 0]} {
+    if {$index >= $macro_groups || [lindex $entries 0] eq [lindex $members 0]} {
         dict set group_sizes $index {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     } else {
-        dict set group_sizes $index [dict keys $macro_sizes]
+        dict set group_sizes $index [dict keys $::pin_sizes]
     }
 }
-set balance_report [open $reports/macro_balance.rpt w]
-puts $balance_report [format "%-5s %-5s %-9s %5s %8s %8s %8s %8s %8s %7s  %s" \
-    round group scene pins earliest latest target macro error wire_um feed]
 
-set best_of [dict create]
-for {set round 0} {$round <= $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set worst_error 0.0
-    set changes 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [lindex $groups $index] net_name x y members entries
-        set feed_buffer [lindex $feed_buffers $index]
-        set macro_buffer [$block findInst macro_clock_buffer_$index]
-        set macro_size [[$macro_buffer getMaster] getName]
-        set feed_net [[$feed_buffer findITerm A] getNet]
-        set feed_driver [driver_of $feed_net]
-        set feed_pin "[[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]"
-        lassign [$feed_driver getAvgXY] found feed_x feed_y
-        set wire [expr {(abs($feed_x - $x) + abs($feed_y - $y)) / double($dbu)}]
-        set macro_pin "[[[lindex $members 0] getInst] getName]/[[[lindex $members 0] getMTerm] getName]"
-        set entry_pin "[[[lindex $entries 0] getInst] getName]/[[[lindex $entries 0] getMTerm] getName]"
-
-        # Targets and errors at each corner
-        set group_error 0.0
-        foreach scene $balance_scenes {
-            set arrivals [lmap pin [lindex $partners $index] { clock_arrival $pin $scene }]
-            set earliest [tcl::mathfunc::min {*}$arrivals]
-            set latest   [tcl::mathfunc::max {*}$arrivals]
-            set target   [expr {($earliest + $latest) / 2.0}]
-            # A gated group aims the middle of its gates' and its macros'
-            # arrivals at the target, since the gate enables cross too.
-            set macro    [clock_arrival $macro_pin $scene]
-            if {$entry_pin ne $macro_pin} {
-                set macro [expr {($macro + [clock_arrival $entry_pin $scene]) / 2.0}]
-            }
-            set error    [expr {$macro - $target}]
-            dict set target_of $scene $target
-            dict set branch_of $scene [expr {$macro - [clock_arrival $feed_pin $scene] \
-                - [dict get $wire_slope $scene] * $wire}]
-            set group_error [expr {max($group_error, abs($error))}]
-            puts $balance_report [format "%-5d %-5d %-9s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %7.1f  %s" \
-                $round $index $scene [llength $arrivals] $earliest $latest $target $macro $error $wire [$feed_net getName]]
-        }
-        if {![dict exists $best_of $index] || $group_error < [lindex [dict get $best_of $index] 0]} {
-            dict set best_of $index [list $group_error $feed_net $macro_size]
-        }
-        set worst_error [expr {max($worst_error, $group_error)}]
-        if {$round == $balance_rounds || $group_error <= 4.0} continue
-
-        # Feed and buffer size whose predicted error is least at the worse corner
-        set best_net $feed_net
-        set best_size $macro_size
-        set best_score $group_error
-        foreach candidate [feed_candidates $net_name $x $y] {
-            lassign $candidate net driver_pin distance
-            set driver_arrival [dict create]
-            foreach scene $balance_scenes {
-                dict set driver_arrival $scene [clock_arrival $driver_pin $scene]
-            }
-            dict for {size steps} $macro_sizes {
-                if {$size ni [dict get $group_sizes $index]} continue
-                set score 0.0
-                foreach scene $balance_scenes step $steps present [dict get $macro_sizes $macro_size] {
-                    set predicted [expr {[dict get $driver_arrival $scene] + [dict get $branch_of $scene] \
-                        + [dict get $wire_slope $scene] * $distance + $step - $present}]
-                    set score [expr {max($score, abs($predicted - [dict get $target_of $scene]))}]
-                }
-                if {$score < $best_score - 1.0} {
-                    set best_score $score
-                    set best_net $net
-                    set best_size $size
-                }
-            }
-        }
-        if {$best_net ne $feed_net} {
-            attach_feed $feed_buffer $best_net
-        }
-        if {$best_size ne $macro_size} {
-            $macro_buffer swapMaster [[ord::get_db] findMaster $best_size]
-        }
-        if {$best_net ne $feed_net || $best_size ne $macro_size} { incr changes }
+# Each pin buffer carries its branch's root net and aim, which the balance
+# here and the trims on global and detailed routes read. The gate of a
+# gated group leads its macro pin by about 50 ps at SS, so that group's
+# middle must meet its target within 10 ps to keep both crossings under
+# 40 ps.
+for {set index 0} {$index < [llength $groups]} {incr index} {
+    set buffer [lindex $pin_buffers $index]
+    set_branch_property $buffer branch_root [lindex $groups $index 0]
+    if {$index < $macro_groups} {
+        set_branch_property $buffer branch_partners [lindex $partners $index]
+        set_branch_property $buffer branch_aim middle
+        set_branch_property $buffer branch_offset {func_slow 0.0 func_fast 0.0}
+    } else {
+        set side [lindex $port_sides [expr {$index - $macro_groups}]]
+        set_branch_property $buffer branch_partners core
+        set_branch_property $buffer branch_aim mean
+        set_branch_property $buffer branch_offset [dict get $port_offsets $side]
     }
-    puts [format "cts: macro balance round %d, worst error %.1f ps, %d branches changed" $round $worst_error $changes]
-    if {!$changes} break
+    set_branch_property $buffer branch_sizes [dict get $group_sizes $index]
 }
-
-# Each group keeps the branch of its least error seen.
-dict for {index best} $best_of {
-    lassign $best group_error net size
-    set feed_buffer [lindex $feed_buffers $index]
-    if {[[$feed_buffer findITerm A] getNet] ne $net} { attach_feed $feed_buffer $net }
-    set macro_buffer [$block findInst macro_clock_buffer_$index]
-    if {[[$macro_buffer getMaster] getName] ne $size} { $macro_buffer swapMaster [[ord::get_db] findMaster $size] }
-    puts $balance_report [format "group %d keeps %s and %s, error %.1f ps" $index [$net getName] $size $group_error]
-}
-close $balance_report
+balance_branches 8 {estimate_parasitics -placement} 1
 detailed_placement
 
 # Gate to macro pin distance after legalization
@@ -501,7 +452,7 @@ foreach entry $macro_clock_pins {
 puts [format "cts: macro gates at most %.1f um from their macro pins" $gate_worst]
 if {[llength $gate_far]} { error "cts: macro gates over $gate_reach um from their pins: $gate_far" }
 
-set_dont_touch [get_cells macro_clock_*]
+set_dont_touch [get_cells {macro_clock_* port_clock_*}]
 estimate_parasitics -placement
 
 report_clock_latency -scenes func_slow -digits 1 > $reports/latency_tree.rpt
@@ -581,13 +532,12 @@ puts [format "cts: %d buffers on the host test input, host registers at %.1f ps"
 # Chains by leaf, repair settings, port budgets on estimated wires
 source [file dirname [info script]]/scan_leaves.tcl
 source $::env(DMX_REPAIR_TIMING)
-estimate_parasitics -placement
-read_constraints
-
 # Setup is repaired at SS and hold at FF. On the 1.3 layout the placement
 # estimate read hold at most 11 ps above sign-off at 999 ends in 1,000 near
 # the margin, and the block keeps 5 ps for flat timing at the chip top.
 set hold_margin 16.0
+estimate_parasitics -placement
+read_constraints $hold_margin
 
 repair_design
 repair_timing -setup -setup_margin 0.0

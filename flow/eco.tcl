@@ -51,22 +51,36 @@ if {$extracted} {
     puts "eco: no extraction ($message), nothing repaired"
 }
 
-# A routed database that meets timing passes through unchanged.
-if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
+# ============================================================================
+# Clock branch trim
+# ============================================================================
 
-    # ------------------------------------------------------------------------
-    # Cells before the edit
-    # ------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [cell_state $inst]
+}
 
-    foreach inst [$block getInsts] {
-        set before([$inst getName]) [cell_state $inst]
-    }
+# Detailed routes moved the branches by up to 14 ps from their global-route
+# estimate, which took a symbol-buffer gate 46 ps ahead of its enable's
+# register. Their buffers are resized once more on extracted parasitics,
+# and the touched nets are routed again below. A resized buffer leaves its
+# nets open until then, so the sizes are chosen in one round.
+set trimmed 0
+if {$extracted} {
+    source [file dirname [info script]]/clock_branches.tcl
+    set trimmed [balance_branches 1 [list extract $reports/trim.spef] 0 1]
+    lassign [worst_slacks] setup_slack hold_slack
+}
+
+# A routed database that meets timing, with its branches in place, passes
+# through unchanged.
+if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0 || $trimmed)} {
 
     # ------------------------------------------------------------------------
     # Repair
     # ------------------------------------------------------------------------
 
     set hold_margin 5.0
+    read_constraints $hold_margin
 
     global_route -start_incremental
     repair_design

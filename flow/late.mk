@@ -14,10 +14,11 @@ CHECKS_DIR := $(BUILD)/checks
 
 TIMER       ?= sta -no_init -exit
 VIEWER      ?= openroad -no_init -exit
-LATE_COMMON := flow/setup.tcl flow/scenes.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REPAIR_TIMING)
+LATE_COMMON := flow/setup.tcl flow/scenes.tcl flow/clock_branches.tcl flow/port_hold.sdc $(FUNC_SDC) $(SHIFT_SDC) $(REPAIR_TIMING)
 
 .PHONY: cts cts-check route eco finish gds picture checks \
-        clock-report vt-share utilization scan-shift reset-synth reset-final clean-late
+        clock-report vt-share utilization scan-shift reset-synth reset-final clean-late \
+        shift-data-pins shift-data-pins-fault
 
 cts:     $(CTS_DIR)/marietta_dmx.odb
 cts-check: $(CTS_DIR)/clock_check.rpt
@@ -110,18 +111,48 @@ $(BUILD)/picture/marietta_dmx.png: $(BUILD)/picture/inputs.sha256
 # Own checks
 # ============================================================================
 
-checks: clock-report vt-share utilization scan-shift reset-synth reset-final gate-workload
+checks: clock-report vt-share utilization scan-shift reset-synth reset-final gate-workload shift-data-pins
+
+# The trees are judged with the constraints of each speed grade. The logs
+# of the 1.0625 GHz grade keep their names of release 1.4, and those of the
+# 1.25 GHz grade carry 1250.
+CLOCK_REPORT_GRADES := clock:$(FUNC_SDC_1062) clock_1250:$(FUNC_SDC_1250)
 
 clock-report: finish
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for corner in slow fast; do \
-	    DMX_CORNER=$$corner DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef \
-	    DMX_SDC=$(FUNC_SDC) $(TIMER) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || status=1; \
-	    grep -q '^Clock trees' $(CHECKS_DIR)/clock_$$corner.log || tail -5 $(CHECKS_DIR)/clock_$$corner.log; \
-	    sed -n '/^Clock trees/,$$p' $(CHECKS_DIR)/clock_$$corner.log; \
-	done; \
-	$(PYTHON) scripts/crossing_limit.py --limit 40 $(CHECKS_DIR)/clock_slow.log $(CHECKS_DIR)/clock_fast.log || status=1; \
-	exit $$status
+	@status=0; for grade in $(CLOCK_REPORT_GRADES); do \
+	    stem=$${grade%%:*}; sdc=$${grade#*:}; \
+	    echo "clock-report: trees against $$sdc"; \
+	    for corner in slow fast; do \
+	        DMX_CORNER=$$corner DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef \
+	        DMX_SDC=$$sdc $(TIMER) scripts/clock_report.tcl > $(CHECKS_DIR)/$${stem}_$$corner.log 2>&1 || status=1; \
+	        grep -q '^Clock trees' $(CHECKS_DIR)/$${stem}_$$corner.log || tail -5 $(CHECKS_DIR)/$${stem}_$$corner.log; \
+	        sed -n '/^Clock trees/,$$p' $(CHECKS_DIR)/$${stem}_$$corner.log; \
+	    done; \
+	    $(PYTHON) scripts/crossing_limit.py --limit 40 $(CHECKS_DIR)/$${stem}_slow.log $(CHECKS_DIR)/$${stem}_fast.log \
+	        || status=1; \
+	done; exit $$status
+
+# The shift mode's false path from the converter inputs holds only while
+# they reach nothing but scan flop data pins under scan_en. The fault case
+# adds the core reset port, which reaches the synchronizer's reset pins.
+SHIFT_DATA_PORTS := dac_strobe[0] dac_strobe[1] dac_level[0] dac_level[1] dac_level[2] dac_level[3] dac_level[4]
+
+shift-data-pins: finish
+	@mkdir -p $(CHECKS_DIR)
+	@DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_PORTS="$(SHIFT_DATA_PORTS)" $(TIMER) scripts/shift_data_pins.tcl \
+	    > $(CHECKS_DIR)/shift_data_pins.log 2>&1; status=$$?; grep '^shift_data_pins:' $(CHECKS_DIR)/shift_data_pins.log \
+	    || tail -5 $(CHECKS_DIR)/shift_data_pins.log; exit $$status
+
+shift-data-pins-fault: finish
+	@mkdir -p $(CHECKS_DIR)
+	@if DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_PORTS="$(SHIFT_DATA_PORTS) rst_core_n" $(TIMER) \
+	        scripts/shift_data_pins.tcl > $(CHECKS_DIR)/shift_data_pins_fault.log 2>&1; then \
+	    echo "shift-data-pins-fault: the check passed with rst_core_n among the ports"; exit 1; \
+	else \
+	    grep '^shift_data_pins: rst_core_n' $(CHECKS_DIR)/shift_data_pins_fault.log | head -1; \
+	    echo "shift-data-pins-fault: the check failed, as it must"; \
+	fi
 
 vt-share: finish
 	$(PYTHON) scripts/vt_share.py $(FINAL_DIR)/marietta_dmx.v

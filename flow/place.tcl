@@ -19,6 +19,21 @@ file mkdir $reports
 # whatever logic the port feeds.
 buffer_ports -inputs
 
+# The register of pl_ready also feeds the gate that qualifies pl_valid. The
+# timing model loads every output at its limit, which slowed that gate on
+# the pl_valid path by 3.1 ps in the release 1.4 model. A buffer of its own
+# keeps the gate off the port's net.
+set ready_loads {}
+foreach iterm [[[ord::get_db_block] findNet pl_ready] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend ready_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+if {![llength $ready_loads]} { error "place: pl_ready feeds no gate inside the block" }
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $ready_loads] \
+    -buffer_name pl_ready_internal -net_name pl_ready_internal
+set_dont_touch [get_cells pl_ready_internal*]
+
 # ============================================================================
 # First placement
 # ============================================================================

@@ -44,8 +44,27 @@ report_checks -path_delay min -format slack_only >> $reports/slack_global.rpt
 # flat timing at the chip top.
 source $::env(DMX_REPAIR_TIMING)
 set hold_margin 14.0
+read_constraints $hold_margin
 
 global_route -start_incremental
+
+# Global routes put the long channel wires of the clock branches on M6 and
+# M7, and the branches of the longest came out up to 20 ps earlier than the
+# tree stage had estimated, against 2 ps for the registers around them.
+# The branches are balanced again here, on global-route parasitics.
+# The tree stage chose each branch's feed. Here only the two buffers are
+# resized, since a feed moved on global routes left its wires behind and
+# the next estimate 40 ps off. Each round routes the changed nets again
+# before it estimates.
+source [file dirname [info script]]/clock_branches.tcl
+proc refresh_routes {} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
+balance_branches 5 refresh_routes 0
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold  -hold_margin $hold_margin {*}$hold_repair_options

@@ -27,10 +27,22 @@ set macro_libraries [lmap macro $macros { file join $lib_dir $macro.lib }]
 # port budgets count from the register nearest the mean clock arrival, which
 # is chosen as the constraints are read, so a stage reads them again once
 # its wires are estimated.
+#
+# A stage that repairs hold passes its margin, and the converter inputs are
+# then aimed at port_hold_margin instead (port_hold.sdc).
 set ::clock_tree_built 1
-proc read_constraints {} {
+set ::flow_dir [file dirname [info script]]
+set ::port_hold_margin 4.0
+proc read_constraints {{hold_margin 0.0}} {
     read_sdc -mode func  $::env(DMX_SDC)
     read_sdc -mode shift $::env(DMX_SHIFT_SDC)
+    if {$hold_margin > $::port_hold_margin} {
+        set ::port_hold_offset [expr {$hold_margin - $::port_hold_margin}]
+        foreach {mode clock} {func clk_core shift scan_clk} {
+            set ::port_hold_clock $clock
+            read_sdc -mode $mode [file join $::flow_dir port_hold.sdc]
+        }
+    }
 }
 read_constraints
 

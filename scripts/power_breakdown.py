@@ -22,7 +22,7 @@ TOLERANCE_MW = 0.1
 # Sign-off counts a cell as clock when it drives a clock net. For this
 # netlist the names below give the same set, which the comparison with the
 # report's clock figure confirms on every run.
-CLOCK_NAMES = ("clkbuf", "macro_clock_")
+CLOCK_NAMES = ("clkbuf", "macro_clock_", "port_clock_", "hclk_test_delay_")
 CLOCK_CELLS = ("ICG",)
 CLOCK_MUXES = ("u_core_mux.u_mux", "u_hclk_mux.u_mux")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
