@@ -88,6 +88,6 @@ set_output_delay {*}$outside -min 0.0    [all_outputs]
 # Scan enable holds every scan flop on its scan input in this mode, and the
 # converter inputs reach only the data pins of the seven scan flops that
 # capture them (make shift-data-pins proves it on the netlist). Those pins
-# select nothing while scan_en is high, so their hold checks in this mode
-# guard nothing. Their functional budgets are timed in functional mode.
-set_false_path -hold -from [get_ports {dac_strobe[0] dac_strobe[1] dac_level[*]}]
+# select nothing while scan_en is high, so no shift path starts at these
+# ports. Their functional budgets are timed in functional mode.
+set_false_path -from [get_ports {dac_strobe[0] dac_strobe[1] dac_level[*]}]

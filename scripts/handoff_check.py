@@ -91,17 +91,27 @@ def core_period(path):
     return float(periods[0])
 
 
+# In shift mode the converter inputs are false paths, and they reach only the
+# data pins of their capture flops (make shift-data-pins).
+CONVERTER_DATA_PIN = re.compile(r"^u_back_end\.u_loop\.u_converter\.(level|strobe)\[\d\]\S*/D$")
+CONVERTER_INPUTS = 7
+
+
 def scan_data_only(text, mode):
     """In functional mode the scan inputs are false paths, so the scan-data
-    pin of the first flop of each chain is left without a check. Nothing
-    else may be unconstrained."""
+    pin of the first flop of each chain is left without a check. In shift
+    mode the converter inputs are, so the data pins of their capture flops
+    that see nothing else are. Nothing else may be unconstrained."""
     lines = text.splitlines()
     match = re.match(r"Warning: There are (\d+) unconstrained endpoints\.$", lines[0].strip())
-    if mode != "func" or not match:
+    if not match:
         return False
     pins = [line.strip() for line in lines[1:]]
-    return (int(match.group(1)) == len(pins) <= SCAN_CHAINS
-            and all(pin.endswith("/SI") for pin in pins))
+    if int(match.group(1)) != len(pins):
+        return False
+    if mode == "func":
+        return len(pins) <= SCAN_CHAINS and all(pin.endswith("/SI") for pin in pins)
+    return len(pins) <= CONVERTER_INPUTS and all(CONVERTER_DATA_PIN.match(pin) for pin in pins)
 
 
 def judge_clocks(clocks, mode, view):
