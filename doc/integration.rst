@@ -12,8 +12,11 @@ Marietta-DMX Integration Datasheet
 Marietta-DMX is one lane's transmit DSP. It is a flat hard block of
 269.784 by 170.64 um with its own clock trees, power grid and scan chains,
 and the chip top instantiates it four times, once per optical lane. Each
-instance needs the 1.0625 GHz core clock of its lane, the 250 MHz fabric
-clock for its AHB-Lite slave, and the 100 MHz tester clock in scan shift.
+instance needs the core clock of its lane, the 250 MHz fabric clock for its
+AHB-Lite slave, and the 100 MHz tester clock in scan shift. The core clock
+runs at 1.0625 GHz or 1.25 GHz by speed grade. Both grades are one layout,
+signed off at each, and their views differ only in the functional
+constraints and timing models (section 8.1).
 ``make handoff`` writes the views of section 8 from the final layout, and
 ``make handoff-check`` checks them (Hand-off Models Against the Netlist).
 The figures of this datasheet name the run that gave them. The views of run
@@ -22,14 +25,16 @@ full5 were last written with the hand-off scripts of commit ``9e0d4d2``.
 2. Clocks
 =========
 
-The top drives the three clocks below on their ports.
+The top drives the three clocks below on their ports. Their periods are given
+in ps at each grade.
 
 ==========  ===========  ===========  ===================================================
-Port        Frequency    Period, ps   Use
+Port        1.0625 GHz   1.25 GHz     Use
 ==========  ===========  ===========  ===================================================
-clk_core    1.0625 GHz   941.176      every converter and payload port register
-hclk        250 MHz      4000.0       AHB-Lite slave, asynchronous to clk_core
-scan_clk    100 MHz      10000.0      every register, only while ``test_mode`` is high
+clk_core    941.176      800.0        every converter and payload port register
+hclk        4000.0       4000.0       AHB-Lite slave, 250 MHz, asynchronous to clk_core
+scan_clk    10000.0      10000.0      every register, 100 MHz, only while ``test_mode``
+                                      is high
 ==========  ===========  ===========  ===================================================
 
 The divided clocks are made inside the block and are not ports. No port
@@ -37,17 +42,22 @@ register is on them, so the top times every converter and payload port on
 ``clk_core``. Both leave an ICG cell at the core root, and the netlist
 constraints define them as generated clocks with the edges below, counted
 on the core root (``u_core_mux.u_mux/Y``). Their rising edges coincide with
-core edges, and each is high for half a core period.
+core edges, and each is high for half a core period, 470.588 ps at
+1.0625 GHz and 400.0 ps at 1.25 GHz. The table gives their periods in ps at
+each grade.
 
 ==========  ========================================  ===========  ===========  ===========
-Clock       Defined on                                Edges        Period, ps   High, ps
+Clock       Defined on                                Edges        1.0625 GHz   1.25 GHz
 ==========  ========================================  ===========  ===========  ===========
-clk_div2    ``u_clock_gen.u_div2_gate.u_icg/GCLK``    1 2 5        1882.352     0 to 470.588
-clk_div4    ``u_clock_gen.u_div4_gate.u_icg/GCLK``    1 2 9        3764.704     0 to 470.588
+clk_div2    ``u_clock_gen.u_div2_gate.u_icg/GCLK``    1 2 5        1882.352     1600.0
+clk_div4    ``u_clock_gen.u_div4_gate.u_icg/GCLK``    1 2 9        3764.704     3200.0
 ==========  ========================================  ===========  ===========  ===========
 
-The setup uncertainty is 3% of each clock's period and the hold uncertainty
-8 ps, on every clock.
+The setup uncertainty is 3% of each clock's period at 1.0625 GHz (28.236,
+56.471 and 112.942 ps on ``clk_core``, ``clk_div2`` and ``clk_div4``,
+120 ps on ``hclk`` and 300 ps on ``scan_clk``). The 1.25 GHz grade keeps
+these values in ps, which is 3.5% of its core clock periods. The hold
+uncertainty is 8 ps on every clock at both grades.
 
 3. Resets
 =========
@@ -95,6 +105,10 @@ Test            south    M5     ``scan_in``, ``scan_out``, ``scan_en``,       cl
                                 of the centre
 ==============  =======  =====  ============================================  ========  ===================
 
+The budgets are the same at both grades. The part of the core period left
+inside the block is 329 ps at the converter ports and 517 ps at the payload
+ports at 1.0625 GHz, and 188 ps and 376 ps at 1.25 GHz.
+
 In scan shift every port is driven and sampled by the tester on
 ``scan_clk``, with 2.0 ns of each 10 ns period outside the block. Each input
 is modelled as driven by a BUFx4_ASAP7_75t_R, and each output as loaded
@@ -139,14 +153,17 @@ Exception       Constraint                                      Reason
 Mode            ``test_mode`` and ``scan_en`` held at 0 in      port clocks selected, scan flops on their
                 func and at 1 in shift                          data or scan inputs, clock gates functional
                                                                 or open
-Reset           ``rst_core_n`` bounded to 941.176 ps ignoring   assertion is asynchronous and release goes
-                clock latency, no hold check                    through the reset synchronizer
-Host to core    ``hclk`` into the core clocks bounded to        two-flop synchronizers, with the data beside
-                941.176 ps ignoring clock latency, no hold      them held for two cycles of the receiving
-                check                                           clock
-Core to host    the core clocks into ``hclk`` bounded to        same reason
-                4000.0 ps ignoring clock latency, no hold
+Reset           ``rst_core_n`` bounded to one core period,      assertion is asynchronous and release goes
+                941.176 ps at 1.0625 GHz and 800.0 ps at        through the reset synchronizer
+                1.25 GHz, ignoring clock latency, no hold
                 check
+Host to core    ``hclk`` into the core clocks bounded to one    two-flop synchronizers, with the data beside
+                core period, 941.176 ps at 1.0625 GHz and       them held for two cycles of the receiving
+                800.0 ps at 1.25 GHz, ignoring clock latency,   clock
+                no hold check
+Core to host    the core clocks into ``hclk`` bounded to        same reason
+                4000.0 ps at both grades, ignoring clock
+                latency, no hold check
 Scan outputs    false path to ``scan_out`` in func              read by the tester in shift mode only
 ==============  ==============================================  ============================================
 
@@ -177,20 +194,21 @@ release that misses it still passes the synchronizer, one core cycle later.
 No multicycle path exists between the related clocks ``clk_core``,
 ``clk_div2`` and ``clk_div4``. Each crossing class below is timed in one
 period of its faster clock, and its worst slack is recorded in the Routed
-path record of each run (for run full5, Routed Paths of Run full5, section
-2). The host synchronizers are asynchronous and are bounded by the maximum
-delays of section 5.1 instead.
+path record of each run (for run full5 at 1.0625 GHz, Routed Paths of Run
+full5, section 2). The host synchronizers are asynchronous and are bounded
+by the maximum delays of section 5.1 instead. The windows are given in ps at
+each grade.
 
-==========================  ===========  ===========  ================
-Crossing class              Launch       Capture      Timed in, ps
-==========================  ===========  ===========  ================
-Filter bank output          clk_div4     clk_core     941.176
-Symbol-buffer reads         clk_div2     clk_div4     1882.352
-Payload FIFO                clk_core     clk_div4     941.176
-Budget loop                 clk_core     clk_div4     941.176
-Host synchronizers          hclk         core clocks  941.176, bound
-Host synchronizers          core clocks  hclk         4000.0, bound
-==========================  ===========  ===========  ================
+==========================  ===========  ===========  ================  ================
+Crossing class              Launch       Capture      1.0625 GHz        1.25 GHz
+==========================  ===========  ===========  ================  ================
+Filter bank output          clk_div4     clk_core     941.176           800.0
+Symbol-buffer reads         clk_div2     clk_div4     1882.352          1600.0
+Payload FIFO                clk_core     clk_div4     941.176           800.0
+Budget loop                 clk_core     clk_div4     941.176           800.0
+Host synchronizers          hclk         core clocks  941.176, bound    800.0, bound
+Host synchronizers          core clocks  hclk         4000.0, bound     4000.0, bound
+==========================  ===========  ===========  ================  ================
 
 The budget loop has no path from ``clk_div4`` back to ``clk_core``.
 
@@ -306,10 +324,12 @@ die, timed in one core period like every other such transfer.
 ========
 
 The power figures below are those of run sig5 (release 1.4) on the
-sustained workload. The macro power rests on the stated 2.5 mW of each
-256x64 macro and 1.5 mW of each register file, so the total and the drop
-are estimates. Releases 1.0 to 1.3 drew 108.5 to 108.7 mW, of which about
-89 mW in the macros, whose clock pins ran at every edge.
+sustained workload at 1.0625 GHz. The macro power rests on the stated 2.5 mW
+of each 256x64 macro and 1.5 mW of each register file at that clock, so the
+total and the drop are estimates. The stated macro power scales with the
+clock, to 2.95 mW and 1.77 mW at 1.25 GHz. Releases 1.0 to 1.3 drew 108.5 to
+108.7 mW, of which about 89 mW in the macros, whose clock pins ran at every
+edge.
 
 ==================================  ==========================================
 Figure                              Value
@@ -330,7 +350,22 @@ must keep the sum within its supply budget.
 ---------
 
 ``make handoff`` writes the files below to build/handoff. A case is a mode
-and a corner: func at SS, TT and FF, and shift at SS and FF.
+and a corner, and in functional mode also a grade. Both grades come from
+the one final layout, so the GDS, LEF, netlist and parasitics serve both,
+and each grade has constraints and timing models of its own. The cases are
+listed below.
+
+=================================================  ==========  ==========
+Cases                                              Mode        Grade
+=================================================  ==========  ==========
+``func_ss``, ``func_tt``, ``func_ff``              func        1.0625 GHz
+``func1250_ss``, ``func1250_tt``, ``func1250_ff``  func        1.25 GHz
+``shift_ss``, ``shift_ff``                         shift       both
+=================================================  ==========  ==========
+
+The functional cases of the 1.0625 GHz grade keep their names of release
+1.4. Scan shift runs on ``scan_clk`` alone and does not depend on the grade.
+The files of the hand-off are given below.
 
 =====================================  ===========================================================
 File                                   Contents
@@ -341,9 +376,9 @@ marietta_dmx.v                         final netlist, without fill, taps and dec
 marietta_dmx.spef                      parasitics extracted from the final layout
 marietta_dmx_CASE.sdc                  constraints of the netlist, one file for each case
 marietta_dmx_CASE.model.sdc            constraints of the model, the port part of the above
-marietta_dmx_CASE.lib                  timing model of the block at the case's corner
-manifest.txt                           SHA-256, mode and corner of every file, with the commit
-                                       and the layout that they were made from
+marietta_dmx_CASE.lib                  timing model of the block at the case's corner and grade
+manifest.txt                           SHA-256, mode, grade and corner of every file, with the
+                                       commit and the layout that they were made from
 =====================================  ===========================================================
 
 The GDS holds the macros as empty cells, and the top must merge their

@@ -17,6 +17,12 @@ live on ``hclk`` and are copied as one image into shadow registers on the
 div4 side, which the datapath uses. Status and table accesses cross to the div4
 side through the same handshake and insert wait states until it answers.
 
+The block is made in two speed grades, with ``clk_core`` at 1.0625 GHz or
+1.25 GHz. They share the ports, the budgets, the registers and the bus
+behaviour. The one bound that changes with the grade is the opening of the
+payload port after a core reset (4.3), which counts core cycles across the
+``hclk`` crossing.
+
 Every output port is driven by a flop, and every input port except the clocks,
 the resets and the test controls goes to a flop first. Budgets are the input
 and output delays allowed outside the block, counted from the mean clock
@@ -41,8 +47,9 @@ that samples an input or launches an output.
      - in
      -
      -
-     - Core clock, 1.0625 GHz. The divided clocks of 531.25 MHz and
-       265.625 MHz are made from it inside the block.
+     - Core clock, 1.0625 GHz or 1.25 GHz by grade. The divided clocks of
+       half and a quarter of its frequency (531.25 MHz and 265.625 MHz, or
+       625 MHz and 312.5 MHz) are made from it inside the block.
    * - ``rst_core_n``
      - in
      - async
@@ -54,7 +61,8 @@ that samples an input or launches an output.
      - in
      -
      -
-     - AHB-Lite clock, 250 MHz, asynchronous to ``clk_core``.
+     - AHB-Lite clock, 250 MHz at both grades, asynchronous to
+       ``clk_core``.
    * - ``hresetn``
      - in
      - hclk
@@ -169,7 +177,8 @@ that samples an input or launches an output.
      - in
      -
      -
-     - Scan shift clock, 100 MHz, used only while ``test_mode`` is high.
+     - Scan shift clock, 100 MHz at both grades, used only while
+       ``test_mode`` is high.
    * - ``test_mode``
      - in
      - static
@@ -501,10 +510,14 @@ reset.
 After a core reset ``pl_ready`` stays low until that copy has loaded the
 registers into the core side, and then follows the room in the payload FIFO.
 Unless ``hresetn`` was low in the last 16 ``hclk`` cycles or register writes
-hold the copy back (4.4), it rises at most 33 ``clk_core`` cycles after the
-core reset ends. The source may offer payload from the first cycle after the
-core reset and needs to watch only ``pl_ready``. It loses no symbol, because
-every symbol that the block takes meets the band enables of the registers.
+hold the copy back (4.4), it rises at most 33 ``clk_core`` cycles (31.1 ns)
+after the core reset ends at 1.0625 GHz, and at most 37 cycles (29.6 ns) at
+1.25 GHz. The bound is set by four ``hclk`` and four div4 periods, and it is
+longer in core cycles at 1.25 GHz because an ``hclk`` period is exactly 5
+core cycles there against 4.25 (section 4.7.6 of the specification). The
+source may offer payload from the first cycle after the core reset and needs
+to watch only ``pl_ready``. It loses no symbol, because every symbol that the
+block takes meets the band enables of the registers.
 STATUS.copy_pending reads 0 only once the port is open. ``hresetn`` alone does
 not hold the port. Table 4-2 in 4.5 gives the port, STATUS and the counters
 for each reset.
@@ -604,8 +617,8 @@ copy is done.
      - STATUS
      - Counters
    * - ``rst_core_n`` alone
-     - Low from the core reset until the copy, at most 33 cycles after the
-       core reset ends.
+     - Low from the core reset until the copy, within the bound of 4.3
+       after the core reset ends.
      - core_reset reads 1 while the core is seen in reset. copy_pending
        reads 1 from then until the copy is done.
      - 0 after the core reset. DROPS counts only symbols of disabled bands.

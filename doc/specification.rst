@@ -11,17 +11,29 @@ Marietta-DMX Transmit Multiplexer
 
 Marietta-DMX is the transmit DSP of one optical lane. It takes payload bytes on
 an 8-bit valid/ready stream and delivers two 8-bit converter samples in every
-cycle of the 1.0625 GHz core clock (2.125 GS/s). Four independent DMT bands are
-mapped to QAM, transformed by one shared IFFT, buffered with their cyclic
-prefix, clipped, and stacked by a polyphase synthesis filter bank onto four
-265.625 MHz channels of one real signal. A final clip limits the signal to 8
-bits, and a budget loop trims the band clip thresholds once per frame.
+cycle of the core clock. Four independent DMT bands are mapped to QAM,
+transformed by one shared IFFT, buffered with their cyclic prefix, clipped,
+and stacked by a polyphase synthesis filter bank onto four adjacent channels
+of one real signal. A final clip limits the signal to 8 bits, and a budget
+loop trims the band clip thresholds once per frame.
+
+The block is made in two speed grades, with the core clock at 1.0625 GHz or
+1.25 GHz, from one layout and the same RTL. Because the filter bank's
+coefficients are the same at both grades, the channels scale with the clock.
+The rates that follow from the core clock are given below.
+
+==================  ================  ================
+Figure              1.0625 GHz grade  1.25 GHz grade
+==================  ================  ================
+sample rate         2.125 GS/s        2.5 GS/s
+channel spacing     265.625 MHz       312.5 MHz
+==================  ================  ================
 
 The block is implemented flat in ASAP7 as one level, ``marietta_dmx``, with 22
 SRAM macros and about 50,000 standard cells. The requirements, the
 implementation plan and its design review are the reference documents. Where
 this specification differs from the plan, the change and its reason are in
-the design review table (doc/design_review.rst).
+the review's table of findings (Marietta-DMX Design Review, section 2).
 
 The data flow is shown below.
 
@@ -38,22 +50,27 @@ The data flow is shown below.
 2.1 Clocks
 ----------
 
-The clocks below are the SDC clock names.
+The clocks below are the SDC clock names, with their periods in ns at each
+speed grade. ``hclk`` and ``scan_clk`` are the same at both.
 
-============  ============================  ============  ==========================================
-Clock         Source                        Period (ns)   Used by
-============  ============================  ============  ==========================================
-clk_core      port ``clk_core``             0.941176      ingress, FIFO write, egress, final clip,
-                                                          converter status, divider, reset release
-clk_div2      clock gate at the core root   1.882353      IFFT, IFFT delay macros, symbol buffer
-                                                          macros and writers
-clk_div4      clock gate at the core root   3.764706      FIFO read, unpacker, mapper, table, buffer
-                                                          allocators and readers, band clips, filter
-                                                          bank, loop update, core side of the
-                                                          configuration port
-hclk          port ``hclk``                 4.0           AHB-Lite slave, configuration registers
-scan_clk      port ``scan_clk``             10.0          every register, scan shift only
-============  ============================  ============  ==========================================
+============  ============================  ==========  ==========  ==========================================
+Clock         Source                        1.0625 GHz  1.25 GHz    Used by
+============  ============================  ==========  ==========  ==========================================
+clk_core      port ``clk_core``             0.941176    0.8         ingress, FIFO write, egress, final clip,
+                                                                    converter status, divider, reset release
+clk_div2      clock gate at the core root   1.882353    1.6         IFFT, IFFT delay macros, symbol buffer
+                                                                    macros and writers
+clk_div4      clock gate at the core root   3.764706    3.2         FIFO read, unpacker, mapper, table, buffer
+                                                                    allocators and readers, band clips, filter
+                                                                    bank, loop update, core side of the
+                                                                    configuration port
+hclk          port ``hclk``                 4.0         4.0         AHB-Lite slave, configuration registers
+scan_clk      port ``scan_clk``             10.0        10.0        every register, scan shift only
+============  ============================  ==========  ==========  ==========================================
+
+An ``hclk`` period is 4.25 core periods at 1.0625 GHz and exactly 5 at
+1.25 GHz. The bounds that count core cycles across the ``hclk`` crossing
+therefore differ between the grades (section 4.7.6).
 
 A clock multiplexer at the core root and one at the ``hclk`` root select
 ``scan_clk`` while ``test_mode`` is high. The core root is the output of the
@@ -160,7 +177,7 @@ response. The core reset state reaches ``hclk`` through a synchronizer from
 ``reset_div4``. A core-side access that is waiting when the core reset arrives
 ends with ERROR. The configuration registers stay writable, and their values
 are copied to the core side again once the core reset has ended. ``pl_ready``
-stays low until that copy has loaded the shadows (section 4.1.2).
+stays low until that copy has loaded the shadows (sections 4.1.2 and 4.7.6).
 
 2.4 Configuration crossing
 --------------------------

@@ -16,9 +16,17 @@ bit. It contains the block as ``dut``, an AHB-Lite master
 monitor (``converter_monitor``) and a band tracker (``band_tracker``). It
 never reads a signal inside the block, uses no DPI and writes no file.
 
-``clk_core`` runs at the period given by ``+period_ns`` (0.941176 ns in
-sign-off). ``hclk`` runs at 4.0 ns with its first edge at 1.337 ns, so its
-phase against ``clk_core`` drifts through every value. ``scan_clk``,
+``clk_core`` runs at the period given by ``+period_ns``. Sign-off runs every
+bench run at 0.941176 ns for the 1.0625 GHz grade, and at 0.8 ns for the
+1.25 GHz grade, whose design description (``design_1250.json``) sets that
+period. ``hclk`` runs at 4.0 ns with its first edge at 1.337 ns. At
+0.941176 ns its phase against ``clk_core`` drifts through every value. At
+0.8 ns an ``hclk`` period is exactly 5 core periods, so every ``hclk`` edge
+falls at the same offset from a ``clk_core`` edge. It still meets each of
+the four core cycles of a div4 period in turn, but the runs of the 1.25 GHz
+grade no longer sweep the ``hclk`` phase within the core cycle. This is a
+weakness of those runs, and it stays, because the testbench is the same at
+both grades and is not changed for release 1.5. ``scan_clk``,
 ``scan_en``, ``test_mode`` and ``scan_in`` are held low. The testbench changes
 every input 0.1 ns after a ``clk_core`` edge or 0.4 ns after an ``hclk``
 edge and samples every output at the falling edge, because the clock roots of
@@ -537,9 +545,10 @@ Sign-off's bench check takes twelve runs at most, so the design's run list
 names ``mixed``, ``ring_full``, ``random_order`` and ``silent_band``
 together in one entry (``+test=mixed,ring_full,random_order,silent_band``),
 and adds ``reset_payload`` after ``core_reset`` and ``reset_cases`` after
-``hreset``. ``make function`` runs sign-off's function checks, and ``make
-ci`` adds the macro clock gate check, the flow through global placement and
-equivalence checking.
+``hreset``. The same list runs at 0.8 ns in sign-off's bench check of the
+1.25 GHz grade (section 1). ``make function`` runs sign-off's function
+checks, and ``make ci`` adds the macro clock gate check, the flow through
+global placement and equivalence checking.
 
 Two probes are compiled beside the unchanged testbench and read the design
 through hierarchical names. ``make macro-access`` counts the clock edges,
@@ -556,7 +565,10 @@ their wall times on 4 threads (``THREADS``) from the runs of sections 9 and
 10. ``gate-workload`` and ``start-states`` build nothing and fail when a
 netlist they are given is missing. The other three first bring their
 netlist up to date, which can rerun the layout. Their logs go below
-``SIM_DIR`` (``build/simulation`` by default) or ``build/checks``.
+``SIM_DIR`` (``build/simulation`` by default) or ``build/checks``. From
+release 1.5 ``gate-workload`` runs every netlist at both core periods
+(section 9.2). Its times in the table were taken before that, at
+0.941176 ns alone.
 
 ================================  ===============================================================  ==========
 Target                            Runs                                                             Time
@@ -901,8 +913,14 @@ end with ``BENCH PASS`` and every pair exact against the model, as on the
 RTL. It runs ``workload`` on the synthesized and the final netlist unless
 ``GATE_NETLISTS`` and ``GATE_RUNS`` name others, and writes the logs of a
 netlist to ``SIM_DIR/workload_NAME``, where NAME is the netlist's folder.
+From release 1.5 it makes every run at both core periods, 0.941176 ns and
+0.8 ns (``GATE_GRADES``), with the logs of the 1.25 GHz grade in
+``SIM_DIR/workload_NAME_1250``. Each run must also have been clocked at the
+period asked for, and every throughput that it prints must reach 2.0 samples
+per core cycle.
 
-The results on both netlists are given below.
+The results on both netlists of run full5 are given below. They were taken
+at 0.941176 ns, before the runs at 0.8 ns were added.
 
 ========================  ==================================  ==================================
 Check                     Synthesized netlist of run full5    Final netlist of run full5

@@ -7,9 +7,10 @@
 
 Each band's samples pass a clip that limits I and Q to the band's current
 threshold. The four clipped bands then enter one polyphase synthesis filter
-bank, which places band k on a channel centred at (k + 1/2) x 265.625 MHz of
-one real signal at 2.125 GS/s and delivers eight 14-bit samples per div4
-cycle. Both units run on ``clk_div4`` and are part of ``dmx_back_end``, whose
+bank, which places band k on a channel of one real signal centred at
+(k + 1/2) times the channel spacing, and delivers eight 14-bit samples per
+div4 cycle. The channel spacing is the div4 clock frequency, and the signal
+carries two samples per core cycle (section 1). Both units run on ``clk_div4`` and are part of ``dmx_back_end``, whose
 ports are listed below.
 
 ============================  =====  ======  ==========================================
@@ -212,7 +213,7 @@ Taps   Clips    Branch inputs  Branch filters   Bank total  Back end
 Each tap per branch adds about 600 to 800 cells over the eight branches.
 The whole design counted 53,405 cells at four taps in its first synthesis,
 so three taps (about 52,600) come nearest to the planned 50,000.
-At the nominal periods every internal path meets timing in synthesis. With
-the periods cut to 75%, the branch sums and the loop decision of section
-4.6.5 miss by up to 71 ps, so these div4 stages keep about 22% margin
-rather than 25%.
+At the nominal periods of the 1.0625 GHz grade every internal path meets
+timing in synthesis. With the periods cut to 75%, the branch sums and the
+loop decision of section 4.6.5 miss by up to 71 ps, so these div4 stages
+keep about 22% margin rather than 25%.

@@ -125,21 +125,22 @@ seen, and also while the core is seen in reset.
 ``hresetn`` clears ``req`` and loads a four-bit settle counter with 15, which
 then counts down to zero. A request that ``hresetn`` cut can still be executed
 by the div4 side, because its ``req`` was high for at least one ``hclk`` period,
-which is longer than a div4 period. Its acknowledge can rise as late as the
-sum below after ``req`` fell.
+which is longer than a div4 period at both grades. Its acknowledge can rise as
+late as the sum below after ``req`` fell, given in ns at each grade.
 
-============================================================  ===========
-Step                                                          Time (ns)
-============================================================  ===========
-``req`` seen by the div4 synchronizer (3 div4 edges)          11.3
-operation started (1 div4 edge)                               3.8
-table access done (6 div4 cycles)                             22.6
-``ack`` seen by the ``hclk`` synchronizer (3 ``hclk`` edges)  12.0
-Total                                                         49.7
-============================================================  ===========
+============================================================  ==========  ==========
+Step                                                          1.0625 GHz  1.25 GHz
+============================================================  ==========  ==========
+``req`` seen by the div4 synchronizer (3 div4 edges)          11.3        9.6
+operation started (1 div4 edge)                               3.8         3.2
+table access done (6 div4 cycles)                             22.6        19.2
+``ack`` seen by the ``hclk`` synchronizer (3 ``hclk`` edges)  12.0        12.0
+Total                                                         49.7        44.0
+============================================================  ==========  ==========
 
 The first request after ``hresetn`` can start 15 ``hclk`` cycles (60 ns) after
-the first edge with ``hresetn`` high, and so at least 64 ns after ``req`` fell. From then on the old
+the first edge with ``hresetn`` high, and so at least 64 ns after ``req``
+fell, which is longer than the sum at either grade. From then on the old
 acknowledge is either seen or already gone, and the normal rule keeps the next
 request back until it is low. The held data of a request that the div4 side
 has seen is therefore never overwritten before that side is done with it.
@@ -206,24 +207,63 @@ The status word of each status address is formed as follows.
 
 The bounds below take three receiving edges for every synchronizer, as with a
 metastable first stage, and the six div4 cycles that the mapper may take for a
-table access. They are measured from the accepted transfer.
+table access. A request is therefore done and seen at most four div4 and four
+``hclk`` edges after ``req`` rises, and ``ack`` is seen low at most as long
+after ``req`` falls. The wait bounds are measured from the accepted transfer
+and counted in ``hclk`` cycles.
 
 A register write waits only for a copy in flight. That copy began at least one
-cycle before the write was accepted, its ``ack`` is seen within 31.1 ns (four
-div4 and four ``hclk`` edges) and ``req`` falls then, so the write waits at
-most 8 cycles.
+cycle before the write was accepted, and ``req`` falls when its ``ack`` is
+seen, so the write waits at most 8 cycles at both grades.
 
-A table access that finds a copy just started waits for that copy (31.1 ns),
-for its ``ack`` to fall (four div4 and four ``hclk`` edges, 31.1 ns), and for
-its own request (4 ns to start, 15.1 ns to the operation, 22.6 ns for the
-table, 16 ns to see ``ack``). Together with the cycle of the accept this is
-at most 124 ns, or 31 cycles, and a status read is shorter by the table time.
-The bound stated at the ports is 32 wait states, and 48 in the first 16
-cycles after ``hresetn`` is released, which adds the settle count.
+A table access that finds a copy just started waits for that copy, for its
+``ack`` to fall, and for its own request (one ``hclk`` cycle to start, four
+div4 edges to the operation, six div4 cycles for the table and four ``hclk``
+edges to see ``ack``). Together with the cycle of the accept this gives the
+bound of Table 4.7-2, and a status read is shorter by the table time. The
+bound stated at the ports is 32 wait states at both grades, and 48 in the
+first 16 cycles after ``hresetn`` is released, which adds the settle count.
+
+After a core reset the payload port opens with the first copy (section
+4.7.5). With the ``hclk`` side idle and settled, it sees the release of the
+domain resets at E8 (section 4.7.2) by its third edge after E8 and raises
+``req`` at the fourth. The core port sees ``req`` by its third div4 edge after
+that and loads the shadows at the fourth, the div4 edge L, and ``pl_ready``
+rises at the first core edge after L. L therefore falls no later than the
+last div4 edge within four ``hclk`` and four div4 periods after E8. Four
+``hclk`` periods are 17 core periods at 1.0625 GHz and 20 at 1.25 GHz, and
+four div4 periods are 16 at both. At 1.0625 GHz the time is 33 core periods,
+the last div4 edge within it is E8 + 32, and ``pl_ready`` rises at most 33
+core cycles after E8. At 1.25 GHz the time is 36 core periods, a whole
+number of div4 periods, so L can fall at E8 + 36 and the bound is 37 core
+cycles. A copy held back by ``hresetn`` (settle count) or by register
+writes (section 4.7.4) comes later.
 
 The minimum length of ``rst_core_n`` in section 2.3 keeps a cut request from
 being seen again after the core reset. The ``hclk`` side lowers ``req`` at most
-2 core cycles and 4 ``hclk`` cycles after ``rst_core_n`` falls (17.9 ns). The
-core port first samples ``req`` again at the div4 edge after the release, at
-least 3 ``hclk`` cycles, 2 core cycles for the synchronizer and 12 core cycles
-after the fall (25.2 ns), so ``req`` is low by then.
+2 core cycles and 4 ``hclk`` cycles after ``rst_core_n`` falls. The core port
+first samples ``req`` again at the div4 edge after the release, at least 3
+``hclk`` cycles, 2 core cycles for the synchronizer and 12 core cycles after
+the fall, so ``req`` is low by then at both grades.
+
+The figures of these bounds that depend on the grade are given below.
+
+.. list-table:: Table 4.7-2. Bounds at each grade
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bound
+     - 1.0625 GHz
+     - 1.25 GHz
+   * - Request done and seen, four div4 and four ``hclk`` edges
+     - 31.1 ns
+     - 28.8 ns
+   * - Table access from the accept, both waits and its own request
+     - 123.8 ns, 31 cycles
+     - 113.6 ns, 29 cycles
+   * - ``req`` low after ``rst_core_n`` falls, at most
+     - 17.9 ns
+     - 17.6 ns
+   * - ``req`` sampled again after ``rst_core_n`` falls, at least
+     - 25.2 ns
+     - 23.2 ns

@@ -37,12 +37,13 @@ each sample y and the final clip level c (``cfg_final_clip``, 0 to 8,191)
 * final excess = max(\|y\| - c, 0), where \|-8192\| = 8192.
 
 The converter registers are the last logic before the ports, so that nothing
-but their clock-to-output time falls into the 329 ps that the converter
-interface leaves inside the block. ``dac_valid`` is high for the samples of
-the output stream, that is for blocks whose band samples were taken with
-``tx_active`` high, and the samples are zero while it is low. The first pair
-of a stream appears at the ports 30 core cycles after the div4 edge that
-presents its band samples.
+but their clock-to-output time falls into the part of the core period that
+the converter interface leaves inside the block, 329 ps at 1.0625 GHz and
+188 ps at 1.25 GHz. ``dac_valid`` is high for the samples of the output
+stream, that is for blocks whose band samples were taken with ``tx_active``
+high, and the samples are zero while it is low. The first pair of a stream
+appears at the ports 30 core cycles after the div4 edge that presents its
+band samples.
 
 4.6.2 Converter Strobe and Level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

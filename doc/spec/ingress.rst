@@ -228,7 +228,8 @@ flops at the receiving side, as section 2.2 asks for paths that are timed over
 one core period. On the div4 side the longest path runs from the mapper's
 registered group descriptor through the bit-count compare to the buffer
 update and the FIFO read enable. Synthesis at the SS corner against 75% of
-both periods (706 ps and 2,824 ps) met both clocks by its layout estimate.
+both periods of the 1.0625 GHz grade (706 ps and 2,824 ps) met both clocks
+by its layout estimate.
 
 The cell counts of that synthesis, with the hierarchy kept, are given below
 against the planned budget. The mapper is over its share, mostly in the four
