@@ -15,8 +15,9 @@ then budgets. A second review of the plan added five cases (R1 to R5). Every
 finding of Table 2-1 held for the plan and was fixed before or while the RTL
 was written. The allocation change of release 1.1 was reviewed the same way
 before it was built, with its own cases in Table 3-1, and so were the start
-rule of release 1.2 (Table 4-1) and the payload port hold of release 1.3
-(Table 5-1). The severity is serious where data is lost or corrupted, or a
+rule of release 1.2 (Table 4-1), the payload port hold of release 1.3
+(Table 5-1), the macro clock gates of release 1.4 (Table 6-1) and the
+1.25 GHz grade of release 1.5 (Table 7-1). The severity is serious where data is lost or corrupted, or a
 target cannot be met, and moderate otherwise.
 
 2. Findings
@@ -777,3 +778,176 @@ the flow's extraction) and the whole sign-off of that layout.
        at most 6.5 um from their macro pins in gate5.
      - ``make clock-report``: 41.8 ps at SS over the 20 gated pins in gate5;
        the clock tree stage's distance bound.
+
+7. Speed Grade of Release 1.5
+=============================
+
+Release 1.5 signs off the 1.4 block at 1.25 GHz as well as at 1.0625 GHz,
+from one layout (Marietta-DMX Release 1.5 Headroom Plan). The plan found no
+cone that needs a register stage: the IFFT carry chains that miss at
+1.25 GHz on the release 1.4 layout meet once synthesis is given the faster
+grade's constraints, so the RTL and every pipeline depth stay those of
+release 1.4. The changes are in the constraints of the new grade, written
+from those of the 1.0625 GHz grade by changing the core period, and in the
+layout: the port registers on clock branches of their own, a slower branch
+for the converter inputs, a hold aim of 4 ps at those inputs, the IFFT's
+clock gate at the tree root, and the clock branches balanced again on
+routed wires (Marietta-DMX Floorplan, Clocks and Scan, sections 2.3 to 2.5).
+
+The review was made by a reviewer outside the plan, from the requirements,
+the specification, the interface document, both grades' limits, the plan
+and the layout's scripts, on builds f3 to f5, before the layout of section
+2.4 was settled. It ran the bench of both configurations (``signoff run
+... --only design,bench``), read the path records and ran timer sessions
+of its own on the final netlists. It found seven defects:
+
+* D1. The converter inputs have almost no window at 1.25 GHz: with the
+  capture registers at the mean arrival, the setup slack at SS left for
+  hold delay and the hold need at FF differed by about 1 ps, and the plan's
+  aim of a branch late at SS and early at FF could not be built from
+  buffers that all scale alike. Fixed by a converter-input branch through
+  four RVT buffers, which scale like the hold buffers, aimed 5 ps before
+  the mean at SS and 20 ps before it at FF, and by the shift false path from
+  these inputs (their shift hold was timed against the mean of every
+  register, 9 ps harder). Build b12 meets setup and hold there at every
+  corner in sign-off.
+* D2. The path record read the constraints before the parasitics, so it
+  chose the reference register of the port budgets on unannotated wires and
+  read the converter inputs up to 5 ps above sign-off. Fixed: the record
+  reads the parasitics first, as sign-off does.
+* D3. The bound on ``pl_ready`` after a core reset (33 core cycles) is 37
+  cycles at 1.25 GHz. The interface and specification now give both.
+* D4. The documents named only the 1.0625 GHz grade. The specification,
+  interface and integration notes now give both grades.
+* D5. The crossing from clk_div4 into the symbol-buffer macro gates was
+  45.8 ps at SS in f3 to f5, over the 40 ps aim. Fixed by balancing the
+  branches again on global routes and extracted wires, and by placing the
+  IFFT gate at the root, which shortened every tree: 35.7 ps in b12.
+* D6. No make target ran the 1.25 GHz configuration, and it had no goals.
+  ``signoff``, ``release``, ``early`` and ``function`` now run both, the
+  grade files are checked by ``make grade-check``, and the configuration
+  holds the plan's goals.
+* D7. At 0.8 ns the testbench's hclk is exactly five core periods, so its
+  phase against the core clock no longer drifts; each core phase of a div4
+  period is still reached. The testbench is locked, so this stays a listed
+  weakness.
+
+Table 7-1 lists the cases. The figures of f3 to f5 are the reviewer's; those
+of b12 come from the whole sign-off of that build (runs/release_1.5.rst).
+
+.. list-table:: Table 7-1. Cases of the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 5 22 45 28
+
+   * - ID
+     - Case
+     - Finding
+     - Cover
+   * - V1
+     - Threshold update within 6 div4 cycles of a frame's last sample.
+     - Holds. It is counted in cycles and the RTL is unchanged.
+     - Bench at 0.8 ns: every run passes.
+   * - V2
+     - Payload handshake and FIFO level.
+     - Holds, in core and div4 cycles.
+     - ``workload`` at 0.8 ns, 2.0 samples per cycle; ``mixed``.
+   * - V3
+     - Converter strobe and level.
+     - Holds. Frame syncs one div4 period apart are four core cycles at
+       both grades.
+     - ``strobe`` at 0.8 ns.
+   * - V4
+     - Start-of-symbol alignment over the four bands and the two IFFT
+       paths, cyclic prefix replay.
+     - Holds. The latencies are fixed in div2 and div4 cycles.
+     - ``qpsk64``, ``sizes``, ``mixed``, ``ring_full``, ``random_order``,
+       ``silent_band`` at 0.8 ns.
+   * - V5
+     - Figures in ns and synchronizer times with hclk at 4 ns.
+     - D3 and D4. The wait bounds, minimum reset lengths and the hresetn
+       acknowledge still hold at 0.8 ns (specification section 4.7).
+     - Derivation from the RTL; ``reset_length``, ``hreset``,
+       ``reset_cases`` at 0.8 ns.
+   * - V6
+     - Phase rules and timed windows of every div2 and div4 transfer.
+     - Hold. The generated clocks keep their edges, and each transfer is
+       timed in one period of the faster clock.
+     - Path records of the final layout at both grades.
+   * - V7
+     - Crossing mismatch, 40 ps aim, 50 ps limit.
+     - D5, fixed.
+     - ``make clock-report`` on b12: 35.7 ps at SS.
+   * - V8
+     - Macro gate enables, setup at SS and hold at FF.
+     - Hold with wide margin.
+     - Reviewer's query on f5: setup at least 455.5 ps, hold at least
+       76.3 ps.
+   * - V9
+     - Resets of each domain in mid-traffic, an access in the first cycle
+       after each reset.
+     - Pass at 0.8 ns as at 0.941 ns.
+     - ``core_reset``, ``reset_payload``, ``hreset``, ``reset_cases``,
+       ``reset_length`` in both configurations.
+   * - V10
+     - hclk phases of the testbench at 0.8 ns.
+     - Reduced (D7), listed.
+     - Testbench source.
+   * - V11
+     - Scan shift with the shared shift constraints and chains.
+     - Holds. Chains and latches unchanged; the converter inputs reach only
+       unselected data pins in shift (D1).
+     - ``make scan-shift``, ``make shift-data-pins`` on b12.
+   * - V12
+     - Converter inputs, 188 ps inside the block.
+     - D1, fixed.
+     - Sign-off slack of b12 at SS, TT and FF.
+   * - V13
+     - Converter outputs.
+     - Hold, over 36 ps at SS and FF in f3 to f5 and b10.
+     - Path records.
+   * - V14
+     - Payload ports, 424 ps.
+     - Hold, over 80 ps at SS (inputs) and 25 ps at FF.
+     - Path records.
+   * - V15
+     - The 1.25 GHz constraints differ from the 1.0625 GHz ones in the
+       period alone.
+     - Holds.
+     - ``make grade-check``; fails on an edited copy.
+   * - V16
+     - Each exception's reason at 800 ps.
+     - Holds. The reset spread and the host crossings keep one core period.
+     - Reviewer's query on f5: reset bound slack 162.7 ps at SS.
+   * - V17
+     - The bench of the 1.25 GHz configuration runs at 0.8 ns.
+     - Holds.
+     - Bench logs: clk_core period 0.800000 ns.
+   * - V18
+     - No RTL change is needed.
+     - Holds. rtl/ equals release 1.4, and the IFFT meets at 1.25 GHz.
+     - f3 IFFT stages 3, 6, 9 at +45.3, +41.9, +95.1 ps; b12 in sign-off.
+   * - V19
+     - Path record against sign-off reading order.
+     - D2, fixed.
+     - Reviewer's queries on f4 and f5.
+   * - V20
+     - Make targets and configurations of the grade.
+     - D6, fixed.
+     - Makefile, signoff configurations.
+   * - V21
+     - Power and IR drop at 1.25 GHz.
+     - Judged by the whole sign-off of the layout against the plan's goal.
+     - runs/release_1.5.rst.
+   * - V22
+     - Setup and hold at TT.
+     - Sign-off times TT; b12 meets it.
+     - Sign-off slack of b12.
+   * - V23
+     - Port registers within sign-off's distance from the mean.
+     - Holds, by the aims of section 2.4 of the floorplan notes.
+     - Sign-off clocks check.
+   * - V24
+     - Insertion delay, 350 ps.
+     - Holds at the final layout. The clock tree stage's estimate reads
+       about 20 ps later and is printed only.
+     - ``make clock-report`` on b12: 325.3 ps at SS.

@@ -220,15 +220,29 @@ or capture from them are its partners, found through the fan-in of the
 macro inputs and the fan-out of its outputs, port by port for the register
 files. The branch aims at the middle of the partners' clock arrivals.
 
-The feed net and the size of the buffer at the pins (BUFx24 down to BUFx6f)
-are chosen from arrivals measured on the built tree at SS and at FF, so that
-the larger of the two errors is least. A candidate's arrival is predicted
-from its driver's arrival, the branch delay measured on the present feed,
-the change of channel wire at 0.10 ps/um at SS (0.06 ps/um at FF) and a
-step of a few picoseconds per buffer size. The choice is measured again and
-repeated for up to six rounds, and each group keeps the branch of its least
-error. The rounds are written to ``macro_balance.rpt`` in the clock tree
-stage's folder.
+The feed net, the size of the feed (BUFx16f down to BUFx4f) and the size
+of the buffer at the pins (BUFx24 down to BUFx6f) are chosen from arrivals
+measured on the built tree at SS and at FF, so that the larger of the two
+errors is least. A candidate's arrival is predicted from its driver's
+arrival, the branch delay measured on the present feed, the change of
+channel wire at 0.10 ps/um at SS (0.06 ps/um at FF) and a step of a few
+picoseconds per buffer size. The choice is measured again and repeated for
+up to eight rounds, and each group keeps the branch of its least error. A
+branch drives at most two ungated macro pins, since four IFFT line pins on
+one BUFx24 had a 64 ps clock slew at SS. The rounds and the kept branches
+are written to the clock tree stage's log (``clock branches:`` lines).
+
+Routing moves the branches against their estimates. Global routes put the
+long channel wires on M6 and M7, and a branch with a 200 um channel came
+out up to 20 ps earlier than the tree stage had estimated, against 2 ps for
+the registers around it. The route stage therefore balances the branches
+again on global routes, by their two buffer sizes alone, routing the changed
+nets again before each of up to five rounds; a feed moved there left its
+wires behind and the next estimate 40 ps off. The repair stage on the routed
+database resizes once more on extracted parasitics, in one round, and routes
+the touched nets again. Each pin buffer carries its branch's root net,
+partners, aim and allowed sizes as properties of the database, which the
+later stages read.
 
 A macro pin behind its own clock gate (specification section 8.1) is taken
 off with the gate. The gate's clock pin leaves its tree net, the gate is
@@ -253,7 +267,52 @@ there but not held, because estimated clock wires read about 20 ps later
 than routed ones. The final layout is held to 40 ps by ``make
 clock-report``.
 
-2.4 Host tree in test mode
+2.4 Port clock branches
+-----------------------
+
+The converter budgets leave 188 ps of the 800 ps core period inside the
+block at 1.25 GHz, and every port budget counts from the mean clock arrival
+of the clk_core registers. The registers behind the converter and payload
+inputs and ahead of their outputs are placed beside their pins, taken off
+the tree before it is built like the macro pins, and given three branches
+of their own (converter inputs, converter outputs, payload ports), balanced
+like the macro branches against the mean of the clk_core registers.
+
+The converter inputs have the narrowest window of the block. With the
+capture register at the mean, about 50 ps of setup slack at SS must pay for
+a hold need of about 20 ps at FF, and a hold buffer takes about 2.2 ps at SS
+for each ps at FF. The clock tree scales by only 1.6 from FF to SS, and a
+branch with a long channel wire by less, so a branch made of tree buffers
+cannot be early at FF without being far earlier at SS. The converter-input
+branch therefore passes four BUFx2 RVT buffers, which scale by about 2.4
+like the hold buffers, behind a feed high in the tree, and aims 5 ps before
+the mean at SS and 20 ps before it at FF. Both stay within sign-off's 5% of
+the period (40 ps) from the mean.
+
+Hold repair aims at the converter inputs at 4 ps above the sign-off need,
+in place of the stage's margin of 16 or 14 ps, since the stage margin would
+take their setup slack whole. The layout's sessions alone raise those
+inputs' minimum input delay by the difference (flow/port_hold.sdc).
+
+In shift mode the converter inputs reach only the data pins of their seven
+capture flops, which select nothing while scan_en is high, so the shift
+constraints hold no path from them (``make shift-data-pins`` proves
+the structure on the final netlist, and fails when a port that reaches
+other pins is added). Before that exception their shift hold, timed against the
+mean of every register, needed 9 ps more than their functional hold, since
+the clk_div2 registers arrive 14 ps ahead of the clk_core registers at FF.
+
+2.5 IFFT clock gate
+-------------------
+
+The IFFT's clock gate stands beside the core multiplexer and the divider
+gates in the middle of the die. Placed by its enable logic 44 um away, it
+took a buffer of its own behind the clk_div2 gate, and the IFFT branch
+behind the two gates sets the latency of every tree: the core registers
+arrived at up to 357.7 ps at SS on such a layout, against the 350 ps
+budget.
+
+2.6 Host tree in test mode
 --------------------------
 
 In test mode ``scan_clk`` reaches the host registers through the host
@@ -353,7 +412,7 @@ later one. In build gate5 the links that change leaf fell from 2,665 to
 In shift mode the hclk tree reaches its flops well before the other three,
 because it starts at its own multiplexer near the north gap. From release
 1.4 on, six buffers on that multiplexer's test input bring the host
-registers near the core port's arrival in test mode (section 2.4), and the
+registers near the core port's arrival in test mode (section 2.6), and the
 latch below is still needed for the links that change tree. In the first
 layout with balanced chains (run scan12) at FF, the latch of chain 7 on hclk is clocked at 118.3 ps and the
 clk_core flop after it at 227.5 ps, so a link straight from the hclk flop
