@@ -209,13 +209,13 @@ frame-compare: finish
 
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
-listed = $(MAKE) $(1) || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
+listed = $(MAKE) -j4 $(1) THREADS=2 || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
 
 # The hand-off rules take the final files as they stand, so the layout is
 # finished before its views are made.
 release-views:
 	$(MAKE) finish gds picture
-	$(MAKE) handoff
+	$(MAKE) -j4 handoff THREADS=2
 
 release-checks:
 	$(MAKE) checks macro-gates shift-data-pins-fault

@@ -1,15 +1,126 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.4 to 1.0
+.. release.rst : content and known limits of releases 1.5 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Change
+----------
+
+Release 1.5 adds a 1.25 GHz speed grade (2.5 GS/s, clk_div2 at 625 MHz,
+clk_div4 at 312.5 MHz) to the block of release 1.4. One layout is signed
+off at both grades, with the function, RTL, testbench, outline, pins and
+pin order of release 1.4. The bands sit on 312.5 MHz channels at the new
+grade, with the filter bank's coefficients unchanged.
+
+* The headroom plan found no cone that needs an RTL change
+  (runs/headroom_1.5.rst). The IFFT carry chains that missed by up to
+  204 ps at 1.25 GHz on the release 1.4 layout meet once synthesis is given
+  the new grade's constraints, so rtl/ is that of release 1.4 and every
+  latency and pipeline depth stays.
+* Synthesis and layout are closed with the constraints of the 1.25 GHz
+  grade. Those of each grade are in constraints/, the 1.25 GHz file
+  written from the 1.0625 GHz one with only the core period changed.
+* The registers at the converter and payload ports hang on clock branches
+  of their own, and the converter inputs' branch arrives before the mean at
+  both corners, so that the 188 ps left inside the block at 1.25 GHz hold
+  both their setup and their hold (Marietta-DMX Floorplan, Clocks and Scan,
+  section 2.4). The IFFT's clock gate stands at the tree root, and the macro
+  and port clock branches are balanced again on routed wires.
+* The shift constraints hold no path from the converter inputs, which
+  reach only scan flop data pins that scan_en deselects.
+
+The change was reviewed before the layout was settled (Marietta-DMX Design
+Review, section 7).
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist, SPEF, timing models and hand-off netlist are new, from a new
+layout of the same floorplan. The views come in both grades: functional
+constraints and timing models ``marietta_dmx_func_{ss,tt,ff}`` at
+1.0625 GHz and ``marietta_dmx_func1250_{ss,tt,ff}`` at 1.25 GHz, and the
+shift constraints and models ``marietta_dmx_shift_{ss,ff}`` for both. The
+top picks the grade's functional views; every port budget and uncertainty
+is the same in ps at both grades. The register behind ``pl_ready`` drives
+the port and, through ``pl_ready_internal``, the gate that qualifies
+``pl_valid``. Power and IR drop at each grade are given in section 1.5.
+
+1.3 What Stays
+--------------
+
+The function, the RTL, the throughput of 2.0 converter samples per core
+cycle, the LEF (equal to the 1.1 abstract), pins and pin order, outline,
+rows, macro places and power grid (equal to the 1.1 frame), the spare cell
+plan of release 1.2, the scan chains' ports and lengths, the clock targets
+and the port budgets are those of release 1.4.
+
+1.4 Building the Releases
+-------------------------
+
+``make release`` on main builds release 1.5 from the RTL in rtl/ to GDS,
+writes its views of both grades, runs the whole sign-off of each grade with
+the release bars (signoff/marietta_dmx.toml and
+signoff/marietta_dmx_1250.toml) and then the own checks. Release 1.4 is
+commit ``7b4769d``, built from a worktree of that commit with ``make
+release``, as are releases 1.3, 1.2, 1.1 and 1.0 from commits ``bd7de62``,
+``aa37a51``, ``fdaff71`` and ``1234884``.
+
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.5 are given below, from the whole sign-off run
+sig1250 of build b12 and sig1062 of build b13, a rebuild whose final DEF
+equals b12's, with the timing checks rerun on the final constraints as
+sig1062c, and from the project's checks of that layout (runs/layout_1.5.rst,
+runs/release_1.5.rst).
+
+=====================================  ============  ============  ============
+Figure                                 1.25 GHz      1.0625 GHz    Limit
+=====================================  ============  ============  ============
+Setup slack, both modes, SS/TT/FF      +1.2 ps       +142.3 ps     >= 0
+Hold slack, both modes, SS/TT/FF       +10.2 ps      +10.2 ps      >= 0
+Power on the sustained workload (TT)   101.2 mW      86.3 mW       goal 104.0 /
+                                                                   88.0 mW
+Static IR drop, worst rail             2.89%         2.46%         3%
+Cell area                              9,925.5 um2   9,925.5 um2   goal 10,100
+                                                                   um2
+Insertion delay, clk_core, latest SS   325.3 ps      325.3 ps      350 ps
+Crossing mismatch, SS / FF             35.7 / 30.0   35.7 / 30.0   50 ps (own
+                                       ps            ps            aim 40)
+Clock slew at registers, SS / FF       37.9 / 23.7   37.9 / 23.7   60 ps
+                                       ps            ps
+SLVT share of cells                    4.1%          4.1%          35%
+=====================================  ============  ============  ============
+
+1.6 Known Limitations of Release 1.5
+------------------------------------
+
+The limitations of release 1.4 in section 2.6 still hold, except those that
+this release removes: the hand-off model misses (none in either grade) and
+the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
+
+* The converter inputs keep 1.2 ps of setup at SS at 1.25 GHz in sign-off
+  (0.4 ps in the path record). Their window between the 612 ps budget and a
+  hold check from 0 ps is about 30 ps at that grade; the layout places it,
+  and any change of the layout must be judged there first.
+* At 0.8 ns the testbench's hclk is exactly five core periods, so its phase
+  against the core clock does not drift through every offset as it does at
+  0.941176 ns. Each core phase of a div4 period is still reached.
+* The bound on ``pl_ready`` after a core reset (37 core cycles at
+  1.25 GHz) is derived from the RTL and not simulated at either grade.
+* Power and paths through the macros rest on their typical-only views and
+  the stated power of the limits.
+
+2. Release 1.4
+==============
+
+2.1 Change
 ----------
 
 Release 1.4 recovers power and area on the function of release 1.3, with
@@ -35,7 +146,7 @@ the RTL.
 The change was planned from the power of release 1.3 (runs/power_plan.rst)
 and reviewed before the layout (Marietta-DMX Design Review, section 6).
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -47,9 +158,9 @@ about 100 ps later than in release 1.3, through six buffers on the host
 multiplexer's ``scan_clk`` input (``hclk_test_delay_*``). The scan chains
 keep their ports, count and lengths, and their order within each tree leaf
 changes. Power on the sustained workload and the IR drop are given in
-section 1.4.
+section 2.5.
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 The function, the throughput of 2.0 converter samples per core cycle, the
@@ -58,7 +169,7 @@ places and power grid (equal to the 1.1 frame), the spare cell plan of
 release 1.2, the clock targets and the timing at the ports are those of
 release 1.3. The functional ``hclk`` path is unchanged.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.4 from the RTL in rtl/ to GDS,
@@ -68,7 +179,7 @@ the own checks. Releases 1.3, 1.2, 1.1 and 1.0 are commits ``bd7de62``,
 own commit with ``make release``. The ECO stages of releases 1.1 and 1.3
 live in those commits only.
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.4 are given below, from the whole sign-off run
@@ -92,10 +203,10 @@ Static IR drop                         2.46%                        3%
 Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
 =====================================  ===========================  ============
 
-1.6 Known Limitations of Release 1.4
+2.6 Known Limitations of Release 1.4
 ------------------------------------
 
-The limitations of release 1.3 in section 2.6 still hold, except those that
+The limitations of release 1.3 in section 3.6 still hold, except those that
 concern its ECO (the used spare flop and the equivalence tool on the ECO
 netlist), since release 1.4 has the port hold in its RTL. Added:
 
@@ -117,10 +228,10 @@ netlist), since release 1.4 has the port hold in its RTL. Added:
   clock pin leads its macro pin by the gate's delay and the branch can only
   centre the two on the div4 readers.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 holds ``pl_ready`` low after a core reset until the first
@@ -142,7 +253,7 @@ state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
 5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
 and only the eleven touched nets are routed, on M2 to M4.
 
-2.2 What Changes for the Top
+3.2 What Changes for the Top
 ----------------------------
 
 The netlist differs from that of 1.2 in the connections of the five spares
@@ -153,7 +264,7 @@ spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
 (Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
 is as above.
 
-2.3 What Stays
+3.3 What Stays
 --------------
 
 Every base layer and every mask from V4 upwards are those of release 1.2:
@@ -163,7 +274,7 @@ order, the outline, rows, macro places, power grid and clock trees are
 those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
 their lengths and order are unchanged.
 
-2.4 Building the Releases
+3.4 Building the Releases
 -------------------------
 
 ``make release`` at commit ``bd7de62`` first builds release 1.2 from its
@@ -172,7 +283,7 @@ database in ``build/eco2`` and builds the 1.3 views there. Releases 1.2,
 1.1 and 1.0 are commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built
 from a worktree of its own commit with ``make release``.
 
-2.5 Signed-off Figures
+3.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.3 are given below, from the whole sign-off run
@@ -195,10 +306,10 @@ Nets rerouted against 1.2              11                           plan 11
 Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
 =====================================  ===========================  ==========
 
-2.6 Known Limitations of Release 1.3
+3.6 Known Limitations of Release 1.3
 ------------------------------------
 
-The limitations of release 1.2 in section 3.6 still hold, except those
+The limitations of release 1.2 in section 4.6 still hold, except those
 corrected below.
 
 * A band that is enabled and never sent a symbol is now covered by the run
@@ -217,10 +328,10 @@ corrected below.
 * The team's equivalence tool gives no answer on the ECO's final netlist.
   Sign-off's equiv and rtl checks prove it equal to the patched RTL.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -248,7 +359,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-3.2 What Changes for the Top
+4.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -259,7 +370,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-3.3 What Stays
+4.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -272,7 +383,7 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-3.4 Building the Releases
+4.4 Building the Releases
 -------------------------
 
 Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
@@ -285,7 +396,7 @@ where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-3.5 Signed-off Figures
+4.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -306,7 +417,7 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-3.6 Known Limitations of Release 1.2
+4.6 Known Limitations of Release 1.2
 ------------------------------------
 
 The limitations of releases 1.1 and 1.0 in sections 4.4 and 5.5 still hold,
@@ -333,10 +444,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -360,7 +471,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-4.2 What Stays
+5.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -373,7 +484,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-4.3 Signed-off Figures
+5.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -392,10 +503,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-4.4 Known Limitations of Release 1.1
+5.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 5.5 still hold, except those
+The limitations of release 1.0 in section 6.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -417,10 +528,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -433,7 +544,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-5.2 Content
+6.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -456,7 +567,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-5.3 Signed-off Figures
+6.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -476,7 +587,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-5.4 Estimates
+6.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -486,7 +597,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-5.5 Known Limitations
+6.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in

@@ -47,6 +47,14 @@ g3        6461784   FAIL (goals,     +64.1      0         +11.4  n/a       n/a  
 sig5      a8eb1c5   SIGNOFF PASS     +54.8      0         +14.8  37        0      9,883.6
 rel1.4    7b4769d   SIGNOFF PASS,    +54.8      0         +14.8  37        0      9,883.6
                     release 1.4
+sig1250   275704a   SIGNOFF PASS     +1.2       0         +10.2  1         0      9,925.5
+                    (1.25 GHz, b12)
+sig1062   f098c15   FAIL             +142.3     0         +10.2  1         0      9,925.5
+                    (constrained,
+                    1.0625 GHz, b13)
+sig1062c  f8bd9a6   timing checks    +142.3     0         +10.2  1         n/a    9,925.5
+                    pass (1.0625
+                    GHz, b12 = b13)
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
