@@ -122,10 +122,10 @@ foreach clock $clocks {
 # ============================================================================
 
 # Sign-off holds the clock slew at the register clock pins at TT. The same
-# limit is held here at SS and FF, and at the macro clock pins behind their
-# own gates. Other macro pins hang on a buffer of the clock tree with up to
-# four macros, and only their view's limit (227 ps) holds them, in
-# sign-off's electrical check, so their worst slew is listed.
+# limit is held here at SS and FF, at the macro clock pins behind their own
+# gates, and at the other macro pins (the IFFT lines), which hang on a
+# branch buffer with at most one other macro pin. Sign-off's electrical
+# check holds those only to their view's limit of 227 ps.
 proc macro_pin_kind {pin} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
         set cell [get_cells [file dirname [get_full_name $driver]]]
@@ -166,9 +166,7 @@ foreach pin $slew_pins_all {
 puts ""
 foreach kind {register "gated macro" "other macro"} {
     set result pass
-    if {$kind eq "other macro"} {
-        set result listed
-    } elseif {$worst_slew($kind) > $slew_limit} {
+    if {$worst_slew($kind) > $slew_limit} {
         set result FAIL
         incr misses
     }
