@@ -55,6 +55,9 @@ sig1062   f098c15   FAIL             +142.3     0         +10.2  1         0    
 sig1062c  f8bd9a6   timing checks    +142.3     0         +10.2  1         n/a    9,925.5
                     pass (1.0625
                     GHz, b12 = b13)
+rel1.5    7b23ace   SIGNOFF PASS,    +1.2 /     0         +10.2  1         0      9,925.5
+                    release 1.5,     +142.3
+                    both grades
 ========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).

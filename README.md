@@ -34,13 +34,15 @@ the layout was settled (design review section 7). The hand-off views of
 both grades meet every port check, which removes the two model misses of
 1.4, and the IFFT line macro clock slew fell from 77.3 to 41.2 ps.
 
-The layout is build `b12` (final DEF `d5fed525c8e4`). Its whole sign-off
-ended **SIGNOFF PASS** at 1.25 GHz (run `sig1250`, 29 checks, goals
-`power_mw` at most 104.0 mW and `cell_area_um2` at most 10,100 met) and at
-1.0625 GHz on the same layout (run `sig1062` with the timing checks rerun
-as `sig1062c`, goals 88.0 mW and 10,100 um2 met), and every own check passed
-at both grades. The release record is
-[runs/release_1.5.rst](runs/release_1.5.rst).
+Release 1.5 is commit `7b23ace` (tag `v1.5`). `make release` on a clean
+clone of it (empty HOME, empty build folder) ran in 64.4 minutes, rebuilt
+the layout of build `b12` byte for byte (final DEF `d5fed525c8e4`) and ended
+**SIGNOFF PASS** with the release bars at both grades (30 checks each;
+goals `power_mw` at most 104.0 and 88.0 mW and `cell_area_um2` at most
+10,100 met; record 19/19 each). Every own check passed at both grades, and
+the hand-off views of both grades met every port check (run `rel1.5`,
+[runs/release_1.5.rst](runs/release_1.5.rst)). CI passed on commit
+`5b64e05` in 22.5 minutes.
 
 Release 1.4 is commit `7b4769d` (tag `v1.4`), release 1.3 commit `bd7de62`
 (tag `v1.3`), release 1.2 commit `aa37a51` (tag `v1.2`), release 1.1 commit
