@@ -15,13 +15,13 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ============================================================================
 
-# The core outline is frozen at the size that the first synthesis of the
-# complete RTL gave at 52% utilization and 1.6 to 1. The netlist is still
-# measured, to show that it fits that outline.
-set utilization           0.52
+# The core outline is frozen at the size that the netlist of release 1.5
+# gives at 64% utilization and 1.6 to 1. The netlist is still measured, to
+# show that it fits that outline.
+set utilization           0.64
 set utilization_tolerance 0.02
-set core_width            265.464
-set core_height           166.320
+set core_width            239.490
+set core_height           151.200
 set aspect                1.6
 set margin                2.16
 set tap_pitch             25.0

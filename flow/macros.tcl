@@ -2,8 +2,12 @@
 # macros.tcl : two macro rows with facing pairs and channels
 # ============================================================================
 
-set channel 12.0
-set halo    2.0
+# The 64% core leaves 239.49 um for each row. Channels of 10 um put ten
+# 256x64 macros and the AHB gap in the north row, and eighteen macros in
+# the south row beside the 20 um channel of the payload FIFO.
+set channel      10.0
+set fifo_channel 20.0
+set halo         2.0
 
 set core   [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -90,10 +94,10 @@ set second_lines [lmap inst $ifft { expr {[string match *stage2* [$inst getName]
 
 # The FIFO and the first IFFT line share a wider channel, because both
 # macros bring all their pins into it and 12 um left the router markers.
-set fifo_channel 20.0
+set band_channel $channel
 set channel $fifo_channel
 set x [place_pair {*}$fifo $first_line $core_x0 south]
-set channel 12.0
+set channel $band_channel
 set x [place_pair {*}$second_lines $x south]
 set south_gap_x0 $x
 

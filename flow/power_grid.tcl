@@ -40,7 +40,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
     -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.00
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 1.00
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
