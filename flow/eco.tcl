@@ -31,6 +31,55 @@ proc cell_state {inst} {
     list [[$inst getMaster] getName] [$inst getLocation] $pins
 }
 
+# Every net on a cell that was added, removed, resized or moved since the
+# snapshot loses its old wire, so that the router builds it afresh from the
+# new guides. A session of incremental global routing must be open.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+proc route_changes {before drc_report} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            dict unset before $name
+            continue
+        }
+        foreach {pin net} [lindex $state 2] { dict set touched $net 1 }
+        if {[dict exists $before $name]} {
+            foreach {pin net} [lindex [dict get $before $name] 2] { dict set touched $net 1 }
+            dict unset before $name
+        }
+    }
+    dict for {name state} $before {
+        foreach {pin net} [lindex $state 2] { dict set touched $net 1 }
+    }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "eco: [dict size $touched] nets touched, $destroyed wires taken off"
+    global_route -end_incremental
+
+    detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
 # The timer takes the extracted values only through a SPEF file, so each
 # extraction is written and read back.
 proc extract {file} {
@@ -55,9 +104,7 @@ if {$extracted} {
 # Clock branch trim
 # ============================================================================
 
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [cell_state $inst]
-}
+set before [cell_states]
 
 # Detailed routes moved the branches by up to 14 ps from their global-route
 # estimate, which took a symbol-buffer gate 46 ps ahead of its enable's
@@ -89,54 +136,68 @@ if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0 || $trimmed)} {
     detailed_placement
     check_placement
 
-    # ------------------------------------------------------------------------
-    # Touched nets
-    # ------------------------------------------------------------------------
-
-    # Every net on a cell that was added, removed, resized or moved loses its
-    # old wire, so that the router builds it afresh from the new guides.
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [cell_state $inst]
-        if {[info exists before($name)] && $before($name) eq $state} {
-            unset before($name)
-            continue
-        }
-        foreach {pin net} [lindex $state 2] { dict set touched $net 1 }
-        if {[info exists before($name)]} {
-            foreach {pin net} [lindex $before($name) 2] { dict set touched $net 1 }
-            unset before($name)
-        }
-    }
-    foreach name [array names before] {
-        foreach {pin net} [lindex $before($name) 2] { dict set touched $net 1 }
-    }
-
-    set destroyed 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "eco: [dict size $touched] nets touched, $destroyed wires taken off"
-
-    global_route -end_incremental
-
-    # ------------------------------------------------------------------------
-    # Detailed route
-    # ------------------------------------------------------------------------
-
-    detailed_route \
-        -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
+    route_changes $before $reports/eco_drc.rpt
 } elseif {$extracted} {
     puts "eco: nothing to repair"
+}
+
+# ============================================================================
+# Converter-input window
+# ============================================================================
+
+# At 1.25 GHz a converter input keeps about 12 ps at SS between its setup
+# and its hold, less than the 25 ps of one hold buffer there, so the repair
+# above may leave hold short at SS with setup to spare. The first cell on
+# each input takes the buffer size and threshold voltage that leave the
+# most of setup at SS and hold at SS and FF, on extracted wires.
+set window_inputs {dac_strobe[0] dac_strobe[1] dac_level[*]}
+set window_masters {
+    BUFx2_ASAP7_75t_R  BUFx3_ASAP7_75t_R  BUFx4_ASAP7_75t_R  BUFx4f_ASAP7_75t_R
+    BUFx2_ASAP7_75t_L  BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+}
+
+proc window_slack {port} {
+    set worst 1e9
+    foreach {scene kind} {func_slow max func_slow min func_fast min} {
+        set path [find_timing_paths -from [get_ports $port] -scenes $scene -path_delay $kind]
+        if {$path eq ""} { error "eco: no $kind path from $port in $scene" }
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+if {$extracted} {
+    extract $reports/window.spef
+    read_constraints
+    set window_before [cell_states]
+    set swapped 0
+    global_route -start_incremental
+    foreach port [get_ports $window_inputs] {
+        set name [get_full_name $port]
+        set loads [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { error "eco: $name drives [llength $loads] pins, not one buffer" }
+        set cell [[lindex $loads 0] getInst]
+        set present [[$cell getMaster] getName]
+        if {![string match BUF* $present]} { error "eco: $name drives $present, not a buffer" }
+        set best [list [window_slack $name] $present]
+        foreach master_name $window_masters {
+            $cell swapMaster [[ord::get_db] findMaster $master_name]
+            set slack [window_slack $name]
+            if {$slack > [lindex $best 0] + 0.5} { set best [list $slack $master_name] }
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        if {[lindex $best 1] ne $present} { incr swapped }
+        puts [format "eco: %s through %s, %s to %s, window slack %.1f ps" \
+            $name [$cell getName] $present [lindex $best 1] [lindex $best 0]]
+    }
+    if {$swapped} {
+        detailed_placement
+        check_placement
+        route_changes $window_before $reports/window_drc.rpt
+    } else {
+        global_route -end_incremental
+    }
 }
 
 # ============================================================================
