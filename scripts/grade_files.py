@@ -1,19 +1,7 @@
 #!/usr/bin/env python3
-"""Write the files of the 1.25 GHz speed grade from those of the 1.0625 GHz
-grade.
-
-Two files differ between the grades, and each is written from its source:
-
-  constraints/marietta_dmx_1250.func.sdc  from constraints/marietta_dmx.func.sdc:
-      the line 'set core_period <ps>' and the title change; every other
-      figure of the constraints is kept in ps at both grades.
-  design_1250.json                        from design.json:
-      the core clock's period and target, and the flow's constraints.
-
-With --check nothing is written, and the script fails when a committed file
-differs from what its source gives, so that a grade cannot drift from the
-other.
-"""
+# ============================================================================
+# grade_files.py : 1.25 GHz grade files from the 1.0625 GHz ones
+# ============================================================================
 
 import argparse
 import json
@@ -24,6 +12,9 @@ GRADE = "1.25 GHz"
 PERIOD_PS = "800.0"
 PERIOD_NS = 0.8
 
+# The constraints differ only in the core period line and the title, since
+# every other figure is kept in ps at both grades. The design description
+# differs in the core clock's period and target and in the flow's constraints.
 SDC_SOURCE = "constraints/marietta_dmx.func.sdc"
 SDC_OUTPUT = "constraints/marietta_dmx_1250.func.sdc"
 DESIGN_SOURCE = "design.json"
@@ -67,8 +58,10 @@ def design_text(source):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--check", action="store_true")
+    parser = argparse.ArgumentParser(
+        description="Write the files of the 1.25 GHz grade from those of the 1.0625 GHz grade.")
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing and fail when a committed file differs from what its source gives")
     parser.add_argument("--root", default=".", help="project root (default: the current folder)")
     args = parser.parse_args()
 

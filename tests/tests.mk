@@ -95,3 +95,29 @@ macro-gates:
 # copies of tests/cases/macro_gates, each of which must fail as it expects
 macro-gates-faults:
 	$(PYTHON) tests/power/gate_faults.py --work $(BUILD)/macro_gate_faults --runs "$(MACRO_GATE_RUNS)"
+
+# ============================================================================
+# Host crossing at every hclk phase
+# ============================================================================
+
+.PHONY: reset-bound reset-bound-fault host-phases host-phases-fault
+
+# pl_ready after core resets with the first hclk edge after E8 moved through
+# one hclk period, at both core periods, with plain first stages and with
+# first stages that settle late
+reset-bound:
+	tests/crossing/run.sh reset-bound $(SIM_DIR)/reset_bound
+
+# Host traffic against a payload stream at 0.8 ns, with hclk periods that
+# walk its edges through every offset from clk_core
+host-phases:
+	tests/crossing/run.sh host-phases $(SIM_DIR)/host_phases
+
+# Each on a clean copy of the RTL, which must pass, and on the damaged
+# copies of tests/cases/crossing that name it, each of which must fail as
+# it expects
+reset-bound-fault:
+	$(PYTHON) tests/crossing/faults.py --target reset-bound --work $(SIM_DIR)/reset_bound_faults
+
+host-phases-fault:
+	$(PYTHON) tests/crossing/faults.py --target host-phases --work $(SIM_DIR)/host_phases_faults
