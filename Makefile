@@ -21,8 +21,9 @@ FUNC_SDC_1062 := constraints/marietta_dmx.func.sdc
 FUNC_SDC_1250 := constraints/marietta_dmx_1250.func.sdc
 FUNC_SDC      := $(FUNC_SDC_1250)
 
-# The die, rows, macro places and power grid stay those of release 1.1.
-FRAME_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.frame
+# The die, rows, macro places and power grid stay those of the release 1.6
+# outline, as make frame-reference wrote them.
+FRAME_REFERENCE := tests/cases/marietta_dmx_rel1.6.frame
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/taps.tcl \
                      flow/power_grid.tcl flow/pins.tcl flow/pin_plan.tsv flow/clock_cells.tcl flow/scan_swap.tcl
@@ -150,10 +151,12 @@ function: grade-check
 	signoff run $(SIGNOFF_1250) --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx_1250.function
 
-# The landing checks: function, the macro clock gates, the flow through
-# global placement, the placed netlist proved equal to the RTL, and the
-# layout finished for the chain and spare checks
-ci: function ci-flow equivalence chain-faults macro-gates macro-gates-faults
+# The landing checks: function, the macro clock gates, the host crossing
+# runs, the flow through global placement, the placed netlist proved equal
+# to the RTL, the floorplan and utilization checks seen failing on damaged
+# copies, and the layout finished for the chain and spare checks
+ci: function ci-flow equivalence chain-faults floorplan-faults utilization-fault macro-gates macro-gates-faults \
+    reset-bound reset-bound-fault host-phases host-phases-fault
 	$(MAKE) finish
 	$(MAKE) spare-faults shift-data-pins shift-data-pins-fault
 
@@ -176,19 +179,23 @@ include flow/late.mk
 include flow/handoff.mk
 include tests/tests.mk
 include scripts/paths.mk
+include scripts/plan.mk
 
 # ============================================================================
 # Sign-off and release
 # ============================================================================
 
-.PHONY: lef-compare lef-reference pin-plan frame-compare release-views release-checks
+.PHONY: lef-compare lef-reference pin-plan frame-compare frame-reference release-views release-checks
 
-# The abstract keeps the outline and pins of release 1.1, whose own abstract
-# stands in tests/fixtures without its obstructions.
+# The abstract of release 1.1, whose own abstract stands in tests/fixtures
+# without its obstructions. Releases 1.2 to 1.5 kept its outline and pins.
 LEF_REFERENCE := tests/fixtures/marietta_dmx_rel1.1.lef
 
+# From release 1.6 the outline is smaller, so the size and pin places
+# change. Every pin keeps its name, kind, layers and side, and each side
+# keeps the order of its pins.
 lef-compare: handoff
-	$(PYTHON) scripts/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_DIR)/marietta_dmx.lef
+	$(PYTHON) scripts/lef_compare.py --order $(LEF_REFERENCE) $(HANDOFF_DIR)/marietta_dmx.lef
 
 # The pin plan of the floorplan, from the abstract of release 1.1
 pin-plan:
@@ -207,6 +214,15 @@ lef-reference:
 frame-compare: finish
 	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(FINAL_DIR)/marietta_dmx.def
 
+# Writes the frame reference from the DEF given as FRAME_SOURCE, with the
+# layout named in its header by FRAME_LAYOUT (such as "the final layout of
+# release 1.6")
+frame-reference:
+	@test -f "$(FRAME_SOURCE)" || { echo "frame-reference: FRAME_SOURCE names no file"; exit 1; }
+	@test -n "$(FRAME_LAYOUT)" || { echo "frame-reference: FRAME_LAYOUT must name the layout"; exit 1; }
+	$(PYTHON) scripts/frame_compare.py --write $(FRAME_REFERENCE) $(FRAME_SOURCE) \
+	    --source "$(FRAME_LAYOUT)" --generator "make frame-reference"
+
 # An own check that misses passes here only while signoff/pending lists it
 # under its target's name, with its figure and cause.
 listed = $(MAKE) -j4 $(1) THREADS=2 || { grep -q '^$(1) ' signoff/pending && echo "$(1): the miss stands in signoff/pending"; }
@@ -220,7 +236,7 @@ release-views:
 release-checks:
 	$(MAKE) checks macro-gates shift-data-pins-fault
 	$(call listed,handoff-check)
-	$(MAKE) lef-compare frame-compare
+	$(MAKE) lef-compare lef-compare-fault frame-compare
 
 # Every level from the RTL to GDS, the whole sign-off of each grade, then
 # the own checks

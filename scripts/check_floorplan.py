@@ -10,7 +10,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE      = 0.05
 CLOCK_PIN_TOLERANCE   = 1.0
 CHAIN_COUNT           = 8
@@ -246,7 +245,7 @@ def check_area(report, design, sizes, blocks, settings):
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     used = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values())
     utilization = used / core_area
-    target = settings["utilization"]
+    target, tolerance = settings["utilization"], settings["utilization_tolerance"]
 
     # Fillers and the cells of the clock trees and of repair fill a finished
     # layout, so its utilization says nothing of the first placement.
@@ -255,8 +254,9 @@ def check_area(report, design, sizes, blocks, settings):
         report.skip(f"utilization at first placement, target {target:.0%}: not held on a DEF with "
                     f"{fillers} fillers ({utilization:.1%} with them and the cells added after placement)")
     else:
-        report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                     f"utilization {utilization:.1%} at first placement, target {target:.0%}")
+        report.check(abs(utilization - target) <= tolerance,
+                     f"utilization {utilization:.1%} at first placement, "
+                     f"target {target:.0%} within {100 * tolerance:.0f} points")
     aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
     report.check(abs(aspect - settings["aspect"]) <= ASPECT_TOLERANCE,
                  f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, aspect {aspect:.2f}")
@@ -757,7 +757,8 @@ def main():
     settings = read_settings(arguments.flow)
 
     report = Report()
-    missing = [name for name in ("utilization", "aspect", "halo", "channel", "signal_layers") if name not in settings]
+    missing = [name for name in ("utilization", "utilization_tolerance", "aspect", "halo", "channel", "signal_layers")
+               if name not in settings]
     if missing:
         report.check(False, f"flow settings {', '.join(missing)} not found in {arguments.flow}")
         print(f"{report.failures} failed")

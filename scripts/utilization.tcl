@@ -2,19 +2,37 @@
 # utilization.tcl : core utilization at the first placement
 # ============================================================================
 
-# Run in the layout tool on the placement database:
-#   DMX_INPUT=build/place layout-tool utilization.tcl
-# Counts cells, taps and macros over the core area and exits with 1 when
-# the result leaves the target band or the database cannot be read.
-
-set target    52.0
-set tolerance  2.0
-
 proc fail {message} {
     puts "utilization: $message"
     exit 1
 }
 
+# ============================================================================
+# Target band
+# ============================================================================
+
+# The band is the one that sized the outline, read from the floorplan script.
+set floorplan [file join [file dirname [info script]] .. flow floorplan.tcl]
+if {[catch {open $floorplan} channel]} {
+    fail "cannot read the floorplan settings ($channel)"
+}
+set settings [read $channel]
+close $channel
+foreach name {utilization utilization_tolerance} {
+    if {![regexp -line "^\\s*set\\s+$name\\s+(\[0-9.\]+)\\s*$" $settings -> value]} {
+        fail "no $name setting in $floorplan"
+    }
+    set band($name) [expr {100.0 * $value}]
+}
+set target    $band(utilization)
+set tolerance $band(utilization_tolerance)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# A DEF named by DMX_DEF is read in place of the database, so that damaged
+# copies can be checked without the layout database.
 set platform $::env(FLOW_HOME)/platforms/asap7
 if {[catch {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +42,11 @@ if {[catch {
     foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
         read_lef $platform/lef/$macro.lef
     }
-    read_db $::env(DMX_INPUT)/marietta_dmx.odb
+    if {[info exists ::env(DMX_DEF)]} {
+        read_def $::env(DMX_DEF)
+    } else {
+        read_db $::env(DMX_INPUT)/marietta_dmx.odb
+    }
 } message]} {
     fail "cannot read the placement ($message)"
 }

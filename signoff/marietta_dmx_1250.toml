@@ -31,3 +31,8 @@ max    = 104.0
 [[goal]]
 figure = "cell_area_um2"
 max    = 10100
+
+# Release 1.6 area plan: the outline sized for 64% at the first placement.
+[[goal]]
+figure = "die_area_um2"
+max    = 39000

@@ -18,7 +18,8 @@ export SIMULATE_NETLIST
 export SIMULATE_START
 export SIMULATE_TOPS
 
-.PHONY: gate-workload start-states chain-faults spare-faults macro-access macro-gates macro-gates-faults
+.PHONY: gate-workload start-states chain-faults floorplan-faults spare-faults macro-access macro-gates \
+        macro-gates-faults utilization-fault lef-compare-fault
 
 # ============================================================================
 # Netlists from X
@@ -61,6 +62,14 @@ start-states:
 chain-faults:
 	$(PYTHON) tests/chain_check/faults.py --def $(PLACE_DIR)/marietta_dmx.def --work $(BUILD)/chain_faults
 
+# The floorplan check on the placed DEF, which must pass, and on damaged
+# copies, each of which must fail on its own item: utilization off its band
+# (logic removed, rows and die widened), a macro turned or moved off the
+# core edge, a cell in a halo, a converter pin on the west side, an AHB pin
+# over a north macro and clk_core off the centre line
+floorplan-faults:
+	$(PYTHON) tests/floorplan_check/faults.py --def $(PLACE_DIR)/marietta_dmx.def --work $(BUILD)/floorplan_faults
+
 # The spare check on damaged copies of the placed and final DEFs, and on
 # ECO listings that leave a used spare out or list it wired otherwise
 spare-faults:
@@ -95,6 +104,38 @@ macro-gates:
 # copies of tests/cases/macro_gates, each of which must fail as it expects
 macro-gates-faults:
 	$(PYTHON) tests/power/gate_faults.py --work $(BUILD)/macro_gate_faults --runs "$(MACRO_GATE_RUNS)"
+
+# ============================================================================
+# Utilization and abstract checks on damaged copies
+# ============================================================================
+
+UTILIZATION_FAULT_DIR := $(BUILD)/utilization_fault
+
+# The utilization check reads the placed DEF, which must pass, and a copy
+# whose rows and die are 15% wider, which must fail on its band.
+utilization-fault:
+	@mkdir -p $(UTILIZATION_FAULT_DIR)
+	$(PYTHON) tests/floorplan_check/faults.py --def $(PLACE_DIR)/marietta_dmx.def \
+	    --write core_widened --output $(UTILIZATION_FAULT_DIR)/core_widened.def
+	@DMX_DEF=$(PLACE_DIR)/marietta_dmx.def $(LAYOUT) scripts/utilization.tcl \
+	        > $(UTILIZATION_FAULT_DIR)/undamaged.log 2>&1 || { tail -3 $(UTILIZATION_FAULT_DIR)/undamaged.log; \
+	    echo "utilization-fault: FAIL, the placed DEF did not pass"; exit 1; }
+	@grep '^utilization' $(UTILIZATION_FAULT_DIR)/undamaged.log
+	@if DMX_DEF=$(UTILIZATION_FAULT_DIR)/core_widened.def $(LAYOUT) scripts/utilization.tcl \
+	        > $(UTILIZATION_FAULT_DIR)/core_widened.log 2>&1; then \
+	    echo "utilization-fault: FAIL, the check passed on the widened core"; exit 1; \
+	fi
+	@grep '^utilization' $(UTILIZATION_FAULT_DIR)/core_widened.log
+	@grep -q '^utilization: FAIL, outside the target band' $(UTILIZATION_FAULT_DIR)/core_widened.log \
+	    || { echo "utilization-fault: FAIL, the widened core failed on no band"; exit 1; }
+	@echo "utilization-fault: PASS, the check failed on the widened core, as it must"
+
+# The abstract order check on the hand-off LEF, which must pass, and on
+# copies with the first two pins of the east side exchanged and with a west
+# pin moved to the south side, each of which must fail
+lef-compare-fault:
+	$(PYTHON) tests/lef_check/faults.py --reference $(LEF_REFERENCE) --lef $(HANDOFF_DIR)/marietta_dmx.lef \
+	    --work $(BUILD)/lef_faults
 
 # ============================================================================
 # Host crossing at every hclk phase
