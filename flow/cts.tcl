@@ -93,8 +93,8 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets, $m
 
 # The converter budgets leave 188 ps inside the block at 1.25 GHz, and every
 # port budget counts from the mean clock arrival of clk_core. The registers
-# behind the converter and payload inputs and ahead of their outputs sit
-# beside their pins. Their clock pins are taken off before the tree is built
+# behind the converter and payload inputs and ahead of their outputs stand
+# where timing-driven placement puts them, near their pins. Their clock pins are taken off before the tree is built
 # and get a branch of their own, balanced to that mean at SS and at FF,
 # since a leaf of the tree put them 10 ps late at FF and 15 ps early at SS.
 proc is_register_clock {iterm} {
