@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+UTILIZATION_TARGET    = 0.64
+UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE      = 0.05
 CLOCK_PIN_TOLERANCE   = 1.0
 CHAIN_COUNT           = 8
@@ -245,7 +247,9 @@ def check_area(report, design, sizes, blocks, settings):
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     used = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values())
     utilization = used / core_area
-    target, tolerance = settings["utilization"], settings["utilization_tolerance"]
+    target, tolerance = UTILIZATION_TARGET, UTILIZATION_TOLERANCE
+    report.check(abs(settings["utilization"] - target) < 1e-6,
+                 f"floorplan sized for {settings['utilization']:.0%}, target {target:.0%}")
 
     # Fillers and the cells of the clock trees and of repair fill a finished
     # layout, so its utilization says nothing of the first placement.
@@ -757,8 +761,7 @@ def main():
     settings = read_settings(arguments.flow)
 
     report = Report()
-    missing = [name for name in ("utilization", "utilization_tolerance", "aspect", "halo", "channel", "signal_layers")
-               if name not in settings]
+    missing = [name for name in ("utilization", "aspect", "halo", "channel", "signal_layers") if name not in settings]
     if missing:
         report.check(False, f"flow settings {', '.join(missing)} not found in {arguments.flow}")
         print(f"{report.failures} failed")

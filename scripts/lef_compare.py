@@ -154,6 +154,11 @@ def compare_order(reference, candidate):
         new_layers = sorted({layer for layer, _ in new["shapes"]})
         if old_layers != new_layers:
             differences.append(f"pin {pin}: layers {' '.join(old_layers)} against {' '.join(new_layers) or 'none'}")
+        if old["USE"] not in ("POWER", "GROUND"):
+            old_sizes = sorted((layer, round(box[2] - box[0], 4), round(box[3] - box[1], 4)) for layer, box in old["shapes"])
+            new_sizes = sorted((layer, round(box[2] - box[0], 4), round(box[3] - box[1], 4)) for layer, box in new["shapes"])
+            if old_sizes != new_sizes:
+                differences.append(f"pin {pin}: shapes {old_sizes} against {new_sizes}")
         if reference_sides.get(pin) != candidate_sides.get(pin):
             differences.append(f"pin {pin}: side {reference_sides.get(pin)} against {candidate_sides.get(pin)}")
 

@@ -11,21 +11,9 @@ proc fail {message} {
 # Target band
 # ============================================================================
 
-# The band is the one that sized the outline, read from the floorplan script.
-set floorplan [file join [file dirname [info script]] .. flow floorplan.tcl]
-if {[catch {open $floorplan} channel]} {
-    fail "cannot read the floorplan settings ($channel)"
-}
-set settings [read $channel]
-close $channel
-foreach name {utilization utilization_tolerance} {
-    if {![regexp -line "^\\s*set\\s+$name\\s+(\[0-9.\]+)\\s*$" $settings -> value]} {
-        fail "no $name setting in $floorplan"
-    }
-    set band($name) [expr {100.0 * $value}]
-}
-set target    $band(utilization)
-set tolerance $band(utilization_tolerance)
+# Release 1.6 sizes the core for 64% at the first placement.
+set target    64.0
+set tolerance  2.0
 
 # ============================================================================
 # Layout

@@ -94,7 +94,17 @@ def pin_on_other_side(abstract, macro):
             rf"^lef-compare: pin {re.escape(name)}: side {source} against {target}")
 
 
-FAULTS = [pins_swapped, pin_on_other_side]
+def pin_widened(abstract, macro):
+    _, order = lef_compare.sides(macro)
+    name = order["north"][0]
+    layer, box = macro["pins"][name]["shapes"][0]
+    abstract.set_port(name, [f"      LAYER {layer} ;",
+                             f"        RECT  {box[0]:.3f} {box[1]:.3f} {2 * box[2] - box[0]:.3f} {box[3]:.3f} ;"])
+    return (f"{name}, the first pin of the north side, twice as wide in place",
+            rf"^lef-compare: pin {re.escape(name)}: shapes ")
+
+
+FAULTS = [pins_swapped, pin_on_other_side, pin_widened]
 
 
 # ============================================================================
