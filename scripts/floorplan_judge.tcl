@@ -8,6 +8,12 @@ read_db $::env(DMX_INPUT)/marietta_dmx.odb
 set output $::env(DMX_OUTPUT)
 file mkdir $output
 set stage $::env(DMX_STAGE)
+if {$stage ni {place route}} { error "floorplan_judge: stage $stage is neither place nor route" }
+
+# The constraints name the clock nets, which the global router routes on
+# the clock layers, and time the nets it routes first.
+set ::clock_tree_built [expr {$stage eq "route"}]
+read_sdc $::env(DMX_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -32,8 +38,6 @@ if {$stage eq "route"} {
         -congestion_report_file $output/congestion.rpt
     estimate_parasitics -global_routing -spef_file $output/marietta_dmx.spef
 }
-
-if {$stage ni {place route}} { error "floorplan_judge: stage $stage is neither place nor route" }
 
 write_verilog $output/marietta_dmx.v
 write_db $output/marietta_dmx.odb

@@ -27,7 +27,7 @@ endef
 judge-place:
 	@test -r $(PLACE_DIR)/marietta_dmx.odb || { echo "judge-place: no placement in $(PLACE_DIR)"; exit 1; }
 	@mkdir -p $(JUDGE_DIR)/place
-	DMX_INPUT=$(PLACE_DIR) DMX_OUTPUT=$(JUDGE_DIR)/place DMX_STAGE=place DMX_THREADS=$(THREADS) \
+	DMX_INPUT=$(PLACE_DIR) DMX_OUTPUT=$(JUDGE_DIR)/place DMX_STAGE=place DMX_SDC=$(FUNC_SDC) DMX_THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/floorplan_judge.tcl > $(JUDGE_DIR)/place/judge.log 2>&1 \
 	    || { tail -5 $(JUDGE_DIR)/place/judge.log; exit 1; }
 	$(call group_slack,$(JUDGE_DIR)/place,0)
@@ -37,14 +37,14 @@ judge-place:
 judge-route:
 	@test -r $(CTS_DIR)/marietta_dmx.odb || { echo "judge-route: no clock trees in $(CTS_DIR)"; exit 1; }
 	@mkdir -p $(JUDGE_DIR)/route
-	DMX_INPUT=$(CTS_DIR) DMX_OUTPUT=$(JUDGE_DIR)/route DMX_STAGE=route DMX_THREADS=$(THREADS) \
+	DMX_INPUT=$(CTS_DIR) DMX_OUTPUT=$(JUDGE_DIR)/route DMX_STAGE=route DMX_SDC=$(FUNC_SDC) DMX_THREADS=$(THREADS) \
 	    $(LAYOUT) scripts/floorplan_judge.tcl > $(JUDGE_DIR)/route/judge.log 2>&1 \
 	    || { tail -5 $(JUDGE_DIR)/route/judge.log; exit 1; }
 	@grep -A12 'Final congestion report' $(JUDGE_DIR)/route/judge.log > $(JUDGE_DIR)/route/congestion_layers.rpt \
 	    || { echo "judge-route: the router printed no congestion report"; exit 1; }
 	@grep -E 'GRT-9011|GRT-9038' $(JUDGE_DIR)/route/judge.log >> $(JUDGE_DIR)/route/congestion_layers.rpt || true
 	@cat $(JUDGE_DIR)/route/congestion_layers.rpt
-	QT_QPA_PLATFORM=offscreen DMX_DEF=$(CTS_DIR)/marietta_dmx.def DMX_PICTURE=$(JUDGE_DIR)/route/congestion.png \
+	QT_QPA_PLATFORM=offscreen DMX_DEF=$(CTS_DIR)/marietta_dmx.def DMX_PICTURE=$(JUDGE_DIR)/route/congestion.png DMX_WIDTH=320 \
 	    $(VIEWER) scripts/congestion_picture.tcl > $(JUDGE_DIR)/route/picture.log 2>&1 \
 	    || { tail -5 $(JUDGE_DIR)/route/picture.log; exit 1; }
 	$(call group_slack,$(JUDGE_DIR)/route,1)
