@@ -51,6 +51,55 @@ source [file dirname [info script]]/scan_stitch.tcl
 # ============================================================================
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Each read data input's port buffer stands at the legal point nearest its pin,
+# out of the macro halos, and the net from the pin to it is kept as it is,
+# so the top's wire ends at that buffer. Hold repair had put a buffer of
+# its own on the port net of scan_in[4], 76 um from the pin, and the timing
+# model of that input then read its hold 2.1 ps looser than the netlist.
+# scan_en drives the first level of its own tree and is left as it is.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {int(2.0 * $dbu)}]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set port_nets {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk_core hclk scan_clk}} continue
+    set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+        if {[llength $loads]} { puts "place: $name drives a tree of [llength $loads] pins and keeps its places" }
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "place: input $name drives [[$buffer getMaster] getName], not a port buffer"
+    }
+    set pin_box [[$block findBTerm $name] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xCenter]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yCenter]))}]
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+        if {$y0 <= [$core yMin]} { set y $y1 } elseif {$y1 >= [$core yMax]} { set y [expr {$y0 - [[$buffer getMaster] getHeight]}] }
+    }
+    $buffer setLocation $x $y
+    lappend port_nets $net
+}
+foreach net $port_nets { $net setDoNotTouch 1 }
+
 source [file dirname [info script]]/spares.tcl
 
 # Global placement stops at 10% overflow, which leaves cells over macros

@@ -240,13 +240,21 @@ set latch_total 0
 set index 0
 foreach segments $chains {
 
-    # Scan input port to the first flop
+    # Scan input port to the first flop, through a port buffer like every
+    # other data input
     set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set feed [$scan_in getNet]
-    if {$feed eq "NULL"} {
-        set feed [odb::dbNet_create $block "scan_in\[$index\]"]
-        $scan_in connect $feed
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $port_net
     }
+    set first_flop [lindex [lindex $segments 0] 1 0]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $port_net
+    set feed [odb::dbNet_create $block "scan_in_buffer_${index}_y"]
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation {*}[$first_flop getLocation]
+    $buffer setPlacementStatus PLACED
 
     # Each QN to the next SI; the chain inverts at every flop. Where the
     # clock tree changes, a latch on the launching flop's clock net passes
