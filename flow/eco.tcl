@@ -104,23 +104,39 @@ if {$extracted} {
 # Clock branch trim
 # ============================================================================
 
-set before [cell_states]
-
 # Detailed routes moved the branches by up to 14 ps from their global-route
 # estimate, which took a symbol-buffer gate 46 ps ahead of its enable's
-# register. Their buffers are resized once more on extracted parasitics,
-# and the touched nets are routed again below. A resized buffer leaves its
-# nets open until then, so the sizes are chosen in one round.
+# register. Their buffers are resized once more on extracted parasitics.
+# A resized buffer leaves its nets open until they are routed again, so
+# each round chooses its sizes at once, routes the touched nets and
+# extracts anew. On the first 1.6 layouts one round left a band 3 macro
+# branch, fed by the weakest sizes, 22 ps late at SS and on time at FF.
+set trim_rounds 2
 set trimmed 0
 if {$extracted} {
     source [file dirname [info script]]/clock_branches.tcl
-    set trimmed [balance_branches 1 [list extract $reports/trim.spef] 0 1]
+    for {set round 1} {$round <= $trim_rounds} {incr round} {
+        set round_start [cell_states]
+        global_route -start_incremental
+        set changed [balance_branches 1 [list extract $reports/trim.spef] 0 1]
+        if {!$changed} {
+            global_route -end_incremental
+            break
+        }
+        detailed_placement
+        check_placement
+        route_changes $round_start $reports/trim_drc_$round.rpt
+        incr trimmed $changed
+    }
+    extract $reports/trimmed.spef
     lassign [worst_slacks] setup_slack hold_slack
 }
 
+set before [cell_states]
+
 # A routed database that meets timing, with its branches in place, passes
 # through unchanged.
-if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0 || $trimmed)} {
+if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
 
     # ------------------------------------------------------------------------
     # Repair
