@@ -26,7 +26,8 @@ falls at the same offset from a ``clk_core`` edge. It still meets each of
 the four core cycles of a div4 period in turn, but the runs of the 1.25 GHz
 grade no longer sweep the ``hclk`` phase within the core cycle. This is a
 weakness of those runs, and it stays, because the testbench is the same at
-both grades and is not changed for release 1.5. ``scan_clk``,
+both grades and is not changed. The runs of section 10, outside the
+testbench, reach every phase at 0.8 ns. ``scan_clk``,
 ``scan_en``, ``test_mode`` and ``scan_in`` are held low. The testbench changes
 every input 0.1 ns after a ``clk_core`` edge or 0.4 ns after an ``hclk``
 edge and samples every output at the falling edge, because the clock roots of
@@ -1054,3 +1055,46 @@ counter had lost its reset. The copy passed from the default start, the
 eight simulator runs of ``workload`` and ``qpsk64`` failed with UNDERRUNS
 of band 0 at 65,535 (ones) and at 48,824, 44,480 and 21,282 (seeds 2, 3
 and 5), and the eight Verilator runs passed.
+
+10. Host Crossing Runs
+======================
+
+Two simulations with top modules of their own in tests/crossing drive the
+block at its ports and read the crossing between ``hclk`` and the div4 side
+through hierarchical names. They leave the testbench unchanged. The record
+Marietta-DMX Host Crossing Phase Runs gives their method and figures, which
+are summarized below.
+
+``make reset-bound`` applies 401 core resets at each grade with the
+``hclk`` side idle, the first ``hclk`` edge after E8 moved through one
+``hclk`` period in 10 ps steps, and counts the core cycles from E8 to the
+rise of ``pl_ready``. A count must stay within the bound of the
+specification, section 4.7.6. Each run is made with plain synchronizers and
+with first stages forced to take every change one edge late, the case that
+the bound assumes.
+
+=============  =====  ======================  =====
+Grade          Mode   Worst count (cycles)    Bound
+=============  =====  ======================  =====
+1.25 GHz       plain  25                      37
+1.25 GHz       late   33, and 37 with an      37
+                      ``hclk`` edge at E8
+1.0625 GHz     plain  25                      33
+1.0625 GHz     late   33                      33
+=============  =====  ======================  =====
+
+``make host-phases`` runs the case ``traffic`` at 0.8 ns 17 times, with
+``hclk`` periods within 13 ps of 4.0 ns so that its edges walk through
+every 10 ps bin of the core cycle, while the host writes and reads
+registers and tables and reads status. Every pair of every run was exact,
+every read matched the model, and every change of ``req`` and ``ack`` was
+answered within its counted edges. ``make reset-bound-fault`` and ``make
+host-phases-fault`` run the same targets on damaged copies of the RTL in
+tests/cases/crossing, and each copy fails: shadows loaded one div4 edge
+late, an extra synchronizer stage, an unsynchronized acknowledge, a
+single-stage request and a request started before the acknowledge fell.
+All four targets run in CI.
+
+The host runs cover the case ``traffic`` at 0.8 ns only, and make no reset
+during the host traffic, so error responses and cut requests are not run
+there.

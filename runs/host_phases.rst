@@ -99,7 +99,7 @@ assume for every synchronizer.
 
 The runs were made on the RTL and testbench of commit ``525cf39``, which the
 work tree of this record leaves unchanged, in the four-state simulator on
-two threads with seed 1, with ``BUILD=/var/cache/dmx16/tests THREADS=2``.
+two threads with seed 1, with ``THREADS=2`` and a scratch build folder.
 The make targets and their wall times, on a machine shared with other
 work, are listed below.
 
