@@ -16,8 +16,9 @@ finding of Table 2-1 held for the plan and was fixed before or while the RTL
 was written. The allocation change of release 1.1 was reviewed the same way
 before it was built, with its own cases in Table 3-1, and so were the start
 rule of release 1.2 (Table 4-1), the payload port hold of release 1.3
-(Table 5-1), the macro clock gates of release 1.4 (Table 6-1) and the
-1.25 GHz grade of release 1.5 (Table 7-1). The severity is serious where data is lost or corrupted, or a
+(Table 5-1), the macro clock gates of release 1.4 (Table 6-1), the
+1.25 GHz grade of release 1.5 (Table 7-1) and the floorplan of release 1.6
+(Table 8-1). The severity is serious where data is lost or corrupted, or a
 target cannot be met, and moderate otherwise.
 
 2. Findings
@@ -951,3 +952,308 @@ of b12 come from the whole sign-off of that build (runs/release_1.5.rst).
      - Holds at the final layout. The clock tree stage's estimate reads
        about 20 ps later and is printed only.
      - ``make clock-report`` on b12: 325.3 ps at SS.
+
+8. Floorplan of Release 1.6
+===========================
+
+Release 1.6 places the netlist of release 1.5 on a smaller outline, sized
+for 64% utilization at the first placement instead of 52%. The die is
+243.81 by 155.52 um (37,917 um2) instead of 269.784 by 170.640 um. The RTL,
+the pins and their order, the scan plan, the spare rule and every target of
+both speed grades are those of release 1.5. To fit the macro rows, the
+256x64 and IFFT channels are narrowed to 10 um while the FIFO channel keeps
+20 um, and the M5 straps of the macro grid are placed at half their former
+pitch, 2.70 um (Release 1.6 Area Plan, sections 1 to 4, and Marietta-DMX
+Floorplan, Clocks and Scan, section 1).
+
+The review was made by a reviewer outside the plan before the final layout
+was chosen, on the first full layout of candidate A (run fpA, final DEF
+a4a9a48e1989). It read the requirements, the specification, the interface
+document, the integration datasheet, the floorplan notes, the limits of
+both grades, the Release 1.6 Area Plan, Marietta-DMX Hold Buffers and the
+changes of the flow and checks since release 1.5, together with the runs
+of both candidates, the grid trials and the 1.5 layout (build b12, sign-off
+run sig1250). On copies of these layouts it ran timer sessions of its own
+on the extracted wires, path records and clock reports at both grades, the
+hold classes, the drop estimate, the floorplan judge with the constraints
+read, and queries of the pins, port registers, channel wires and spares.
+Its sign-off figures at 1.25 GHz come from the sign-off slack, electrical
+and clocks checks on fpA, which read the same DEF. It found nine defects,
+each given below with the change that followed. The runs named are those
+of the Release 1.6 Layout Runs.
+
+* D1 (serious). The converter inputs ``dac_strobe[0]`` and
+  ``dac_strobe[1]`` failed hold by 7.4 ps at SS and by 3.4 ps at TT in
+  sign-off at 1.25 GHz, with +3.3 ps of hold at FF and +3.0 ps of setup at
+  SS. The reviewer's timer sessions gave -6.58 ps at SS at both grades,
+  because hold does not depend on the period. The flow repaired hold only
+  at FF, the path record read hold only at FF, and the finish stage printed
+  the negative slack and went on, so no check of the project saw the miss.
+  Four converter-input registers also stood 14 to 24 um from their pins,
+  where b12 kept all seven within 6.9 um.
+
+  Fixed by a step of the ECO stage on the extracted wires, which gives the
+  first cell of each converter input the buffer size and threshold voltage
+  that leave the most of setup at SS and hold at SS and FF. In run w1 the
+  worst of these three slacks over the seven inputs is 5.8 ps. The finish
+  stage now reads the constraints after its SPEF, as sign-off does. Placing
+  the port registers at their pins was tried in run p1, which put all 37
+  within 5.2 um, and was not taken, because with the branch offsets of
+  release 1.5 it moved the window to a setup slack of -0.3 ps at SS
+  (Release 1.6 Layout Runs, section 2.3). The path record still reads hold
+  at FF only, and the finish stage still reports a negative slack without
+  stopping. Both stay listed weaknesses, and sign-off fails on such a
+  slack. The whole sign-off of the final layout, run e1, ended SIGNOFF PASS
+  at both grades (runs sig1250e1 and sig1062e1), with 1.6 ps of hold at SS
+  at the converter inputs.
+* D2 (moderate). The div4-to-div2 crossing of fpA is 39.6 ps at SS at both
+  grades, at the 40 ps aim, against 35.7 ps in b12. Its worst pair is the
+  band 0 read enable register and band 0 macro 3, on the branch beside the
+  north gap, which kept a 9.2 ps error after the single trim of the ECO
+  stage. Band 0 macros 2 and 3 carry 176 hold buffers, against 26 in b12.
+  The branches were not changed. The crossing passes the aim by 0.4 ps and
+  the limit of 50 ps, and it stays a listed weakness.
+* D3 (moderate). The floorplan judge read no constraints, so its global
+  route took the clock nets for signals, and the route figures of the area
+  plan were wrong. With the constraints read (482 clock nets), the
+  reviewer's copy of the judge gave a converter setup slack at SS of
+  +27.0 ps for A and -7.4 ps at six ends for B, where the plan gave
+  -4.7 ps and -5.4 ps. The candidates had also been built at different
+  thread counts, A at 8 and B at 6. Fixed. The judge reads the
+  constraints, candidate B was rebuilt at 8 threads, and the area plan now
+  gives +2.5 ps for A and -4.1 ps at six ends for B at global route at
+  1.25 GHz (Release 1.6 Area Plan, sections 6 and 8). It also weighs A's
+  own IFFT stage 2 channel beside B's FIFO channel. A stays the choice, and
+  the plan states that B was not taken to detailed routing.
+* D4 (moderate). The utilization and floorplan checks took the 64% target
+  and its tolerance from the floorplan script that they check, so any edit
+  of that script passed both, and no document said why the outline departs
+  from the 52% of the block's first outline rule. Fixed. Both checks hold
+  64% within 2 points themselves, and the floorplan check fails when the
+  floorplan script is sized for another value. Marietta-DMX Floorplan,
+  Clocks and Scan, section 1, states that release 1.6 is sized for 64%
+  because the chip's floorplan gives each lane a smaller slot.
+* D5 (moderate). The frame reference of the 1.6 outline, which the
+  floorplan check and the frame comparison read in CI, did not exist.
+  Fixed. ``make frame-reference`` wrote it from the final DEF of run w1,
+  and it is committed with the test cases.
+* D6 (minor). The drop estimate was calibrated on one rail. On b12 it
+  reads 21.3 mV on VSS against 20.2 mV in sign-off, but 11.6 mV on VDD
+  against 15.0 mV, 23% low, and the 3.1% that it gives the 1.5 grid on the
+  new core lies within its own error. Fixed in the area plan, which gives
+  both rails, each with its own calibration on the 1.5 layout. The drop of
+  the final layout in sign-off is 2.00% at 1.25 GHz and 1.70% at
+  1.0625 GHz (runs sig1250e1 and sig1062e1).
+* D7 (minor). The area plan said that no signal can use M5 over a macro,
+  but the macros obstruct only M1 to M4, and fpA carries 7.9 mm of signal
+  wire on M5 over them (5.9 mm in b12). Fixed in the plan, which now states
+  that the straps take 11.6% of the M5 tracks over the macros and that
+  7.9 mm of signal wire on M5 remains there.
+* D8 (minor). The order check of ``make lef-compare`` did not compare the
+  shapes of the pins, so a pin of another width or depth passed. Fixed.
+  It compares the shape sizes of every signal pin, and ``make
+  lef-compare-fault`` adds a pin twice as wide, which fails.
+* D9 (minor). The area plan cited congestion maps that were absent, gave a
+  spare share of 1.4% that counted the ties over the synthesized netlist,
+  described port registers standing closer together, which was not built,
+  and gave no note of what was not run. The integration datasheet still
+  gave the die, pins, supply straps, spare counts and drop of release 1.5.
+  Fixed. The congestion maps are committed beside the area plan, which
+  gives the spare share by the check's own rule (1.24%) and a note of what
+  was not run. The integration datasheet gives the outline, pins, spares
+  and grid of release 1.6.
+
+Table 8-1 lists the cases. Its figures are the reviewer's, on fpA at
+1.25 GHz unless the case says otherwise, with those of b12 in parentheses.
+
+.. list-table:: Table 8-1. Cases of the release 1.6 floorplan
+   :header-rows: 1
+   :widths: 5 22 45 28
+
+   * - ID
+     - Case
+     - Finding
+     - Cover
+   * - F1
+     - Core size from the counts.
+     - Holds. 23,171.1 um2 over 0.64 gives 36,205 um2 and a die of 243.81
+       by 155.52 um (37,917 um2).
+     - Recomputed. Floorplan stage of fpA 64.0%, floorplan check at its
+       placement 64.8%, pass.
+   * - F2
+     - Tap estimate.
+     - Holds as an upper bound, with 6,485 estimated and 5,412 placed
+       (7,771 and 6,254).
+     - Placements of fpA and b12.
+   * - F3
+     - Room for the placer at 64%.
+     - Holds, but nearly binding. The least feasible density is 0.571
+       against the placement density of 0.60 (0.401), which the plan did
+       not state.
+     - Placement logs of fpA and b12.
+   * - F4
+     - Pins, tracks and wire use of the 10 um channels.
+     - Holds. Wires take at most 21.9% of the tracks (M5 in the IFFT
+       stage 2 channel) and 12.6% elsewhere, as in the 12 um channels of
+       b12.
+     - The reviewer's count of the final wires per channel, fpA and b12.
+   * - F5
+     - Router markers near the channels.
+     - Holds. The route stage went from 5,801 markers to none in 6
+       iterations (5,258), the ECO stage from 257 to none, and the final
+       layout has none.
+     - Route, ECO and finish stage logs of fpA.
+   * - F6
+     - Repair buffers in the channels.
+     - Holds in number, with 243 hold buffers (244) and at most 7.2% of
+       the placeable width. One channel carries 104 of them (D2).
+     - As F4.
+   * - F7
+     - IFFT stage 2 pair at 10 um, 416 pins at a pitch of 0.096 um.
+     - Routes clean. The plan's argument on channel risk left it out (D3,
+       fixed).
+     - As F4 and F5.
+   * - F8
+     - Congestion at the IFFT, the filter bank and the symbol-buffer
+       reads.
+     - Holds. Global route ends with no overflow, and the tightest gcell is
+       91% at (130.0, 149.3) um, the north-east corner of band 0 macro 3,
+       with the clock nets routed either way.
+     - Judge and route stage logs of fpA. The reviewer's judge with the
+       constraints read. Congestion map.
+   * - F9
+     - AHB-Lite pins in the 22.3 um gap.
+     - Holds. The 92 pins lie in 18.10 um. Host inputs have +1,080.2 ps
+       setup at SS and +33.1 ps hold at FF, outputs +1,548.6 and +61.7 ps.
+     - The reviewer's pin query and path records of fpA.
+   * - F10
+     - Converter-input window at SS and FF, both grades.
+     - D1, fixed in run w1. Setup is +3.0 ps at SS and hold -7.4 ps at SS,
+       -3.4 ps at TT and +3.3 ps at FF, and hold at SS is the same at
+       1.0625 GHz.
+     - The sign-off slack, electrical and clocks checks on fpA (slack
+       fails). The reviewer's timer sessions and path records of fpA at
+       both grades.
+   * - F11
+     - Converter-input registers beside the east pins (span 51.12 um, was
+       66.24 um).
+     - Does not hold. ``dac_level[0]`` to ``dac_level[3]`` lie 14 to
+       24 um from their pins and the strobes 3.6 um (all seven within
+       6.9 um). See D1.
+     - The reviewer's port register query on the final layouts of fpA and
+       b12.
+   * - F12
+     - Converter outputs.
+     - Holds. The registers lie 4.9 to 5.9 um from their pins, with
+       +42.0 ps setup at SS and +42.8 ps hold at FF (26.0 and 36.5 ps).
+     - The reviewer's path records of fpA.
+   * - F13
+     - Payload ports.
+     - Holds. Inputs have +66.8 ps setup at SS (103.0 ps) and +43.8 ps
+       hold at FF, outputs +200.8 and +49.5 ps.
+     - The reviewer's path records and port register query of fpA.
+   * - F14
+     - Port registers near the mean clock arrival.
+     - Holds.
+     - The sign-off slack, electrical and clocks checks on fpA (clocks
+       pass, 19 of 19).
+   * - F15
+     - Crossing mismatch, 40 ps aim, 50 ps limit.
+     - Within the limit and at the aim (D2, listed). The worst is 39.6 ps
+       at SS (div4 to div2) and 24.8 ps at FF, the same at both grades.
+     - The reviewer's clock reports of fpA at both grades, SS and FF.
+   * - F16
+     - Macro clock gate enables on the new trees.
+     - Holds. Setup is at least +307.8 ps at SS (FIFO write gate) and hold
+       at least +75.4 ps at FF, and the gates lie at most 6.8 um from their
+       macro pins.
+     - The reviewer's timer session of fpA. Tree stage log of fpA.
+   * - F17
+     - Insertion, skew and clock slew.
+     - Holds. clk_core has a mean insertion of 320.8 ps and a latest of
+       324.0 ps at SS, skews are at most 31.7 ps, and the worst clock slew
+       is 42.0 ps against 60 ps.
+     - The reviewer's clock report of fpA at SS.
+   * - F18
+     - Grid derivation, macro M5 straps at 2.70 um from 1.0 um inside the
+       macro edge.
+     - Holds. Each register file gets 3 strap pairs (was 2) and each
+       256x64 macro 6 (was 3), as the plan gives. The text on M5 over the
+       macros was wrong (D7, fixed).
+     - Grid script, grid trials grid0 to grid4, the reviewer's count of
+       M5 over the macros.
+   * - F19
+     - Drop estimate against sign-off, margin to 3%.
+     - Holds on the estimate. fpA reads 10.3 mV on VDD and 13.9 mV on VSS,
+       about 13.3 and 13.2 mV (1.9%) with each rail scaled by its own
+       ratio on b12 (D6).
+     - The reviewer's drop estimate on fpA, and on b12 against sign-off run
+       sig1250.
+   * - F20
+     - Hold buffers and their classes.
+     - 1,909 in all (1,768). The growth lies mainly at band 0 macros 2 and
+       3 (176 against 26, D2) and in the FIFO in shift (237 against 164).
+     - ``make hold-classes`` on the final layout of fpA, against that of
+       b12.
+   * - F21
+     - Scan chain balance.
+     - Holds. 8 chains of 1,589 and 1,588 flops with 3 lock-up latches
+       carry all 12,710 flops, and ``scan_en`` reaches every SE pin.
+     - Floorplan check on the placement and final layout of fpA.
+   * - F22
+     - Spares under the rule of release 1.2, 45 clusters against 53.
+     - Holds. The 720 cells are 1.24% at placement and 1.18% on the final
+       layout, and no cell is farther than 57.7 um from a cluster
+       (57.7 um).
+     - Floorplan check at placement. Spare report on the final layout, 0
+       failed. The reviewer's distance query.
+   * - F23
+     - Pin rule of the floorplan (order kept, gaps scaled, two tracks at
+       least).
+     - Holds. Every side matches the plan in order and layer, every pin
+       lies on its track with gaps of 0.096 um at least, and ``clk_core``
+       is 0.02 um off the centre line. The order check missed pin sizes
+       (D8, fixed).
+     - The reviewer's pin query on the placement and final layout of fpA.
+   * - F24
+     - What the top is told.
+     - Open at the review. The abstract becomes 243.81 by 155.52 um with
+       11 M9 supply strap pairs instead of 12, and every pin moves along
+       its side. The integration datasheet still gave release 1.5 (D9,
+       fixed).
+     - Pin and strap sections of the final DEF of fpA. No hand-off views
+       were built.
+   * - F25
+     - Candidate choice.
+     - A stands, on route figures that were wrong (D3, fixed).
+     - The reviewer's judge runs with the constraints read.
+   * - F26
+     - Utilization target and the requirement.
+     - D4, fixed.
+     - The utilization and floorplan checks against the requirements.
+   * - F27
+     - Goals, die at most 39,000 um2 and power at most 88.0 and 104.0 mW.
+     - The die holds (37,917 um2). Power was not measured on fpA.
+     - Limits and goals of both configurations.
+   * - F28
+     - Electrical checks at 1.25 GHz.
+     - All 13 pass.
+     - The sign-off slack, electrical and clocks checks on fpA.
+   * - F29
+     - Frame reference in CI.
+     - D5, fixed.
+     - Makefile and the test cases.
+
+The review ran no sign-off of its own. The figures of fpA at 1.25 GHz come
+from the sign-off slack, electrical and clocks checks on fpA, and at
+1.0625 GHz only timer sessions and path records were read, with no
+sign-off check. Power, IR drop, the grid, DRC, LVS, placement, routing,
+antennas and the goals were not checked by sign-off on fpA. No hand-off
+views were built, so no abstract of fpA was compared. Candidate B was not
+taken past global route, and the reviewer's figures of B reuse its tree
+built at 6 threads. Neither ``make hold-compare`` nor an estimate of the
+hold buffers needed was run, and the places of the router's early markers
+were not recovered, because its report keeps only the last iteration. No
+bench, simulation or equivalence run was made, since the RTL is unchanged,
+and no stage was rebuilt. After the fixes, candidate B was still not taken
+to detailed routing, and run p1 was not taken to sign-off.

@@ -13,51 +13,57 @@ Marietta-DMX is placed flat in ASAP7 as one level, ``marietta_dmx``. The 22
 macros stand in two rows along the north and south edges of the core, and
 the middle band between them carries the datapath from the payload pins on
 the west edge to the converter pins on the east edge. The sizes in this
-section were derived from the first synthesis of the complete RTL, and the
-outline that they give is frozen.
+section were derived from the netlist of release 1.5, and the outline that
+they give is frozen. Releases 1.0 to 1.5 had a core of 265.46 by 166.32 um,
+sized for the 52% starting utilization of the block's first outline rule.
+From release 1.6 the chip's floorplan gives each of the four lanes a
+smaller slot, so the core is sized for 64% at the first placement, with
+the same aspect ratio and orientation.
 
 1.1 Core size
 -------------
 
-The core is sized so that the cells at the first placement fill 52% of it.
+The core is sized so that the cells at the first placement fill 64% of it.
 At that point every plain flop has become a scan flop and the taps are in
 place, so both are counted before the core is sized. The area of each part
-is given below.
+is given below, with the counts of the 1.5 netlist synthesized at 1.25 GHz.
 
 =====================================  ==========  =============
 Part                                   Count       Area (um2)
 =====================================  ==========  =============
-Standard cells of the netlist          52,942      8,148.0
-Scan flops, 0.0729 um2 over DFFHQN     12,509      911.9
+Standard cells of the netlist          55,123      8,385.1
+Scan flops, 0.0729 um2 over DFFHQN     12,710      926.6
 fakeram_256x64, 16.72 x 42.00 um       18          12,640.3
 fakeregfile_128x64, 8.36 x 33.60 um    2           561.8
 fakeregfile_64x64, 8.36 x 28.00 um     2           468.2
-Taps, estimated from rows and pitch    7,771       226.6
-Total                                              22,956.8
+Taps, estimated from rows and pitch    6,485       189.1
+Total                                              23,171.1
 =====================================  ==========  =============
 
-The core area is the total divided by 0.52, which gives 44,148 um2. With
+The core area is the total divided by 0.64, which gives 36,205 um2. With
 an aspect ratio of 1.6 to 1 and the long side east to west, the height is
-the square root of the area over 1.6. It is rounded to a whole number of
-2.16 um steps, which is both eight rows and 45 pitches of M4, because every
-macro pin lies on M4 at a whole pitch from the macro's origin, and the
-macros flush with the north edge then keep their pins on the M4 tracks as
-well as those flush with the south edge. The width is the area over the
-height, rounded up to the site (0.054 um). This gives a core of 265.46 um
-by 166.32 um (616 rows), with an aspect ratio of 1.596. The die adds a
-margin of 2.16 um on every side for the pins, so the die is 269.784 um by
-170.640 um (46,036 um2).
+the square root of the area over 1.6, or 150.43 um. It is rounded to a
+whole number of 2.16 um steps, which is both eight rows and 45 pitches of
+M4, because every macro pin lies on M4 at a whole pitch from the macro's
+origin, and the macros flush with the north edge then keep their pins on
+the M4 tracks as well as those flush with the south edge. Seventy steps
+give a height of 151.20 um (560 rows). The width is the area over the
+height, rounded up to the site (0.054 um), which gives 239.49 um and an
+aspect ratio of 1.584. The die adds a margin of 2.16 um on every side for
+the pins, so the die is 243.81 um by 155.52 um (37,917 um2), inside the
+release goal of 39,000 um2.
 
 The floorplan script holds these values as constants, so a change of the
 netlist (a synthesis setting or an ECO) cannot move the outline. It still
 measures the netlist as above against the frozen core, and stops the flow
-when the result lies more than two points from 52%.
+when the result lies more than two points from 64%. The floorplan stage of
+run fpA measured the 1.5 netlist at 64.0%.
 
 The tap estimate counts two row ends and one tap per 25 um of every row.
 That is an upper bound, since the taps of a row stand 50 um apart, and it
-covers the extra row ends beside the macros. The placed design has 6,265
-taps. The floorplan check measures the utilization after the first
-placement, which was 52.4%, and holds it to 52% within two points.
+covers the extra row ends beside the macros. The placed design of run fpA
+has 5,412 taps. The floorplan check measures the utilization again after
+the first placement and holds it to the same band.
 
 1.2 Macro rows
 --------------
@@ -65,32 +71,45 @@ placement, which was 52.4%, and holds it to 52% within two points.
 Every macro pin lies on the macro's long west edge on M4. A macro is placed
 either unrotated (R0) or mirrored about its vertical axis (MY), which puts
 the pins on the east edge. Two macros form a facing pair, MY on the west
-and R0 on the east, so that both pin edges face one channel of 12 um. Each
-macro is flush with the north or south edge of the core, so no short row
-is left between a macro and the core edge.
+and R0 on the east, so that both pin edges face one channel of 10 um. The
+pair of the payload FIFO and the IFFT stage 1 line has a channel of 20 um,
+because both macros bring all their pins into it and 12 um left the
+router's markers before the first routed layout. Each macro is flush with the north or
+south edge of the core, so no short row is left between a macro and the
+core edge.
 
 The rows are listed below from west to east.
 
 =====  ==========================================  ===========  ================
 Row    Pair                                        Macros       Width (um)
 =====  ==========================================  ===========  ================
-North  Mapper tables 0 and 1                       2 x 256x64   45.44
-North  Band 0, macros 0 and 1                      2 x 256x64   45.44
-North  Band 0, macros 2 and 3                      2 x 256x64   45.44
-North  Gap for the AHB-Lite port                                38.26
-North  Band 1, macros 0 and 1                      2 x 256x64   45.44
-North  Band 1, macros 2 and 3                      2 x 256x64   45.44
-South  Payload FIFO and IFFT stage 1 line          2 x 128x64   28.72
-South  IFFT stage 2 upper and lower lines          2 x 64x64    28.72
-South  Gap                                                      26.26
-South  Band 2, macros 0 to 3                       4 x 256x64   90.88
-South  Band 3, macros 0 to 3                       4 x 256x64   90.88
+North  Mapper tables 0 and 1                       2 x 256x64   43.44
+North  Band 0, macros 0 and 1                      2 x 256x64   43.44
+North  Band 0, macros 2 and 3                      2 x 256x64   43.44
+North  Gap for the AHB-Lite port                                22.29
+North  Band 1, macros 0 and 1                      2 x 256x64   43.44
+North  Band 1, macros 2 and 3                      2 x 256x64   43.44
+South  Payload FIFO and IFFT stage 1 line          2 x 128x64   36.72
+South  IFFT stage 2 upper and lower lines          2 x 64x64    26.72
+South  Gap                                                      2.29
+South  Band 2, macros 0 to 3                       4 x 256x64   86.88
+South  Band 3, macros 0 to 3                       4 x 256x64   86.88
 =====  ==========================================  ===========  ================
 
 The payload FIFO is flush with the west edge, and band 1 and band 3 are
-flush with the east edge. The gap of the north row is where the AHB-Lite
-pins and the configuration registers are placed. The middle band between
-the rows is 82.32 um high at the 256x64 macros.
+flush with the east edge. The gap of the north row runs from x 132.48 to
+154.77 um on the die, and the AHB-Lite pins and the configuration registers
+are placed there. The middle band between the rows is 67.20 um high at the
+256x64 macros.
+
+The channels were narrowed from the 12 um of release 1.5, with which the
+south row would be 7.71 um longer than the core and the north gap would
+hold the 92 AHB-Lite pins only at a pitch of 0.09 um, under two M5 tracks.
+A 10 um channel still leaves 6 um between the halos for repair buffers and
+the pin escapes of a 256x64 pair, and the global route of run fpA has no
+overflow in any channel. The Release 1.6 Area Plan, section 8, compares
+this floorplan with one of 11 um channels and a 14 um FIFO channel (run
+fpB).
 
 Every macro has a halo of 2 um on all four sides, held as an instance halo
 and as a hard placement blockage, and the rows are cut there. Each pair
@@ -117,13 +136,38 @@ Reset and test     south   ``rst_core_n``, ``scan_*`` and ``test_mode``, within 
                            of the centre line
 =================  ======  ==========================================================
 
-The pin placer of releases 1.0 and 1.1 ordered the pins within these
-regions by the netlist's connectivity. The top keeps the floorplan of
-release 1.1, so from release 1.2 each signal pin is placed at its shape in
-the 1.1 abstract. flow/pin_plan.tsv holds the layer and box of each pin and
-is written by ``make pin-plan`` from that abstract (tests/fixtures). The
-floorplan stage stops on a port that the plan does not name and on a plan
-entry that is no port.
+Every signal pin keeps the name, layer, side and order along its side that
+it has had since release 1.1. flow/pin_plan.tsv holds the layer and box of
+each pin as the 1.1 abstract gives them, and is written by ``make
+pin-plan`` from that abstract (tests/fixtures). The floorplan takes each
+pin's layer and shape from the plan, sorts the pins of each side in the
+plan's order, and places them in the side's region of the current outline.
+Where the region holds the plan's spacing, the spacing is kept, with the
+west pins at their planned places, the south pins shifted to put
+``clk_core`` on the centre line and the east pins starting at the foot of
+their region. Where it does not, every gap of the side is scaled by one
+factor and rounded to the track pitch of 0.048 um, never below two tracks
+(0.096 um), and the side is centred in its region. The floorplan stage
+stops on a side that still leaves its region, on a port that the plan does
+not name and on a plan entry that is no port.
+
+The regions and the spans that run fpA placed are listed below, in die
+coordinates.
+
+=====  ====  ===========================================  ===========================
+Side   Pins  Region (um)                                  Span in run fpA (um)
+=====  ====  ===========================================  ===========================
+West   13    y 52.16 to 103.36, the middle band           y 52.236 to 53.388
+East   25    y 52.16 to 103.36, the middle band           y 52.236 to 103.356
+South  21    x 101.905 to 141.905, 20 um either side of   x 101.916 to 141.852
+             the centre line at 121.905
+North  92    x 134.48 to 152.77, the north gap inside     x 134.604 to 152.700
+             its halos
+=====  ====  ===========================================  ===========================
+
+The west and south pins keep the plan's spacing. The east pins are pressed
+from 66.24 um to 51.12 um and the north pins from 34.18 um to 18.10 um.
+``clk_core`` lies at x 121.884 um, 0.02 um west of the centre line.
 
 Signals route on M1 to M7, and clock nets on M4 to M7. Nothing but the
 supply grid uses M8 and M9.
@@ -134,24 +178,60 @@ supply grid uses M8 and M9.
 The grid is built on the layers below. Straps come in pairs of VDD and
 VSS, and the supply pins of the block are the M9 straps.
 
-=====  ===========  ===========  ===========  =============================
+=====  ===========  ===========  ===========  ====================================
 Layer  Direction    Width (um)   Pitch (um)   Use
-=====  ===========  ===========  ===========  =============================
+=====  ===========  ===========  ===========  ====================================
 M1     horizontal   0.018        0.54         rails along the rows
 M2     horizontal   0.018        0.54         rails along the rows
-M5     vertical     0.120        5.40         straps, also across the macros
+M5     vertical     0.120        5.40         straps of the core grid
+M5     vertical     0.120        2.70         straps of the macro grid, over each
+                                              macro from 1.0 um inside its edge
 M6     horizontal   0.288        5.40         straps
 M7     vertical     0.544        10.80        straps
 M8     horizontal   1.600        21.60        straps
 M9     vertical     1.600        21.60        straps and supply pins
-=====  ===========  ===========  ===========  =============================
+=====  ===========  ===========  ===========  ====================================
 
 Every macro has its supply straps on M4, running east to west across the
-whole macro. A macro grid places M5 straps over each macro that cross them,
-with vias from M4 to M5 and from M5 to the core grid on M6. The vias from
-M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of
-0.114 um, because the default via arrays break the cut spacing rules of V6
-and V8.
+whole macro. The macro grid crosses them with its M5 straps, with vias from
+M4 to M5 and from M5 to the core grid on M6. In the placement of run fpA
+each register file is crossed by three VDD straps and two or three VSS
+straps, and each 256x64 macro by six VDD straps and five or six VSS
+straps. The vias from M6 to M7 use a cut pitch of 0.078 um and those from
+M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the
+cut spacing rules of V6 and V8.
+
+The pitch of the macro grid is set by the IFFT stage 2 lower line. That
+register file draws 4.9 mW on the workload in 8.36 by 28.0 um and is fed
+only through its M4 supply pins. With the macro straps at 5.40 um, two VDD
+straps and one VSS strap crossed it, and it gave the worst static drop of
+release 1.5, 20.2 mV on VSS at 1.25 GHz (2.89% of 0.7 V, run sig1250),
+while the cell rows reached 7.9 mV. The worst drop of each grid below was
+estimated on the placement of run fpA with scripts/ir_estimate.tcl, which
+takes each cell's workload power from the 1.5 sign-off at 1.25 GHz and
+feeds the grid at the M9 straps. On the final layout of release 1.5 it
+gives 21.3 mV on VSS against sign-off's 20.2 mV and 11.6 mV on VDD against
+15.0 mV, so it reads VSS about 5% high and VDD about 23% low. Every trial
+had its worst point at the IFFT stage 2 lower line.
+
+=====  ===============================================  ========  ============
+Run    Grid                                             VDD (mV)  VSS (mV)
+=====  ===============================================  ========  ============
+grid0  grid of release 1.5                              11.8      21.6 (3.1%)
+grid1  macro M5 straps at 2.70 um                       10.3      13.9 (2.0%)
+grid2  core M7 straps at 5.40 um                        9.0       19.0 (2.7%)
+grid3  core M8 and M9 straps at 10.80 um                8.3       19.0 (2.7%)
+grid4  grid1 and grid2 together                         7.2       10.8 (1.5%)
+=====  ===============================================  ========  ============
+
+The grid of release 1.5 would miss the 3% limit on this core, and denser
+core straps alone leave the register file near 19 mV. Release 1.6 takes
+grid1. After its clock tree, run fpA gives 13.9 mV on VSS (2.0%) and
+10.3 mV on VDD, with the cell rows at most 6.6 mV. The M7 straps of grid4
+would take a further 3 mV but also 6% of the M7 tracks over the whole core,
+and were not added. The added M5 straps lie over the macros, which block M1 to
+M4 only, and take 11.6% of the M5 tracks there instead of 5.8%. Signals
+still cross the macro rows on M5.
 
 1.5 Taps
 --------
@@ -188,8 +268,9 @@ target, which meets the mismatch target with margin.
 ===================================  ===========  ===========================
 Segment                              Budget (ps)  Note
 ===================================  ===========  ===========================
-Port to core root                    60           83 um on M5 and above, and
-                                                  the core multiplexer
+Port to core root                    60           78 um on M5 and above in
+                                                  run fpA, and the core
+                                                  multiplexer
 Core root to core leaves             280          common target 340 ps
 Core root to divider gate output     40           ICG at the root
 Divided root to divided leaves       240          common target 340 ps
@@ -388,18 +469,18 @@ nearer the scan input pin for the first piece of a chain. The placement log
 prints the plan, and the layouts of run int1 and build gate5 have the
 chains below (chain 5 held 1,588 flops in int1).
 
-=====  ======  ===================================  ===========================
-Chain  Flops   Domains in order                     Lock-up latches
-=====  ======  ===================================  ===========================
-0      1,589   clk_div2                             none
-1      1,589   clk_div2                             none
-2      1,589   clk_div2                             none
-3      1,589   clk_div2                             none
-4      1,589   clk_div2 873, clk_div4 716           1, on clk_div2
-5      1,589   clk_div4                             none
-6      1,588   clk_div4                             none
-7      1,588   clk_div4 472, hclk 583, clk_core 533 2, on clk_div4 and hclk
-=====  ======  ===================================  ===========================
+=====  ======  ====================================  ===========================
+Chain  Flops   Domains in order                      Lock-up latches
+=====  ======  ====================================  ===========================
+0      1,589   clk_div2                              none
+1      1,589   clk_div2                              none
+2      1,589   clk_div2                              none
+3      1,589   clk_div2                              none
+4      1,589   clk_div2 873, clk_div4 716            1, on clk_div2
+5      1,589   clk_div4                              none
+6      1,588   clk_div4                              none
+7      1,588   clk_div4 472, hclk 583, clk_core 533  2, on clk_div4 and hclk
+=====  ======  ====================================  ===========================
 
 Once the trees are built, each piece of a chain between flops that stay
 (a port, a latch, an inverter or an output buffer at either end) is walked
@@ -459,7 +540,7 @@ to the rules below.
 ==============================================  ================================
 Rule                                            Limit
 ==============================================  ================================
-Utilization at the first placement              52%, within 2 points
+Utilization at the first placement              64%, within 2 points
 Aspect ratio of the core                        1.6, within 0.05
 Macro orientation                               R0 or MY
 Macro position                                  inside the core, flush with the
@@ -481,14 +562,21 @@ Chains                                          8, each from ``scan_in[i]`` to
 Scan flops                                      every one on a chain
 ``scan_en``                                     reaches every SE pin
 Spare cells                                     the rules of section 5.6
-Die, rows, macro places, power grid             those of release 1.1
+Die, rows, macro places, power grid             those of the release 1.6
+                                                reference
 ==============================================  ================================
 
-The last row is held by scripts/frame_compare.py against a reference written
-from the final DEF of release 1.1 (tests/fixtures). It failed on a copy of
-that DEF with one macro moved by 54 nm and on one with a single M7 stripe
-removed. The abstract's pins and outline are held to those of release 1.1
-by ``make lef-compare`` on the hand-off LEF.
+The last row is held by scripts/frame_compare.py against a reference of
+the release 1.6 outline (tests/cases), which ``make frame-reference``
+writes from the layout that its header names. The same comparison against
+the reference of release 1.1 failed on a copy of that release's DEF with
+one macro moved by 54 nm and on one with a single M7 stripe removed.
+``make lef-compare`` holds the name, kind, layers and side of every pin of
+the hand-off LEF, and the order of the pins along each side, to the 1.1
+abstract, and allows a new size and new pin places. ``make
+lef-compare-fault`` runs it on copies with the first two east pins
+exchanged and with a west pin moved to the south side, each of which must
+fail.
 
 5. Spare Cells
 ==============
@@ -541,12 +629,12 @@ include them.
 The clusters are placed by query, never at fixed coordinates, so the same
 rules serve any netlist in the frozen outline.
 
-* The core is cut into a grid of 10 columns and 6 rows (26.5 um by
-  27.7 um). A region gets a cluster when at least a third of its area lies
+* The core is cut into a grid of 10 columns and 6 rows (23.95 um by
+  25.20 um). A region gets a cluster when at least a third of its area lies
   outside the macros and their 2 um halos. The cluster is centred on the
   point of the region nearest its centre that is free of macros and halos,
   and free of the pair channels' soft blockages where the region allows.
-  Of the 60 regions, 44 qualify.
+  Of the 60 regions, 36 qualify in run fpA.
 * Each control area gets one cluster more, centred on the area's register
   nearest the median position of all its registers. The areas are found by
   register name in the flat netlist, as listed below.

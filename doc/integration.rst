@@ -10,7 +10,7 @@ Marietta-DMX Integration Datasheet
 =========
 
 Marietta-DMX is one lane's transmit DSP. It is a flat hard block of
-269.784 by 170.64 um with its own clock trees, power grid and scan chains,
+243.81 by 155.52 um with its own clock trees, power grid and scan chains,
 and the chip top instantiates it four times, once per optical lane. Each
 instance needs the core clock of its lane, the 250 MHz fabric clock for its
 AHB-Lite slave, and the 100 MHz tester clock in scan shift. The core clock
@@ -108,6 +108,21 @@ Test            south    M5     ``scan_in``, ``scan_out``, ``scan_en``,       cl
 The budgets are the same at both grades. The part of the core period left
 inside the block is 329 ps at the converter ports and 517 ps at the payload
 ports at 1.0625 GHz, and 188 ps and 376 ps at 1.25 GHz.
+
+Every pin keeps the name, layer, side and order along its side that it has
+had since release 1.1, and the pins of each side lie within the region
+below. The regions and the spans of the final layout are given in um from
+the south-west corner of the block.
+
+=====  ====  =============================================  ==========================
+Side   Pins  Region                                         Span, final layout
+=====  ====  =============================================  ==========================
+West   13    y 52.16 to 103.36                              y 52.236 to 53.388
+East   25    y 52.16 to 103.36                              y 52.236 to 103.356
+South  21    x 101.905 to 141.905, ``clk_core`` within      x 101.916 to 141.852
+             1 um of x 121.905
+North  92    x 134.48 to 152.77                             x 134.604 to 152.700
+=====  ====  =============================================  ==========================
 
 In scan shift every port is driven and sampled by the tester on
 ``scan_clk``, with 2.0 ns of each 10 ns period outside the block. Each input
@@ -249,7 +264,7 @@ Release        Shift cycles  Time per pattern
 =============  ============  =================
 1.0            2,082         20.82 us
 1.1            2,245         22.45 us
-1.2 to 1.4     1,589         15.89 us
+1.2 to 1.6     1,589         15.89 us
 =============  ============  =================
 
 ``scan_in[i]`` feeds chain i and ``scan_out[i]`` carries its last flop. The
@@ -296,11 +311,13 @@ must do the same.
 6.1 Spare Cells
 ---------------
 
-The layout carries 53 clusters of spare cells for fixes in the metal and via
-layers alone: 848 gates and flops and 53 tie cells, named
-``spare_<cluster>_<kind><n>`` and ``spare_<cluster>_tie`` (Floorplan, Clocks
-and Scan, section 5). Their inputs are tied low, their outputs are open,
-and the 106 spare flops hang on the trees of ``clk_core``, ``clk_div2`` and
+The layout carries clusters of spare cells for fixes in the metal and via
+layers alone, named ``spare_<cluster>_<kind><n>`` and
+``spare_<cluster>_tie`` (Floorplan, Clocks and Scan, section 5). On the
+outline of release 1.6 the rule gives 45 clusters with 720 gates and flops
+and 45 tie cells (run fpA), against 53 clusters on the outline of releases
+1.0 to 1.5. Their inputs are tied low, their outputs are open, and the 90
+spare flops hang on the trees of ``clk_core``, ``clk_div2`` and
 ``clk_div4``. The hand-off netlist contains them, so the top's LVS and
 power analysis see them. Their leakage is part of the block's power, and
 they carry no timing path.
@@ -323,22 +340,26 @@ die, timed in one core period like every other such transfer.
 7. Power
 ========
 
-The power figures below are those of run sig5 (release 1.4) on the
-sustained workload at 1.0625 GHz. The macro power rests on the stated 2.5 mW
-of each 256x64 macro and 1.5 mW of each register file at that clock, so the
-total and the drop are estimates. The stated macro power scales with the
-clock, to 2.95 mW and 1.77 mW at 1.25 GHz. Releases 1.0 to 1.3 drew 108.5 to
-108.7 mW, of which about 89 mW in the macros, whose clock pins ran at every
-edge.
+The power figures below are those of the final layout of release 1.6 on
+the sustained workload, from the sign-off of each grade (runs sig1062e1 and sig1250e1).
+The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
+of each register file at 1.0625 GHz, which scale with the clock to 2.95 mW
+and 1.77 mW at 1.25 GHz, so the totals and the drop are estimates.
+Releases 1.0 to 1.3 drew 108.5 to 108.7 mW at 1.0625 GHz, of which about
+89 mW in the macros, whose clock pins ran at every edge.
 
-==================================  ==========================================
-Figure                              Value
-==================================  ==========================================
-Power, workload window              86.0 mW, of which 66.8 mW in the macros
-Supply pins                         ``VDD`` and ``VSS``, straps on M9 of
-                                    1.6 um at a pitch of 21.6 um
-Static IR drop inside the block     2.46% (17.2 mV)
-==================================  ==========================================
+==================================  ================  ================
+Figure                              1.0625 GHz        1.25 GHz
+==================================  ================  ================
+Power, workload window (mW)         86.0              100.8
+Power in the macros (mW)            66.8              78.2
+Static IR drop inside the block     1.70% (11.9 mV)   2.00% (14.0 mV)
+==================================  ================  ================
+
+The supply pins are ``VDD`` and ``VSS``, straps on M9 of 1.6 um at a pitch
+of 21.6 um. From release 1.6 the macro grid has its M5 straps at 2.70 um in
+place of 5.40 um, to hold the drop at the IFFT register files within the
+3% limit on the smaller core (Floorplan, Clocks and Scan, section 1.4).
 
 The block's static drop adds to the drop of the top's own grid, and the top
 must keep the sum within its supply budget.
@@ -440,6 +461,43 @@ defines no clock from them, so a top timed in OpenSTA must define the
 divided clocks itself when it needs them. No port register of the block is
 on a divided clock, and the model's constraints define the port clocks
 alone.
+
+8.4 Changes for the top in release 1.6
+---------------------------------------
+
+Release 1.6 places the netlist of release 1.5 on a smaller outline
+(Floorplan, Clocks and Scan, section 1). A top that holds the block of
+release 1.5 takes every file of section 8.1 again. The table below lists
+what changes and what stays.
+
+=====================================  ========  =============================================
+Item                                   Changes   Release 1.6
+=====================================  ========  =============================================
+Outline and LEF ``SIZE``               yes       243.81 by 155.52 um, from 269.784 by
+                                                 170.64 um
+Pin positions along each side          yes       within the regions of section 4.1
+GDS                                    yes       written from the final layout
+Netlist                                yes       same function and ports, with the clock
+                                                 trees, repair and spare cells of the final
+                                                 layout
+Order of the flops within each chain   yes       follows the final placement
+SPEF                                   yes       extracted from the final layout
+Timing views and SDC of both grades    yes       written from the final layout, with its
+                                                 reference arrivals (section 4.2)
+Power and IR drop                      yes       section 7
+Spare clusters                         yes       45, from 53 (section 6.1)
+Pin names                              no
+Pin sides, layers, order on each side  no        as in releases 1.1 to 1.5
+Function                               no
+Port budgets                           no        section 4.1
+Clocks                                 no        section 2
+Scan chains and their lengths          no        section 6
+Spare rule                             no        Floorplan, Clocks and Scan, section 5
+=====================================  ========  =============================================
+
+``make lef-compare`` holds the name, kind, layers and side of every pin of
+the hand-off LEF, and the order of the pins along each side, to the
+abstract of release 1.1.
 
 9. Limits of the Views
 ======================

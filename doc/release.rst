@@ -1,15 +1,133 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.5 to 1.0
+.. release.rst : content and known limits of releases 1.6 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Change
+----------
+
+Release 1.6 places the block of release 1.5 on an outline about 18%
+smaller, for the smaller slot that the chip's floorplan now gives each
+lane. The core is sized for 64% utilization at the first placement of the
+1.5 netlist, at 1.6 to 1 with the long side east to west: 239.49 by
+151.20 um, in a die of 243.81 by 155.52 um (37,917 um2, from 46,036 um2).
+Both grades are signed off from one layout, with the function, RTL,
+testbench, pins and pin order of release 1.5.
+
+* The outline, the macro places and the power grid were planned before the
+  layout from two candidate floorplans judged at placement and global
+  route (Release 1.6 Area Plan). Both macro rows keep their facing pairs,
+  with channels of 10 um and the FIFO channel at 20 um, and the AHB-Lite
+  gap of the north row is 22.29 um.
+* The macro grid's M5 straps stand at 2.70 um instead of 5.40 um, which
+  holds the drop at the IFFT register files within 3% on the denser core.
+* Every pin keeps its name, layer, side and order along its side, and each
+  side's pins are placed on the new outline by the rule of Marietta-DMX
+  Floorplan, Clocks and Scan, section 1.3.
+* Each read data input's port buffer stands at the legal point nearest its
+  pin, and each scan input has one. The ECO stage gives the first cell of
+  each converter input the buffer that balances its setup at SS against
+  its hold at SS and FF on the extracted wires (Release 1.6 Layout Runs).
+
+The floorplan was reviewed before the final layout (Marietta-DMX Design
+Review, section 8).
+
+1.2 What Changes for the Top
+----------------------------
+
+The LEF (size and pin positions), the GDS, the netlist, the SPEF, the
+timing models and constraints of both grades, power and IR drop are new
+(Marietta-DMX Integration Datasheet, section 8.4). The die is 243.81 by
+155.52 um, and the pins of each side lie in the regions of the datasheet's
+section 4.1. The spare plan gives 45 clusters on the smaller core.
+
+1.3 What Stays
+--------------
+
+The function, the RTL, the testbench, the throughput of 2.0 converter
+samples per core cycle, the pin names, layers, sides and order along each
+side, the clock targets, the port budgets, the scan chains' ports and
+lengths and the spare plan's rule are those of release 1.5.
+
+1.4 Building the Releases
+-------------------------
+
+``make release`` on main builds release 1.6 from the RTL in rtl/ to GDS,
+writes its views of both grades, runs the whole sign-off of each grade with
+the release bars and then the own checks. Release 1.5 is commit
+``7b23ace`` (tag ``v1.5``), built from a worktree of that commit with
+``make release``, as are the earlier releases from their commits (section
+2.4).
+
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.6 are given below, from the whole sign-off runs
+sig1250e1 and sig1062e1 of run e1 and from the project's checks of that
+layout (Release 1.6 Layout Runs, Release 1.6 Area Plan, section 10).
+
+=====================================  ============  ============  ============
+Figure                                 1.25 GHz      1.0625 GHz    Limit
+=====================================  ============  ============  ============
+Die area                               37,917 um2    37,917 um2    goal 39,000
+                                                                   um2
+Utilization at the first placement     64.8%         64.8%         64% within
+                                                                   2 points
+Setup slack, both modes, SS/TT/FF      +11.2 ps      +152.4 ps     >= 0
+Hold slack, both modes, SS/TT/FF       +1.6 ps       +1.6 ps       >= 0
+Power on the sustained workload (TT)   100.8 mW      86.0 mW       goal 104.0 /
+                                                                   88.0 mW
+Static IR drop, worst rail             2.00%         1.70%         3%
+Cell area                              9,880.2 um2   9,880.2 um2   goal 10,100
+                                                                   um2
+Insertion delay, clk_core, latest SS   313.0 ps      313.0 ps      350 ps
+Crossing mismatch, SS / FF             37.5 / 26.1   37.5 / 26.1   50 ps (own
+                                       ps            ps            aim 40)
+Clock slew at registers, SS / FF       41.7 / 28.6   41.7 / 28.6   60 ps
+                                       ps            ps
+SLVT share of cells                    4.1%          4.1%          35%
+=====================================  ============  ============  ============
+
+1.6 Known Limitations of Release 1.6
+------------------------------------
+
+The limitations of release 1.5 in section 2.6 still hold, except those that
+this release removes: the hclk phase at 0.8 ns and the derived
+``pl_ready`` bound, which the host crossing runs now cover (Marietta-DMX
+Top-Level Verification, section 10), and the converter inputs' 1.2 ps of
+setup at SS.
+
+* The converter inputs keep 1.6 ps of hold at SS in sign-off at both
+  grades (6.6 ps in the flow's own extraction). Their window at SS is about
+  12 ps at 1.25 GHz, less than one hold buffer there, and the ECO stage
+  places it by the choice of each input's first cell on its own
+  extraction.
+* The div4-to-div2 crossing is 37.5 ps at SS, inside the own aim of 40 ps
+  with 2.5 ps to spare.
+* The converter-input registers stand where timing-driven placement puts
+  them, up to about 24 um from their pins. Putting them at their pins
+  moved the window to a setup miss with the branch offsets of release 1.5
+  and was not taken.
+* The path record reads hold at FF only, and the finish stage reports a
+  negative slack without stopping.
+* The simulator runs of ``tests/run_bench.sh --simulator`` and
+  ``tests/power`` compile the testbench's modules before any file that
+  sets a time unit, so their inputs change at the clock edge instead of
+  0.1 or 0.4 ns after it. Sign-off's bench runs in Verilator are not
+  affected.
+* Power and paths through the macros rest on their typical-only views and
+  the stated power of the limits.
+
+2. Release 1.5
+==============
+
+2.1 Change
 ----------
 
 Release 1.5 adds a 1.25 GHz speed grade (2.5 GS/s, clk_div2 at 625 MHz,
@@ -38,7 +156,7 @@ grade, with the filter bank's coefficients unchanged.
 The change was reviewed before the layout was settled (Marietta-DMX Design
 Review, section 7).
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -49,9 +167,9 @@ shift constraints and models ``marietta_dmx_shift_{ss,ff}`` for both. The
 top picks the grade's functional views; every port budget and uncertainty
 is the same in ps at both grades. The register behind ``pl_ready`` drives
 the port and, through ``pl_ready_internal``, the gate that qualifies
-``pl_valid``. Power and IR drop at each grade are given in section 1.5.
+``pl_valid``. Power and IR drop at each grade are given in section 2.5.
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 The function, the RTL, the throughput of 2.0 converter samples per core
@@ -60,7 +178,7 @@ rows, macro places and power grid (equal to the 1.1 frame), the spare cell
 plan of release 1.2, the scan chains' ports and lengths, the clock targets
 and the port budgets are those of release 1.4.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.5 from the RTL in rtl/ to GDS,
@@ -71,7 +189,7 @@ commit ``7b4769d``, built from a worktree of that commit with ``make
 release``, as are releases 1.3, 1.2, 1.1 and 1.0 from commits ``bd7de62``,
 ``aa37a51``, ``fdaff71`` and ``1234884``.
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.5 are given below, from the whole sign-off run
@@ -98,10 +216,10 @@ Clock slew at registers, SS / FF       37.9 / 23.7   37.9 / 23.7   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-1.6 Known Limitations of Release 1.5
+2.6 Known Limitations of Release 1.5
 ------------------------------------
 
-The limitations of release 1.4 in section 2.6 still hold, except those that
+The limitations of release 1.4 in section 3.6 still hold, except those that
 this release removes: the hand-off model misses (none in either grade) and
 the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 
@@ -117,10 +235,10 @@ the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 * Power and paths through the macros rest on their typical-only views and
   the stated power of the limits.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 recovers power and area on the function of release 1.3, with
@@ -146,7 +264,7 @@ the RTL.
 The change was planned from the power of release 1.3 (runs/power_plan.rst)
 and reviewed before the layout (Marietta-DMX Design Review, section 6).
 
-2.2 What Changes for the Top
+3.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -158,9 +276,9 @@ about 100 ps later than in release 1.3, through six buffers on the host
 multiplexer's ``scan_clk`` input (``hclk_test_delay_*``). The scan chains
 keep their ports, count and lengths, and their order within each tree leaf
 changes. Power on the sustained workload and the IR drop are given in
-section 2.5.
+section 3.5.
 
-2.3 What Stays
+3.3 What Stays
 --------------
 
 The function, the throughput of 2.0 converter samples per core cycle, the
@@ -169,7 +287,7 @@ places and power grid (equal to the 1.1 frame), the spare cell plan of
 release 1.2, the clock targets and the timing at the ports are those of
 release 1.3. The functional ``hclk`` path is unchanged.
 
-2.4 Building the Releases
+3.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.4 from the RTL in rtl/ to GDS,
@@ -179,7 +297,7 @@ the own checks. Releases 1.3, 1.2, 1.1 and 1.0 are commits ``bd7de62``,
 own commit with ``make release``. The ECO stages of releases 1.1 and 1.3
 live in those commits only.
 
-2.5 Signed-off Figures
+3.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.4 are given below, from the whole sign-off run
@@ -203,10 +321,10 @@ Static IR drop                         2.46%                        3%
 Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
 =====================================  ===========================  ============
 
-2.6 Known Limitations of Release 1.4
+3.6 Known Limitations of Release 1.4
 ------------------------------------
 
-The limitations of release 1.3 in section 3.6 still hold, except those that
+The limitations of release 1.3 in section 4.6 still hold, except those that
 concern its ECO (the used spare flop and the equivalence tool on the ECO
 netlist), since release 1.4 has the port hold in its RTL. Added:
 
@@ -228,10 +346,10 @@ netlist), since release 1.4 has the port hold in its RTL. Added:
   clock pin leads its macro pin by the gate's delay and the branch can only
   centre the two on the div4 readers.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 holds ``pl_ready`` low after a core reset until the first
@@ -253,7 +371,7 @@ state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
 5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
 and only the eleven touched nets are routed, on M2 to M4.
 
-3.2 What Changes for the Top
+4.2 What Changes for the Top
 ----------------------------
 
 The netlist differs from that of 1.2 in the connections of the five spares
@@ -264,7 +382,7 @@ spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
 (Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
 is as above.
 
-3.3 What Stays
+4.3 What Stays
 --------------
 
 Every base layer and every mask from V4 upwards are those of release 1.2:
@@ -274,7 +392,7 @@ order, the outline, rows, macro places, power grid and clock trees are
 those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
 their lengths and order are unchanged.
 
-3.4 Building the Releases
+4.4 Building the Releases
 -------------------------
 
 ``make release`` at commit ``bd7de62`` first builds release 1.2 from its
@@ -283,7 +401,7 @@ database in ``build/eco2`` and builds the 1.3 views there. Releases 1.2,
 1.1 and 1.0 are commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built
 from a worktree of its own commit with ``make release``.
 
-3.5 Signed-off Figures
+4.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.3 are given below, from the whole sign-off run
@@ -306,10 +424,10 @@ Nets rerouted against 1.2              11                           plan 11
 Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
 =====================================  ===========================  ==========
 
-3.6 Known Limitations of Release 1.3
+4.6 Known Limitations of Release 1.3
 ------------------------------------
 
-The limitations of release 1.2 in section 4.6 still hold, except those
+The limitations of release 1.2 in section 5.6 still hold, except those
 corrected below.
 
 * A band that is enabled and never sent a symbol is now covered by the run
@@ -328,10 +446,10 @@ corrected below.
 * The team's equivalence tool gives no answer on the ECO's final netlist.
   Sign-off's equiv and rtl checks prove it equal to the patched RTL.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -359,7 +477,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-4.2 What Changes for the Top
+5.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -370,7 +488,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-4.3 What Stays
+5.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -383,7 +501,7 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-4.4 Building the Releases
+5.4 Building the Releases
 -------------------------
 
 Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
@@ -396,7 +514,7 @@ where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-4.5 Signed-off Figures
+5.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -417,7 +535,7 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-4.6 Known Limitations of Release 1.2
+5.6 Known Limitations of Release 1.2
 ------------------------------------
 
 The limitations of releases 1.1 and 1.0 in sections 4.4 and 5.5 still hold,
@@ -444,10 +562,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -471,7 +589,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-5.2 What Stays
+6.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -484,7 +602,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-5.3 Signed-off Figures
+6.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -503,10 +621,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-5.4 Known Limitations of Release 1.1
+6.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 6.5 still hold, except those
+The limitations of release 1.0 in section 7.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -528,10 +646,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -544,7 +662,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-6.2 Content
+7.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -567,7 +685,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-6.3 Signed-off Figures
+7.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -587,7 +705,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-6.4 Estimates
+7.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -597,7 +715,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-6.5 Known Limitations
+7.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in
