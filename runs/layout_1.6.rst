@@ -146,6 +146,34 @@ the touched nets and extracts again before the next measures. The crossing
 is then 37.5 ps at SS and 26.1 ps at FF, the converter inputs keep 6.6 ps,
 and their outputs are no longer the worst of clk_core.
 
+2.7 Hold buffers by class
+-------------------------
+
+Hold is met at FF in both modes on e1: +5.5 ps in the functional mode (at
+``dac_level[3]``) and +13.5 ps in scan shift, in sign-off at 1.25 GHz, and
+the least hold slack of any mode and corner is +1.6 ps (functional, SS).
+``make hold-classes`` counts the hold buffers of the final database by the
+class of the path that each chain of them serves. The table sets e1 beside
+the layout of release 1.5 (build b12).
+
+==========  ===========  ===========
+Class       1.6 (e1)     1.5 (b12)
+==========  ===========  ===========
+scan        94           77
+port        204          255
+macro       682          764
+host_reset  43           130
+crossing    437          418
+other       121          124
+all         1,581        1,768
+==========  ===========  ===========
+
+The denser core holds 187 fewer hold buffers. The host and reset class
+fell most, from 130 to 43, where the port buffers of the AHB-Lite and reset
+inputs now stand at their pins; that cause was not traced further. The
+macro class fell by 82, and the scan and crossing classes grew by 17 and
+19.
+
 3. Not Run
 ==========
 

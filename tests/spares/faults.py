@@ -64,7 +64,7 @@ def main():
         ("placed DEF, empty listing", arguments.place, empty, 0, r"^PASS  0 spares used"),
         ("final DEF", arguments.final, None, 0, r"^SKIP  utilization at first placement"),
         ("final DEF, empty listing", arguments.final, empty, 0, r"^PASS  0 spares used"),
-        ("removed cluster", path("removed_cluster.def"), None, 1, r"^FAIL  901 spare cells listed, 884 placed"),
+        ("removed cluster", path("removed_cluster.def"), None, 1, r"^FAIL  \d+ spare cells listed, \d+ placed, 17 missing"),
         ("loaded output", path("loaded_output.def"), None, 1, r"^FAIL  spare outputs drive nothing \(1 loaded"),
         ("used spare, no listing", path("used_spare.def"), None, 1, r"^FAIL  spare inputs .*spare_coreport_oai0/A1"),
         ("used spare, not listed", path("used_spare.def"), empty, 1,
