@@ -114,8 +114,13 @@ setup at SS.
   them, up to about 24 um from their pins. Putting them at their pins
   moved the window to a setup miss with the branch offsets of release 1.5
   and was not taken.
-* The path record reads hold at FF only, and the finish stage reports a
-  negative slack without stopping.
+* The project's path record did not finish at SS on the final layout:
+  its timer's search for setup paths from the symbol-buffer macros to
+  clk_div2 did not end, and the cause was not found. No path record of the
+  final layout was written; the worst paths by clock from sign-off's
+  reports stand in (Release 1.6: Release Run, section 5). The path record
+  reads hold at FF only, and the finish stage reports a negative slack
+  without stopping.
 * The simulator runs of ``tests/run_bench.sh --simulator`` and
   ``tests/power`` compile the testbench's modules before any file that
   sets a time unit, so their inputs change at the clock edge instead of

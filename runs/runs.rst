@@ -64,6 +64,9 @@ sig1250e1  afa7e23   SIGNOFF PASS     +11.2      0         +1.6   1         0   
                      (1.25 GHz, e1)
 sig1062e1  afa7e23   SIGNOFF PASS     +152.4     0         +1.6   1         0      9,880.2
                      (1.0625 GHz e1)
+rel1.6     2259576   SIGNOFF PASS,    +11.2 /    0         +1.6   1         0      9,880.2
+                     release 1.6,     +152.4
+                     both grades
 =========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).

@@ -31,7 +31,17 @@ stage, and put every read data input's port buffer at its pin. The host
 crossing and the `pl_ready` bound after a core reset are now simulated at
 0.8 ns at every hclk phase ([runs/host_phases.rst](runs/host_phases.rst)).
 
-[[RELEASE16]]
+Release 1.6 is commit `2259576` (tag `v1.6`). `make release` on a clean
+clone of it (empty HOME, empty build folder) ran in 55.7 minutes, rebuilt
+the layout of run `e1` byte for byte (final DEF `c44a9ba7b504`) and ended
+**SIGNOFF PASS** with the release bars at both grades (30 checks each;
+goals `die_area_um2` at most 39,000, `cell_area_um2` at most 10,100 and
+`power_mw` at most 104.0 and 88.0 mW met; record 19/19 each). Every own
+check passed at both grades, the hand-off views of both grades met every
+port check, and the abstract check found the 1.5 pins in the same order on
+the new outline (run `rel1.6`, [runs/release_1.6.rst](runs/release_1.6.rst)).
+CI (`.ci/run`, clean clone of `2259576`, empty HOME, timed alone) passed in
+12.9 minutes.
 
 Release 1.5 is commit `7b23ace` (tag `v1.5`), release 1.4 commit `7b4769d`
 (tag `v1.4`), release 1.3 commit `bd7de62` (tag `v1.3`), release 1.2
@@ -44,9 +54,10 @@ and applies the 1.3 ECO on it, and at 1.1 it rebuilds 1.0 and applies the
 
 The figures below come from the whole sign-off runs `sig1250e1` and
 `sig1062e1` of run `e1` (final DEF `c44a9ba7b504`, scripts of commit
-`afa7e23`) and from the project's own checks and path records of that
-layout ([runs/paths_e1_1250.rst](runs/paths_e1_1250.rst),
-[runs/paths_e1_1062.rst](runs/paths_e1_1062.rst)). The 1.5 column is from
+`afa7e23`) and from the project's own checks of that layout. The per-clock setup
+slacks are from the timing reports of the release run's sign-off, because
+the project's path record did not finish at SS on this layout
+([runs/release_1.6.rst](runs/release_1.6.rst), section 5). The 1.5 column is from
 runs `sig1250` and `sig1062` of build `b12` (release 1.5 at 1.25 GHz).
 Paths and power through the macros rest on their typical-only views and
 stated power, so they are estimates.
@@ -56,10 +67,10 @@ stated power, so they are estimates.
 | Die area (`die_area_um2`) | goal 39,000 um2 (lock 46,036) | 37,917 um2 (243.81 x 155.52 um) | same | 46,036 um2 | met |
 | Utilization at the first placement (own check) | 64% within 2 points | 64.8% | same | 52.6% (target 52%) | met |
 | Setup slack, both modes, SS, TT and FF | >= 0 | +11.2 ps (func SS, converter inputs) | +152.4 ps | +1.2 ps | met |
-| Setup slack at SS, clk_core (path record) | >= 0 | [[PR_CORE_1250]] | [[PR_CORE_1062]] | +0.4 ps | met |
-| Setup slack at SS, clk_div2 | >= 0 | [[PR_DIV2_1250]] | [[PR_DIV2_1062]] | +47.8 ps | met |
-| Setup slack at SS, clk_div4 | >= 0 | [[PR_DIV4_1250]] | [[PR_DIV4_1062]] | +187.0 ps | met |
-| Setup slack at SS, hclk | >= 0 | [[PR_HCLK_1250]] | [[PR_HCLK_1062]] | +1,094.7 ps | met |
+| Setup slack at SS, clk_core (sign-off report) | >= 0 | +11.2 ps (converter inputs) | +152.4 ps | +1.2 ps | met |
+| Setup slack at SS, clk_div2 | >= 0 | +39.9 ps (IFFT stage 6) | +306.9 ps | +47.8 ps | met |
+| Setup slack at SS, clk_div4 | >= 0 | +165.9 ps | +261.7 ps | +187.0 ps | met |
+| Setup slack at SS, hclk | >= 0 | +1,041.5 ps | +1,041.5 ps | +1,094.7 ps | met |
 | Hold slack, both modes, SS, TT and FF | >= 0 | +1.6 ps (func SS, converter inputs) | +1.6 ps | +10.2 ps | met |
 | Power on the sustained workload (`power_mw`, TT) | goal 104.0 / 88.0 mW | 100.8 mW | 86.0 mW | 101.2 mW | met |
 | of which macros (stated power and views) | - | 78.2 mW | 66.8 mW | 78.2 mW | - |
@@ -89,7 +100,10 @@ The div4-to-div2 crossing is 37.5 ps at SS against the own aim of 40 ps.
 The converter-input registers stand where timing-driven placement puts
 them, up to about 24 um from their pins; putting them at their pins moved
 the window to a setup miss with the branch offsets of release 1.5 and was
-not taken. The path record reads hold at FF only, and the finish stage
+not taken. The project's path record did not finish at SS on the final
+layout (its timer's search from the symbol-buffer macro outputs did not
+end; cause not found), so no path record of the final layout was written
+at either grade; it also reads hold at FF only, and the finish stage
 reports a negative slack without stopping (sign-off fails on it). The drop
 estimate of the plan reads VDD 23% low against sign-off. A probe found that
 the simulator runs of `tests/run_bench.sh --simulator` and `tests/power`
