@@ -152,14 +152,16 @@ function: grade-check
 	    --out $(BUILD)/signoff/marietta_dmx_1250.function
 
 # The landing checks: function, the macro clock gates, the host crossing
-# runs, the flow through global placement, the placed netlist proved equal
-# to the RTL, the floorplan and utilization checks seen failing on damaged
-# copies, and the layout finished for the chain and spare checks. The
-# simulations and the layout run as two lanes side by side, each in order,
-# since the fault runs of a lane read what the lane built before.
+# runs, the drive offsets of the bench inputs, the flow through global
+# placement, the placed netlist proved equal to the RTL, the floorplan and
+# utilization checks seen failing on damaged copies, and the layout
+# finished for the chain and spare checks. The simulations and the layout
+# run as two lanes side by side, each in order, since the fault runs of a
+# lane read what the lane built before.
 .PHONY: ci-function ci-layout
 ci-function:
-	$(MAKE) -j1 function macro-gates macro-gates-faults reset-bound reset-bound-fault host-phases host-phases-fault
+	$(MAKE) -j1 function macro-gates macro-gates-faults reset-bound reset-bound-fault host-phases host-phases-fault \
+	    drive-offsets drive-offsets-fault
 
 ci-layout:
 	$(MAKE) -j1 ci-flow equivalence chain-faults floorplan-faults utilization-fault

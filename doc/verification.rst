@@ -26,7 +26,7 @@ falls at the same offset from a ``clk_core`` edge. It still meets each of
 the four core cycles of a div4 period in turn, but the runs of the 1.25 GHz
 grade no longer sweep the ``hclk`` phase within the core cycle. This is a
 weakness of those runs, and it stays, because the testbench is the same at
-both grades and is not changed. The runs of section 10, outside the
+both grades and is not changed. The runs of section 11, outside the
 testbench, reach every phase at 0.8 ns. ``scan_clk``,
 ``scan_en``, ``test_mode`` and ``scan_in`` are held low. The testbench changes
 every input 0.1 ns after a ``clk_core`` edge or 0.4 ns after an ``hclk``
@@ -1056,7 +1056,7 @@ eight simulator runs of ``workload`` and ``qpsk64`` failed with UNDERRUNS
 of band 0 at 65,535 (ones) and at 48,824, 44,480 and 21,282 (seeds 2, 3
 and 5), and the eight Verilator runs passed.
 
-10. Host Crossing Runs
+11. Host Crossing Runs
 ======================
 
 Two simulations with top modules of their own in tests/crossing drive the
@@ -1098,3 +1098,24 @@ All four targets run in CI.
 The host runs cover the case ``traffic`` at 0.8 ns only, and make no reset
 during the host traffic, so error responses and cut requests are not run
 there.
+
+11.1 Drive Offsets of the Simulator Runs
+----------------------------------------
+
+The file list of the bench runs in the simulator (tests/run_bench.sh with
+``--simulator``, the macro access and macro gate probes and the start-state
+runs) lists the top file of the testbench first, because it alone sets a
+time unit. Up to release 1.6 it came last, the components took the
+simulator's default of 1 ns with 1 ns precision, and their inputs changed
+at the clock edge instead of 0.1 or 0.4 ns after it. ``make drive-offsets``
+runs every bench run in the simulator with a probe beside the testbench,
+which requires every step of the payload source and every change of the
+AHB inputs to come at the offset that the testbench states, within 0.5 ps.
+``make drive-offsets-fault`` shows it failing with the old order, as it
+failed in each of the 17 runs when they were tried. Both run in CI. With
+the testbench first, every simulator log of the 17 runs equals the
+Verilator log, where five had differed, and the
+macro access counts of the power plan are unchanged. The testbench's own
+tasks still change ``pl_valid`` at the offset of a core reset, and once at
+a ``clk_core`` edge in ``reset_length``. The record Marietta-DMX Drive
+Offsets of the Simulator Runs gives the runs and figures.

@@ -25,13 +25,14 @@ failed=0
 # Cases must match the reference model
 # ----------------------------------------------------------------------------
 
-# Subfolders hold the inputs of other checks, so only files are compared.
+# Subfolders and the frame reference hold the inputs of other checks, so
+# only the generator's files are compared.
 
 rm -rf "$BUILD/cases"
 if ! python3 model/generate_cases.py --out "$BUILD/cases" > "$BUILD/cases.log" 2>&1; then
     echo "FAIL cases: the generator failed, see $BUILD/cases.log"
     failed=1
-elif diff -q "$BUILD/cases" tests/cases | grep -v '^Common subdirectories: ' \
+elif diff -q "$BUILD/cases" tests/cases | grep -v -e '^Common subdirectories: ' -e '^Only in tests/cases: .*\.frame$' \
         | grep -v -x -F "$(cd tests/cases && find . -mindepth 1 -maxdepth 1 -type d -printf 'Only in tests/cases: %f\n')" \
         > "$BUILD/cases.diff"; then
     echo "FAIL cases: tests/cases differs from the reference model, see $BUILD/cases.diff"
@@ -51,13 +52,7 @@ fi
 echo "RTL $RTL"
 
 FILES="$BUILD/files.f"
-{
-    echo tb/cells/asap7_cells.sv
-    ls tb/macros/*.v
-    ls "$RTL"/*.sv
-    ls tb/*.sv | grep -v marietta_dmx_tb.sv
-    echo tb/marietta_dmx_tb.sv
-} > "$FILES"
+sh tests/bench_files.sh "$RTL" > "$FILES" || { echo "FAIL build: no file list"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Verilator

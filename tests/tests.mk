@@ -1,5 +1,5 @@
 # ============================================================================
-# tests.mk : netlist runs from X, start states and macro access
+# tests.mk : netlist runs from X, start states, macro and offset probes
 # ============================================================================
 
 # Included by the Makefile after flow/late.mk, whose SYNTH_DIR and FINAL_DIR
@@ -162,3 +162,34 @@ reset-bound-fault:
 
 host-phases-fault:
 	$(PYTHON) tests/crossing/faults.py --target host-phases --work $(SIM_DIR)/host_phases_faults
+
+# ============================================================================
+# Drive offsets of the bench inputs
+# ============================================================================
+
+.PHONY: drive-offsets drive-offsets-fault
+
+# Every bench run in the simulator on the bench's own file list, with a
+# probe beside the testbench. Each step of the payload source and each
+# change of the AHB inputs must come at the offset after its clock edge that
+# the testbench states.
+drive-offsets:
+	tests/drive_offsets/run.sh $(SIM_DIR)/drive_offsets
+
+# The same runs with the testbench listed first, which must pass, and with
+# the file order of release 1.6, which must fail on its offsets in every run
+DRIVE_OFFSET_FAULT_RUNS ?= table core_reset
+DRIVE_OFFSET_FAULT_DIR  := $(SIM_DIR)/drive_offsets_fault
+
+drive-offsets-fault:
+	@tests/drive_offsets/run.sh $(DRIVE_OFFSET_FAULT_DIR)/testbench_first $(DRIVE_OFFSET_FAULT_RUNS) \
+	    || { echo "drive-offsets-fault: FAIL, the runs failed with the testbench listed first"; exit 1; }
+	@if BENCH_ORDER=testbench-last tests/drive_offsets/run.sh $(DRIVE_OFFSET_FAULT_DIR)/testbench_last \
+	        $(DRIVE_OFFSET_FAULT_RUNS); then \
+	    echo "drive-offsets-fault: FAIL, the check passed with the testbench listed last"; exit 1; \
+	fi
+	@awk -F'\t' -v runs=$(words $(DRIVE_OFFSET_FAULT_RUNS)) \
+	    'NR > 1 && $$4 != "FAIL" { print "drive-offsets-fault: FAIL, run " $$1 " did not fail on its offsets"; bad = 1 } \
+	     END { if (NR - 1 != runs) { print "drive-offsets-fault: FAIL, " NR - 1 " of " runs " runs in the summary"; bad = 1 }; exit bad }' \
+	    $(DRIVE_OFFSET_FAULT_DIR)/testbench_last/summary.tsv
+	@echo "drive-offsets-fault: PASS, every run failed on its offsets with the testbench listed last, as it must"

@@ -21,14 +21,8 @@ pins=26
 # File list
 
 ls "$rtl"/*.sv > /dev/null 2>&1 || { echo "FAIL macro access: no RTL in $rtl"; exit 1; }
-{
-    echo "$root/tb/cells/asap7_cells.sv"
-    ls "$root"/tb/macros/*.v
-    ls "$rtl"/*.sv
-    ls "$root"/tb/*.sv | grep -v marietta_dmx_tb.sv
-    echo "$root/tb/marietta_dmx_tb.sv"
-    echo "$here/macro_access.sv"
-} > "$work/files.f"
+sh "$root/tests/bench_files.sh" "$rtl" > "$work/files.f" || { echo "FAIL macro access: no file list"; exit 1; }
+echo "$here/macro_access.sv" >> "$work/files.f"
 
 # Run
 

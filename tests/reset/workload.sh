@@ -26,13 +26,17 @@ simulate=${SIMULATE_NETLIST:-tools/simulate_netlist.sh}
 limit_s=1800
 
 # Cell models and file list
+
+# The testbench comes first, so that its time unit holds for the bench
+# components too, which set none. Listed last they took the simulator's
+# default of 1 ns, which rounds their drive offsets to 0.
 (cd "$work" && "$python" "$root/tests/scan/cell_models.py" --output cells) || exit 1
 {
+    echo "$root/tb/marietta_dmx_tb.sv"
     sed "s|^|$work/|" "$work/cells/cells.f"
     ls "$root"/tb/macros/*.v
     echo "$netlist"
     ls "$root"/tb/*.sv | grep -v marietta_dmx_tb.sv
-    echo "$root/tb/marietta_dmx_tb.sv"
 } > "$work/files.f"
 
 # Runs
