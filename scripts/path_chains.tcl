@@ -108,14 +108,6 @@ proc link_classes {start_instance end_instance} {
 
 # A link is the worst path into one scan data pin, one latch data pin or one
 # scan output. Each query's worst paths are read before the next query.
-set links {}
-set link_count {}
-foreach class $classes {
-    dict set link_count [dict get $class key] 0
-}
-set class_paths {}
-set outside {}
-
 proc read_links {to} {
     global links link_count class_paths outside
     set candidates {}
@@ -155,31 +147,53 @@ proc read_links {to} {
 set scan_outputs [get_ports -quiet {scan_out[*]}]
 if {![llength $scan_outputs]} { fail "the design has no scan_out port" }
 set output_names [lmap port $scan_outputs { get_full_name $port }]
-read_links $scan_pins
-if {[llength $latch_pins]} { read_links $latch_pins }
-read_links $scan_outputs
 
 foreach class $classes {
-    set key [dict get $class key]
     set selection "[dict get $class from] to [dict get $class to]"
     foreach {side plural} {clock clocks branch branches} {
         if {[dict get $class $side] ne ""} { append selection ", [dict get $class $side] $plural" }
     }
-    emit class $key [dict get $class label] scan_clk scan_clk $selection -
-    if {![dict get $link_count $key]} {
-        puts "path_record: class $key takes no chain link"
-        incr misses
-        continue
-    }
-    set paths [lrange [lsort -real -index 0 [dict get $class_paths $key]] 0 [expr {$path_count - 1}]]
-    emit_paths $key $paths
-    emit links $key [dict get $link_count $key]
+    emit class [dict get $class key] [dict get $class label] scan_clk scan_clk $selection -
 }
 
-dict for {description found} $outside {
-    lassign [lindex [lsort -real -index 0 $found] 0] slack start_pin end_pin
-    emit outside $description [llength $found] [format %.1f $slack] $start_pin $end_pin
+# The chains are traced through the setup links, and the hold links must
+# join the same ends.
+set links_of {}
+foreach {check delay} $checks {
+    set links {}
+    set link_count {}
+    foreach class $classes {
+        dict set link_count [dict get $class key] 0
+    }
+    set class_paths {}
+    set outside {}
+
+    read_links $scan_pins
+    if {[llength $latch_pins]} { read_links $latch_pins }
+    read_links $scan_outputs
+    dict set links_of $check [lsort $links]
+
+    foreach class $classes {
+        set key [dict get $class key]
+        if {![dict get $link_count $key]} {
+            puts "path_record: class $key takes no chain link in $check"
+            incr misses
+            continue
+        }
+        set paths [lrange [lsort -real -index 0 [dict get $class_paths $key]] 0 [expr {$path_count - 1}]]
+        emit_paths $key $paths
+        emit links $check $key [dict get $link_count $key]
+    }
+
+    dict for {description found} $outside {
+        lassign [lindex [lsort -real -index 0 $found] 0] slack start_pin end_pin
+        emit outside $check $description [llength $found] [format %.1f $slack] $start_pin $end_pin
+    }
 }
+if {[dict get $links_of setup] ne [dict get $links_of hold]} {
+    fail "the setup and hold links of the chains join different ends"
+}
+set links [dict get $links_of setup]
 
 # ============================================================================
 # Chains

@@ -13,7 +13,8 @@ import textwrap
 RELATED = ("clk_core", "clk_div2", "clk_div4")
 CLOCKS = RELATED + ("hclk",)
 SHIFT_CLOCKS = ("scan_clk",)
-CORNERS = (("slow", "SS", "setup"), ("fast", "FF", "hold"))
+CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
+CHECKS = ("setup", "hold")
 
 PATH_FIELDS = ("check", "rank", "start", "end", "launch_clock", "capture_clock", "slack",
                "launch", "capture", "window", "arrival", "start_arc", "cells", "buffers",
@@ -24,7 +25,7 @@ PATH_NUMBERS = ("rank", "slack", "launch", "capture", "window", "arrival", "star
 parser = argparse.ArgumentParser()
 parser.add_argument("--run", required=True)
 parser.add_argument("--paths", required=True,
-                    help="folder of paths_slow.tsv, paths_fast.tsv, shift_slow.tsv and shift_fast.tsv")
+                    help="folder of the paths_CORNER.tsv and shift_CORNER.tsv files")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--commit", required=True)
@@ -43,7 +44,7 @@ def fail(message):
 # Timer results
 # ============================================================================
 
-def read_corner(mode, corner, check):
+def read_corner(mode, corner, process):
     name = f"{'paths' if mode == 'func' else 'shift'}_{corner}.tsv"
     path = os.path.join(arguments.paths, name)
     try:
@@ -54,14 +55,16 @@ def read_corner(mode, corner, check):
     if not lines or lines[-1] != ["done"]:
         fail(f"{path} is cut short")
 
-    result = {"periods": {}, "groups": [], "classes": {}, "paths": {}, "empty": {}, "outside": [],
-              "links": {}, "chains": [], "endpoints": {}}
+    result = {"periods": {}, "groups": [], "classes": {}, "chains": [],
+              "paths": {check: {} for check in CHECKS}, "empty": {check: {} for check in CHECKS},
+              "outside": {check: [] for check in CHECKS}, "links": {check: {} for check in CHECKS},
+              "endpoints": {check: {} for check in CHECKS}}
     for fields in lines[:-1]:
         kind, rest = fields[0], fields[1:]
         try:
             if kind == "corner":
                 result["corner"] = list(rest)
-                if len(rest) != 3:
+                if len(rest) != 2:
                     raise ValueError
             elif kind == "mode":
                 (result["mode"],) = rest
@@ -83,69 +86,71 @@ def read_corner(mode, corner, check):
                 for field in PATH_NUMBERS:
                     if entry[field] != "-":
                         float(entry[field])
-                if entry["check"] != check:
-                    raise ValueError
-                result["paths"].setdefault(rest[0], []).append(entry)
+                result["paths"][entry["check"]].setdefault(rest[0], []).append(entry)
             elif kind == "empty":
-                result["empty"][rest[0]] = rest[2]
+                group, check, reason = rest
+                result["empty"][check][group] = reason
             elif kind == "outside":
-                if len(rest) != (6 if mode == "func" else 5):
+                if len(rest) != (7 if mode == "func" else 6):
                     raise ValueError
-                result["outside"].append(rest)
+                result["outside"][rest[0]].append(rest[1:])
             elif kind == "links":
-                key, count = rest
-                result["links"][key] = int(count)
+                check, key, count = rest
+                result["links"][check][key] = int(count)
             elif kind == "chain":
                 source, sink, flops, clocks = rest
                 result["chains"].append((source, sink, int(flops), clocks.split()))
             elif kind == "endpoints":
-                group, worst_slack, total, failing, count = rest
-                result["endpoints"][group] = (float(worst_slack), float(total), int(failing), int(count))
+                check, group, worst_slack, total, failing, count = rest
+                result["endpoints"][check][group] = (float(worst_slack), float(total), int(failing), int(count))
             elif kind == "scan_flops":
                 (count,) = rest
                 result["scan_flops"] = int(count)
             else:
                 fail(f"unknown line in {path}: {fields}")
-        except (ValueError, IndexError):
+        except (ValueError, IndexError, KeyError):
             fail(f"unreadable {kind} line in {path}: {fields}")
 
     # Sections every file of the mode must hold
     for name in ("corner", "mode", "multicycle") + (("scan_flops",) if mode == "shift" else ()):
         if name not in result:
             fail(f"{path} has no {name} line")
-    if result["mode"] != mode or result["corner"][0] != corner or result["corner"][2] != check:
+    if result["mode"] != mode or result["corner"] != [corner, process]:
         fail(f"{path} holds {' '.join(result['corner'])} in {result['mode']} mode")
     for clock in (CLOCKS if mode == "func" else SHIFT_CLOCKS):
         if clock not in result["periods"] or clock not in result["groups"]:
             fail(f"{path} has no period or group of {clock}")
     if not result["classes"]:
         fail(f"{path} has no class")
-    if not result["endpoints"]:
-        fail(f"{path} has no endpoint census")
-    if mode == "shift":
-        if not result["chains"]:
-            fail(f"{path} has no chain")
-        for key in result["classes"]:
-            if not result["links"].get(key):
-                fail(f"class {key} takes no chain link in {path}")
-    for group in result["groups"]:
-        if group not in result["paths"] and group not in result["empty"]:
-            fail(f"group {group} has no path and no reason in {path}")
+    if mode == "shift" and not result["chains"]:
+        fail(f"{path} has no chain")
+    for check in CHECKS:
+        if not result["endpoints"][check]:
+            fail(f"{path} has no {check} endpoint census")
+        if mode == "shift":
+            for key in result["classes"]:
+                if not result["links"][check].get(key):
+                    fail(f"class {key} takes no {check} chain link in {path}")
+        for group in result["groups"]:
+            if group not in result["paths"][check] and group not in result["empty"][check]:
+                fail(f"group {group} has no {check} path and no reason in {path}")
     return result
 
 
-results = {corner: read_corner("func", corner, check) for corner, _, check in CORNERS}
-slow, fast = results["slow"], results["fast"]
-if slow["groups"] != fast["groups"]:
-    fail("the two corners were run with different classes")
+results = {corner: read_corner("func", corner, process) for corner, process in CORNERS}
+slow = results["slow"]
+for corner, _ in CORNERS:
+    if results[corner]["groups"] != slow["groups"]:
+        fail(f"the {corner} and slow corners were run with different classes")
 groups = slow["groups"]
 classes = slow["classes"]
 
-shift = {corner: read_corner("shift", corner, check) for corner, _, check in CORNERS}
-shift_slow, shift_fast = shift["slow"], shift["fast"]
-for part in ("groups", "links", "chains", "scan_flops"):
-    if shift_slow[part] != shift_fast[part]:
-        fail(f"the two shift corners differ in their {part}")
+shift = {corner: read_corner("shift", corner, process) for corner, process in CORNERS}
+shift_slow = shift["slow"]
+for corner, _ in CORNERS:
+    for part in ("groups", "links", "chains", "scan_flops"):
+        if shift[corner][part] != shift_slow[part]:
+            fail(f"the {corner} and slow shift corners differ in their {part}")
 shift_groups = shift_slow["groups"]
 shift_classes = shift_slow["classes"]
 
@@ -233,7 +238,8 @@ out += wrap(
     f"``{digest(arguments.netlist)}``), its extracted parasitics (``{digest(arguments.spef)}``) "
     "and the functional or shift constraints.")
 out += wrap(
-    "Setup is read at SS and hold at FF, each corner and mode in a timer session of its own. "
+    "Setup and hold are read at each of SS, TT and FF, each corner and mode in a timer session "
+    "of its own. "
     "Every session propagates the clocks, applies the OCV derates of the constraints and takes out "
     "the clock reconvergence pessimism. Each table row is the worst path to one endpoint, and the "
     "five worst endpoints of each group are listed. Times are in ps. Launch and capture are the "
@@ -244,13 +250,13 @@ out += wrap(
     "appends (such as ``$_DFF_P_``).")
 
 # Multicycle paths and crossing windows, as the timer holds them
-multicycles = max(slow["multicycle"], fast["multicycle"])
+multicycles = max(results[corner]["multicycle"] for corner, _ in CORNERS)
 off_period = []
 host_bounds = {"into the core clocks": set(), "into hclk": set()}
 for group in groups:
     if group not in classes:
         continue
-    for path in slow["paths"].get(group, []):
+    for path in slow["paths"]["setup"].get(group, []):
         launch, capture = path["launch_clock"], path["capture_clock"]
         window = float(path["window"])
         if launch in RELATED and capture in RELATED and launch != capture:
@@ -284,7 +290,8 @@ out += [
     "included, without the recovery and removal checks of the reset",
     "synchronizers. A crossing class takes register and macro paths only, chosen",
     "by their clocks and by the names of their start or end points in the flat",
-    "netlist, as the table below gives.",
+    "netlist, as the table below gives. The timer takes the start registers and",
+    "macros of a class by their output pins, and a lock-up latch by its name.",
     "",
 ]
 rows = []
@@ -302,64 +309,69 @@ for key, entry in classes.items():
     rows.append([entry["label"], clock_list(entry["launch"]), clock_list(entry["capture"]), chosen])
 out += table(["Class", "Launch", "Capture", "Selected by"], rows) + [""]
 
-outside = [(corner, fields) for corner, _, _ in CORNERS for fields in results[corner]["outside"]]
+outside = [(process, check, fields) for corner, process in CORNERS for check in CHECKS
+           for fields in results[corner]["outside"][check]]
 if outside:
     out += ["Some crossing endpoints fall in no class, judged by their worst path, as the",
             "table below gives.", ""]
-    rows = [[corner, launch, capture, count, slack, short_name(start), short_name(end)]
-            for corner, (launch, capture, count, slack, start, end) in outside]
-    out += table(["Corner", "Launch", "Capture", "Endpoints", "Worst slack", "Start", "End"],
-                 rows, right={3, 4}) + [""]
+    rows = [[process, check, launch, capture, count, slack, short_name(start), short_name(end)]
+            for process, check, (launch, capture, count, slack, start, end) in outside]
+    out += table(["Corner", "Check", "Launch", "Capture", "Endpoints", "Worst slack", "Start", "End"],
+                 rows, right={4, 5}) + [""]
 else:
     out += ["Every register crossing endpoint between different clocks falls in one of",
-            "the classes at both corners, judged by its worst path.", ""]
+            "the classes at every corner and check, judged by its worst path.", ""]
 
 # 2. Summary
 out += heading("2. Worst Slack by Group", "=")
-out += ["The worst slack of each functional group at each corner is given below.", ""]
+out += ["The worst slack of each functional group at each check and corner is given below.", ""]
 
 
-def worst(result, group):
-    if group in result["paths"]:
-        return result["paths"][group][0]["slack"]
-    return result["empty"][group]
+def worst(result, check, group):
+    if group in result["paths"][check]:
+        return result["paths"][check][group][0]["slack"]
+    return result["empty"][check][group]
 
 
-def summary(slow_result, fast_result, group_list, known):
-    rows = [[label(group, known), worst(slow_result, group), worst(fast_result, group)]
+def summary(mode_results, group_list, known):
+    rows = [[label(group, known)] + [worst(mode_results[corner], check, group)
+                                     for check in CHECKS for corner, _ in CORNERS]
             for group in group_list]
-    return table(["Group", "Setup at SS", "Hold at FF"], rows, right={1, 2}) + [""]
+    headers = ["Group"] + [f"{check.capitalize()} {process}" for check in CHECKS for _, process in CORNERS]
+    return table(headers, rows, right=set(range(1, len(headers)))) + [""]
 
 
-def census(slow_result, fast_result):
-    """Endpoints by group: worst slack, total negative slack and failing
-    endpoints, setup at SS and hold at FF."""
-    groups = sorted(set(slow_result["endpoints"]) | set(fast_result["endpoints"]))
+def census(mode_results, check):
+    """Endpoints of one check by group at each corner: count, worst slack,
+    total negative slack and failing endpoints."""
+    groups = sorted(set().union(*(mode_results[corner]["endpoints"][check] for corner, _ in CORNERS)))
     rows = []
     for group in groups:
         row = [group]
-        for result in (slow_result, fast_result):
-            if group in result["endpoints"]:
-                worst_slack, total, failing, count = result["endpoints"][group]
+        for corner, _ in CORNERS:
+            endpoints = mode_results[corner]["endpoints"][check]
+            if group in endpoints:
+                worst_slack, total, failing, count = endpoints[group]
                 row += [f"{count:,}", f"{worst_slack:.1f}", f"{total:.1f}", f"{failing:,}"]
             else:
                 row += ["-", "-", "-", "-"]
         rows.append(row)
-    return table(["Group", "Ends SS", "WNS SS", "TNS SS", "Fail SS",
-                  "Ends FF", "WNS FF", "TNS FF", "Fail FF"], rows, right=set(range(1, 9))) + [""]
+    headers = ["Group"] + [f"{name} {process}" for _, process in CORNERS
+                           for name in ("Ends", "WNS", "TNS", "Fail")]
+    return table(headers, rows, right=set(range(1, len(headers)))) + [""]
 
 
-def path_table(result, group_list, known):
+def path_table(result, check, group_list, known):
     rows = []
     for group in group_list:
         first = True
-        for path in result["paths"].get(group, []):
+        for path in result["paths"][check].get(group, []):
             rows.append([path["rank"], label(group, known) if first else "", short_name(path["start"]),
                          short_name(path["end"]), path["slack"], path["launch"], path["capture"],
                          path["window"], path["arrival"]])
             first = False
-        if group in result["empty"]:
-            rows.append(["-", label(group, known), result["empty"][group], "", "", "", "", "", ""])
+        if group in result["empty"][check]:
+            rows.append(["-", label(group, known), result["empty"][check][group], "", "", "", "", "", ""])
     return table(["Rank", "Group", "Start point", "End point", "Slack", "Launch", "Capture",
                   "Window", "Arrival"], rows, right={4, 5, 6, 7, 8}) + [""]
 
@@ -373,39 +385,47 @@ MAKEUP_TEXT = (
 
 def makeup_table(mode_results, group_list, known):
     rows = []
-    for corner, process, check in CORNERS:
-        result = mode_results[corner]
-        for group in group_list:
-            if group not in result["paths"]:
-                continue
-            path = result["paths"][group][0]
-            launch, capture = number(path["launch"]), number(path["capture"])
-            skew = "-" if launch is None or capture is None else f"{capture - launch:.1f}"
-            rows.append([label(group, known), f"{check} {process}", path["slack"], path["start_arc"],
-                         f"{int(float(path['cells']))} ({int(float(path['buffers']))})",
-                         path["cell_delay"], path["wire_delay"], skew, path["pessimism"]])
+    for group in group_list:
+        for check in CHECKS:
+            for corner, process in CORNERS:
+                paths = mode_results[corner]["paths"][check]
+                if group in paths:
+                    rows.append(makeup_row(label(group, known), f"{check} {process}", paths[group][0]))
     return table(["Group", "Check", "Slack", "Start arc", "Cells (buffers)", "Cell delay",
                   "Wire delay", "Skew", "CRPR"], rows, right={2, 3, 4, 5, 6, 7, 8}) + [""]
 
 
-out += summary(slow, fast, groups, classes)
+def makeup_row(name, check, path):
+    launch, capture = number(path["launch"]), number(path["capture"])
+    skew = "-" if launch is None or capture is None else f"{capture - launch:.1f}"
+    return [name, check, path["slack"], path["start_arc"],
+            f"{int(float(path['cells']))} ({int(float(path['buffers']))})",
+            path["cell_delay"], path["wire_delay"], skew, path["pessimism"]]
+
+out += summary(results, groups, classes)
 out += wrap(
-    "Every endpoint is counted below once, in the group of its worst path: a port group where "
-    "that path starts or ends at a port, a macro group where it starts at a macro output or ends "
-    "at a macro input, else its launch and capture clocks, with the paths inside clk_div2 that "
-    "end in the IFFT split by the stage of their endpoint. WNS and TNS are in ps; TNS sums the "
-    "negative slacks, and Fail counts the endpoints with negative slack.")
-out += census(slow, fast)
+    "Every endpoint is counted below once for each check, in the group of its worst path: a port "
+    "group where that path starts or ends at a port, a macro group where it starts at a macro "
+    "output or ends at a macro input, else its launch and capture clocks, with the paths inside "
+    "clk_div2 that end in the IFFT split by the stage of their endpoint. WNS and TNS are in ps. "
+    "TNS sums the negative slacks, and Fail counts the endpoints with negative slack. The setup "
+    "endpoints are given first.")
+out += census(results, "setup")
+out += ["The hold endpoints are given below.", ""]
+out += census(results, "hold")
 
 # 3 and 4. Path tables
-for section, (corner, process, check) in zip((3, 4), CORNERS):
-    out += heading(f"{section}. {check.capitalize()} Paths at {process}", "=")
-    out += [f"The five worst functional {check} paths of each group at {process} are listed below.", ""]
-    out += path_table(results[corner], groups, classes)
+for section, check in zip((3, 4), CHECKS):
+    out += heading(f"{section}. {check.capitalize()} Paths", "=")
+    for index, (corner, process) in enumerate(CORNERS, 1):
+        out += heading(f"{section}.{index} {check.capitalize()} Paths at {process}", "-")
+        out += [f"The five worst functional {check} paths of each group at {process} are listed below.", ""]
+        out += path_table(results[corner], check, groups, classes)
 
 # 5. Makeup of the worst paths
 out += heading("5. Makeup of the Worst Paths", "=")
-out += wrap("The worst functional path of each group is broken down below. " + MAKEUP_TEXT)
+out += wrap("The worst functional path of each group at each check and corner is broken down "
+            "below. " + MAKEUP_TEXT)
 out += makeup_table(results, groups, classes)
 
 # 6. Scan shift mode
@@ -413,12 +433,12 @@ out += heading("6. Scan Shift Mode", "=")
 out += heading("6.1 Method and Chain Classes", "-")
 periods = ", ".join(f"{clock} ({period:.1f} ps)" for clock, period in shift_slow["periods"].items())
 out += wrap(
-    "Shift mode is timed with the shift constraints in two more sessions, setup at SS and hold "
-    "at FF, with the same derates and clock handling as the functional sessions. Every register "
-    f"is then clocked by {periods}, and every scan flop takes its scan input. These sessions read "
-    "copies of the sequential libraries in which the clock gate's CLK to GCLK arc has no enable "
-    "condition. With the test enable held at 1 the timer would otherwise pass no rising edge "
-    "through a clock gate, and every register behind one would go untimed.")
+    "Shift mode is timed with the shift constraints in three more sessions, one at each corner "
+    "reading setup and hold, with the same derates and clock handling as the functional sessions. "
+    f"Every register is then clocked by {periods}, and every scan flop takes its scan input. These "
+    "sessions read copies of the sequential libraries in which the clock gate's CLK to GCLK arc "
+    "has no enable condition. With the test enable held at 1 the timer would otherwise pass no "
+    "rising edge through a clock gate, and every register behind one would go untimed.")
 out += wrap(
     "The clock group takes every path launched and captured by its clock, ports included, "
     "without the recovery and removal checks of the reset synchronizer. A chain link is the "
@@ -427,20 +447,22 @@ out += wrap(
     "lock-up latch), by the functional clocks of their two flops, "
     "which the functional session of the same corner gives, and by their clock branches. The "
     "branch of a flop is the first cell upstream of its clock pin that is neither a buffer nor an "
-    "inverter, so a clock gate or a clock multiplexer. The classes and the links each takes are "
-    "given below.")
-rows = [[entry["label"], entry["selection"], f"{shift_slow['links'][key]:,}"]
+    "inverter, so a clock gate or a clock multiplexer. The setup and hold links join the same "
+    "ends at every corner. The classes and the links each takes are given below.")
+rows = [[entry["label"], entry["selection"], f"{shift_slow['links']['setup'][key]:,}"]
         for key, entry in shift_classes.items()]
 out += table(["Class", "Selected by", "Links"], rows, right={2}) + [""]
 
-shift_outside = [(corner, fields) for corner, _, _ in CORNERS for fields in shift[corner]["outside"]]
+shift_outside = [(process, check, fields) for corner, process in CORNERS for check in CHECKS
+                 for fields in shift[corner]["outside"][check]]
 if shift_outside:
     out += ["Some chain links fall in no class, as the table below gives.", ""]
-    rows = [[corner, description, count, slack, short_name(start), short_name(end)]
-            for corner, (description, count, slack, start, end) in shift_outside]
-    out += table(["Corner", "Link", "Links", "Worst slack", "Start", "End"], rows, right={2, 3}) + [""]
+    rows = [[process, check, description, count, slack, short_name(start), short_name(end)]
+            for process, check, (description, count, slack, start, end) in shift_outside]
+    out += table(["Corner", "Check", "Link", "Links", "Worst slack", "Start", "End"], rows,
+                 right={3, 4}) + [""]
 else:
-    out += ["Every chain link falls in one of the classes at both corners.", ""]
+    out += ["Every chain link falls in one of the classes at every corner and check.", ""]
 
 out += wrap(
     "The chains traced through the links are given below. All "
@@ -450,15 +472,18 @@ rows = [[literal(source), literal(sink), clock_list(clocks), f"{flops:,}"]
 out += table(["Input", "Output", "Functional clock", "Flops"], rows, right={3}) + [""]
 
 out += heading("6.2 Worst Slack by Group", "-")
-out += ["The worst slack of each shift group at each corner is given below.", ""]
-out += summary(shift_slow, shift_fast, shift_groups, shift_classes)
-out += ["The endpoints of shift mode by group, as in section 2, are given below.", ""]
-out += census(shift_slow, shift_fast)
+out += ["The worst slack of each shift group at each check and corner is given below.", ""]
+out += summary(shift, shift_groups, shift_classes)
+out += ["The setup endpoints of shift mode by group, as in section 2, are given below.", ""]
+out += census(shift, "setup")
+out += ["The hold endpoints of shift mode are given below.", ""]
+out += census(shift, "hold")
 
-for section, (corner, process, check) in zip((3, 4), CORNERS):
-    out += heading(f"6.{section} {check.capitalize()} Paths at {process}", "-")
-    out += [f"The five worst shift {check} paths of each group at {process} are listed below.", ""]
-    out += path_table(shift[corner], shift_groups, shift_classes)
+for section, check in zip((3, 4), CHECKS):
+    out += heading(f"6.{section} {check.capitalize()} Paths", "-")
+    for corner, process in CORNERS:
+        out += [f"The five worst shift {check} paths of each group at {process} are listed below.", ""]
+        out += path_table(shift[corner], check, shift_groups, shift_classes)
 
 out += heading("6.5 Makeup of the Worst Paths", "-")
 out += ["The worst shift path of each group is broken down below, as in section 5.", ""]
@@ -486,4 +511,4 @@ with open(temporary, "w") as handle:
     handle.write("\n".join(out) + "\n")
 os.replace(temporary, arguments.output)
 print(f"path_record: {arguments.output}, {len(groups)} functional and {len(shift_groups)} shift "
-      "groups at SS and FF")
+      "groups, setup and hold at SS, TT and FF")

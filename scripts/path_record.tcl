@@ -33,13 +33,15 @@ foreach name [list DMX_NETLIST DMX_SPEF DMX_SDC {*}$mode_inputs] {
 }
 if {![file isdirectory $::env(DMX_OUTPUT)]} { fail "no folder $::env(DMX_OUTPUT)" }
 
-# Setup is read at SS and hold at FF, each corner in a session of its own.
+# Setup and hold are both read at each corner, one corner to a session.
 set corner $::env(DMX_CORNER)
 switch -- $corner {
-    slow    { set process SS; set delay max; set check setup }
-    fast    { set process FF; set delay min; set check hold }
-    default { fail "corner $corner is neither slow nor fast" }
+    slow    { set process SS }
+    typical { set process TT }
+    fast    { set process FF }
+    default { fail "corner $corner is not slow, typical or fast" }
 }
+set checks {setup max hold min}
 
 # ============================================================================
 # Crossing and chain classes
@@ -127,6 +129,20 @@ if {$mode eq "func"} {
     if {![string match *_${process}_* [lindex $libraries 0]]} {
         fail "$::env(DMX_LIBRARIES) does not list the $process libraries"
     }
+}
+
+# The mean clock arrival of the port budgets leaves the macros out only
+# where the session knows them as blocks, from their LEF, as sign-off's
+# sessions do. Without them the scan clock's macro pins were counted and the
+# shift mode's port budgets moved by up to 1.8 ps at TT.
+if {[info commands ::ord::get_db] eq ""} { fail "the record needs a session that reads LEF" }
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
 }
 
 sta::set_thread_count $::env(DMX_THREADS)
@@ -296,12 +312,39 @@ proc clock_name {clock} {
     get_name $clock
 }
 
-# Worst path to each endpoint from FROM to TO, kept when its clocks and names
-# pass the class. Each query's paths are read before the next query, because
-# the path objects do not outlive it.
-proc worst_paths {min_max from to launch capture registers_only start_pattern end_pattern} {
+set level_sensitive {}
+foreach cell [all_registers -cells -level_sensitive] {
+    dict set level_sensitive [get_full_name $cell] 1
+}
+
+# Start points as timer options, one query for each list. Registers and
+# macros are named by their output pins. A -from on the cells seeds a
+# filtered search at their clock pins, and at SS on the release 1.6 layout
+# the search seeded at u_front_end.u_fifo.published_pointer[5] never ended.
+# A latch stays in -from, because a path through its output may start
+# upstream of the latch.
+proc start_options {cells} {
+    set latches {}
+    set outputs {}
+    foreach cell $cells {
+        if {[dict exists $::level_sensitive [get_full_name $cell]]} {
+            lappend latches $cell
+        } else {
+            lappend outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+    set options {}
+    if {[llength $outputs]} { lappend options [list -through $outputs] }
+    if {[llength $latches]} { lappend options [list -from $latches] }
+    return $options
+}
+
+# Worst path to each endpoint from START (timer options) to TO, kept when its
+# clocks and names pass the class. Each query's paths are read before the
+# next query, because the path objects do not outlive it.
+proc worst_paths {min_max start to launch capture registers_only start_pattern end_pattern} {
     set kept {}
-    foreach path_end [find_timing_paths -path_delay $min_max -from $from -to $to \
+    foreach path_end [find_timing_paths -path_delay $min_max {*}$start -to $to \
                           -group_path_count 100000 -endpoint_path_count 1] {
         if {[$path_end check_role] in {recovery removal}} continue
         if {[clock_name [get_property $path_end startpoint_clock]] ni $launch} continue
@@ -341,14 +384,18 @@ proc class_paths {class min_max} {
     }
     if {[info exists cells_of(either)]} {
         set pattern [dict get $class either]
-        lappend queries [list $cells_of(either) $capture_clocks $pattern ""]
-        lappend queries [list $launch_clocks $cells_of(either) "" $pattern]
+        foreach start [start_options $cells_of(either)] {
+            lappend queries [list $start $capture_clocks $pattern ""]
+        }
+        lappend queries [list [list -from $launch_clocks] $cells_of(either) "" $pattern]
     } else {
-        set from $launch_clocks
-        set to   $capture_clocks
-        if {[info exists cells_of(start)]} { set from $cells_of(start) }
-        if {[info exists cells_of(end)]}   { set to $cells_of(end) }
-        lappend queries [list $from $to [dict get $class start] [dict get $class end]]
+        set to $capture_clocks
+        if {[info exists cells_of(end)]} { set to $cells_of(end) }
+        set starts [list [list -from $launch_clocks]]
+        if {[info exists cells_of(start)]} { set starts [start_options $cells_of(start)] }
+        foreach start $starts {
+            lappend queries [list $start $to [dict get $class start] [dict get $class end]]
+        }
     }
 
     set by_end {}
@@ -376,7 +423,7 @@ proc emit_paths {key paths} {
 # Corner, clocks and exceptions
 # ============================================================================
 
-emit corner $corner $process $check
+emit corner $corner $process
 emit mode $mode
 foreach clock $clocks {
     emit period $clock [format %.3f [get_property [get_clocks $clock] period]]
@@ -397,10 +444,14 @@ emit multicycle $multicycles
 # Paths launched and captured by one clock, ports included, without the
 # recovery and removal checks of the reset synchronizers.
 foreach clock $clocks {
-    set paths [worst_paths $delay [get_clocks $clock] [get_clocks $clock] $clock $clock 0 "" ""]
-    if {![llength $paths]} { fail "no $check path within $clock" }
     emit group $clock $clock $clock
-    emit_paths $clock $paths
+}
+foreach {check delay} $checks {
+    foreach clock $clocks {
+        set paths [worst_paths $delay [list -from [get_clocks $clock]] [get_clocks $clock] $clock $clock 0 "" ""]
+        if {![llength $paths]} { fail "no $check path within $clock" }
+        emit_paths $clock $paths
+    }
 }
 
 # ============================================================================
@@ -477,31 +528,41 @@ foreach cell [get_cells -hierarchical *] {
     }
 }
 
-set census {}
-foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
-    if {[$path_end check_role] in {recovery removal}} continue
-    set group [endpoint_group [get_full_name [get_property $path_end startpoint]] \
-                   [get_full_name [get_property $path_end endpoint]] \
-                   [clock_name [get_property $path_end startpoint_clock]] \
-                   [clock_name [get_property $path_end endpoint_clock]]]
-    set slack [get_property $path_end slack]
-    if {![string is double -strict $slack] || $slack > 1e20} continue
-    if {![dict exists $census $group]} { dict set census $group [list $slack 0.0 0 0] }
-    lassign [dict get $census $group] worst total failing count
-    if {$slack < $worst} { set worst $slack }
-    if {$slack < 0} {
-        set total [expr {$total + $slack}]
-        incr failing
+# Each endpoint's slack and group also go to a table of their own, which
+# compares the record with sign-off's reports endpoint by endpoint.
+set endpoint_table [open $output_base.endpoints.tsv.part w]
+puts $endpoint_table [join {mode corner check role endpoint startpoint group slack_ps} \t]
+foreach {check delay} $checks {
+    set census {}
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
+        if {[$path_end check_role] in {recovery removal}} continue
+        set start_pin [get_full_name [get_property $path_end startpoint]]
+        set end_pin [get_full_name [get_property $path_end endpoint]]
+        set group [endpoint_group $start_pin $end_pin \
+                       [clock_name [get_property $path_end startpoint_clock]] \
+                       [clock_name [get_property $path_end endpoint_clock]]]
+        set slack [get_property $path_end slack]
+        if {![string is double -strict $slack] || $slack > 1e20} continue
+        puts $endpoint_table [join [list $mode $process $check [$path_end check_role] $end_pin $start_pin $group \
+                                        [format %.3f $slack]] \t]
+        if {![dict exists $census $group]} { dict set census $group [list $slack 0.0 0 0] }
+        lassign [dict get $census $group] worst total failing count
+        if {$slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+        dict set census $group [list $worst $total $failing [incr count]]
     }
-    dict set census $group [list $worst $total $failing [incr count]]
-}
-if {![dict size $census]} { fail "no endpoint was timed at the $corner corner" }
-foreach group [lsort [dict keys $census]] {
-    lassign [dict get $census $group] worst total failing count
-    emit endpoints $group [format %.1f $worst] [format %.1f $total] $failing $count
+    if {![dict size $census]} { fail "no $check endpoint was timed at the $corner corner" }
+    foreach group [lsort [dict keys $census]] {
+        lassign [dict get $census $group] worst total failing count
+        emit endpoints $check $group [format %.1f $worst] [format %.1f $total] $failing $count
+    }
 }
 
 close $report_file
+close $endpoint_table
 
 if {$misses} { fail "$misses classes failed at the $corner corner" }
 
@@ -509,6 +570,7 @@ emit done
 set stream [open $output_base.tsv.part w]
 puts $stream [join $output_lines \n]
 close $stream
+file rename -force $output_base.endpoints.tsv.part $output_base.endpoints.tsv
 file rename -force $output_base.tsv.part $output_base.tsv
 puts "path_record: [llength $classes] classes and [llength $clocks] clocks recorded at the $corner corner"
 exit 0

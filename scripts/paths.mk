@@ -21,7 +21,15 @@ PATH_CLASSES  ?= scripts/path_classes.tcl
 CHAIN_CLASSES ?= scripts/chain_classes.tcl
 PATH_RECORD   ?= runs/paths_$(RUN)$(PATHS_TAG).rst
 PATH_READING  ?= runs/paths_$(RUN)$(PATHS_TAG)_reading.rst
-TIMER         ?= sta -no_init -exit
+SESSION       ?= openroad -no_init -exit
+PATH_CORNERS  := slow typical fast
+
+# Every timer session must end within PATH_TIME_LIMIT seconds, or the record
+# fails. The sessions of the release 1.6 layout took 70 to 100 s each.
+PATH_TIME_LIMIT ?= 1800
+path_timer = timeout $(PATH_TIME_LIMIT) $(SESSION)
+path_failed = { status=$$?; test $$status -ne 124 || echo "path_record: the $(1) session did not end within $(PATH_TIME_LIMIT) s"; \
+	grep '^path_record:' $(2) || tail -20 $(2); exit 1; }
 
 PATH_INPUTS := $(PATHS_LAYOUT)/marietta_dmx.v $(PATHS_LAYOUT)/marietta_dmx.spef $(PATHS_SDC) \
                $(PATH_CLASSES) scripts/path_record.tcl scripts/path_crossings.tcl
@@ -56,21 +64,21 @@ $(PATHS_DIR)/shift_inputs.sha256: FORCE
 	$(call stamp,$(SHIFT_PATH_INPUTS))
 
 # ============================================================================
-# Paths at SS and FF
+# Paths at SS, TT and FF
 # ============================================================================
 
-# One timer session for each corner, setup at SS and hold at FF. Each
-# also writes the functional clock of every register for the shift session
-# of its corner.
+# One timer session for each corner, reading setup and hold. Each also
+# writes the functional clock of every register for the shift session of
+# its corner.
 $(PATHS_DIR)/paths_%.tsv: $(PATHS_DIR)/inputs.sha256
 	DMX_MODE=func DMX_CORNER=$* DMX_NETLIST=$(PATHS_LAYOUT)/marietta_dmx.v DMX_SPEF=$(PATHS_LAYOUT)/marietta_dmx.spef \
 	DMX_SDC=$(PATHS_SDC) DMX_PATH_CLASSES=$(PATH_CLASSES) DMX_OUTPUT=$(PATHS_DIR) DMX_THREADS=$(THREADS) \
-	    $(TIMER) scripts/path_record.tcl > $(PATHS_DIR)/paths_$*.log 2>&1 \
-	    || { grep '^path_record:' $(PATHS_DIR)/paths_$*.log || tail -20 $(PATHS_DIR)/paths_$*.log; exit 1; }
+	    $(path_timer) scripts/path_record.tcl > $(PATHS_DIR)/paths_$*.log 2>&1 \
+	    || $(call path_failed,functional $*,$(PATHS_DIR)/paths_$*.log)
 	@grep '^path_record:' $(PATHS_DIR)/paths_$*.log
 
 # ============================================================================
-# Scan shift paths at SS and FF
+# Scan shift paths at SS, TT and FF
 # ============================================================================
 
 # The shift sessions read copies of the sequential libraries in which the
@@ -81,14 +89,15 @@ $(PATHS_DIR)/liberty/%/libraries.txt: scripts/handoff_liberty.py
 	    --output $(@D) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
 
 $(PATHS_DIR)/shift_slow.tsv: $(PATHS_DIR)/liberty/SS/libraries.txt
+$(PATHS_DIR)/shift_typical.tsv: $(PATHS_DIR)/liberty/TT/libraries.txt
 $(PATHS_DIR)/shift_fast.tsv: $(PATHS_DIR)/liberty/FF/libraries.txt
 
 $(PATHS_DIR)/shift_%.tsv: $(PATHS_DIR)/shift_inputs.sha256 $(PATHS_DIR)/paths_%.tsv
 	DMX_MODE=shift DMX_CORNER=$* DMX_NETLIST=$(PATHS_LAYOUT)/marietta_dmx.v DMX_SPEF=$(PATHS_LAYOUT)/marietta_dmx.spef \
 	DMX_SDC=$(SHIFT_SDC) DMX_CHAIN_CLASSES=$(CHAIN_CLASSES) DMX_LIBRARIES=$(filter %/libraries.txt,$^) \
 	DMX_REGISTER_CLOCKS=$(PATHS_DIR)/clocks_$*.tsv DMX_OUTPUT=$(PATHS_DIR) DMX_THREADS=$(THREADS) \
-	    $(TIMER) scripts/path_record.tcl > $(PATHS_DIR)/shift_$*.log 2>&1 \
-	    || { grep '^path_record:' $(PATHS_DIR)/shift_$*.log || tail -20 $(PATHS_DIR)/shift_$*.log; exit 1; }
+	    $(path_timer) scripts/path_record.tcl > $(PATHS_DIR)/shift_$*.log 2>&1 \
+	    || $(call path_failed,shift $*,$(PATHS_DIR)/shift_$*.log)
 	@grep '^path_record:' $(PATHS_DIR)/shift_$*.log
 
 # ============================================================================
@@ -97,8 +106,7 @@ $(PATHS_DIR)/shift_%.tsv: $(PATHS_DIR)/shift_inputs.sha256 $(PATHS_DIR)/paths_%.
 
 # The reading in PATH_READING is written by hand for each run and copied
 # into the record as its last section.
-path-record: $(PATHS_DIR)/paths_slow.tsv $(PATHS_DIR)/paths_fast.tsv \
-             $(PATHS_DIR)/shift_slow.tsv $(PATHS_DIR)/shift_fast.tsv
+path-record: $(foreach corner,$(PATH_CORNERS),$(PATHS_DIR)/paths_$(corner).tsv $(PATHS_DIR)/shift_$(corner).tsv)
 	$(PYTHON) scripts/path_record.py --run $(RUN) --paths $(PATHS_DIR) \
 	    --netlist $(PATHS_LAYOUT)/marietta_dmx.v --spef $(PATHS_LAYOUT)/marietta_dmx.spef \
 	    --commit $$(git rev-parse --short HEAD) --target "make path-record RUN=$(RUN)$(if $(GRADE), GRADE=$(GRADE))" \
