@@ -168,7 +168,7 @@ ci-layout:
 
 ci:
 	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) finish
+	$(MAKE) layout
 	$(MAKE) spare-faults shift-data-pins shift-data-pins-fault
 
 versions:
@@ -245,16 +245,17 @@ release-views:
 	$(MAKE) -j4 handoff THREADS=2
 
 release-checks:
-	$(MAKE) checks macro-gates shift-data-pins-fault
+	$(MAKE) checks macro-gates shift-data-pins-fault final-timing-fault
 	$(call listed,handoff-check)
 	$(MAKE) lef-compare lef-compare-fault frame-compare
+	$(MAKE) correlation
 
 # Every level from the RTL to GDS, the whole sign-off of each grade, then
 # the own checks
 signoff: release-views
 	signoff run $(SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx
 	signoff run $(SIGNOFF_1250) -j $(THREADS) --out $(BUILD)/signoff/marietta_dmx_1250
-	$(MAKE) release-checks
+	$(MAKE) release-checks CORRELATION_SIGNOFF="1062:$(BUILD)/signoff/marietta_dmx 1250:$(BUILD)/signoff/marietta_dmx_1250"
 
 # The same with the release bars, under which nothing may be open
 release: release-views

@@ -161,58 +161,125 @@ if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
 # Converter-input window
 # ============================================================================
 
-# At 1.25 GHz a converter input keeps about 12 ps at SS between its setup
-# and its hold, less than the 25 ps of one hold buffer there, so the repair
-# above may leave hold short at SS with setup to spare. The first cell on
-# each input takes the buffer size and threshold voltage that leave the
-# most of setup at SS and hold at SS and FF, on extracted wires.
-set window_inputs {dac_strobe[0] dac_strobe[1] dac_level[*]}
-set window_masters {
-    BUFx2_ASAP7_75t_R  BUFx3_ASAP7_75t_R  BUFx4_ASAP7_75t_R  BUFx4f_ASAP7_75t_R
-    BUFx2_ASAP7_75t_L  BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
-    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# At 1.25 GHz a converter input keeps about 13 ps at SS between its setup
+# and its hold, and the router's own extraction misread that hold by 5 ps.
+# The window is therefore judged as sign-off judges it: parasitics
+# extracted from the DEF by flow/extract.tcl, and one timer session a corner
+# at SS, TT and FF (flow/window_table.tcl), each giving the slack of every
+# choice of drive and threshold voltage for the cells between the port and
+# its register. Each input takes the choice with the largest least slack
+# over the corners. A second round corrects for the wires that the first
+# one routed again, where an input came within 1 ps of the 4 ps aim.
+set window_ports {dac_strobe[0] dac_strobe[1] dac_level[0] dac_level[1] dac_level[2] dac_level[3] dac_level[4]}
+set window_corners {SS TT FF}
+set window_rounds 2
+set window_aim 4.0
+set window_margin 1.0
+
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_cells [$master getName] }
+    }
 }
 
-proc window_slack {port} {
-    set worst 1e9
-    foreach {scene kind} {func_slow max func_slow min func_fast min} {
-        set path [find_timing_paths -from [get_ports $port] -scenes $scene -path_delay $kind]
-        if {$path eq ""} { error "eco: no $kind path from $port in $scene" }
-        set worst [expr {min($worst, [get_property $path slack])}]
+proc window_tables {folder} {
+    file mkdir $folder
+    write_def $folder/marietta_dmx.def
+    write_verilog -remove_cells $::physical_cells $folder/marietta_dmx.v
+    set ::env(DMX_DEF) $folder/marietta_dmx.def
+    set ::env(DMX_SPEF) $folder/marietta_dmx.spef
+    if {[catch { exec {*}$::env(DMX_EXTRACTOR) $::flow_dir/extract.tcl > $folder/extract.log 2>@1 }]} {
+        error "eco: window extraction failed, see $folder/extract.log"
     }
-    return $worst
+    set ::env(DMX_NETLIST) $folder/marietta_dmx.v
+    set ::env(DMX_PORTS) $::window_ports
+    set jobs {}
+    foreach corner $::window_corners {
+        lappend jobs "DMX_CORNER=$corner DMX_LIBRARIES=$::env(DMX_LIBRARIES)/$corner/libraries.txt\
+            DMX_TABLE=$folder/table_$corner.tsv DMX_THREADS=2 $::env(DMX_TIMER) $::flow_dir/window_table.tcl\
+            > $folder/table_$corner.log 2>&1 &"
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+
+    # {port {cells CELLS choices {MASTERS SLACKS}}}
+    set found {}
+    foreach corner $::window_corners {
+        if {![file readable $folder/table_$corner.tsv]} {
+            error "eco: no window table at $corner, see $folder/table_$corner.log"
+        }
+        set stream [open $folder/table_$corner.tsv]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] - port cells masters setup hold
+            dict set found $port cells $cells
+            set slacks {}
+            if {[dict exists $found $port choices $masters]} { set slacks [dict get $found $port choices $masters] }
+            dict set found $port choices $masters [concat $slacks $setup $hold]
+        }
+        close $stream
+    }
+    foreach port $::window_ports {
+        if {![dict exists $found $port]} { error "eco: no window choice for $port in $folder" }
+    }
+    return $found
+}
+
+# The choice with the largest least slack over both checks at every corner,
+# and of choices within a quarter of a picosecond of it, the one that keeps
+# the most present cells.
+proc window_choice {choices present} {
+    set best {}
+    dict for {masters slacks} $choices {
+        if {[llength $slacks] != 2 * [llength $::window_corners]} { error "eco: $masters lacks a corner" }
+        set least [tcl::mathfunc::min {*}$slacks]
+        set kept [llength [lmap master [split $masters ,] current [split $present ,] {
+            expr {$master eq $current ? 1 : [continue]}
+        }]]
+        lappend best [list $least $kept $masters $slacks]
+    }
+    set best [lsort -real -decreasing -index 0 $best]
+    set top [lindex $best 0 0]
+    set near [lmap entry $best { expr {[lindex $entry 0] >= $top - 0.25 ? $entry : [continue]} }]
+    lindex [lsort -integer -decreasing -index 1 $near] 0
 }
 
 if {$extracted} {
-    extract $reports/window.spef
-    read_constraints
-    set window_before [cell_states]
-    set swapped 0
-    global_route -start_incremental
-    foreach port [get_ports $window_inputs] {
-        set name [get_full_name $port]
-        set loads [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {[llength $loads] != 1} { error "eco: $name drives [llength $loads] pins, not one buffer" }
-        set cell [[lindex $loads 0] getInst]
-        set present [[$cell getMaster] getName]
-        if {![string match BUF* $present]} { error "eco: $name drives $present, not a buffer" }
-        set best [list [window_slack $name] $present]
-        foreach master_name $window_masters {
-            $cell swapMaster [[ord::get_db] findMaster $master_name]
-            set slack [window_slack $name]
-            if {$slack > [lindex $best 0] + 0.5} { set best [list $slack $master_name] }
+    for {set round 1} {$round <= $window_rounds} {incr round} {
+        set tables [window_tables $reports/window_$round]
+        set window_before [cell_states]
+        global_route -start_incremental
+        set swapped 0
+        set closest 1e9
+        foreach port $window_ports {
+            set choices [dict get $tables $port choices]
+            set cells [split [dict get $tables $port cells] ,]
+            set present [join [lmap cell $cells { [[$block findInst $cell] getMaster] getName }] ,]
+            lassign [window_choice $choices $present] least - masters slacks
+            set closest [expr {min($closest, $least)}]
+            set now [tcl::mathfunc::min {*}[dict get $choices $present]]
+            foreach cell $cells master [split $masters ,] {
+                set inst [$block findInst $cell]
+                if {[[$inst getMaster] getName] ne $master} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    incr swapped
+                }
+            }
+            puts [format "eco: window round %d, %s through %s, %s to %s, least slack %.1f to %.1f ps%s" \
+                $round $port [join $cells ,] $present $masters $now $least \
+                [expr {$least < $window_aim ? ", under the $window_aim ps aim" : ""}]]
         }
-        $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        if {[lindex $best 1] ne $present} { incr swapped }
-        puts [format "eco: %s through %s, %s to %s, window slack %.1f ps" \
-            $name [$cell getName] $present [lindex $best 1] [lindex $best 0]]
-    }
-    if {$swapped} {
+        if {!$swapped} {
+            global_route -end_incremental
+            break
+        }
         detailed_placement
         check_placement
-        route_changes $window_before $reports/window_drc.rpt
-    } else {
-        global_route -end_incremental
+        route_changes $window_before $reports/window_drc_$round.rpt
+
+        # The new wires moved no input by more than 0.4 ps on the first
+        # layouts, so a further round is taken only near the aim.
+        if {$closest >= $window_aim + $window_margin} break
     }
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : fill, metal checks, final views, extracted timing
+# finish.tcl : fill, metal checks and final views
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -76,34 +76,6 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical_cells $output/marietta_dmx.v
-
-# ============================================================================
-# Extracted timing
-# ============================================================================
-
-# Extraction refuses a layout with shorts, which the checks above have
-# already counted. The timer takes the extracted values only through the
-# SPEF file, which is therefore read back. The port budgets count from the
-# register nearest the mean clock arrival, chosen as the constraints are
-# read, so they are read again on the extracted wires, as sign-off reads
-# them.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-    puts "finish: no extraction ($message)"
-    lappend failures "no extraction"
-} else {
-    write_spef $output/marietta_dmx.spef
-    read_spef $output/marietta_dmx.spef
-    read_constraints
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
-        set kind [expr {[string match *slow $scene] ? "max" : "min"}]
-        report_checks -scenes $scene -path_delay $kind -format slack_only > $reports/slack_$scene.rpt
-        report_checks -scenes $scene -path_delay $kind -group_path_count 5 \
-            -fields {fanout capacitance slew} -digits 1 > $reports/paths_$scene.rpt
-    }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-}
 
 if {[llength $failures]} {
     error "finish: [join $failures {, }]"

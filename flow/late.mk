@@ -14,9 +14,12 @@ CHECKS_DIR := $(BUILD)/checks
 
 TIMER       ?= sta -no_init -exit
 VIEWER      ?= openroad -no_init -exit
+EXTRACTOR   ?= openroad -no_init -exit
+SESSION     ?= openroad -no_init -exit
+LIBERTY_DIR := $(BUILD)/liberty
 LATE_COMMON := flow/setup.tcl flow/scenes.tcl flow/clock_branches.tcl flow/port_hold.sdc $(FUNC_SDC) $(SHIFT_SDC) $(REPAIR_TIMING)
 
-.PHONY: cts cts-check route eco finish gds picture checks \
+.PHONY: cts cts-check route eco layout finish gds picture checks \
         clock-report vt-share utilization scan-shift reset-synth reset-final clean-late \
         shift-data-pins shift-data-pins-fault
 
@@ -24,7 +27,8 @@ cts:     $(CTS_DIR)/marietta_dmx.odb
 cts-check: $(CTS_DIR)/clock_check.rpt
 route:   $(ROUTE_DIR)/marietta_dmx.odb
 eco:     $(ECO_DIR)/marietta_dmx.odb
-finish:  $(FINAL_DIR)/marietta_dmx.odb
+layout:  $(FINAL_DIR)/marietta_dmx.odb
+finish:  $(FINAL_DIR)/timing/timing.rpt
 gds:     $(FINAL_DIR)/marietta_dmx.gds
 picture: $(BUILD)/picture/marietta_dmx.png
 
@@ -38,11 +42,21 @@ $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/marietta_dmx.odb FORCE
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb $(CTS_DIR)/clock_check.rpt FORCE
 	$(call stamp,$(CTS_DIR)/inputs.sha256 $(LATE_COMMON) flow/route.tcl)
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/marietta_dmx.odb FORCE
-	$(call stamp,$(ROUTE_DIR)/inputs.sha256 $(LATE_COMMON) flow/eco.tcl)
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/marietta_dmx.odb $(LIBERTY_DIR)/SS/libraries.txt \
+                          $(LIBERTY_DIR)/TT/libraries.txt $(LIBERTY_DIR)/FF/libraries.txt FORCE
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 $(LATE_COMMON) flow/eco.tcl flow/extract.tcl flow/window_table.tcl \
+	    scripts/handoff_liberty.py)
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/marietta_dmx.odb FORCE
 	$(call stamp,$(ECO_DIR)/inputs.sha256 $(LATE_COMMON) flow/finish.tcl)
+
+$(FINAL_DIR)/spef_inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
+	$(call stamp,$(FINAL_DIR)/inputs.sha256 flow/extract.tcl)
+
+$(FINAL_DIR)/timing_inputs.sha256: $(FINAL_DIR)/marietta_dmx.spef $(LIBERTY_DIR)/SS/libraries.txt \
+                                   $(LIBERTY_DIR)/TT/libraries.txt $(LIBERTY_DIR)/FF/libraries.txt FORCE
+	$(call stamp,$(FINAL_DIR)/spef_inputs.sha256 $(FUNC_SDC_1062) $(FUNC_SDC_1250) $(SHIFT_SDC) \
+	    flow/timing_groups.tcl scripts/handoff_liberty.py)
 
 $(FINAL_DIR)/gds_inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
 	$(call stamp,$(FINAL_DIR)/inputs.sha256 flow/gds.py)
@@ -57,7 +71,8 @@ $(BUILD)/picture/inputs.sha256: $(FINAL_DIR)/marietta_dmx.odb FORCE
 # DMX_INPUT DMX_OUTPUT SCRIPT
 define layout_stage
 	DMX_INPUT=$(1) DMX_OUTPUT=$(2) DMX_REPORTS=$(2) DMX_SDC=$(FUNC_SDC) DMX_SHIFT_SDC=$(SHIFT_SDC) \
-	DMX_REPAIR_TIMING=$(REPAIR_TIMING) DMX_THREADS=$(THREADS) $(LAYOUT) $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
+	DMX_REPAIR_TIMING=$(REPAIR_TIMING) DMX_THREADS=$(THREADS) DMX_EXTRACTOR="$(EXTRACTOR)" DMX_TIMER="$(TIMER)" \
+	DMX_LIBRARIES=$(abspath $(LIBERTY_DIR)) $(LAYOUT) $(3) > $(2)/$(basename $(notdir $(3))).log 2>&1 \
 	    || { tail -20 $(2)/$(basename $(notdir $(3))).log; exit 1; }
 endef
 
@@ -90,7 +105,69 @@ $(ECO_DIR)/marietta_dmx.odb: $(ECO_DIR)/inputs.sha256
 
 $(FINAL_DIR)/marietta_dmx.odb: $(FINAL_DIR)/inputs.sha256
 	$(call layout_stage,$(ECO_DIR),$(FINAL_DIR),flow/finish.tcl)
-	@grep -E '^(finish:|worst slack)' $(FINAL_DIR)/finish.log
+	@grep -E '^finish:' $(FINAL_DIR)/finish.log
+
+# ============================================================================
+# Extraction and final timing
+# ============================================================================
+
+# The router's own extraction read 10% more capacitance than sign-off's and
+# gave every via no resistance, so the final parasitics are extracted from
+# the DEF as sign-off extracts them.
+$(FINAL_DIR)/marietta_dmx.spef: $(FINAL_DIR)/spef_inputs.sha256
+	DMX_DEF=$(FINAL_DIR)/marietta_dmx.def DMX_SPEF=$@.part $(EXTRACTOR) flow/extract.tcl \
+	    > $(FINAL_DIR)/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/extract.log; exit 1; }
+	@mv -f $@.part $@
+
+$(LIBERTY_DIR)/%/libraries.txt: scripts/handoff_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_liberty.py --platform $(FLOW_HOME)/platforms/asap7 --corner $* \
+	    --output $(@D) > $(@D).log 2>&1 || { cat $(@D).log; exit 1; }
+
+# Each mode of each grade is timed at SS, TT and FF in a session of its
+# own, as sign-off times it, and the stage fails on a negative slack in any
+# group, or on less than the own aim of 4 ps of setup or hold at a
+# converter input. TIMING_JOBS sessions run side by side.
+TIMING_JOBS     ?= 5
+TIMING_SESSIONS := $(foreach corner,SS TT FF,1250:func:$(corner):$(FUNC_SDC_1250):converter \
+                   1062:func:$(corner):$(FUNC_SDC_1062):converter shift:shift:$(corner):$(SHIFT_SDC):none)
+TIMING_AIM      := converter inputs:4.0
+
+$(FINAL_DIR)/timing/timing.rpt: $(FINAL_DIR)/timing_inputs.sha256
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@for session in $(TIMING_SESSIONS); do echo $$session | tr : ' '; done | \
+	    xargs -P $(TIMING_JOBS) -L 1 sh -c 'DMX_VIEW=corner DMX_MODE=$$1 DMX_CORNER=$$2 DMX_SDC=$$3 \
+	        DMX_LIBRARIES=$(LIBERTY_DIR)/$$2/libraries.txt DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v \
+	        DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef DMX_THREADS=2 DMX_LABEL=final DMX_NEGATIVE=fail \
+	        DMX_AIM="$$(test $$4 = converter && echo "$(TIMING_AIM)")" \
+	        DMX_TABLE=$(@D)/$$0_$$2.tsv DMX_ENDPOINTS=$(@D)/$$0_$$2.endpoints.tsv \
+	        $(SESSION) flow/timing_groups.tcl > $(@D)/$$0_$$2.log 2>&1; status=$$?; \
+	        grep -E "^timing_groups: (negative|[0-9]+ rows|cannot|no )" $(@D)/$$0_$$2.log | sed "s/^/$$0 $$2 /"; \
+	        exit $$status' || { echo "finish: a timing session failed or found a negative slack"; exit 1; }
+	@for table in $(@D)/*_??.tsv; do \
+	    awk -F'\t' -v name=$$(basename $$table .tsv) 'NR > 1 { key = $$2 " " $$4; \
+	        if (!(key in worst) || $$6 + 0 < worst[key]) worst[key] = $$6 + 0 } \
+	        END { for (key in worst) printf "%-11s %-12s %9.1f ps\n", name, key, worst[key] }' $$table; \
+	done | sort > $@.part
+	@cat $@.part; mv -f $@.part $@
+
+# The final timing must fail on converter inputs made 10 ps later than their
+# budget (negative setup slack at SS) and 3 ps later (under the aim).
+.PHONY: final-timing-fault
+final-timing-fault: $(FINAL_DIR)/timing_inputs.sha256
+	@mkdir -p $(FINAL_DIR)/timing_fault
+	@for case in 10ps:negative 3ps:under; do \
+	    late=$${case%%:*}; expected=$${case#*:}; log=$(FINAL_DIR)/timing_fault/late_$$late.log; \
+	    if DMX_VIEW=corner DMX_MODE=func DMX_CORNER=SS DMX_LIBRARIES=$(LIBERTY_DIR)/SS/libraries.txt \
+	        DMX_SDC="$(FUNC_SDC_1250) tests/cases/timing/converter_late_$$late.sdc" \
+	        DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef DMX_THREADS=$(THREADS) \
+	        DMX_LABEL=fault DMX_NEGATIVE=fail DMX_AIM="$(TIMING_AIM)" DMX_TABLE=$(FINAL_DIR)/timing_fault/late_$$late.tsv \
+	        $(SESSION) flow/timing_groups.tcl > $$log 2>&1; then \
+	        echo "final-timing-fault: converter inputs $$late late passed"; exit 1; \
+	    fi; \
+	    grep -q "^timing_groups: $$expected" $$log || { echo "final-timing-fault: $$late late failed otherwise"; tail -3 $$log; exit 1; }; \
+	    grep -m1 "^timing_groups: $$expected" $$log; \
+	done; echo "final-timing-fault: both cases failed, as they must"
 
 # ============================================================================
 # GDS and picture
@@ -138,13 +215,13 @@ clock-report: finish
 # adds the core reset port, which reaches the synchronizer's reset pins.
 SHIFT_DATA_PORTS := dac_strobe[0] dac_strobe[1] dac_level[0] dac_level[1] dac_level[2] dac_level[3] dac_level[4]
 
-shift-data-pins: finish
+shift-data-pins: layout
 	@mkdir -p $(CHECKS_DIR)
 	@DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_PORTS="$(SHIFT_DATA_PORTS)" $(TIMER) scripts/shift_data_pins.tcl \
 	    > $(CHECKS_DIR)/shift_data_pins.log 2>&1; status=$$?; grep '^shift_data_pins:' $(CHECKS_DIR)/shift_data_pins.log \
 	    || tail -5 $(CHECKS_DIR)/shift_data_pins.log; exit $$status
 
-shift-data-pins-fault: finish
+shift-data-pins-fault: layout
 	@mkdir -p $(CHECKS_DIR)
 	@if DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_PORTS="$(SHIFT_DATA_PORTS) rst_core_n" $(TIMER) \
 	        scripts/shift_data_pins.tcl > $(CHECKS_DIR)/shift_data_pins_fault.log 2>&1; then \

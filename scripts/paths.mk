@@ -198,3 +198,61 @@ hold-compare: hold-classes $(HOLD_DIR)/liberty/libraries.txt
 	        --need $(HOLD_DIR)/need_func.tsv $(HOLD_DIR)/need_shift.tsv > $(HOLD_DIR)/compare_$$estimate.txt || exit 1; \
 	    cat $(HOLD_DIR)/compare_$$estimate.txt; \
 	done
+
+# ============================================================================
+# Flow timing against sign-off
+# ============================================================================
+
+# The final timing of the finish stage against the endpoint slacks of a
+# sign-off run of each grade, group by group. The tables go to
+# CORRELATION_DIR, and the target fails where a group differs by more than
+# 1 ps or a sign-off endpoint is not timed.
+CORRELATION_DIR     ?= $(BUILD)/correlation
+CORRELATION_SIGNOFF ?= 1062:$(BUILD)/signoff/marietta_dmx.release 1250:$(BUILD)/signoff/marietta_dmx_1250.release
+
+.PHONY: correlation correlation-views
+
+correlation: finish
+	@mkdir -p $(CORRELATION_DIR)
+	@status=0; for run in $(CORRELATION_SIGNOFF); do \
+	    grade=$${run%%:*}; folder=$${run#*:}; \
+	    $(PYTHON) scripts/timing_correlation.py --signoff $$folder \
+	        --view "final timing" $(FINAL_DIR)/timing/$${grade}_??.endpoints.tsv $(FINAL_DIR)/timing/shift_??.endpoints.tsv \
+	        --title "Final timing against $$folder at the $$grade grade" \
+	        --output $(CORRELATION_DIR)/after_$$grade.txt || status=1; \
+	done; exit $$status
+
+# The timing views of a layout as release 1.6 read it: the finish stage's
+# router session with both modes at SS and FF as scenes (flow view), and
+# one-corner sessions on the same SPEF as the path record read them (corner
+# view), each against the sign-off run of its grade. CORR_LAYOUT names the
+# layout's final folder and CORR_SIGNOFF the runs; the tables go to
+# CORRELATION_DIR/before_GRADE.txt.
+CORR_LAYOUT  ?= $(FINAL_DIR)
+CORR_SIGNOFF ?= $(CORRELATION_SIGNOFF)
+CORR_VIEWS   := $(CORRELATION_DIR)/views
+
+correlation-views: $(LIBERTY_DIR)/SS/libraries.txt $(LIBERTY_DIR)/TT/libraries.txt $(LIBERTY_DIR)/FF/libraries.txt
+	@mkdir -p $(CORR_VIEWS)
+	@status=0; for run in $(CORR_SIGNOFF); do \
+	    grade=$${run%%:*}; folder=$${run#*:}; \
+	    sdc=$$(test $$grade = 1250 && echo $(FUNC_SDC_1250) || echo $(FUNC_SDC_1062)); \
+	    DMX_VIEW=flow DMX_DATABASE=$(CORR_LAYOUT)/marietta_dmx.odb DMX_SPEF=$(CORR_LAYOUT)/marietta_dmx.spef \
+	    DMX_SDC=$$sdc DMX_SHIFT_SDC=$(SHIFT_SDC) DMX_THREADS=$(THREADS) DMX_LABEL=finish \
+	    DMX_TABLE=$(CORR_VIEWS)/finish_$$grade.tsv DMX_ENDPOINTS=$(CORR_VIEWS)/finish_$$grade.endpoints.tsv \
+	        $(LAYOUT) flow/timing_groups.tcl > $(CORR_VIEWS)/finish_$$grade.log 2>&1 || status=1; \
+	    for session in func:SS func:TT func:FF shift:SS shift:TT shift:FF; do \
+	        mode=$${session%:*}; corner=$${session#*:}; \
+	        test $$mode = shift && sessionsdc=$(SHIFT_SDC) || sessionsdc=$$sdc; \
+	        DMX_VIEW=corner DMX_MODE=$$mode DMX_CORNER=$$corner DMX_LIBRARIES=$(LIBERTY_DIR)/$$corner/libraries.txt \
+	        DMX_NETLIST=$(CORR_LAYOUT)/marietta_dmx.v DMX_SPEF=$(CORR_LAYOUT)/marietta_dmx.spef DMX_SDC=$$sessionsdc \
+	        DMX_THREADS=$(THREADS) DMX_LABEL=corner DMX_TABLE=$(CORR_VIEWS)/corner_$${grade}_$${mode}_$$corner.tsv \
+	        DMX_ENDPOINTS=$(CORR_VIEWS)/corner_$${grade}_$${mode}_$$corner.endpoints.tsv \
+	            $(SESSION) flow/timing_groups.tcl > $(CORR_VIEWS)/corner_$${grade}_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	    $(PYTHON) scripts/timing_correlation.py --signoff $$folder \
+	        --view "finish session" $(CORR_VIEWS)/finish_$$grade.endpoints.tsv \
+	        --view "one-corner sessions" $(CORR_VIEWS)/corner_$${grade}_*.endpoints.tsv \
+	        --title "Flow views of $(CORR_LAYOUT) against $$folder at the $$grade grade" \
+	        --output $(CORRELATION_DIR)/before_$$grade.txt; \
+	done; exit $$status
