@@ -169,7 +169,8 @@ if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
 # choice of drive and threshold voltage for the cells between the port and
 # its register. Each input takes the choice with the largest least slack
 # over the corners. A second round corrects for the wires that the first
-# one routed again, where an input came within 1 ps of the 4 ps aim.
+# one routed again, where an input came within 1 ps of the 4 ps aim, and
+# the stage stops when an input stays under the aim.
 set window_ports {dac_strobe[0] dac_strobe[1] dac_level[0] dac_level[1] dac_level[2] dac_level[3] dac_level[4]}
 set window_corners {SS TT FF}
 set window_rounds 2
@@ -277,9 +278,12 @@ if {$extracted} {
         check_placement
         route_changes $window_before $reports/window_drc_$round.rpt
 
-        # The new wires moved no input by more than 0.4 ps on the first
+        # The new wires moved an input by up to 0.65 ps on the first
         # layouts, so a further round is taken only near the aim.
         if {$closest >= $window_aim + $window_margin} break
+    }
+    if {$closest < $window_aim} {
+        error [format "eco: a converter input keeps %.1f ps, under the %.1f ps aim" $closest $window_aim]
     }
 }
 

@@ -111,9 +111,9 @@ $(FINAL_DIR)/marietta_dmx.odb: $(FINAL_DIR)/inputs.sha256
 # Extraction and final timing
 # ============================================================================
 
-# The router's own extraction read 10% more capacitance than sign-off's and
-# gave every via no resistance, so the final parasitics are extracted from
-# the DEF as sign-off extracts them.
+# The router's own extraction read 10% more net capacitance than sign-off's
+# (up to 37% on a net) and took no via resistance from the database, so the
+# final parasitics are extracted from the DEF as sign-off extracts them.
 $(FINAL_DIR)/marietta_dmx.spef: $(FINAL_DIR)/spef_inputs.sha256
 	DMX_DEF=$(FINAL_DIR)/marietta_dmx.def DMX_SPEF=$@.part $(EXTRACTOR) flow/extract.tcl \
 	    > $(FINAL_DIR)/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/extract.log; exit 1; }
@@ -140,7 +140,7 @@ $(FINAL_DIR)/timing/timing.rpt: $(FINAL_DIR)/timing_inputs.sha256
 	        DMX_LIBRARIES=$(LIBERTY_DIR)/$$2/libraries.txt DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v \
 	        DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef DMX_THREADS=2 DMX_LABEL=final DMX_NEGATIVE=fail \
 	        DMX_AIM="$$(test $$4 = converter && echo "$(TIMING_AIM)")" \
-	        DMX_TABLE=$(@D)/$$0_$$2.tsv DMX_ENDPOINTS=$(@D)/$$0_$$2.endpoints.tsv \
+	        DMX_TABLE=$(@D)/$$0_$$2.tsv DMX_ENDPOINTS=$(@D)/$$0_$$2.endpoints.tsv DMX_ELECTRICAL=$(@D)/$$0_$$2.electrical.rpt \
 	        $(SESSION) flow/timing_groups.tcl > $(@D)/$$0_$$2.log 2>&1; status=$$?; \
 	        grep -E "^timing_groups: (negative|[0-9]+ rows|cannot|no )" $(@D)/$$0_$$2.log | sed "s/^/$$0 $$2 /"; \
 	        exit $$status' || { echo "finish: a timing session failed or found a negative slack"; exit 1; }
@@ -152,22 +152,25 @@ $(FINAL_DIR)/timing/timing.rpt: $(FINAL_DIR)/timing_inputs.sha256
 	@cat $@.part; mv -f $@.part $@
 
 # The final timing must fail on converter inputs made 10 ps later than their
-# budget (negative setup slack at SS) and 3 ps later (under the aim).
+# budget (negative setup slack at SS), 3 ps later (under the aim) and 10 ps
+# earlier (negative hold slack at SS). The cases are sized for the 6.6 ps of
+# setup and 8.5 ps of hold of run w1, and a case that fails otherwise fails
+# the target.
 .PHONY: final-timing-fault
 final-timing-fault: $(FINAL_DIR)/timing_inputs.sha256
 	@mkdir -p $(FINAL_DIR)/timing_fault
-	@for case in 10ps:negative 3ps:under; do \
-	    late=$${case%%:*}; expected=$${case#*:}; log=$(FINAL_DIR)/timing_fault/late_$$late.log; \
+	@for case in late_10ps:negative late_3ps:under early_10ps:negative; do \
+	    late=$${case%%:*}; expected=$${case#*:}; log=$(FINAL_DIR)/timing_fault/$$late.log; \
 	    if DMX_VIEW=corner DMX_MODE=func DMX_CORNER=SS DMX_LIBRARIES=$(LIBERTY_DIR)/SS/libraries.txt \
-	        DMX_SDC="$(FUNC_SDC_1250) tests/cases/timing/converter_late_$$late.sdc" \
+	        DMX_SDC="$(FUNC_SDC_1250) tests/cases/timing/converter_$$late.sdc" \
 	        DMX_NETLIST=$(FINAL_DIR)/marietta_dmx.v DMX_SPEF=$(FINAL_DIR)/marietta_dmx.spef DMX_THREADS=$(THREADS) \
-	        DMX_LABEL=fault DMX_NEGATIVE=fail DMX_AIM="$(TIMING_AIM)" DMX_TABLE=$(FINAL_DIR)/timing_fault/late_$$late.tsv \
+	        DMX_LABEL=fault DMX_NEGATIVE=fail DMX_AIM="$(TIMING_AIM)" DMX_TABLE=$(FINAL_DIR)/timing_fault/$$late.tsv \
 	        $(SESSION) flow/timing_groups.tcl > $$log 2>&1; then \
-	        echo "final-timing-fault: converter inputs $$late late passed"; exit 1; \
+	        echo "final-timing-fault: converter inputs $$late passed"; exit 1; \
 	    fi; \
-	    grep -q "^timing_groups: $$expected" $$log || { echo "final-timing-fault: $$late late failed otherwise"; tail -3 $$log; exit 1; }; \
+	    grep -q "^timing_groups: $$expected" $$log || { echo "final-timing-fault: $$late failed otherwise"; tail -3 $$log; exit 1; }; \
 	    grep -m1 "^timing_groups: $$expected" $$log; \
-	done; echo "final-timing-fault: both cases failed, as they must"
+	done; echo "final-timing-fault: every case failed, as it must"
 
 # ============================================================================
 # GDS and picture

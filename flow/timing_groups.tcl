@@ -214,6 +214,12 @@ if {$ends ne ""} {
 }
 puts "timing_groups: $rows rows written to $::env(DMX_TABLE)"
 
+# Slew, capacitance and fanout violators, which sign-off's electrical check
+# judges
+if {[info exists ::env(DMX_ELECTRICAL)] && $::env(DMX_ELECTRICAL) ne ""} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(DMX_ELECTRICAL)
+}
+
 # The finish stage stops on a negative slack, and on a group under its aim.
 set failures {}
 if {[info exists ::env(DMX_NEGATIVE)] && $::env(DMX_NEGATIVE) eq "fail" && [llength $negative]} {

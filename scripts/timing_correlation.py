@@ -131,7 +131,7 @@ def main():
     arguments = parser.parse_args()
 
     reference = signoff_slacks(arguments.signoff)
-    lines = [arguments.title, ""]
+    lines = ["Written by scripts/timing_correlation.py; do not edit.", "", arguments.title, ""]
     failed = False
     for entry in arguments.view:
         if len(entry) < 2:
