@@ -17,8 +17,9 @@ was written. The allocation change of release 1.1 was reviewed the same way
 before it was built, with its own cases in Table 3-1, and so were the start
 rule of release 1.2 (Table 4-1), the payload port hold of release 1.3
 (Table 5-1), the macro clock gates of release 1.4 (Table 6-1), the
-1.25 GHz grade of release 1.5 (Table 7-1) and the floorplan of release 1.6
-(Table 8-1). The severity is serious where data is lost or corrupted, or a
+1.25 GHz grade of release 1.5 (Table 7-1), the floorplan of release 1.6
+(Table 8-1) and the timing correlation and converter window of release 1.7
+(Table 9-1). The severity is serious where data is lost or corrupted, or a
 target cannot be met, and moderate otherwise.
 
 2. Findings
@@ -1257,3 +1258,322 @@ were not recovered, because its report keeps only the last iteration. No
 bench, simulation or equivalence run was made, since the RTL is unchanged,
 and no stage was rebuilt. After the fixes, candidate B was still not taken
 to detailed routing, and run p1 was not taken to sign-off.
+
+9. Timing Correlation and Converter Window of Release 1.7
+=========================================================
+
+Release 1.7 keeps the outline of release 1.6 (RTL, pins, LEF, frame, macro
+places and grid) and changes two things. The finish stage extracts the
+final DEF as sign-off does and times each mode of each grade at SS, TT and
+FF in a session of its own, and it fails on a negative slack in any group
+and on less than 4 ps of setup or hold at a converter input. The ECO stage
+gives every cell between a converter input port and its register the drive
+and threshold voltage that leave the most of setup at SS and hold at SS,
+TT and FF, judged on sign-off's extraction (Release 1.7 Timing Correlation,
+sections 3 and 4, and Release 1.7 Converter-Input Window, sections 2 and 3).
+
+The review was made by a reviewer outside the work before the final layout
+was chosen, on run cw1 (final DEF ceedebc6ff84) and on the rebuilt release
+1.6 layout, run e1 (final DEF c44a9ba7b504). It read the requirements, the
+specification, the interface document, the limits of both grades, the
+constraints, the 1.6 records, both drafts and the changed flow, scripts and
+test cases. Its sign-off figures come from the sign-off slack runs
+slk1250e1, slk1062e1, slk1250cw1 and slk1062cw1, which read the same DEFs.
+The reviewer's own runs are these.
+
+* rvc1250 and rvc1062. The correlation script on the endpoint tables of
+  cw1's final timing against slk1250cw1 and slk1062cw1, a count of every
+  endpoint, and release 1.6 against cw1 at 1.0625 GHz from the slack rows
+  of slk1062e1 and slk1062cw1.
+* rvfa, rvf10 and rvf3. The fault sessions of the final timing on cw1 at SS,
+  as the fault rule writes them (rvfa), and with each constraint file
+  checked on its own (rvf10 with the converter inputs 10 ps late, rvf3 with
+  them 3 ps late).
+* rvx0 and rvx1. Extractions of e1's final DEF in OpenROAD without and with
+  the platform's cut resistance, against the router's SPEF of e1 and
+  sign-off's.
+* rvm. One-corner sessions of cw1 in shift mode at TT, in the timer without
+  the LEFs and in OpenROAD with them, which print the reference register
+  of the port budgets.
+* rvw. The window tables of cw1's two rounds against slk1250cw1, and the
+  derivation of section 1 of the window record against the path reports
+  of slk1250e1.
+
+It found eight defects, none of them serious, each given below with the
+change that followed. The window step reaches the
+aim on cw1 at both grades, and the final timing equals sign-off at every
+endpoint of cw1.
+
+* D1 (moderate). ``make final-timing-fault`` could not pass as first
+  read. Its rule gives the functional constraints and the late converter
+  constraints to the session as one variable of two names, and the session
+  tested that variable as one file, so both cases stopped before the
+  design was loaded ("cannot read constraints/marietta_dmx_1250.func.sdc
+  tests/cases/timing/converter_late_10ps.sdc", run rvfa). No run of the
+  rule was found before the correlation record (section 4) gave its
+  result.
+  With each file checked on its own, the 10 ps case fails on -3.4 ps of
+  setup at ``level[2]`` (rvf10) and the 3 ps case on 3.6 ps, under the aim
+  (rvf3). The session was changed in this way during the review, and the
+  rule's own run on cw1 then gave the same two failures. Two weaknesses
+  remain. The 3 ps case fails only because cw1 keeps less than 7 ps of
+  setup, and no case brings a hold under the aim.
+
+  Fixed. The session checks each constraint file on its own, and the rule
+  gained a hold case (the converter inputs 10 ps early, -1.5 ps of hold at
+  SS). The rule states that its cases are sized for the slacks of cw1, and a
+  case that fails for another reason fails the target. The correlation
+  record gives the rule's run on cw1 (section 4).
+* D2 (moderate). The first cause of the correlation record (section 3.1),
+  which the tools notes and their commit repeat, is wrong in part. The
+  router's SPEF of e1 carries via resistance. Over the 68,028 nets its
+  net resistance runs from 97.2% to 98.7% of sign-off's between the first
+  and the ninth decile, 18.53 against 18.88 Mohm in total. OpenROAD
+  without cut resistance gives 9.34 Mohm, from 21% to 63% of sign-off's
+  over the same deciles (rvx0). On ``net53``
+  (``dac_strobe[0]``) the router reads 102.6 ohm, sign-off 104.8 ohm and
+  the extraction without cut resistance 38.2 ohm. The difference lies in
+  the capacitance, 60.73 against 55.08 pF (10.3% more), and it is not
+  uniform, from 6.5% to 36.8% more between the first and the ninth
+  decile of the nets. With the cut
+  resistance, OpenROAD writes sign-off's SPEF but for its date line
+  (rvx1), as the record states, so the fix in the flow stands.
+
+  Fixed in the correlation record (section 3.1), the tools notes and the
+  comment of the extraction rule, which now give the capacitance as the
+  cause and the router's resistance as 1.9% low. The message of the
+  earlier tools commit keeps its wrong sentence, which the later tools
+  commit corrects.
+* D3 (minor). Neither the final timing nor its fault run is part of CI,
+  which now builds the layout without the finish stage's timing (``make
+  layout``). Release 1.6 CI printed the finish stage's extracted slacks.
+  The gate and its fault run now run only in a full build and in the
+  release checks, and no document of the project states this.
+
+  Not changed, to keep CI within its 20 minutes. The correlation record
+  (section 4) and the README state that the final timing and its fault run
+  are part of ``make finish``, ``make signoff`` and ``make release`` and not
+  of CI.
+* D4 (minor). The window derivation (window record, section 1) has two
+  terms wrong. In the path reports of slk1250e1 for ``dac_strobe[0]`` at
+  SS the port register's late clock arrival is 334.4 ps, not 334.0 ps, and
+  the data path's early delay is 70.4 ps, not 68.2 ps. The window is then
+  14.6 ps, which agrees with the sum of sign-off's slacks (11.2 + 3.3 ps),
+  where the record gives 12.8 ps. The same section says "four checks"
+  where the step takes six, and "one to three cells" where each input
+  passes two or three.
+
+  Fixed. The window record gives the two terms, the window of 14.6 ps and
+  the two or three cells of each input, and speaks of six checks.
+* D5 (minor). Some figures of the correlation record do not match its
+  tables. The one-corner sessions differ by more than 1 ps in 160 groups,
+  not 156. In sign-off, besides the converter inputs, the hold of
+  ``clk_core`` to ``clk_div2`` moved by -0.6 ps at SS and -0.5 ps at TT
+  and FF at both grades (``div2_first``), not within 0.3 ps, though within
+  the 1 ps of the aim. The 1.0625 GHz column of section 5 is empty,
+  although slk1062cw1 has ended. rvc1062 gives 217 groups, 325,074 endpoint
+  checks and a largest difference of 0.000 ps, as at 1.25 GHz (rvc1250).
+  The window record calls the slack run sig1250cw1, where it ran the slack
+  check alone (verdict partial).
+
+  Fixed. The record gives 160 groups, the 0.6 ps move of ``clk_core`` to
+  ``clk_div2`` at both grades, the 1.0625 GHz column, and names the slack
+  runs slk1250cw1 and slk1062cw1 in both records.
+* D6 (minor). The margins of the repair stages (correlation record,
+  section 6) are stated from the wrong view in part. The repair sessions
+  time both corners as scenes of one session, the finish session's view.
+  In that view on e1, hold at FF reads at most 3.7 ps high (converter
+  inputs) and 3.4 ps high elsewhere (macro inputs at ``clk_div4``, 23.6 ps
+  of slack, and ``clk_core`` to ``clk_div2``). The 4.4 ps of the record
+  comes from the one-corner view. Setup reads up to 5.4 ps high at SS
+  (test inputs, 324.7 ps of slack) and 7.2 ps at FF, not at most 1.0 ps.
+  No repair session times TT, where the least hold outside the converter
+  inputs is 25.5 ps on cw1 (``clk_div2`` and ``scan_clk``). The clock tree
+  and route stages repair on estimated wires, whose error was not
+  measured. The conclusion stands, since every group concerned keeps more
+  slack than the error.
+
+  Fixed. Section 6 of the correlation record gives the figures of the
+  scenes view, the TT case and that the error of the estimated wires was
+  not measured.
+* D7 (minor). The window step is robust on cw1, but two of its statements
+  do not hold and one case is left to the finish stage. The rerouted wires
+  moved ``dac_level[2]`` by 0.65 ps (setup at SS 7.23 ps in the first
+  round's table, 6.58 ps on the layout), not at most 0.4 ps. A second
+  round is taken only under 5.0 ps, which leaves 1.0 ps for that move. An
+  input whose best choice stays under the aim is printed and the ECO stage
+  goes on, so the miss shows only at the finish stage's timing. The step
+  judges each choice at the register's data pin alone, while the AND2 of
+  each strobe shares its other input with a net of many loads (``net858``
+  has 14 loads and ``net4322`` 16), and the AND2x6 of ``dac_strobe[1]``
+  loads ``net858`` more than the AND2x2 it replaced. On cw1 no other group
+  moved by more than 0.6 ps in sign-off at either grade (rvc1062 and the
+  record's table of release 1.6 against cw1 at 1.25 GHz).
+
+  Fixed. The ECO stage stops when an input stays under the aim after its
+  last round, and the window record gives the 0.65 ps move and the AND2
+  nets, which the final timing judges.
+* D8 (minor). The finish stage no longer writes its electrical and path
+  reports, and the final folder of cw1 still holds those of the earlier
+  build (``electrical.rpt``, ``slack_*.rpt`` and ``paths_*.rpt``, made
+  before the present window step). The final timing and the window tables also
+  set their own thread counts (five sessions of two threads, and three of
+  two), whatever THREADS says. The slew and capacitance reports of
+  slk1250cw1 and slk1062cw1 show no violation at any corner, with 90.1 ps of
+  slew slack at SS.
+
+  Fixed in part. Each final timing session writes the slew, capacitance
+  and fanout violators beside its table. The stale reports were left by a
+  copied build folder, and a build from a clean clone has none. The
+  session counts stay fixed at five sessions of two threads for the final
+  timing and three for the window tables, so that their results do not
+  depend on THREADS, and the record states them.
+
+The present ECO and finish scripts, run again from cw1's routed database,
+made the same final DEF (ceedebc6ff84) in one round, where cw1's own ECO
+log, made with an earlier draft of the step, shows a second round that
+changed no cell. The cases are listed in Table 9-1. Its figures are the
+reviewer's, on cw1 at 1.25 GHz unless the case says otherwise, with those of
+e1 in parentheses.
+
+.. list-table:: Table 9-1. Cases of the release 1.7 timing correlation and converter window
+   :header-rows: 1
+   :widths: 5 22 45 28
+
+   * - ID
+     - Case
+     - Finding
+     - Cover
+   * - G1
+     - Group definition and sign-off reference.
+     - Holds. A group is one check at one corner and mode over the
+       endpoints whose worst path the flow's session puts there, and
+       sign-off's figure is the worst of its own endpoint slacks over the
+       same endpoints. Endpoints are matched by mode, corner, check, role
+       and pin, and an endpoint that only one side times is a miss.
+     - Reading of the correlation script. rvc1250 and rvc1062, 0 misses.
+   * - G2
+     - Final timing against sign-off, 1 ps in every group.
+     - Holds at both grades. 217 groups, 325,074 endpoint checks, largest
+       difference 0.000 ps at 1.25 and at 1.0625 GHz. No sign-off endpoint
+       is untimed and the flow times none that sign-off lacks.
+     - rvc1250 against slk1250cw1, rvc1062 against slk1062cw1.
+   * - G3
+     - Final timing fails on a negative slack and under the 4 ps aim.
+     - Holds after the change made during the review (D1). rvf10 fails
+       on -3.4 ps, rvf3 on 3.6 ps, and the rule's own run on cw1 gave the
+       same.
+     - rvfa, rvf10, rvf3. The fault rule's run on cw1.
+   * - G4
+     - Cause, the router's extraction.
+     - Capacitance holds (60.73 against 55.08 pF), via resistance does not
+       (D2).
+     - rvx0, rvx1, the router's SPEF of e1 and sign-off's SPEF of
+       slk1250e1 compared net by net.
+   * - G5
+     - Cause, macros in the mean clock arrival.
+     - Holds. Without the LEFs the shift mode's reference register at TT
+       is ``u_ifft.u_stage1.u_butterfly.lower_out[5]``, with them
+       ``u_back_end.u_bank.u_rotator.pair1_sum[13]``, as in slk1250cw1,
+       and the port slacks move by 1.74 to 1.79 ps (test inputs hold
+       32.00 against 33.74 ps). In functional mode the window tables,
+       timed without the LEFs, agree with sign-off within 0.005 ps.
+     - rvm, rvw.
+   * - G6
+     - Causes, scenes of one session, no TT, path record stall.
+     - Read, not rerun. The tables of e1 show the finish session's
+       differences of up to 67.7 ps and 72 groups at TT untimed. In rvm a
+       search from a port as the first query had not ended after two
+       minutes, and ended once a full update had been made, as the
+       record describes for the window step.
+     - Tables of e1 at 1.25 GHz. rvm.
+   * - G7
+     - Window derivation.
+     - Two terms wrong, window 14.6 ps not 12.8 ps (D4).
+     - Path reports of slk1250e1, SS.
+   * - G8
+     - Means weighed.
+     - Holds. The branch offset moves all seven inputs alike while their
+       windows differ, and placing the port registers anew would move
+       every group. The cells reach the aim with 1.6 ps to spare.
+     - Window record, slk1250e1 and slk1250cw1.
+   * - G9
+     - Choice rule (all cells, six checks, 0.25 ps tie, round rule).
+     - Holds on cw1. 4,896 choices a corner, and the chosen rows of the
+       last tables equal sign-off within 0.005 ps at all 42 checks. The
+       reroute moved one input by 0.65 ps (D7).
+     - rvw.
+   * - G10
+     - Aim at the converter inputs, both grades.
+     - Holds. Setup 6.6 ps at SS (``dac_level[2]``), hold 8.5 ps at SS,
+       5.6 ps at TT and 7.7 ps at FF (``dac_level[0]``), the same hold at
+       1.0625 GHz and 147.8 ps of setup there (11.2, 1.6, 1.8 and 5.5 ps).
+     - slk1250cw1, slk1062cw1 (slk1250e1).
+   * - G11
+     - Other groups within 1 ps of release 1.6.
+     - Holds at both grades. Only the hold of ``clk_core`` to
+       ``clk_div2`` moved, by 0.6 ps at SS and 0.5 ps at TT and FF (D5).
+     - rvc1062 (slk1062e1 against slk1062cw1) and the record's table of
+       slk1250e1 against slk1250cw1.
+   * - G12
+     - Cells on the path used by other paths.
+     - Each path cell drives one pin. The strobes' AND2 gates share their
+       other input with nets of many loads, which the step does not time
+       (D7). No other group moved by more than 0.6 ps.
+     - Final netlist of cw1. rvc1062 and the record's table of release 1.6
+       against cw1 at 1.25 GHz.
+   * - G13
+     - Scan paths and shift mode through the swapped cells.
+     - Holds. The converter inputs are not timed in shift mode, and the
+       swapped cells lie on the data pins only. The least SI hold at the
+       converter registers is 49.5, 35.2 and 23.2 ps at SS, TT and FF
+       (49.6, 35.3 and 23.2 ps).
+     - Final timing tables of cw1, shift mode at SS, TT and FF. The shift
+       data pin check was not run on cw1.
+   * - G14
+     - Chain hold.
+     - Holds. Shift hold is at least 13.5 ps at FF, 25.5 ps at TT and
+       41.8 ps at SS, as in release 1.6.
+     - rvc1250.
+   * - G15
+     - SLVT share.
+     - The step adds one SLVT cell net (three taken, two given up).
+       Negligible, but the share check was not run on cw1.
+     - Final netlist of cw1 against e1.
+   * - G16
+     - Slew and capacitance of the swapped cells.
+     - Holds. No violation at any corner of either grade. The finish stage
+       no longer reports them (D8).
+     - Slew and capacitance reports of slk1250cw1 and slk1062cw1.
+   * - G17
+     - Routing after the window step.
+     - Holds in the flow. The window step's and the finish stage's DRC
+       and antenna reports are empty. Sign-off's DRC, LVS and antenna
+       checks were not run on cw1.
+     - Reports of cw1's ECO and finish stages.
+   * - G18
+     - Repair stage margins.
+     - Conclusion holds, figures partly wrong (D6).
+     - Tables of e1, final timing tables of cw1.
+   * - G19
+     - The present scripts make the layout under review.
+     - Holds. The rebuild from cw1's routed database gave DEF
+       ceedebc6ff84 in one round, with the same netlist and SPEF.
+     - Hash of the rebuilt final DEF, netlist and SPEF against cw1.
+   * - G20
+     - Hand-off.
+     - Open. The final SPEF is now sign-off's, so the hand-off views take
+       it, but no views were built on cw1, and CI does not run the final
+       timing (D3).
+     - Hand-off rules, CI rule.
+
+The review ran no sign-off of its own. Its sign-off figures come from the
+slack runs slk1250e1, slk1062e1, slk1250cw1 and slk1062cw1, which checked
+slack alone. Power, IR drop, DRC, LVS, antennas, clocks, the electrical
+checks, equivalence and the goals were not checked by sign-off on cw1, and
+no hand-off views, clock report, SLVT share, scan shift or shift data pin
+check were run on it. The causes of sections 3.2 and 3.5 of the
+correlation record were read from their tables and not rerun, and the
+path record was not run in its committed form, since the e1 path record
+sessions seen ran in the timer without the LEFs on the router's SPEF. The
+release 1.5 layout was not compared.

@@ -499,6 +499,37 @@ Spare rule                             no        Floorplan, Clocks and Scan, sec
 the hand-off LEF, and the order of the pins along each side, to the
 abstract of release 1.1.
 
+8.5 Changes for the top in release 1.7
+---------------------------------------
+
+Release 1.7 keeps the outline, macro places, grid and pins of release 1.6
+and changes only the cells of the seven converter inputs between each port
+and its register, their wires and the parasitics of the final layout
+(Release 1.7 Converter-Input Window). A top that holds the block of release
+1.6 takes the netlist, SPEF, GDS and timing views again. The table below
+lists what changes and what stays.
+
+=====================================  ========  =============================================
+Item                                   Changes   Release 1.7
+=====================================  ========  =============================================
+Netlist                                yes       13 cells of the converter inputs resized or
+                                                 given another threshold voltage, same
+                                                 function and ports
+SPEF                                   yes       extracted as sign-off extracts it, with the
+                                                 platform's via resistance (Release 1.7
+                                                 Timing Correlation, section 3.1)
+GDS                                    yes       written from the final layout
+Timing views and SDC of both grades    yes       written from the final layout
+Converter inputs at 1.25 GHz           yes       at least 6.6 ps of setup at SS and 5.6 ps of
+                                                 hold at SS, TT and FF, from 11.2 and 1.6 ps
+Outline and LEF                        no        243.81 by 155.52 um, the 1.6 abstract
+Pin names, positions, sides, layers    no        as in release 1.6
+Function                               no
+Port budgets                           no        section 4.1
+Clocks                                 no        section 2
+Scan chains and their lengths          no        section 6
+=====================================  ========  =============================================
+
 9. Limits of the Views
 ======================
 
