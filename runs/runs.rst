@@ -12,62 +12,68 @@ Marietta-DMX Runs
 Each row is one build of the layout from the RTL, named after the sign-off
 run made on it, with the commit that holds its RTL and scripts. Setup is the
 worst slack at SS and hold the worst at FF over both modes, as the whole
-sign-off run reported them on extracted parasitics. Overflow is that of the
+sign-off run reported them on extracted parasitics. From release 1.6 on,
+hold is the worst over SS, TT and FF. Overflow is that of the
 last global route, DRC the markers of the kit's deck that sign-off judges,
 and the area the placed standard cells without fill and taps.
 
-=========  ========  ===============  =========  ========  =====  ========  =====  ===========
-Run        Commit    Stage reached    Setup ps   TNS ps    Hold   Overflow  DRC    Cell area
-                                                           ps                      um2
-=========  ========  ===============  =========  ========  =====  ========  =====  ===========
-place1     31622e8   global place     +29.6      0         n/a    n/a       n/a    8,148 (synth)
-full1      8c21867   GDS, sign-off    +43.4      0         +11.7  0         1      9,640.5
-full2      acc668a   GDS, sign-off    +27.5      0         +1.0   0         1      9,686.9
-full3      186be0e   SIGNOFF PASS     +40.0      0         +9.0   0         0      9,713.2
-full4      73910c1   SIGNOFF PASS     +42.9      0         +3.9   0         0      9,730.2
-full5      3d7edda   SIGNOFF PASS     +44.7      0         +7.9   0         0      9,776.2
-rel1.0     1234884   SIGNOFF PASS,    +44.7      0         +7.9   0         0      9,776.2
-                     release
-eco1a      334389d   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
-                     1.1 ECO
-rel1.1     fdaff71   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
-                     release 1.1
-int1       4b7a18d   GDS, sign-off    +57.3      0         +7.8   1         0      10,100.2
-int2       1c8aa92   SIGNOFF PASS     +57.3      0         +7.8   1         0      10,100.2
-rel1.2     aa37a51   SIGNOFF PASS,    +57.3      0         +7.8   1         0      10,100.2
-                     release 1.2
-eco2a      1f2306c   1.3 ECO, FAIL    +57.4      0         +7.3   0         n/a    10,100.2
-                     (two checks)
-eco2b      ec4e609   1.3 ECO, all     +57.3      0         +7.6   0         0      10,100.2
-                     but stale goal
-rel1.3     bd7de62   SIGNOFF PASS,    +57.3      0         +7.6   0         0      10,100.2
-                     release 1.3
-g3         6461784   FAIL (goals,     +64.1      0         +11.4  n/a       n/a    10,106.0
-                     no GDS)
-sig5       a8eb1c5   SIGNOFF PASS     +54.8      0         +14.8  37        0      9,883.6
-rel1.4     7b4769d   SIGNOFF PASS,    +54.8      0         +14.8  37        0      9,883.6
-                     release 1.4
-sig1250    275704a   SIGNOFF PASS     +1.2       0         +10.2  1         0      9,925.5
-                     (1.25 GHz, b12)
-sig1062    f098c15   FAIL             +142.3     0         +10.2  1         0      9,925.5
-                     (constrained,
-                     1.0625 GHz b13)
-sig1062c   f8bd9a6   timing checks    +142.3     0         +10.2  1         n/a    9,925.5
-                     pass (1.0625
-                     GHz, b12 = b13)
-rel1.5     7b23ace   SIGNOFF PASS,    +1.2 /     0         +10.2  1         0      9,925.5
-                     release 1.5,     +142.3
-                     both grades
-sig1250w1  4136c2f   SIGNOFF PASS     +4.4       0         +2.3   3         0      9,978.9
-                     (1.25 GHz, w1)
-sig1250e1  afa7e23   SIGNOFF PASS     +11.2      0         +1.6   1         0      9,880.2
-                     (1.25 GHz, e1)
-sig1062e1  afa7e23   SIGNOFF PASS     +152.4     0         +1.6   1         0      9,880.2
-                     (1.0625 GHz e1)
-rel1.6     2259576   SIGNOFF PASS,    +11.2 /    0         +1.6   1         0      9,880.2
-                     release 1.6,     +152.4
-                     both grades
-=========  ========  ===============  =========  ========  =====  ========  =====  ===========
+==========  ========  ===============  =========  ========  =====  ========  =====  ===========
+Run         Commit    Stage reached    Setup ps   TNS ps    Hold   Overflow  DRC    Cell area
+                                                            ps                      um2
+==========  ========  ===============  =========  ========  =====  ========  =====  ===========
+place1      31622e8   global place     +29.6      0         n/a    n/a       n/a    8,148 (synth)
+full1       8c21867   GDS, sign-off    +43.4      0         +11.7  0         1      9,640.5
+full2       acc668a   GDS, sign-off    +27.5      0         +1.0   0         1      9,686.9
+full3       186be0e   SIGNOFF PASS     +40.0      0         +9.0   0         0      9,713.2
+full4       73910c1   SIGNOFF PASS     +42.9      0         +3.9   0         0      9,730.2
+full5       3d7edda   SIGNOFF PASS     +44.7      0         +7.9   0         0      9,776.2
+rel1.0      1234884   SIGNOFF PASS,    +44.7      0         +7.9   0         0      9,776.2
+                      release
+eco1a       334389d   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
+                      1.1 ECO
+rel1.1      fdaff71   SIGNOFF PASS,    +43.2      0         +7.8   245       0      9,951.3
+                      release 1.1
+int1        4b7a18d   GDS, sign-off    +57.3      0         +7.8   1         0      10,100.2
+int2        1c8aa92   SIGNOFF PASS     +57.3      0         +7.8   1         0      10,100.2
+rel1.2      aa37a51   SIGNOFF PASS,    +57.3      0         +7.8   1         0      10,100.2
+                      release 1.2
+eco2a       1f2306c   1.3 ECO, FAIL    +57.4      0         +7.3   0         n/a    10,100.2
+                      (two checks)
+eco2b       ec4e609   1.3 ECO, all     +57.3      0         +7.6   0         0      10,100.2
+                      but stale goal
+rel1.3      bd7de62   SIGNOFF PASS,    +57.3      0         +7.6   0         0      10,100.2
+                      release 1.3
+g3          6461784   FAIL (goals,     +64.1      0         +11.4  n/a       n/a    10,106.0
+                      no GDS)
+sig5        a8eb1c5   SIGNOFF PASS     +54.8      0         +14.8  37        0      9,883.6
+rel1.4      7b4769d   SIGNOFF PASS,    +54.8      0         +14.8  37        0      9,883.6
+                      release 1.4
+sig1250     275704a   SIGNOFF PASS     +1.2       0         +10.2  1         0      9,925.5
+                      (1.25 GHz, b12)
+sig1062     f098c15   FAIL             +142.3     0         +10.2  1         0      9,925.5
+                      (constrained,
+                      1.0625 GHz b13)
+sig1062c    f8bd9a6   timing checks    +142.3     0         +10.2  1         n/a    9,925.5
+                      pass (1.0625
+                      GHz, b12 = b13)
+rel1.5      7b23ace   SIGNOFF PASS,    +1.2 /     0         +10.2  1         0      9,925.5
+                      release 1.5,     +142.3
+                      both grades
+sig1250w1   4136c2f   SIGNOFF PASS     +4.4       0         +2.3   3         0      9,978.9
+                      (1.25 GHz, w1)
+sig1250e1   afa7e23   SIGNOFF PASS     +11.2      0         +1.6   1         0      9,880.2
+                      (1.25 GHz, e1)
+sig1062e1   afa7e23   SIGNOFF PASS     +152.4     0         +1.6   1         0      9,880.2
+                      (1.0625 GHz e1)
+rel1.6      2259576   SIGNOFF PASS,    +11.2 /    0         +1.6   1         0      9,880.2
+                      release 1.6,     +152.4
+                      both grades
+sig1250cw1  fa4ca2a   SIGNOFF PASS     +6.6       0         +5.6   1         0      9,880.5
+                      (1.25 GHz, cw1)
+sig1062cw1  fa4ca2a   SIGNOFF PASS     +147.8     0         +5.6   1         0      9,880.5
+                      (1.0625 GHz,
+                      cw1)
+==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
 Run eco1a is not a build from the RTL. It is the functional ECO of release
