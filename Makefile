@@ -125,6 +125,12 @@ check-floorplan: place
 	$(PYTHON) scripts/frame_compare.py $(FRAME_REFERENCE) $(PLACE_DIR)/marietta_dmx.def
 
 early: place
+	$(MAKE) early-runs
+
+# The early sign-off of the placed DEF as it stands. CI runs it in the lane
+# beside the layout, which must be the only one to rewrite the stamps.
+early-runs:
+	@test -r $(PLACE_DIR)/marietta_dmx.def || { echo "early-runs: no placed DEF in $(PLACE_DIR)"; exit 1; }
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx.early
 	signoff run $(SIGNOFF_1250) --early $(PLACE_DIR)/marietta_dmx.def -j $(THREADS) \
@@ -153,23 +159,24 @@ function: grade-check
 
 # The landing checks: function, the macro clock gates, the host crossing
 # runs, the drive offsets of the bench inputs, the flow through global
-# placement, the placed netlist proved equal to the RTL, the floorplan and
-# utilization checks seen failing on damaged copies, and the layout
-# finished for the chain and spare checks. The simulations and the layout
-# run as two lanes side by side, each in order, since the fault runs of a
-# lane read what the lane built before.
-.PHONY: ci-function ci-layout
+# placement with its early sign-off, the placed netlist proved equal to the
+# RTL, the floorplan and utilization checks seen failing on damaged copies,
+# and the layout built for the chain and spare checks. After the placement,
+# the simulations with the early sign-off and the layout run as two lanes
+# side by side, each in order, since the fault runs of a lane read what the
+# lane built before.
+.PHONY: ci-function ci-layout early-runs
 ci-function:
 	$(MAKE) -j1 function macro-gates macro-gates-faults reset-bound reset-bound-fault host-phases host-phases-fault \
-	    drive-offsets drive-offsets-fault
+	    drive-offsets drive-offsets-fault early-runs
 
 ci-layout:
-	$(MAKE) -j1 ci-flow equivalence chain-faults floorplan-faults utilization-fault
+	$(MAKE) -j1 check-floorplan equivalence chain-faults floorplan-faults utilization-fault \
+	    layout spare-faults shift-data-pins shift-data-pins-fault
 
 ci:
+	$(MAKE) place
 	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) layout
-	$(MAKE) spare-faults shift-data-pins shift-data-pins-fault
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -36,7 +36,18 @@ section 9). The simulator's bench runs now drive their inputs at the
 offsets that the testbench states
 ([runs/simulator_offsets.rst](runs/simulator_offsets.rst)).
 
-RELEASE_PARAGRAPH
+Release 1.7 is commit `cfa4cce` (tag `v1.7`). `make release` on a clean
+clone of it (empty HOME, empty build folder) ran in 94.8 minutes, rebuilt
+the layout of run `cw1` byte for byte (final DEF `ceedebc6ff84`) and ended
+**SIGNOFF PASS** with the release bars at both grades (30 checks each;
+goals `die_area_um2` at most 39,000, `cell_area_um2` at most 10,100 and
+`power_mw` at most 104.0 and 88.0 mW met; record 19/19 each). The final
+timing met every group and the 4 ps converter aim, failed on each of its
+three damaged constraint sets, and equalled the release's sign-off reports
+in every group at both grades (0.00 ps). Every own check passed at both
+grades, the hand-off views of both grades met every port check, and the
+abstract and frame equalled those of release 1.6 (run `rel1.7`,
+[runs/release_1.7.rst](runs/release_1.7.rst)). CI_SENTENCE
 
 Release 1.6 is commit `2259576` (tag `v1.6`), release 1.5 commit `7b23ace`
 (tag `v1.5`), release 1.4 commit `7b4769d` (tag `v1.4`), release 1.3 commit
@@ -87,7 +98,7 @@ estimates.
 | Converter samples per core cycle (workload, RTL and netlist) | >= 2.0 | 2.0 at 0.8 ns | 2.0 at 0.941 ns | 2.0 | met |
 | Scan chains within 1% (longest chain at 10 ns) | 1,604.6 flops | 1,589, 15.89 us | same | 1,589 | met |
 | Spare cells of the 1.2 plan | one cluster per qualifying region and control area | 45 clusters | same | 45 | met |
-| Hand-off model checks (8 cases of both grades) | 0 misses | HANDOFF | HANDOFF | 0 | met |
+| Hand-off model checks (8 cases of both grades) | 0 misses | 0 | 0 | 0 | met |
 | Abstract and frame against release 1.6 | equal | equal | same | - | met |
 | Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | same | 0, 0, pass | met |
 
@@ -140,7 +151,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: the grade files, sign-off's function checks (lock, design, bench, coverage, mutants at 1.0625 GHz; lock, design, bench at 1.25 GHz), the macro clock gate check and its fault run, the host crossing runs and their fault runs, the drive offset runs and their fault run, the flow through global placement with the floorplan check (chains, spares) and the frame comparison, the early sign-off of both grades, the equivalence proof of the placed netlist, the chain, floorplan and utilization fault runs, then the layout built to its final database (`make layout`, without the final timing), the spare fault run and the shift data pin check with its fault run |
+| `make ci` | the landing checks: the flow through global placement, then two lanes side by side. One runs the grade files, sign-off's function checks (lock, design, bench, coverage, mutants at 1.0625 GHz; lock, design, bench at 1.25 GHz), the macro clock gate check and its fault run, the host crossing runs and their fault runs, the drive offset runs and their fault run, and the early sign-off of both grades. The other runs the floorplan check (chains, spares) with the frame comparison, the equivalence proof of the placed netlist, the chain, floorplan and utilization fault runs, the layout built to its final database (`make layout`, without the final timing), the spare fault run and the shift data pin check with its fault run |
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires; the finish stage extracts the final DEF as sign-off does and times each mode of each grade at SS, TT and FF, and fails on a negative slack or a converter input under 4 ps |
 | `make final-timing-fault` | the final timing with the converter inputs 10 ps late, 3 ps late and 10 ps early, each of which must fail |
 | `make correlation`, `make correlation-views` | the final timing against a sign-off run of each grade, group by group, failing beyond 1 ps (`CORRELATION_SIGNOFF`); the router session and one-corner sessions of a layout as release 1.6 timed it, against sign-off (`CORR_LAYOUT`, `CORR_SIGNOFF`) |
