@@ -522,7 +522,9 @@ GDS                                    yes       written from the final layout
 Timing views and SDC of both grades    yes       written from the final layout
 Converter inputs at 1.25 GHz           yes       at least 6.6 ps of setup at SS and 5.6 ps of
                                                  hold at SS, TT and FF, from 11.2 and 1.6 ps
-Outline and LEF                        no        243.81 by 155.52 um, the 1.6 abstract
+LEF obstructions                       yes       rectangles near the converter inputs at the
+                                                 east edge, x from 237 to 242 um
+Outline and LEF pins                   no        243.81 by 155.52 um, the 1.6 pins
 Pin names, positions, sides, layers    no        as in release 1.6
 Function                               no
 Port budgets                           no        section 4.1

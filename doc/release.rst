@@ -53,18 +53,20 @@ keep at least 6.6 ps of setup at SS and 5.6 ps of hold at SS, TT and FF at
 1.3 What Stays
 --------------
 
-The LEF, the pins, the outline, the function, the port budgets, the clocks
-and their targets, the scan chains' ports and lengths, and the spare plan
-are those of release 1.6.
+The LEF's size and pins, the outline, the function, the port budgets, the
+clocks and their targets, the scan chains' ports and lengths, and the spare
+plan are those of release 1.6. The LEF's obstructions near the converter
+inputs follow their new wires.
 
 1.4 Building the Releases
 -------------------------
 
-``make release`` on main builds release 1.7 from the RTL in rtl/ to GDS,
-times the final layout, writes its views of both grades, runs the whole
-sign-off of each grade with the release bars, and then the own checks, the
-fault run of the final timing and the comparison of the final timing with
-the release's sign-off reports (``make correlation``). Release 1.6 is commit
+Release 1.7 is commit ``cfa4cce`` (tag ``v1.7``). ``make release`` on
+main builds it from the RTL in rtl/ to GDS, times the final layout, writes
+its views of both grades, runs the whole sign-off of each grade with the
+release bars, and then the own checks, the fault run of the final timing
+and the comparison of the final timing with the release's sign-off reports
+(``make correlation``). Release 1.6 is commit
 ``2259576`` (tag ``v1.6``), built from a worktree of that commit with
 ``make release``, as are the earlier releases from their commits (section
 2.4).

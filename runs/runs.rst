@@ -73,6 +73,9 @@ sig1250cw1  fa4ca2a   SIGNOFF PASS     +6.6       0         +5.6   1         0  
 sig1062cw1  fa4ca2a   SIGNOFF PASS     +147.8     0         +5.6   1         0      9,880.5
                       (1.0625 GHz,
                       cw1)
+rel1.7      cfa4cce   SIGNOFF PASS,    +6.6 /     0         +5.6   1         0      9,880.5
+                      release 1.7,     +147.8
+                      both grades
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).

@@ -46,8 +46,11 @@ timing met every group and the 4 ps converter aim, failed on each of its
 three damaged constraint sets, and equalled the release's sign-off reports
 in every group at both grades (0.00 ps). Every own check passed at both
 grades, the hand-off views of both grades met every port check, and the
-abstract and frame equalled those of release 1.6 (run `rel1.7`,
-[runs/release_1.7.rst](runs/release_1.7.rst)). CI_SENTENCE
+frame and the abstract's size and pins equalled those of release 1.6 (run
+`rel1.7`, [runs/release_1.7.rst](runs/release_1.7.rst)). The abstract's
+obstructions differ near the converter inputs, where the window step routed
+29 nets again, which the pending list holds. CI (`.ci/run`, clean clone of
+`624c022`, empty HOME, timed alone) passed in 19.2 minutes.
 
 Release 1.6 is commit `2259576` (tag `v1.6`), release 1.5 commit `7b23ace`
 (tag `v1.5`), release 1.4 commit `7b4769d` (tag `v1.4`), release 1.3 commit
@@ -99,10 +102,13 @@ estimates.
 | Scan chains within 1% (longest chain at 10 ns) | 1,604.6 flops | 1,589, 15.89 us | same | 1,589 | met |
 | Spare cells of the 1.2 plan | one cluster per qualifying region and control area | 45 clusters | same | 45 | met |
 | Hand-off model checks (8 cases of both grades) | 0 misses | 0 | 0 | 0 | met |
-| Abstract and frame against release 1.6 | equal | equal | same | - | met |
+| Abstract and frame against release 1.6 | equal | frame, size and pins equal; 334 obstruction lines differ near the converter inputs | same | - | pins met, obstructions listed |
 | Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | same | 0, 0, pass | met |
 
-What stays open or weak: the repair sessions of the clock tree, route and
+What stays open or weak: the hand-off LEF's obstructions differ from
+release 1.6's near the converter inputs (signoff/pending,
+`abstract-obstructions`), so a top takes the new abstract with the new GDS.
+The repair sessions of the clock tree, route and
 ECO stages still time with the router's estimates or extraction and both
 corners as scenes of one session, so their own figures differ from
 sign-off's, and their margins allow for it (Release 1.7 Timing
