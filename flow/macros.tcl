@@ -3,8 +3,10 @@
 # ============================================================================
 
 # The 64% core leaves 239.49 um for each row. Channels of 10 um put ten
-# 256x64 macros and the AHB gap in the north row, and eighteen macros in
-# the south row beside the 20 um channel of the payload FIFO.
+# 256x64 macros and the AHB gap in the north row, and twelve macros in the
+# south row: the payload FIFO, three IFFT line memories and the eight macros
+# of bands 2 and 3, with the 20 um channel between the FIFO and the first
+# IFFT line.
 set channel      10.0
 set fifo_channel 20.0
 set halo         2.0
