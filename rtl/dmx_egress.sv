@@ -72,11 +72,11 @@ module dmx_egress (
 
     // The clip works on the output bytes. For a limit c = 64a + b the lower
     // bound -c gives floor(-c / 64), which is -a when b is zero and ~a
-    // otherwise. The limit is copied into this domain first, so the div4 to
-    // core path is a plain wire.
+    // otherwise. The limit and its lower byte are registered from the same
+    // value at the same edge, so each pair is clipped with one limit.
     always_ff @(posedge clk) begin
         limit_high <= {1'b0, final_clip};
-        low_byte   <= limit_high[5:0] == 6'd0 ? -limit_high[13:6] : ~limit_high[13:6];
+        low_byte   <= final_clip[5:0] == 6'd0 ? -{1'b0, final_clip[12:6]} : ~{1'b0, final_clip[12:6]};
     end
 
     assign high_byte = limit_high[13:6];
@@ -124,6 +124,13 @@ module dmx_egress (
     logic        copy_last;
     logic [13:0] early_excess;
     logic [13:0] late_excess;
+    logic [13:0] excess_limit;
+
+    // The magnitudes trail the clip by one cycle, and so does the limit that
+    // they are measured against, which is the one that clipped the pair.
+    always_ff @(posedge clk) begin
+        excess_limit <= limit_high;
+    end
 
     always_ff @(posedge clk) begin
         if (!block_valid) begin
@@ -152,8 +159,8 @@ module dmx_egress (
         return difference[14] ? 14'd0 : difference[13:0];
     endfunction
 
-    assign early_excess = overshoot(early_magnitude, limit_high);
-    assign late_excess  = overshoot(late_magnitude, limit_high);
+    assign early_excess = overshoot(early_magnitude, excess_limit);
+    assign late_excess  = overshoot(late_magnitude, excess_limit);
 
     always_ff @(posedge clk) begin
         excess <= {late_excess, early_excess};

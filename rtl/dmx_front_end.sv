@@ -7,6 +7,7 @@ module dmx_front_end (
     input  logic         clk_div4,
     input  logic         reset_core,
     input  logic         reset_div4,
+    input  logic         reset_entry,
     input  logic [1:0]   core_phase,
     input  logic         scan_en,
 
@@ -74,6 +75,7 @@ module dmx_front_end (
     dmx_ingress u_ingress (
         .clk          (clk_core),
         .reset        (reset_core),
+        .reset_entry  (reset_entry),
         .pl_data      (pl_data),
         .pl_band      (pl_band),
         .pl_sos       (pl_sos),

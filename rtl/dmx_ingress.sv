@@ -5,6 +5,7 @@
 module dmx_ingress (
     input  logic        clk,
     input  logic        reset,
+    input  logic        reset_entry,
 
     input  logic [7:0]  pl_data,
     input  logic [1:0]  pl_band,
@@ -23,7 +24,10 @@ module dmx_ingress (
     // ------------------------------------------------------------------------
 
     // pl_ready stays low while the core port holds the payload port closed,
-    // from a core reset until the first configuration copy after it.
+    // from a core reset until the first configuration copy after it. It is
+    // cleared by the reset synchronizer's output, one core cycle before the
+    // reset of this unit, so that it is low at the first edge at which the
+    // unit is in reset and no byte is accepted there.
 
     logic       in_valid;
     logic [7:0] in_data;
@@ -33,9 +37,15 @@ module dmx_ingress (
     always_ff @(posedge clk) begin
         if (reset) begin
             in_valid <= 1'b0;
-            pl_ready <= 1'b0;
         end else begin
             in_valid <= pl_valid & pl_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset | reset_entry) begin
+            pl_ready <= 1'b0;
+        end else begin
             pl_ready <= write_room & ~port_closed;
         end
     end

@@ -94,15 +94,23 @@ module dmx_mapper (
     logic       start_disabled;
     logic [1:0] read_band;
     logic [1:0] read_size;
+    logic [6:0] read_cp;
     logic       read_chained;
+    logic [1:0] head_size;
+    logic [6:0] head_cp;
+    logic [7:0] head_cp_limit;
     logic [1:0] start_size;
     logic [6:0] start_cp;
-    logic [7:0] start_cp_limit;
 
-    assign start_size     = read_chained ? read_size : cfg_band_size[2*head_band +: 2];
-    assign start_cp_limit = 8'd16 << start_size;
-    assign start_cp       = ({1'b0, cfg_band_cp[7*head_band +: 7]} > start_cp_limit)
-                          ? 7'(start_cp_limit) : cfg_band_cp[7*head_band +: 7];
+    // Size and CP are taken together from the configuration of the head
+    // word's band: by the read-ahead when it begins the symbol, otherwise at
+    // the start.
+    assign head_size     = cfg_band_size[2*head_band +: 2];
+    assign head_cp_limit = 8'd16 << head_size;
+    assign head_cp       = ({1'b0, cfg_band_cp[7*head_band +: 7]} > head_cp_limit)
+                         ? 7'(head_cp_limit) : cfg_band_cp[7*head_band +: 7];
+    assign start_size    = read_chained ? read_size : head_size;
+    assign start_cp      = read_chained ? read_cp : head_cp;
 
     assign granted      = (symbol_state == SYMBOL_WAIT) & alloc_grant[symbol_band];
     assign withdraw     = (symbol_state == SYMBOL_WAIT) & ~alloc_grant[symbol_band]
@@ -161,6 +169,8 @@ module dmx_mapper (
     // reach the queue, so two pairs alone would stall every fourth group.
     // Once the running symbol's words are all read, the reader goes on with
     // the symbol waiting at the head, which then starts with a filled queue.
+    // The chaining cycle already reads the new symbol's first word, whose
+    // address is word 0 of the head word's band at every size.
     logic [5:0][47:0] queue_word;
     logic [2:0]       queue_write_slot;
     logic [1:0]       queue_read_pair;
@@ -185,8 +195,8 @@ module dmx_mapper (
     assign chain        = (symbol_state == SYMBOL_RUN) & read_done & head_start
                         & ~read_chained & ~symbol_start;
     assign table_word   = {1'b0, word_count[7:1]} + (word_count[0] ? (8'd8 << read_size) : 8'd0);
-    assign read_request = ((symbol_state == SYMBOL_WAIT) | (symbol_state == SYMBOL_RUN))
-                        & ~read_done
+    assign read_request = ((((symbol_state == SYMBOL_WAIT) | (symbol_state == SYMBOL_RUN))
+                           & ~read_done) | chain)
                         & (queue_reserved < 3'd6);
 
     always_ff @(posedge clk) begin
@@ -200,7 +210,8 @@ module dmx_mapper (
     always_ff @(posedge clk) begin
         if ((symbol_start & ~read_chained) | chain) begin
             read_band <= head_band;
-            read_size <= start_size;
+            read_size <= head_size;
+            read_cp   <= head_cp;
         end
     end
 
@@ -210,8 +221,8 @@ module dmx_mapper (
         .reset          (reset),
         .scan_en        (scan_en),
         .read_request   (read_request),
-        .read_macro     (read_band[1]),
-        .read_address   ({read_band[0], table_word[6:0]}),
+        .read_macro     (chain ? head_band[1] : read_band[1]),
+        .read_address   (chain ? {head_band[0], 7'd0} : {read_band[0], table_word[6:0]}),
         .read_issued    (read_issued),
         .read_data      (read_data),
         .tbl_request    (tbl_request),
@@ -244,8 +255,10 @@ module dmx_mapper (
     end
 
     always_ff @(posedge clk) begin
-        if (reset | queue_clear | chain) begin
+        if (reset | queue_clear) begin
             word_count <= 8'd0;
+        end else if (chain) begin
+            word_count <= {7'd0, read_issued};
         end else if (read_issued) begin
             word_count <= word_count + 8'd1;
         end

@@ -51,8 +51,9 @@ module dmx_unpacker (
 
     // A word is appended above the bits held and the group's bits are then
     // shifted out, so both shifts use early amounts and the late group
-    // decision only selects. Appending only up to 64 held bits keeps a whole
-    // group in the buffer while a word goes in.
+    // decision only selects. A word is appended whenever it fits beside the
+    // bits held, so that a symbol's last word leaves the head early and the
+    // mapper's read-ahead can go on with the next symbol.
     logic [BUFFER_BITS-1:0] buffer;
     logic [BUFFER_BITS-1:0] filled;
     logic [BUFFER_BITS-1:0] filled_taken;
@@ -74,7 +75,8 @@ module dmx_unpacker (
     assign buffer_taken = buffer >> take_bits;
     assign remain       = bit_count - {1'b0, take_bits};
 
-    assign append    = in_symbol & head_valid & ~head_sos & (bit_count <= 7'(BUFFER_BITS - 56));
+    assign append    = in_symbol & head_valid & ~head_sos
+                     & ({1'b0, bit_count} + {1'b0, word_bits} <= 8'(BUFFER_BITS));
     assign drop_word = ~in_symbol & head_valid & ~head_sos;
     assign head_pop  = symbol_start | append | drop_word;
 

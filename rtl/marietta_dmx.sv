@@ -272,6 +272,7 @@ module marietta_dmx #(
         .clk_div4        (clk_div4),
         .reset_core      (reset_core),
         .reset_div4      (reset_div4),
+        .reset_entry     (reset_divider),
         .core_phase      (core_phase),
         .scan_en         (scan_en),
         .pl_data         (pl_data),
