@@ -59,6 +59,18 @@ The setup uncertainty is 3% of each clock's period at 1.0625 GHz (28.236,
 these values in ps, which is 3.5% of its core clock periods. The hold
 uncertainty is 8 ps on every clock at both grades.
 
+``clk_core`` must run at its rated frequency while ``rst_core_n`` is low for
+its minimum length (section 3) before ``hresetn`` is released, and whenever
+the bus accesses the block. Otherwise the slave stalls. The ``hclk`` side sees
+the core reset only through plain flops on the core root, so with
+``clk_core`` stopped (lane PLL not yet locked, an unused lane, a loss of lock)
+the core reset does not reach it. A register write that meets a copy in
+flight, or any status or table access, then holds ``ahb_hreadyout`` low
+until ``clk_core`` runs, which stalls the whole bus. The copy after
+``hresetn`` is pending at once, so the first writes after it can stall. At
+power-up the start state of those flops decides whether STATUS.core_reset
+reads 1 and which of these accesses stall.
+
 3. Resets
 =========
 

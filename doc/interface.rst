@@ -487,6 +487,13 @@ transfer can be presented in the second ERROR cycle and is accepted at its end.
 4.3 Resets
 ----------
 
+``clk_core`` must run at its rated frequency while ``rst_core_n`` is low for
+its minimum length before ``hresetn`` is released, and whenever the bus
+accesses the block. With ``clk_core`` stopped the core reset does not reach
+the ``hclk`` side, and a register write that meets a copy in flight, or a
+status or table access, holds ``ahb_hreadyout`` low until ``clk_core`` runs
+(Marietta-DMX Integration Datasheet, section 2).
+
 From the first ``hclk`` edge with ``hresetn`` low, ``ahb_hreadyout`` is high,
 ``ahb_hresp`` is low and no transfer is accepted. The first transfer presented in the cycle after its
 release is accepted, and every register then holds its reset value. The shadow
@@ -562,8 +569,13 @@ handshake are listed below with their outcome.
      - The bus orders them. A read after a write's OKAY returns the new entry.
    * - Configuration change against the datapath
      - Size and prefix act from the next symbol the mapper starts (section
-       3.2 of the specification), a band enable at a symbol boundary (section
-       4.5), and the loop settings at the next frame (section 4.6).
+       3.2 of the specification), and a band enable at a symbol boundary
+       (section 4.5). A new FRAME_LENGTH L acts on the frame in progress,
+       which ends with its L-th sample, or with its next sample if it already
+       holds L or more. THRESHOLD_STEP, THRESHOLD_MIN and BAND_MARGIN take
+       effect at the next frame end, whose threshold update uses the values
+       in force then (section 4.6.4). BAND_THRESHOLD is loaded in every div4
+       cycle in which the loop is off or the band is not playing.
    * - Status read against counting
      - The status word is taken in one div4 cycle. Which events of that cycle
        it includes is free.

@@ -138,10 +138,10 @@ Branch  l = 0   l = 1   l = 2
 Branch r keeps its last T inputs and forms the sum s_r[p] = sum_l e_r[l]
 v_r[p - l] in 32 bits. The sum cannot overflow, since 2^18 times the largest
 sum of \|e_r[l]\| stays below 2^31 for every accepted T. The block index p
-counts the band samples of the output stream from 0 at the first cycle with
-``tx_active`` high. For odd p the sum is replaced by its ones' complement
-(-s - 1), which saves a carry chain and is part of the definition. The output
-is
+counts the band samples of the output stream and restarts from 0 at the first
+cycle of each period of ``tx_active`` high. For odd p the sum is replaced by
+its ones' complement (-s - 1), which saves a carry chain and is part of the
+definition. The output is
 
    y[8p + r] = saturate( s'_r[p] >>> 11 ) to -8192 .. 8191.
 

@@ -64,9 +64,10 @@ Bit   Event             Action
 A frame sync sets a flag in the core domain, which holds until the div4 edge
 that takes it (flag rule, transfer 10 of section 2.2). The flag is dropped
 at that edge unless a new event arrives together with it. Frame syncs must be
-at least one div4 period apart. If the strobe is high in core cycle φ of div4
-cycle T, the band sample at the clips in the div4 cycle shown below starts a
-new frame.
+at least one div4 period apart. If the frame sync bit is high on the
+``dac_strobe`` port in core cycle φ of div4 cycle T, and so is registered at
+the core edge that ends that cycle, the band sample at the clips in the div4
+cycle shown below starts a new frame.
 
 ============  =========================
 Phase φ       New frame starts in cycle
@@ -91,7 +92,10 @@ A frame is L consecutive band samples of the output stream, L =
 first sample taken with ``tx_active`` high and restarts at every frame sync.
 A frame sync discards the unfinished frame, which then updates nothing and
 is not counted, and the sample of section 4.6.2 becomes the first of a new
-frame. A drop of ``tx_active`` also discards the unfinished frame.
+frame. A drop of ``tx_active`` also discards the unfinished frame. A new L
+acts on the frame in progress, which ends with its L-th sample, or with its
+next sample if it already holds L or more. Frames are counted in
+``st_frame_count`` whether or not ``cfg_loop_enable`` is set.
 
 The frame position is kept at the clip input. The first and the last sample
 of every frame carry tags that travel with the sample through the clip, the
@@ -110,11 +114,16 @@ For every frame and every band b, the loop forms
   block of the frame, summed two samples per core cycle,
 * S_b = E_b + floor(E_f / 4).
 
-Every sum saturates at 2^24 - 1. At the end of the frame each threshold thr_b
-is updated as follows, with the step s (``cfg_threshold_step``) and the lowest
-threshold m (``cfg_threshold_min``).
+Every sum, S_b included, saturates at 2^24 - 1. For every frame, each
+threshold thr_b is updated as follows, with the step s
+(``cfg_threshold_step``), the lowest threshold m (``cfg_threshold_min``) and
+the margin of band b (``cfg_band_margin``). With the frame's last band sample
+at the clips in div4 cycle t, the update takes the margin in force at div4
+edge t + 11, which registers the comparisons, and the step and lowest
+threshold in force at edge t + 12, which updates the threshold (section
+4.6.5).
 
-* If S_b > ``cfg_band_margin`` of band b and floor(E_f / 4) > E_b,
+* If S_b > margin and floor(E_f / 4) > E_b,
   thr_b = max(thr_b - s, m).
 * If S_b > margin and floor(E_f / 4) <= E_b, thr_b = min(thr_b + s, 32,767).
 * Otherwise thr_b is unchanged.

@@ -121,9 +121,9 @@ them. A word is closed and written in any of the cases below:
 
 The last rule writes the tail of a symbol as soon as the source pauses, so it
 is never held back by the absence of the next symbol. A stream with frequent
-gaps therefore gives short words. The read side takes one word per div4
-cycle, so a source that leaves a gap after every byte is paced by ``pl_ready``
-to about two bytes per div4 cycle.
+gaps therefore gives short words. A source that leaves a gap after every
+byte gives a word per byte, and the read side takes one word per div4 cycle,
+so ``pl_ready`` paces such a source to one byte per div4 cycle.
 
 4.1.4 Payload FIFO
 ~~~~~~~~~~~~~~~~~~
@@ -202,9 +202,9 @@ The symbol boundaries are handled as follows:
   a count.
 
 A long error is therefore counted exactly when the symbol's bytes exceed
-max(1, ceil(S / 8)), where S is the number of bits that its table entries
-use. A symbol whose entries use no bits at all still carries its start byte,
-which counts as a long error.
+ceil(S / 8), where S is the number of bits that its table entries use. A
+symbol whose entries use no bits at all still carries its start byte, which
+counts as a long error.
 
 4.1.6 Status
 ~~~~~~~~~~~~
