@@ -502,17 +502,18 @@ reaches them, which is pending at once and starts within the bound of 4.1.
 STATUS.core_reset reads 0 in the first two cycles after the release, because
 its synchronizer is reset with the slave.
 
-While ``rst_core_n`` is low, the payload port keeps ``pl_ready`` low, the
-converter port keeps ``dac_valid`` low, and the core reset is seen on the
+When ``rst_core_n`` falls between ``clk_core`` edges A and A + 1, ``pl_ready``
+is low from edge A + 2, so no byte is transferred at A + 3 or later, and
+``dac_valid`` is low from edge A + 3 (section 2.3 of the specification). Both
+stay low while the core is in reset, and the core reset is seen on the
 ``hclk`` side within four ``hclk`` cycles of its assertion. From then on
-STATUS.core_reset reads 1, status and table accesses end with ERROR after
-one wait state, and register accesses behave as in 4.1. STATUS.copy_pending
-reads 1 while the core is seen in reset. The core reset ends 8 ``clk_core``
-cycles after the release of ``rst_core_n`` has passed its three-flop
-synchronizer, and is seen on ``hclk`` two or three cycles later. STATUS.core_reset
-then reads 0, a copy of the registers starts by itself, and core-side accesses
-are served, after that copy. Every core-side counter reads 0 after the core
-reset.
+STATUS.core_reset reads 1, status and table accesses end with ERROR after one
+wait state, and register accesses behave as in 4.1. STATUS.copy_pending reads
+1 while the core is seen in reset. The core reset ends 8 ``clk_core`` cycles
+after the release of ``rst_core_n`` has passed its three-flop synchronizer,
+and is seen on ``hclk`` two or three cycles later. STATUS.core_reset then
+reads 0, a copy of the registers starts by itself, and core-side accesses are
+served, after that copy. Every core-side counter reads 0 after the core reset.
 
 After a core reset ``pl_ready`` stays low until that copy has loaded the
 registers into the core side, and then follows the room in the payload FIFO.
@@ -568,9 +569,11 @@ handshake are listed below with their outcome.
    * - Table read of an entry being written
      - The bus orders them. A read after a write's OKAY returns the new entry.
    * - Configuration change against the datapath
-     - Size and prefix act from the next symbol the mapper starts (section
-       3.2 of the specification), and a band enable at a symbol boundary
-       (section 4.5). A new FRAME_LENGTH L acts on the frame in progress,
+     - Size and prefix act together on the symbols that the mapper begins
+       after the change (section 4.2.1 of the specification), and a band
+       enable at a symbol boundary (section 4.5). FINAL_CLIP acts from the
+       first pair of the next block, and every block is clipped with one limit
+       (section 4.6.1). A new FRAME_LENGTH L acts on the frame in progress,
        which ends with its L-th sample, or with its next sample if it already
        holds L or more. THRESHOLD_STEP, THRESHOLD_MIN and BAND_MARGIN take
        effect at the next frame end, whose threshold update uses the values

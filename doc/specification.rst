@@ -177,13 +177,20 @@ hresetn      every hclk flop but held data, so the     1 cycle of hclk
              reset values
 ===========  ========================================  ===========================================
 
-While the core side is in reset, ``pl_ready`` and ``dac_valid`` are low, and an
-AHB access to a core-side address (status or table) ends with an ERROR
-response. The core reset state reaches ``hclk`` through a synchronizer from
-``reset_div4``. A core-side access that is waiting when the core reset arrives
-ends with ERROR. The configuration registers stay writable, and their values
-are copied to the core side again once the core reset has ended. ``pl_ready``
-stays low until that copy has loaded the shadows (sections 4.1.2 and 4.7.6).
+``pl_ready`` and ``dac_valid`` are registered, so they follow the asynchronous
+assertion of ``rst_core_n`` only at core edges. With the fall between core
+edges A and A + 1, the synchronizer output asserts at A + 1 and the domain
+resets at A + 2. ``pl_ready`` is cleared by the synchronizer output and is low
+from edge A + 2, so no byte is transferred at A + 3 or later. ``dac_valid`` is
+cleared by ``reset_core`` and is low from edge A + 3, and the samples that it
+marks until then are stream samples. Both stay low while the core side is in
+reset. An AHB access to a core-side address (status or table) then ends with
+an ERROR response. The core reset state reaches ``hclk`` through a
+synchronizer from ``reset_div4``. A core-side access that is waiting when the
+core reset arrives ends with ERROR. The configuration registers stay writable,
+and their values are copied to the core side again once the core reset has
+ended. ``pl_ready`` stays low until that copy has loaded the shadows (sections
+4.1.2 and 4.7.6).
 
 2.4 Configuration crossing
 --------------------------
@@ -239,9 +246,8 @@ converter sample            8 bits
 
 There are four bands (0 to 3). Each symbol of a band has a size N of 64, 128,
 256 or 512 points (size code 0 to 3) and a cyclic prefix of CP samples, where
-CP is the band's CP field limited to N/4. Both are taken from the band's
-configuration when the mapper starts the symbol, so a change takes effect at
-the next symbol.
+CP is the band's CP field limited to N/4. The mapper takes both together from
+the band's configuration when it begins the symbol (section 4.2.1).
 
 3.3 Mapper to IFFT
 ------------------

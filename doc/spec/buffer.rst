@@ -322,14 +322,15 @@ at two converter samples per core cycle, under the conditions below.
   so far have the least playing time (N + CP each), the higher band first on a
   tie, starting with the first symbol of every band.
 
-The rule follows from the mapper's rate, the lead that each band needs and
-the lead that its ring can hold. The mapper takes N/4 + 2 div4 cycles for a
-symbol that the band plays in N + CP, so a band needs exactly a quarter of the
-mapper at CP 8 for every N, because N/4 + 2 = (N + 8)/4. At CP 8 the mapper
-therefore has no spare cycle, a band keeps the lead that it had when the
-bands started, and a hold of two cycles already costs samples. Bands of one
-size are mapped in strict rotation and need little lead, which is why equal
-sizes are served from CP 8 while nothing holds the mapper.
+The rule follows from the mapper's rate, the lead that each band needs and the
+lead that its ring can hold. The mapper takes N/4 + 2 div4 cycles at every
+load (section 4.2.5) for a symbol that the band plays in N + CP, so a band
+needs exactly a quarter of the mapper at CP 8 for every N, because
+N/4 + 2 = (N + 8)/4. At CP 8 the mapper therefore has no spare cycle, a band keeps the
+lead that it had when the bands started, and a hold of two cycles already
+costs samples. Bands of one size are mapped in strict rotation and need little
+lead, which is why equal sizes are served from CP 8 while nothing holds the
+mapper.
 
 Mixed sizes reach the mapper in uneven pieces. A 512-point symbol holds the
 mapper for 130 cycles, in which a 64-point band plays almost two symbols, and

@@ -36,6 +36,13 @@ each sample y and the final clip level c (``cfg_final_clip``, 0 to 8,191)
 * converter sample = clipped y >>> 6 (8 bits, truncated toward minus infinity),
 * final excess = max(\|y\| - c, 0), where \|-8192\| = 8192.
 
+The limit c is registered from ``cfg_final_clip`` at every core edge, and a
+copy changes the shadow only at a div4 edge. A new limit therefore acts one
+core cycle after the copy, from the final clip with ``core_phase`` = 1, which
+takes the first pair of a block. Every block, and so every pair, is clipped
+with one limit, and the final excess of each sample is measured against the
+limit that clipped it.
+
 The converter registers are the last logic before the ports, so that nothing
 but their clock-to-output time falls into the part of the core period that
 the converter interface leaves inside the block, 329 ps at 1.0625 GHz and

@@ -26,6 +26,7 @@ clk_core             in     1               ingress and FIFO write side
 clk_div4             in     1               FIFO read side, unpacker, mapper, table macros
 reset_core           in     1       core    synchronous reset of the core-side control
 reset_div4           in     1       div4    synchronous reset of the div4-side control
+reset_entry          in     1       core    core reset synchronizer output, clears ``pl_ready``
 core_phase           in     2       core    position of the core cycle in the div4 period
 scan_en              in     1               test enable of the mapper clock gate
 pl_data              in     8       core    payload byte
@@ -77,14 +78,15 @@ lower ``pl_valid`` at any time.
 
 Every port input is registered in the first stage, and ``pl_ready`` comes
 straight from a flop, so the port has a full cycle against the 424 ps budget
-at each side. ``pl_ready`` is low while ``reset_core`` is asserted and stays
-low after a core reset until the first configuration copy after it has loaded
-the shadows. It is registered from the FIFO room flag and the inverse of
-``port_closed`` of the core port (section 4.7.5), which that copy clears in
-the div4 cycle that loads the shadows. ``pl_ready`` therefore rises at the first
-core edge after that div4 edge, and the first byte is taken at the second. From
-then on it is high whenever the FIFO has room for seven more words (section
-4.1.4).
+at each side. ``pl_ready`` is cleared by ``reset_entry`` and ``reset_core``,
+so it is low in a core reset from the edge given in section 2.3, and it stays
+low after the core reset until the first configuration copy after it has
+loaded the shadows. It is registered from the FIFO room flag and the inverse
+of ``port_closed`` of the core port (section 4.7.5), which that copy clears in
+the div4 cycle that loads the shadows. ``pl_ready`` therefore rises at the
+first core edge after that div4 edge, and the first byte is taken at the
+second. From then on it is high whenever the FIFO has room for seven more
+words (section 4.1.4).
 
 A source can offer its first symbol from the first core cycle after the core
 reset and loses none of it, because every symbol that the port takes meets
@@ -179,8 +181,9 @@ bits and its bit count.
 
 In each div4 cycle the unpacker can append the head word above the bits that
 it holds and the mapper can take one group's bits (up to 32) from the bottom.
-The head word is appended when it belongs to the current symbol and the buffer
-holds at most 64 bits. Both shifts use amounts that are known at the start of
+The head word is appended when it belongs to the current symbol and fits
+beside the bits held, that is when the bits held and the word's bytes together
+are at most 120 bits. Both shifts use amounts that are known at the start of
 the cycle, and the mapper's decision only selects between them. With full
 words this sustains 32 bits per div4 cycle.
 

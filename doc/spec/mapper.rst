@@ -18,11 +18,11 @@ The ports are those of ``dmx_front_end`` in section 4.1.1.
 
 A symbol starts when the head word of the FIFO has ``sos`` set and the mapper
 is idle, or in the cycle in which the mapper takes the last group of the
-previous symbol. At the start the mapper takes the band b from the word, the
-size code of band b from ``cfg_band_size`` and the CP from ``cfg_band_cp``,
-limited to N/4. A later change of the configuration acts at the next symbol.
-When the table read-ahead has already begun the symbol (section 4.2.5), the
-size code is the one that it took then, a few cycles before the start.
+previous symbol. The band b of the symbol is that of the word. Its size code
+and CP, limited to N/4, are taken together from ``cfg_band_size`` and
+``cfg_band_cp`` of band b when the table read-ahead begins the symbol
+(section 4.2.5), or at the start when the read-ahead has not begun it. A
+configuration change therefore acts on the symbols begun after it.
 
 The mapper then waits for a slot. ``alloc_request[b]`` is raised in the cycle
 after the start and held, with ``alloc_size`` and ``alloc_cp``, until the
@@ -142,15 +142,18 @@ with the first group of a symbol and held until the first group of the next.
 A new symbol's first group never comes before the previous symbol's last
 group.
 
-Once every table word of the running symbol has been read, the read-ahead
-goes on with the symbol whose start word waits at the head, so the next
-symbol's first descriptor is ready when it starts. The gap between two
-symbols is then set by the allocation. With the grant in the cycle after the
-request, two div4 cycles pass without a group, and a symbol of N points takes
-N/4 + 2 div4 cycles, while a band plays it in N + CP. The sizes and prefixes
-that four bands can be served with are given by the service rule of section
-4.4.10. A symbol that starts from idle waits four cycles for its first
-descriptor.
+With the FIFO fed, the next start word reaches the head ahead of the running
+symbol's last group, because the unpacker appends a word whenever it fits
+(section 4.1.5). Once every table word of the running symbol has been read and
+the next start word is at the head, the read-ahead goes on with that symbol
+and, when the queue has room, reads its first table word in the same cycle.
+The next symbol's first descriptor is then ready at its grant, and the gap
+between two symbols is set by the allocation. With the grant in the cycle
+after the request, two div4 cycles pass without a group, and a symbol of N
+points takes N/4 + 2 div4 cycles at every load from 0 to 8 bits a subcarrier,
+while a band plays it in N + CP. The sizes and prefixes that four bands can be
+served with are given by the service rule of section 4.4.10. A symbol that
+starts from idle waits four cycles for its first descriptor.
 
 4.2.6 Clock gate
 ~~~~~~~~~~~~~~~~
