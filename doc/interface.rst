@@ -324,7 +324,7 @@ The fields of every register are listed below with their reset values.
      - 3:0
      - band_enable
      - 0
-     - Bit b enables band b (section 4.5).
+     - Bit b enables band b (section 4.4.7).
    * - FRAME_LENGTH
      - 15:0
      - frame_length
@@ -571,7 +571,7 @@ handshake are listed below with their outcome.
    * - Configuration change against the datapath
      - Size and prefix act together on the symbols that the mapper begins
        after the change (section 4.2.1 of the specification), and a band
-       enable at a symbol boundary (section 4.5). FINAL_CLIP acts from the
+       enable at a symbol boundary (section 4.4.7). FINAL_CLIP acts from the
        first pair of the next block, and every block is clipped with one limit
        (section 4.6.1). A new FRAME_LENGTH L acts on the frame in progress,
        which ends with its L-th sample, or with its next sample if it already
