@@ -193,3 +193,22 @@ drive-offsets-fault:
 	     END { if (NR - 1 != runs) { print "drive-offsets-fault: FAIL, " NR - 1 " of " runs " runs in the summary"; bad = 1 }; exit bad }' \
 	    $(DRIVE_OFFSET_FAULT_DIR)/testbench_last/summary.tsv
 	@echo "drive-offsets-fault: PASS, every run failed on its offsets with the testbench listed last, as it must"
+
+# ============================================================================
+# Front end unit testbench
+# ============================================================================
+
+.PHONY: unit-frontend unit-frontend-faults
+
+# Every case of the front end testbench at two seeds, among them the mapper
+# rate at every size and load and the configuration switched during a stream
+unit-frontend:
+	FRONTEND_BUILD=$(SIM_DIR)/unit_frontend tests/unit/frontend/run.sh verilator 1 2
+
+# Each case on a clean copy of the RTL, which must pass, and with the patch
+# that puts its defect back, which must fail
+unit-frontend-faults:
+	FRONTEND_BUILD=$(SIM_DIR)/unit_frontend_faults tests/unit/frontend/fault.sh \
+	    tests/faults/mapper_rate_reverted.patch rate64_8 1 2
+	FRONTEND_BUILD=$(SIM_DIR)/unit_frontend_faults tests/unit/frontend/fault.sh \
+	    tests/faults/mapper_config_split.patch reconfig 1 2

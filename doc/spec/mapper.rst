@@ -204,7 +204,21 @@ dense         200 symbols of 64 points at QPSK, continuous stream, grant in
               the cycle after the request (18 div4 cycles per symbol)
 edges         byte-aligned, random, zero-bit and BPSK bands with one or two
               extra bytes and one missing byte
+rateN_B       N = 64, 128, 256 or 512 points at B = 0 to 8 bits a subcarrier
+              on every band (36 cases), continuous stream, grant in the
+              cycle after the request, every symbol within N/4 + 2 div4
+              cycles of the next
+reconfig      bands 0 and 1 at 4 bits switch between (64, CP 13) and
+              (128, CP 23), and between (128, CP 40) and (64, CP 9), at
+              random div4 cycles, symbols of either size, every symbol's
+              size and CP from one configuration in its tags and allocation
 ============  ===============================================================
 
-Both simulators run every case with several seeds. The case of a grant that
-comes in the same cycle as a disabled band is not covered.
+``make unit-frontend`` runs every case with seeds 1 and 2 in Verilator, and
+``tests/unit/frontend/run.sh four-state`` runs them in the four-state
+simulator. ``make unit-frontend-faults`` runs rate64_8 and reconfig on a
+copy of the RTL with the chaining read and append rule taken back, and with
+the CP taken at the start apart from the size, each of which must fail. The
+case of a grant that comes in the same cycle as a disabled band is not
+covered, nor are mixed sizes under the per-symbol bound or reconfig with
+delayed grants.

@@ -13,10 +13,11 @@ module tb_front_end;
     // Vectors
     // ------------------------------------------------------------------------
 
-    logic [31:0]  config_word [0:63];
-    logic [11:0]  payload     [0:MAX_BYTES-1];
-    logic [15:0]  table_entry [0:2047];
-    logic [159:0] expected    [0:MAX_GROUPS-1];
+    logic [31:0]  config_word   [0:63];
+    logic [11:0]  payload       [0:MAX_BYTES-1];
+    logic [15:0]  table_entry   [0:2047];
+    logic [159:0] expected      [0:MAX_GROUPS-1];
+    logic [15:0]  symbol_counts [0:MAX_GROUPS-1];
 
     int total_bytes;
     int total_groups;
@@ -27,6 +28,10 @@ module tb_front_end;
     int withdraw_count;
     int min_blocked;
     int max_span;
+    int rate_check;
+    int switch_max;
+    int min_close;
+    int total_symbols;
     int errors;
 
     initial begin
@@ -38,20 +43,36 @@ module tb_front_end;
         $readmemh({directory, "/payload.hex"}, payload);
         $readmemh({directory, "/table.hex"}, table_entry);
         $readmemh({directory, "/expect.hex"}, expected);
+        $readmemh({directory, "/counts.hex"}, symbol_counts);
         total_bytes    = config_word[0];
         total_groups   = config_word[1];
+        total_symbols  = config_word[2];
         gap_percent    = config_word[21];
         grant_delay    = config_word[22];
         table_percent  = config_word[23];
         timeout_cycles = config_word[24];
         min_blocked    = config_word[25];
         max_span       = config_word[26];
-        withdraw_count = config_word[27];
+        rate_check     = config_word[27];
+        switch_max     = config_word[28];
+        min_close      = config_word[34];
+        withdraw_count = config_word[35];
+        cfg_band_size  = config_word[4][7:0];
+        cfg_band_cp    = {config_word[8][6:0], config_word[7][6:0], config_word[6][6:0], config_word[5][6:0]};
     end
+
+    // Size code and limited CP of a band in the first or second configuration
+    function automatic logic [8:0] band_pair(int band, bit second);
+        logic [1:0] size;
+        int         cp;
+        size = 2'(config_word[second ? 29 : 4] >> (2 * band));
+        cp   = config_word[(second ? 30 : 5) + band];
+        return {size, 7'(cp < (16 << size) ? cp : (16 << size))};
+    endfunction
 
     function automatic bit withdraw_target(int ordinal);
         for (int index = 0; index < withdraw_count; index++) begin
-            if (config_word[28 + index] == ordinal) begin
+            if (config_word[36 + index] == ordinal) begin
                 return 1'b1;
             end
         end
@@ -73,6 +94,7 @@ module tb_front_end;
     logic       clk_div4;
     logic [1:0] core_phase;
     logic       div4_enable;
+    logic       reset_entry;
     logic       reset_core;
     logic       reset_div4;
     int         reset_cycles;
@@ -80,6 +102,8 @@ module tb_front_end;
 
     always #0.5 clk_core = ~clk_core;
 
+    // reset_entry stands for the reset synchronizer's output, so it asserts
+    // one core cycle ahead of reset_core and releases when the divider starts.
     always @(posedge clk_core) begin
         if (reset_cycles < 12) begin
             reset_cycles <= reset_cycles + 1;
@@ -88,6 +112,7 @@ module tb_front_end;
             reset_core   <= 1'b1;
             reset_div4   <= 1'b1;
         end else begin
+            reset_entry <= 1'b0;
             core_phase  <= core_phase + 2'd1;
             div4_enable <= (core_phase == 2'd2);
             if (core_phase == 2'd3) begin
@@ -104,7 +129,8 @@ module tb_front_end;
         errors       = 0;
         core_phase   = 2'd0;
         div4_enable  = 1'b0;
-        reset_core   = 1'b1;
+        reset_entry  = 1'b1;
+        reset_core   = 1'b0;
         reset_div4   = 1'b1;
     end
 
@@ -158,6 +184,7 @@ module tb_front_end;
         .clk_div4        (clk_div4),
         .reset_core      (reset_core),
         .reset_div4      (reset_div4),
+        .reset_entry     (reset_entry),
         .core_phase      (core_phase),
         .scan_en         (1'b0),
         .pl_data         (pl_data),
@@ -165,6 +192,7 @@ module tb_front_end;
         .pl_sos          (pl_sos),
         .pl_valid        (pl_valid),
         .pl_ready        (pl_ready),
+        .port_closed     (1'b0),
         .cfg_band_enable (cfg_band_enable),
         .cfg_band_size   (cfg_band_size),
         .cfg_band_cp     (cfg_band_cp),
@@ -256,8 +284,47 @@ module tb_front_end;
     end
 
     assign cfg_band_enable = config_word[3][3:0] & ~withdraw_mask;
-    assign cfg_band_size   = config_word[4][7:0];
-    assign cfg_band_cp     = {config_word[8][6:0], config_word[7][6:0], config_word[6][6:0], config_word[5][6:0]};
+
+    // Configuration switches
+    logic       config_second;
+    int         switch_wait;
+    int         switches;
+    int         close_switches;
+    longint     div4_cycles;
+    longint     switch_cycle;
+    logic [8:0] grant_pair_queue [$];
+
+    initial begin
+        config_second  = 1'b0;
+        switch_wait    = 0;
+        switches       = 0;
+        close_switches = 0;
+        div4_cycles    = 0;
+        switch_cycle   = -100;
+    end
+
+    always @(posedge clk_div4) begin
+        div4_cycles <= div4_cycles + 1;
+    end
+
+    // Like a configuration copy, a switch changes both fields of every band
+    // at one div4 edge.
+    always @(posedge clk_div4) begin
+        if (switch_max != 0 && stream_go) begin
+            if (switch_wait > 0) begin
+                switch_wait <= switch_wait - 1;
+            end else begin
+                config_second <= ~config_second;
+                cfg_band_size <= config_word[config_second ? 4 : 29][7:0];
+                for (int band = 0; band < 4; band++) begin
+                    cfg_band_cp[7*band +: 7] <= config_word[(config_second ? 5 : 30) + band][6:0];
+                end
+                switch_wait  <= $urandom_range(switch_max - 1);
+                switch_cycle <= div4_cycles;
+                switches     <= switches + 1;
+            end
+        end
+    end
 
     always @(posedge clk_div4) begin
         logic [9:0] slot;
@@ -271,6 +338,12 @@ module tb_front_end;
         end else if (!request_seen) begin
             if ($countones(alloc_request) != 1) begin
                 report_error($sformatf("alloc_request %b has more than one band", alloc_request));
+            end
+            // Only a switch shortly ahead of a start can fall between the
+            // read-ahead and the start of a chained symbol, so these are counted.
+            if (switch_max != 0 && div4_cycles - switch_cycle <= 8
+                && band_pair($clog2(int'(alloc_request)), 0) != band_pair($clog2(int'(alloc_request)), 1)) begin
+                close_switches <= close_switches + 1;
             end
             request_seen    <= 1'b1;
             request_target  <= withdraw_target(request_ordinal);
@@ -286,12 +359,20 @@ module tb_front_end;
         if (wait_cycles == 0) begin
             slot = 10'($urandom);
             band = $clog2(int'(alloc_request));
-            if (alloc_size != cfg_band_size[2*band +: 2]) begin
-                report_error($sformatf("alloc_size %0d for band %0d", alloc_size, band));
-            end
-            if (alloc_cp != 7'(config_word[5 + band] < (16 << alloc_size)
-                               ? config_word[5 + band] : (16 << alloc_size))) begin
-                report_error($sformatf("alloc_cp %0d for band %0d", alloc_cp, band));
+            if (switch_max != 0) begin
+                if ({alloc_size, alloc_cp} != band_pair(band, 0) && {alloc_size, alloc_cp} != band_pair(band, 1)) begin
+                    report_error($sformatf("alloc_size %0d with alloc_cp %0d for band %0d, a pair of no configuration",
+                                           alloc_size, alloc_cp, band));
+                end
+                grant_pair_queue.push_back({alloc_size, alloc_cp});
+            end else begin
+                if (alloc_size != cfg_band_size[2*band +: 2]) begin
+                    report_error($sformatf("alloc_size %0d for band %0d", alloc_size, band));
+                end
+                if (alloc_cp != 7'(config_word[5 + band] < (16 << alloc_size)
+                                   ? config_word[5 + band] : (16 << alloc_size))) begin
+                    report_error($sformatf("alloc_cp %0d for band %0d", alloc_cp, band));
+                end
             end
             alloc_grant               <= alloc_request;
             alloc_slot                <= 40'($urandom) << (10 * band);
@@ -402,23 +483,93 @@ module tb_front_end;
     // ------------------------------------------------------------------------
 
     int      groups_seen;
+    int      groups_expected;
+    int      symbols_seen;
     logic    symbol_open;
     longint  first_group_cycle;
     longint  last_group_cycle;
+    int      short_expected [4];
+    int      long_expected  [4];
+
+    // Switched configurations: expect.hex holds each symbol under the first
+    // configuration, then under the second.
+    int      symbol_base;
+    int      expect_index;
+    int      split_pairs;
+
+    // Div4 cycles from each first group to the next
+    longint  symbol_first_cycle;
+    logic [1:0] symbol_size;
+    int      rate_measured;
+    int      rate_least;
+    int      rate_most;
+    int      rate_bound;
 
     initial begin
-        groups_seen = 0;
-        symbol_open = 1'b0;
+        groups_seen     = 0;
+        groups_expected = 0;
+        symbols_seen    = 0;
+        symbol_open     = 1'b0;
+        symbol_base     = 0;
+        split_pairs     = 0;
+        expect_index    = 0;
+        rate_measured   = 0;
+        rate_least      = 1 << 30;
+        rate_most       = 0;
+        rate_bound      = 0;
+        for (int band = 0; band < 4; band++) begin
+            short_expected[band] = 0;
+            long_expected[band]  = 0;
+        end
     end
 
     always @(posedge clk_div4) begin
         if (!reset_div4 && map_valid) begin
-            if (groups_seen >= total_groups) begin
+            int index;
+            index = groups_seen;
+
+            // Group of the configuration that the tags name
+            if (switch_max != 0) begin
+                index = expect_index + 1;
+                if (map_first) begin
+                    logic [8:0] pair;
+                    logic [8:0] first_pair;
+                    logic [8:0] second_pair;
+                    bit         second;
+                    int         first_groups;
+                    int         second_groups;
+                    pair          = {map_size, map_cp};
+                    first_pair    = band_pair(map_band, 0);
+                    second_pair   = band_pair(map_band, 1);
+                    first_groups  = 16 << first_pair[8:7];
+                    second_groups = 16 << second_pair[8:7];
+
+                    // A pair of no configuration is still compared with the
+                    // model at the size that it names.
+                    second = (pair != first_pair) && (map_size == second_pair[8:7]);
+                    if (pair != first_pair && pair != second_pair) begin
+                        split_pairs <= split_pairs + 1;
+                        report_error($sformatf("symbol %0d of band %0d has size code %0d and CP %0d, a pair of no configuration",
+                                               symbols_seen, map_band, map_size, map_cp));
+                    end
+                    if (grant_pair_queue.size() != 0 && grant_pair_queue.pop_front() != pair) begin
+                        report_error($sformatf("symbol %0d tags differ from its allocation", symbols_seen));
+                    end
+                    index = symbol_base + (second ? first_groups : 0);
+                    short_expected[map_band] <= short_expected[map_band] + 32'(symbol_counts[symbols_seen][(second ? 4 : 12) +: 4]);
+                    long_expected[map_band]  <= long_expected[map_band] + 32'(symbol_counts[symbols_seen][(second ? 0 : 8) +: 4]);
+                    groups_expected <= groups_expected + (second ? second_groups : first_groups);
+                    symbol_base     <= symbol_base + first_groups + second_groups;
+                end
+                expect_index <= index;
+            end
+
+            if (index >= total_groups || (map_first && symbols_seen >= total_symbols)) begin
                 report_error("group beyond the expected stream");
             end else begin
                 logic [159:0] actual;
                 logic [159:0] reference;
-                reference = expected[groups_seen];
+                reference = expected[index];
                 actual    = {19'd0, map_first, map_last, map_band, map_size, map_cp,
                              map_u0, map_l0, map_u1, map_l1};
                 if (!map_first) begin
@@ -443,6 +594,28 @@ module tb_front_end;
                     end
                 end
             end
+
+            // Symbol time against N/4 + 2
+            if (map_first && symbols_seen > 0 && rate_check != 0) begin
+                int cycles;
+                int bound;
+                cycles = int'(div4_cycles - symbol_first_cycle);
+                bound  = (16 << symbol_size) + 2;
+                if (cycles > bound) begin
+                    report_error($sformatf("symbol %0d of %0d points took %0d div4 cycles, at most %0d",
+                                           symbols_seen - 1, 64 << symbol_size, cycles, bound));
+                end
+                rate_measured <= rate_measured + 1;
+                rate_least    <= (cycles < rate_least) ? cycles : rate_least;
+                rate_most     <= (cycles > rate_most) ? cycles : rate_most;
+                rate_bound    <= bound;
+            end
+            if (map_first) begin
+                symbol_first_cycle <= div4_cycles;
+                symbol_size        <= map_size;
+                symbols_seen       <= symbols_seen + 1;
+            end
+
             if (groups_seen == 0) begin
                 first_group_cycle <= core_cycles;
             end
@@ -457,6 +630,7 @@ module tb_front_end;
     // ------------------------------------------------------------------------
 
     initial begin
+        wait (reset_core === 1'b1);
         wait (reset_core === 1'b0);
         @(posedge clk_div4);
         if ($isunknown({pl_ready, map_valid, map_first, map_last, alloc_request, tbl_done,
@@ -468,7 +642,11 @@ module tb_front_end;
         stream_go    = 1'b1;
         fork
             begin
-                wait (bytes_sent >= total_bytes && groups_seen >= total_groups);
+                if (switch_max != 0) begin
+                    wait (bytes_sent >= total_bytes && symbols_seen >= total_symbols && !symbol_open);
+                end else begin
+                    wait (bytes_sent >= total_bytes && groups_seen >= total_groups);
+                end
             end
             begin
                 while (core_cycles < timeout_cycles) begin
@@ -486,17 +664,37 @@ module tb_front_end;
                 report_error($sformatf("band %0d drops %0d expected %0d", band,
                                        st_drops[16*band +: 16], config_word[9 + band]));
             end
-            if (st_short_errors[8*band +: 8] != config_word[13 + band][7:0]) begin
+            short_expected[band] += config_word[13 + band];
+            long_expected[band]  += config_word[17 + band];
+            if (st_short_errors[8*band +: 8] != 8'(short_expected[band])) begin
                 report_error($sformatf("band %0d short errors %0d expected %0d", band,
-                                       st_short_errors[8*band +: 8], config_word[13 + band]));
+                                       st_short_errors[8*band +: 8], short_expected[band]));
             end
-            if (st_long_errors[8*band +: 8] != config_word[17 + band][7:0]) begin
+            if (st_long_errors[8*band +: 8] != 8'(long_expected[band])) begin
                 report_error($sformatf("band %0d long errors %0d expected %0d", band,
-                                       st_long_errors[8*band +: 8], config_word[17 + band]));
+                                       st_long_errors[8*band +: 8], long_expected[band]));
             end
         end
-        if (groups_seen != total_groups) begin
+        if (switch_max != 0) begin
+            if (symbols_seen != total_symbols || groups_seen != groups_expected) begin
+                report_error($sformatf("%0d symbols in %0d groups, expected %0d symbols in %0d groups",
+                                       symbols_seen, groups_seen, total_symbols, groups_expected));
+            end
+            if (close_switches < min_close) begin
+                report_error($sformatf("%0d switches came shortly before a start, at least %0d expected",
+                                       close_switches, min_close));
+            end
+            $display("configuration switches %0d, %0d of them up to 8 div4 cycles before a start, %0d symbols with a pair of no configuration",
+                     switches, close_switches, split_pairs);
+        end else if (groups_seen != total_groups) begin
             report_error($sformatf("%0d groups, expected %0d", groups_seen, total_groups));
+        end
+        if (rate_check != 0) begin
+            if (rate_measured == 0) begin
+                report_error("no symbol time measured");
+            end
+            $display("symbol time: symbols 0 to %0d took %0d to %0d div4 cycles, at most %0d allowed",
+                     rate_measured - 1, rate_least, rate_most, rate_bound);
         end
         if (max_span != 0 && last_group_cycle - first_group_cycle > max_span) begin
             report_error($sformatf("groups took %0d core cycles, at most %0d expected",
