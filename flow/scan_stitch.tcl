@@ -251,6 +251,10 @@ foreach segments $chains {
     set first_flop [lindex [lindex $segments 0] 1 0]
     set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
     [$buffer findITerm A] connect $port_net
+
+    # Kept from the second placement's repair, which had rebuilt one such
+    # net with an inverter pair, so the port buffer check found no buffer.
+    $port_net setDoNotTouch 1
     set feed [odb::dbNet_create $block "scan_in_buffer_${index}_y"]
     [$buffer findITerm Y] connect $feed
     $buffer setLocation {*}[$first_flop getLocation]
