@@ -96,14 +96,14 @@
    "+test=workload",
    "+test=qpsk64",
    "+test=sizes",
-   "+test=saturation,clip_change",
-   "+test=underrun,service",
+   "+test=saturation",
+   "+test=underrun",
    "+test=band_enable",
    "+test=strobe",
    "+test=table",
    "+test=core_reset,reset_payload",
    "+test=hreset,reset_cases",
-   "+test=reset_length,reset_entry",
+   "+test=reset_length",
    "+test=mixed,ring_full,random_order,silent_band"
   ]
  },

@@ -35,8 +35,8 @@ the block pass through the test clock multiplexers and an input changed at
 the edge itself would race with them.
 
 Each run is selected by ``+test=NAME``. ``ring_full``, ``random_order``,
-``silent_band``, ``reset_payload``, ``reset_cases``, ``service``,
-``clip_change`` and ``reset_entry`` can also follow another run, named after it with a comma, and then start from both resets
+``silent_band``, ``reset_payload`` and ``reset_cases`` can also follow
+another run, named after it with a comma, and then start from both resets
 again. A run starts with both resets low and the
 payload and converter inputs toggling at random (``reset_length`` starts with
 no reset at all), has its own watchdog, and prints ``BENCH PASS`` as its last
@@ -355,33 +355,6 @@ keeps the rules of section 1.2.
        DROPS, ``dac_valid`` stays low, and ``restart`` configured afterwards
        is exact with DROPS unchanged. After the writes in the reset and
        after each cut copy the stream is exact with DROPS zero.
-   * - ``service``
-     - Four bands enabled together in one write, table port idle, 8 bits
-       on every subcarrier at gains 60 to 255, the source never idle and in
-       playing order (bands 3, 2, 1, 0, then the band with the least playing
-       time sent, the higher band on a tie). Four bands at 64 points and
-       CP 8 for 6,000 div4 cycles, then after a core reset sizes 64, 64,
-       512 and 64 points at CP 16 for 40,000 div4 cycles.
-     - ``dac_valid`` high in every core cycle. UNDERRUNS of every band read
-       throughout and 0 at the end, DROPS and PAYLOAD_ERRORS 0
-       (specification, section 4.4.10).
-   * - ``clip_change``
-     - Band 0 at 512 points, CP 127, 8 bits. The stream is played at
-       FINAL_CLIP 8191 and recorded, then replayed after a core reset with
-       FINAL_CLIP written 10 times while the band plays (150, 8191, 150, 82,
-       236, 128, 320, 1000, 8191, 150).
-     - Every sample equals clip(y, c) >>> 6 for the steady limit. Between a
-       write and the end of its copy each pair matches the old or the new
-       limit as a whole, and never the old one after the new
-       (specification, section 4.6.1). The final excess is not checked,
-       because the replay gives y >>> 6 and not y.
-   * - ``reset_entry``
-     - Four bands at 64 points, CP 16, payload streaming with ``pl_valid``
-       and ``pl_ready`` high. ``rst_core_n`` falls between core edges A and
-       A + 1 at 12 offsets across the core period.
-     - ``pl_ready`` high after edge A + 1 and low from A + 2, one byte taken
-       at A + 2 and none from A + 3. ``dac_valid`` high after A + 2 and low
-       from A + 3 (specification, section 2.3).
 
 3.1 Placing the bands in the stream
 -----------------------------------
@@ -567,14 +540,13 @@ through ``tools/simulate.sh`` as well. ``BENCH_BUILD`` sets the build folder
 (``build/bench`` by default), ``BENCH_RTL`` the RTL folder (``rtl`` by
 default) and
 ``BENCH_SEED`` the seed of the four-state runs. Names after the options
-select runs. Its default list holds all twenty runs, and
+select runs. Its default list holds all seventeen runs, and
 ``reset_payload`` and ``reset_cases`` fail on the 1.2 RTL (section 7).
 Sign-off's bench check takes twelve runs at most, so the design's run list
 names ``mixed``, ``ring_full``, ``random_order`` and ``silent_band``
 together in one entry (``+test=mixed,ring_full,random_order,silent_band``),
-and adds ``reset_payload`` after ``core_reset``, ``reset_cases`` after
-``hreset``, ``service`` after ``underrun``, ``clip_change`` after
-``saturation`` and ``reset_entry`` after ``reset_length``. The same list runs at 0.8 ns in sign-off's bench check of the
+and adds ``reset_payload`` after ``core_reset`` and ``reset_cases`` after
+``hreset``. The same list runs at 0.8 ns in sign-off's bench check of the
 1.25 GHz grade (section 1). ``make function`` runs sign-off's function
 checks, and ``make ci`` adds the macro clock gate check, the flow through
 global placement and equivalence checking.
@@ -1140,11 +1112,10 @@ runs every bench run in the simulator with a probe beside the testbench,
 which requires every step of the payload source and every change of the
 AHB inputs to come at the offset that the testbench states, within 0.5 ps.
 ``make drive-offsets-fault`` shows it failing with the old order, as it
-failed in each of the first 17 runs when they were tried. Both run in CI,
-over all twenty runs. With the testbench first, every simulator log of
-those 17 runs equals the Verilator log, where five had differed, and the
+failed in each of the 17 runs when they were tried. Both run in CI. With
+the testbench first, every simulator log of the 17 runs equals the
+Verilator log, where five had differed, and the
 macro access counts of the power plan are unchanged. The testbench's own
 tasks still change ``pl_valid`` at the offset of a core reset, and once at
-a ``clk_core`` edge in ``reset_length``, and ``reset_entry`` lowers
-``rst_core_n`` at twelve offsets across the core period by design. The record Marietta-DMX Drive
+a ``clk_core`` edge in ``reset_length``. The record Marietta-DMX Drive
 Offsets of the Simulator Runs gives the runs and figures.

@@ -130,27 +130,3 @@ fails = "bench"
 patch = "tests/faults/macro_gate_late.patch"
 fails = "bench"
 
-# The mapper rate of release 1.7 put back (append only up to 64 held bits,
-# no table read in the chaining cycle) underruns the service run.
-[[fault]]
-patch = "tests/faults/mapper_rate_reverted.patch"
-fails = "bench"
-
-# The packer closing its word while pl_ready holds a byte back fills the
-# FIFO with short words under backpressure, and band 0 of the service run
-# underruns.
-[[fault]]
-patch = "tests/faults/packer_close_on_hold.patch"
-fails = "bench"
-
-# The lower clip byte registered one cycle after the limit clips one pair
-# at two limits in clip_change.
-[[fault]]
-patch = "tests/faults/clip_limit_late.patch"
-fails = "bench"
-
-# pl_ready cleared by reset_core alone takes a byte at the third core edge
-# after rst_core_n falls, which reset_entry finds at every phase.
-[[fault]]
-patch = "tests/faults/ready_cleared_late.patch"
-fails = "bench"

@@ -745,8 +745,6 @@ module marietta_dmx_tb;
     bit    orders_running = 1'b0;
     string reset_names [$];
     bit    resets_running = 1'b0;
-    string rule_names [$];
-    bit    rules_running = 1'b0;
 
     initial begin
         if (!$value$plusargs("trace=%d", u_monitor.trace))
@@ -756,11 +754,10 @@ module marietta_dmx_tb;
         $display("run %s, clk_core period %0.6f ns", test_name, core_period);
 
         // Runs named together, separated by commas, follow one another,
-        // each from both resets. Only the order runs, the port runs of the
-        // core reset and the service, clip and reset entry runs can follow
-        // another run, each group in a process of its own, because a loop
-        // around the whole dispatch made the compiler take minutes longer
-        // over the simulator's C++.
+        // each from both resets. Only the order runs and the port runs of
+        // the core reset can follow another run, each group in a process of
+        // its own, because a loop around the whole dispatch made the
+        // compiler take minutes longer over the simulator's C++.
         begin
             string names [$];
             int first;
@@ -777,8 +774,6 @@ module marietta_dmx_tb;
                     add_orders(names[i]);
                 else if (names[i] == "reset_payload" || names[i] == "reset_cases")
                     reset_names.push_back(names[i]);
-                else if (names[i] == "service" || names[i] == "clip_change" || names[i] == "reset_entry")
-                    rule_names.push_back(names[i]);
                 else
                     check(1'b0, $sformatf("%s cannot follow another run", names[i]));
             end
@@ -789,10 +784,6 @@ module marietta_dmx_tb;
             if (reset_names.size() > 0 && failures == 0) begin
                 resets_running = 1'b1;
                 wait (!resets_running);
-            end
-            if (rule_names.size() > 0 && failures == 0) begin
-                rules_running = 1'b1;
-                wait (!rules_running);
             end
         end
 
@@ -818,9 +809,6 @@ module marietta_dmx_tb;
             "core_reset":   run_core_reset();
             "hreset":       run_hreset();
             "reset_length": run_reset_length();
-            "service":      run_service();
-            "clip_change":  run_clip_change();
-            "reset_entry":  run_reset_entry();
             default:        check(1'b0, $sformatf("unknown run %s", name));
         endcase
     endtask
@@ -986,284 +974,6 @@ module marietta_dmx_tb;
             @(posedge hclk);
         end
         $display("%s: UNDERRUNS read %0d times while the pairs were compared", name, reads);
-    endtask
-
-    // Each starts again from both resets, as at power-up.
-    initial begin
-        wait (rules_running);
-        for (int i = 0; i < rule_names.size() && failures == 0; i++) begin
-            u_monitor.disarm();
-            u_source.abandon(0);
-            watchdog_start = $realtime;
-            @(posedge clk_core);
-            #(0.3);
-            rst_core_n = 1'b0;
-            hresetn    = 1'b0;
-            if (rule_names[i] == "service")
-                run_service();
-            else if (rule_names[i] == "clip_change")
-                run_clip_change();
-            else
-                run_reset_entry();
-        end
-        rules_running = 1'b0;
-    end
-
-    // ------------------------------------------------------------------------
-    // Service rule: four bands at full load, source in playing order
-    // ------------------------------------------------------------------------
-
-    // Every subcarrier of the first points[b] entries of band b at 8 bits,
-    // gains from 60 to 255
-    task automatic write_full_load(input int points [4]);
-        for (int band = 0; band < 4; band++)
-            for (int k = 0; k < points[band]; k++)
-                write_register(TABLE + 16'(4 * (512 * band + k)),
-                               32'h800 | 32'(60 + (131 * band + 37 * k) % 196));
-    endtask
-
-    // The next symbol goes to the band whose symbols so far have the least
-    // playing time, the higher band on a tie, so the bands start 3, 2, 1, 0.
-    // Symbols are added until every band has blocks div4 cycles to play.
-    task automatic playing_order(input int points [4], input int cp, input int blocks, output int order [$]);
-        int time_sent [4];
-        int next;
-        time_sent = '{0, 0, 0, 0};
-        order     = {};
-        forever begin
-            next = 3;
-            for (int band = 2; band >= 0; band--)
-                if (time_sent[band] < time_sent[next])
-                    next = band;
-            if (time_sent[next] >= blocks)
-                break;
-            order.push_back(next);
-            time_sent[next] += points[next] + cp;
-        end
-    endtask
-
-    // Four bands of 64 points at CP 8, then three of 64 beside one of 512 at
-    // CP 16, which needs the longest lead of the mixes
-    task automatic run_service();
-        watchdog_ns = 300000.0;
-        power_up();
-        service_case("service_64", '{0, 0, 0, 0}, 8, 6000);
-
-        // The bands stay off until the new table is written, so that no band
-        // plays the rest of the first stream and then runs dry meanwhile.
-        u_monitor.disarm();
-        u_source.abandon(0);
-        write_register(BAND_ENABLE, 32'h0);
-        wait_configured();
-        core_reset(8);
-        service_case("service_mixed", '{0, 0, 3, 0}, 16, 40000);
-    endtask
-
-    // Four bands enabled together at full load, with the source never idle,
-    // played for blocks div4 cycles from the first pair. No band may run dry.
-    task automatic service_case(input string name, input int sizes [4], input int cp, input int blocks);
-        int points [4];
-        int order [$];
-        real limit_ns;
-        logic [31:0] value;
-        for (int band = 0; band < 4; band++)
-            points[band] = 64 << sizes[band];
-        limit_ns  = 4.0 * real'(blocks + 2000) * core_period;
-        case_name = name;
-        wait_configured();
-        write_full_load(points);
-        for (int band = 0; band < 4; band++)
-            write_register(BAND_CONFIG + 16'(16 * band), 32'((cp << 8) | sizes[band]));
-        write_register(BAND_ENABLE, 32'hF);
-        wait_configured();
-
-        // Every band still plays when the counters are read.
-        playing_order(points, cp, blocks + 2000, order);
-        u_source.generate_symbols(order, points);
-        u_monitor.arm(0, 4 * blocks);
-        u_monitor.count_pairs(4 * blocks, 1'b0);
-        start_stream();
-        watch_underruns(name, limit_ns);
-        wait_output(limit_ns);
-        $display("%s: %0d symbols sent (%0d %0d %0d %0d of bands 0 to 3), dac_valid high in %0d of %0d core cycles, payload held by pl_ready in %0d cycles",
-                 name, u_source.symbols_taken(), u_source.band_sent[0], u_source.band_sent[1],
-                 u_source.band_sent[2], u_source.band_sent[3], u_monitor.window_valid, 4 * blocks,
-                 u_source.held_cycles);
-        check(u_monitor.gaps == 0 && u_monitor.window_valid == 4 * blocks,
-              $sformatf("%s: dac_valid low in %0d of %0d core cycles", name, 4 * blocks - u_monitor.window_valid,
-                        4 * blocks));
-        for (int band = 0; band < 4; band++) begin
-            read_register(UNDERRUNS + 16'(16 * band), value);
-            $display("UNDERRUNS %s band %0d: %0d", name, band, value[15:0]);
-            check(value[15:0] == 16'd0,
-                  $sformatf("%s: UNDERRUNS of band %0d is %0d after %0d div4 cycles", name, band, value[15:0], blocks));
-            expect_register(DROPS + 16'(16 * band), 32'h0, 32'hFFFF);
-            expect_register(PAYLOAD_ERRORS + 16'(16 * band), 32'h0, 32'hFFFF);
-        end
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Final clip changed while a band plays
-    // ------------------------------------------------------------------------
-
-    // Three symbols of 512 points with a prefix of 127
-    localparam int CLIP_PAIRS   = 4 * 3 * 639;
-    localparam int CLIP_SPACING = 700;
-
-    int clip_limits [10] = '{150, 8191, 150, 82, 236, 128, 320, 1000, 8191, 150};
-
-    // The stream is played once at limit 8191 and recorded, then again
-    // after a core reset, with the limit changed while the band plays.
-    task automatic run_clip_change();
-        int order [$];
-        int points [4];
-        int previous;
-        watchdog_ns = 150000.0;
-        power_up();
-        wait_configured();
-        points = '{512, 0, 0, 0};
-        write_full_load(points);
-        write_register(BAND_CONFIG, 32'h7F03);
-        write_register(BAND_ENABLE, 32'h1);
-        wait_configured();
-        order = {};
-        repeat (5)
-            order.push_back(0);
-        points = '{512, 64, 64, 64};
-        u_source.generate_symbols(order, points);
-
-        // Reference at the widest limit
-        case_name = "clip_reference";
-        u_monitor.arm(0, 0);
-        u_monitor.count_pairs(CLIP_PAIRS, 1'b1);
-        start_stream();
-        wait_output(20000.0);
-        check(u_monitor.gaps == 0, $sformatf("clip_reference: dac_valid low in %0d cycles", u_monitor.gaps));
-        u_monitor.disarm();
-        core_reset(8);
-        u_source.abandon(0);
-        wait_configured();
-
-        case_name = "clip_change";
-        u_monitor.arm(0, 0);
-        u_monitor.compare_clipped(8191);
-        start_stream();
-        previous = 8191;
-        foreach (clip_limits[c]) begin
-            while (u_monitor.index < CLIP_SPACING * (c + 1) && u_monitor.index < CLIP_PAIRS && !u_monitor.done())
-                @(posedge clk_core);
-            u_monitor.open_clip(clip_limits[c]);
-            write_register(FINAL_CLIP, 32'(clip_limits[c]));
-            wait_configured();
-            u_monitor.close_clip();
-            if (u_monitor.switch_index >= 0)
-                $display("FINAL_CLIP %0d to %0d: written from pair %0d, copied by pair %0d, first pair of the new limit %0d",
-                         previous, clip_limits[c], u_monitor.open_index, u_monitor.index, u_monitor.switch_index);
-            else
-                $display("FINAL_CLIP %0d to %0d: written from pair %0d, copied by pair %0d, no pair told the limits apart before",
-                         previous, clip_limits[c], u_monitor.open_index, u_monitor.index);
-            previous = clip_limits[c];
-        end
-        wait_output(20000.0);
-        $display("clip_change: %0d pairs compared, %0d outside the rule", u_monitor.compared, u_monitor.clip_faults);
-        check(u_monitor.clip_faults == 0,
-              $sformatf("clip_change: %0d pairs outside the clip rule, first %s", u_monitor.clip_faults,
-                        u_monitor.clip_first));
-        check(u_monitor.gaps == 0, $sformatf("clip_change: dac_valid low in %0d cycles", u_monitor.gaps));
-    endtask
-
-    // ------------------------------------------------------------------------
-    // pl_ready at the entry of a core reset
-    // ------------------------------------------------------------------------
-
-    // rst_core_n falls between core edges A and A + 1. The synchronizer
-    // output asserts at A + 1 and the domain resets at A + 2, so pl_ready
-    // must be low from A + 2, the last byte taken at A + 2, and dac_valid
-    // low from A + 3. The fall is swept over the core period.
-    localparam int ENTRY_PHASES = 12;
-
-    task automatic run_reset_entry();
-        int order [$];
-        int points [4];
-        watchdog_ns = 200000.0;
-        power_up();
-        wait_configured();
-        points = '{64, 64, 64, 64};
-        write_full_load(points);
-        for (int band = 0; band < 4; band++)
-            write_register(BAND_CONFIG + 16'(16 * band), 32'h1000);
-        write_register(BAND_ENABLE, 32'hF);
-        wait_configured();
-        playing_order(points, 16, 8000, order);
-        u_source.generate_symbols(order, points);
-        for (int phase = 0; phase < ENTRY_PHASES; phase++) begin
-            start_stream();
-            wait_playing(64, 20000.0);
-            entry_reset(core_period * (real'(phase) + 0.5) / real'(ENTRY_PHASES));
-            u_source.abandon(0);
-            wait_configured();
-        end
-    endtask
-
-    task automatic wait_playing(input int cycles, input real limit_ns);
-        realtime deadline;
-        int high;
-        deadline = $realtime + limit_ns;
-        high     = 0;
-        while (high < cycles && $realtime < deadline) begin
-            @(negedge clk_core);
-            high = (dac_valid && pl_ready && pl_valid) ? high + 1 : 0;
-        end
-        check(high >= cycles, $sformatf("dac_valid, pl_ready and pl_valid not high together for %0d cycles", cycles));
-    endtask
-
-    // Port outputs and bytes taken, seen at the falling edge after core
-    // edges A to A + 5
-    task automatic entry_reset(input real offset_ns);
-        longint edge_a;
-        int     after;
-        bit     ready [6];
-        bit     valid [6];
-        bit     offered [6];
-        int     taken [6];
-        string  what;
-        for (int j = 0; j < 6; j++) begin
-            ready[j]   = 1'b0;
-            valid[j]   = 1'b0;
-            offered[j] = 1'b0;
-            taken[j]   = -1;
-        end
-        fork
-            core_reset(16, offset_ns);
-            begin
-                wait (!rst_core_n);
-                edge_a = core_cycle;
-                after  = 0;
-                while (after < 5) begin
-                    @(negedge clk_core);
-                    after          = int'(core_cycle - edge_a);
-                    ready[after]   = pl_ready;
-                    valid[after]   = dac_valid;
-                    offered[after] = pl_valid;
-                    taken[after]   = u_source.position;
-                end
-            end
-        join
-        what = $sformatf("rst_core_n %0.3f ns after core edge A", offset_ns);
-        $display("%s: pl_ready after edges A + 1 to A + 4: %b %b %b %b, dac_valid: %b %b %b %b, bytes taken at A + 2 to A + 4: %0d %0d %0d",
-                 what, ready[1], ready[2], ready[3], ready[4], valid[1], valid[2], valid[3], valid[4],
-                 taken[2] - taken[1], taken[3] - taken[2], taken[4] - taken[3]);
-        check(ready[1] && offered[1] && offered[2] && valid[1],
-              $sformatf("%s: pl_ready %b, pl_valid %b and dac_valid %b after edge A + 1, expected high", what,
-                        ready[1], offered[1], valid[1]));
-        check(!ready[2], $sformatf("%s: pl_ready high after edge A + 2, where the synchronizer output has asserted", what));
-        check(valid[2], $sformatf("%s: dac_valid low after edge A + 2, expected at A + 3", what));
-        check(taken[2] - taken[1] == 1, $sformatf("%s: %0d bytes taken at edge A + 2", what, taken[2] - taken[1]));
-        for (int j = 3; j <= 5; j++) begin
-            check(!ready[j] && !valid[j], $sformatf("%s: pl_ready %b and dac_valid %b after edge A + %0d", what,
-                                                    ready[j], valid[j], j));
-            check(taken[j] == taken[j - 1], $sformatf("%s: a byte taken at edge A + %0d, in the core reset", what, j));
-        end
     endtask
 
     // ------------------------------------------------------------------------

@@ -40,14 +40,6 @@ module payload_source #(
     int held_since   = 0;
     int longest_held = 0;
 
-    // Generated stream: whole symbols of the bands in a given order, with
-    // bytes from a hash of the position, so that a replay is identical
-    bit generated         = 1'b0;
-    int symbol_order [$];
-    int symbol_bytes [4]  = '{64, 64, 64, 64};
-    int symbol_index      = 0;
-    int symbol_byte       = 0;
-
     logic ready_seen = 1'b0;
 
     always @(negedge clk)
@@ -69,11 +61,9 @@ module payload_source #(
         cycle++;
 
         if (pl_valid && ready_seen && !noise) begin
-            if (pl_sos)
-                band_sent[pl_band]++;
+            if (stream[position][10])
+                band_sent[stream[position][9:8]]++;
             position++;
-            if (generated)
-                advance();
         end
 
         if (noise) begin
@@ -90,7 +80,9 @@ module payload_source #(
                 longest_held = held_run;
         end else if (enabled && position < stop_at && position < length) begin
             pl_valid = 1'b1;
-            {pl_sos, pl_band, pl_data} = word_at();
+            pl_sos   = stream[position][10];
+            pl_band  = stream[position][9:8];
+            pl_data  = stream[position][7:0];
         end else begin
             pl_valid = 1'b0;
         end
@@ -98,29 +90,12 @@ module payload_source #(
             held_run = 0;
     end
 
-    function automatic logic [10:0] word_at();
-        logic [31:0] hash;
-        if (!generated)
-            return stream[position][10:0];
-        hash = 32'(position) * 32'h9E37_79B1;
-        return {symbol_byte == 0, 2'(symbol_order[symbol_index]), hash[23:16] ^ hash[31:24]};
-    endfunction
-
-    function automatic void advance();
-        symbol_byte++;
-        if (symbol_byte == symbol_bytes[symbol_order[symbol_index]]) begin
-            symbol_byte = 0;
-            symbol_index++;
-        end
-    endfunction
-
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
 
     // A new stream drops any byte still on offer from the last one.
     task automatic load(input string path, input int count);
-        generated = 1'b0;
         enabled  = 1'b0;
         noise    = 1'b0;
         pl_valid = 1'b0;
@@ -135,31 +110,9 @@ module payload_source #(
         longest_held = 0;
     endtask
 
-    // Symbols of the bands in order, bytes_per_symbol bytes of each band
-    task automatic generate_symbols(input int order [$], input int bytes_per_symbol [4]);
-        enabled      = 1'b0;
-        noise        = 1'b0;
-        pl_valid     = 1'b0;
-        generated    = 1'b1;
-        symbol_order = order;
-        symbol_bytes = bytes_per_symbol;
-        length       = 0;
-        foreach (order[i])
-            length += bytes_per_symbol[order[i]];
-        position     = 0;
-        stop_at      = length;
-        symbol_index = 0;
-        symbol_byte  = 0;
-        band_sent    = '{0, 0, 0, 0};
-        held_run     = 0;
-        longest_held = 0;
-    endtask
-
     // Symbols whose first byte has been taken
     function automatic int symbols_taken();
         int count;
-        if (generated)
-            return symbol_index + int'(symbol_byte > 0);
         count = 0;
         for (int i = 0; i < position && i < length; i++)
             count += int'(stream[i][10]);
@@ -177,12 +130,6 @@ module payload_source #(
         noise    = 1'b0;
         position = restart_at;
         pl_valid = 1'b0;
-        if (generated) begin
-            symbol_index = 0;
-            symbol_byte  = 0;
-            for (int i = 0; i < restart_at; i++)
-                advance();
-        end
     endtask
 
     task automatic random_inputs(input bit on);

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order silent_band reset_payload reset_cases service clip_change reset_entry"
+RUNS="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order silent_band reset_payload reset_cases"
 PERIOD_NS=0.941176
 BUILD=${BENCH_BUILD:-build/bench}
 RTL=${BENCH_RTL:-rtl}

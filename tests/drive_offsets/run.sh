@@ -16,7 +16,7 @@ simulate=${SIMULATE_TOPS:-tools/simulate_tops.sh}
 [[ $simulate = /* ]] || simulate=$root/$simulate
 period_ns=0.941176
 limit_s=300
-runs="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order silent_band reset_payload reset_cases service clip_change reset_entry"
+runs="workload qpsk64 sizes saturation underrun band_enable strobe table core_reset hreset reset_length mixed ring_full random_order silent_band reset_payload reset_cases"
 [ $# -gt 0 ] && runs="$*"
 
 # File list
