@@ -157,9 +157,9 @@ function: grade-check
 	signoff run $(SIGNOFF_1250) --only lock,design,bench -j $(THREADS) \
 	    --out $(BUILD)/signoff/marietta_dmx_1250.function
 
-# The landing checks: function, the front end unit testbench and its fault
-# runs, the macro clock gates, the host crossing runs, the drive offsets of
-# the bench inputs, the flow through global
+# The landing checks: function, the front end unit testbench and the rules
+# testbench with their fault runs, the macro clock gates, the host crossing
+# runs, the drive offsets of the bench inputs, the flow through global
 # placement with its early sign-off, the placed netlist proved equal to the
 # RTL, the floorplan and utilization checks seen failing on damaged copies,
 # and the layout built for the chain and spare checks. After the placement,
@@ -168,7 +168,7 @@ function: grade-check
 # lane built before.
 .PHONY: ci-function ci-layout early-runs
 ci-function:
-	$(MAKE) -j1 function unit-frontend unit-frontend-faults macro-gates macro-gates-faults reset-bound reset-bound-fault \
+	$(MAKE) -j1 function unit-frontend unit-frontend-faults rules-bench rules-bench-faults macro-gates macro-gates-faults reset-bound reset-bound-fault \
 	    host-phases host-phases-fault drive-offsets drive-offsets-fault early-runs
 
 ci-layout:

@@ -464,6 +464,64 @@ ended. While ``hresetn`` is held low no copy can start, so ``pl_ready`` must
 stay low throughout. The STATUS synchronizer is reset with the slave, so the
 first bound does not apply after ``hresetn``.
 
+3.3 Rules Testbench
+-------------------
+
+A second testbench (``tests/rules/rules_tb.sv``) checks three rules of the
+specification that the runs of Table 3-1 do not reach. It uses the AHB
+master and the pair monitor of section 1.1, the payload source through a
+wrapper that fills it with whole symbols, the same clocks and drive offsets,
+and a monitor that checks pairs against the final clip. Each run is chosen
+with ``+test`` and runs at both core periods. The runs are listed in Table
+3-2.
+
+.. list-table:: Table 3-2. Runs of the rules testbench
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus
+     - Pass criterion
+   * - ``service``
+     - Four bands enabled together in one write, with the table port idle
+       and 8 bits on every subcarrier at gains 60 to 255. The source is
+       never idle and sends in playing order: bands 3, 2, 1 and 0, then the
+       band with the least playing time sent, the higher band on a tie.
+       Four bands at 64 points and CP 8 play for 6,000 div4 cycles. After a
+       core reset, bands of 64, 64, 512 and 64 points at CP 16 play for
+       40,000 div4 cycles.
+     - ``dac_valid`` high in every core cycle. UNDERRUNS of every band, DROPS
+       and PAYLOAD_ERRORS are 0 (specification section 4.4.10).
+   * - ``clip_change``
+     - Band 0 at 512 points, CP 127 and 8 bits is played at FINAL_CLIP 8191
+       and recorded. After a core reset it is played again while FINAL_CLIP
+       is written 10 times (150, 8191, 150, 82, 236, 128, 320, 1000, 8191
+       and 150).
+     - With the limit steady, every sample equals clip(y, c) >>> 6. Between a
+       write and the end of its copy, each pair matches the old or the new
+       limit as a whole, and the old limit never follows the new one
+       (specification section 4.6.1). The final excess is not checked.
+   * - ``reset_entry``
+     - Four bands at 64 points and CP 16, with the payload streaming.
+       ``rst_core_n`` falls between core edges A and A + 1, at 12 offsets
+       across the core period.
+     - ``pl_ready`` high after edge A + 1 and low from A + 2. One byte is
+       taken at A + 2 and none from A + 3. ``dac_valid`` is high after A + 2
+       and low from A + 3 (specification section 2.3).
+
+``make rules-bench`` runs the three runs, and ``make rules-bench-faults``
+runs ``service`` with the mapper rate put back to N/4 + 4 div4 cycles and
+with the packer closing its word on a byte held back by ``pl_ready``,
+``clip_change`` with the lower clip byte one cycle late, and
+``reset_entry`` with ``pl_ready`` cleared by the core reset alone. Each
+must end on the testbench's own failure, and the same run must pass on a
+clean copy of the RTL. Both run in CI. The second case of ``service``
+passes with the packer fault, which only the first case catches, and at
+0.8 ns one pair alone catches the clip fault. The pair monitor's expected
+words are not used, so ``service`` checks the counters and ``dac_valid``
+and not the samples, and the clip check compares against the design's
+own recording at limit 8191. The rules testbench runs in Verilator only.
+
 4. Coverage of the Design Review
 ================================
 

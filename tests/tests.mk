@@ -212,3 +212,21 @@ unit-frontend-faults:
 	    tests/faults/mapper_rate_reverted.patch rate64_8 1 2
 	FRONTEND_BUILD=$(SIM_DIR)/unit_frontend_faults tests/unit/frontend/fault.sh \
 	    tests/faults/mapper_config_split.patch reconfig 1 2
+
+# ============================================================================
+# Service, final clip and reset entry runs
+# ============================================================================
+
+.PHONY: rules-bench rules-bench-faults
+
+# The rules testbench at both core periods: four bands at full load without
+# underrun, FINAL_CLIP changed while a band plays, and pl_ready at the entry
+# of a core reset
+rules-bench:
+	RULES_BUILD=$(SIM_DIR)/rules tests/rules/run.sh
+
+# Each run on a clean copy of the RTL, which must pass, and with each patch
+# that puts its defect back, which must fail on the bench's own verdict, at
+# both core periods
+rules-bench-faults:
+	tests/rules/faults.sh $(SIM_DIR)/rules_faults
