@@ -158,6 +158,188 @@ if {$extracted && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
 }
 
 # ============================================================================
+# Clock root and macro branches on sign-off's extraction
+# ============================================================================
+
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_cells [$master getName] }
+    }
+}
+
+# The layout as it stands, written to FOLDER and extracted there as sign-off
+# extracts it, for timer sessions of their own
+proc extracted_views {folder} {
+    file mkdir $folder
+    write_def $folder/marietta_dmx.def
+    write_verilog -remove_cells $::physical_cells $folder/marietta_dmx.v
+    set ::env(DMX_DEF) $folder/marietta_dmx.def
+    set ::env(DMX_SPEF) $folder/marietta_dmx.spef
+    if {[catch { exec {*}$::env(DMX_EXTRACTOR) $::flow_dir/extract.tcl > $folder/extract.log 2>@1 }]} {
+        error "eco: extraction failed, see $folder/extract.log"
+    }
+    set ::env(DMX_NETLIST) $folder/marietta_dmx.v
+}
+
+# The clock port's buffer, which carries every tree, and the buffer behind
+# the core clock mux, which carries all but the div4 gate. With their LVT
+# cells the latest core registers of one layout stood 351.2 ps from the port
+# at SS, over the 350 ps insertion limit. Their SLVT cells of the same size
+# take about 8 ps off every core arrival and 4 ps off those of clk_div4,
+# and need no new wires.
+proc buffer_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+proc root_buffers {} {
+    set block [ord::get_db_block]
+    set mux [$block findInst u_core_mux.u_mux]
+    if {$mux eq "NULL"} { error "eco: no core clock mux u_core_mux.u_mux" }
+    set port_buffers [buffer_loads [[$block findBTerm clk_core] getNet]]
+    set mux_buffers [buffer_loads [[$mux findITerm Y] getNet]]
+    if {[llength $port_buffers] != 1 || [llength $mux_buffers] != 1} {
+        error "eco: the clk_core port and the core clock mux do not drive one clock buffer each"
+    }
+    concat $port_buffers $mux_buffers
+}
+
+# The branch trim above reads the router's extraction in one session of
+# both corners, and its last round stands unmeasured. On one layout it left
+# the band 3 branch of two macros 20.5 ps late at SS, their clock 44.3 ps
+# behind the registers that launch into them, against the 40 ps aim. Each
+# macro branch is therefore timed again for every size of its two buffers,
+# in a timer session a corner at SS and FF on parasitics extracted as
+# sign-off extracts them (flow/branch_table.tcl), and takes the sizes with
+# the least error over both corners. A change must gain more than 0.5 ps.
+set branch_corners {SS FF}
+set branch_scenes {SS func_slow FF func_fast}
+set branch_gain 0.5
+
+proc macro_branches {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^macro_clock_buffer_\d+$} [$inst getName]]} { lappend found $inst }
+    }
+    if {![llength $found]} { error "eco: no macro clock branch" }
+    return $found
+}
+
+proc branch_pins {buffer} {
+    set entry ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { set entry $iterm; break }
+    }
+    if {$entry eq ""} { error "eco: [$buffer getName] drives no pin" }
+    set inst [$entry getInst]
+    set macro -
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { set macro "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"; break }
+        }
+    }
+    list "[$inst getName]/[[$entry getMTerm] getName]" $macro
+}
+
+proc branch_tables {folder} {
+    extracted_views $folder
+    set block [ord::get_db_block]
+    set jobs {}
+    foreach corner $::branch_corners {
+        set stream [open $folder/branches_$corner.tsv w]
+        foreach buffer [macro_branches] {
+            set feed [$block findInst [string map {_buffer_ _feed_} [$buffer getName]]]
+            if {$feed eq "NULL"} { error "eco: [$buffer getName] has no feed buffer" }
+            set partners [branch_property $buffer branch_partners]
+            if {$partners eq "core"} { error "eco: macro branch [$buffer getName] aims at the core registers" }
+            set offset [dict get [branch_property $buffer branch_offset] [dict get $::branch_scenes $corner]]
+            puts $stream [join [list [$buffer getName] [$feed getName] {*}[branch_pins $buffer] \
+                [branch_property $buffer branch_aim] $offset [join [branch_property $buffer branch_sizes] ,] \
+                [join [dict keys $::feed_sizes] ,] $partners] \t]
+        }
+        close $stream
+        lappend jobs "DMX_CORNER=$corner DMX_LIBRARIES=$::env(DMX_LIBRARIES)/$corner/libraries.txt\
+            DMX_BRANCHES=$folder/branches_$corner.tsv DMX_TABLE=$folder/table_$corner.tsv DMX_THREADS=2\
+            $::env(DMX_TIMER) $::flow_dir/branch_table.tcl > $folder/table_$corner.log 2>&1 &"
+    }
+    exec sh -c "[join $jobs \n]\nwait"
+
+    # {buffer {{PIN FEED} ERRORS}}
+    set found {}
+    foreach corner $::branch_corners {
+        if {![file readable $folder/table_$corner.tsv]} {
+            error "eco: no branch table at $corner, see $folder/table_$corner.log"
+        }
+        set stream [open $folder/table_$corner.tsv]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] - buffer pin_size feed_size arrival target
+            dict lappend found $buffer [list $pin_size $feed_size] [expr {abs($arrival - $target)}]
+        }
+        close $stream
+    }
+    return $found
+}
+
+if {$extracted} {
+    set root_before [cell_states]
+    global_route -start_incremental
+    set swapped 0
+    foreach inst [root_buffers] {
+        set master [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL fast
+        if {$fast ne $master} {
+            resize_branch_buffer $inst $fast
+            puts "eco: clock root [$inst getName] from $master to $fast"
+            incr swapped
+        }
+    }
+
+    set tables [branch_tables $reports/branches]
+    set resized 0
+    foreach buffer [macro_branches] {
+        set name [$buffer getName]
+        set feed [$block findInst [string map {_buffer_ _feed_} $name]]
+        set present [list [[$buffer getMaster] getName] [[$feed getMaster] getName]]
+        set errors [dict create]
+        foreach {sizes error} [dict get $tables $name] { dict lappend errors $sizes $error }
+        set best $present
+        set best_error 1e9
+        dict for {sizes list} $errors {
+            if {[llength $list] != [llength $branch_corners]} { error "eco: $name $sizes lacks a corner" }
+            set error [tcl::mathfunc::max {*}$list]
+            if {$error < $best_error} { set best $sizes; set best_error $error }
+        }
+        set present_error [tcl::mathfunc::max {*}[dict get $errors $present]]
+        if {$best_error >= $present_error - $branch_gain} {
+            set best $present
+            set best_error $present_error
+        }
+        if {$best ne $present} {
+            resize_branch_buffer $buffer [lindex $best 0]
+            resize_branch_buffer $feed [lindex $best 1]
+            incr resized
+        }
+        puts [format "eco: branch %s, %s and feed %s to %s and feed %s, error %.1f to %.1f ps" $name \
+            {*}$present {*}$best $present_error $best_error]
+    }
+    if {$swapped || $resized} {
+        detailed_placement
+        check_placement
+        route_changes $root_before $reports/branches_drc.rpt
+    } else {
+        global_route -end_incremental
+    }
+}
+
+# ============================================================================
 # Converter-input window
 # ============================================================================
 
@@ -177,23 +359,8 @@ set window_rounds 2
 set window_aim 4.0
 set window_margin 1.0
 
-set physical_cells {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[regexp {^(FILLER|TAPCELL)} [$master getName]]} { lappend physical_cells [$master getName] }
-    }
-}
-
 proc window_tables {folder} {
-    file mkdir $folder
-    write_def $folder/marietta_dmx.def
-    write_verilog -remove_cells $::physical_cells $folder/marietta_dmx.v
-    set ::env(DMX_DEF) $folder/marietta_dmx.def
-    set ::env(DMX_SPEF) $folder/marietta_dmx.spef
-    if {[catch { exec {*}$::env(DMX_EXTRACTOR) $::flow_dir/extract.tcl > $folder/extract.log 2>@1 }]} {
-        error "eco: window extraction failed, see $folder/extract.log"
-    }
-    set ::env(DMX_NETLIST) $folder/marietta_dmx.v
+    extracted_views $folder
     set ::env(DMX_PORTS) $::window_ports
     set jobs {}
     foreach corner $::window_corners {

@@ -44,7 +44,7 @@ $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/marietta_dmx.odb $(CTS_DIR)/clock_check.r
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/marietta_dmx.odb $(LIBERTY_DIR)/SS/libraries.txt \
                           $(LIBERTY_DIR)/TT/libraries.txt $(LIBERTY_DIR)/FF/libraries.txt FORCE
-	$(call stamp,$(ROUTE_DIR)/inputs.sha256 $(LATE_COMMON) flow/eco.tcl flow/extract.tcl flow/window_table.tcl \
+	$(call stamp,$(ROUTE_DIR)/inputs.sha256 $(LATE_COMMON) flow/eco.tcl flow/extract.tcl flow/window_table.tcl flow/branch_table.tcl \
 	    scripts/handoff_liberty.py)
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/marietta_dmx.odb FORCE
