@@ -76,6 +76,13 @@ sig1062cw1  fa4ca2a   SIGNOFF PASS     +147.8     0         +5.6   1         0  
 rel1.7      cfa4cce   SIGNOFF PASS,    +6.6 /     0         +5.6   1         0      9,880.5
                       release 1.7,     +147.8
                       both grades
+sig1250m2   3dd7cba   SIGNOFF PASS     +6.1       0         +6.3   1         0      9,956.4
+                      (1.25 GHz, m2)
+sig1250m3   fccafe9   SIGNOFF PASS     +8.0       0         +7.4   1         0      9,957.1
+                      (1.25 GHz, m3)
+sig1062m3   fccafe9   SIGNOFF PASS     +149.1     0         +7.4   1         0      9,957.1
+                      (1.0625 GHz,
+                      m3)
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -113,6 +120,13 @@ layout of gate5 byte for byte and passed with the release bars
 Two more builds, with the placement density at 0.70 and the old and new
 macro clock branches, were routed to judge the branches and had no sign-off
 run. They are recorded in runs/clock_balance.rst.
+Runs sig1250m2, sig1250m3 and sig1062m3 are the whole sign-off runs of
+release 1.8's layouts m2 and m3 (runs/layout_1.8.rst). sig1250m2 passed
+every check, but the project's clock report missed the core insertion
+delay and the crossing aim on m2, which the ECO stage of m3 mends. The
+figures of runs/signoff.csv were renewed from m3 by runs of the checks that
+give them with --record (rec1250m3 and rec1062m3), whose figures equal
+those of the whole runs.
 
 2. Records
 ==========
@@ -225,6 +239,8 @@ left on the machine by an earlier build. The record is runs/release_1.0.rst.
 3. RTL Freeze
 =============
 
-The RTL is frozen at commit ``93469dc``, the last commit that changed rtl/.
-The runs full1 to full5 and the release run were all made on that RTL. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit ``93469dc``, and the runs
+full1 to full5 and the release run rel1.0 were all made on that RTL. Each
+later RTL change has a reason from a report, a review or a failing test,
+given in its release notes. The last commit that changed rtl/ is
+``f932e7c`` (release 1.8).
