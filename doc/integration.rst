@@ -544,6 +544,34 @@ Clocks                                 no        section 2
 Scan chains and their lengths          no        section 6
 =====================================  ========  =============================================
 
+8.6 Changes for the top in release 1.8
+---------------------------------------
+
+Release 1.8 changes the RTL (Marietta-DMX Releases, section 1) and is laid
+out anew on the outline, macro places, grid and pins of release 1.6. A top
+that holds the block of release 1.7 takes every view again. The table below
+lists what changes and what stays.
+
+=====================================  ========  =============================================
+Item                                   Changes   Release 1.8
+=====================================  ========  =============================================
+Netlist, SPEF, GDS                     yes       new layout, 54,969 standard cells
+                                                 synthesized, 22 macros
+Timing views and SDC of both grades    yes       written from the final layout
+LEF obstructions                       yes       follow the new routes
+pl_ready at a core reset               yes       low from the second core edge after
+                                                 rst_core_n falls (specification section 2.3)
+Mapper rate, final clip, size and CP   yes       as the specification states (Marietta-DMX
+                                                 Releases, section 1.1)
+Scan chain lengths                     yes       1,592 and 1,591 flops
+Outline and LEF pins                   no        243.81 by 155.52 um, the 1.6 pins
+Pin names, positions, sides, layers    no        as in release 1.6
+Register map                           no
+Port budgets                           no        section 4.1
+Clocks                                 no        section 2
+Scan ports                             no        section 6
+=====================================  ========  =============================================
+
 9. Limits of the Views
 ======================
 

@@ -1,15 +1,131 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.7 to 1.0
+.. release.rst : content and known limits of releases 1.8 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.7
+1. Release 1.8
 ==============
 
 1.1 Change
+----------
+
+Release 1.8 mends five defects of the release 1.7 RTL and lays the block
+out anew on the outline, macro places, grid and pins of release 1.6. The
+function is otherwise unchanged, and every figure of the specification
+holds as stated.
+
+* The mapper takes N/4 + 2 div4 cycles a symbol at every load from 0 to 8
+  bits a subcarrier, as specification section 4.2.5 states. The unpacker
+  appends a word whenever it fits beside the bits held, and the read-ahead
+  reads the next symbol's first table word in the cycle in which it goes
+  on with that symbol. At 8 bits a symbol had taken N/4 + 4 cycles, and
+  also more than N/4 + 2 at 5 to 7 bits, so four bands at CP 8 underran.
+* A byte that ``pl_ready`` holds back keeps the packer's FIFO word open,
+  so under backpressure the FIFO holds seven-byte words (specification
+  section 4.1.3). Words of one to three bytes had let band 0 underrun at
+  CP 8 with the mapper mended.
+* A symbol takes its size and its CP from one configuration, when the
+  read-ahead begins it or at its start (specification section 4.2.1).
+* The final clip registers its limit and the limit's lower byte at the
+  same edge, so each pair is clipped with one limit, and the final excess
+  is measured against the limit that clipped the sample (specification
+  section 4.6.1).
+* ``pl_ready`` is cleared by the core reset synchronizer's output, so it is
+  low from the second core edge after ``rst_core_n`` falls and no byte is
+  accepted while the core is in reset (specification section 2.3).
+
+The ECO stage gives the two clock root buffers their SLVT cells and sizes
+the macro clock branches on sign-off's extraction, which hold the core
+insertion delay within 350 ps and every crossing within the 40 ps aim on
+the new layout (Release 1.8 Layout Runs). The rules testbench
+(Marietta-DMX Verification Plan, section 3.3) and the front end unit
+testbench's rate and configuration cases check the mends, and each fails
+with its defect put back.
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist, SPEF, GDS, LEF obstructions and the timing views of both
+grades are new (Marietta-DMX Integration Datasheet, section 8.6). The
+edges of ``pl_ready`` and ``dac_valid`` at a core reset are those of
+specification section 2.3, and ``clk_core`` must run whenever the bus
+accesses the block (Marietta-DMX Integration Datasheet, section 2).
+
+1.3 What Stays
+--------------
+
+The outline, the LEF's size and pins, the ports, the register map, the
+port budgets, the clocks and their targets, the scan chains' ports and the
+spare plan are those of release 1.7. The chains hold 1,592 and 1,591
+flops, three more than in release 1.7.
+
+1.4 Building the Releases
+-------------------------
+
+Release 1.8 is built by ``make release`` on main from the RTL in rtl/ to
+GDS, with its views of both grades, the whole sign-off of each grade with
+the release bars, the own checks, the fault run of the final timing and
+the comparison of the final timing with the release's sign-off reports.
+Release 1.7 is commit ``cfa4cce`` (tag ``v1.7``), built from a worktree
+of that commit with ``make release``, as are the earlier releases from
+their commits (section 3.4).
+
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.8 are given below, from the whole sign-off runs
+sig1250m3 and sig1062m3 of run m3 and from the project's checks of that
+layout on sign-off's extraction.
+
+=====================================  ============  ============  ============
+Figure                                 1.25 GHz      1.0625 GHz    Limit
+=====================================  ============  ============  ============
+Die area                               37,917 um2    37,917 um2    goal 39,000
+                                                                   um2
+Setup slack, both modes, SS/TT/FF      +8.0 ps       +149.1 ps     >= 0
+Hold slack, both modes, SS/TT/FF       +7.4 ps       +7.4 ps       >= 0
+Converter inputs, setup at SS          +8.0 ps       +149.1 ps     own aim 4 ps
+Converter inputs, hold at SS/TT/FF     +7.4 / +7.6   +7.4 / +7.6   own aim 4 ps
+                                       / +12.5 ps    / +12.5 ps
+Flow against sign-off, largest         0.00 ps       0.00 ps       1 ps
+difference on a group's worst path
+Power on the sustained workload (TT)   101.3 mW      86.4 mW       goal 104.0 /
+                                                                   88.0 mW
+Static IR drop, worst rail             1.99%         1.70%         3%
+Cell area                              9,957.1 um2   9,957.1 um2   goal 10,100
+                                                                   um2
+Insertion delay, clk_core, latest SS   341.5 ps      341.5 ps      350 ps
+Crossing mismatch, SS / FF             31.7 / 21.0   31.7 / 21.0   50 ps (own
+                                       ps            ps            aim 40)
+Clock slew at registers, SS / FF       34.2 / 24.8   34.2 / 24.8   60 ps
+                                       ps            ps
+SLVT share of cells                    3.6%          3.6%          35%
+=====================================  ============  ============  ============
+
+1.6 Known Limitations of Release 1.8
+------------------------------------
+
+The limitations of release 1.7 in section 2.6 still hold.
+
+* The branch trim of the ECO stage still reads the router's extraction in
+  one session of both corners. The sizing on sign-off's extraction after
+  it corrects the macro branches, but not the port branches of the
+  converter and payload registers.
+* The rules testbench runs in Verilator only. Its ``service`` run checks
+  the counters and ``dac_valid`` rather than the samples, and its
+  ``clip_change`` run compares the clip with the design's own recording at
+  limit 8191 and does not check the final excess (Marietta-DMX
+  Verification Plan, section 3.3).
+* The front end unit testbench does not run mixed sizes under the
+  per-symbol bound, nor the switched configurations with delayed grants.
+
+2. Release 1.7
+==============
+
+2.1 Change
 ----------
 
 Release 1.7 keeps the layout of release 1.6 and makes the flow's own timing
@@ -41,7 +157,7 @@ release 1.6.
 The correlation and the window plan were reviewed before the final layout
 (Marietta-DMX Design Review, section 9).
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist (13 cells of the converter inputs), the SPEF, which is now
@@ -50,7 +166,7 @@ sign-off's extraction, the GDS and the timing views of both grades are new
 keep at least 6.6 ps of setup at SS and 5.6 ps of hold at SS, TT and FF at
 1.25 GHz, where release 1.6 kept 11.2 ps and 1.6 ps.
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 The LEF's size and pins, the outline, the function, the port budgets, the
@@ -58,7 +174,7 @@ clocks and their targets, the scan chains' ports and lengths, and the spare
 plan are those of release 1.6. The LEF's obstructions near the converter
 inputs follow their new wires.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
 Release 1.7 is commit ``cfa4cce`` (tag ``v1.7``). ``make release`` on
@@ -69,9 +185,9 @@ and the comparison of the final timing with the release's sign-off reports
 (``make correlation``). Release 1.6 is commit
 ``2259576`` (tag ``v1.6``), built from a worktree of that commit with
 ``make release``, as are the earlier releases from their commits (section
-2.4).
+3.4).
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.7 are given below, from the whole sign-off runs
@@ -103,10 +219,10 @@ Clock slew at registers, SS / FF       40.8 / 28.7   40.8 / 28.7   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-1.6 Known Limitations of Release 1.7
+2.6 Known Limitations of Release 1.7
 ------------------------------------
 
-The limitations of release 1.6 in section 2.6 still hold, except those that
+The limitations of release 1.6 in section 3.6 still hold, except those that
 this release removes: the converter inputs' 1.6 ps of hold at SS, the path
 record that did not finish at SS and read hold at FF only, the finish stage
 that went on after a negative slack, and the simulator runs that drove
@@ -126,10 +242,10 @@ their inputs at the clock edge.
 * The testbench's own reset tasks change ``pl_valid`` at a reset offset and
   once at a ``clk_core`` edge, in both simulators.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.6 places the block of release 1.5 on an outline about 18%
@@ -158,7 +274,7 @@ testbench, pins and pin order of release 1.5.
 The floorplan was reviewed before the final layout (Marietta-DMX Design
 Review, section 8).
 
-2.2 What Changes for the Top
+3.2 What Changes for the Top
 ----------------------------
 
 The LEF (size and pin positions), the GDS, the netlist, the SPEF, the
@@ -167,7 +283,7 @@ timing models and constraints of both grades, power and IR drop are new
 155.52 um, and the pins of each side lie in the regions of the datasheet's
 section 4.1. The spare plan gives 45 clusters on the smaller core.
 
-2.3 What Stays
+3.3 What Stays
 --------------
 
 The function, the RTL, the testbench, the throughput of 2.0 converter
@@ -175,7 +291,7 @@ samples per core cycle, the pin names, layers, sides and order along each
 side, the clock targets, the port budgets, the scan chains' ports and
 lengths and the spare plan's rule are those of release 1.5.
 
-2.4 Building the Releases
+3.4 Building the Releases
 -------------------------
 
 Release 1.6 is commit ``2259576`` (tag ``v1.6``). ``make release`` in a
@@ -183,9 +299,9 @@ worktree of that commit builds it from the RTL to GDS, writes its views of
 both grades, runs the whole sign-off of each grade with the release bars
 and then the own checks. Release 1.5 is commit ``7b23ace`` (tag ``v1.5``),
 built the same way, as are the earlier releases from their commits
-(section 3.4).
+(section 4.4).
 
-2.5 Signed-off Figures
+3.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.6 are given below, from the whole sign-off runs
@@ -214,10 +330,10 @@ Clock slew at registers, SS / FF       41.7 / 28.6   41.7 / 28.6   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-2.6 Known Limitations of Release 1.6
+3.6 Known Limitations of Release 1.6
 ------------------------------------
 
-The limitations of release 1.5 in section 3.6 still hold, except those that
+The limitations of release 1.5 in section 4.6 still hold, except those that
 this release removes: the hclk phase at 0.8 ns and the derived
 ``pl_ready`` bound, which the host crossing runs now cover (Marietta-DMX
 Top-Level Verification, section 11), and the converter inputs' 1.2 ps of
@@ -249,10 +365,10 @@ setup at SS.
 * Power and paths through the macros rest on their typical-only views and
   the stated power of the limits.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.5 adds a 1.25 GHz speed grade (2.5 GS/s, clk_div2 at 625 MHz,
@@ -281,7 +397,7 @@ grade, with the filter bank's coefficients unchanged.
 The change was reviewed before the layout was settled (Marietta-DMX Design
 Review, section 7).
 
-3.2 What Changes for the Top
+4.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -292,9 +408,9 @@ shift constraints and models ``marietta_dmx_shift_{ss,ff}`` for both. The
 top picks the grade's functional views; every port budget and uncertainty
 is the same in ps at both grades. The register behind ``pl_ready`` drives
 the port and, through ``pl_ready_internal``, the gate that qualifies
-``pl_valid``. Power and IR drop at each grade are given in section 3.5.
+``pl_valid``. Power and IR drop at each grade are given in section 4.5.
 
-3.3 What Stays
+4.3 What Stays
 --------------
 
 The function, the RTL, the throughput of 2.0 converter samples per core
@@ -303,7 +419,7 @@ rows, macro places and power grid (equal to the 1.1 frame), the spare cell
 plan of release 1.2, the scan chains' ports and lengths, the clock targets
 and the port budgets are those of release 1.4.
 
-3.4 Building the Releases
+4.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.5 from the RTL in rtl/ to GDS,
@@ -314,7 +430,7 @@ commit ``7b4769d``, built from a worktree of that commit with ``make
 release``, as are releases 1.3, 1.2, 1.1 and 1.0 from commits ``bd7de62``,
 ``aa37a51``, ``fdaff71`` and ``1234884``.
 
-3.5 Signed-off Figures
+4.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.5 are given below, from the whole sign-off run
@@ -341,10 +457,10 @@ Clock slew at registers, SS / FF       37.9 / 23.7   37.9 / 23.7   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-3.6 Known Limitations of Release 1.5
+4.6 Known Limitations of Release 1.5
 ------------------------------------
 
-The limitations of release 1.4 in section 4.6 still hold, except those that
+The limitations of release 1.4 in section 5.6 still hold, except those that
 this release removes: the hand-off model misses (none in either grade) and
 the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 
@@ -360,10 +476,10 @@ the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 * Power and paths through the macros rest on their typical-only views and
   the stated power of the limits.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 recovers power and area on the function of release 1.3, with
@@ -389,7 +505,7 @@ the RTL.
 The change was planned from the power of release 1.3 (runs/power_plan.rst)
 and reviewed before the layout (Marietta-DMX Design Review, section 6).
 
-4.2 What Changes for the Top
+5.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -401,9 +517,9 @@ about 100 ps later than in release 1.3, through six buffers on the host
 multiplexer's ``scan_clk`` input (``hclk_test_delay_*``). The scan chains
 keep their ports, count and lengths, and their order within each tree leaf
 changes. Power on the sustained workload and the IR drop are given in
-section 4.5.
+section 5.5.
 
-4.3 What Stays
+5.3 What Stays
 --------------
 
 The function, the throughput of 2.0 converter samples per core cycle, the
@@ -412,7 +528,7 @@ places and power grid (equal to the 1.1 frame), the spare cell plan of
 release 1.2, the clock targets and the timing at the ports are those of
 release 1.3. The functional ``hclk`` path is unchanged.
 
-4.4 Building the Releases
+5.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.4 from the RTL in rtl/ to GDS,
@@ -422,7 +538,7 @@ the own checks. Releases 1.3, 1.2, 1.1 and 1.0 are commits ``bd7de62``,
 own commit with ``make release``. The ECO stages of releases 1.1 and 1.3
 live in those commits only.
 
-4.5 Signed-off Figures
+5.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.4 are given below, from the whole sign-off run
@@ -446,10 +562,10 @@ Static IR drop                         2.46%                        3%
 Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
 =====================================  ===========================  ============
 
-4.6 Known Limitations of Release 1.4
+5.6 Known Limitations of Release 1.4
 ------------------------------------
 
-The limitations of release 1.3 in section 5.6 still hold, except those that
+The limitations of release 1.3 in section 6.6 still hold, except those that
 concern its ECO (the used spare flop and the equivalence tool on the ECO
 netlist), since release 1.4 has the port hold in its RTL. Added:
 
@@ -471,10 +587,10 @@ netlist), since release 1.4 has the port hold in its RTL. Added:
   clock pin leads its macro pin by the gate's delay and the branch can only
   centre the two on the div4 readers.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 holds ``pl_ready`` low after a core reset until the first
@@ -496,7 +612,7 @@ state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
 5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
 and only the eleven touched nets are routed, on M2 to M4.
 
-5.2 What Changes for the Top
+6.2 What Changes for the Top
 ----------------------------
 
 The netlist differs from that of 1.2 in the connections of the five spares
@@ -507,7 +623,7 @@ spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
 (Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
 is as above.
 
-5.3 What Stays
+6.3 What Stays
 --------------
 
 Every base layer and every mask from V4 upwards are those of release 1.2:
@@ -517,7 +633,7 @@ order, the outline, rows, macro places, power grid and clock trees are
 those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
 their lengths and order are unchanged.
 
-5.4 Building the Releases
+6.4 Building the Releases
 -------------------------
 
 ``make release`` at commit ``bd7de62`` first builds release 1.2 from its
@@ -526,7 +642,7 @@ database in ``build/eco2`` and builds the 1.3 views there. Releases 1.2,
 1.1 and 1.0 are commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built
 from a worktree of its own commit with ``make release``.
 
-5.5 Signed-off Figures
+6.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.3 are given below, from the whole sign-off run
@@ -549,10 +665,10 @@ Nets rerouted against 1.2              11                           plan 11
 Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
 =====================================  ===========================  ==========
 
-5.6 Known Limitations of Release 1.3
+6.6 Known Limitations of Release 1.3
 ------------------------------------
 
-The limitations of release 1.2 in section 6.6 still hold, except those
+The limitations of release 1.2 in section 7.6 still hold, except those
 corrected below.
 
 * A band that is enabled and never sent a symbol is now covered by the run
@@ -571,10 +687,10 @@ corrected below.
 * The team's equivalence tool gives no answer on the ECO's final netlist.
   Sign-off's equiv and rtl checks prove it equal to the patched RTL.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -602,7 +718,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-6.2 What Changes for the Top
+7.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -613,7 +729,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-6.3 What Stays
+7.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -626,7 +742,7 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-6.4 Building the Releases
+7.4 Building the Releases
 -------------------------
 
 Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
@@ -639,7 +755,7 @@ where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-6.5 Signed-off Figures
+7.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -660,10 +776,10 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-6.6 Known Limitations of Release 1.2
+7.6 Known Limitations of Release 1.2
 ------------------------------------
 
-The limitations of releases 1.1 and 1.0 in sections 4.4 and 5.5 still hold,
+The limitations of releases 1.1 and 1.0 in sections 8.4 and 9.5 still hold,
 except those corrected below.
 
 * The block no longer stops when one band's ring fills before another
@@ -687,10 +803,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -714,7 +830,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-7.2 What Stays
+8.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -727,7 +843,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-7.3 Signed-off Figures
+8.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -746,10 +862,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-7.4 Known Limitations of Release 1.1
+8.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 8.5 still hold, except those
+The limitations of release 1.0 in section 9.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -771,10 +887,10 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
@@ -787,7 +903,7 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-8.2 Content
+9.2 Content
 -----------
 
 The release holds the items below. The views are built from the checkout
@@ -810,7 +926,7 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-8.3 Signed-off Figures
+9.3 Signed-off Figures
 ----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
@@ -830,7 +946,7 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-8.4 Estimates
+9.4 Estimates
 -------------
 
 The macros have typical-only timing views, so every path into or out of a
@@ -840,7 +956,7 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-8.5 Known Limitations
+9.5 Known Limitations
 ---------------------
 
 The limitations below are known at release. Each is described further in

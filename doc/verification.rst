@@ -843,6 +843,15 @@ on each RTL.
 8. Coverage and Mutation Check
 ==============================
 
+On the RTL of release 1.8 the whole sign-off runs sig1062m3 and sig1250m3
+passed the function checks with line coverage 99.8 % and branch coverage
+98.0 % at 1.0625 GHz (99.6 % and 97.8 % at 1.25 GHz), mutants 28 of 30 over all modules and 19 of 20 in control logic,
+and four of four sign-off faults caught. The survivors are mutants 11 and
+20 of the all-modules draw and mutant 107 of the control draw, the same as
+on the earlier releases and for the reasons below. The rules testbench of
+section 3.3 and the front end unit testbench are not part of these
+figures, since sign-off runs the top-level testbench alone.
+
 On the RTL of release 1.4 (commit ``c8c2c04``, run fn14b) the function
 checks passed with line coverage 99.8 %, branch coverage 98.0 %, mutants
 28 of 30 over all modules and 19 of 20 in control logic, and four of four
@@ -896,8 +905,10 @@ level of core phase 0 instead of phase 1.
 
 The same two mutants of the all-modules draw survive on release 1.2, with
 the excess parts of ``strobe``, ``ring_full`` and ``random_order`` in the
-bench, and no test can reach either. Neither module has changed since the
-arguments below were made.
+bench, and no test can reach either. Release 1.8 changed ``dmx_egress``
+(the clip limit and its lower byte registered at one edge, the excess
+measured against a copy of the limit one cycle later), which leaves the
+argument for its mutant as it stands.
 
 * ``dmx_egress``, the constant loaded into ``early_magnitude`` while the
   block is not valid, bit 0 inverted. The magnitude of 1 becomes an excess
