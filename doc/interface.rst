@@ -324,7 +324,7 @@ The fields of every register are listed below with their reset values.
      - 3:0
      - band_enable
      - 0
-     - Bit b enables band b (section 4.4.7).
+     - Bit b enables band b (sections 4.2.1 and 4.4.7).
    * - FRAME_LENGTH
      - 15:0
      - frame_length
@@ -560,8 +560,9 @@ handshake are listed below with their outcome.
    * - Status or table access while a copy is pending or in flight
      - The copy is done first, then the access, within the bound of 4.1.
    * - Table access against the mapper
-     - The mapper serves the access in a div4 cycle in which it does not read
-       that table macro, at most 6 div4 cycles after the request. A write that
+     - The access takes the table macro ahead of the mapper's read-ahead and
+       ends three div4 cycles after its request is first seen (specification
+       section 4.2.4), within the bound of 6. A write that
        has ended before the first byte of a symbol is accepted at the payload
        port acts on the whole symbol. For a symbol whose bytes are already in
        the block, the order is free, and its subcarriers can see old and new
@@ -570,15 +571,18 @@ handshake are listed below with their outcome.
      - The bus orders them. A read after a write's OKAY returns the new entry.
    * - Configuration change against the datapath
      - Size and prefix act together on the symbols that the mapper begins
-       after the change (section 4.2.1 of the specification), and a band
-       enable at a symbol boundary (section 4.4.7). FINAL_CLIP acts from the
+       after the change (section 4.2.1 of the specification). A band enable
+       acts on the symbols that the mapper starts after it, and a disable also
+       drops a started symbol that has no grant yet (sections 4.2.1 and
+       4.4.7). FINAL_CLIP acts from the
        first pair of the next block, and every block is clipped with one limit
        (section 4.6.1). A new FRAME_LENGTH L acts on the frame in progress,
        which ends with its L-th sample, or with its next sample if it already
        holds L or more. THRESHOLD_STEP, THRESHOLD_MIN and BAND_MARGIN take
        effect at the next frame end, whose threshold update uses the values
        in force then (section 4.6.4). BAND_THRESHOLD is loaded in every div4
-       cycle in which the loop is off or the band is not playing.
+       cycle in which the loop is off, the band is not playing or
+       ``tx_active`` is low.
    * - Status read against counting
      - The status word is taken in one div4 cycle. Which events of that cycle
        it includes is free.

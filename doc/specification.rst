@@ -141,6 +141,8 @@ Table 2-1 lists every transfer.
 12  divided-domain resets       core    div2/4  phase         released at the core edge where core_phase
                                                               becomes 0
 13  payload port hold           div4    core    none needed   port_closed, taken by the pl_ready flop
+14  final clip limit            div4    core    none needed   slow to fast, limit and its lower byte
+                                                              registered at the same core edge
 ==  ==========================  ======  ======  ============  ============================================
 
 Transfers to and from ``hclk`` are asynchronous. They use two-flop

@@ -146,8 +146,9 @@ With the FIFO fed, the next start word reaches the head ahead of the running
 symbol's last group, because the unpacker appends a word whenever it fits
 (section 4.1.5). Once every table word of the running symbol has been read and
 the next start word is at the head, the read-ahead goes on with that symbol
-and, when the queue has room, reads its first table word in the same cycle.
-The next symbol's first descriptor is then ready at its grant, and the gap
+and, when the queue has room and no table access holds that macro, reads
+its first table word in the same cycle. The next symbol's first descriptor
+is then ready at its grant, and the gap
 between two symbols is set by the allocation. With the grant in the cycle
 after the request, two div4 cycles pass without a group, and a symbol of N
 points takes N/4 + 2 div4 cycles at every load from 0 to 8 bits a subcarrier,
