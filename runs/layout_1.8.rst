@@ -87,6 +87,11 @@ Converter inputs after the window step      6.2 to 7.7    7.3 to 8.5
                                             ps            ps
 ==========================================  ============  ============
 
+The tree stage's own report on estimated wires reads the latest core
+register of m3 at 373.5 ps and marks it, but holds only the crossings
+there, since estimated clock wires read later than routed ones
+(flow/late.mk). The routed and extracted figure is the one in the table.
+
 The ECO of m3 changed 12 of the 14 macro branches (branch errors from 0.7
 to 15.3 ps before, 0.7 to 9.2 ps after) and the two root buffers, routed
 36 nets again and then placed the converter-input window as before. The

@@ -83,6 +83,9 @@ sig1250m3   fccafe9   SIGNOFF PASS     +8.0       0         +7.4   1         0  
 sig1062m3   fccafe9   SIGNOFF PASS     +149.1     0         +7.4   1         0      9,957.1
                       (1.0625 GHz,
                       m3)
+rel1.8      724763b   SIGNOFF PASS,    +8.0 /     0         +7.4   1         0      9,957.1
+                      release 1.8,     +149.1
+                      both grades
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -127,6 +130,11 @@ delay and the crossing aim on m2, which the ECO stage of m3 mends. The
 figures of runs/signoff.csv were renewed from m3 by runs of the checks that
 give them with --record (rec1250m3 and rec1062m3), whose figures equal
 those of the whole runs.
+The release run rel1.8 rebuilt m3 byte for byte from a clean clone of
+``724763b`` and passed the whole sign-off of both grades with the release
+bars. Its own checks stopped on a fault case sized for release 1.7 and
+passed in the same clone at ``709d5d2``, which resizes that case
+(runs/release_1.8.rst).
 
 2. Records
 ==========

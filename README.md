@@ -11,123 +11,122 @@ clock. It comes in two speed grades from one layout: 1.0625 GHz (2.125 GS/s,
 closed flat in ASAP7 as one level, `marietta_dmx`, with on-block div2 and div4
 clocks, about 55,000 standard cells and 22 SRAM macros.
 
-![Routed layout of release 1.7](runs/marietta_dmx.png)
+![Routed layout of release 1.8](runs/marietta_dmx.png)
 
 ## Status
 
-**Release 1.7 is built by main.** It keeps the outline, macro places, grid,
-pins and RTL of release 1.6 and makes the flow's own timing agree with
-sign-off. The final layout is now extracted as sign-off extracts it and
-timed in one session for each mode, corner and grade, so the finish stage's
-timing and the path record equal sign-off's reports in every timing group at
-both grades (largest difference 0.00 ps, against up to 67.7 ps in release
-1.6; [runs/correlation_1.7.rst](runs/correlation_1.7.rst)). The finish
-stage fails on any negative slack and on a converter input under its own
-4 ps aim. The ECO stage places each converter input's window by timing
-every drive and threshold voltage of the cells between the port and its
-register at SS, TT and FF, which moved the worst input from 1.6 ps of hold
-at SS to 5.6 ps of hold at TT and 6.6 ps of setup at SS
-([runs/window_1.7.rst](runs/window_1.7.rst)). The path record finishes at
-every corner again and reads setup and hold at SS, TT and FF
-([runs/paths_cw1_1250.rst](runs/paths_cw1_1250.rst),
-[runs/paths_cw1_1062.rst](runs/paths_cw1_1062.rst)). The correlation and
-the window plan were reviewed before the final layout (design review
-section 9). The simulator's bench runs now drive their inputs at the
-offsets that the testbench states
-([runs/simulator_offsets.rst](runs/simulator_offsets.rst)).
+**Release 1.8 is built by main.** It mends five defects of the release 1.7
+RTL and lays the block out anew on the outline, macro places, grid and pins
+of release 1.6. The mapper now takes N/4 + 2 div4 cycles a symbol at every
+load from 0 to 8 bits a subcarrier, as the specification states, and a byte
+that `pl_ready` holds back keeps the packer's word open, so four bands at
+CP 8 play without underrun. A symbol takes its size and CP from one
+configuration, each pair is clipped with one final clip limit, and
+`pl_ready` is low from the second core edge after `rst_core_n` falls
+(release notes, [doc/release.rst](doc/release.rst) section 1). The front
+end unit testbench's rate and configuration cases and the new rules
+testbench check each mend and fail with its defect put back (`make
+unit-frontend-faults`, `make rules-bench-faults`). The ECO stage gives the
+clock root buffers their SLVT cells and sizes the macro clock branches on
+sign-off's extraction, which keep the core insertion delay within 350 ps
+and every crossing within the own 40 ps aim on the new layout
+([runs/layout_1.8.rst](runs/layout_1.8.rst)).
 
-Release 1.7 is commit `cfa4cce` (tag `v1.7`). `make release` on a clean
-clone of it (empty HOME, empty build folder) ran in 94.8 minutes, rebuilt
-the layout of run `cw1` byte for byte (final DEF `ceedebc6ff84`) and ended
-**SIGNOFF PASS** with the release bars at both grades (30 checks each;
-goals `die_area_um2` at most 39,000, `cell_area_um2` at most 10,100 and
-`power_mw` at most 104.0 and 88.0 mW met; record 19/19 each). The final
-timing met every group and the 4 ps converter aim, failed on each of its
-three damaged constraint sets, and equalled the release's sign-off reports
-in every group at both grades (0.00 ps). Every own check passed at both
-grades, the hand-off views of both grades met every port check, and the
-frame and the abstract's size and pins equalled those of release 1.6 (run
-`rel1.7`, [runs/release_1.7.rst](runs/release_1.7.rst)). The abstract's
-obstructions differ near the converter inputs, where the window step routed
-29 nets again, which the pending list holds. CI (`.ci/run`, clean clone of
-`624c022`, empty HOME, timed alone) passed in 19.2 minutes.
+Release 1.8 is commit `709d5d2` (tag `v1.8`). `make release` on a
+clean clone of `724763b` (empty HOME, empty build folder) rebuilt the
+layout of run `m3` byte for byte (final DEF `b8e77539bbf5`) in 53.6
+minutes and ended **SIGNOFF PASS** with the release bars at both grades
+(30 checks each; goals `die_area_um2` at most 39,000, `cell_area_um2` at
+most 10,100 and `power_mw` at most 104.0 and 88.0 mW met; record 19/19
+each). Its own checks then stopped on the final timing's fault case of
+inputs 3 ps late, sized for release 1.7's margins, which no longer fell
+under the 4 ps aim. Commit `709d5d2` makes that case 6 ps late, and `make
+release-checks` in the same clone at `709d5d2` passed: every own check at
+both grades, the macro gate check, the three fault cases of the final
+timing, the hand-off views of both grades with no miss in 8 cases, the
+abstract's size and pins and the frame equal to release 1.6, and the final
+timing equal to the release's sign-off in every group at both grades
+(0.00 ps; run `rel1.8`, [runs/release_1.8.rst](runs/release_1.8.rst)).
+CI (`.ci/run`, clean clone of `709d5d2`, empty HOME, timed alone) passed
+in 11.1 minutes.
 
-Release 1.6 is commit `2259576` (tag `v1.6`), release 1.5 commit `7b23ace`
-(tag `v1.5`), release 1.4 commit `7b4769d` (tag `v1.4`), release 1.3 commit
-`bd7de62` (tag `v1.3`), release 1.2 commit `aa37a51` (tag `v1.2`), release
-1.1 commit `fdaff71` (tag `v1.1`) and release 1.0 commit `1234884` (tag
-`v1.0`). Each is built from its commit in a worktree of its own: `git
-worktree add ../marietta-dmx-1.6 2259576`, then `make release THREADS=8`
-there. At 1.3 this rebuilds 1.2 and applies the 1.3 ECO on it, and at 1.1
-it rebuilds 1.0 and applies the 1.1 ECO.
+Release 1.7 is commit `cfa4cce` (tag `v1.7`), release 1.6 commit `2259576`
+(tag `v1.6`), release 1.5 commit `7b23ace` (tag `v1.5`), release 1.4 commit
+`7b4769d` (tag `v1.4`), release 1.3 commit `bd7de62` (tag `v1.3`), release
+1.2 commit `aa37a51` (tag `v1.2`), release 1.1 commit `fdaff71` (tag `v1.1`)
+and release 1.0 commit `1234884` (tag `v1.0`). Each is built from its commit
+in a worktree of its own: `git worktree add ../marietta-dmx-1.7 cfa4cce`,
+then `make release THREADS=8` there. At 1.3 this rebuilds 1.2 and applies
+the 1.3 ECO on it, and at 1.1 it rebuilds 1.0 and applies the 1.1 ECO.
 
-The figures below come from the whole sign-off runs `sig1250cw1` and
-`sig1062cw1` of run `cw1` (final DEF `ceedebc6ff84`, scripts of commit
-`fa4ca2a`), from its path records and from the project's own checks of that
-layout. The clock figures of release 1.7 are read on the SPEF extracted as
-sign-off extracts it, where release 1.6 read them on the router's own. The
-1.6 column is from run `sig1250e1` of run `e1` (release 1.6 at 1.25 GHz),
-and its setup slacks by clock from the path record of `e1` on sign-off's
-extraction, made with the 1.7 scripts, since the 1.6 record did not finish. Paths and power through
-the macros rest on their typical-only views and stated power, so they are
-estimates.
+The figures below come from the whole sign-off runs `sig1250m3` and
+`sig1062m3` of run `m3` (final DEF `b8e77539bbf5`, scripts of commit
+`fccafe9`), from its path records
+([runs/paths_m3_1250.rst](runs/paths_m3_1250.rst),
+[runs/paths_m3_1062.rst](runs/paths_m3_1062.rst)) and from the project's
+own checks of that layout on the SPEF extracted as sign-off extracts it.
+The 1.7 column is from run `sig1250cw1` of run `cw1` (release 1.7 at 1.25
+GHz). Paths and power through the macros rest on their typical-only views
+and stated power, so they are estimates.
 
-| Target (SS 0.63 V 100 C, 5% OCV; hold also at TT and FF) | Limit | 1.7 at 1.25 GHz (sig1250cw1) | 1.7 at 1.0625 GHz (sig1062cw1) | 1.6 at 1.25 GHz (sig1250e1) | Result |
+| Target (SS 0.63 V 100 C, 5% OCV; hold also at TT and FF) | Limit | 1.8 at 1.25 GHz (sig1250m3) | 1.8 at 1.0625 GHz (sig1062m3) | 1.7 at 1.25 GHz (sig1250cw1) | Result |
 |---|---|---|---|---|---|
 | Die area (`die_area_um2`) | goal 39,000 um2 (lock 46,036) | 37,917 um2 (243.81 x 155.52 um) | same | 37,917 um2 | met |
 | Utilization at the first placement (own check) | 64% within 2 points | 64.8% | same | 64.8% | met |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +6.6 ps (func SS, converter inputs) | +147.8 ps | +11.2 ps | met |
-| Setup slack at SS, clk_core (path record) | >= 0 | +6.6 ps (converter inputs) | +147.8 ps | +11.2 ps | met |
-| Setup slack at SS, clk_div2 | >= 0 | +39.9 ps (IFFT stage 6) | +306.9 ps | +39.9 ps | met |
-| Setup slack at SS, clk_div4 | >= 0 | +191.1 ps | +261.7 ps | +191.1 ps | met |
-| Setup slack at SS, hclk | >= 0 | +1,041.5 ps | +1,041.5 ps | +1,041.5 ps | met |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +5.6 ps (func TT, converter inputs) | +5.6 ps | +1.6 ps (func SS) | met |
-| Converter inputs, worst setup at SS | own aim 4 ps | +6.6 ps (`dac_level[2]`) | +147.8 ps | +11.2 ps | met |
-| Converter inputs, worst hold at SS, TT and FF | own aim 4 ps | +8.5, +5.6 and +7.7 ps (`dac_level[0]`) | same | +1.6, +1.8 and +5.5 ps | met |
-| Other timing groups against release 1.6 | within 1 ps or better | within 0.6 ps (`clk_core` to `clk_div2` hold) | same | - | met |
-| Largest flow against sign-off difference on a group's worst path | 1 ps | 0.00 ps (final timing and path record, 217 and 256 groups) | 0.00 ps | 67.7 ps (finish session), 19.1 ps (one-corner sessions) | met |
-| Power on the sustained workload (`power_mw`, TT) | goal 104.0 / 88.0 mW | 100.8 mW | 86.0 mW | 100.8 mW | met |
-| of which macros (stated power and views) | - | 78.2 mW | 66.8 mW | 78.2 mW | - |
-| Static IR drop, worst rail | 3% | 2.00% (14.0 mV) | 1.70% | 2.00% | met |
-| Cell area (`cell_area_um2`) | goal 10,100 um2 | 9,880.5 um2 | same | 9,880.2 um2 | met |
-| Cells, synthesized and placed (logic, with spares) | 100,000 | 55,123 and 60,922 | same | 55,123 and 60,922 | met |
-| Insertion delay, clk_core, from the port (latest register, SS) | 350 ps | 318.5 ps | same | 313.0 ps (router's SPEF) | met |
-| Insertion delay, clk_div2 and clk_div4 (latest, SS) | 420 ps | 352.4 and 339.4 ps | same | 349.0 and 334.1 ps | met |
-| Skew within each domain (SS) | 80 ps | 42.2 ps (clk_div2) | same | 39.6 ps | met |
-| Arrival mismatch at crossings and macro gate enables, SS and FF | 50 ps (own aim 40) | 38.8 and 26.0 ps | same | 37.5 and 26.1 ps | met |
-| Clock slew at register clock pins, TT (sign-off); SS and FF (own) | 60 ps | 31.2 ps; 40.8 and 28.7 ps | same | 31.2 ps; 41.7 and 28.6 ps | met |
-| Clock slew at macro clock pins, gated and IFFT line, SS | 60 ps | 42.1 and 41.2 ps | same | 42.1 and 41.1 ps | met |
-| SLVT share of cells | 35% | 4.1% | same | 4.1% | met |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +8.0 ps (func SS, converter inputs) | +149.1 ps | +6.6 ps | met |
+| Setup slack at SS, clk_core (path record) | >= 0 | +8.0 ps (`dac_strobe[1]`) | +149.1 ps | +6.6 ps | met |
+| Setup slack at SS, clk_div2 | >= 0 | +57.4 ps (IFFT line into stage 3) | +315.3 ps | +39.9 ps | met |
+| Setup slack at SS, clk_div4 | >= 0 | +193.7 ps | +264.3 ps | +191.1 ps | met |
+| Setup slack at SS, hclk | >= 0 | +1,123.4 ps | +1,123.4 ps | +1,041.5 ps | met |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +7.4 ps (func SS, converter inputs) | +7.4 ps | +5.6 ps (func TT) | met |
+| Converter inputs, worst setup at SS | own aim 4 ps | +8.0 ps (`dac_strobe[1]`) | +149.1 ps | +6.6 ps | met |
+| Converter inputs, worst hold at SS, TT and FF | own aim 4 ps | +7.4, +7.6 and +12.5 ps (`dac_strobe[0]`) | same | +8.5, +5.6 and +7.7 ps | met |
+| Largest flow against sign-off difference on a group's worst path | 1 ps | 0.00 ps (final timing, 216 groups) | 0.00 ps | 0.00 ps | met |
+| Mapper, div4 cycles a symbol of N points, grant after one cycle (unit testbench) | N/4 + 2 at 0 to 8 bits | N/4 + 2 at every load and size | same | N/4 + 4 at 8 bits | met |
+| Four 64-point bands at CP 8, 8 bits, source in playing order (rules testbench) | no underrun | UNDERRUNS 0 in every band | same | 529 to 483 a band | met |
+| Power on the sustained workload (`power_mw`, TT) | goal 104.0 / 88.0 mW | 101.3 mW | 86.4 mW | 100.8 mW | met |
+| of which macros (stated power and views) | - | 78.0 mW | 66.6 mW | 78.2 mW | - |
+| Static IR drop, worst rail | 3% | 1.99% (13.9 mV) | 1.70% | 2.00% | met |
+| Cell area (`cell_area_um2`) | goal 10,100 um2 | 9,957.1 um2 | same | 9,880.5 um2 | met |
+| Cells, synthesized and placed (logic, with spares) | 100,000 | 54,969 and 61,174 | same | 55,123 and 60,922 | met |
+| Insertion delay, clk_core, from the port (latest register, SS) | 350 ps | 341.5 ps | same | 318.5 ps | met |
+| Insertion delay, clk_div2 and clk_div4 (latest, SS) | 420 ps | 361.9 and 358.8 ps | same | 352.4 and 339.4 ps | met |
+| Skew within each domain (SS) | 80 ps | 32.7 ps (clk_div2) | same | 42.2 ps | met |
+| Arrival mismatch at crossings and macro gate enables, SS and FF | 50 ps (own aim 40) | 31.7 and 21.0 ps | same | 38.8 and 26.0 ps | met |
+| Clock slew at register clock pins, TT (sign-off); SS and FF (own) | 60 ps | 27.5 ps; 34.2 and 24.8 ps | same | 31.2 ps; 40.8 and 28.7 ps | met |
+| Clock slew at macro clock pins, gated and IFFT line, SS | 60 ps | 41.5 and 40.2 ps | same | 42.1 and 41.2 ps | met |
+| SLVT share of cells | 35% | 3.6% | same | 4.1% | met |
 | Converter samples per core cycle (workload, RTL and netlist) | >= 2.0 | 2.0 at 0.8 ns | 2.0 at 0.941 ns | 2.0 | met |
-| Scan chains within 1% (longest chain at 10 ns) | 1,604.6 flops | 1,589, 15.89 us | same | 1,589 | met |
+| Scan chains within 1% (longest chain at 10 ns) | 1,607.4 flops | 1,592, 15.92 us | same | 1,589 | met |
 | Spare cells of the 1.2 plan | one cluster per qualifying region and control area | 45 clusters | same | 45 | met |
 | Hand-off model checks (8 cases of both grades) | 0 misses | 0 | 0 | 0 | met |
-| Abstract and frame against release 1.6 | equal | frame, size and pins equal; 334 obstruction lines differ near the converter inputs | same | - | pins met, obstructions listed |
+| Abstract and frame against release 1.6 | frame, size and pins equal | equal; obstructions follow the new routes | same | equal | met |
 | Router markers, judged DRC markers, LVS | 0 | 0, 0, pass | same | 0, 0, pass | met |
 
-What stays open or weak: the hand-off LEF's obstructions differ from
-release 1.6's near the converter inputs (signoff/pending,
-`abstract-obstructions`), so a top takes the new abstract with the new GDS.
-The repair sessions of the clock tree, route and
-ECO stages still time with the router's estimates or extraction and both
-corners as scenes of one session, so their own figures differ from
-sign-off's, and their margins allow for it (Release 1.7 Timing
-Correlation, section 6). CI builds the layout without the finish stage's
-timing, which `make finish`, `make signoff` and `make release` run. The
-converter window at SS is 17 to 20 ps an input, set mostly by the 5%
+What stays open or weak: the branch trim of the ECO stage and the repair
+sessions of the clock tree, route and ECO stages still time with the
+router's estimates or extraction and both corners as scenes of one session,
+so their own figures differ from sign-off's; the macro branches are sized
+again on sign-off's extraction, the port branches are not (Release 1.7
+Timing Correlation, section 6). CI builds the layout without the finish
+stage's timing, which `make finish`, `make signoff` and `make release` run.
+The converter window at SS is about 16 ps an input, set mostly by the 5%
 derates of the reference and port register clock paths, which clock
-reconvergence pessimism does not give back on port paths. The div4-to-div2 crossing is
-38.8 ps at SS on the sign-off extraction against the own aim of 40 ps. The
+reconvergence pessimism does not give back on port paths. The
 converter-input registers stand where timing-driven placement puts them.
 The drop estimate of the plan reads VDD 23% low against sign-off. The
 testbench's own reset tasks change `pl_valid` at a reset offset and once at
 a `clk_core` edge. Mutant 107 survives the draw and is caught by the
-project's macro gate check. The capture cycle of scan test is not
-simulated, the service rule (specification section 4.4.10) rests on a
-schedule model and bench cases, the block has 55,123 cells at the lowest
-accepted FILTER_TAPS, 10% over the planned 50,000, and power and drop rest
-on the macros' stated power. The content, known limitations and every
-listed weakness of each release are in [doc/release.rst](doc/release.rst).
+project's macro gate check, and mutants 11 and 20 of the all-modules draw
+survive where no test can reach them (verification plan section 8). The rules testbench runs in Verilator only,
+its `service` run checks counters rather than samples, and its
+`clip_change` run does not check the final excess. The capture cycle of
+scan test is not simulated, the service rule (specification section
+4.4.10) rests on a schedule model and testbench cases, the block has 54,969
+cells at the lowest accepted FILTER_TAPS, 10% over the planned 50,000, and
+power and drop rest on the macros' stated power. The content, known
+limitations and every listed weakness of each release are in
+[doc/release.rst](doc/release.rst).
 
 ## Layout of the repository
 
@@ -137,7 +136,7 @@ listed weakness of each release are in [doc/release.rst](doc/release.rst).
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model (Python) and the generator of the test cases |
 | tb/ | top-level testbench and macro models |
-| tests/ | generated cases, the 1.6 frame, fixtures of release 1.1, faults, unit testbenches, scan shift, reset, netlist and start-state simulations, host crossing runs, macro access, macro gate and drive offset probes, spare, chain, floorplan, abstract, gate and hold-class fault runs |
+| tests/ | generated cases, the 1.6 frame, fixtures of release 1.1, faults, unit testbenches, the rules testbench, scan shift, reset, netlist and start-state simulations, host crossing runs, macro access, macro gate and drive offset probes, spare, chain, floorplan, abstract, gate and hold-class fault runs |
 | constraints/ | SDC of the `func` mode at each grade (`marietta_dmx_1250.func.sdc` written by `scripts/grade_files.py`) and of the `shift` mode |
 | flow/ | floorplan, pin plan, power grid, placement, scan, spare cells, clock tree with the macro gates and the host test delay, routing, ECO with the converter-input window tables, extraction, final timing by group, and GDS scripts |
 | scripts/ | the project's own checks (clock report and crossing bound, SLVT share, utilization, floorplan with chains and spares and an ECO's spare listing, spare report, frame and LEF comparison, routed path record, flow timing against sign-off by group, power breakdown, hold buffers by class and hold timing against one-corner timing) and the floorplan judgement and drop estimate of the area plan |
@@ -159,7 +158,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the landing checks: the flow through global placement, then two lanes side by side. One runs the grade files, sign-off's function checks (lock, design, bench, coverage, mutants at 1.0625 GHz; lock, design, bench at 1.25 GHz), the front end unit testbench and the rules testbench with their fault runs, the macro clock gate check and its fault run, the host crossing runs and their fault runs, the drive offset runs and their fault run, and the early sign-off of both grades. The other runs the floorplan check (chains, spares) with the frame comparison, the equivalence proof of the placed netlist, the chain, floorplan and utilization fault runs, the layout built to its final database (`make layout`, without the final timing), the spare fault run and the shift data pin check with its fault run |
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires; the finish stage extracts the final DEF as sign-off does and times each mode of each grade at SS, TT and FF, and fails on a negative slack or a converter input under 4 ps |
-| `make final-timing-fault` | the final timing with the converter inputs 10 ps late, 3 ps late and 10 ps early, each of which must fail |
+| `make final-timing-fault` | the final timing with the converter inputs 10 ps late, 6 ps late and 10 ps early, each of which must fail |
 | `make correlation`, `make correlation-views` | the final timing against a sign-off run of each grade, group by group, failing beyond 1 ps (`CORRELATION_SIGNOFF`); the router session and one-corner sessions of a layout as release 1.6 timed it, against sign-off (`CORR_LAYOUT`, `CORR_SIGNOFF`) |
 | `make checks` | the project's own checks on the final layout: clock report at both grades (crossings with macro gate enables within 40 ps, clock slew of registers and gated macro pins at SS and FF), SLVT share, utilization, scan shift, reset simulations and the workload from X at 0.941176 and 0.8 ns, and the shift data pins of the converter inputs |
 | `make unit-frontend`, `make unit-frontend-faults` | every case of the front end unit testbench at two seeds (mapper rate at every size and load, configuration switched during a stream), and the rate and configuration cases on RTL copies with their defects put back, each of which must fail |
