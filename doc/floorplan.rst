@@ -280,7 +280,11 @@ Spread of the leaves in each domain  +/- 25       within the 80 ps skew
 The core multiplexer is the SLVT version of the RTL's AO22x2, placed by the
 flow, because the RVT gate alone took the whole 60 ps of its segment at SS
 and left the core clock 6 ps over its target in the first layout of release
-1.2. A common target of 340 ps leaves 10 ps of the core budget and 80 ps of
+1.2. The clock port's buffer and the buffer behind the multiplexer take
+their SLVT cells of the same size in the ECO stage, on the routed layout,
+which takes about 8 ps off every core arrival. On the first layout of
+release 1.8 the latest core register stood at 351.2 ps with their LVT
+cells and at 341.5 ps with the SLVT ones. A common target of 340 ps leaves 10 ps of the core budget and 80 ps of
 the divided budget unused. The mismatch between two crossing flops is at most
 the sum of their spreads, 50 ps, at the same corner. The project aims at 40 ps
 on the final layout, and the flow stops ahead of routing at 45 ps on
@@ -340,6 +344,13 @@ address, enable and gate enable) aims at those alone, and its partners on
 its own clock are left to the timer. The first gated layout, aimed at all
 154 partners of each symbol-buffer group, had a div4-to-div2 crossing of
 48.0 ps at SS, and aimed at the 11 div4 readers 37.1 ps.
+
+The route and ECO stages resize each branch's two buffers on global routes
+and on the router's extraction. The ECO stage then times every pin and
+feed size of each macro branch in timer sessions at SS and FF on the
+parasitics that sign-off extracts and keeps the sizes with the least error
+over both corners, since the router's extraction in one session of both
+corners had left one band 3 branch 20.5 ps late at SS.
 
 The clock report then runs on the netlist and estimated wires of the clock
 tree stage at SS and FF, each in a session of its own, and the build stops

@@ -352,8 +352,9 @@ die, timed in one core period like every other such transfer.
 7. Power
 ========
 
-The power figures below are those of the final layout of release 1.6 on
-the sustained workload, from the sign-off of each grade (runs sig1062e1 and sig1250e1).
+The power figures below are those of the final layout of release 1.8 on
+the sustained workload, from the sign-off of each grade (runs sig1062m3 and
+sig1250m3).
 The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
 of each register file at 1.0625 GHz, which scale with the clock to 2.95 mW
 and 1.77 mW at 1.25 GHz, so the totals and the drop are estimates.
@@ -363,9 +364,9 @@ Releases 1.0 to 1.3 drew 108.5 to 108.7 mW at 1.0625 GHz, of which about
 ==================================  ================  ================
 Figure                              1.0625 GHz        1.25 GHz
 ==================================  ================  ================
-Power, workload window (mW)         86.0              100.8
-Power in the macros (mW)            66.8              78.2
-Static IR drop inside the block     1.70% (11.9 mV)   2.00% (14.0 mV)
+Power, workload window (mW)         86.4              101.3
+Power in the macros (mW)            66.6              78.0
+Static IR drop inside the block     1.70% (11.9 mV)   1.99% (13.9 mV)
 ==================================  ================  ================
 
 The supply pins are ``VDD`` and ``VSS``, straps on M9 of 1.6 um at a pitch
