@@ -15,24 +15,26 @@ as run m3 (Marietta-DMX Releases, section 1; Release 1.8 Layout Runs).
 2. rel1.8: make release on a clean clone
 ========================================
 
-Commit ``724763b`` was cloned beside the locked limits, with an empty HOME
-and an empty build folder, and ``make -j4 release THREADS=8`` ran for 53.6
-minutes. It built the layout from the RTL to GDS, byte for byte the final
-DEF of run m3 (SHA-256 ``b8e77539bbf5``), timed it at SS, TT and FF in both
-modes at both grades, wrote the hand-off views of both grades and ran the
-whole sign-off of each grade with the release bars, both of which ended
-SIGNOFF PASS. It then stopped with exit 2 in its own checks, because
-``make final-timing-fault`` found the converter inputs 3 ps late still
-above the 4 ps aim: the case had been sized for the 6.6 ps of setup of
-release 1.7, and m3 keeps 8.0 ps. Commit ``709d5d2`` makes that case 6 ps
-late. In the same clone, checked out at ``709d5d2`` (no layout input
-changed, so nothing was rebuilt), ``make release-checks THREADS=8`` then
-ran every own check at both grades, the macro gate check, the shift data
-pin check on a damaged port list, the final timing on its three damaged
-constraint sets, the model checks of the views, the abstract check and
-its fault run, the frame comparison and the final timing against the
-release's sign-off reports, and ended with exit 0 in 8.8 minutes.
-The lines below are from the two logs.
+Commit ``e9ee57e``, which holds the release commit ``709d5d2`` and its
+records, was cloned beside the locked limits, with an empty HOME and an
+empty build folder, and ``make -j4 release THREADS=8`` ran in 53.7 minutes
+with exit 0. It built the layout from the RTL to GDS, byte for byte the
+final DEF of run m3 (SHA-256 ``b8e77539bbf5``), timed it at SS, TT and FF
+in both modes at both grades, wrote the hand-off views of both grades, ran
+the whole sign-off of each grade with the release bars, and then every own
+check at both grades, the macro gate check, the shift data pin check on a
+damaged port list, the final timing on three damaged constraint sets, the
+model checks of the views, the abstract check and its fault run, the frame
+comparison and the final timing against the release's sign-off reports.
+
+A first release run, on a clean clone of ``724763b``, had rebuilt the same
+DEF in the same way and passed the whole sign-off of both grades with the
+release bars, but stopped in its own checks, because ``make
+final-timing-fault`` found the converter inputs 3 ps late still above the
+4 ps aim: the case had been sized for the 6.6 ps of setup of release 1.7,
+and m3 keeps 8.0 ps. Commit ``709d5d2`` makes that case 6 ps late, and
+``make release-checks`` in that clone at ``709d5d2`` passed in 8.8
+minutes before the run above. The lines below are from the logs.
 
 .. code-block:: text
 
@@ -48,8 +50,8 @@ The lines below are from the two logs.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS marietta_dmx_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    figures: ... cell_area_um2=9957.1 ... power_mw=101.33 period_ns=0.8 setup_slack_ns=0.007951 hold_slack_ns=0.007437 ...
-   final-timing-fault: converter inputs late_3ps passed                (first run, commit 724763b)
-   clk_core         575     318.8     341.5     337.4      22.8       350  pass     (release checks)
+   final-timing-fault: converter inputs late_3ps passed                (first run, 724763b)
+   clk_core         575     318.8     341.5     337.4      22.8       350  pass     (run on e9ee57e)
    slow     clk_div4 -> clk_div2         501      31.7     40  pass
    fast     clk_div4 -> clk_div2         501      21.0     40  pass
    vt_share: pass, SLVT 3.6% of cells, limit 35%
@@ -93,6 +95,4 @@ testbench and the rules testbench with their fault runs, the fault runs of
 the floorplan and utilization checks, the chain and spare fault runs, the
 host crossing and drive offset runs). CI (``.ci/run``) ran them on a
 clean clone of commit ``709d5d2``, alone on the machine, and passed in 11.1
-minutes. A whole ``make release`` on ``709d5d2`` was not run, since that
-commit changes only the fault case and its comment, and the release 1.7
-layout was not rebuilt by this run.
+minutes. The release 1.7 layout was not rebuilt by this run.

@@ -83,7 +83,7 @@ sig1250m3   fccafe9   SIGNOFF PASS     +8.0       0         +7.4   1         0  
 sig1062m3   fccafe9   SIGNOFF PASS     +149.1     0         +7.4   1         0      9,957.1
                       (1.0625 GHz,
                       m3)
-rel1.8      724763b   SIGNOFF PASS,    +8.0 /     0         +7.4   1         0      9,957.1
+rel1.8      e9ee57e   SIGNOFF PASS,    +8.0 /     0         +7.4   1         0      9,957.1
                       release 1.8,     +149.1
                       both grades
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
@@ -131,9 +131,9 @@ figures of runs/signoff.csv were renewed from m3 by runs of the checks that
 give them with --record (rec1250m3 and rec1062m3), whose figures equal
 those of the whole runs.
 The release run rel1.8 rebuilt m3 byte for byte from a clean clone of
-``724763b`` and passed the whole sign-off of both grades with the release
-bars. Its own checks stopped on a fault case sized for release 1.7 and
-passed in the same clone at ``709d5d2``, which resizes that case
+``e9ee57e`` and passed the whole sign-off of both grades with the release
+bars and every own check. A first release run on ``724763b`` had stopped
+on a fault case sized for release 1.7, which ``709d5d2`` resizes
 (runs/release_1.8.rst).
 
 2. Records

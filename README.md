@@ -32,21 +32,20 @@ sign-off's extraction, which keep the core insertion delay within 350 ps
 and every crossing within the own 40 ps aim on the new layout
 ([runs/layout_1.8.rst](runs/layout_1.8.rst)).
 
-Release 1.8 is commit `709d5d2` (tag `v1.8`). `make release` on a
-clean clone of `724763b` (empty HOME, empty build folder) rebuilt the
-layout of run `m3` byte for byte (final DEF `b8e77539bbf5`) in 53.6
-minutes and ended **SIGNOFF PASS** with the release bars at both grades
-(30 checks each; goals `die_area_um2` at most 39,000, `cell_area_um2` at
-most 10,100 and `power_mw` at most 104.0 and 88.0 mW met; record 19/19
-each). Its own checks then stopped on the final timing's fault case of
-inputs 3 ps late, sized for release 1.7's margins, which no longer fell
-under the 4 ps aim. Commit `709d5d2` makes that case 6 ps late, and `make
-release-checks` in the same clone at `709d5d2` passed: every own check at
-both grades, the macro gate check, the three fault cases of the final
-timing, the hand-off views of both grades with no miss in 8 cases, the
-abstract's size and pins and the frame equal to release 1.6, and the final
-timing equal to the release's sign-off in every group at both grades
-(0.00 ps; run `rel1.8`, [runs/release_1.8.rst](runs/release_1.8.rst)).
+Release 1.8 is commit `709d5d2` (tag `v1.8`). `make release` on a clean
+clone of `e9ee57e`, which adds only its records (empty HOME, empty build
+folder), ran in 53.7 minutes with exit 0. It rebuilt the layout of run `m3`
+byte for byte (final DEF `b8e77539bbf5`), ended **SIGNOFF PASS** with the
+release bars at both grades (30 checks each; goals `die_area_um2` at most
+39,000, `cell_area_um2` at most 10,100 and `power_mw` at most 104.0 and
+88.0 mW met; record 19/19 each), and passed every own check at both
+grades, the macro gate check, the three fault cases of the final timing,
+the hand-off views of both grades with no miss in 8 cases, the abstract's
+size and pins and the frame against release 1.6, and the final timing
+against the release's sign-off in every group at both grades (0.00 ps; run
+`rel1.8`, [runs/release_1.8.rst](runs/release_1.8.rst)). A first release
+run on `724763b` had stopped on the final timing's fault case of inputs 3
+ps late, sized for release 1.7's margins, which `709d5d2` makes 6 ps late.
 CI (`.ci/run`, clean clone of `709d5d2`, empty HOME, timed alone) passed
 in 11.1 minutes.
 
