@@ -30,18 +30,18 @@ module dmx_ingress (
     // unit is in reset and no byte is accepted there.
 
     logic       in_valid;
-    logic       in_held;
+    logic       in_blocked;
     logic [7:0] in_data;
     logic [1:0] in_band;
     logic       in_sos;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            in_valid <= 1'b0;
-            in_held  <= 1'b0;
+            in_valid   <= 1'b0;
+            in_blocked <= 1'b0;
         end else begin
-            in_valid <= pl_valid & pl_ready;
-            in_held  <= pl_valid & ~pl_ready;
+            in_valid   <= pl_valid & pl_ready;
+            in_blocked <= ~pl_ready;
         end
     end
 
@@ -63,9 +63,10 @@ module dmx_ingress (
     // Packer
     // ------------------------------------------------------------------------
 
-    // A cycle without a byte closes the word only when the source offered
-    // none. A byte held back by pl_ready keeps the word open, so the FIFO
-    // fills with whole words under backpressure.
+    // A cycle without a byte closes the word only when pl_ready was high and
+    // the source offered none. A cycle with pl_ready low keeps the word open,
+    // whether the source holds its byte or lowers pl_valid, so the FIFO fills
+    // with whole words under backpressure.
 
     logic [6:0][7:0] pack_bytes;
     logic [2:0]      pack_count;
@@ -79,7 +80,7 @@ module dmx_ingress (
 
     assign close_before = in_valid & in_sos & (pack_count != 3'd0);
     assign close_full   = in_valid & ~close_before & (pack_count == 3'd6);
-    assign close_idle   = ~in_valid & ~in_held & (pack_count != 3'd0);
+    assign close_idle   = ~in_valid & ~in_blocked & (pack_count != 3'd0);
 
     always_comb begin
         full_bytes    = pack_bytes;

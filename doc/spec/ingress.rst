@@ -119,17 +119,17 @@ them. A word is closed and written in any of the cases below:
 * the seventh byte arrives, and the word is closed with it,
 * a byte with ``pl_sos`` arrives while the word holds bytes, and the word is
   closed without it (the byte starts the next word),
-* a core cycle passes with no byte offered (``pl_valid`` low) while the word
-  holds bytes.
+* a core cycle passes with ``pl_ready`` high and no byte offered
+  (``pl_valid`` low) while the word holds bytes.
 
 The last rule writes the tail of a symbol as soon as the source pauses, so it
-is never held back by the absence of the next symbol. A byte that
-``pl_ready`` holds back keeps the word open, so under backpressure the FIFO
-fills with words of seven bytes, short only at the end of a symbol. A
-source with frequent gaps of its own therefore gives short words. A source
-that leaves a gap after every byte gives a word per byte, and the read side
-takes one word per div4 cycle, so ``pl_ready`` paces such a source to one
-byte per div4 cycle.
+is never held back by the absence of the next symbol. A core cycle with
+``pl_ready`` low keeps the word open, whether the source holds its byte or
+lowers ``pl_valid``, so under backpressure the FIFO fills with words of seven
+bytes, short only at the end of a symbol. A source with frequent gaps of its
+own therefore gives short words. A source that leaves a gap after every byte
+gives a word per byte, and the read side takes one word per div4 cycle, so
+``pl_ready`` paces such a source to one byte per div4 cycle.
 
 4.1.4 Payload FIFO
 ~~~~~~~~~~~~~~~~~~
