@@ -470,10 +470,10 @@ first bound does not apply after ``hresetn``.
 A second testbench (``tests/rules/rules_tb.sv``) checks three rules of the
 specification that the runs of Table 3-1 do not reach. It uses the AHB
 master and the pair monitor of section 1.1, the payload source through a
-wrapper that fills it with whole symbols, the same clocks and drive offsets,
-and a monitor that checks pairs against the final clip. Each run is chosen
-with ``+test`` and runs at both core periods. The runs are listed in Table
-3-2.
+wrapper that fills it with whole symbols and can lower ``pl_valid`` while
+``pl_ready`` is low, the same clocks and drive offsets, and a monitor that
+checks pairs against the final clip. Each run is chosen with ``+test`` and
+runs at both core periods. The runs are listed in Table 3-2.
 
 .. list-table:: Table 3-2. Runs of the rules testbench
    :header-rows: 1
@@ -487,11 +487,20 @@ with ``+test`` and runs at both core periods. The runs are listed in Table
        and 8 bits on every subcarrier at gains 60 to 255. The source is
        never idle and sends in playing order: bands 3, 2, 1 and 0, then the
        band with the least playing time sent, the higher band on a tie.
-       Four bands at 64 points and CP 8 play for 6,000 div4 cycles. After a
-       core reset, bands of 64, 64, 512 and 64 points at CP 16 play for
-       40,000 div4 cycles.
-     - ``dac_valid`` high in every core cycle. UNDERRUNS of every band, DROPS
-       and PAYLOAD_ERRORS are 0 (specification section 4.4.10).
+       Four bands at 64 points and CP 8 play for 6,000 div4 cycles
+       (``service_64``), then bands of 64, 64, 512 and 64 points at CP 16
+       for 40,000 div4 cycles (``service_mixed``), with the byte held while
+       ``pl_ready`` is low. The source then lowers ``pl_valid`` in every core
+       cycle in which ``pl_ready`` is low and offers the byte again once it
+       is high. Four bands at CP 8 play 64 points for 6,000 div4 cycles and
+       128 and 256 points for 25,000, each with the stream started in each
+       of the four core phases of a div4 cycle (``lowered_64_phase0`` to
+       ``lowered_256_phase3``), and the mix at CP 16 plays once more
+       (``lowered_mixed``). A core reset precedes every case after the
+       first.
+     - ``dac_valid`` high in every core cycle of every case. UNDERRUNS of
+       every band, DROPS and PAYLOAD_ERRORS are 0 (specification sections
+       4.1.2 and 4.4.10).
    * - ``clip_change``
      - Band 0 at 512 points, CP 127 and 8 bits is played at FINAL_CLIP 8191
        and recorded. After a core reset it is played again while FINAL_CLIP
@@ -510,14 +519,25 @@ with ``+test`` and runs at both core periods. The runs are listed in Table
        and low from A + 3 (specification section 2.3).
 
 ``make rules-bench`` runs the three runs, and ``make rules-bench-faults``
-runs ``service`` with the mapper rate put back to N/4 + 4 div4 cycles and
-with the packer closing its word on a byte held back by ``pl_ready``,
-``clip_change`` with the lower clip byte one cycle late, and
-``reset_entry`` with ``pl_ready`` cleared by the core reset alone. Each
-must end on the testbench's own failure, and the same run must pass on a
-clean copy of the RTL. Both run in CI. The second case of ``service``
-passes with the packer fault, which only the first case catches, and at
-0.8 ns one pair alone catches the clip fault. The pair monitor's expected
+runs them on copies of the RTL with a fault put back. ``clip_change`` runs
+with the lower clip byte one cycle late, ``reset_entry`` with ``pl_ready``
+cleared by the core reset alone, and ``service`` with each of the three
+faults below. Each must end on the testbench's own failure, and the same
+run must pass on a clean copy of the RTL. Both run in CI. The table below
+gives the cases of ``service`` that each of its faults fails, which are the
+same at both core periods.
+
+================================================  ==============================================
+Fault in ``service``                              Cases that fail
+================================================  ==============================================
+Mapper rate put back to N/4 + 4 div4 cycles       every case
+Packer word closed in every cycle without a byte  ``service_64``, ``lowered_64_phase*``,
+                                                  ``lowered_128_phase*``, ``lowered_256_phase2``
+Packer word kept open only for a held byte        ``lowered_64_phase*``, ``lowered_128_phase*``,
+                                                  ``lowered_256_phase2``
+================================================  ==============================================
+
+At 0.8 ns one pair alone catches the clip fault. The pair monitor's expected
 words are not used, so ``service`` checks the counters and ``dac_valid``
 and not the samples, and the clip check compares against the design's
 own recording at limit 8191. The rules testbench runs in Verilator only.

@@ -18,7 +18,7 @@ jobs=${RULES_JOBS:-4}
 
 # PATCH:RUN, the run that must fail with the patch applied
 FAULTS=${RULES_FAULTS:-"mapper_rate_reverted:service packer_close_on_hold:service
-        clip_limit_late:clip_change ready_cleared_late:reset_entry"}
+        packer_close_on_fall:service clip_limit_late:clip_change ready_cleared_late:reset_entry"}
 CLEAN_RUNS=$(for fault in $FAULTS; do echo "${fault#*:}"; done | sort -u | tr '\n' ' ')
 
 # ----------------------------------------------------------------------------

@@ -204,11 +204,12 @@ module rules_tb;
         check(1'b0, $sformatf("STATUS still %h after 400 reads", status));
     endtask
 
-    // The stream starts in a fixed core phase after the last core release.
-    task automatic start_stream();
+    // The stream starts in core phase 0 to 3 of a div4 cycle, counted from
+    // the last core release.
+    task automatic start_stream(input int phase = 0);
         do
             @(posedge clk_core);
-        while ((core_cycle - release_cycle) % 4 != 0);
+        while ((core_cycle - release_cycle) % 4 != phase);
         u_stream.u_source.start();
     endtask
 
@@ -249,28 +250,48 @@ module rules_tb;
     // ========================================================================
 
     // Four bands of 64 points at CP 8, then 64, 64, 512 and 64 points at
-    // CP 16, the mix that needs the longest lead
+    // CP 16, the mix that needs the longest lead. A source that lowers
+    // pl_valid while pl_ready is low then plays four bands of 64, 128 and
+    // 256 points at CP 8, and the mix again.
     task automatic run_service();
-        watchdog_ns = 300000.0;
+        watchdog_ns = 2500000.0;
         power_up();
         service_case("service_64", '{0, 0, 0, 0}, 8, 6000);
+        next_service_case();
+        service_case("service_mixed", '{0, 0, 3, 0}, 16, 40000);
 
-        // The bands stay off until the new table is written, so that no band
-        // plays the rest of the first stream and then runs dry meanwhile.
+        // A packer that cuts words short under backpressure runs a band dry
+        // in some start phases only, so the stream starts in each of the four.
+        u_stream.lower_on_stall = 1'b1;
+        for (int size = 0; size < 3; size++) begin
+            for (int phase = 0; phase < 4; phase++) begin
+                next_service_case();
+                service_case($sformatf("lowered_%0d_phase%0d", 64 << size, phase), '{size, size, size, size}, 8,
+                             size == 0 ? 6000 : 25000, phase);
+            end
+        end
+        next_service_case();
+        service_case("lowered_mixed", '{0, 0, 3, 0}, 16, 40000);
+    endtask
+
+    // The bands stay off until the new table is written, so that no band
+    // plays the rest of the last stream and then runs dry meanwhile.
+    task automatic next_service_case();
         u_monitor.disarm();
         u_stream.u_source.abandon(0);
         write_register(BAND_ENABLE, 32'h0);
         wait_configured();
         core_reset(8);
-        service_case("service_mixed", '{0, 0, 3, 0}, 16, 40000);
     endtask
 
     // The source holds symbols for 2,000 div4 cycles past the window, so
     // every band still plays when the counters are read.
-    task automatic service_case(input string name, input int sizes [4], input int cp, input int cycles);
+    task automatic service_case(input string name, input int sizes [4], input int cp, input int cycles,
+                                input int phase = 0);
         int          points [4];
         int          order [$];
         realtime     deadline;
+        int          held_before;
         logic [31:0] value;
         foreach (sizes[band])
             points[band] = 64 << sizes[band];
@@ -285,15 +306,16 @@ module rules_tb;
         u_stream.fill(order, points);
         u_monitor.arm(0, 4 * cycles);
         u_monitor.expected_length = 4 * cycles;
-        start_stream();
+        held_before = u_stream.u_source.held_cycles;
+        start_stream(phase);
         deadline = $realtime + 4.0 * real'(cycles + 2000) * core_period;
         while (!u_monitor.done() && $realtime < deadline)
             @(posedge clk_core);
 
-        $display("%s: %0d pairs, %0d symbols taken (bands 0 to 3: %0d %0d %0d %0d), dac_valid high in %0d of %0d core cycles, pl_ready low under a byte in %0d cycles",
+        $display("%s: %0d pairs, %0d symbols taken (bands 0 to 3: %0d %0d %0d %0d), dac_valid high in %0d of %0d core cycles, pl_ready low with a byte waiting in %0d cycles",
                  name, u_monitor.index, u_stream.u_source.symbols_taken(), u_stream.u_source.band_sent[0],
                  u_stream.u_source.band_sent[1], u_stream.u_source.band_sent[2], u_stream.u_source.band_sent[3],
-                 u_monitor.window_valid, 4 * cycles, u_stream.u_source.held_cycles);
+                 u_monitor.window_valid, 4 * cycles, u_stream.u_source.held_cycles - held_before);
         check(u_monitor.done(), $sformatf("%s: %0d of %0d pairs seen", name, u_monitor.index, 4 * cycles));
         check(u_monitor.gaps == 0 && u_monitor.window_valid == 4 * cycles,
               $sformatf("%s: dac_valid low in %0d of %0d core cycles", name, 4 * cycles - u_monitor.window_valid,

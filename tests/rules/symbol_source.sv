@@ -12,7 +12,24 @@ module symbol_source #(
     output logic [63:0] symbols_sent
 );
 
-    payload_source #(.DEPTH(DEPTH)) u_source (.*);
+    logic source_valid;
+
+    payload_source #(.DEPTH(DEPTH)) u_source (.clk, .pl_ready, .pl_data, .pl_band, .pl_sos, .pl_valid (source_valid),
+                                              .symbols_sent);
+
+    // With lower_on_stall set, pl_valid is low in every cycle in which
+    // pl_ready is low. The byte stays in the source, which sees the stall as
+    // a hold, and is offered again once pl_ready is high. pl_ready is taken
+    // at the drive offset, so that pl_valid changes with the other inputs.
+    bit   lower_on_stall = 1'b0;
+    logic ready_now      = 1'b0;
+
+    always @(posedge clk) begin
+        #(u_source.DRIVE_NS);
+        ready_now = pl_ready;
+    end
+
+    assign pl_valid = source_valid & (ready_now | ~lower_on_stall);
 
     // Symbols of the bands in order, bytes[b] bytes for each symbol of band
     // b. Bytes come from a hash of the position, so that abandon(0) replays
