@@ -16,8 +16,31 @@ file mkdir $reports
 # ============================================================================
 
 # Each input port drives one buffer, so the block's edge shows one known load
-# whatever logic the port feeds.
+# whatever logic the port feeds. The net from the pin to that buffer is kept
+# from repair from here on, because the placement's own repair may otherwise
+# remove the buffer and tie the input straight to its register.
 buffer_ports -inputs
+
+proc port_buffer {block name} {
+    set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+        if {[llength $loads]} { puts "place: $name drives a tree of [llength $loads] pins and keeps its places" }
+        return {}
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "place: input $name drives [[$buffer getMaster] getName], not a port buffer"
+    }
+    return $buffer
+}
+
+set block [ord::get_db_block]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk_core hclk scan_clk}} continue
+    if {[port_buffer $block $name] ne {}} { [[$block findBTerm $name] getNet] setDoNotTouch 1 }
+}
 
 # The register of pl_ready also feeds the gate that qualifies pl_valid. The
 # timing model loads every output at its limit, which slowed that gate on
@@ -62,7 +85,6 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 # its own on the port net of scan_in[4], 76 um from the pin, and the timing
 # model of that input then read its hold 2.1 ps looser than the netlist.
 # scan_en drives the first level of its own tree and is left as it is.
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set keepouts {}
@@ -77,16 +99,9 @@ set port_nets {}
 foreach port [all_inputs] {
     set name [get_full_name $port]
     if {$name in {clk_core hclk scan_clk}} continue
+    set buffer [port_buffer $block $name]
+    if {$buffer eq {}} continue
     set net [[$block findBTerm $name] getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} {
-        if {[llength $loads]} { puts "place: $name drives a tree of [llength $loads] pins and keeps its places" }
-        continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        error "place: input $name drives [[$buffer getMaster] getName], not a port buffer"
-    }
     set pin_box [[$block findBTerm $name] getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin_box xCenter]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yCenter]))}]
