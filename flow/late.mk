@@ -151,15 +151,15 @@ $(FINAL_DIR)/timing/timing.rpt: $(FINAL_DIR)/timing_inputs.sha256
 	done | sort > $@.part
 	@cat $@.part; mv -f $@.part $@
 
-# The final timing must fail on converter inputs made 10 ps later than their
-# budget (negative setup slack at SS), 6 ps later (under the aim) and 10 ps
-# earlier (negative hold slack at SS). The cases are sized for the 8.0 ps of
-# setup and 7.4 ps of hold at SS of run m3, and a case that fails otherwise
+# The final timing must fail on converter inputs made 20 ps later than their
+# budget (negative setup slack at SS), 8 ps later (under the aim) and 20 ps
+# earlier (negative hold slack at SS). The cases are sized for the 10.8 ps of
+# setup and 13.3 ps of hold at SS of run n2, and a case that fails otherwise
 # fails the target.
 .PHONY: final-timing-fault
 final-timing-fault: $(FINAL_DIR)/timing_inputs.sha256
 	@mkdir -p $(FINAL_DIR)/timing_fault
-	@for case in late_10ps:negative late_6ps:under early_10ps:negative; do \
+	@for case in late_20ps:negative late_8ps:under early_20ps:negative; do \
 	    late=$${case%%:*}; expected=$${case#*:}; log=$(FINAL_DIR)/timing_fault/$$late.log; \
 	    if DMX_VIEW=corner DMX_MODE=func DMX_CORNER=SS DMX_LIBRARIES=$(LIBERTY_DIR)/SS/libraries.txt \
 	        DMX_SDC="$(FUNC_SDC_1250) tests/cases/timing/converter_$$late.sdc" \

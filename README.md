@@ -157,7 +157,7 @@ Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 |---|---|
 | `make ci` | the landing checks: the flow through global placement, then two lanes side by side. One runs the grade files, sign-off's function checks (lock, design, bench, coverage, mutants at 1.0625 GHz; lock, design, bench at 1.25 GHz), the front end unit testbench and the rules testbench with their fault runs, the macro clock gate check and its fault run, the host crossing runs and their fault runs, the drive offset runs and their fault run, and the early sign-off of both grades. The other runs the floorplan check (chains, spares) with the frame comparison, the equivalence proof of the placed netlist, the chain, floorplan and utilization fault runs, the layout built to its final database (`make layout`, without the final timing), the spare fault run and the shift data pin check with its fault run |
 | `make finish gds picture` | the layout from RTL to GDS in `build/`, stopping ahead of routing if a clock crossing exceeds 45 ps on estimated wires; the finish stage extracts the final DEF as sign-off does and times each mode of each grade at SS, TT and FF, and fails on a negative slack or a converter input under 4 ps |
-| `make final-timing-fault` | the final timing with the converter inputs 10 ps late, 6 ps late and 10 ps early, each of which must fail |
+| `make final-timing-fault` | the final timing with the converter inputs 20 ps late, 8 ps late and 20 ps early, each of which must fail |
 | `make correlation`, `make correlation-views` | the final timing against a sign-off run of each grade, group by group, failing beyond 1 ps (`CORRELATION_SIGNOFF`); the router session and one-corner sessions of a layout as release 1.6 timed it, against sign-off (`CORR_LAYOUT`, `CORR_SIGNOFF`) |
 | `make checks` | the project's own checks on the final layout: clock report at both grades (crossings with macro gate enables within 40 ps, clock slew of registers and gated macro pins at SS and FF), SLVT share, utilization, scan shift, reset simulations and the workload from X at 0.941176 and 0.8 ns, and the shift data pins of the converter inputs |
 | `make unit-frontend`, `make unit-frontend-faults` | every case of the front end unit testbench at two seeds (mapper rate at every size and load, configuration switched during a stream), and the rate and configuration cases on RTL copies with their defects put back, each of which must fail |
