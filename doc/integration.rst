@@ -352,9 +352,9 @@ die, timed in one core period like every other such transfer.
 7. Power
 ========
 
-The power figures below are those of the final layout of release 1.8 on
-the sustained workload, from the sign-off of each grade (runs sig1062m3 and
-sig1250m3).
+The power figures below are those of the final layout of release 1.9 on
+the sustained workload, from the sign-off of each grade (runs sig1062n2 and
+sig1250n2).
 The macro power rests on the stated 2.5 mW of each 256x64 macro and 1.5 mW
 of each register file at 1.0625 GHz, which scale with the clock to 2.95 mW
 and 1.77 mW at 1.25 GHz, so the totals and the drop are estimates.
@@ -364,7 +364,7 @@ Releases 1.0 to 1.3 drew 108.5 to 108.7 mW at 1.0625 GHz, of which about
 ==================================  ================  ================
 Figure                              1.0625 GHz        1.25 GHz
 ==================================  ================  ================
-Power, workload window (mW)         86.4              101.3
+Power, workload window (mW)         85.9              100.7
 Power in the macros (mW)            66.6              78.0
 Static IR drop inside the block     1.70% (11.9 mV)   1.99% (13.9 mV)
 ==================================  ================  ================
@@ -548,7 +548,7 @@ Scan chains and their lengths          no        section 6
 8.6 Changes for the top in release 1.8
 ---------------------------------------
 
-Release 1.8 changes the RTL (Marietta-DMX Releases, section 1) and is laid
+Release 1.8 changes the RTL (Marietta-DMX Releases, section 2) and is laid
 out anew on the outline, macro places, grid and pins of release 1.6. A top
 that holds the block of release 1.7 takes every view again. The table below
 lists what changes and what stays.
@@ -563,8 +563,35 @@ LEF obstructions                       yes       follow the new routes
 pl_ready at a core reset               yes       low from the second core edge after
                                                  rst_core_n falls (specification section 2.3)
 Mapper rate, final clip, size and CP   yes       as the specification states (Marietta-DMX
-                                                 Releases, section 1.1)
+                                                 Releases, section 2.1)
 Scan chain lengths                     yes       1,592 and 1,591 flops
+Outline and LEF pins                   no        243.81 by 155.52 um, the 1.6 pins
+Pin names, positions, sides, layers    no        as in release 1.6
+Register map                           no
+Port budgets                           no        section 4.1
+Clocks                                 no        section 2
+Scan ports                             no        section 6
+=====================================  ========  =============================================
+
+8.7 Changes for the top in release 1.9
+---------------------------------------
+
+Release 1.9 changes the packer's close rule (Marietta-DMX Releases, section
+1) and is laid out anew on the outline, macro places, grid and pins of
+release 1.6. A top that holds the block of release 1.8 takes every view
+again. The table below lists what changes and what stays.
+
+=====================================  ========  =============================================
+Item                                   Changes   Release 1.9
+=====================================  ========  =============================================
+Netlist, SPEF, GDS                     yes       new layout, 55,380 standard cells
+                                                 synthesized, 22 macros
+Timing views and SDC of both grades    yes       written from the final layout
+LEF obstructions                       yes       follow the new routes
+Payload source                         yes       may lower pl_valid while pl_ready is low
+                                                 and keeps the service rule (specification
+                                                 sections 4.1.3 and 4.4.10)
+Scan chain lengths                     no        1,592 and 1,591 flops
 Outline and LEF pins                   no        243.81 by 155.52 um, the 1.6 pins
 Pin names, positions, sides, layers    no        as in release 1.6
 Register map                           no

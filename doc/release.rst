@@ -1,15 +1,113 @@
 .. ============================================================================
-.. release.rst : content and known limits of releases 1.8 to 1.0
+.. release.rst : content and known limits of releases 1.9 to 1.0
 .. ============================================================================
 
 ==============================
 Marietta-DMX Releases
 ==============================
 
-1. Release 1.8
+1. Release 1.9
 ==============
 
 1.1 Change
+----------
+
+Release 1.9 mends one defect of the release 1.8 RTL and lays the block out
+anew on the outline, macro places, grid and pins of release 1.6. The
+function is otherwise unchanged, and every figure of the specification
+holds as stated.
+
+* The packer closes its FIFO word in a core cycle without a byte only when
+  ``pl_ready`` was high in that cycle, so a cycle with ``pl_ready`` low
+  keeps the word open whether the source holds its byte or lowers
+  ``pl_valid`` (specification section 4.1.3). A source that lowered
+  ``pl_valid`` while ``pl_ready`` was low, as specification section 4.1.2
+  allows, had the word closed at every fall of ``pl_ready``, so the FIFO
+  filled with short words under backpressure and bands underran at CP 8.
+
+The placement keeps the port net of every buffered input from repair from
+the first placement on, after the placement's repair of the new netlist
+had removed a port buffer (Release 1.9 Layout Runs). The rules testbench's
+``service`` run plays four bands at CP 8 of 64, 128 and 256 points with a
+source that lowers ``pl_valid`` while ``pl_ready`` is low, and fails with
+the defect put back (Marietta-DMX Verification Plan, section 3.3).
+
+1.2 What Changes for the Top
+----------------------------
+
+The netlist, SPEF, GDS, LEF obstructions and the timing views of both
+grades are new (Marietta-DMX Integration Datasheet, section 8.7). A source
+may lower ``pl_valid`` while ``pl_ready`` is low and still meets the
+service rule of specification section 4.4.10.
+
+1.3 What Stays
+--------------
+
+The outline, the LEF's size and pins, the ports, the register map, the
+port budgets, the clocks and their targets, the scan chains' ports and
+lengths (1,592 and 1,591 flops) and the spare plan are those of release
+1.8.
+
+1.4 Building the Releases
+-------------------------
+
+Release 1.9 is built by ``make release`` on main from the RTL in rtl/ to
+GDS, with its views of both grades, the whole sign-off of each grade with
+the release bars, the own checks, the fault run of the final timing and
+the comparison of the final timing with the release's sign-off reports.
+Release 1.8 is commit ``709d5d2`` (tag ``v1.8``), built from a worktree
+of that commit with ``make release``, as are the earlier releases from
+their commits (section 2.4).
+
+1.5 Signed-off Figures
+----------------------
+
+The figures of release 1.9 are given below, from the whole sign-off runs
+sig1250n2 and sig1062n2 of run n2 and from the project's checks of that
+layout on sign-off's extraction.
+
+=====================================  ============  ============  ============
+Figure                                 1.25 GHz      1.0625 GHz    Limit
+=====================================  ============  ============  ============
+Die area                               37,917 um2    37,917 um2    goal 39,000
+                                                                   um2
+Setup slack, both modes, SS/TT/FF      +10.8 ps      +151.9 ps     >= 0
+Hold slack, both modes, SS/TT/FF       +9.6 ps       +9.6 ps       >= 0
+Converter inputs, setup at SS          +10.8 ps      +151.9 ps     own aim 4 ps
+Converter inputs, hold at SS/TT/FF     +13.3 /       +13.3 /       own aim 4 ps
+                                       +11.1 /       +11.1 /
+                                       +14.9 ps      +14.9 ps
+Flow against sign-off, largest         0.00 ps       0.00 ps       1 ps
+difference on a group's worst path
+Power on the sustained workload (TT)   100.7 mW      85.9 mW       goal 104.0 /
+                                                                   88.0 mW
+Static IR drop, worst rail             1.99%         1.70%         3%
+Cell area                              9,903.0 um2   9,903.0 um2   goal 10,100
+                                                                   um2
+Insertion delay, clk_core, latest SS   305.4 ps      305.4 ps      350 ps
+Crossing mismatch, SS / FF             38.7 / 25.5   38.7 / 25.5   50 ps (own
+                                       ps            ps            aim 40)
+Clock slew at registers, SS / FF       37.4 / 24.0   37.4 / 24.0   60 ps
+                                       ps            ps
+SLVT share of cells                    4.4%          4.4%          35%
+=====================================  ============  ============  ============
+
+1.6 Known Limitations of Release 1.9
+------------------------------------
+
+The limitations of release 1.8 in section 2.6 still hold.
+
+* The ``service`` run catches the packer defect at 256 points only when
+  the stream starts in core phase 2 of a div4 cycle, and its mixed case
+  with the lowering source catches neither packer defect that its fault
+  runs put back (Marietta-DMX Verification Plan, section 3.3).
+* The clk_div4 to clk_div2 crossing is 38.7 ps at SS, within 1.3 ps of
+  the own 40 ps aim (Release 1.9 Layout Runs).
+
+2. Release 1.8
+==============
+
+2.1 Change
 ----------
 
 Release 1.8 mends five defects of the release 1.7 RTL and lays the block
@@ -45,7 +143,7 @@ the new layout (Release 1.8 Layout Runs). The rules testbench
 testbench's rate and configuration cases check the mends, and each fails
 with its defect put back.
 
-1.2 What Changes for the Top
+2.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, GDS, LEF obstructions and the timing views of both
@@ -54,7 +152,7 @@ edges of ``pl_ready`` and ``dac_valid`` at a core reset are those of
 specification section 2.3, and ``clk_core`` must run whenever the bus
 accesses the block (Marietta-DMX Integration Datasheet, section 2).
 
-1.3 What Stays
+2.3 What Stays
 --------------
 
 The outline, the LEF's size and pins, the ports, the register map, the
@@ -62,7 +160,7 @@ port budgets, the clocks and their targets, the scan chains' ports and the
 spare plan are those of release 1.7. The chains hold 1,592 and 1,591
 flops, three more than in release 1.7.
 
-1.4 Building the Releases
+2.4 Building the Releases
 -------------------------
 
 Release 1.8 is built by ``make release`` on main from the RTL in rtl/ to
@@ -71,9 +169,9 @@ the release bars, the own checks, the fault run of the final timing and
 the comparison of the final timing with the release's sign-off reports.
 Release 1.7 is commit ``cfa4cce`` (tag ``v1.7``), built from a worktree
 of that commit with ``make release``, as are the earlier releases from
-their commits (section 3.4).
+their commits (section 4.4).
 
-1.5 Signed-off Figures
+2.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.8 are given below, from the whole sign-off runs
@@ -105,10 +203,10 @@ Clock slew at registers, SS / FF       34.2 / 24.8   34.2 / 24.8   60 ps
 SLVT share of cells                    3.6%          3.6%          35%
 =====================================  ============  ============  ============
 
-1.6 Known Limitations of Release 1.8
+2.6 Known Limitations of Release 1.8
 ------------------------------------
 
-The limitations of release 1.7 in section 2.6 still hold.
+The limitations of release 1.7 in section 3.6 still hold.
 
 * The branch trim of the ECO stage still reads the router's extraction in
   one session of both corners. The sizing on sign-off's extraction after
@@ -122,10 +220,10 @@ The limitations of release 1.7 in section 2.6 still hold.
 * The front end unit testbench does not run mixed sizes under the
   per-symbol bound, nor the switched configurations with delayed grants.
 
-2. Release 1.7
+3. Release 1.7
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.7 keeps the layout of release 1.6 and makes the flow's own timing
@@ -157,7 +255,7 @@ release 1.6.
 The correlation and the window plan were reviewed before the final layout
 (Marietta-DMX Design Review, section 9).
 
-2.2 What Changes for the Top
+3.2 What Changes for the Top
 ----------------------------
 
 The netlist (13 cells of the converter inputs), the SPEF, which is now
@@ -166,7 +264,7 @@ sign-off's extraction, the GDS and the timing views of both grades are new
 keep at least 6.6 ps of setup at SS and 5.6 ps of hold at SS, TT and FF at
 1.25 GHz, where release 1.6 kept 11.2 ps and 1.6 ps.
 
-2.3 What Stays
+3.3 What Stays
 --------------
 
 The LEF's size and pins, the outline, the function, the port budgets, the
@@ -174,7 +272,7 @@ clocks and their targets, the scan chains' ports and lengths, and the spare
 plan are those of release 1.6. The LEF's obstructions near the converter
 inputs follow their new wires.
 
-2.4 Building the Releases
+3.4 Building the Releases
 -------------------------
 
 Release 1.7 is commit ``cfa4cce`` (tag ``v1.7``). ``make release`` on
@@ -187,7 +285,7 @@ and the comparison of the final timing with the release's sign-off reports
 ``make release``, as are the earlier releases from their commits (section
 3.4).
 
-2.5 Signed-off Figures
+3.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.7 are given below, from the whole sign-off runs
@@ -219,10 +317,10 @@ Clock slew at registers, SS / FF       40.8 / 28.7   40.8 / 28.7   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-2.6 Known Limitations of Release 1.7
+3.6 Known Limitations of Release 1.7
 ------------------------------------
 
-The limitations of release 1.6 in section 3.6 still hold, except those that
+The limitations of release 1.6 in section 4.6 still hold, except those that
 this release removes: the converter inputs' 1.6 ps of hold at SS, the path
 record that did not finish at SS and read hold at FF only, the finish stage
 that went on after a negative slack, and the simulator runs that drove
@@ -242,10 +340,10 @@ their inputs at the clock edge.
 * The testbench's own reset tasks change ``pl_valid`` at a reset offset and
   once at a ``clk_core`` edge, in both simulators.
 
-3. Release 1.6
+4. Release 1.6
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.6 places the block of release 1.5 on an outline about 18%
@@ -274,7 +372,7 @@ testbench, pins and pin order of release 1.5.
 The floorplan was reviewed before the final layout (Marietta-DMX Design
 Review, section 8).
 
-3.2 What Changes for the Top
+4.2 What Changes for the Top
 ----------------------------
 
 The LEF (size and pin positions), the GDS, the netlist, the SPEF, the
@@ -283,7 +381,7 @@ timing models and constraints of both grades, power and IR drop are new
 155.52 um, and the pins of each side lie in the regions of the datasheet's
 section 4.1. The spare plan gives 45 clusters on the smaller core.
 
-3.3 What Stays
+4.3 What Stays
 --------------
 
 The function, the RTL, the testbench, the throughput of 2.0 converter
@@ -291,7 +389,7 @@ samples per core cycle, the pin names, layers, sides and order along each
 side, the clock targets, the port budgets, the scan chains' ports and
 lengths and the spare plan's rule are those of release 1.5.
 
-3.4 Building the Releases
+4.4 Building the Releases
 -------------------------
 
 Release 1.6 is commit ``2259576`` (tag ``v1.6``). ``make release`` in a
@@ -299,9 +397,9 @@ worktree of that commit builds it from the RTL to GDS, writes its views of
 both grades, runs the whole sign-off of each grade with the release bars
 and then the own checks. Release 1.5 is commit ``7b23ace`` (tag ``v1.5``),
 built the same way, as are the earlier releases from their commits
-(section 4.4).
+(section 5.4).
 
-3.5 Signed-off Figures
+4.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.6 are given below, from the whole sign-off runs
@@ -330,10 +428,10 @@ Clock slew at registers, SS / FF       41.7 / 28.6   41.7 / 28.6   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-3.6 Known Limitations of Release 1.6
+4.6 Known Limitations of Release 1.6
 ------------------------------------
 
-The limitations of release 1.5 in section 4.6 still hold, except those that
+The limitations of release 1.5 in section 5.6 still hold, except those that
 this release removes: the hclk phase at 0.8 ns and the derived
 ``pl_ready`` bound, which the host crossing runs now cover (Marietta-DMX
 Top-Level Verification, section 11), and the converter inputs' 1.2 ps of
@@ -365,10 +463,10 @@ setup at SS.
 * Power and paths through the macros rest on their typical-only views and
   the stated power of the limits.
 
-4. Release 1.5
+5. Release 1.5
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.5 adds a 1.25 GHz speed grade (2.5 GS/s, clk_div2 at 625 MHz,
@@ -397,7 +495,7 @@ grade, with the filter bank's coefficients unchanged.
 The change was reviewed before the layout was settled (Marietta-DMX Design
 Review, section 7).
 
-4.2 What Changes for the Top
+5.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -408,9 +506,9 @@ shift constraints and models ``marietta_dmx_shift_{ss,ff}`` for both. The
 top picks the grade's functional views; every port budget and uncertainty
 is the same in ps at both grades. The register behind ``pl_ready`` drives
 the port and, through ``pl_ready_internal``, the gate that qualifies
-``pl_valid``. Power and IR drop at each grade are given in section 4.5.
+``pl_valid``. Power and IR drop at each grade are given in section 5.5.
 
-4.3 What Stays
+5.3 What Stays
 --------------
 
 The function, the RTL, the throughput of 2.0 converter samples per core
@@ -419,7 +517,7 @@ rows, macro places and power grid (equal to the 1.1 frame), the spare cell
 plan of release 1.2, the scan chains' ports and lengths, the clock targets
 and the port budgets are those of release 1.4.
 
-4.4 Building the Releases
+5.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.5 from the RTL in rtl/ to GDS,
@@ -430,7 +528,7 @@ commit ``7b4769d``, built from a worktree of that commit with ``make
 release``, as are releases 1.3, 1.2, 1.1 and 1.0 from commits ``bd7de62``,
 ``aa37a51``, ``fdaff71`` and ``1234884``.
 
-4.5 Signed-off Figures
+5.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.5 are given below, from the whole sign-off run
@@ -457,10 +555,10 @@ Clock slew at registers, SS / FF       37.9 / 23.7   37.9 / 23.7   60 ps
 SLVT share of cells                    4.1%          4.1%          35%
 =====================================  ============  ============  ============
 
-4.6 Known Limitations of Release 1.5
+5.6 Known Limitations of Release 1.5
 ------------------------------------
 
-The limitations of release 1.4 in section 5.6 still hold, except those that
+The limitations of release 1.4 in section 6.6 still hold, except those that
 this release removes: the hand-off model misses (none in either grade) and
 the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 
@@ -476,10 +574,10 @@ the 77.3 ps clock slew at the IFFT line macro pins (41.2 ps).
 * Power and paths through the macros rest on their typical-only views and
   the stated power of the limits.
 
-5. Release 1.4
+6. Release 1.4
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.4 recovers power and area on the function of release 1.3, with
@@ -505,7 +603,7 @@ the RTL.
 The change was planned from the power of release 1.3 (runs/power_plan.rst)
 and reviewed before the layout (Marietta-DMX Design Review, section 6).
 
-5.2 What Changes for the Top
+6.2 What Changes for the Top
 ----------------------------
 
 The netlist, SPEF, timing models and hand-off netlist are new, from a new
@@ -517,9 +615,9 @@ about 100 ps later than in release 1.3, through six buffers on the host
 multiplexer's ``scan_clk`` input (``hclk_test_delay_*``). The scan chains
 keep their ports, count and lengths, and their order within each tree leaf
 changes. Power on the sustained workload and the IR drop are given in
-section 5.5.
+section 6.5.
 
-5.3 What Stays
+6.3 What Stays
 --------------
 
 The function, the throughput of 2.0 converter samples per core cycle, the
@@ -528,7 +626,7 @@ places and power grid (equal to the 1.1 frame), the spare cell plan of
 release 1.2, the clock targets and the timing at the ports are those of
 release 1.3. The functional ``hclk`` path is unchanged.
 
-5.4 Building the Releases
+6.4 Building the Releases
 -------------------------
 
 ``make release`` on main builds release 1.4 from the RTL in rtl/ to GDS,
@@ -538,7 +636,7 @@ the own checks. Releases 1.3, 1.2, 1.1 and 1.0 are commits ``bd7de62``,
 own commit with ``make release``. The ECO stages of releases 1.1 and 1.3
 live in those commits only.
 
-5.5 Signed-off Figures
+6.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.4 are given below, from the whole sign-off run
@@ -562,10 +660,10 @@ Static IR drop                         2.46%                        3%
 Converter samples per core cycle       2.0, mixed sizes 2.0         2.0
 =====================================  ===========================  ============
 
-5.6 Known Limitations of Release 1.4
+6.6 Known Limitations of Release 1.4
 ------------------------------------
 
-The limitations of release 1.3 in section 6.6 still hold, except those that
+The limitations of release 1.3 in section 7.6 still hold, except those that
 concern its ECO (the used spare flop and the equivalence tool on the ECO
 netlist), since release 1.4 has the port hold in its RTL. Added:
 
@@ -587,10 +685,10 @@ netlist), since release 1.4 has the port hold in its RTL. Added:
   clock pin leads its macro pin by the gate's delay and the branch can only
   centre the two on the div4 readers.
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.3 holds ``pl_ready`` low after a core reset until the first
@@ -612,7 +710,7 @@ state of ``pl_ready`` (Marietta-DMX Floorplan, Clocks and Scan, section
 5.7). No cell is added, removed, moved or resized, the fill is that of 1.2,
 and only the eleven touched nets are routed, on M2 to M4.
 
-6.2 What Changes for the Top
+7.2 What Changes for the Top
 ----------------------------
 
 The netlist differs from that of 1.2 in the connections of the five spares
@@ -623,7 +721,7 @@ spare's instance name, ``spare_coreport_flop0``, and is on no scan chain
 (Marietta-DMX Integration Notes, section 6.1). The port's reset behaviour
 is as above.
 
-6.3 What Stays
+7.3 What Stays
 --------------
 
 Every base layer and every mask from V4 upwards are those of release 1.2:
@@ -633,7 +731,7 @@ order, the outline, rows, macro places, power grid and clock trees are
 those of 1.2, and the LEF still equals the 1.1 abstract. The scan chains,
 their lengths and order are unchanged.
 
-6.4 Building the Releases
+7.4 Building the Releases
 -------------------------
 
 ``make release`` at commit ``bd7de62`` first builds release 1.2 from its
@@ -642,7 +740,7 @@ database in ``build/eco2`` and builds the 1.3 views there. Releases 1.2,
 1.1 and 1.0 are commits ``aa37a51``, ``fdaff71`` and ``1234884``, each built
 from a worktree of its own commit with ``make release``.
 
-6.5 Signed-off Figures
+7.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.3 are given below, from the whole sign-off run
@@ -665,10 +763,10 @@ Nets rerouted against 1.2              11                           plan 11
 Masks changed against 1.2              V1, M2, V2, M3, V3, M4       -
 =====================================  ===========================  ==========
 
-6.6 Known Limitations of Release 1.3
+7.6 Known Limitations of Release 1.3
 ------------------------------------
 
-The limitations of release 1.2 in section 7.6 still hold, except those
+The limitations of release 1.2 in section 8.6 still hold, except those
 corrected below.
 
 * A band that is enabled and never sent a symbol is now covered by the run
@@ -687,10 +785,10 @@ corrected below.
 * The team's equivalence tool gives no answer on the ECO's final netlist.
   Sign-off's equiv and rtl checks prove it equal to the patched RTL.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.2 is a full implementation from the RTL of the function of
@@ -718,7 +816,7 @@ multiplexer is its SLVT gate, macro clock feeds are sought up to 250 um
 away, and the pins are placed from a plan taken from the 1.1 abstract
 (runs/layout_1.2.rst).
 
-7.2 What Changes for the Top
+8.2 What Changes for the Top
 ----------------------------
 
 The netlist is new: it is synthesized from the 1.2 RTL and placed and routed
@@ -729,7 +827,7 @@ The chain lengths and their parity changed, and chain 4 and chain 7 each
 cross clock trees through lock-up latches. The scan ports, their order and
 their use are unchanged.
 
-7.3 What Stays
+8.3 What Stays
 --------------
 
 The die and core outline, the 153 pins with their layers, order and shapes,
@@ -742,7 +840,7 @@ constraints, exceptions and the service rule of section 4.4.10 of the
 specification are unchanged, so the top's constraints and floorplan carry
 over.
 
-7.4 Building the Releases
+8.4 Building the Releases
 -------------------------
 
 Release 1.2 is commit aa37a51 (tag v1.2), and main still builds its
@@ -755,7 +853,7 @@ where ``make release`` rebuilds 1.0 and, at 1.1, the ECO on it:
    git worktree add ../marietta-dmx-1.1 fdaff71
    cd ../marietta-dmx-1.1 && make release THREADS=8
 
-7.5 Signed-off Figures
+8.5 Signed-off Figures
 ----------------------
 
 The figures of release 1.2 are given below, from the whole sign-off run
@@ -776,7 +874,7 @@ Spare cells                            848, 1.36% of the cells      1 to 2%
 Synthesized cells (function only)      54,149                       100,000
 =====================================  ===========================  ==========
 
-7.6 Known Limitations of Release 1.2
+8.6 Known Limitations of Release 1.2
 ------------------------------------
 
 The limitations of releases 1.1 and 1.0 in sections 8.4 and 9.5 still hold,
@@ -803,10 +901,10 @@ except those corrected below.
 * The spare cells are RVT and the smallest sizes, and the library has no
   MUX2, so a multiplexer is built from an AO22 and a spare inverter.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Change
+9.1 Change
 ----------
 
 Release 1.1 serves four bands of any mix of sizes from 64 to 512 points,
@@ -830,7 +928,7 @@ release bars, then the project's own checks of both. The run table
 (Marietta-DMX Runs, section 1) names the commit and the run of the release,
 and runs/release_1.1.rst holds its record.
 
-8.2 What Stays
+9.2 What Stays
 --------------
 
 The die and core outline, the 153 pins with their order and shapes, the
@@ -843,7 +941,7 @@ the ports, the registers seen at the ports and the scan ports are unchanged.
 The scan chains are longer by the new flops, which were stitched into them
 in the ECO.
 
-8.3 Signed-off Figures
+9.3 Signed-off Figures
 ----------------------
 
 The figures of release 1.1 are given below, from the whole sign-off run
@@ -862,10 +960,10 @@ UNDERRUNS in the mixed-size run        0 in every band              0
 Cells added and nets rerouted by ECO   4,431 and 11,506             goals
 =====================================  ===========================  ==========
 
-8.4 Known Limitations of Release 1.1
+9.4 Known Limitations of Release 1.1
 ------------------------------------
 
-The limitations of release 1.0 in section 9.5 still hold, except those
+The limitations of release 1.0 in section 10.5 still hold, except those
 corrected below.
 
 * The mixed-size limitation of 1.0 is removed for sources that keep the
@@ -887,11 +985,11 @@ corrected below.
   loop frame (Marietta-DMX Verification Plan, section 9.2), and the routed
   path record covers scan shift mode.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 of Marietta-DMX is the flat ASAP7 block ``marietta_dmx`` of run
 full5: the frozen RTL of commit ``93469dc``, laid out by the flow of commit
@@ -903,8 +1001,8 @@ sign-off with its release bars, then the project's own checks. The run
 table (Marietta-DMX Runs, section 1) names the commit and the run of the
 release.
 
-9.2 Content
------------
+10.2 Content
+------------
 
 The release holds the items below. The views are built from the checkout
 by ``make handoff`` and are not committed.
@@ -926,8 +1024,8 @@ Hand-off views              build/handoff: GDS, LEF, netlist, SPEF, constraints 
                             both modes, Liberty models, manifest
 ==========================  ==========================================================
 
-9.3 Signed-off Figures
-----------------------
+10.3 Signed-off Figures
+-----------------------
 
 The figures of run full5 are given below. The release run on a clean clone
 repeats them, and its record is given in the run table.
@@ -946,8 +1044,8 @@ Power on the sustained workload        108.5 mW                     -
 Converter samples per core cycle       2.0                          2.0
 =====================================  ===========================  ==========
 
-9.4 Estimates
--------------
+10.4 Estimates
+--------------
 
 The macros have typical-only timing views, so every path into or out of a
 macro is timed on that view with a 10% derate at every corner, and the
@@ -956,8 +1054,8 @@ for each fakeram_256x64 and 1.5 mW for each register file, 89.4 mW of the
 108.5 mW, so power and IR drop are estimates too. The macros have no layout,
 so their cells in the GDS are empty and the top merges their layouts.
 
-9.5 Known Limitations
----------------------
+10.5 Known Limitations
+----------------------
 
 The limitations below are known at release. Each is described further in
 the document or record given with it.

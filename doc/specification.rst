@@ -30,12 +30,12 @@ channel spacing     265.625 MHz       312.5 MHz
 ==================  ================  ================
 
 The block is implemented flat in ASAP7 as one level, ``marietta_dmx``, with 22
-SRAM macros and 54,969 standard cells as built, where about 50,000 were
+SRAM macros and 55,380 standard cells as built, where about 50,000 were
 planned. The number of taps of each filter-bank branch, ``FILTER_TAPS``, is
 the sizing parameter, accepted from 3 to 6. The block is built with 3, the
 lowest accepted value, and its synthesized netlist (at the 1.25 GHz
-constraints, release 1.8) has 54,969 standard cells, 12,734 of them
-registers, beside the 22 macros, 10% over the plan. Each further tap is
+constraints, release 1.9) has 55,380 standard cells, 12,734 of them
+registers, beside the 22 macros, 11% over the plan. Each further tap is
 estimated to add about 2,500 cells. The requirements, the
 implementation plan and its design review are the reference documents. Where
 this specification differs from the plan, the change and its reason are in

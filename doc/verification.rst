@@ -863,10 +863,11 @@ on each RTL.
 8. Coverage and Mutation Check
 ==============================
 
-On the RTL of release 1.8 the whole sign-off runs sig1062m3 and sig1250m3
+On the RTL of release 1.9 the whole sign-off runs sig1062n2 and sig1250n2
 passed the function checks with line coverage 99.8 % and branch coverage
-98.0 % at 1.0625 GHz (99.6 % and 97.8 % at 1.25 GHz), mutants 28 of 30 over all modules and 19 of 20 in control logic,
-and four of four sign-off faults caught. The survivors are mutants 11 and
+98.0 % at 1.0625 GHz (99.6 % and 97.8 % at 1.25 GHz), mutants 28 of 30
+over all modules and 19 of 20 in control logic, and four of four sign-off
+faults caught. The survivors are mutants 11 and
 20 of the all-modules draw and mutant 107 of the control draw, the same as
 on the earlier releases and for the reasons below. The rules testbench of
 section 3.3 and the front end unit testbench are not part of these

@@ -12,7 +12,7 @@ Release 1.2: Release Run
 Release 1.2 is commit ``aa37a51`` (local tag ``v1.2``). It is the 1.1
 function built from the RTL, with the full-ring start, balanced scan chains
 with lock-up latches and spare cells, at the outline, pins, rows, macro
-places and power grid of release 1.1 (Marietta-DMX Releases, section 1).
+places and power grid of release 1.1 (Marietta-DMX Releases, section 8).
 The layout runs that led to it are recorded in runs/layout_1.2.rst, and the
 bench runs of the start rule in runs/start_rule.rst.
 

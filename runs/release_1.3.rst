@@ -11,7 +11,7 @@ Release 1.3: Release Run
 
 Release 1.3 is commit ``bd7de62`` (local tag ``v1.3``). It is the 1.2 layout
 with the payload port hold made in the metal and via layers alone, on five
-spare cells (Marietta-DMX Releases, section 1). The ECO builds are recorded
+spare cells (Marietta-DMX Releases, section 7). The ECO builds are recorded
 in runs/eco_1.3.rst, and the bench runs of the port hold on 1.2 and 1.3 in
 runs/reset_port.rst.
 

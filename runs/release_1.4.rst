@@ -12,7 +12,7 @@ Release 1.4: Release Run
 Release 1.4 is commit ``7b4769d`` (local tag ``v1.4``). It is a full
 implementation from the RTL of the 1.3 function with a clock gate in front
 of 20 macro clock pins and the hold buffers fixed at their causes
-(Marietta-DMX Releases, section 1). The layouts that decided the flow are
+(Marietta-DMX Releases, section 6). The layouts that decided the flow are
 recorded in runs/layout_1.4.rst, the power plan and its built figures in
 runs/power_plan.rst, the hold buffers by class in runs/hold_buffers.rst and
 the macro gate check in runs/macro_gates.rst.

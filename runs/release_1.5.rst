@@ -12,7 +12,7 @@ Release 1.5: Release Run
 Release 1.5 is commit ``7b23ace`` (local tag ``v1.5``). It adds a 1.25 GHz
 speed grade to the block of release 1.4 and signs off one layout at both
 grades, with the RTL, function, testbench, outline, pins and LEF of release
-1.4 (Marietta-DMX Releases, section 1). The headroom plan and its built
+1.4 (Marietta-DMX Releases, section 5). The headroom plan and its built
 figures are in runs/headroom_1.5.rst, the layouts that decided the flow in
 runs/layout_1.5.rst, and the path records of the final layout at each grade
 in runs/paths_b12_1250.rst and runs/paths_b12_1062.rst.

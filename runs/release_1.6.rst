@@ -13,7 +13,7 @@ Release 1.6 is commit ``2259576`` (local tag ``v1.6``). It places the block
 of release 1.5 on an outline sized for 64% at the first placement, a die
 of 243.81 by 155.52 um (37,917 um2), and signs off one layout at both
 grades, with the RTL, function, testbench, pin names, sides, layers and
-order of release 1.5 (Marietta-DMX Releases, section 1). The plan and its
+order of release 1.5 (Marietta-DMX Releases, section 4). The plan and its
 built figures are in the Release 1.6 Area Plan, and the layouts that
 decided the flow in the Release 1.6 Layout Runs.
 

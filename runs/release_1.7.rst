@@ -12,7 +12,7 @@ Release 1.7: Release Run
 Release 1.7 is commit ``cfa4cce`` (local tag ``v1.7``). It keeps the layout
 of release 1.6 and changes the converter inputs' cells, the extraction and
 timing of the finish stage and the path record (Marietta-DMX Releases,
-section 1). The timing correlation and the window are in the Release 1.7
+section 3). The timing correlation and the window are in the Release 1.7
 Timing Correlation and the Release 1.7 Converter-Input Window, and the
 layouts that decided the flow in the Release 1.7 Layout Runs.
 

@@ -10,7 +10,7 @@ Release 1.8: Release Run
 ==========
 
 Release 1.8 mends five defects of the release 1.7 RTL and is laid out anew
-as run m3 (Marietta-DMX Releases, section 1; Release 1.8 Layout Runs).
+as run m3 (Marietta-DMX Releases, section 2; Release 1.8 Layout Runs).
 
 2. rel1.8: make release on a clean clone
 ========================================

@@ -86,6 +86,11 @@ sig1062m3   fccafe9   SIGNOFF PASS     +149.1     0         +7.4   1         0  
 rel1.8      e9ee57e   SIGNOFF PASS,    +8.0 /     0         +7.4   1         0      9,957.1
                       release 1.8,     +149.1
                       both grades
+sig1250n2   b91fae3   SIGNOFF PASS     +10.8      0         +9.6   1         0      9,903.0
+                      (1.25 GHz, n2)
+sig1062n2   b91fae3   SIGNOFF PASS     +151.9     0         +9.6   1         0      9,903.0
+                      (1.0625 GHz,
+                      n2)
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -135,6 +140,10 @@ The release run rel1.8 rebuilt m3 byte for byte from a clean clone of
 bars and every own check. A first release run on ``724763b`` had stopped
 on a fault case sized for release 1.7, which ``709d5d2`` resizes
 (runs/release_1.8.rst).
+Runs sig1250n2 and sig1062n2 are the whole sign-off runs of release 1.9's
+layout n2, whose first build n1 stopped at placement (runs/layout_1.9.rst).
+The figures of runs/signoff.csv were renewed from n2 by runs of the checks
+that give them with --record (rec1250n2 and rec1062n2).
 
 2. Records
 ==========

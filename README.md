@@ -11,92 +11,80 @@ clock. It comes in two speed grades from one layout: 1.0625 GHz (2.125 GS/s,
 closed flat in ASAP7 as one level, `marietta_dmx`, with on-block div2 and div4
 clocks, about 55,000 standard cells and 22 SRAM macros.
 
-![Routed layout of release 1.8](runs/marietta_dmx.png)
+![Routed layout of release 1.9](runs/marietta_dmx.png)
 
 ## Status
 
-**Release 1.8 is built by main.** It mends five defects of the release 1.7
-RTL and lays the block out anew on the outline, macro places, grid and pins
-of release 1.6. The mapper now takes N/4 + 2 div4 cycles a symbol at every
-load from 0 to 8 bits a subcarrier, as the specification states, and a byte
-that `pl_ready` holds back keeps the packer's word open, so four bands at
-CP 8 play without underrun. A symbol takes its size and CP from one
-configuration, each pair is clipped with one final clip limit, and
-`pl_ready` is low from the second core edge after `rst_core_n` falls
-(release notes, [doc/release.rst](doc/release.rst) section 1). The front
-end unit testbench's rate and configuration cases and the new rules
-testbench check each mend and fail with its defect put back (`make
-unit-frontend-faults`, `make rules-bench-faults`). The ECO stage gives the
-clock root buffers their SLVT cells and sizes the macro clock branches on
-sign-off's extraction, which keep the core insertion delay within 350 ps
-and every crossing within the own 40 ps aim on the new layout
-([runs/layout_1.8.rst](runs/layout_1.8.rst)).
+**Release 1.9 is built by main.** It mends one defect of the release 1.8
+RTL and lays the block out anew on the outline, macro places, grid and
+pins of release 1.6. The packer closes its FIFO word in a core cycle
+without a byte only when `pl_ready` was high, so a source that lowers
+`pl_valid` while `pl_ready` is low gets seven-byte words under
+backpressure, and four bands at CP 8 play without underrun (release notes,
+[doc/release.rst](doc/release.rst) section 1). The rules testbench's
+`service` run plays bands of 64, 128 and 256 points at CP 8 with such a
+source, each started in all four core phases, and fails with the defect
+put back (`make rules-bench-faults`). The placement keeps every input's
+port net from repair from the first placement on, after the placement's
+repair of the new netlist had removed a port buffer
+([runs/layout_1.9.rst](runs/layout_1.9.rst)).
 
-Release 1.8 is commit `709d5d2` (tag `v1.8`). `make release` on a clean
-clone of `e9ee57e`, which adds only its records (empty HOME, empty build
-folder), ran in 53.7 minutes with exit 0. It rebuilt the layout of run `m3`
-byte for byte (final DEF `b8e77539bbf5`), ended **SIGNOFF PASS** with the
-release bars at both grades (30 checks each; goals `die_area_um2` at most
-39,000, `cell_area_um2` at most 10,100 and `power_mw` at most 104.0 and
-88.0 mW met; record 19/19 each), and passed every own check at both
-grades, the macro gate check, the three fault cases of the final timing,
-the hand-off views of both grades with no miss in 8 cases, the abstract's
-size and pins and the frame against release 1.6, and the final timing
-against the release's sign-off in every group at both grades (0.00 ps; run
-`rel1.8`, [runs/release_1.8.rst](runs/release_1.8.rst)). A first release
-run on `724763b` had stopped on the final timing's fault case of inputs 3
-ps late, sized for release 1.7's margins, which `709d5d2` makes 6 ps late.
-CI (`.ci/run`, clean clone of `709d5d2`, empty HOME, timed alone) passed
-in 11.1 minutes.
+The whole sign-off runs and the own checks of run `n2` below passed at
+both grades; the release run of release 1.9 on a clean clone is recorded
+after it.
 
-Release 1.7 is commit `cfa4cce` (tag `v1.7`), release 1.6 commit `2259576`
-(tag `v1.6`), release 1.5 commit `7b23ace` (tag `v1.5`), release 1.4 commit
-`7b4769d` (tag `v1.4`), release 1.3 commit `bd7de62` (tag `v1.3`), release
-1.2 commit `aa37a51` (tag `v1.2`), release 1.1 commit `fdaff71` (tag `v1.1`)
-and release 1.0 commit `1234884` (tag `v1.0`). Each is built from its commit
-in a worktree of its own: `git worktree add ../marietta-dmx-1.7 cfa4cce`,
-then `make release THREADS=8` there. At 1.3 this rebuilds 1.2 and applies
-the 1.3 ECO on it, and at 1.1 it rebuilds 1.0 and applies the 1.1 ECO.
+Release 1.8 is commit `709d5d2` (tag `v1.8`), release 1.7 commit `cfa4cce`
+(tag `v1.7`), release 1.6 commit `2259576` (tag `v1.6`), release 1.5
+commit `7b23ace` (tag `v1.5`), release 1.4 commit `7b4769d` (tag `v1.4`),
+release 1.3 commit `bd7de62` (tag `v1.3`), release 1.2 commit `aa37a51`
+(tag `v1.2`), release 1.1 commit `fdaff71` (tag `v1.1`) and release 1.0
+commit `1234884` (tag `v1.0`). Each is built from its commit in a worktree
+of its own: `git worktree add ../marietta-dmx-1.8 709d5d2`, then `make
+release THREADS=8` there. At 1.3 this rebuilds 1.2 and applies the 1.3 ECO
+on it, and at 1.1 it rebuilds 1.0 and applies the 1.1 ECO. Release 1.9
+needs no ECO or metal change of its own, and every stage of the flow runs
+in its build.
 
-The figures below come from the whole sign-off runs `sig1250m3` and
-`sig1062m3` of run `m3` (final DEF `b8e77539bbf5`, scripts of commit
-`fccafe9`), from its path records
-([runs/paths_m3_1250.rst](runs/paths_m3_1250.rst),
-[runs/paths_m3_1062.rst](runs/paths_m3_1062.rst)) and from the project's
+The figures below come from the whole sign-off runs `sig1250n2` and
+`sig1062n2` of run `n2` (final DEF `0d9aa4cd96e8`, scripts of commit
+`b91fae3`), from its path records
+([runs/paths_n2_1250.rst](runs/paths_n2_1250.rst),
+[runs/paths_n2_1062.rst](runs/paths_n2_1062.rst)) and from the project's
 own checks of that layout on the SPEF extracted as sign-off extracts it.
-The 1.7 column is from run `sig1250cw1` of run `cw1` (release 1.7 at 1.25
+The 1.8 column is from run `sig1250m3` of run `m3` (release 1.8 at 1.25
 GHz). Paths and power through the macros rest on their typical-only views
 and stated power, so they are estimates.
 
-| Target (SS 0.63 V 100 C, 5% OCV; hold also at TT and FF) | Limit | 1.8 at 1.25 GHz (sig1250m3) | 1.8 at 1.0625 GHz (sig1062m3) | 1.7 at 1.25 GHz (sig1250cw1) | Result |
+| Target (SS 0.63 V 100 C, 5% OCV; hold also at TT and FF) | Limit | 1.9 at 1.25 GHz (sig1250n2) | 1.9 at 1.0625 GHz (sig1062n2) | 1.8 at 1.25 GHz (sig1250m3) | Result |
 |---|---|---|---|---|---|
 | Die area (`die_area_um2`) | goal 39,000 um2 (lock 46,036) | 37,917 um2 (243.81 x 155.52 um) | same | 37,917 um2 | met |
 | Utilization at the first placement (own check) | 64% within 2 points | 64.8% | same | 64.8% | met |
-| Setup slack, both modes, SS, TT and FF | >= 0 | +8.0 ps (func SS, converter inputs) | +149.1 ps | +6.6 ps | met |
-| Setup slack at SS, clk_core (path record) | >= 0 | +8.0 ps (`dac_strobe[1]`) | +149.1 ps | +6.6 ps | met |
-| Setup slack at SS, clk_div2 | >= 0 | +57.4 ps (IFFT line into stage 3) | +315.3 ps | +39.9 ps | met |
-| Setup slack at SS, clk_div4 | >= 0 | +193.7 ps | +264.3 ps | +191.1 ps | met |
-| Setup slack at SS, hclk | >= 0 | +1,123.4 ps | +1,123.4 ps | +1,041.5 ps | met |
-| Hold slack, both modes, SS, TT and FF | >= 0 | +7.4 ps (func SS, converter inputs) | +7.4 ps | +5.6 ps (func TT) | met |
-| Converter inputs, worst setup at SS | own aim 4 ps | +8.0 ps (`dac_strobe[1]`) | +149.1 ps | +6.6 ps | met |
-| Converter inputs, worst hold at SS, TT and FF | own aim 4 ps | +7.4, +7.6 and +12.5 ps (`dac_strobe[0]`) | same | +8.5, +5.6 and +7.7 ps | met |
-| Largest flow against sign-off difference on a group's worst path | 1 ps | 0.00 ps (final timing, 216 groups) | 0.00 ps | 0.00 ps | met |
-| Mapper, div4 cycles a symbol of N points, grant after one cycle (unit testbench) | N/4 + 2 at 0 to 8 bits | N/4 + 2 at every load and size | same | N/4 + 4 at 8 bits | met |
-| Four 64-point bands at CP 8, 8 bits, source in playing order (rules testbench) | no underrun | UNDERRUNS 0 in every band | same | 529 to 483 a band | met |
-| Power on the sustained workload (`power_mw`, TT) | goal 104.0 / 88.0 mW | 101.3 mW | 86.4 mW | 100.8 mW | met |
-| of which macros (stated power and views) | - | 78.0 mW | 66.6 mW | 78.2 mW | - |
-| Static IR drop, worst rail | 3% | 1.99% (13.9 mV) | 1.70% | 2.00% | met |
-| Cell area (`cell_area_um2`) | goal 10,100 um2 | 9,957.1 um2 | same | 9,880.5 um2 | met |
-| Cells, synthesized and placed (logic, with spares) | 100,000 | 54,969 and 61,174 | same | 55,123 and 60,922 | met |
-| Insertion delay, clk_core, from the port (latest register, SS) | 350 ps | 341.5 ps | same | 318.5 ps | met |
-| Insertion delay, clk_div2 and clk_div4 (latest, SS) | 420 ps | 361.9 and 358.8 ps | same | 352.4 and 339.4 ps | met |
-| Skew within each domain (SS) | 80 ps | 32.7 ps (clk_div2) | same | 42.2 ps | met |
-| Arrival mismatch at crossings and macro gate enables, SS and FF | 50 ps (own aim 40) | 31.7 and 21.0 ps | same | 38.8 and 26.0 ps | met |
-| Clock slew at register clock pins, TT (sign-off); SS and FF (own) | 60 ps | 27.5 ps; 34.2 and 24.8 ps | same | 31.2 ps; 40.8 and 28.7 ps | met |
-| Clock slew at macro clock pins, gated and IFFT line, SS | 60 ps | 41.5 and 40.2 ps | same | 42.1 and 41.2 ps | met |
-| SLVT share of cells | 35% | 3.6% | same | 4.1% | met |
+| Setup slack, both modes, SS, TT and FF | >= 0 | +10.8 ps (func SS, converter inputs) | +151.9 ps | +8.0 ps | met |
+| Setup slack at SS, clk_core (path record) | >= 0 | +10.8 ps (`dac_level[3]`) | +151.9 ps | +8.0 ps | met |
+| Setup slack at SS, clk_div2 | >= 0 | +92.8 ps (stage 6 twiddle multiplier) | +307.5 ps | +57.4 ps | met |
+| Setup slack at SS, clk_div4 | >= 0 | +181.7 ps | +252.3 ps | +193.7 ps | met |
+| Setup slack at SS, hclk | >= 0 | +1,146.4 ps | +1,146.4 ps | +1,123.4 ps | met |
+| Hold slack, both modes, SS, TT and FF | >= 0 | +9.6 ps (func FF, a mapper table macro's write enable) | +9.6 ps | +7.4 ps | met |
+| Converter inputs, worst setup at SS | own aim 4 ps | +10.8 ps (`dac_level[3]`) | +151.9 ps | +8.0 ps | met |
+| Converter inputs, worst hold at SS, TT and FF | own aim 4 ps | +13.3, +11.1 and +14.9 ps | same | +7.4, +7.6 and +12.5 ps | met |
+| Largest flow against sign-off difference on a group's worst path | 1 ps | 0.00 ps (final timing, 217 groups) | 0.00 ps | 0.00 ps | met |
+| Mapper, div4 cycles a symbol of N points, grant after one cycle (unit testbench) | N/4 + 2 at 0 to 8 bits | N/4 + 2 at every load and size | same | N/4 + 2 | met |
+| Four 64-point bands at CP 8, 8 bits, source in playing order holding its byte (rules testbench) | no underrun | UNDERRUNS 0 in every band | same | UNDERRUNS 0 | met |
+| Four bands of 64, 128 and 256 points at CP 8, source lowering `pl_valid` while `pl_ready` is low, four start phases (rules testbench) | no underrun | UNDERRUNS 0 in every band | same | band 0: 7 to 13 (64 points), 36 to 40 (128), 56 (256, phase 2) | met |
+| Power on the sustained workload (`power_mw`, TT) | goal 104.0 / 88.0 mW | 100.7 mW | 85.9 mW | 101.3 mW | met |
+| of which macros (stated power and views) | - | 78.0 mW | 66.6 mW | 78.0 mW | - |
+| Static IR drop, worst rail | 3% | 1.99% (13.9 mV) | 1.70% | 1.99% | met |
+| Cell area (`cell_area_um2`) | goal 10,100 um2 | 9,903.0 um2 | same | 9,957.1 um2 | met |
+| Cells, synthesized and placed (logic, with spares) | 100,000 | 55,380 and 60,561 | same | 54,969 and 61,174 | met |
+| Insertion delay, clk_core, from the port (latest register, SS) | 350 ps | 305.4 ps | same | 341.5 ps | met |
+| Insertion delay, clk_div2 and clk_div4 (latest, SS) | 420 ps | 328.3 and 315.5 ps | same | 361.9 and 358.8 ps | met |
+| Skew within each domain (SS) | 80 ps | 34.2 ps (clk_div2) | same | 32.7 ps | met |
+| Arrival mismatch at crossings and macro gate enables, SS and FF | 50 ps (own aim 40) | 38.7 and 25.5 ps | same | 31.7 and 21.0 ps | met |
+| Clock slew at register clock pins, TT (sign-off); SS and FF (own) | 60 ps | 27.9 ps; 37.4 and 24.0 ps | same | 27.5 ps; 34.2 and 24.8 ps | met |
+| Clock slew at macro clock pins, gated and IFFT line, SS | 60 ps | 41.8 and 35.9 ps | same | 41.5 and 40.2 ps | met |
+| SLVT share of cells | 35% | 4.4% | same | 3.6% | met |
 | Converter samples per core cycle (workload, RTL and netlist) | >= 2.0 | 2.0 at 0.8 ns | 2.0 at 0.941 ns | 2.0 | met |
-| Scan chains within 1% (longest chain at 10 ns) | 1,607.4 flops | 1,592, 15.92 us | same | 1,589 | met |
+| Scan chains within 1% (longest chain at 10 ns) | 1,607.4 flops | 1,592, 15.92 us | same | 1,592 | met |
 | Spare cells of the 1.2 plan | one cluster per qualifying region and control area | 45 clusters | same | 45 | met |
 | Hand-off model checks (8 cases of both grades) | 0 misses | 0 | 0 | 0 | met |
 | Abstract and frame against release 1.6 | frame, size and pins equal | equal; obstructions follow the new routes | same | equal | met |
@@ -109,20 +97,25 @@ so their own figures differ from sign-off's; the macro branches are sized
 again on sign-off's extraction, the port branches are not (Release 1.7
 Timing Correlation, section 6). CI builds the layout without the finish
 stage's timing, which `make finish`, `make signoff` and `make release` run.
-The converter window at SS is about 16 ps an input, set mostly by the 5%
-derates of the reference and port register clock paths, which clock
-reconvergence pessimism does not give back on port paths. The
+The converter inputs keep at least 10.8 ps of setup and 13.3 ps of hold at
+SS, in a window set mostly by the 5% derates of the reference and port
+register clock paths, which clock reconvergence pessimism does not give
+back on port paths. The
 converter-input registers stand where timing-driven placement puts them.
 The drop estimate of the plan reads VDD 23% low against sign-off. The
 testbench's own reset tasks change `pl_valid` at a reset offset and once at
 a `clk_core` edge. Mutant 107 survives the draw and is caught by the
 project's macro gate check, and mutants 11 and 20 of the all-modules draw
-survive where no test can reach them (verification plan section 8). The rules testbench runs in Verilator only,
-its `service` run checks counters rather than samples, and its
-`clip_change` run does not check the final excess. The capture cycle of
+survive where no test can reach them (verification plan section 8). The
+rules testbench runs in Verilator only, its `service` run checks counters
+rather than samples, catches the packer defect at 256 points in one start
+phase of four only, and its mixed case with the lowering source catches
+neither packer defect, and its `clip_change` run does not check the final
+excess. The div4 to div2 crossing is 38.7 ps at SS, within 1.3 ps of the
+own 40 ps aim. The capture cycle of
 scan test is not simulated, the service rule (specification section
-4.4.10) rests on a schedule model and testbench cases, the block has 54,969
-cells at the lowest accepted FILTER_TAPS, 10% over the planned 50,000, and
+4.4.10) rests on a schedule model and testbench cases, the block has 55,380
+cells at the lowest accepted FILTER_TAPS, 11% over the planned 50,000, and
 power and drop rest on the macros' stated power. The content, known
 limitations and every listed weakness of each release are in
 [doc/release.rst](doc/release.rst).
