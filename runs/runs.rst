@@ -143,7 +143,8 @@ on a fault case sized for release 1.7, which ``709d5d2`` resizes
 Runs sig1250n2 and sig1062n2 are the whole sign-off runs of release 1.9's
 layout n2, whose first build n1 stopped at placement (runs/layout_1.9.rst).
 The figures of runs/signoff.csv were renewed from n2 by runs of the checks
-that give them with --record (rec1250n2 and rec1062n2).
+that give them with --record (rec1250n2 and rec1062n2), whose figures equal
+those of the whole runs.
 
 2. Records
 ==========
