@@ -91,6 +91,9 @@ sig1250n2   b91fae3   SIGNOFF PASS     +10.8      0         +9.6   1         0  
 sig1062n2   b91fae3   SIGNOFF PASS     +151.9     0         +9.6   1         0      9,903.0
                       (1.0625 GHz,
                       n2)
+rel1.9      7ed4e59   SIGNOFF PASS,    +10.8 /    0         +9.6   1         0      9,903.0
+                      release 1.9,     +151.9
+                      both grades
 ==========  ========  ===============  =========  ========  =====  ========  =====  ===========
 
 The place1 slack is from ideal clocks on estimated wires (runs/first_placement.rst).
@@ -145,6 +148,9 @@ layout n2, whose first build n1 stopped at placement (runs/layout_1.9.rst).
 The figures of runs/signoff.csv were renewed from n2 by runs of the checks
 that give them with --record (rec1250n2 and rec1062n2), whose figures equal
 those of the whole runs.
+The release run rel1.9 rebuilt n2 byte for byte from a clean clone of
+``7ed4e59`` and passed the whole sign-off of both grades with the release
+bars and every own check (runs/release_1.9.rst).
 
 2. Records
 ==========

@@ -29,9 +29,20 @@ port net from repair from the first placement on, after the placement's
 repair of the new netlist had removed a port buffer
 ([runs/layout_1.9.rst](runs/layout_1.9.rst)).
 
-The whole sign-off runs and the own checks of run `n2` below passed at
-both grades; the release run of release 1.9 on a clean clone is recorded
-after it.
+Release 1.9 is commit `7ed4e59` (tag `v1.9`). `make release` on a clean
+clone of it (empty HOME, empty build folder) ran in 54.2 minutes with exit
+0. It rebuilt the layout of run `n2` byte for byte (final DEF
+`0d9aa4cd96e8`), ended **SIGNOFF PASS** with the release bars at both
+grades (30 checks each; goals `die_area_um2` at most 39,000,
+`cell_area_um2` at most 10,100 and `power_mw` at most 104.0 and 88.0 mW
+met; record 19/19 each), and passed every own check at both grades, the
+macro gate check, the three fault cases of the final timing, the hand-off
+views of both grades with no miss in 8 cases, the abstract's size and pins
+and the frame against release 1.6, and the final timing against the
+release's sign-off in every group at both grades (0.00 ps; run `rel1.9`,
+[runs/release_1.9.rst](runs/release_1.9.rst)). CI
+(`.ci/run`, clean clone of `7ed4e59`, empty HOME, timed alone) passed in
+11.9 minutes.
 
 Release 1.8 is commit `709d5d2` (tag `v1.8`), release 1.7 commit `cfa4cce`
 (tag `v1.7`), release 1.6 commit `2259576` (tag `v1.6`), release 1.5
